@@ -1,0 +1,449 @@
+.. ===========================================================================
+.. specification.rst: function, timing and implementation plan
+.. ===========================================================================
+
+==============================
+Braunite-TRK specification
+==============================
+
+1 Design
+========
+
+Braunite-TRK tracks 16 Galileo satellites on E1, E5a and E5b at once and
+fixes their carrier ambiguities by the three-carrier cascade. It is a hard
+block in IHP SG13G2 with a core clock of 122.76 MHz. Four placements of one
+channel tile (``trk_tile``, sign-off level ``tile``) each track four
+satellites on twelve channel-bands. The top partition (``trk_top``, level
+``top``) holds the sample input, the shared loop pipeline, the combiner, the
+measurement queue and the APB3 slave. Ports, registers and word layouts are
+given in the interface description.
+
+.. table:: Units
+
+   =====  ==================================  ================================================
+   Level  Unit                                Function
+   =====  ==================================  ================================================
+   tile   ``tile_input``                      Registers samples, updates and accesses at the edge
+   tile   ``chan_band`` (x12)                 NCOs, wipe-off, TAPS accumulators, dump registers
+   tile   ``e5_code_gen`` (x8)                E5a-Q and E5b-Q primary codes from two LFSRs
+   tile   ``e1_code_fetch``                   E1-B and E1-C code words ahead of need
+   tile   ``code_mem``                        512x64 SRAM wrapper
+   tile   ``tile_dump``                       Prompt words on ``pmt_``, full dumps on ``dmp_``
+   top    ``smp_port``, ``smp_dist``          Port registers, one transfer into the core domain
+   top    ``loop_sched``                      Forms satellite jobs from full dumps
+   top    ``loop_disc``, ``loop_filter``      Discriminators and loop filters with aiding
+   top    ``loop_state``                      Four 256x64 state banks
+   top    ``amb_fix``                         Cascaded integer fixing and code steering
+   top    ``meas_queue``                      512 records in two 512x32 two-port SRAMs
+   top    ``apb_slave``, ``cfg_bridge``,      APB3 slave, posted writes and reads into
+          ``reg_file``                        the core domain, global registers
+   top    ``dump_merge``                      Prompt words of four tiles onto the east bus
+   =====  ==================================  ================================================
+
+The number of correlator taps per channel-band is the parameter ``TAPS``.
+It is 3 (early, prompt and late).
+
+2 Sample path
+=============
+
+2.1 Port and crossing
+---------------------
+
+Each sample clock domain has port registers for its data and valid bits and
+a toggle flop that inverts at every rising edge of the sample clock. The
+core domain captures data, valid and toggle once, in the center column, in
+registers clocked at the next core edge. These paths are ordinary
+synchronous paths. A new slot is marked in the core cycle in which the
+captured toggle differs from its previous value. The core domain therefore
+takes every slot exactly one core cycle after the sample edge, whatever the
+order of the resets.
+
+2.2 Distribution
+----------------
+
+``smp_dist`` counts E1 slots modulo 64 and E5 slots modulo 96. The counts
+start at 0 with the first slot that holds a sample (E1: ``e1_valid``; E5:
+``e5a_valid`` or ``e5b_valid``) after the core reset and after the reset of
+the sample domain. That slot is the origin of the band's slot count, and it
+carries the ``smp_*_first`` mark. In test mode (``CTRL.TEST_INT`` at 1) the
+slot at which a count reaches 63 or 95 carries the ``*_end`` mark.
+``smp_e5_time`` counts E5 slots modulo 61,380 from 0 at the origin. All
+counts advance on every slot after the origin, whether or not it holds a
+sample.
+
+The receiver time of an E5 measurement is its slot index. It is tied to the
+first sample that the front end marks valid, so the front end starts its
+sample streams at a known phase of its local oscillators.
+
+3 Channel-band
+==============
+
+3.1 Oscillators
+---------------
+
+The oscillators of a loaded channel-band advance at every slot of its band.
+The carrier oscillator has a 32-bit phase fraction Phi and a 24-bit signed
+cycle count, both advanced at every slot of the band by the signed carrier
+frequency word. A carry out of the fraction adds 1 to the cycle count and a
+borrow subtracts 1. A second 32-bit phase Omega advances at every slot by
+the carrier offset word. Omega carries the constant frequency plan of the
+channel-band, and it is not part of the measured phase.
+
+The code oscillator has a 32-bit chip fraction and a 14-bit chip index. It
+advances at every slot by the unsigned code frequency word. A carry adds 1
+to the chip index, which wraps from 4,091 (E1) or 10,229 (E5) to 0. At each
+wrap the secondary chip index advances and wraps at 25 (E1) or 100 (E5).
+
+The values that a slot uses are those before the slot's own advance.
+
+3.2 Replica and wipe-off
+------------------------
+
+The wipe-off angle of a slot is Phi + Omega. Its top four bits k give the
+factors below, which are 7 cos and 7 sin of 2 pi (k + 0.5) / 16, rounded.
+
+.. table:: Wipe-off factors
+
+   ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+   k    0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+   ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+   cos  7   6   4   1   -1  -4  -6  -7  -7  -6  -4  -1  1   4   6   7
+   sin  1   4   6   7   7   6   4   1   -1  -4  -6  -7  -7  -6  -4  -1
+   ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The wiped sample is I' = I cos + Q sin and Q' = Q cos - I sin.
+
+The replica of a tap at code phase x (chips) is the chip at index floor(x)
+of the tracked code, as +1 for a chip value of 0 and -1 for 1. On E1 it is
+also multiplied by the BOC(1,1) subcarrier: +1 when the chip fraction of x
+is below one half, else -1. The prompt tap uses the code phase of the slot.
+The early tap uses the phase plus D and the late tap the phase minus D, with
+D = 0.25 chip on E1 and 0.5 chip on E5. The tracked code is E1-C on E1,
+E5a-Q on E5a and E5b-Q on E5b. An E1 channel-band also correlates E1-B with
+the prompt phase into the data prompt, I only.
+
+The E5 primary codes come from two 14-stage registers, r1 and r2, with
+stages 1 to 14 in bits 0 to 13. The chip is bit 13 of r1 XOR bit 13 of r2.
+To advance by one chip, each register shifts towards bit 13 and takes into
+bit 0 the XOR of the stages named below. At chip 0 the registers hold
+``LFSR_START``, and at the initial chip ``LFSR_INIT``.
+
+.. table:: Feedback stages
+
+   ========  ==========================  ==========================
+   Code      r1                          r2
+   ========  ==========================  ==========================
+   E5a-Q     1, 6, 8, 14                 4, 5, 7, 8, 12, 14
+   E5b-Q     4, 11, 13, 14               1, 5, 6, 9, 10, 14
+   ========  ==========================  ==========================
+
+3.3 Accumulation
+----------------
+
+Each tap has I and Q accumulators of 20 bits. A sample adds its wiped value
+times the tap's replica. The sum saturates at -524,288 and 524,287.
+
+3.4 Integration boundaries
+--------------------------
+
+In test mode a slot with the band's ``smp_*_end`` mark is the last slot of
+an integration. In 1 ms mode the last slot of an integration is the one
+whose code advance crosses an epoch: a multiple of 1,023 chips on E1
+(a quarter code period), and the code wrap on E5. An integration therefore
+ends on the code epoch and holds one secondary chip. At the last slot the
+accumulators, including that slot's own sample, move to the dump registers
+with the slot's carrier and code phase, secondary index, E5 slot index and
+count, and the accumulators restart from 0.
+
+Writing ENABLE from 0 to 1 arms a channel-band, and an E1 channel-band then
+fetches the code words of its initial chip. An armed channel-band loads its
+initial values at the origin of its band's slot count if it is armed then,
+and otherwise at the first slot after the first integration boundary that
+comes at least 16 slots after the arming. The initial values are its state
+at that slot, and the offset phase Omega starts at 0 there. Its first
+integration starts at that slot and is therefore whole. Software that needs
+exact initial phases configures and arms every channel-band before the front
+end starts its sample streams.
+
+3.5 Integration count
+---------------------
+
+An E1 channel-band numbers its integrations from ``COUNT_INIT``, adding 1
+at each end. An E5 channel-band takes its count from the E1 channel-band of
+the same slot, at the integration end nearest in time: the count of the E1
+integration in progress if that integration is at least half done (32 slots
+in test mode, chip 512 of its quarter period in 1 ms mode), else that count
+minus 1. If the E1 channel-band is not enabled, the count is 0. A band that
+is restarted therefore rejoins the counts of its satellite at once.
+
+3.6 Dumps and prompt words
+--------------------------
+
+A dump waits in the channel-band's dump registers until both its prompt word
+and its full dump have been taken. If an integration ends while the previous
+dump still waits, the new dump replaces it, the overrun is flagged in
+``CB_STATUS`` and counted through ``dmp_overrun``, and the replaced dump is
+lost.
+
+Each dump's wait count starts at 0 when the dump registers load. It adds 1
+in every cycle in which the prompt word waits beyond the uncontended path,
+in the channel-band, in ``tile_dump`` and in ``dump_merge``, and it
+saturates at 255. ``tile_dump`` offers the waiting prompt words of its
+channel-bands round robin.
+
+4 Latency and throughput
+========================
+
+The dump latency is counted from the core edge that coincides with the
+sample edge at which the west port register captures the last sample of an
+integration, to the core edge at which the east output register launches
+the prompt word. It is 11 cycles for every channel-band when no other word
+competes, and 11 plus the word's wait count otherwise. The offset is
+constant because every slot crosses at exactly one core edge after its
+sample edge.
+
+.. table:: Latency
+
+   ====  =======================================================
+   Edge  Register
+   ====  =======================================================
+   0     West port register on ``e1_clk`` or ``e5_clk``
+   1     Core capture register
+   2     Distribution register in the center column
+   3     Tile input register
+   4     Broadcast register to the twelve channel-bands
+   5     Carrier wipe-off
+   6     Code wipe-off and tap selection
+   7     Accumulators and dump registers, last sample in
+   8     Prompt word register in ``tile_dump``
+   9     Tile ``pmt_`` output register
+   10    ``dump_merge`` register
+   11    East output register
+   ====  =======================================================
+
+A tile takes an E1 slot every third core cycle and an E5 slot every second
+one, without stalls. Each channel-band has its own oscillators and
+accumulators, and the E1 code words are fetched at least 64 slots before
+they are needed, so the code read is never on the sample path.
+
+5 Loop pipeline
+===============
+
+5.1 Jobs
+--------
+
+A job takes the dumps of one satellite for one integration count, updates
+its E1 carrier and code loops, then its E5a and E5b loops with the aid from
+that E1 update, runs the combiner, writes each state row once and writes one
+measurement record. Only one job of a satellite is in flight.
+
+``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands. A
+satellite is due when its E1 dump is pending and either its E5a and E5b
+dumps are pending too, or 8 cycles have passed since its E1 dump became
+pending. Due satellites are requested round robin, one request at a time.
+The E5 dumps of the answer join the job if their count equals the E1 count,
+and are discarded otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit
+is 0 is read and discarded. An answer without an E1 dump forms no job.
+
+If ``SAT_ENABLE`` of a satellite is cleared while a job of that satellite is
+in flight, the job writes no update, no state and no record. ``SAT_BUSY``
+shows the jobs in flight. Software waits for the satellite's busy bit to
+clear before it writes the satellite's new state.
+
+5.2 Discriminators
+------------------
+
+The secondary chip of the dump's secondary index is read from the satellite
+bank. A chip value of 1 negates every tap of the dump.
+
+The phase discriminator is a vectoring CORDIC on the prompt (I, Q), after
+the secondary wipe-off. If I is negative the vector is negated and the angle
+starts at one half cycle. Fourteen iterations i = 0 to 13 follow: if y is
+at least 0, x += y >> i, y -= x >> i and z += a_i, else x -= y >> i,
+y += x >> i and z -= a_i, where >> is an arithmetic shift of the values
+before the iteration and a_i = round(2^16 atan(2^-i) / 2 pi):
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The phase
+phi is z as a 16-bit signed angle in units of 2^-16 cycle. The vector is
+held in 24-bit signed registers.
+
+The code discriminator rotates the vector (E - L) with the same decisions,
+giving its component d along the prompt, and forms delta = d / x, the ratio
+of that component to the rotated prompt magnitude, as a 16-bit signed
+fraction (2^-15 units) clamped to +-32,767. delta is 0 when x is 0.
+
+The frequency discriminator is the phase change dphi = phi - phi_prev,
+wrapped to 16 bits, where phi_prev is the previous job's phase of the band.
+It is 0 when no previous phase is stored.
+
+5.3 Loop filters
+----------------
+
+Let P = phi x 2^16 and DP = dphi x 2^16, both as 32-bit signed values, and
+let a >>> k be an arithmetic right shift, with k = 31 meaning 0. All sums
+wrap at 32 bits unless stated.
+
+.. table:: Loop filter equations
+
+   =========================  =============================================================
+   Quantity                   Equation
+   =========================  =============================================================
+   E1 integrator              F1 = F1 + (P >>> KI1) + (DP >>> KF)
+   E1 carrier word            F1 + (P >>> KP1)
+   E5a aid                    A_a = (F1 x 8,352,294) >>> 24, using the new F1
+   E5b aid                    A_b = (F1 x 8,570,180) >>> 24
+   E5 integrator              F5 = F5 + (P >>> KI5)
+   E5 carrier word            A + F5 + (P >>> KP5)
+   Code integrator            G = G + ((delta x 2^16) >>> KC)
+   E1 code aid                (F1 x 10,894) >>> 24
+   E5 code aid                (F1 x 72,629) >>> 24
+   Code word                  B + code aid + G + steering
+   =========================  =============================================================
+
+The aid constants are 2^24 x 115/231, 118/231, 1/1,540 and 1/231: the
+carrier ratios 115/154 and 118/154 and the code ratios, scaled by the two
+sample rates. B is the nominal code word that software writes into the code
+bank. The steering term is 0 until the wide lane is fixed (section 5.5).
+
+A band is locked when its lock count reaches the LOCK count field. The count
+adds 1, up to 255, for each job in which the absolute phase is below the
+LOCK threshold, and halves otherwise.
+
+5.4 Loop state
+--------------
+
+Each bank is a 256x64 SRAM with its own address. The row address of a
+satellite s is 16 s + r.
+
+.. table:: State rows
+
+   ====  ==========  ===================================================================
+   Bank  Rows r      Content
+   ====  ==========  ===================================================================
+   0     0, 1, 2     Carrier of E1, E5a, E5b: [31:0] F, [47:32] phi_prev,
+                     [55:48] lock count, [56] phi_prev stored
+   1     0, 1, 2     Code of E1, E5a, E5b: [31:0] B, [63:32] G
+   2     0           E1-C secondary code, chips 0 to 24 in bits 0 to 24
+   2     2, 3        E5a-Q secondary code, chips 0 to 63 in row 2, 64 to 99 in row 3
+   2     4, 5        E5b-Q secondary code, likewise
+   3     0, 1, 2     Extra-wide lane, wide lane, narrow lane: [39:0] average A
+                     (24.16, two's complement), [47:40] count, [48] fixed,
+                     [49] started; row 1 also [63:48] steering error
+   ====  ==========  ===================================================================
+
+.. table:: Bank accesses per job with three bands
+
+   ====  =====  ======  =====  ========================
+   Bank  Reads  Writes  Total  Share of 16 jobs in 192
+   ====  =====  ======  =====  ========================
+   0     3      3       6      50%
+   1     3      3       6      50%
+   2     3      0       3      25%
+   3     3      3       6      50%
+   ====  =====  ======  =====  ========================
+
+The busiest bank is busy 96 of the 192 cycles of a test integration with
+all 16 jobs ready at once, below the 75% bound. A job that finds its
+satellite's previous job still in flight is counted in ``JOB_OVERRUNS`` and
+waits.
+
+5.5 Cascaded fixing
+-------------------
+
+Carrier phases Phi_E1, Phi_E5a, Phi_E5b are the dumps' cycles and fractions
+as 24.16 values. The code range rho, in E5 chips, is (T / 6 - p) modulo
+10,230, where T is the E5a dump's slot index and p its code phase. Under
+the phase convention of this design, Phi_b = N_b - k_b rho with
+k = 154, 115 and 118, so the floats below are integers when the phases
+are exact. All values are 24.16 and wrap at 2^24 cycles.
+
+.. table:: Combiner floats
+
+   ================  =================================================================
+   Step              Float
+   ================  =================================================================
+   Extra-wide lane   F_EWL = Phi_E5b - Phi_E5a + 3 rho
+   Wide lane         F_WL = Phi_E1 - Phi_E5a + 13 (N_EWL - Phi_E5b + Phi_E5a)
+   Narrow lane       F_E1 = Phi_E1 + R (N_WL - Phi_E1 + Phi_E5a)
+   ================  =================================================================
+
+R(X) is (X x 1,059,975,903) >>> 28, the product with 154/39 in 2^-28
+units. Each step runs only when every earlier step is fixed, all three bands
+are in the job and locked, and ``CTRL.FIX_EN`` is 1. At its first run the
+average A takes the float. Later, A += (F - A) >>> M, the difference taken
+modulo 2^24 as a signed value, and the count adds 1 up to 255. The step is
+fixed when its count reaches L and the fraction of A is within the FIX
+threshold of an integer. N = round(A) is then kept, and A no longer changes.
+If a band of the job is not locked, all three steps are cleared.
+
+Once the wide lane is fixed, the steering error
+E = 39 rho - (N_WL - Phi_E1 + Phi_E5a), in wide-lane cycles, is kept in the
+state, clamped to +-0.5, and every later job adds (E x 2^16) >>> KS to the
+E5 code words and (E x 2^16) >>> (KS + 3) to the E1 code word.
+
+6 Clocks, resets and modes
+==========================
+
+.. table:: Clocks
+
+   ============  ===========  ========================================  ======================
+   Clock         Period (ns)  Relation                                  Used by
+   ============  ===========  ========================================  ======================
+   ``core_clk``  8.145        Reference                                 Tiles, loops, queue write
+   ``e5_clk``    16.290       Core/2, rising edges aligned at the ports E5 port registers
+   ``e1_clk``    24.435       Core/3, rising edges aligned at the ports E1 port registers
+   ``apb_pclk``  20.000       Asynchronous                              APB slave, queue read
+   ``scan_clk``  40.000       Shift only                                Every flop in ``shift``
+   ============  ===========  ========================================  ======================
+
+Each domain has its own asynchronous reset, released through a two-flop
+synchronizer in that domain, and in each tile for ``core_rst_n``. Every
+reset must be held for at least 200 ns, which covers 24 core cycles and
+four APB cycles.
+
+.. table:: Resets
+
+   ===============  ===============================================================================
+   Reset            Effect alone
+   ===============  ===============================================================================
+   ``core_rst_n``   Clears the tiles, loop pipeline, register file, queue write side and the core
+                    halves of the bridge and sample capture. Memories keep their contents. The
+                    APB side sees the core in reset, completes core transfers with PSLVERR and
+                    empties the queue.
+   ``e1_rst_n``     Clears the E1 port registers and toggle. The core side clears its E1 capture
+                    and slot count. No E1 slot reaches the tiles during the reset.
+   ``e5_rst_n``     As ``e1_rst_n`` for E5a, E5b and the E5 slot index.
+   ``apb_presetn``  Clears the APB slave, the queue read side and the APB half of the bridge. The
+                    core half of the bridge and the queue write side are cleared too, through
+                    synchronizers in the core domain, by a synchronous clear.
+   ===============  ===============================================================================
+
+A reset of one domain reaches the structures that the domain shares with
+another through a synchronizer in that other domain and acts there as a
+synchronous clear. The other domain's flops are never cleared
+asynchronously by a foreign reset.
+
+In the mode ``shift``, ``test_mode`` and ``scan_en`` are 1. The four root
+clock muxes select ``scan_clk``, every synchronized reset is held inactive,
+and the SRAM enables are held low. There is no capture mode.
+
+7 Floorplan
+===========
+
+The die is a rectangle of about 2:1 with its long axis west to east. The
+four tiles sit in its corners, mirrored so that each tile's interface edge
+faces a center column that holds the top's logic and its six SRAMs. Samples
+flow from the west pins through the center column into the tiles, and
+prompt words flow back through the center to the east pins. The channels
+between the two tiles of a side are 40 um wide. The tile outline is sized
+from the synthesized area at 52% utilization. Signals route on Metal2 to
+Metal5.
+
+8 Verification figures
+======================
+
+The testbench prints ``FIGURE dump_latency_cycles``,
+``FIGURE dump_latency_spread_cycles``, ``FIGURE e1_cycles_per_sample``,
+``FIGURE e5_cycles_per_sample``, ``FIGURE fix_cycles`` (from the write of
+``SAT_ENABLE`` that starts tracking to the 16th narrow-lane fix) and
+``FIGURE fixed_satellites`` (narrow-lane fixes whose three integers equal
+the known integers of the synthetic signals).

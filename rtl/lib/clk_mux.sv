@@ -1,0 +1,13 @@
+// ===========================================================================
+// clk_mux.sv: root clock mux, scan clock in test mode
+// ===========================================================================
+module clk_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? clk_scan : clk_func;
+
+endmodule

@@ -1,0 +1,25 @@
+# Channel tile: limits from the Braunite-TRK specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                    # twice the planned 16,000 cells of one tile
+
+[limits]
+ir_drop_pct = 1.5                # the tile's share of the 3% static drop per rail
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Functional mode: the tile's one clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.145
+uncertainty_ns = [0.05, 0.245]
+
+# Scan shift: the core clock port carries scan_clk
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
