@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. design_review.rst: review findings and their coverage
+.. ===========================================================================
+
+=============================
+Braunite-TRK design review
+=============================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before design
+work began. Each finding below gives the failing case, its severity, the fix
+taken into the specification, and the testbench run or flow step that covers
+it. The runs are described in the verification plan. A coverage entry marked
+"open" has no passing run yet.
+
+.. table:: Findings of the first review
+
+   ===  ========  ===========================================  ==========================================  ============================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ============================
+   R1   Serious   With valid held at 1 the core side cannot    A toggle per sample domain crosses with     Run ``latency``
+                  tell which cycle holds a new sample, so the  the samples; a change of the captured
+                  dump offset moves with the reset phase.      toggle marks the slot.
+   R2   Serious   Four banks at one address need 224           Satellite jobs, one address per bank,       Run ``burst``
+                  accesses per test integration against 192.   access table with the busiest bank at 50%.
+   R3   Serious   Prompt words had no backpressure; 36 words   ``pmt_ready``; a waiting word stays in its  Run ``burst``
+                  of a 48-dump burst were lost.                dump register and carries its wait count.
+   R4   Minor     Counting from the front end's launch edge    The reference edge is the capture at the    Run ``latency``
+                  gives 14 and 13 cycles, not 11.              west port register.
+   R5   Minor     A satellite whose E5 dumps come first is     Jobs update E1 first within one count.      Run ``e5_first``
+                  aided one integration late.
+   R6   Minor     A Costas loop can lock half a cycle off and  Pilot tracking with secondary wipe-off and  Run ``fixing``
+                  fix wrong integers.                          a four-quadrant discriminator.
+   R7   Minor     Queue reads with a wait state overflow the   Head prefetch for zero-wait reads, posted   Runs ``fixing``, ``workload``
+                  queue; code loading takes 30,000 cycles.     writes, broadcast code load.
+   R8   Serious   A 0 shifted into a reset synchronizer        Synchronized resets held inactive while     Scan shift simulation (open)
+                  clears its domain in shift.                  ``test_mode`` is 1.
+   R9   Serious   A one-sided reset of the bridge makes a      Both halves cleared by either reset, each   Run ``resets``
+                  phantom or replayed write.                   through its own synchronizer; PSLVERR
+                                                               while the core is in reset.
+   R10  Minor     A full-scale tone over 1 ms wraps a 20-bit   Saturating accumulators.                    Run ``fullscale``
+                  accumulator.
+   R11  Minor     A core reset between the two reads of a      Atomic record read into an APB-side         Run ``resets``
+                  record joins two records.                    holding register.
+   R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis (open)
+                  cell area, so 52% fails.
+   R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     Clock tree step (open)
+                  for their own clocks.                        net, branches padded to the core arrival.
+   R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   Clock tree step (open)
+                  at the top.
+   R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        First synthesis (open)
+                  bound.
+   R16  Minor     The top grid had no Metal5 to reach the      Metal5 straps over the top's SRAMs.         Floorplan check in CI
+                  SRAMs' Metal4 supply pins.
+   ===  ========  ===========================================  ==========================================  ============================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below.
+
+.. table:: Findings of the second review
+
+   ===  ========  ===========================================  ==========================================  ============================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ============================
+   S1   Serious   Integrations of a fixed sample count drift   In 1 ms mode an integration ends on the     Run ``fullscale`` (epoch end);
+                  against the code epoch, so secondary chips   code epoch and the secondary chip index     epoch drift run (open)
+                  are removed across sign changes after        advances with the code period.
+                  minutes.
+   S2   Serious   The tile chose the dump order and the        ``dmp_ready`` with ``dmp_sel`` requests     Runs ``burst``, ``e5_first``
+                  scheduler could not store all dumps, so the  one satellite; ``dmp_pending`` shows
+                  dump port could deadlock.                    which dumps are ready.
+   S3   Serious   A foreign reset cleared flops that feed      A foreign reset acts through a              Run ``resets``
+                  running logic in the other domain.           synchronizer as a synchronous clear.
+   S4   Serious   Bands restarted separately never match       E5 channel-bands take the count of the      Run ``e5_first``
+                  counts again.                                nearest E1 integration; mismatched E5
+                                                               dumps are discarded and E1 runs alone.
+   S5   Serious   A job in flight overwrites the settings of   Clearing ``SAT_ENABLE`` cancels the job's   Run ``conflicts``
+                  a newly assigned satellite.                  writes; ``SAT_BUSY``; updates to disabled
+                                                               channel-bands are dropped.
+   ===  ========  ===========================================  ==========================================  ============================
+
+3 Findings during design
+========================
+
+The cases below were found while the specification was written.
+
+.. table:: Findings during design
+
+   ===  ========  ===========================================  ==========================================  ============================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ============================
+   D1   Serious   A slot index started by the resets has an    The slot counts start at the first valid    Run ``fixing``
+                  unknown origin against the front end's       sample after the resets.
+                  oscillators. A receiver time off by a
+                  non-multiple of six E5 slots leaves every
+                  float a fraction off an integer.
+   D2   Serious   Sixteen satellites with distinct codes in    The test signals use one code and phase     Run ``fixing``
+                  one stream leave each satellite with a       for every satellite and separate them by
+                  signal-to-interference ratio near 1 in a     carrier offsets on the window's frequency
+                  1.56 us test integration, so no loop locks   grid; the offset phase is kept out of the
+                  and nothing is fixed in 50,000 cycles.       measured carrier phase.
+   D3   Minor     An enable that takes effect at an unknown    Armed channel-bands load their initial      Run ``datapath``
+                  slot makes the initial phases inexact.       values at the origin of the slot count or
+                                                               at an integration boundary.
+   ===  ========  ===========================================  ==========================================  ============================

@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# gen_cases.py: synthetic test cases from the reference model
+# ===========================================================================
+"""Writes tests/cases/<case>/ for the cases datapath, fixing and fullscale.
+
+Each case folder holds these files, one hex word per line:
+
+apb.hex      APB writes in order, 12 digits: [47:32] byte address, [31:0]
+             data. The line FFFF00000000 marks the start of the sample streams.
+e1.hex       E1 slots from the stream start, 3 digits: [8] valid, [7:4] I,
+e5a.hex      [3:0] Q. Slot 0 of the three streams starts at one instant.
+e5b.hex
+prompts.hex  Expected prompt words, 16 digits: [63:56] dump tag, [55:36]
+             prompt I, [35:16] prompt Q, [15:0] integration count (datapath
+             and fullscale).
+expect.hex   Known integers per satellite, 18 digits: [71:48] N_EWL,
+             [47:24] N_WL, [23:0] N_E1 (fixing).
+params.hex   Core cycles to run after the stream start, 8 digits.
+"""
+
+import argparse
+import math
+import os
+import sys
+from types import SimpleNamespace
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import trk_model as tm
+from trk_model import E1, E5A, E5B, BANDS
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+MARKER = (0xFFFF, 0)
+SAT_ENABLE = 0x0008
+SPEED_OF_LIGHT = 299792458.0
+E5_CHIP_RATE = 10.23e6
+E5_SLOT_RATE = 61.38e6
+NOMINAL_CODE = {E1: round(2 ** 32 / 40), E5A: round(2 ** 32 / 6), E5B: round(2 ** 32 / 6)}
+
+
+# ---------------------------------------------------------------------------
+# Addresses
+# ---------------------------------------------------------------------------
+
+def band_register(tile, index, register):
+    return 0x4000 + 0x2000 * tile + 0x1000 + (index << 6) + (register << 2)
+
+
+def code_address(window, row, half):
+    return window + (row << 3) + (half << 2)
+
+
+def state_address(bank, row, half):
+    return 0x2000 + (bank << 11) + (row << 3) + (half << 2)
+
+
+def state_writes(rows):
+    writes = []
+    for bank, row, value in rows:
+        writes.append((state_address(bank, row, 0), value & tm.MASK32))
+        writes.append((state_address(bank, row, 1), (value >> 32) & tm.MASK32))
+    return writes
+
+
+def memory_writes(window, rows, first_row=0):
+    writes = []
+    for offset, value in enumerate(rows):
+        writes.append((code_address(window, first_row + offset, 0), value & tm.MASK32))
+        writes.append((code_address(window, first_row + offset, 1), value >> 32))
+    return writes
+
+
+# ---------------------------------------------------------------------------
+# File output
+# ---------------------------------------------------------------------------
+
+def write_lines(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_case(name, writes, streams, cycles, prompts=None, expect=None):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(folder, "apb.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in writes])
+    write_lines(folder, "e1.hex", streams[E1].hex_lines())
+    write_lines(folder, "e5a.hex", streams[E5A].hex_lines())
+    write_lines(folder, "e5b.hex", streams[E5B].hex_lines())
+    write_lines(folder, "params.hex", ["%08X" % cycles])
+    if prompts is not None:
+        write_lines(folder, "prompts.hex", ["%016X" % word for word in prompts])
+    if expect is not None:
+        write_lines(folder, "expect.hex", ["%06X%06X%06X" % tuple(n & 0xFFFFFF for n in row) for row in expect])
+
+
+def quantize(values):
+    return np.clip(np.rint(values), -8, 7).astype(np.int64)
+
+
+# ---------------------------------------------------------------------------
+# Fixing case
+# ---------------------------------------------------------------------------
+
+# The code loop is kept weak because early and late taps are not orthogonal
+# between the satellites of this scenario, and carrier aiding holds the code
+FIXING_REGISTERS = dict(
+    kp1=8, ki1=13, kf=12,
+    kp5=8, ki5=15,
+    kc=24, ks=14,
+    lock_threshold=6554, lock_count=8,
+    fix_shift=5, fix_count=40, fix_threshold=16384,
+    fix_enable=True,
+)
+
+FIXING_WINDOWS = 271
+FIX_BUDGET = 40000
+WRAP_WINDOW = 60
+E1_AMPLITUDE = 0.7
+E5_AMPLITUDE = 0.9
+
+# E1-B times E1-C changes sign inside a 1.6-chip window, so each satellite's
+# data leaks into the others' pilot prompts. The data is sent at a quarter of
+# the pilot amplitude to keep that leak small.
+DATA_RATIO = 0.25
+
+
+def fixing_scenario(seed=20251):
+    rng = np.random.default_rng(seed)
+    e1_data = rng.integers(0, 2, 4092)
+    e1_pilot = rng.integers(0, 2, 4092)
+    starts = {E5A: (0x3FFF, int(rng.integers(1, 0x4000))), E5B: (0x3FFF, int(rng.integers(1, 0x4000)))}
+
+    # Every code wraps between windows WRAP_WINDOW - 1 and WRAP_WINDOW
+    rho0 = 16 * WRAP_WINDOW - 1 / 12
+
+    # Every satellite carries the same codes at the same code phase and is set
+    # apart by a multiple of 639.375 kHz, so the 16 are orthogonal over every
+    # test window
+    satellites = []
+    for number in range(16):
+        sat = SimpleNamespace()
+        sat.number = number
+        sat.multiple = number - 8
+        speed = rng.uniform(150.0, 800.0) * rng.choice((-1.0, 1.0))
+        sat.speed = speed
+        sat.rate = speed / SPEED_OF_LIGHT * E5_CHIP_RATE / E5_SLOT_RATE
+        sat.rho0 = rho0
+        sat.integers = {band: int(rng.integers(-2000000, 2000000)) for band in BANDS}
+        sat.secondary = {E1: [int(b) for b in rng.integers(0, 2, 25)],
+                         E5A: [int(b) for b in rng.integers(0, 2, 100)],
+                         E5B: [int(b) for b in rng.integers(0, 2, 100)]}
+        sat.sec_start = {E1: int(rng.integers(0, 24)), E5A: int(rng.integers(0, 99)),
+                         E5B: int(rng.integers(0, 99))}
+        # Initial carrier errors: some E1 carriers between 90 and 180 degrees off
+        sat.carrier_error = {}
+        if number % 3 == 0:
+            sat.carrier_error[E1] = rng.uniform(0.27, 0.45) * rng.choice((-1.0, 1.0))
+        else:
+            sat.carrier_error[E1] = rng.uniform(-0.15, 0.15)
+        for band in (E5A, E5B):
+            sat.carrier_error[band] = rng.uniform(-0.12, 0.12)
+        sat.offset = {E1: (sat.multiple << 26) & tm.MASK32,
+                      E5A: round(sat.multiple * 2 ** 32 / 96) & tm.MASK32,
+                      E5B: round(sat.multiple * 2 ** 32 / 96) & tm.MASK32}
+        satellites.append(sat)
+    return dict(e1_data=e1_data, e1_pilot=e1_pilot, starts=starts, satellites=satellites)
+
+
+def carrier_rate(sat, band):
+    """Carrier phase change per slot of the band, in cycles."""
+    per_e5_slot = -tm.CARRIER_RATIO[band] * sat.rate
+    return per_e5_slot * 1.5 if band == E1 else per_e5_slot
+
+
+def code_rate(sat, band):
+    return (1 / 40 - 0.15 * sat.rate) if band == E1 else (1 / 6 - sat.rate)
+
+
+def initial_code(sat, band):
+    if band == E1:
+        return (4092 - sat.rho0 / 10) % 4092
+    return (10230 - sat.rho0) % 10230
+
+
+def initial_carrier(sat, band):
+    """True carrier phase at slot 0, split into an integer and a fraction."""
+    ratio = tm.CARRIER_RATIO[band]
+    whole = sat.integers[band] - ratio * math.floor(sat.rho0)
+    part = -ratio * (sat.rho0 - math.floor(sat.rho0))
+    return whole + math.floor(part), part - math.floor(part)
+
+
+def split_fraction(value):
+    whole = math.floor(value)
+    fraction = round((value - whole) * 2 ** 32)
+    if fraction == 2 ** 32:
+        whole, fraction = whole + 1, 0
+    return whole, fraction
+
+
+def fixing_signal(scenario, band, slots):
+    slot = np.arange(slots, dtype=np.int64)
+    total = np.zeros(slots, dtype=complex)
+    for sat in scenario["satellites"]:
+        length = tm.CODE_CHIPS[band]
+        code = initial_code(sat, band) + code_rate(sat, band) * slot
+        wraps = np.floor(code / length).astype(np.int64)
+        chip = np.floor(code - wraps * length).astype(np.int64)
+        secondary = np.array(sat.secondary[band])[(sat.sec_start[band] + wraps) % tm.SEC_CHIPS[band]]
+        _, fraction = initial_carrier(sat, band)
+        carrier = fraction + carrier_rate(sat, band) * slot
+        omega = ((sat.offset[band] * slot) & tm.MASK32) / 2 ** 32
+        rotation = np.exp(2j * np.pi * (carrier + omega))
+        if band == E1:
+            subcarrier = 1 - 2 * (np.floor(2 * (code - np.floor(code))).astype(np.int64))
+            pilot = (1 - 2 * scenario["e1_pilot"][chip]) * (1 - 2 * secondary)
+            data = 1 - 2 * scenario["e1_data"][chip]
+            total += E1_AMPLITUDE * (pilot + DATA_RATIO * data) * subcarrier * rotation
+        else:
+            codes = scenario["codes"][band]
+            pilot = (1 - 2 * codes[chip]) * (1 - 2 * secondary)
+            total += E5_AMPLITUDE * pilot * rotation
+    i_values = quantize(total.real)
+    q_values = quantize(total.imag)
+    clipped = np.mean((np.abs(total.real) > 7.5) | (np.abs(total.imag) > 7.5))
+    return tm.Stream(i_values, q_values, np.ones(slots, dtype=np.int64)), clipped
+
+
+def fixing_configs(scenario):
+    configs = []
+    for sat in scenario["satellites"]:
+        tile, slot = divmod(sat.number, 4)
+        for band in BANDS:
+            cycles, phase = split_fraction(sum(initial_carrier(sat, band)) + sat.carrier_error[band])
+            chip, code_phase = split_fraction(initial_code(sat, band))
+            registers = dict(
+                carr_freq=round(carrier_rate(sat, band) * 2 ** 32),
+                carr_offset=sat.offset[band],
+                carr_phase=phase,
+                carr_cycles=cycles & 0xFFFFFF,
+                code_freq=round(code_rate(sat, band) * 2 ** 32),
+                code_phase=code_phase,
+                code_chip=chip,
+                sec_init=sat.sec_start[band],
+            )
+            if band == E1:
+                registers["count_init"] = 0
+            else:
+                start = scenario["starts"][band]
+                registers["lfsr_start"] = start
+                registers["lfsr_init"] = tm.lfsr_after(band, start, chip)
+            configs.append(tm.BandConfig(tile, slot, band, **registers))
+    return configs
+
+
+def fixing_states(scenario, configs):
+    states = []
+    for sat in scenario["satellites"]:
+        words = {c.band: tm.wrap(c.carr_freq, 32) for c in configs if c.satellite == sat.number}
+        carrier = [words[E1]]
+        for band, aid in ((E5A, tm.AID_E5A), (E5B, tm.AID_E5B)):
+            carrier.append(tm.wrap(words[band] - ((words[E1] * aid) >> 24), 32))
+        code = [NOMINAL_CODE[band] for band in BANDS]
+        states.append(tm.SatelliteState(carrier, code, sat.secondary))
+    return states
+
+
+def expected_integers(scenario):
+    rows = []
+    for sat in scenario["satellites"]:
+        n_e1, n_a, n_b = (sat.integers[band] for band in BANDS)
+        rows.append((tm.wrap(n_b - n_a, 24), tm.wrap(n_e1 - n_a, 24), tm.wrap(n_e1, 24)))
+    return rows
+
+
+def build_fixing(seed=20251):
+    scenario = fixing_scenario(seed)
+    scenario["codes"] = {band: tm.e5_code(band, scenario["starts"][band]) for band in (E5A, E5B)}
+    streams = {}
+    clipping = {}
+    streams[E1], clipping[E1] = fixing_signal(scenario, E1, 64 * FIXING_WINDOWS)
+    for band in (E5A, E5B):
+        streams[band], clipping[band] = fixing_signal(scenario, band, 96 * FIXING_WINDOWS)
+    rows = tm.code_rows(scenario["e1_data"], scenario["e1_pilot"])
+    memories = [rows * 4] * 4
+    configs = fixing_configs(scenario)
+    return scenario, streams, clipping, memories, configs
+
+
+def analyse_fixing(history, expect, delay):
+    """Narrow-lane fixes per satellite as (core cycle, integers), the wrong ones and the last time."""
+    fixes = {}
+    for detail in history:
+        satellite = detail["satellite"]
+        if detail["kind"] == 3 and satellite not in fixes:
+            end = tm.WINDOW_CORE * detail["window"] + 3 * (tm.TEST_SLOTS[E1] - 1)
+            fixes[satellite] = (end + delay, detail["integers"])
+    wrong = [s for s, (_, integers) in fixes.items() if tuple(integers) != tuple(expect[s])]
+    last = max((time for time, _ in fixes.values()), default=None)
+    return fixes, wrong, last
+
+
+def run_fixing(built, delay=100, registers=None, windows=FIXING_WINDOWS):
+    scenario, streams, _, memories, configs = built
+    registers = tm.LoopRegisters(**(registers or FIXING_REGISTERS))
+    datapath = tm.Datapath(configs, memories, streams, test_mode=True)
+    states = fixing_states(scenario, configs)
+    return tm.run_closed_loop(datapath, states, registers, windows, delay=delay)
+
+
+def fixing_case(check_delays=(40, 160)):
+    built = build_fixing()
+    scenario, streams, clipping, memories, configs = built
+    expect = expected_integers(scenario)
+    for delay in (100,) + tuple(check_delays):
+        _, history = run_fixing(built, delay=delay)
+        fixes, wrong, last = analyse_fixing(history, expect, delay)
+        residuals = fix_residuals(history, expect)
+        print("fixing: delay %3d cycles, %2d of 16 fixed, %d wrong, 16th fix at cycle %s, "
+              "worst residual at fix %.4f / %.4f / %.4f"
+              % ((delay, len(fixes), len(wrong), last) + tuple(residuals)))
+        if len(fixes) != 16 or wrong or last is None or last > FIX_BUDGET:
+            raise SystemExit("fixing case does not converge in the model")
+    print("fixing: clipped samples E1 %.4f%%, E5a %.4f%%, E5b %.4f%%"
+          % tuple(100 * clipping[band] for band in BANDS))
+
+    loop = tm.LoopRegisters(**FIXING_REGISTERS)
+    writes = loop.writes(test_mode=True)
+    writes += memory_writes(0xC000, tm.code_rows(scenario["e1_data"], scenario["e1_pilot"]) * 4)
+    for config in configs:
+        for register, data in config.register_writes():
+            writes.append((band_register(config.tile, config.index, register), data))
+    states = fixing_states(scenario, configs)
+    for number, state in enumerate(states):
+        writes += state_writes(state.rows(number))
+    writes.append((SAT_ENABLE, 0xFFFF))
+    writes.append(MARKER)
+    write_case("fixing", writes, streams, tm.WINDOW_CORE * FIXING_WINDOWS, expect=expect)
+
+
+def fix_residuals(history, expect):
+    """Worst distance of each lane's average from its known integer when it fixed."""
+    worst = [0.0, 0.0, 0.0]
+    done = set()
+    for detail in history:
+        satellite = detail["satellite"]
+        for step in range(3):
+            integer = detail["integers"][step]
+            if integer is None or (satellite, step) in done:
+                continue
+            done.add((satellite, step))
+            worst[step] = max(worst[step], abs(detail["averages"][step] / 65536.0 - expect[satellite][step]))
+    return worst
+
+
+# ---------------------------------------------------------------------------
+# Datapath case
+# ---------------------------------------------------------------------------
+
+DATAPATH_WINDOWS = 16
+
+
+def build_datapath(seed=7011):
+    rng = np.random.default_rng(seed)
+    e1_slots = 64 * DATAPATH_WINDOWS
+    e5_slots = 96 * DATAPATH_WINDOWS
+
+    # Channel-bands: tile, slot, band, initial chip (None for random)
+    layout = [
+        (0, 0, E1, None), (0, 0, E5A, None), (0, 0, E5B, 10229),
+        (0, 1, E5B, None),
+        (0, 3, E1, 4091),
+        (2, 2, E1, None), (2, 2, E5A, 10228),
+        (2, 0, E5A, None),
+    ]
+    memories = [[0] * 512 for _ in range(4)]
+    writes = tm.LoopRegisters().writes(test_mode=True)
+    for tile in (0, 2):
+        for slot in range(4):
+            if any(t == tile and s == slot and b == E1 for t, s, b, _ in layout):
+                rows = tm.code_rows(rng.integers(0, 2, 4092), rng.integers(0, 2, 4092))
+                memories[tile][128 * slot:128 * slot + 128] = rows
+                writes += memory_writes(0x4000 + 0x2000 * tile, rows, 128 * slot)
+
+    configs = []
+    for tile, slot, band, chip in layout:
+        length = tm.CODE_CHIPS[band]
+        chip = int(rng.integers(0, length)) if chip is None else chip
+        registers = dict(
+            carr_freq=int(rng.integers(-2 ** 27, 2 ** 27)),
+            carr_offset=int(rng.integers(-2 ** 31, 2 ** 31)),
+            carr_phase=int(rng.integers(0, 2 ** 32)),
+            carr_cycles=int(rng.integers(0, 2 ** 24)),
+            code_freq=NOMINAL_CODE[band] + int(rng.integers(-2 ** 16, 2 ** 16)),
+            code_phase=int(rng.integers(0, 2 ** 32)),
+            code_chip=chip,
+            sec_init=int(rng.integers(0, tm.SEC_CHIPS[band])),
+        )
+        if band == E1:
+            registers["count_init"] = 0xFFFD if (tile, slot) == (0, 3) else int(rng.integers(0, 0x10000))
+        else:
+            start = (int(rng.integers(1, 0x4000)), int(rng.integers(1, 0x4000)))
+            registers["lfsr_start"] = start
+            registers["lfsr_init"] = tm.lfsr_after(band, start, chip)
+        configs.append(tm.BandConfig(tile, slot, band, **registers))
+
+    # Noise with one matched signal per band kind so that some prompts are large
+    streams = {}
+    for band, slots in ((E1, e1_slots), (E5A, e5_slots), (E5B, e5_slots)):
+        values = rng.normal(0.0, 2.0, (2, slots))
+        matched = configs[band]
+        values += 5.0 * matched_signal(matched, memories, slots)
+        valid = (rng.random(slots) > 0.04).astype(np.int64)
+        valid[0] = 1
+        streams[band] = tm.Stream(quantize(values[0]), quantize(values[1]), valid)
+
+    return configs, memories, streams, writes
+
+
+def datapath_case():
+    configs, memories, streams, writes = build_datapath()
+    datapath = tm.Datapath(configs, memories, streams, test_mode=True)
+    prompts = []
+    for _ in range(DATAPATH_WINDOWS):
+        prompts += [dump.prompt_word() for dump in datapath.run_window()]
+
+    for config in configs:
+        for register, data in config.register_writes():
+            writes.append((band_register(config.tile, config.index, register), data))
+    writes.append(MARKER)
+    cycles = tm.WINDOW_CORE * DATAPATH_WINDOWS + 100
+    write_case("datapath", writes, streams, cycles, prompts=prompts)
+    print("datapath: %d channel-bands, %d prompt words, largest |prompt| %d"
+          % (len(configs), len(prompts), max(max(abs(tm.wrap(w >> 36, 20)), abs(tm.wrap(w >> 16, 20)))
+                                             for w in prompts)))
+
+
+def matched_signal(config, memories, slots):
+    """Noise-free signal that the channel-band's own prompt tap matches exactly."""
+    slot = np.arange(slots, dtype=np.int64)
+    length = tm.CODE_CHIPS[config.band]
+    position = ((config.code_chip << 32) + config.code_phase + config.code_freq * slot) % (length << 32)
+    chip = position >> 32
+    if config.band == E1:
+        code = tm.memory_code(memories[config.tile], config.slot, 1)
+        replica = (1 - 2 * code[chip]) * (1 - 2 * ((position >> 31) & 1))
+    else:
+        code = tm.e5_code(config.band, config.lfsr_start)
+        replica = 1 - 2 * code[chip]
+    phase = (config.carr_phase + tm.wrap(config.carr_freq, 32) * slot
+             + tm.wrap(config.carr_offset, 32) * slot) & tm.MASK32
+    angle = 2 * np.pi * phase / 2 ** 32
+    return np.vstack((replica * np.cos(angle), replica * np.sin(angle)))
+
+
+# ---------------------------------------------------------------------------
+# Full-scale case
+# ---------------------------------------------------------------------------
+
+FULLSCALE_SLOTS = 61380 + 20
+
+
+def build_fullscale():
+    tile, slot = 1, 2
+    start = (0x3FFF, 0x1A5B)
+    config = tm.BandConfig(
+        tile, slot, E5A,
+        carr_freq=round(1500.0 / E5_SLOT_RATE * 2 ** 32),
+        carr_offset=round(3 * 2 ** 32 / 96),
+        carr_phase=0x2000_0000,
+        carr_cycles=0,
+        code_freq=NOMINAL_CODE[E5A],
+        code_phase=0,
+        code_chip=0,
+        lfsr_start=start,
+        lfsr_init=start,
+        sec_init=0,
+    )
+
+    # Hard-limited tone 45 degrees behind the oscillator, so I and Q both saturate
+    slots = np.arange(FULLSCALE_SLOTS, dtype=np.int64)
+    code = tm.e5_code(E5A, start)
+    chip = ((config.code_freq * slots) >> 32) % 10230
+    replica = 1 - 2 * code[chip]
+    phase = (config.carr_phase + (config.carr_freq + config.carr_offset) * slots - (1 << 29)) & tm.MASK32
+    angle = 2 * np.pi * phase / 2 ** 32
+    i_values = np.where(replica * np.cos(angle) >= 0, 7, -8)
+    q_values = np.where(replica * np.sin(angle) >= 0, 7, -8)
+    streams = {E1: tm.empty_stream(),
+               E5A: tm.Stream(i_values, q_values, np.ones(FULLSCALE_SLOTS, dtype=np.int64)),
+               E5B: tm.empty_stream()}
+    return config, streams
+
+
+def fullscale_case():
+    config, streams = build_fullscale()
+    tile = config.tile
+    datapath = tm.Datapath([config], [[0] * 512] * 4, streams, test_mode=False)
+    dumps = []
+    while datapath.window_index * 96 < FULLSCALE_SLOTS:
+        dumps += datapath.run_window()
+    if len(dumps) != 1 or dumps[0].last_slot != 61379:
+        raise SystemExit("full-scale case: expected one dump at slot 61379")
+    dump = dumps[0]
+
+    writes = tm.LoopRegisters().writes(test_mode=False)
+    for register, data in config.register_writes():
+        writes.append((band_register(tile, config.index, register), data))
+    writes.append(MARKER)
+    cycles = 2 * 61379 + 11 + 200
+    write_case("fullscale", writes, streams, cycles, prompts=[dump.prompt_word()])
+    print("fullscale: prompt I %d, Q %d, early I %d, late I %d, count %d, last slot %d"
+          % (dump.taps[tm.PROMPT_I], dump.taps[tm.PROMPT_Q], dump.taps[tm.EARLY_I],
+             dump.taps[tm.LATE_I], dump.count, dump.last_slot))
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=["datapath", "fixing", "fullscale"])
+    arguments = parser.parse_args()
+    for case in arguments.cases:
+        {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case}[case]()
+
+
+if __name__ == "__main__":
+    main()
