@@ -1,0 +1,24 @@
+// ===========================================================================
+// smp_port.sv: sample port register and slot toggle
+// ===========================================================================
+module smp_port #(
+  parameter int WIDTH = 9
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] sample_in,
+  output logic [WIDTH-1:0] sample_q,
+  output logic             toggle_q
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= '0;
+      toggle_q <= 1'b0;
+    end else begin
+      sample_q <= sample_in;
+      toggle_q <= ~toggle_q;
+    end
+  end
+
+endmodule
