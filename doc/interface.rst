@@ -225,7 +225,7 @@ Byte address bits 12:11 select the bank, bits 10:3 the row and bit 2 the
 half (0 for bits 31:0). Software writes the initial state of a satellite and
 its secondary codes here before setting its ``SAT_ENABLE`` bit. A window
 access waits for a cycle in which the loop pipeline does not use the bank.
-The row layout is given in the specification, section 6.4.
+The row layout is given in the specification, section 5.4.
 
 3.3 Tile window
 ---------------
@@ -250,31 +250,37 @@ map.
    0    ``CB_CTRL``          RW    [0] ENABLE
    1    ``CARR_FREQ``        RW    Carrier frequency word, signed, 2^-32 cycle per slot
    2    ``CARR_OFFSET``      RW    Carrier offset word, signed, 2^-32 cycle per slot
-   3    ``CARR_PHASE_INIT``  RW    Initial carrier phase fraction, 2^-32 cycle
-   4    ``CARR_CYCLES_INIT`` RW    [23:0] initial carrier cycle count
+   3    ``CARR_PHASE``       RW    Carrier phase fraction, 2^-32 cycle
+   4    ``CARR_CYCLES``      RW    [23:0] carrier cycle count
    5    ``CODE_FREQ``        RW    Code frequency word, unsigned, 2^-32 chip per slot
-   6    ``CODE_PHASE_INIT``  RW    Initial code phase fraction, 2^-32 chip
-   7    ``CODE_CHIP_INIT``   RW    [13:0] initial chip index
-   8    ``LFSR_INIT``        RW    E5 bands: [13:0] register 1, [29:16] register 2 at the initial chip
+   6    ``CODE_PHASE``       RW    Code phase fraction, 2^-32 chip
+   7    ``CODE_CHIP``        RW    [13:0] chip index
+   8    ``LFSR_STATE``       RW    E5 bands: [13:0] register 1, [29:16] register 2 at the current chip
    9    ``LFSR_START``       RW    E5 bands: [13:0] register 1, [29:16] register 2 at chip 0
-   10   ``COUNT_INIT``       RW    E1 bands: [15:0] count of the first integration
-   11   ``SEC_INIT``         RW    [6:0] secondary chip index at the initial chip
+   10   ``COUNT``            RW    E1 bands: [15:0] count of the next integration
+   11   ``SEC_INDEX``        RW    [6:0] secondary chip index of the current code period
    12   ``CB_STATUS``        RO    [0] integrating, [1] dump pending, [2] overrun since enable,
                                    [31:16] count of the integration in progress
    ===  ===================  ====  ==================================================================
 
+Registers 3, 4, 6 to 8, 10 and 11 hold the oscillator state itself. Software
+writes them while ENABLE is 0, and a write while ENABLE is 1 is ignored. A
+read returns the current state. ``LFSR_STATE`` must equal ``LFSR_START``
+advanced to ``CODE_CHIP``. On E1 channel-bands registers 8 and 9, and on E5
+channel-bands register 10, read 0 and ignore writes.
+
 ``CARR_FREQ`` and ``CODE_FREQ`` are also written by loop updates. When a
 register write and a loop update reach the same channel-band at the same
-edge, the register write takes effect and the update is dropped. A read
-returns the word in use.
+edge, the register write takes effect and the whole update is dropped. A
+read returns the word in use. Writes to ``CARR_FREQ``, ``CARR_OFFSET`` and
+``CODE_FREQ`` take effect at the next slot.
 
-Writing ENABLE from 0 to 1 arms the channel-band, which loads the initial
-values as the specification describes (section 3.4) and integrates from that
-slot on. Writing ENABLE to 0 stops the channel-band at once, and a pending
-dump stays readable. Writes to the other
-registers of an enabled channel-band take effect for the next load, except
-for ``CARR_FREQ``, ``CARR_OFFSET`` and ``CODE_FREQ``, which take effect at
-the next slot.
+Writing ENABLE from 0 to 1 arms the channel-band, which starts from its
+state registers as the specification describes (section 3.4). Writing
+ENABLE to 0 stops the channel-band at once, and a pending dump stays
+readable. A register access is acknowledged in the second cycle after it
+enters the tile. A code-memory access waits for a cycle in which the E1 code
+fetch leaves the SRAM free.
 
 4 Prompt words
 ==============

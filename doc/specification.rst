@@ -126,7 +126,8 @@ The E5 primary codes come from two 14-stage registers, r1 and r2, with
 stages 1 to 14 in bits 0 to 13. The chip is bit 13 of r1 XOR bit 13 of r2.
 To advance by one chip, each register shifts towards bit 13 and takes into
 bit 0 the XOR of the stages named below. At chip 0 the registers hold
-``LFSR_START``, and at the initial chip ``LFSR_INIT``.
+``LFSR_START``, and software writes the state of the current chip into
+``LFSR_STATE``.
 
 .. table:: Feedback stages
 
@@ -156,24 +157,29 @@ with the slot's carrier and code phase, secondary index, E5 slot index and
 count, and the accumulators restart from 0.
 
 Writing ENABLE from 0 to 1 arms a channel-band, and an E1 channel-band then
-fetches the code words of its initial chip. An armed channel-band loads its
-initial values at the origin of its band's slot count if it is armed then,
-and otherwise at the first slot after the first integration boundary that
-comes at least 16 slots after the arming. The initial values are its state
-at that slot, and the offset phase Omega starts at 0 there. Its first
-integration starts at that slot and is therefore whole. Software that needs
-exact initial phases configures and arms every channel-band before the front
-end starts its sample streams.
+fetches the code words around its chip index. The oscillator state
+registers are written while the channel-band is not enabled. An armed
+channel-band starts at the origin of its band's slot count if it is armed
+then, and otherwise at the first slot after the first integration boundary
+that comes at least 16 slots after the arming (in 1 ms mode, at the 17th
+slot after the arming). From that slot on it advances its oscillators from
+the state that software wrote, with the offset phase Omega cleared to 0, and
+its first integration starts there and is whole. An E1 channel-band needs
+about 25 cycles after arming to fetch its code words, so software arms
+channel-bands that must start at the origin well before the front end starts
+its sample streams, and reads a register back before it lets them start.
 
 3.5 Integration count
 ---------------------
 
-An E1 channel-band numbers its integrations from ``COUNT_INIT``, adding 1
+An E1 channel-band numbers its integrations from ``COUNT``, adding 1
 at each end. An E5 channel-band takes its count from the E1 channel-band of
 the same slot, at the integration end nearest in time: the count of the E1
 integration in progress if that integration is at least half done (32 slots
 in test mode, chip 512 of its quarter period in 1 ms mode), else that count
-minus 1. If the E1 channel-band is not enabled, the count is 0. A band that
+minus 1. If the E1 channel-band is not integrating, the count is 0. The E1
+integration is half done after 32 slots in test mode, or when the E1 chip
+index is at 512 or more within its quarter period in 1 ms mode. A band that
 is restarted therefore rejoins the counts of its satellite at once.
 
 3.6 Dumps and prompt words
@@ -183,7 +189,8 @@ A dump waits in the channel-band's dump registers until both its prompt word
 and its full dump have been taken. If an integration ends while the previous
 dump still waits, the new dump replaces it, the overrun is flagged in
 ``CB_STATUS`` and counted through ``dmp_overrun``, and the replaced dump is
-lost.
+lost. The phase snapshots of a dump enter the dump registers at edge 5 of
+the last slot, so the overrun decision is taken there.
 
 Each dump's wait count starts at 0 when the dump registers load. It adds 1
 in every cycle in which the prompt word waits beyond the uncontended path,
@@ -240,13 +247,35 @@ measurement record. Only one job of a satellite is in flight.
 ``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands. A
 satellite is due when its E1 dump is pending and either its E5a and E5b
 dumps are pending too, or 8 cycles have passed since its E1 dump became
-pending. Due satellites are requested round robin, one request at a time.
+pending. Due satellites are requested round robin, one request at a time, on a grid
+of 9 cycles. Every event of a job comes at a fixed age from its request, so
+bank accesses never collide and the state window keeps at least three of
+every nine cycles of each bank.
+
+.. table:: Job timeline
+
+   ====================================  ========================
+   Event                                 Age (cycles)
+   ====================================  ========================
+   Secondary rows read                   5, 7, 9
+   Items E1, E5a, E5b enter loop_disc    8, 11, 14
+   Phase ready                           item + 15
+   delta ready                           item + 32
+   Record written                        33
+   Updates E1, E5a, E5b                  42, 45, 48
+   ``SAT_BUSY`` clears                   50 (12 if no job forms)
+   ====================================  ========================
+
+With all 48 dumps pending at once the 16th record leaves 169 cycles and the
+48th update 184 cycles after the dumps became pending, inside the 192-cycle
+test integration.
 The E5 dumps of the answer join the job if their count equals the E1 count,
 and are discarded otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit
 is 0 is read and discarded. An answer without an E1 dump forms no job.
 
 If ``SAT_ENABLE`` of a satellite is cleared while a job of that satellite is
-in flight, the job writes no update, no state and no record. ``SAT_BUSY``
+in flight, the job writes no further update, state or record from the next
+cycle on. ``SAT_BUSY``
 shows the jobs in flight. Software waits for the satellite's busy bit to
 clear before it writes the satellite's new state.
 
@@ -269,11 +298,14 @@ held in 24-bit signed registers.
 The code discriminator rotates the vector (E - L) with the same decisions,
 giving its component d along the prompt, and forms delta = d / x, the ratio
 of that component to the rotated prompt magnitude, as a 16-bit signed
-fraction (2^-15 units) clamped to +-32,767. delta is 0 when x is 0.
+fraction (2^-15 units), truncated toward zero and clamped to +-32,767.
+delta is 0 when x is 0. The half-cycle pre-rotation negates (E - L) too. The
+secondary chip of index i is bit i mod 64 of its row.
 
 The frequency discriminator is the phase change dphi = phi - phi_prev,
 wrapped to 16 bits, where phi_prev is the previous job's phase of the band.
-It is 0 when no previous phase is stored.
+It is 0 when no previous phase is stored, and only the E1 loop uses it.
+Every aid and code aid of a job uses the F1 of that job's E1 update.
 
 5.3 Loop filters
 ----------------
@@ -304,6 +336,10 @@ carrier ratios 115/154 and 118/154 and the code ratios, scaled by the two
 sample rates. B is the nominal code word that software writes into the code
 bank. The steering term is 0 until the wide lane is fixed (section 5.5).
 
+The code loop is a carrier-aided frequency loop: its only state is the
+integrator G, so it is stable only at a weak gain (KC of 20 or more), and the
+steering term supplies the proportional action once the wide lane is fixed.
+
 A band is locked when its lock count reaches the LOCK count field. The count
 adds 1, up to 255, for each job in which the absolute phase is below the
 LOCK threshold, and halves otherwise.
@@ -327,7 +363,8 @@ satellite s is 16 s + r.
    2     4, 5        E5b-Q secondary code, likewise
    3     0, 1, 2     Extra-wide lane, wide lane, narrow lane: [39:0] average A
                      (24.16, two's complement), [47:40] count, [48] fixed,
-                     [49] started; row 1 also [63:48] steering error
+                     [49] started; row 1 also [63:50] steering error E
+                     (2^-13 wide-lane cycle)
    ====  ==========  ===================================================================
 
 .. table:: Bank accesses per job with three bands
@@ -367,18 +404,26 @@ are exact. All values are 24.16 and wrap at 2^24 cycles.
    ================  =================================================================
 
 R(X) is (X x 1,059,975,903) >>> 28, the product with 154/39 in 2^-28
-units. Each step runs only when every earlier step is fixed, all three bands
-are in the job and locked, and ``CTRL.FIX_EN`` is 1. At its first run the
-average A takes the float. Later, A += (F - A) >>> M, the difference taken
-modulo 2^24 as a signed value, and the count adds 1 up to 255. The step is
-fixed when its count reaches L and the fraction of A is within the FIX
-threshold of an integer. N = round(A) is then kept, and A no longer changes.
-If a band of the job is not locked, all three steps are cleared.
+units. Because that constant is rounded, F_E1 lies a few 2^-16 cycle off
+an integer even for exact phases, and the FIX threshold allows for it. T/6
+is floor(T x 2^15 / 3) in 2^-16 chip, and p is the chip index plus the
+fraction. Each step runs only when every earlier step was fixed before the
+job, all three bands are in the job and locked, and ``CTRL.FIX_EN`` is 1, so
+each step starts one job after the one before it is fixed. At its first run
+the average A takes the float and the count is 1. Later,
+A += (F - A) >>> M, the difference taken modulo 2^24 as a signed value, and
+the count adds 1 up to 255. The step is fixed when its count is at least L
+and the distance of A from the nearest integer is at most the FIX threshold.
+N = floor(A + 0.5) is then kept, and A no longer changes. If a band of the
+satellite is not locked after the job (a band outside the job by its stored
+count), all three steps and E are cleared, whatever ``CTRL.FIX_EN`` is.
 
 Once the wide lane is fixed, the steering error
 E = 39 rho - (N_WL - Phi_E1 + Phi_E5a), in wide-lane cycles, is kept in the
-state, clamped to +-0.5, and every later job adds (E x 2^16) >>> KS to the
-E5 code words and (E x 2^16) >>> (KS + 3) to the E1 code word.
+ambiguity bank, clamped to +-0.5. Every later job adds (E x 2^16) >>> KS to
+the E5 code words and (E x 2^16) >>> (KS + 3) to the E1 code word, both
+computed from E in 2^-13 units, with KS = 31 turning both terms off. A job
+uses the E that the previous job stored.
 
 6 Clocks, resets and modes
 ==========================
@@ -421,6 +466,13 @@ A reset of one domain reaches the structures that the domain shares with
 another through a synchronizer in that other domain and acts there as a
 synchronous clear. The other domain's flops are never cleared
 asynchronously by a foreign reset.
+
+The APB side learns of a core reset and of its release through a
+synchronizer, so transfers to the core domain still end with PSLVERR for a
+few APB cycles after the release. Posted writes that have not reached the
+core domain when its reset is asserted are lost, as the reset clears their
+targets anyway. The bridge carries one access at a time. At most four
+writes are posted, and a transfer waits while the queue is full.
 
 In the mode ``shift``, ``test_mode`` and ``scan_en`` are 1. The four root
 clock muxes select ``scan_clk``, every synchronized reset is held inactive,

@@ -15,7 +15,6 @@ module chan_band #(
   input  logic         next_mode,
 
   // Slot at the broadcast register
-  input  logic         slot_strobe,
   input  logic         slot_valid,
   input  logic         slot_end,
   input  logic         slot_mode,
@@ -73,13 +72,18 @@ module chan_band #(
   localparam logic [63:0] COSINE = 64'h7641_fca9_9acf_1467;
   localparam logic [63:0] SINE   = 64'hfca9_9acf_1467_7641;
 
-  // Saturating accumulation
+  // Saturating accumulation of a value or its negation, which enters as the inverse plus a carry
   function automatic logic signed [19:0] accumulate(
     input logic signed [19:0] total,
-    input logic signed [7:0]  value
+    input logic signed [7:0]  value,
+    input logic               negate
   );
-    logic signed [20:0] sum;
-    sum = {total[19], total} + {{13{value[7]}}, value};
+    logic [20:0] addend;
+    logic [21:0] carried;
+    logic [20:0] sum;
+    addend  = {{13{value[7]}}, value} ^ {21{negate}};
+    carried = {total[19], total, 1'b1} + {addend, negate};
+    sum     = carried[21:1];
     if (sum[20] != sum[19]) begin
       accumulate = sum[20] ? 20'sh80000 : 20'sh7ffff;
     end else begin
@@ -93,52 +97,50 @@ module chan_band #(
   logic        enable_q;
   logic [31:0] carr_freq_q;
   logic [31:0] carr_offset_q;
-  logic [31:0] carr_phase_init_q;
-  logic [23:0] carr_cycles_init_q;
   logic [31:0] code_freq_q;
-  logic [31:0] code_phase_init_q;
-  logic [13:0] code_chip_init_q;
-  logic [27:0] lfsr_init_q;
   logic [27:0] lfsr_start_q;
-  logic [15:0] count_init_q;
-  logic [6:0]  sec_init_q;
+  logic [31:0] carr_phase_q;
+  logic [23:0] carr_cycles_q;
+  logic [31:0] code_phase_q;
+  logic [13:0] chip_q;
+  logic [27:0] lfsr_state;
+  logic [15:0] count_q;
+  logic [6:0]  sec_q;
   logic [31:0] status;
 
   logic write_access;
+  logic write_state;
   logic write_ctrl;
   logic write_carr_freq;
   logic write_carr_offset;
-  logic write_carr_phase_init;
-  logic write_carr_cycles_init;
+  logic write_carr_phase;
+  logic write_carr_cycles;
   logic write_code_freq;
-  logic write_code_phase_init;
-  logic write_code_chip_init;
-  logic write_sec_init;
+  logic write_code_phase;
+  logic write_code_chip;
+  logic write_sec_index;
   logic update_apply;
 
-  assign write_access           = access_select & access_write;
-  assign write_ctrl             = write_access & (access_register == 4'd0);
-  assign write_carr_freq        = write_access & (access_register == 4'd1);
-  assign write_carr_offset      = write_access & (access_register == 4'd2);
-  assign write_carr_phase_init  = write_access & (access_register == 4'd3);
-  assign write_carr_cycles_init = write_access & (access_register == 4'd4);
-  assign write_code_freq        = write_access & (access_register == 4'd5);
-  assign write_code_phase_init  = write_access & (access_register == 4'd6);
-  assign write_code_chip_init   = write_access & (access_register == 4'd7);
-  assign write_sec_init         = write_access & (access_register == 4'd11);
-  assign update_apply           = update_write & enable_q;
+  // Oscillator state is written only while the channel-band is disabled
+  assign write_access      = access_select & access_write;
+  assign write_state       = write_access & ~enable_q;
+  assign write_ctrl        = write_access & (access_register == 4'd0);
+  assign write_carr_freq   = write_access & (access_register == 4'd1);
+  assign write_carr_offset = write_access & (access_register == 4'd2);
+  assign write_carr_phase  = write_state & (access_register == 4'd3);
+  assign write_carr_cycles = write_state & (access_register == 4'd4);
+  assign write_code_freq   = write_access & (access_register == 4'd5);
+  assign write_code_phase  = write_state & (access_register == 4'd6);
+  assign write_code_chip   = write_state & (access_register == 4'd7);
+  assign write_sec_index   = write_state & (access_register == 4'd11);
+  assign update_apply      = update_write & enable_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q           <= 1'b0;
-      carr_freq_q        <= '0;
-      carr_offset_q      <= '0;
-      carr_phase_init_q  <= '0;
-      carr_cycles_init_q <= '0;
-      code_freq_q        <= '0;
-      code_phase_init_q  <= '0;
-      code_chip_init_q   <= '0;
-      sec_init_q         <= '0;
+      enable_q      <= 1'b0;
+      carr_freq_q   <= '0;
+      carr_offset_q <= '0;
+      code_freq_q   <= '0;
     end else begin
       if (write_ctrl) begin
         enable_q <= access_wdata[0];
@@ -151,25 +153,10 @@ module chan_band #(
       if (write_carr_offset) begin
         carr_offset_q <= access_wdata;
       end
-      if (write_carr_phase_init) begin
-        carr_phase_init_q <= access_wdata;
-      end
-      if (write_carr_cycles_init) begin
-        carr_cycles_init_q <= access_wdata[23:0];
-      end
       if (write_code_freq) begin
         code_freq_q <= access_wdata;
       end else if (update_apply) begin
         code_freq_q <= update_code_freq;
-      end
-      if (write_code_phase_init) begin
-        code_phase_init_q <= access_wdata;
-      end
-      if (write_code_chip_init) begin
-        code_chip_init_q <= access_wdata[13:0];
-      end
-      if (write_sec_init) begin
-        sec_init_q <= access_wdata[6:0];
       end
     end
   end
@@ -180,15 +167,15 @@ module chan_band #(
       4'd0:    access_rdata = {31'd0, enable_q};
       4'd1:    access_rdata = carr_freq_q;
       4'd2:    access_rdata = carr_offset_q;
-      4'd3:    access_rdata = carr_phase_init_q;
-      4'd4:    access_rdata = {8'd0, carr_cycles_init_q};
+      4'd3:    access_rdata = carr_phase_q;
+      4'd4:    access_rdata = {8'd0, carr_cycles_q};
       4'd5:    access_rdata = code_freq_q;
-      4'd6:    access_rdata = code_phase_init_q;
-      4'd7:    access_rdata = {18'd0, code_chip_init_q};
-      4'd8:    access_rdata = {2'd0, lfsr_init_q[27:14], 2'd0, lfsr_init_q[13:0]};
+      4'd6:    access_rdata = code_phase_q;
+      4'd7:    access_rdata = {18'd0, chip_q};
+      4'd8:    access_rdata = {2'd0, lfsr_state[27:14], 2'd0, lfsr_state[13:0]};
       4'd9:    access_rdata = {2'd0, lfsr_start_q[27:14], 2'd0, lfsr_start_q[13:0]};
-      4'd10:   access_rdata = {16'd0, count_init_q};
-      4'd11:   access_rdata = {25'd0, sec_init_q};
+      4'd10:   access_rdata = {16'd0, count_q};
+      4'd11:   access_rdata = {25'd0, sec_q};
       4'd12:   access_rdata = status;
       default: access_rdata = '0;
     endcase
@@ -245,9 +232,8 @@ module chan_band #(
   // =========================================================================
   // Carrier oscillator
   // =========================================================================
+  logic        advance_q;
   logic        advance;
-  logic [31:0] carr_phase_q;
-  logic [23:0] carr_cycles_q;
   logic [31:0] offset_phase_q;
   logic [3:0]  angle_q;
   logic [32:0] carr_sum;
@@ -255,43 +241,58 @@ module chan_band #(
   logic        carr_wrap;
   logic [3:0]  angle_sum;
 
-  assign advance        = slot_strobe & running_q;
-  assign carr_sum       = {1'b0, carr_phase_q} + {1'b0, carr_freq_q};
-  assign cycles_step    = carr_cycles_q + {{23{carr_freq_q[31]}}, 1'b1};
+  // Each channel-band registers its own slot strobe, since one shared strobe would drive several hundred flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_q <= 1'b0;
+    end else begin
+      advance_q <= next_strobe & ~stop & (load | running_q);
+    end
+  end
+
+  assign advance     = advance_q;
+  assign carr_sum    = {1'b0, carr_phase_q} + {1'b0, carr_freq_q};
+  assign cycles_step = carr_cycles_q + {{23{carr_freq_q[31]}}, 1'b1};
 
   // A carry with a positive word adds a cycle, and no carry with a negative word is a borrow
-  assign carr_wrap      = carr_sum[32] ^ carr_freq_q[31];
-  assign angle_sum      = 4'((carr_phase_q + offset_phase_q) >> 28);
+  assign carr_wrap   = carr_sum[32] ^ carr_freq_q[31];
+  assign angle_sum   = 4'((carr_phase_q + offset_phase_q) >> 28);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      carr_phase_q   <= carr_phase_init_q;
-      carr_cycles_q  <= carr_cycles_init_q;
-      offset_phase_q <= '0;
-    end else if (advance) begin
-      carr_phase_q   <= carr_sum[31:0];
-      offset_phase_q <= offset_phase_q + carr_offset_q;
-      if (carr_wrap) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_phase_q  <= '0;
+      carr_cycles_q <= '0;
+    end else begin
+      if (write_carr_phase) begin
+        carr_phase_q <= access_wdata;
+      end else if (advance) begin
+        carr_phase_q <= carr_sum[31:0];
+      end
+      if (write_carr_cycles) begin
+        carr_cycles_q <= access_wdata[23:0];
+      end else if (advance & carr_wrap) begin
         carr_cycles_q <= cycles_step;
       end
     end
   end
 
+  // Omega stays at 0 until the channel-band starts
+  always_ff @(posedge clk) begin
+    if (!running_q) begin
+      offset_phase_q <= '0;
+    end else if (advance) begin
+      offset_phase_q <= offset_phase_q + carr_offset_q;
+    end
+  end
+
   // The angle is summed one cycle ahead, which slots two cycles apart allow
   always_ff @(posedge clk) begin
-    if (load) begin
-      angle_q <= carr_phase_init_q[31:28];
-    end else begin
-      angle_q <= angle_sum;
-    end
+    angle_q <= angle_sum;
   end
 
   // =========================================================================
   // Code oscillator
   // =========================================================================
-  logic [31:0] code_phase_q;
-  logic [13:0] chip_q;
-  logic [6:0]  sec_q;
   logic [32:0] code_sum;
   logic        code_carry;
   logic        chip_last;
@@ -307,17 +308,25 @@ module chan_band #(
   assign chip_step  = chip_last ? 14'd0 : chip_q + 14'd1;
   assign sec_step   = (sec_q == SEC_LAST) ? 7'd0 : sec_q + 7'd1;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      code_phase_q <= code_phase_init_q;
-      chip_q       <= code_chip_init_q;
-      sec_q        <= sec_init_q;
-    end else if (advance) begin
-      code_phase_q <= code_sum[31:0];
-      if (code_carry) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_phase_q <= '0;
+      chip_q       <= '0;
+      sec_q        <= '0;
+    end else begin
+      if (write_code_phase) begin
+        code_phase_q <= access_wdata;
+      end else if (advance) begin
+        code_phase_q <= code_sum[31:0];
+      end
+      if (write_code_chip) begin
+        chip_q <= access_wdata[13:0];
+      end else if (advance & code_carry) begin
         chip_q <= chip_step;
       end
-      if (code_carry & chip_last) begin
+      if (write_sec_index) begin
+        sec_q <= access_wdata[6:0];
+      end else if (advance & code_carry & chip_last) begin
         sec_q <= sec_step;
       end
     end
@@ -352,12 +361,10 @@ module chan_band #(
     logic [64:0] pilot_ahead;
     logic [64:0] pilot_behind;
     logic        crossing;
-    logic        refetch;
     logic [1:0]  quarter;
     logic        early_boc;
 
     assign crossing = advance & code_carry & ((chip_q[5:0] == 6'd63) | chip_last);
-    assign refetch  = arm | (write_code_chip_init & armed);
 
     // Words wanted: 0 pilot current, 1 pilot next, 2 pilot previous, 3 data current, 4 data next
     always_ff @(posedge clk or negedge rst_n) begin
@@ -371,7 +378,7 @@ module chan_band #(
           need_q[1] <= 1'b1;
           need_q[4] <= 1'b1;
         end
-        if (refetch) begin
+        if (arm) begin
           need_q <= 5'b11111;
         end
         if (stop) begin
@@ -398,7 +405,7 @@ module chan_band #(
     end
 
     assign fetch_need = need_q;
-    assign fetch_word = running_q ? chip_q[11:6] : code_chip_init_q[11:6];
+    assign fetch_word = chip_q[11:6];
 
     // Chips at index - 1, index and index + 1, where chip 4,091 is followed by chip 0 of word 0
     assign pilot_ahead   = {pilot_next_q[0], pilot_current_q};
@@ -415,16 +422,24 @@ module chan_band #(
     assign tap_sign[2] = ((quarter == 2'd0) ? chip_previous : chip_current) ^ ~early_boc;
     assign data_sign   = data_current_q[chip_q[5:0]] ^ quarter[1];
 
-    assign lfsr_init_q  = '0;
+    assign lfsr_state   = '0;
     assign lfsr_start_q = '0;
   end else begin : g_e5_code
+    logic write_lfsr_state;
+    logic write_lfsr_start;
+
+    assign write_lfsr_state = write_state & (access_register == 4'd8);
+    assign write_lfsr_start = write_access & (access_register == 4'd9);
+
     e5_code_gen #(
       .BAND (BAND)
     ) u_code (
       .clk           (clk),
-      .load          (load),
-      .lfsr_init     (lfsr_init_q),
+      .rst_n         (rst_n),
+      .write         (write_lfsr_state),
+      .write_data    ({access_wdata[29:16], access_wdata[13:0]}),
       .lfsr_start    (lfsr_start_q),
+      .lfsr_state    (lfsr_state),
       .advance       (advance & code_carry),
       .chip_first    (chip_q == 14'd0),
       .chip_last     (chip_last),
@@ -435,15 +450,9 @@ module chan_band #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lfsr_init_q  <= '0;
         lfsr_start_q <= '0;
-      end else begin
-        if (write_access & (access_register == 4'd8)) begin
-          lfsr_init_q <= {access_wdata[29:16], access_wdata[13:0]};
-        end
-        if (write_access & (access_register == 4'd9)) begin
-          lfsr_start_q <= {access_wdata[29:16], access_wdata[13:0]};
-        end
+      end else if (write_lfsr_start) begin
+        lfsr_start_q <= {access_wdata[29:16], access_wdata[13:0]};
       end
     end
 
@@ -510,29 +519,27 @@ module chan_band #(
   // =========================================================================
   logic                   code_slot_q;
   logic                   code_last_q;
-  logic signed [7:0]      code_value_q [VALUES];
+  logic signed [7:0]      code_i_q;
+  logic signed [7:0]      code_q_q;
+  logic [TAPS-1:0]        code_sign_q;
+  logic                   code_data_sign_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_slot_q  <= 1'b0;
       code_last_q  <= 1'b0;
     end else begin
-      code_slot_q  <= carrier_slot_q & running_q;
-      code_last_q  <= carrier_last_q & running_q;
+      code_slot_q  <= carrier_slot_q;
+      code_last_q  <= carrier_last_q;
     end
   end
 
+  // Wiped sample and the replica sign of each tap, applied in the accumulator add
   always_ff @(posedge clk) begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      code_value_q[2 * tap]     <= carrier_sign_q[tap] ? -carrier_i_q : carrier_i_q;
-      code_value_q[2 * tap + 1] <= carrier_sign_q[tap] ? -carrier_q_q : carrier_q_q;
-    end
-  end
-
-  if (IS_E1) begin : g_e1_data
-    always_ff @(posedge clk) begin
-      code_value_q[DATA] <= carrier_data_sign_q ? -carrier_i_q : carrier_i_q;
-    end
+    code_i_q         <= carrier_i_q;
+    code_q_q         <= carrier_q_q;
+    code_sign_q      <= carrier_sign_q;
+    code_data_sign_q <= carrier_data_sign_q;
   end
 
   // =========================================================================
@@ -542,11 +549,17 @@ module chan_band #(
   logic signed [19:0]     total_q [VALUES];
   logic signed [19:0]     total_next [VALUES];
 
-  assign close = code_last_q & running_q;
+  // Slots that advanced before a stop still finish, so a dump never loses its sums
+  assign close = code_last_q;
 
+  // Values are I and Q of each tap, then the E1 data prompt I
   always_comb begin
-    for (int index = 0; index < VALUES; index++) begin
-      total_next[index] = accumulate(total_q[index], code_value_q[index]);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      total_next[2 * tap]     = accumulate(total_q[2 * tap], code_i_q, code_sign_q[tap]);
+      total_next[2 * tap + 1] = accumulate(total_q[2 * tap + 1], code_q_q, code_sign_q[tap]);
+    end
+    if (IS_E1) begin
+      total_next[DATA] = accumulate(total_q[DATA], code_i_q, code_data_sign_q);
     end
   end
 
@@ -567,12 +580,14 @@ module chan_band #(
   logic [15:0] nearest_count;
 
   if (IS_E1) begin : g_e1_count
-    logic [15:0] count_q;
     logic [5:0]  slots_q;
     logic        half_q;
     logic        quarter_half;
     logic        carrier_half_q;
     logic        code_half_q;
+    logic        write_count;
+
+    assign write_count = write_state & (access_register == 4'd10);
 
     // Second half of a quarter code period
     assign quarter_half = ((chip_q >= 14'd512) & (chip_q <= 14'd1022))
@@ -586,28 +601,28 @@ module chan_band #(
     end
 
     // Updated together at edge 7, so an E5 band never sees a count and a half flag of different slots
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (write_count) begin
+        count_q <= access_wdata[15:0];
+      end else if (close) begin
+        count_q <= count_q + 16'd1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (load) begin
-        count_q <= count_init_q;
         slots_q <= '0;
         half_q  <= 1'b0;
-      end else if (code_slot_q & running_q) begin
+      end else if (code_slot_q) begin
         if (close) begin
-          count_q <= count_q + 16'd1;
           slots_q <= '0;
           half_q  <= 1'b0;
         end else begin
           slots_q <= slots_q + 6'd1;
           half_q  <= code_half_q;
         end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count_init_q <= '0;
-      end else if (write_access & (access_register == 4'd10)) begin
-        count_init_q <= access_wdata[15:0];
       end
     end
 
@@ -623,7 +638,7 @@ module chan_band #(
     assign e1_nearest    = e1_half ? e1_count : e1_count - 16'd1;
     assign close_count   = e1_running ? e1_nearest : 16'd0;
     assign nearest_count = running_q ? close_count : 16'd0;
-    assign count_init_q  = '0;
+    assign count_q       = '0;
     assign count_current = '0;
     assign count_half    = 1'b0;
     assign count_running = 1'b0;

@@ -5,9 +5,11 @@ module e5_code_gen #(
   parameter int BAND = 1
 ) (
   input  logic        clk,
-  input  logic        load,
-  input  logic [27:0] lfsr_init,
+  input  logic        rst_n,
+  input  logic        write,
+  input  logic [27:0] write_data,
   input  logic [27:0] lfsr_start,
+  output logic [27:0] lfsr_state,
   input  logic        advance,
   input  logic        chip_first,
   input  logic        chip_last,
@@ -46,10 +48,13 @@ module e5_code_gen #(
   assign back_r1 = r1_q[0] ^ (^(r1_q[13:1] & TAPS_R1[12:0]));
   assign back_r2 = r2_q[0] ^ (^(r2_q[13:1] & TAPS_R2[12:0]));
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      r1_q <= lfsr_init[13:0];
-      r2_q <= lfsr_init[27:14];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_q <= '0;
+      r2_q <= '0;
+    end else if (write) begin
+      r1_q <= write_data[13:0];
+      r2_q <= write_data[27:14];
     end else if (advance) begin
       if (chip_last) begin
         r1_q <= start_r1;
@@ -60,6 +65,8 @@ module e5_code_gen #(
       end
     end
   end
+
+  assign lfsr_state = {r2_q, r1_q};
 
   // Chips around the current index
   assign start_chip = start_r1[13] ^ start_r2[13];

@@ -40,11 +40,9 @@ module tile_input (
 
   // Broadcast register
   output logic        slot_mode,
-  output logic        slot_e1_strobe,
   output logic        slot_e1_valid,
   output logic        slot_e1_end,
   output logic [7:0]  slot_e1_data,
-  output logic        slot_e5_strobe,
   output logic        slot_e5a_valid,
   output logic        slot_e5b_valid,
   output logic        slot_e5_end,
@@ -120,19 +118,15 @@ module tile_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_mode      <= 1'b0;
-      slot_e1_strobe <= 1'b0;
       slot_e1_valid  <= 1'b0;
       slot_e1_end    <= 1'b0;
-      slot_e5_strobe <= 1'b0;
       slot_e5a_valid <= 1'b0;
       slot_e5b_valid <= 1'b0;
       slot_e5_end    <= 1'b0;
     end else begin
       slot_mode      <= next_mode;
-      slot_e1_strobe <= next_e1_strobe;
       slot_e1_valid  <= next_e1_strobe & e1_valid_q;
       slot_e1_end    <= next_e1_strobe & next_e1_end;
-      slot_e5_strobe <= next_e5_strobe;
       slot_e5a_valid <= next_e5_strobe & e5a_valid_q;
       slot_e5b_valid <= next_e5_strobe & e5b_valid_q;
       slot_e5_end    <= next_e5_strobe & next_e5_end;

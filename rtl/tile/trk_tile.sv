@@ -83,11 +83,9 @@ module trk_tile #(
   logic        next_e5_first;
   logic        next_e5_end;
   logic        slot_mode;
-  logic        slot_e1_strobe;
   logic        slot_e1_valid;
   logic        slot_e1_end;
   logic [7:0]  slot_e1_data;
-  logic        slot_e5_strobe;
   logic        slot_e5a_valid;
   logic        slot_e5b_valid;
   logic        slot_e5_end;
@@ -136,11 +134,9 @@ module trk_tile #(
     .next_e5_first    (next_e5_first),
     .next_e5_end      (next_e5_end),
     .slot_mode        (slot_mode),
-    .slot_e1_strobe   (slot_e1_strobe),
     .slot_e1_valid    (slot_e1_valid),
     .slot_e1_end      (slot_e1_end),
     .slot_e1_data     (slot_e1_data),
-    .slot_e5_strobe   (slot_e5_strobe),
     .slot_e5a_valid   (slot_e5a_valid),
     .slot_e5b_valid   (slot_e5b_valid),
     .slot_e5_end      (slot_e5_end),
@@ -267,7 +263,6 @@ module trk_tile #(
       logic        next_strobe;
       logic        next_first;
       logic        next_end;
-      logic        slot_strobe;
       logic        slot_valid;
       logic        slot_end;
       logic [7:0]  slot_data;
@@ -283,7 +278,6 @@ module trk_tile #(
         assign next_strobe = next_e1_strobe;
         assign next_first  = next_e1_first;
         assign next_end    = next_e1_end;
-        assign slot_strobe = slot_e1_strobe;
         assign slot_valid  = slot_e1_valid;
         assign slot_end    = slot_e1_end;
         assign slot_data   = slot_e1_data;
@@ -299,7 +293,6 @@ module trk_tile #(
         assign next_strobe = next_e5_strobe;
         assign next_first  = next_e5_first;
         assign next_end    = next_e5_end;
-        assign slot_strobe = slot_e5_strobe;
         assign slot_valid  = (band == 1) ? slot_e5a_valid : slot_e5b_valid;
         assign slot_end    = slot_e5_end;
         assign slot_data   = (band == 1) ? slot_e5a_data : slot_e5b_data;
@@ -317,7 +310,6 @@ module trk_tile #(
         .next_first       (next_first),
         .next_end         (next_end),
         .next_mode        (next_mode),
-        .slot_strobe      (slot_strobe),
         .slot_valid       (slot_valid),
         .slot_end         (slot_end),
         .slot_mode        (slot_mode),
