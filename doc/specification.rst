@@ -283,7 +283,8 @@ clear before it writes the satellite's new state.
 ------------------
 
 The secondary chip of the dump's secondary index is read from the satellite
-bank. A chip value of 1 negates every tap of the dump.
+bank. A chip value of 1 negates every tap of the dump, but not the E1 data
+prompt, whose sign goes into the record as it is.
 
 The phase discriminator is a vectoring CORDIC on the prompt (I, Q), after
 the secondary wipe-off. If I is negative the vector is negated and the angle
@@ -414,13 +415,14 @@ the average A takes the float and the count is 1. Later,
 A += (F - A) >>> M, the difference taken modulo 2^24 as a signed value, and
 the count adds 1 up to 255. The step is fixed when its count is at least L
 and the distance of A from the nearest integer is at most the FIX threshold.
-N = floor(A + 0.5) is then kept, and A no longer changes. If a band of the
+A is then replaced by N = floor(A + 0.5), with a zero fraction, and no
+longer changes. If a band of the
 satellite is not locked after the job (a band outside the job by its stored
 count), all three steps and E are cleared, whatever ``CTRL.FIX_EN`` is.
 
 Once the wide lane is fixed, the steering error
 E = 39 rho - (N_WL - Phi_E1 + Phi_E5a), in wide-lane cycles, is kept in the
-ambiguity bank, clamped to +-0.5. Every later job adds (E x 2^16) >>> KS to
+ambiguity bank, clamped to -4,096 to 4,096 in 2^-13 units. Every later job adds (E x 2^16) >>> KS to
 the E5 code words and (E x 2^16) >>> (KS + 3) to the E1 code word, both
 computed from E in 2^-13 units, with KS = 31 turning both terms off. A job
 uses the E that the previous job stored.
@@ -499,3 +501,44 @@ The testbench prints ``FIGURE dump_latency_cycles``,
 ``SAT_ENABLE`` that starts tracking to the 16th narrow-lane fix) and
 ``FIGURE fixed_satellites`` (narrow-lane fixes whose three integers equal
 the known integers of the synthetic signals).
+
+9 Tile port budgets
+===================
+
+Every tile port is registered on both sides of the tile edge, so a path
+across the edge runs from one register to the next within one core period
+of 8.145 ns. The period is split into fixed shares, and the tile's timing
+views and the top's floorplan are each held to their own share. The two
+exceptions are ``pmt_ready`` and ``dmp_ready``, which come from top
+registers and select the next content of a tile output register. Their
+inside share therefore also holds that selection.
+
+The outside share is 3.3 ns (40% of the period) for every port. It covers
+the clock-to-output or setup time of the top's register and the route of
+up to about 2 mm between the center column and the tile edge, with its
+repeaters. The setup uncertainty takes 0.245 ns, which leaves 4.6 ns inside
+the tile. Port delays count from the mean clock arrival at the tile's
+registers, so the tile's own insertion delay falls in neither share. The
+top's clock tree balances the tile clock pins against its own registers
+with the insertion delay that the tile's views state.
+
+The budgets below are written into the tile's constraints.
+
+.. table:: Tile port budgets in the mode ``func``
+
+   ==============================  =========  ==============  ==============
+   Ports                           Direction  Outside (ns)    Inside (ns)
+   ==============================  =========  ==============  ==============
+   ``smp_*``, ``upd_*``, ``cfg_*`` in         3.3 max, 0 min  4.6
+   ``cfg_ack``, ``cfg_rdata``      out        3.3 max, 0 min  4.6
+   ``pmt_*``, ``dmp_*`` outputs    out        3.3 max, 0 min  4.6
+   ``pmt_ready``, ``dmp_ready``,   in         3.3 max, 0 min  4.6, selection
+   ``dmp_sel``                                                included
+   ``scan_in``, ``scan_out``       in, out    3.3 max, 0 min  4.6
+   ``core_rst_n``                  in         asynchronous    8.145 bound
+   ==============================  =========  ==============  ==============
+
+In the mode ``shift``, ``core_clk`` carries ``scan_clk`` (40 ns), and every
+port except the clock has 12 ns (30% of the scan period) outside the tile.
+``test_mode`` and ``scan_en`` are held by case analysis in both modes, at 0
+in ``func`` and at 1 in ``shift``.

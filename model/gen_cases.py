@@ -22,7 +22,9 @@ params.hex   Core cycles to run after the stream start, 8 digits.
 import argparse
 import math
 import os
+import shutil
 import sys
+import tempfile
 from types import SimpleNamespace
 
 import numpy as np
@@ -34,6 +36,8 @@ from trk_model import E1, E5A, E5B, BANDS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+CASE_NAMES = ("datapath", "fixing", "fullscale")
+output_root = CASES
 
 MARKER = (0xFFFF, 0)
 SAT_ENABLE = 0x0008
@@ -85,7 +89,7 @@ def write_lines(folder, name, lines):
 
 
 def write_case(name, writes, streams, cycles, prompts=None, expect=None):
-    folder = os.path.join(CASES, name)
+    folder = os.path.join(output_root, name)
     os.makedirs(folder, exist_ok=True)
     write_lines(folder, "apb.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in writes])
     write_lines(folder, "e1.hex", streams[E1].hex_lines())
@@ -107,11 +111,13 @@ def quantize(values):
 # ---------------------------------------------------------------------------
 
 # The code loop is kept weak because early and late taps are not orthogonal
-# between the satellites of this scenario, and carrier aiding holds the code
+# between the satellites of this scenario, and carrier aiding holds the code.
+# KS is 0 because even then the steering term moves the code by only about
+# 6% of the range error per integration.
 FIXING_REGISTERS = dict(
     kp1=8, ki1=13, kf=12,
     kp5=8, ki5=15,
-    kc=24, ks=14,
+    kc=24, ks=0,
     lock_threshold=6554, lock_count=8,
     fix_shift=5, fix_count=40, fix_threshold=16384,
     fix_enable=True,
@@ -246,14 +252,14 @@ def fixing_configs(scenario):
                 code_freq=round(code_rate(sat, band) * 2 ** 32),
                 code_phase=code_phase,
                 code_chip=chip,
-                sec_init=sat.sec_start[band],
+                sec_index=sat.sec_start[band],
             )
             if band == E1:
-                registers["count_init"] = 0
+                registers["count"] = 0
             else:
                 start = scenario["starts"][band]
                 registers["lfsr_start"] = start
-                registers["lfsr_init"] = tm.lfsr_after(band, start, chip)
+                registers["lfsr_state"] = tm.lfsr_after(band, start, chip)
             configs.append(tm.BandConfig(tile, slot, band, **registers))
     return configs
 
@@ -354,7 +360,8 @@ def fix_residuals(history, expect):
             if integer is None or (satellite, step) in done:
                 continue
             done.add((satellite, step))
-            worst[step] = max(worst[step], abs(detail["averages"][step] / 65536.0 - expect[satellite][step]))
+            average = detail["fix_averages"][step] / 65536.0
+            worst[step] = max(worst[step], abs(average - expect[satellite][step]))
     return worst
 
 
@@ -370,7 +377,7 @@ def build_datapath(seed=7011):
     e1_slots = 64 * DATAPATH_WINDOWS
     e5_slots = 96 * DATAPATH_WINDOWS
 
-    # Channel-bands: tile, slot, band, initial chip (None for random)
+    # Channel-bands: tile, slot, band, chip index (None for random)
     layout = [
         (0, 0, E1, None), (0, 0, E5A, None), (0, 0, E5B, 10229),
         (0, 1, E5B, None),
@@ -399,14 +406,14 @@ def build_datapath(seed=7011):
             code_freq=NOMINAL_CODE[band] + int(rng.integers(-2 ** 16, 2 ** 16)),
             code_phase=int(rng.integers(0, 2 ** 32)),
             code_chip=chip,
-            sec_init=int(rng.integers(0, tm.SEC_CHIPS[band])),
+            sec_index=int(rng.integers(0, tm.SEC_CHIPS[band])),
         )
         if band == E1:
-            registers["count_init"] = 0xFFFD if (tile, slot) == (0, 3) else int(rng.integers(0, 0x10000))
+            registers["count"] = 0xFFFD if (tile, slot) == (0, 3) else int(rng.integers(0, 0x10000))
         else:
             start = (int(rng.integers(1, 0x4000)), int(rng.integers(1, 0x4000)))
             registers["lfsr_start"] = start
-            registers["lfsr_init"] = tm.lfsr_after(band, start, chip)
+            registers["lfsr_state"] = tm.lfsr_after(band, start, chip)
         configs.append(tm.BandConfig(tile, slot, band, **registers))
 
     # Noise with one matched signal per band kind so that some prompts are large
@@ -478,8 +485,8 @@ def build_fullscale():
         code_phase=0,
         code_chip=0,
         lfsr_start=start,
-        lfsr_init=start,
-        sec_init=0,
+        lfsr_state=start,
+        sec_index=0,
     )
 
     # Hard-limited tone 45 degrees behind the oscillator, so I and Q both saturate
@@ -523,12 +530,60 @@ def fullscale_case():
 # Main
 # ---------------------------------------------------------------------------
 
+def compare_cases(fresh_root, committed_root, names):
+    """Committed files that differ from fresh ones, are missing or are extra."""
+    differences = []
+    for name in names:
+        fresh = os.path.join(fresh_root, name)
+        committed = os.path.join(committed_root, name)
+        files = set(os.listdir(fresh))
+        if os.path.isdir(committed):
+            files |= set(os.listdir(committed))
+        for file_name in sorted(files):
+            path = os.path.join(committed, file_name)
+            if not os.path.isfile(path):
+                differences.append((path, "missing"))
+            elif not os.path.isfile(os.path.join(fresh, file_name)):
+                differences.append((path, "not generated"))
+            else:
+                with open(path, "rb") as old, open(os.path.join(fresh, file_name), "rb") as new:
+                    old_lines = old.read().splitlines()
+                    new_lines = new.read().splitlines()
+                if old_lines != new_lines:
+                    first = next((n for n, (a, b) in enumerate(zip(old_lines, new_lines)) if a != b),
+                                 min(len(old_lines), len(new_lines)))
+                    differences.append((path, "differs from line %d" % (first + 1)))
+    return differences
+
+
 def main():
+    global output_root
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=["datapath", "fixing", "fullscale"])
+    parser.add_argument("cases", nargs="*", default=list(CASE_NAMES),
+                        help="cases to generate, from %s" % ", ".join(CASE_NAMES))
+    parser.add_argument("--check", action="store_true",
+                        help="compare the case files with freshly generated ones instead of writing them")
+    parser.add_argument("--cases-dir", default=CASES,
+                        help="folder of the case files that --check compares (default tests/cases)")
     arguments = parser.parse_args()
-    for case in arguments.cases:
-        {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case}[case]()
+    unknown = [case for case in arguments.cases if case not in CASE_NAMES]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
+    if arguments.check:
+        output_root = tempfile.mkdtemp(prefix="cases_")
+    try:
+        for case in arguments.cases:
+            {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case}[case]()
+        if arguments.check:
+            differences = compare_cases(output_root, arguments.cases_dir, arguments.cases)
+            for path, reason in differences:
+                print("check: %s %s" % (path, reason))
+            if differences:
+                raise SystemExit("check: %d case files are out of date" % len(differences))
+            print("check: %d cases match the committed files" % len(arguments.cases))
+    finally:
+        if arguments.check:
+            shutil.rmtree(output_root)
 
 
 if __name__ == "__main__":

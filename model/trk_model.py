@@ -141,10 +141,10 @@ class BandConfig:
         self.code_freq = 0
         self.code_phase = 0
         self.code_chip = 0
-        self.lfsr_init = (0, 0)
+        self.lfsr_state = (0, 0)
         self.lfsr_start = (0, 0)
-        self.count_init = 0
-        self.sec_init = 0
+        self.count = 0
+        self.sec_index = 0
         self.arm_slot = None
         for name, value in registers.items():
             if not hasattr(self, name):
@@ -175,11 +175,11 @@ class BandConfig:
             (7, self.code_chip & 0x3FFF),
         ]
         if self.band == E1:
-            writes.append((10, self.count_init & 0xFFFF))
+            writes.append((10, self.count & 0xFFFF))
         else:
-            writes.append((8, self.lfsr_init[0] | (self.lfsr_init[1] << 16)))
+            writes.append((8, self.lfsr_state[0] | (self.lfsr_state[1] << 16)))
             writes.append((9, self.lfsr_start[0] | (self.lfsr_start[1] << 16)))
-        writes.append((11, self.sec_init & 0x7F))
+        writes.append((11, self.sec_index & 0x7F))
         writes.append((0, 1))
         return writes
 
@@ -255,7 +255,7 @@ class Dump:
 class BandGroup:
     """All loaded channel-bands of one band kind, advanced together."""
 
-    def __init__(self, band, configs, memories):
+    def __init__(self, band, configs, memories, test_mode):
         self.band = band
         self.configs = configs
         count = len(configs)
@@ -271,8 +271,8 @@ class BandGroup:
                 self.pilot[member] = memory_code(rows, config.slot, 1)
             else:
                 expected = lfsr_after(band, config.lfsr_start, config.code_chip)
-                if expected != tuple(config.lfsr_init):
-                    raise ValueError("LFSR_INIT does not match LFSR_START at the initial chip")
+                if expected != tuple(config.lfsr_state):
+                    raise ValueError("LFSR_STATE is not LFSR_START advanced to CODE_CHIP")
                 self.pilot[member] = e5_code(band, config.lfsr_start)
 
         self.phase = np.array([c.carr_phase & MASK32 for c in configs], dtype=np.int64)
@@ -283,29 +283,29 @@ class BandGroup:
         self.code_pos = np.array([(c.code_chip << 32) | (c.code_phase & MASK32)
                                   for c in configs], dtype=np.int64)
         self.code_freq = np.array([c.code_freq & MASK32 for c in configs], dtype=np.int64)
-        self.secondary = np.array([c.sec_init for c in configs], dtype=np.int64)
-        self.count = np.array([c.count_init & 0xFFFF for c in configs], dtype=np.int64)
+        self.secondary = np.array([c.sec_index for c in configs], dtype=np.int64)
+        self.count = np.array([c.count & 0xFFFF for c in configs], dtype=np.int64)
         self.acc = np.zeros((count, 7), dtype=np.int64)
         self.loaded = np.zeros(count, dtype=bool)
         self.load_slot = np.zeros(count, dtype=np.int64)
         for member, config in enumerate(configs):
             if config.arm_slot is None:
                 self.load_slot[member] = 0
+            elif not test_mode:
+                self.load_slot[member] = config.arm_slot + 17
             else:
                 slots = TEST_SLOTS[band]
                 boundary = config.arm_slot + 16
                 boundary += (slots - 1 - boundary) % slots
                 self.load_slot[member] = boundary + 1
         if any(c.code_chip >= length for c in configs):
-            raise ValueError("initial chip out of range")
+            raise ValueError("CODE_CHIP out of range")
 
 
 class Datapath:
     """Channel-bands of all four tiles, advanced one 192-cycle window at a time."""
 
     def __init__(self, configs, memories, streams, test_mode=True):
-        if test_mode is False and any(c.arm_slot is not None for c in configs):
-            raise NotImplementedError("arming after the origin is modelled in test mode only")
         self.test_mode = test_mode
         self.streams = streams
         self.configs = list(configs)
@@ -313,7 +313,7 @@ class Datapath:
         for band in BANDS:
             members = [c for c in configs if c.band == band]
             if members:
-                self.groups[band] = BandGroup(band, members, memories)
+                self.groups[band] = BandGroup(band, members, memories, test_mode)
         e1_valid = streams[E1].valid
         e5_valid = np.zeros(max(len(streams[E5A]), len(streams[E5B])), dtype=np.int64)
         e5_valid[:len(streams[E5A])] |= streams[E5A].valid
@@ -330,7 +330,7 @@ class Datapath:
             for member, config in enumerate(group.configs):
                 self.e1_history[(config.tile, config.slot)] = {
                     "ends": [], "load": int(group.load_slot[member]),
-                    "count_init": config.count_init & 0xFFFF, "chips": [],
+                    "count": config.count & 0xFFFF, "chips": [],
                 }
 
     # -- word changes from the loop -------------------------------------------------
@@ -376,10 +376,10 @@ class Datapath:
         stream = self.streams[band]
         i_values, q_values, valid = stream.window(start, slots)
 
-        # Load members whose first slot is here
+        # Start members whose first slot is here
         for member in np.nonzero(~group.loaded)[0]:
             if start <= group.load_slot[member] < stop and group.load_slot[member] != start:
-                raise NotImplementedError("a load must fall on a window start")
+                raise NotImplementedError("a start must fall on a window start")
             if group.load_slot[member] == start:
                 group.loaded[member] = True
         live = group.loaded
@@ -488,7 +488,7 @@ class Datapath:
             return 0
         ends = history["ends"]
         done_ends = sum(1 for slot in ends if slot <= e1_slot)
-        in_progress = (history["count_init"] + done_ends) & 0xFFFF
+        in_progress = (history["count"] + done_ends) & 0xFFFF
         if self.test_mode:
             half = ((e1_slot + 1 - history["load"]) % TEST_SLOTS[E1]) >= TEST_SLOTS[E1] // 2
         else:
@@ -574,7 +574,7 @@ class SatelliteState:
         self.secondary = secondary_codes
         # Bank 3: ambiguity rows
         self.average = [0, 0, 0]
-        self.steps = [0, 0, 0]
+        self.counts = [0, 0, 0]
         self.fixed = [False, False, False]
         self.started = [False, False, False]
         self.steer = 0
@@ -597,15 +597,13 @@ class SatelliteState:
             bits = sum(chip << i for i, chip in enumerate(self.secondary[band]))
             rows.append((2, 16 * satellite + row, bits & ((1 << 64) - 1)))
             rows.append((2, 16 * satellite + row + 1, bits >> 64))
-        # The steering error shares bits 48 and 49 of row 1 in the row layout, so
-        # only states without one are written out
-        if self.steer:
-            raise ValueError("a steering error has no place in the row layout")
         for step in range(3):
             value = ((self.average[step] & ((1 << 40) - 1))
-                     | (self.steps[step] << 40)
+                     | (self.counts[step] << 40)
                      | (int(self.fixed[step]) << 48)
                      | (int(self.started[step]) << 49))
+            if step == 1:
+                value |= (self.steer & 0x3FFF) << 50
             rows.append((3, 16 * satellite + step, value))
         return rows
 
@@ -616,7 +614,7 @@ class SatelliteState:
 
 def rho_of(dump):
     """Code range in E5 chips as a 24.16 value, from an E5a dump."""
-    time = (dump.e5_time << 16) // 6
+    time = (dump.e5_time << 15) // 3
     return (time - dump.code_phase()) % (10230 << 16)
 
 
@@ -628,17 +626,30 @@ def round_average(value):
 
 
 def combiner_step(state, step, value, registers):
+    """Average one float and return the average that the fix test saw."""
     if not state.started[step]:
         state.average[step] = value
-        state.steps[step] = 0
+        state.counts[step] = 1
         state.started[step] = True
     else:
         difference = wrap(value - state.average[step], 40)
-        state.average[step] = wrap(state.average[step] + (difference >> registers.fix_shift), 40)
-        state.steps[step] = min(state.steps[step] + 1, 255)
-    _, fraction = round_average(state.average[step])
-    if state.steps[step] >= registers.fix_count and abs(fraction) < registers.fix_threshold:
+        state.average[step] = wrap(state.average[step] + sar(difference, registers.fix_shift), 40)
+        state.counts[step] = min(state.counts[step] + 1, 255)
+    average = state.average[step]
+    integer, fraction = round_average(average)
+    if state.counts[step] >= registers.fix_count and abs(fraction) <= registers.fix_threshold:
+        # The row keeps N as A with a zero fraction, so the fixed average is N itself
         state.fixed[step] = True
+        state.average[step] = integer << 16
+    return average
+
+
+def clear_steps(state):
+    state.average = [0, 0, 0]
+    state.counts = [0, 0, 0]
+    state.fixed = [False, False, False]
+    state.started = [False, False, False]
+    state.steer = 0
 
 
 def run_job(satellite, state, dumps, registers):
@@ -647,11 +658,19 @@ def run_job(satellite, state, dumps, registers):
     Returns (updates, record, detail): updates as {band: (carrier word, code word)},
     the 64-bit measurement record and a dictionary of intermediate values.
     """
-    detail = {"floats": [None, None, None], "phi": [None, None, None]}
+    detail = {"floats": [None, None, None], "phi": [None, None, None],
+              "fix_averages": [None, None, None]}
     updates = {}
     e1 = dumps[E1]
     in_job = [band for band in BANDS if dumps.get(band) is not None]
-    steer = state.steer
+    fixed_before = list(state.fixed)
+
+    # Steering from the error that the previous job stored
+    if fixed_before[1] and registers.ks != 31:
+        steer_e5 = sar(state.steer * 8, registers.ks)
+        steer_e1 = steer_e5 >> 3
+    else:
+        steer_e5 = steer_e1 = 0
 
     for band in in_job:
         dump = dumps[band]
@@ -668,19 +687,18 @@ def run_job(satellite, state, dumps, registers):
         detail["phi"][band] = phi
 
         error = wrap(phi << 16, 32)
-        error_rate = wrap(dphi << 16, 32)
         if band == E1:
+            error_rate = wrap(dphi << 16, 32)
             state.freq[E1] = wrap(state.freq[E1] + sar(error, registers.ki1) + sar(error_rate, registers.kf), 32)
             carrier_word = wrap(state.freq[E1] + sar(error, registers.kp1), 32)
             code_aid = (state.freq[E1] * AID_CODE_E1) >> 24
-            # KS + 3 can exceed 31 and is then a plain shift, not the off code
-            steering = 0 if registers.ks == 31 else wrap(steer << 16, 32) >> (registers.ks + 3)
+            steering = steer_e1
         else:
             aid = (state.freq[E1] * (AID_E5A if band == E5A else AID_E5B)) >> 24
             state.freq[band] = wrap(state.freq[band] + sar(error, registers.ki5), 32)
             carrier_word = wrap(aid + state.freq[band] + sar(error, registers.kp5), 32)
             code_aid = (state.freq[E1] * AID_CODE_E5) >> 24
-            steering = 0 if registers.ks == 31 else sar(wrap(steer << 16, 32), registers.ks)
+            steering = steer_e5
         state.code_int[band] = wrap(state.code_int[band] + sar(wrap(delta << 16, 32), registers.kc), 32)
         code_word = (state.nominal[band] + code_aid + state.code_int[band] + steering) & MASK32
         updates[band] = (carrier_word, code_word)
@@ -690,38 +708,37 @@ def run_job(satellite, state, dumps, registers):
         else:
             state.lock[band] >>= 1
 
+    # A band outside the job counts by its stored lock count
     locked = [state.lock[band] >= registers.lock_count for band in BANDS]
     all_in = len(in_job) == 3
 
     # Combiner
-    if all_in and not all(locked):
-        state.average = [0, 0, 0]
-        state.steps = [0, 0, 0]
-        state.fixed = [False, False, False]
-        state.started = [False, False, False]
-        state.steer = 0
+    if not all(locked):
+        clear_steps(state)
     elif all_in and registers.fix_enable:
         phase_e1 = dumps[E1].carrier_phase()
         phase_a = dumps[E5A].carrier_phase()
         phase_b = dumps[E5B].carrier_phase()
         rho = rho_of(dumps[E5A])
         detail["phases"] = (phase_e1, phase_a, phase_b, rho)
-        extra_wide = wrap(phase_b - phase_a + 3 * rho, 40)
-        detail["floats"][0] = extra_wide
-        combiner_step(state, 0, extra_wide, registers)
-        if state.fixed[0]:
+        if not fixed_before[0]:
+            extra_wide = wrap(phase_b - phase_a + 3 * rho, 40)
+            detail["floats"][0] = extra_wide
+            detail["fix_averages"][0] = combiner_step(state, 0, extra_wide, registers)
+        elif not fixed_before[1]:
             n_extra, _ = round_average(state.average[0])
             wide = wrap(phase_e1 - phase_a + 13 * wrap((n_extra << 16) - phase_b + phase_a, 40), 40)
             detail["floats"][1] = wide
-            combiner_step(state, 1, wide, registers)
-        if state.fixed[1]:
+            detail["fix_averages"][1] = combiner_step(state, 1, wide, registers)
+        if fixed_before[1]:
             n_wide, _ = round_average(state.average[1])
             lane = wrap((n_wide << 16) - phase_e1 + phase_a, 40)
-            narrow = wrap(phase_e1 + ((lane * NARROW_RATIO) >> 28), 40)
-            detail["floats"][2] = narrow
-            combiner_step(state, 2, narrow, registers)
+            if not fixed_before[2]:
+                narrow = wrap(phase_e1 + ((lane * NARROW_RATIO) >> 28), 40)
+                detail["floats"][2] = narrow
+                detail["fix_averages"][2] = combiner_step(state, 2, narrow, registers)
             error = wrap(39 * rho - lane, 40)
-            state.steer = saturate(error, -32768, 32767)
+            state.steer = saturate(error >> 3, -4096, 4096)
 
     # Record
     kind = 3 if state.fixed[2] else 2 if state.fixed[1] else 1 if state.fixed[0] else 0
