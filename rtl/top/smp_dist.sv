@@ -161,6 +161,8 @@ module smp_dist (
   // Distribution register
   // ------------------------------------------------------------------------
 
+  // No strobe leaves before the origin, so that nothing in the tiles advances
+  // against a slot count that has not started
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_mode      <= 1'b0;
@@ -175,14 +177,14 @@ module smp_dist (
       smp_e5_end    <= 1'b0;
     end else begin
       smp_mode      <= test_int;
-      smp_e1_strobe <= e1_slot;
+      smp_e1_strobe <= e1_origin | e1_counted;
       smp_e1_first  <= e1_origin;
-      smp_e1_valid  <= e1_slot & e1_capture_q[8];
+      smp_e1_valid  <= (e1_origin | e1_counted) & e1_capture_q[8];
       smp_e1_end    <= e1_counted & test_int & (e1_count_q == E1_COUNT_LAST);
-      smp_e5_strobe <= e5_slot;
+      smp_e5_strobe <= e5_origin | e5_counted;
       smp_e5_first  <= e5_origin;
-      smp_e5a_valid <= e5_slot & e5_capture_q[8];
-      smp_e5b_valid <= e5_slot & e5_capture_q[17];
+      smp_e5a_valid <= (e5_origin | e5_counted) & e5_capture_q[8];
+      smp_e5b_valid <= (e5_origin | e5_counted) & e5_capture_q[17];
       smp_e5_end    <= e5_counted & test_int & (e5_count_q == E5_COUNT_LAST);
     end
   end
