@@ -526,19 +526,48 @@ The budgets below are written into the tile's constraints.
 
 .. table:: Tile port budgets in the mode ``func``
 
-   ==============================  =========  ==============  ==============
-   Ports                           Direction  Outside (ns)    Inside (ns)
-   ==============================  =========  ==============  ==============
-   ``smp_*``, ``upd_*``, ``cfg_*`` in         3.3 max, 0 min  4.6
-   ``cfg_ack``, ``cfg_rdata``      out        3.3 max, 0 min  4.6
-   ``pmt_*``, ``dmp_*`` outputs    out        3.3 max, 0 min  4.6
-   ``pmt_ready``, ``dmp_ready``,   in         3.3 max, 0 min  4.6, selection
-   ``dmp_sel``                                                included
-   ``scan_in``, ``scan_out``       in, out    3.3 max, 0 min  4.6
-   ``core_rst_n``                  in         asynchronous    8.145 bound
-   ==============================  =========  ==============  ==============
+   ===========================================  =========  ============  ===========
+   Ports                                        Direction  Outside (ns)  Inside (ns)
+   ===========================================  =========  ============  ===========
+   ``smp_*``, ``upd_*``, ``cfg_*``              in         0 to 3.3      4.6
+   ``cfg_*``, ``pmt_*``, ``dmp_*``              out        0 to 3.3      4.6
+   ``pmt_ready``, ``dmp_ready``, ``dmp_sel``    in         0 to 3.3      4.6
+   ``scan_in``, ``scan_out``                    in, out    0 to 3.3      4.6
+   ``core_rst_n``                               in         asynchronous  8.145
+   ===========================================  =========  ============  ===========
 
 In the mode ``shift``, ``core_clk`` carries ``scan_clk`` (40 ns), and every
 port except the clock has 12 ns (30% of the scan period) outside the tile.
-``test_mode`` and ``scan_en`` are held by case analysis in both modes, at 0
-in ``func`` and at 1 in ``shift``.
+``test_mode`` and ``scan_en`` have no budget, since case analysis holds
+them at 0 in ``func`` and at 1 in ``shift``.
+
+10 Sizes
+========
+
+The plan estimated 16,000 cells in a tile and 13,000 in the top. The first
+synthesis of the function as specified gives the counts below, buffers and
+tie cells not counted. ``TAPS`` is 3, the smallest accepted value, because
+the tile already exceeds its estimate at three taps.
+
+.. table:: Sizes at the first synthesis
+
+   =====  =========  ===========  ===============  ================================
+   Level  Flops      Logic cells  Planned (limit)  Main contributors
+   =====  =========  ===========  ===============  ================================
+   tile   10,205     70,763       16,000 (48,000)  Oscillators, 36 accumulator
+                                                   pairs, dump registers, code words
+   top    6,520      41,913       13,000 (39,000)  Loop pipeline about 30,500 cells
+   =====  =========  ===========  ===============  ================================
+
+A channel-band holds about 850 flops (E5) or 1,100 (E1): the oscillator
+state and words, the offset phase, six accumulators, the dump registers with
+their snapshots and the pipeline registers. The loop pipeline meets its job
+rate of one job every 9 cycles with five CORDIC and divider datapaths in
+flight and 24.16 combiner arithmetic. Both counts exceed the size limits of
+the sign-off configuration, which remain as written and are reported as
+open items.
+
+The tile outline follows from the synthesized area at 52% utilization: a
+core of 1,946 by 1,391 um in a die of 1,966 by 1,414 um. The top die is
+6,626 by 2,903 um (2.28:1) with 37.8 um channels between the tiles of a
+side and a center column of 2,653 um.
