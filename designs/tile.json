@@ -1,0 +1,64 @@
+{
+  "top": "trk_tile",
+  "files": [
+    "rtl/lib/*.sv",
+    "rtl/tile/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.145,
+      "target_ns": 8.145
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "trk_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=latency",
+      "+test=burst",
+      "+test=e5_first",
+      "+test=fixing",
+      "+test=datapath",
+      "+test=fullscale",
+      "+test=resets",
+      "+test=apb",
+      "+test=conflicts",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/trk_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,39 @@
+# ===========================================================================
+# place.tcl: placement stage, global and detailed
+# ===========================================================================
+
+set level     $::env(LEVEL)
+set build_dir build/$level
+source flow/lib/setup.tcl
+read_db $build_dir/2_floorplan.odb
+read_sdc constraints/${level}_func.sdc
+setup_layers
+
+# The test controls stay free in the flow, so that repair builds their
+# trees and shift paths are timed. Sign-off holds them by case analysis in
+# each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Global placement
+if {$timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
+estimate_parasitics -placement
+
+# Electrical repair
+repair_design
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+# Supplies of the cells that placement and repair added
+global_connect
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build_dir/3_place.odb

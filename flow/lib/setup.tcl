@@ -1,0 +1,41 @@
+# ===========================================================================
+# setup.tcl: OpenROAD session setup shared by every stage
+# ===========================================================================
+
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+set_thread_count 8
+
+# Physical views
+proc read_physical {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $::sram_macros {
+    read_lef [sram_lef $macro]
+  }
+  foreach block $::hard_blocks {
+    read_lef $::block_views($block,lef)
+  }
+}
+
+# Timing views, one corner per role
+if {![info exists corner_roles]} {
+  set corner_roles {slow fast}
+}
+define_corners {*}$corner_roles
+foreach role $corner_roles {
+  read_liberty -corner $role [cell_lib $role]
+  foreach macro $sram_macros {
+    read_liberty -corner $role [sram_lib $macro $role]
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $role $block_views($block,$role)
+  }
+}
+
+# Parasitic estimates and layers, once a database is loaded
+proc setup_layers {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  set_dont_use $::dont_use_cells
+}

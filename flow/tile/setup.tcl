@@ -1,0 +1,35 @@
+# ===========================================================================
+# setup.tcl: channel tile settings by stage
+# ===========================================================================
+
+# Design
+set design      trk_tile
+set rtl_files   [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/tile/*.sv]]]
+set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hard_blocks {}
+set block_macros {}
+set core_period 8.145
+
+# Floorplan
+set utilization  0.52
+set aspect_ratio 1.4
+set core_margin  {10.08 11.34}
+set macro_halo   30.0
+set pin_layers   {Metal3 Metal5}
+set signal_layers Metal2-Metal5
+
+# Interfaces on the east edge in R0, north to south
+set pin_edge   right
+set pin_groups {
+  cfg   {cfg_*}
+  upd   {upd_*}
+  dmp   {dmp_*}
+  clock {core_clk core_rst_n}
+  scan  {scan_* test_mode}
+  smp   {smp_*}
+  pmt   {pmt_*}
+}
+
+# Placement
+set place_density 0.60
+set timing_driven 1

@@ -1,0 +1,39 @@
+# ===========================================================================
+# setup.tcl: top partition settings by stage
+# ===========================================================================
+
+# Design
+set design      trk_top
+set rtl_files   [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/top/*.sv]] [lsort [glob rtl/tile/*.sv]]]
+set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set hard_blocks {trk_tile}
+set block_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set core_period 8.145
+
+# Views of the placed tile
+set block_views(trk_tile,lef)  build/tile/trk_tile.lef
+set block_views(trk_tile,slow) build/tile/trk_tile_slow.lib
+set block_views(trk_tile,fast) build/tile/trk_tile_fast.lib
+
+# Floorplan
+set core_margin   {20.16 18.90}
+set tile_channel  40.0
+set tile_orients  {R0 MY MX R180}
+set macro_halo    30.0
+set column_edge   40.0
+set pin_gap       100.0
+set north_srams   {u_meas_queue.u_ram0* u_meas_queue.u_ram1* u_loop_state.u_bank3*}
+set south_srams   {u_loop_state.u_bank0* u_loop_state.u_bank1* u_loop_state.u_bank2*}
+set signal_layers Metal2-Metal5
+
+# Block pins by edge
+set west_pins  {e1_* e5a_* e5b_* core_clk e1_clk e5_clk core_rst_n e1_rst_n e5_rst_n}
+set east_pins  {dump_*}
+set north_pins {apb_*}
+set south_pins {scan_* test_mode}
+
+# Placement
+set place_density 0.60
+# Timing-driven global placement spent over 20 minutes in its first
+# virtual repair on the top's long nets, so the top places by wire length
+set timing_driven 0

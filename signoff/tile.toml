@@ -1,0 +1,86 @@
+# ===========================================================================
+# tile.toml: sign-off configuration of the channel tile
+# ===========================================================================
+
+include = "signoff/tile.limits.toml"
+design  = "designs/tile.json"
+
+[files]
+synth = "build/tile/1_synth.v"
+odb   = "build/tile/6_final.odb"
+gds   = "build/tile/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tile_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# Every port is registered on both sides of the tile edge, and the top takes
+# 40% of the core period outside the tile (specification, Tile port budgets)
+[[timing.port]]
+name      = ["smp_*", "upd_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "pmt_ready", "dmp_ready", "dmp_sel*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["cfg_ack", "cfg_rdata*", "pmt_valid", "pmt_data*", "pmt_tag*", "dmp_pending*", "dmp_valid", "dmp_data*", "dmp_tag*", "dmp_last", "dmp_overrun", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.3]
+
+# Scan shift: tester share of the scan period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in on the floorplan and the chains are stitched after synthesis"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "raw block reset into the tile's own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode masks the raw reset ahead of the synchronizer in shift"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=workload"

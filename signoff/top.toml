@@ -1,0 +1,109 @@
+# ===========================================================================
+# top.toml: sign-off configuration of the Braunite-TRK top
+# ===========================================================================
+
+include = "signoff/top.limits.toml"
+design  = "designs/top.json"
+
+# The sample clocks are core/2 and core/3 with rising edges aligned
+related_clocks = [["core_clk", "e5_clk", "e1_clk"]]
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/6_final.odb"
+gds   = "build/top/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+# The scan ports are idle in func and get the tile edge's share of the core
+# period there
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.3]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "trk_tile"
+lef  = "build/tile/trk_tile.lef"
+gds  = "build/tile/6_final.gds"
+lib  = { slow = "build/tile/trk_tile_slow.lib", typical = "build/tile/trk_tile_typ.lib", fast = "build/tile/trk_tile_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in on the floorplan and the chains are stitched after synthesis"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "raw domain resets into the reset synchronizers of their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
+to     = ["u_core_ready_sync.stage1_q", "u_e1_ready_sync.stage1_q", "u_e5_ready_sync.stage1_q", "u_apb_ready_sync.stage1_q"]
+reason = "reset state of a neighbouring domain, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test_mode masks every raw reset ahead of its synchronizer in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.req_q", "u_cfg_bridge.ack_q"]
+reason = "request and acknowledge toggles of the bridge's four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_meas_queue.g_wr_sync*.u_sync.data_in", "u_meas_queue.g_rd_sync*.u_sync.data_in"]
+reason = "Gray write and read pointers of the measurement queue"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.entry_q*", "u_cfg_bridge.resp_q*"]
+reason = "the bridge's head entry and read answer are held while their toggle is high and taken after its synchronizer"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=workload"
