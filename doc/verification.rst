@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. verification.rst: testbench runs and their coverage
+.. ===========================================================================
+
+===========================
+Braunite-TRK verification
+===========================
+
+1 Testbench
+===========
+
+The self-checking testbench ``trk_tb`` drives ``trk_top`` at its ports
+only. It was written from the specification and the interface description,
+not from the RTL. The clocks run at their specified periods: ``core_clk``
+8.145 ns, ``e5_clk`` and ``e1_clk`` at core/2 and core/3 with aligned rising
+edges, and ``apb_pclk`` at 20 ns with a drifting phase. Each run is chosen
+by ``+test=NAME``, has its own watchdog and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The cases in ``tests/cases/`` come from the model's
+generator, which also gives their expected prompt words and integers.
+
+.. table:: Runs
+
+   =============  =================================================================  ====================
+   Run            Checks                                                             Review findings
+   =============  =================================================================  ====================
+   ``latency``    Resets released at every relative phase of the three related       R1, R4
+                  clocks; single channel-bands of each kind; constant dump latency
+   ``burst``      48 channel-bands ending together; every prompt word leaves at      R2, R3, S2
+                  end + 11 + wait; no overrun; one record per satellite
+   ``e5_first``   E5 channel-bands enabled before E1 and restarted separately;      R5, S2, S4
+                  counts match again and loops update
+   ``fixing``     Sixteen satellites, some carriers started 114 to 158 degrees       R6, R7, D1, D2
+                  off; fixes against the known integers; queue drops
+   ``datapath``   Prompt words bit-exact against the model                           D3
+   ``fullscale``  1 ms integration ended on the code epoch; saturation               R10, S1
+   ``resets``     Each reset alone in mid-traffic at 200 ns, swept across an APB     R9, R11, S3
+                  handshake; all together; an access in the first cycle after each
+   ``apb``        Register map, reset values, PSLVERR, posted-write order, queue
+                  empty and full, ``SAT_BUSY``, W1C
+   ``conflicts``  Register write against a loop update, code-memory write against   S5
+                  fetches, competing prompt words, disable of a satellite in flight
+   ``workload``   Sustained tracking of 16 satellites on all bands; samples per      throughput
+                  cycle; activity for power
+   =============  =================================================================  ====================
+
+2 Results
+=========
+
+Every run passes on the RTL under ``signoff run signoff/top.toml --only
+lock,design,bench``. The run prints the figures below.
+
+.. table:: Figures of the bench
+
+   ===============================  =========  ==========
+   Figure                           Measured   Limit
+   ===============================  =========  ==========
+   ``dump_latency_cycles``          11         12 at most
+   ``dump_latency_spread_cycles``   0          0
+   ``e1_cycles_per_sample``         3.0        3.0
+   ``e5_cycles_per_sample``         2.0        2.0
+   ``fix_cycles``                   25,699     50,000
+   ``fixed_satellites``             16         16 at least
+   ===============================  =========  ==========
+
+The first mutant run caught 15 of 30 mutants over all modules and 11 of 20
+in control logic, below the bars of 85% and 70%. The survivors sit in state
+that the runs reach but do not observe at the ports, such as readback of
+channel-band registers, the scheduler's round-robin order and the bridge's
+handshake edge. Directed tests for them are open.
+
+Not run yet: coverage, gate-level simulation, the scan shift simulation
+through every chain, the four-state reset simulation, and a run across many
+code epochs with Doppler in 1 ms mode.

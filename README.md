@@ -26,12 +26,13 @@ that the figure has not been measured yet.
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | same |
 | Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,699 cycles | same, run `test=fixing` |
 | Bench runs | all pass | 10 of 10 | same |
-| Tile size | 32,000 cells planned (48,000 at synthesis) | about 61,000 logic cells, 10,205 flops | first synthesis, `runs/table.rst` |
-| Top size | 26,000 cells planned (39,000 at synthesis) | see `runs/table.rst` | first synthesis |
+| Tile size | 32,000 cells (48,000 at synthesis) | 70,763 logic cells, 10,205 flops | `signoff run signoff/tile.toml --only size`, commit 42f2f46 |
+| Top size | 26,000 cells (39,000 at synthesis) | 41,913 logic cells, 6,520 flops | `signoff run signoff/top.toml --only size`, commit 42f2f46 |
 | Tile utilization | 52% | 52% at the floorplan, 55.7% after placement | `make place`, `runs/table.rst` |
 | Channels between tiles | at most 40 um | 37.8 um | top floorplan |
 | Outline | about 2:1, west to east | 6,626 x 2,903 um (2.28:1) | top floorplan |
-| Setup, slow corner, after placement | WNS no worse than -0.41 ns | tile -1.76 ns, top -12.5 ns | `runs/table.rst` |
+| Setup, slow corner, after placement | WNS no worse than -0.41 ns | tile -1.76 ns, top -13.5 ns | `make place`, `runs/table.rst` |
+| Mutants caught | 85% of 30, 70% of 20 | 50%, 55% | `signoff run signoff/top.toml --only mutants`, commit d7ecbeb |
 | Hold at slow, typical, fast; skew; insertion; IR drop; DRC; LVS | as the specification | - | not run |
 
 ## Building
