@@ -432,15 +432,15 @@ uses the E that the previous job stored.
 
 .. table:: Clocks
 
-   ============  ===========  ========================================  ======================
-   Clock         Period (ns)  Relation                                  Used by
-   ============  ===========  ========================================  ======================
-   ``core_clk``  8.145        Reference                                 Tiles, loops, queue write
-   ``e5_clk``    16.290       Core/2, rising edges aligned at the ports E5 port registers
-   ``e1_clk``    24.435       Core/3, rising edges aligned at the ports E1 port registers
-   ``apb_pclk``  20.000       Asynchronous                              APB slave, queue read
-   ``scan_clk``  40.000       Shift only                                Every flop in ``shift``
-   ============  ===========  ========================================  ======================
+   ============  ===========  ==========================================  ==============================
+   Clock         Period (ns)  Relation                                    Used by
+   ============  ===========  ==========================================  ==============================
+   ``core_clk``  8.145        Reference                                   Tiles, loops, queue write side
+   ``e5_clk``    16.290       Core/2, rising edges aligned at the ports   E5 port registers
+   ``e1_clk``    24.435       Core/3, rising edges aligned at the ports   E1 port registers
+   ``apb_pclk``  20.000       Asynchronous                                APB slave, queue read side
+   ``scan_clk``  40.000       Shift only                                  Every flop in ``shift``
+   ============  ===========  ==========================================  ==============================
 
 Each domain has its own asynchronous reset, released through a two-flop
 synchronizer in that domain, and in each tile for ``core_rst_n``. Every

@@ -27,7 +27,7 @@ generator, which also gives their expected prompt words and integers.
                   clocks; single channel-bands of each kind; constant dump latency
    ``burst``      48 channel-bands ending together; every prompt word leaves at      R2, R3, S2
                   end + 11 + wait; no overrun; one record per satellite
-   ``e5_first``   E5 channel-bands enabled before E1 and restarted separately;      R5, S2, S4
+   ``e5_first``   E5 channel-bands enabled before E1, bands restarted alone;         R5, S2, S4
                   counts match again and loops update
    ``fixing``     Sixteen satellites, some carriers started 114 to 158 degrees       R6, R7, D1, D2
                   off; fixes against the known integers; queue drops

@@ -3,23 +3,23 @@
 # ===========================================================================
 
 # Design
-set design      trk_tile
-set rtl_files   [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/tile/*.sv]]]
-set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
-set hard_blocks {}
+set design       trk_tile
+set rtl_files    [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/tile/*.sv]]]
+set sram_macros  {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hard_blocks  {}
 set block_macros {}
-set core_period 8.145
+set core_period  8.145
 
 # Floorplan
-set utilization  0.52
-set aspect_ratio 1.4
-set core_margin  {10.08 11.34}
-set macro_halo   30.0
-set pin_layers   {Metal3 Metal5}
+set utilization   0.52
+set aspect_ratio  1.4
+set core_margin   {10.08 11.34}
+set macro_halo    30.0
+set pin_layers    {Metal3 Metal5}
 set signal_layers Metal2-Metal5
 
 # Interfaces on the east edge in R0, north to south
-set pin_edge   right
+set pin_edge right
 set pin_groups {
   cfg   {cfg_*}
   upd   {upd_*}

@@ -3,16 +3,17 @@
 # ===========================================================================
 
 # Design
-set design      trk_top
-set rtl_files   [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/top/*.sv]] [lsort [glob rtl/tile/*.sv]]]
-set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set hard_blocks {trk_tile}
+set design       trk_top
+set rtl_files    [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/top/*.sv]] [lsort [glob rtl/tile/*.sv]]]
+set sram_macros  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set hard_blocks  {trk_tile}
 set block_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
-set core_period 8.145
+set core_period  8.145
 
 # Views of the placed tile
 set block_views(trk_tile,lef)  build/tile/trk_tile.lef
 set block_views(trk_tile,slow) build/tile/trk_tile_slow.lib
+set block_views(trk_tile,typ)  build/tile/trk_tile_typ.lib
 set block_views(trk_tile,fast) build/tile/trk_tile_fast.lib
 
 # Floorplan
