@@ -37,7 +37,7 @@ generator, which also gives their expected prompt words and integers.
                   handshake; all together; an access in the first cycle after each
    ``apb``        Register map, reset values, PSLVERR, posted-write order, queue
                   empty and full, ``SAT_BUSY``, W1C
-   ``conflicts``  Register write against a loop update, code-memory write against   S5
+   ``conflicts``  Register write against a loop update, code-memory write against    S5
                   fetches, competing prompt words, disable of a satellite in flight
    ``workload``   Sustained tracking of 16 satellites on all bands; samples per      throughput
                   cycle; activity for power
