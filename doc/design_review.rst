@@ -44,13 +44,13 @@ it. The runs are described in the verification plan. A coverage entry marked
                   accumulator.
    R11  Minor     A core reset between the two reads of a      Atomic record read into an APB-side         Run ``resets``
                   record joins two records.                    holding register.
-   R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis (open)
+   R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis and floorplan
                   cell area, so 52% fails.
    R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     Clock tree step (open)
                   for their own clocks.                        net, branches padded to the core arrival.
    R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   Clock tree step (open)
                   at the top.
-   R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        First synthesis (open)
+   R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        Size check (fails, open)
                   bound.
    R16  Minor     The top grid had no Metal5 to reach the      Metal5 straps over the top's SRAMs.         Floorplan check in CI
                   SRAMs' Metal4 supply pins.
