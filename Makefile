@@ -13,8 +13,14 @@ TILE_VIEWS := build/tile/trk_tile.lef $(foreach role,slow typ fast,build/tile/tr
 # Each step logs beside its database and shows the tail of the log on failure
 run = $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
 
-.PHONY: all synth place place-tile place-top views reports images ci-place early \
-        check-floorplan check-floorplan-bad clean
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp that holds the hash of its inputs, and the
+# stamp is rewritten only when that hash changes.
+stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new; \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: all synth place place-tile place-top views reports images ci-place early tile top \
+        check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 # Every stage's database is kept, so that a later stage restarts from it
@@ -25,8 +31,10 @@ all: place
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-build/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/kit.tcl flow/lib/clock_mux_map.v flow/%/setup.tcl
-	@mkdir -p build/$*
+build/%/1_synth.stamp: $(RTL) flow/synth.tcl flow/lib/kit.tcl flow/lib/clock_mux_map.v flow/%/setup.tcl FORCE
+	@$(stamp)
+
+build/%/1_synth.v: build/%/1_synth.stamp
 	$(call run,LEVEL=$* $(YOSYS) -c flow/synth.tcl -l build/$*/1_synth.log,build/$*/1_synth.out)
 
 synth: build/tile/1_synth.v build/top/1_synth.v
@@ -34,22 +42,35 @@ synth: build/tile/1_synth.v build/top/1_synth.v
 # ---------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ---------------------------------------------------------------------------
-build/%/2_floorplan.odb: build/%/1_synth.v $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl \
-                         flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl
+build/%/2_floorplan.stamp: build/%/1_synth.v $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl \
+                           flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl FORCE
+	@$(stamp)
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/floorplan.tcl,build/$*/2_floorplan.log)
 
-build/top/2_floorplan.odb: $(TILE_VIEWS)
+build/top/2_floorplan.stamp: $(TILE_VIEWS)
+build/top/3_place.stamp build/top/3_place_func.stamp build/top/3_place_shift.stamp: constraints/top_crossings.sdc
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-build/%/3_place.odb: build/%/2_floorplan.odb $(SETUP) flow/lib/place.tcl constraints/%_func.sdc
+build/%/3_place.stamp: build/%/2_floorplan.odb $(SETUP) flow/lib/place.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/3_place.odb: build/%/3_place.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/place.tcl,build/$*/3_place.log)
 
-build/%/3_place_func.rpt: build/%/3_place.odb flow/lib/report.tcl constraints/%_func.sdc
+build/%/3_place_func.stamp: build/%/3_place.odb flow/lib/report.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/3_place_func.rpt: build/%/3_place_func.stamp
 	$(call run,LEVEL=$* STAGE=3_place MODE=func $(OPENROAD) flow/lib/report.tcl,$@)
 
-build/%/3_place_shift.rpt: build/%/3_place.odb flow/lib/report.tcl constraints/%_shift.sdc
+build/%/3_place_shift.stamp: build/%/3_place.odb flow/lib/report.tcl constraints/%_shift.sdc FORCE
+	@$(stamp)
+
+build/%/3_place_shift.rpt: build/%/3_place_shift.stamp
 	$(call run,LEVEL=$* STAGE=3_place MODE=shift $(OPENROAD) flow/lib/report.tcl,$@)
 
 place-tile: build/tile/3_place_func.rpt build/tile/3_place_shift.rpt
@@ -59,10 +80,97 @@ reports: place
 	@grep -h '^REPORT' build/*/3_place_*.rpt
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+build/%/4_scan.stamp: build/%/3_place.odb $(SETUP) flow/lib/scan_chains.tcl FORCE
+	@$(stamp)
+
+build/%/4_scan.odb: build/%/4_scan.stamp
+	$(call run,LEVEL=$* $(OPENROAD) flow/lib/scan_chains.tcl,build/$*/4_scan.log)
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+build/%/5_cts.stamp: build/%/4_scan.odb $(SETUP) flow/lib/cts.tcl flow/%/clock.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/5_cts.odb: build/%/5_cts.stamp
+	$(call run,LEVEL=$* $(OPENROAD) flow/lib/cts.tcl,build/$*/5_cts.log)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+build/%/5_route.stamp: build/%/5_cts.odb $(SETUP) flow/lib/route.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/5_route.odb: build/%/5_route.stamp
+	$(call run,LEVEL=$* $(OPENROAD) flow/lib/route.tcl,build/$*/5_route.log)
+
+# ---------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ---------------------------------------------------------------------------
+build/%/6_final.stamp: build/%/5_route.odb $(SETUP) flow/lib/finish.tcl FORCE
+	@$(stamp)
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v \
+build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef: build/%/6_final.stamp
+	$(call run,LEVEL=$* $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
+
+build/%/6_final_func.stamp: build/%/6_final.odb flow/lib/timing.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/6_final_func.rpt: build/%/6_final_func.stamp
+	$(call run,LEVEL=$* MODE=func $(OPENROAD) flow/lib/timing.tcl,$@)
+
+build/%/6_final_shift.stamp: build/%/6_final.odb flow/lib/timing.tcl constraints/%_shift.sdc FORCE
+	@$(stamp)
+
+build/%/6_final_shift.rpt: build/%/6_final_shift.stamp
+	$(call run,LEVEL=$* MODE=shift $(OPENROAD) flow/lib/timing.tcl,$@)
+
+build/top/6_final_func.stamp build/top/6_final_shift.stamp: constraints/top_crossings.sdc
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+DESIGN_tile := trk_tile
+DESIGN_top  := trk_top
+
+# A level streams in only the macros that its DEF places
+MACRO_GDS      = $(wildcard $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_*_c2_bm_bist.gds) $(MACRO_GDS_$*)
+MACRO_GDS_top  = build/tile/6_final.gds
+MACRO_LEFS_top = build/tile/trk_tile.lef
+
+build/%/6_final_gds.stamp: build/%/6_final.def flow/lib/gds.py FORCE
+	@$(stamp)
+
+build/top/6_final_gds.stamp: build/tile/6_final.gds build/tile/trk_tile.lef
+
+build/%/6_final.gds: build/%/6_final_gds.stamp
+	$(call run,klayout -b -r flow/lib/gds.py \
+	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd def_file=build/$*/6_final.def -rd design=$(DESIGN_$*) -rd gds_file=$@ \
+	  -rd "lefs=$(KIT_LEFS) $(MACRO_LEFS_$*)" \
+	  -rd cell_gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd "macro_gds=$(MACRO_GDS)",build/$*/6_final_gds.log)
+
+tile: build/tile/6_final.gds build/tile/6_final_func.rpt build/tile/6_final_shift.rpt views
+top: build/top/6_final.gds build/top/6_final_func.rpt build/top/6_final_shift.rpt
+
+# ---------------------------------------------------------------------------
 # Tile views for the top
 # ---------------------------------------------------------------------------
-build/tile/trk_tile_%.lib: build/tile/3_place.odb flow/lib/views.tcl constraints/tile_func.sdc
-	$(call run,LEVEL=tile STAGE=3_place ROLE=$* $(OPENROAD) flow/lib/views.tcl,build/tile/views_$*.log)
+# The views come from the routed tile with its extracted parasitics. An
+# earlier stage (VIEW_STAGE=3_place) gives estimated views for a top that
+# starts before the tile is routed.
+VIEW_STAGE ?= 6_final
+
+build/tile/views.stamp: build/tile/$(VIEW_STAGE).odb flow/lib/views.tcl constraints/tile_func.sdc FORCE
+	@$(stamp)
+
+build/tile/trk_tile_%.lib: build/tile/views.stamp
+	$(call run,LEVEL=tile STAGE=$(VIEW_STAGE) ROLE=$* $(OPENROAD) flow/lib/views.tcl,build/tile/views_$*.log)
 
 build/tile/trk_tile.lef: build/tile/trk_tile_slow.lib
 

@@ -30,7 +30,7 @@ set_false_path -hold -to $apb_to_core_syncs
 # only after the synchronized request, so its capture is bounded like the
 # request itself
 set bridge_head [get_pins u_cfg_bridge.entry_q*_reg/CLK]
-set bridge_command [get_pins {lsw_write_reg/D lsw_addr*_reg/D lsw_wdata*_reg/D u_cfg_bridge.cmd_addr_q*_reg/D}]
+set bridge_command [get_pins {u_cfg_bridge.cfg_write_reg/D u_cfg_bridge.cfg_addr*_reg/D u_cfg_bridge.cfg_wdata*_reg/D u_cfg_bridge.cmd_addr_q*_reg/D}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $bridge_head -to $bridge_command
 set_false_path -hold -from $bridge_head -to $bridge_command
 
@@ -46,6 +46,6 @@ set_false_path -hold -to $core_to_apb_syncs
 # The bridge's read answer is held while the acknowledge is high and is
 # taken only after the synchronized acknowledge
 set bridge_answer [get_pins u_cfg_bridge.resp_q*_reg/CLK]
-set bridge_read   [get_pins read_data*_reg/D]
+set bridge_read   [get_pins u_cfg_bridge.read_data*_reg/D]
 set_max_delay -ignore_clock_latency $crossing_bound -from $bridge_answer -to $bridge_read
 set_false_path -hold -from $bridge_answer -to $bridge_read

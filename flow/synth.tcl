@@ -5,7 +5,7 @@
 yosys -import
 
 set level     $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/kit.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir
@@ -34,11 +34,14 @@ foreach module $clock_muxes {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
-# Generic synthesis
+# Generic synthesis, by module
 # Carries map to Han-Carlson prefix trees, since ripple chains miss the
-# core period at the slow corner
-synth -flatten -top $design -run :fine
-synth -top $design -run fine:check -extra-map +/choices/han-carlson.v
+# core period at the slow corner. The generic ABC pass of synth is left
+# out, because its area rewriting turned the prefix trees back into ripple
+# chains. The hierarchy stays until the mapping is done: on the flat tile
+# ABC chose its largest wire-load model and buffered every net for it.
+synth -top $design -run :fine
+synth -top $design -run fine:check -noabc -extra-map +/choices/han-carlson.v
 chformal -remove
 delete t:\$print
 opt -purge

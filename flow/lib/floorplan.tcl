@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set level     $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
 read_physical
 read_verilog $build_dir/1_synth.v

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set level     $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
 read_db $build_dir/2_floorplan.odb
 read_sdc constraints/${level}_func.sdc
@@ -22,8 +22,9 @@ if {$timing_driven} {
 }
 estimate_parasitics -placement
 
-# Electrical repair
+# Electrical and timing repair
 repair_design
+repair_timing -setup -setup_margin 0.0
 
 # Legal placement
 detailed_placement

@@ -5,7 +5,7 @@
 set level     $::env(LEVEL)
 set stage     $::env(STAGE)
 set mode      $::env(MODE)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
 read_db $build_dir/$stage.odb
 read_sdc constraints/${level}_$mode.sdc
