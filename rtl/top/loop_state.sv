@@ -193,10 +193,13 @@ module loop_state (
   logic [3:0][63:0] rdata_q;
   logic             window_read_q;
   logic             window_return_q;
+  logic             window_capture_q;
   logic [1:0]       window_return_bank_q;
   logic             window_return_half_q;
   logic [1:0]       window_read_bank_q;
   logic             window_read_half_q;
+  logic [1:0]       window_capture_bank_q;
+  logic [3:0][31:0] window_word_q;
   logic             window_ack_q;
   logic [31:0]      window_rdata_q;
 
@@ -206,28 +209,37 @@ module loop_state (
       pipeline_return_q <= '0;
       window_read_q     <= 1'b0;
       window_return_q   <= 1'b0;
+      window_capture_q  <= 1'b0;
       window_ack_q      <= 1'b0;
     end else begin
       pipeline_read_q   <= request_valid & ~request_write;
       pipeline_return_q <= pipeline_read_q;
       window_read_q     <= window_grant & ~window_write_q;
       window_return_q   <= window_read_q;
-      window_ack_q      <= (window_grant & window_write_q) | window_return_q;
+      window_capture_q  <= window_return_q;
+      window_ack_q      <= (window_grant & window_write_q) | window_capture_q;
     end
   end
 
+  // A window read is captured beside its own bank and selected a cycle
+  // later, because the banks stand too far apart for a select between the
+  // macro outputs and one register
   always_ff @(posedge clk) begin
-    window_read_bank_q   <= window_bank_q;
-    window_read_half_q   <= window_half_q;
-    window_return_bank_q <= window_read_bank_q;
-    window_return_half_q <= window_read_half_q;
+    window_read_bank_q    <= window_bank_q;
+    window_read_half_q    <= window_half_q;
+    window_return_bank_q  <= window_read_bank_q;
+    window_return_half_q  <= window_read_half_q;
+    window_capture_bank_q <= window_return_bank_q;
     for (int b = 0; b < 4; b++) begin
       if (pipeline_return_q[b]) begin
         rdata_q[b] <= memory_rdata[b];
       end
+      if (window_return_q && window_return_bank_q == 2'(b)) begin
+        window_word_q[b] <= window_return_half_q ? memory_rdata[b][63:32] : memory_rdata[b][31:0];
+      end
     end
-    if (window_return_q) begin
-      window_rdata_q <= window_return_half_q ? memory_rdata[window_return_bank_q][63:32] : memory_rdata[window_return_bank_q][31:0];
+    if (window_capture_q) begin
+      window_rdata_q <= window_word_q[window_capture_bank_q];
     end
   end
 

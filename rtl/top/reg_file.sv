@@ -69,7 +69,33 @@ module reg_file (
   logic [16:0] dump_overruns_next;
   logic [31:0] read_value;
 
-  assign write = access_valid & access_write;
+  // ------------------------------------------------------------------------
+  // Access register
+  // ------------------------------------------------------------------------
+  // The bridge stands far from the register file, so an access is
+  // registered here before it is decoded
+  logic        access_valid_q;
+  logic        access_write_q;
+  logic [5:0]  access_offset_q;
+  logic [31:0] access_wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid_q <= 1'b0;
+    end else begin
+      access_valid_q <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      access_write_q  <= access_write;
+      access_offset_q <= access_offset;
+      access_wdata_q  <= access_wdata;
+    end
+  end
+
+  assign write = access_valid_q & access_write_q;
 
   // ------------------------------------------------------------------------
   // Control registers
@@ -93,35 +119,35 @@ module reg_file (
       fix_l      <= '0;
       fix_thr    <= '0;
     end else if (write) begin
-      case (access_offset)
+      case (access_offset_q)
         CTRL: begin
-          test_int <= access_wdata[0];
-          fix_en   <= access_wdata[1];
+          test_int <= access_wdata_q[0];
+          fix_en   <= access_wdata_q[1];
         end
         SAT_ENABLE: begin
-          sat_enable <= access_wdata[15:0];
+          sat_enable <= access_wdata_q[15:0];
         end
         GAIN_E1: begin
-          kp1 <= access_wdata[4:0];
-          ki1 <= access_wdata[12:8];
-          kf  <= access_wdata[20:16];
+          kp1 <= access_wdata_q[4:0];
+          ki1 <= access_wdata_q[12:8];
+          kf  <= access_wdata_q[20:16];
         end
         GAIN_E5: begin
-          kp5 <= access_wdata[4:0];
-          ki5 <= access_wdata[12:8];
+          kp5 <= access_wdata_q[4:0];
+          ki5 <= access_wdata_q[12:8];
         end
         GAIN_CODE: begin
-          kc <= access_wdata[4:0];
-          ks <= access_wdata[12:8];
+          kc <= access_wdata_q[4:0];
+          ks <= access_wdata_q[12:8];
         end
         LOCK: begin
-          lock_thr <= access_wdata[15:0];
-          lock_cnt <= access_wdata[23:16];
+          lock_thr <= access_wdata_q[15:0];
+          lock_cnt <= access_wdata_q[23:16];
         end
         FIX: begin
-          fix_m   <= access_wdata[4:0];
-          fix_l   <= access_wdata[15:8];
-          fix_thr <= access_wdata[31:16];
+          fix_m   <= access_wdata_q[4:0];
+          fix_l   <= access_wdata_q[15:8];
+          fix_thr <= access_wdata_q[31:16];
         end
         default: begin
         end
@@ -159,8 +185,8 @@ module reg_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= '0;
-    end else if (write && access_offset == STATUS) begin
-      status_q <= (status_q & ~access_wdata[2:0]) | status_set;
+    end else if (write && access_offset_q == STATUS) begin
+      status_q <= (status_q & ~access_wdata_q[2:0]) | status_set;
     end else begin
       status_q <= status_q | status_set;
     end
@@ -191,7 +217,7 @@ module reg_file (
   // ------------------------------------------------------------------------
 
   always_comb begin
-    case (access_offset)
+    case (access_offset_q)
       ID:            read_value = ID_VALUE;
       CTRL:          read_value = {30'd0, fix_en, test_int};
       SAT_ENABLE:    read_value = {16'd0, sat_enable};
@@ -215,8 +241,8 @@ module reg_file (
       access_ack   <= 1'b0;
       access_rdata <= '0;
     end else begin
-      access_ack <= access_valid;
-      if (access_valid && !access_write) begin
+      access_ack <= access_valid_q;
+      if (access_valid_q && !access_write_q) begin
         access_rdata <= read_value;
       end
     end
