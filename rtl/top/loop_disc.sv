@@ -139,19 +139,22 @@ module loop_disc (
   assign rotate_half     = item_chip ? prompt_positive : prompt_negative;
   assign flip            = item_chip ? ~prompt_positive : prompt_negative;
 
-  always_comb begin
-    start_vector.v.x  = 22'($signed(item_prompt_i));
-    start_vector.v.y  = 22'($signed(item_prompt_q));
-    start_vector.v.xd = 23'($signed(item_early_late_i));
-    start_vector.v.yd = 23'($signed(item_early_late_q));
-    start_vector.z    = {rotate_half, 15'd0};
-    if (flip) begin
-      start_vector.v.x  = -start_vector.v.x;
-      start_vector.v.y  = -start_vector.v.y;
-      start_vector.v.xd = -start_vector.v.xd;
-      start_vector.v.yd = -start_vector.v.yd;
-    end
-  end
+  // Both signs of the vector are formed while the chip is looked up, and
+  // the flip only selects between them
+  pair_t item_vector;
+  pair_t negated_vector;
+
+  assign item_vector.x     = 22'($signed(item_prompt_i));
+  assign item_vector.y     = 22'($signed(item_prompt_q));
+  assign item_vector.xd    = 23'($signed(item_early_late_i));
+  assign item_vector.yd    = 23'($signed(item_early_late_q));
+  assign negated_vector.x  = -item_vector.x;
+  assign negated_vector.y  = -item_vector.y;
+  assign negated_vector.xd = -item_vector.xd;
+  assign negated_vector.yd = -item_vector.yd;
+
+  assign start_vector.v = flip ? negated_vector : item_vector;
+  assign start_vector.z = {rotate_half, 15'd0};
 
   // ------------------------------------------------------------------------
   // Vectoring CORDIC

@@ -60,10 +60,19 @@ module loop_state (
   logic [7:0]  window_row_q;
   logic        window_half_q;
   logic [31:0] window_wdata_q;
+  logic [3:0]  window_bank_grant;
   logic        window_grant;
 
-  // The pipeline has priority, so the window takes the next idle bank cycle
-  assign window_grant = window_pending_q & ~request_valid[window_bank_q];
+  // The pipeline has priority, so the window takes the next idle bank cycle.
+  // Each bank decides its own grant, so that a pipeline request reaches only
+  // the registers of its own bank.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      window_bank_grant[b] = window_pending_q & (window_bank_q == 2'(b)) & ~request_valid[b];
+    end
+  end
+
+  assign window_grant = |window_bank_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +114,7 @@ module loop_state (
         if (request_valid[b]) begin
           memory_enable_q[b] <= 1'b1;
           memory_write_q[b]  <= request_write[b];
-        end else if (window_grant && window_bank_q == 2'(b)) begin
+        end else if (window_bank_grant[b]) begin
           memory_enable_q[b] <= 1'b1;
           memory_write_q[b]  <= window_write_q;
         end else begin
@@ -122,7 +131,7 @@ module loop_state (
         memory_row_q[b]   <= request_row[b];
         memory_wdata_q[b] <= request_wdata[b];
         memory_half_q[b]  <= 2'b11;
-      end else if (window_grant && window_bank_q == 2'(b)) begin
+      end else if (window_bank_grant[b]) begin
         memory_row_q[b]   <= window_row_q;
         memory_wdata_q[b] <= {window_wdata_q, window_wdata_q};
         memory_half_q[b]  <= window_half_q ? 2'b10 : 2'b01;
