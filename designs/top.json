@@ -74,7 +74,9 @@
       "+test=resets",
       "+test=apb",
       "+test=conflicts",
-      "+test=workload"
+      "+test=workload",
+      "+test=loops",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -456,8 +456,9 @@ four APB cycles.
                     halves of the bridge and sample capture. Memories keep their contents. The
                     APB side sees the core in reset, completes core transfers with PSLVERR and
                     empties the queue.
-   ``e1_rst_n``     Clears the E1 port registers and toggle. The core side clears its E1 capture
-                    and slot count. No E1 slot reaches the tiles during the reset.
+   ``e1_rst_n``     Clears the E1 port register and stops its toggle, which is cleared only while
+                    the core domain is in reset too. The core side clears its E1 capture and
+                    slot count. No E1 slot reaches the tiles during the reset.
    ``e5_rst_n``     As ``e1_rst_n`` for E5a, E5b and the E5 slot index.
    ``apb_presetn``  Clears the APB slave, the queue read side and the APB half of the bridge. The
                     core half of the bridge and the queue write side are cleared too, through
@@ -468,6 +469,13 @@ A reset of one domain reaches the structures that the domain shares with
 another through a synchronizer in that other domain and acts there as a
 synchronous clear. The other domain's flops are never cleared
 asynchronously by a foreign reset.
+
+A sample toggle is never cleared by its own domain's reset alone. The
+core side learns of that reset two or three core cycles after it is
+asserted, and a toggle cleared at the assertion would reach it as one
+more slot. The toggle stops instead, and the core side keeps taking it
+during its clear, so both captures hold the same value when the clear
+ends.
 
 The APB side learns of a core reset and of its release through a
 synchronizer, so transfers to the core domain still end with PSLVERR for a

@@ -2,7 +2,7 @@
 # ===========================================================================
 # gen_cases.py: synthetic test cases from the reference model
 # ===========================================================================
-"""Writes tests/cases/<case>/ for the cases datapath, fixing and fullscale.
+"""Writes tests/cases/<case>/ for the cases datapath, fixing, fullscale and loops.
 
 Each case folder holds these files, one hex word per line:
 
@@ -17,6 +17,9 @@ prompts.hex  Expected prompt words, 16 digits: [63:56] dump tag, [55:36]
 expect.hex   Known integers per satellite, 18 digits: [71:48] N_EWL,
              [47:24] N_WL, [23:0] N_E1 (fixing).
 params.hex   Core cycles to run after the stream start, 8 digits.
+records.hex  Expected measurement records in queue order, 16 digits (loops).
+readback.hex Expected APB reads once the jobs are done, 12 digits: [47:32]
+             byte address, [31:0] data (loops).
 """
 
 import argparse
@@ -36,7 +39,7 @@ from trk_model import E1, E5A, E5B, BANDS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ("datapath", "fixing", "fullscale")
+CASE_NAMES = ("datapath", "fixing", "fullscale", "loops")
 output_root = CASES
 
 MARKER = (0xFFFF, 0)
@@ -88,7 +91,7 @@ def write_lines(folder, name, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_case(name, writes, streams, cycles, prompts=None, expect=None):
+def write_case(name, writes, streams, cycles, prompts=None, expect=None, records=None, readback=None):
     folder = os.path.join(output_root, name)
     os.makedirs(folder, exist_ok=True)
     write_lines(folder, "apb.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in writes])
@@ -100,6 +103,10 @@ def write_case(name, writes, streams, cycles, prompts=None, expect=None):
         write_lines(folder, "prompts.hex", ["%016X" % word for word in prompts])
     if expect is not None:
         write_lines(folder, "expect.hex", ["%06X%06X%06X" % tuple(n & 0xFFFFFF for n in row) for row in expect])
+    if records is not None:
+        write_lines(folder, "records.hex", ["%016X" % record for record in records])
+    if readback is not None:
+        write_lines(folder, "readback.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in readback])
 
 
 def quantize(values):
@@ -470,6 +477,13 @@ def matched_signal(config, memories, slots):
 # ---------------------------------------------------------------------------
 
 FULLSCALE_SLOTS = 61380 + 20
+FULLSCALE_E1_SLOTS = (2 * FULLSCALE_SLOTS) // 3 + 1
+
+# E1 channel-bands cross their quarter periods at a quarter chip per slot, and
+# each E5 channel-band of the same satellite ends its first integration with
+# the E1 chip index a few chips inside one half of the third quarter
+COUNT_E1_START = 2050
+COUNT_TARGETS = {(0, 0): {E5A: 2554, E5B: 2300}, (2, 1): {E5A: 2562, E5B: 3064}}
 
 
 def build_fullscale():
@@ -498,33 +512,266 @@ def build_fullscale():
     angle = 2 * np.pi * phase / 2 ** 32
     i_values = np.where(replica * np.cos(angle) >= 0, 7, -8)
     q_values = np.where(replica * np.sin(angle) >= 0, 7, -8)
-    streams = {E1: tm.empty_stream(),
+
+    rng = np.random.default_rng(5150)
+    streams = {E1: tm.Stream(*quantize(rng.normal(0.0, 2.0, (2, FULLSCALE_E1_SLOTS))),
+                             np.ones(FULLSCALE_E1_SLOTS, dtype=np.int64)),
                E5A: tm.Stream(i_values, q_values, np.ones(FULLSCALE_SLOTS, dtype=np.int64)),
-               E5B: tm.empty_stream()}
-    return config, streams
+               E5B: tm.Stream(*quantize(rng.normal(0.0, 2.0, (2, FULLSCALE_SLOTS))),
+                              np.ones(FULLSCALE_SLOTS, dtype=np.int64))}
+    count_configs, memories = count_bands(rng)
+    return config, count_configs, memories, streams
+
+
+def count_bands(rng):
+    """E1 and E5 channel-bands whose E5 integrations end in chosen E1 chips."""
+    configs = []
+    memories = [[0] * 512 for _ in range(4)]
+    e5_freq = NOMINAL_CODE[E5A]
+    for (tile, slot), targets in sorted(COUNT_TARGETS.items()):
+        rows = tm.code_rows(rng.integers(0, 2, 4092), rng.integers(0, 2, 4092))
+        memories[tile][128 * slot:128 * slot + 128] = rows
+        configs.append(tm.BandConfig(
+            tile, slot, E1,
+            carr_freq=int(rng.integers(-2 ** 27, 2 ** 27)), carr_phase=int(rng.integers(0, 2 ** 32)),
+            code_freq=1 << 30, code_chip=COUNT_E1_START, count=int(rng.integers(1, 0x10000)),
+            sec_index=int(rng.integers(0, 25))))
+        for band in (E5A, E5B):
+            # E1 slot j sits at chip 2050 + j / 4, and E5 slot 3 j / 2 comes at the same time
+            e5_slot = 6 * (targets[band] - COUNT_E1_START)
+            position = ((10230 << 32) - (2 * e5_slot + 1) * e5_freq // 2) % (10230 << 32)
+            lfsr = (int(rng.integers(1, 0x4000)), int(rng.integers(1, 0x4000)))
+            configs.append(tm.BandConfig(
+                tile, slot, band,
+                carr_freq=int(rng.integers(-2 ** 27, 2 ** 27)), carr_phase=int(rng.integers(0, 2 ** 32)),
+                code_freq=e5_freq, code_chip=position >> 32, code_phase=position & tm.MASK32,
+                lfsr_start=lfsr, lfsr_state=tm.lfsr_after(band, lfsr, position >> 32),
+                sec_index=int(rng.integers(0, 100))))
+    return configs, memories
 
 
 def fullscale_case():
-    config, streams = build_fullscale()
-    tile = config.tile
-    datapath = tm.Datapath([config], [[0] * 512] * 4, streams, test_mode=False)
+    config, count_configs, memories, streams = build_fullscale()
+    datapath = tm.Datapath([config] + count_configs, memories, streams, test_mode=False)
     dumps = []
     while datapath.window_index * 96 < FULLSCALE_SLOTS:
         dumps += datapath.run_window()
-    if len(dumps) != 1 or dumps[0].last_slot != 61379:
+    tones = [dump for dump in dumps if dump.config is config]
+    if len(tones) != 1 or tones[0].last_slot != 61379:
         raise SystemExit("full-scale case: expected one dump at slot 61379")
-    dump = dumps[0]
+    dump = tones[0]
+
+    # Counts of the first E5 integrations against their E1 channel-band
+    for e5_config in count_configs:
+        if e5_config.band == E1:
+            continue
+        e1_config = next(c for c in count_configs if c.band == E1 and c.slot == e5_config.slot)
+        first = min((d for d in dumps if d.config is e5_config), key=lambda d: d.last_slot)
+        chip = COUNT_E1_START + (2 * first.last_slot // 3) / 4
+        expected = e1_config.count - (0 if (chip - 2046) % 1023 >= 512 else 1)
+        if first.count != expected:
+            raise SystemExit("full-scale case: E5 count %d at E1 chip %.1f, expected %d" % (first.count, chip, expected))
+        print("fullscale: %s of satellite %d ends at E1 chip %.1f with count %d (E1 count %d)"
+              % (tm.BAND_NAMES[e5_config.band], e5_config.satellite, chip, first.count, e1_config.count))
 
     writes = tm.LoopRegisters().writes(test_mode=False)
-    for register, data in config.register_writes():
-        writes.append((band_register(tile, config.index, register), data))
+    for (count_tile, slot) in sorted(COUNT_TARGETS):
+        writes += memory_writes(0x4000 + 0x2000 * count_tile, memories[count_tile][128 * slot:128 * slot + 128], 128 * slot)
+    for band_config in [config] + count_configs:
+        for register, data in band_config.register_writes():
+            writes.append((band_register(band_config.tile, band_config.index, register), data))
     writes.append(MARKER)
     cycles = 2 * 61379 + 11 + 200
-    write_case("fullscale", writes, streams, cycles, prompts=[dump.prompt_word()])
-    print("fullscale: prompt I %d, Q %d, early I %d, late I %d, count %d, last slot %d"
+    write_case("fullscale", writes, streams, cycles, prompts=[d.prompt_word() for d in dumps])
+    print("fullscale: prompt I %d, Q %d, early I %d, late I %d, count %d, last slot %d, %d prompt words"
           % (dump.taps[tm.PROMPT_I], dump.taps[tm.PROMPT_Q], dump.taps[tm.EARLY_I],
-             dump.taps[tm.LATE_I], dump.count, dump.last_slot))
+             dump.taps[tm.LATE_I], dump.count, dump.last_slot, len(dumps)))
 
+
+# ---------------------------------------------------------------------------
+# Loops case
+# ---------------------------------------------------------------------------
+
+# One test window on all 48 channel-bands, then one job per satellite. The
+# bench stops the sample streams after the window, so every job starts from
+# the state written here and the state rows it leaves can be read back.
+LOOPS_REGISTERS = dict(
+    kp1=6, ki1=9, kf=7,
+    kp5=5, ki5=8,
+    kc=4, ks=2,
+    lock_threshold=0x3000, lock_count=3,
+    fix_shift=2, fix_count=4, fix_threshold=0x2000,
+    fix_enable=True,
+)
+
+# Combiner state before the job: fresh, extra-wide lane averaging, extra-wide
+# lane fixed, wide lane fixed, all fixed, and fixed but about to lose lock
+LOOPS_STAGES = ("fresh", "averaging", "extra", "wide", "narrow", "unlock",
+                "wide", "fresh", "averaging", "fresh", "extra", "wide",
+                "narrow", "unlock", "extra", "fresh")
+
+E1_LAST_SLOT = 63
+E5_LAST_SLOT = 95
+
+
+def set_phase(registers, desired, slots):
+    """Carrier registers whose phase after the given slots is desired (24.32 cycles)."""
+    start = (desired - slots * tm.wrap(registers["carr_freq"], 32)) % (1 << 56)
+    registers["carr_cycles"] = start >> 32
+    registers["carr_phase"] = start & tm.MASK32
+
+
+def loops_scenario(seed=3307):
+    rng = np.random.default_rng(seed)
+    satellites = []
+    for number in range(16):
+        sat = SimpleNamespace(number=number, stage=LOOPS_STAGES[number])
+        sat.integers = {band: int(rng.integers(-2 ** 22, 2 ** 22)) for band in BANDS}
+        sat.errors = {band: float(rng.uniform(-0.06, 0.06)) for band in BANDS}
+        sat.code_e5a = int(rng.integers(0, 10230 << 32))
+        sat.secondary = {E1: [int(b) for b in rng.integers(0, 2, 25)],
+                         E5A: [int(b) for b in rng.integers(0, 2, 100)],
+                         E5B: [int(b) for b in rng.integers(0, 2, 100)]}
+        satellites.append(sat)
+    return rng, satellites
+
+
+def loops_configs(rng, satellites):
+    """Registers of all 48 channel-bands, with carrier phases at the last slot of
+    the window that follow the known integers and the code range."""
+    configs = []
+    time = (E5_LAST_SLOT << 15) // 3
+    for sat in satellites:
+        tile, slot = divmod(sat.number, 4)
+        rho = (time - (sat.code_e5a >> 16)) % (10230 << 16)
+        for band in BANDS:
+            length = tm.CODE_CHIPS[band]
+            last = E1_LAST_SLOT if band == E1 else E5_LAST_SLOT
+            registers = dict(
+                carr_freq=int(rng.integers(-2 ** 27, 2 ** 27)),
+                carr_offset=int(rng.integers(-2 ** 31, 2 ** 31)),
+                sec_index=int(rng.integers(0, tm.SEC_CHIPS[band])),
+            )
+            if band == E1:
+                registers["code_freq"] = int(rng.integers(2 ** 27, 2 ** 31))
+            else:
+                registers["code_freq"] = int(rng.integers(2 ** 29, 2 ** 32 - 2 ** 29))
+            if band == E5A:
+                start = (sat.code_e5a - last * registers["code_freq"]) % (length << 32)
+            else:
+                start = int(rng.integers(0, length << 32))
+            registers["code_chip"] = start >> 32
+            registers["code_phase"] = start & tm.MASK32
+            ratio = tm.CARRIER_RATIO[band]
+            phase = ((sat.integers[band] << 16) - ratio * rho + round(sat.errors[band] * 2 ** 16)) << 16
+            set_phase(registers, phase + int(rng.integers(0, 1 << 16)), last)
+            if band == E1:
+                registers["count"] = int(rng.integers(0, 0x10000))
+            else:
+                lfsr = (int(rng.integers(1, 0x4000)), int(rng.integers(1, 0x4000)))
+                registers["lfsr_start"] = lfsr
+                registers["lfsr_state"] = tm.lfsr_after(band, lfsr, registers["code_chip"])
+            configs.append(tm.BandConfig(tile, slot, band, **registers))
+    return configs
+
+
+def loops_state(rng, sat):
+    carrier = [int(rng.integers(-2 ** 28, 2 ** 28)) for _ in BANDS]
+    code = [NOMINAL_CODE[band] + int(rng.integers(-2 ** 20, 2 ** 20)) for band in BANDS]
+    state = tm.SatelliteState(carrier, code, sat.secondary)
+    for band in BANDS:
+        state.phi_prev[band] = int(rng.integers(-2 ** 15, 2 ** 15))
+        state.stored[band] = bool(rng.integers(0, 2))
+        state.lock[band] = int(rng.integers(100, 256))
+        state.code_int[band] = int(rng.integers(-2 ** 24, 2 ** 24))
+    n_e1, n_a, n_b = (sat.integers[band] for band in BANDS)
+    fixed_integers = (n_b - n_a, n_e1 - n_a, n_e1)
+    stages = {"fresh": 0, "averaging": 0, "extra": 1, "wide": 2, "narrow": 3, "unlock": 3}
+    for step in range(stages[sat.stage]):
+        state.average[step] = tm.wrap(fixed_integers[step], 24) << 16
+        state.counts[step] = int(rng.integers(4, 256))
+        state.fixed[step] = True
+        state.started[step] = True
+    if sat.stage == "averaging":
+        state.average[0] = tm.wrap((fixed_integers[0] << 16) + int(rng.integers(-2 ** 15, 2 ** 15)), 40)
+        state.counts[0] = 2
+        state.started[0] = True
+    if stages[sat.stage] >= 2:
+        state.steer = int(rng.integers(-4096, 4097))
+    if sat.stage == "unlock":
+        state.lock[E5B] = 4
+    return state
+
+
+def loops_case():
+    rng, satellites = loops_scenario()
+    registers = tm.LoopRegisters(**LOOPS_REGISTERS)
+    writes = registers.writes(test_mode=True)
+
+    # Code words around the chips that each E1 channel-band reaches
+    configs = loops_configs(rng, satellites)
+    memories = [[0] * 512 for _ in range(4)]
+    for config in configs:
+        if config.band != E1:
+            continue
+        rows = tm.code_rows(rng.integers(0, 2, 4092), rng.integers(0, 2, 4092))
+        first = config.code_chip // 64
+        for code in range(2):
+            for word in range(first - 1, first + 3):
+                row = 128 * config.slot + 64 * code + word % 64
+                memories[config.tile][row] = rows[64 * code + word % 64]
+                writes += memory_writes(0x4000 + 0x2000 * config.tile, [memories[config.tile][row]], row)
+
+    # Noise, and matched signals for satellite 0 and the E5b of satellite 4,
+    # which keep their code discriminators inside the clamp
+    streams = {}
+    matched = {E1: (0,), E5A: (1,), E5B: (2, 14)}
+    for band, slots in ((E1, 64), (E5A, 96), (E5B, 96)):
+        values = rng.normal(0.0, 2.0, (2, slots))
+        for member in matched[band]:
+            values += 3.0 * matched_signal(configs[member], memories, slots)
+        valid = (rng.random(slots) > 0.05).astype(np.int64)
+        valid[0] = 1
+        streams[band] = tm.Stream(quantize(values[0]), quantize(values[1]), valid)
+
+    states = [loops_state(rng, sat) for sat in satellites]
+    for config in configs:
+        for register, data in config.register_writes():
+            writes.append((band_register(config.tile, config.index, register), data))
+    for number, state in enumerate(states):
+        writes += state_writes(state.rows(number))
+    writes.append((SAT_ENABLE, 0xFFFF))
+    writes.append(MARKER)
+
+    # One window, then the jobs in satellite order
+    datapath = tm.Datapath(configs, memories, streams, test_mode=True)
+    dumps = datapath.run_window()
+    prompts = [dump.prompt_word() for dump in dumps]
+    by_satellite = {}
+    for dump in dumps:
+        by_satellite.setdefault(dump.config.satellite, {})[dump.config.band] = dump
+    records = []
+    readback = []
+    kinds = []
+    for number, state in enumerate(states):
+        job_dumps = dict(by_satellite[number])
+        for band in (E5A, E5B):
+            if job_dumps[band].count != job_dumps[E1].count:
+                raise SystemExit("loops case: an E5 dump does not join its job")
+        updates, record, detail = tm.run_job(number, state, job_dumps, registers)
+        records.append(record)
+        kinds.append(detail["kind"])
+        tile, slot = divmod(number, 4)
+        for band, (carrier_word, code_word) in sorted(updates.items()):
+            readback.append((band_register(tile, 3 * slot + band, 1), carrier_word))
+            readback.append((band_register(tile, 3 * slot + band, 5), code_word))
+        for bank, row, value in state.rows(number):
+            if bank != 2:
+                readback.append((state_address(bank, row, 0), value & tm.MASK32))
+                readback.append((state_address(bank, row, 1), value >> 32))
+    write_case("loops", writes, streams, 2000, prompts=prompts, records=records, readback=readback)
+    print("loops: %d prompt words, %d records of kinds %s, %d reads back"
+          % (len(prompts), len(records), "".join(str(kind) for kind in kinds), len(readback)))
 
 # ---------------------------------------------------------------------------
 # Main
@@ -573,7 +820,8 @@ def main():
         output_root = tempfile.mkdtemp(prefix="cases_")
     try:
         for case in arguments.cases:
-            {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case}[case]()
+            {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case,
+             "loops": loops_case}[case]()
         if arguments.check:
             differences = compare_cases(output_root, arguments.cases_dir, arguments.cases)
             for path, reason in differences:

@@ -29,19 +29,19 @@ module trk_tb;
   localparam logic [31:0] CTRL_FIX_EN        = 32'h0000_0002;
 
   // Channel-band register numbers
-  localparam int CB_CTRL          = 0;
-  localparam int CARR_FREQ        = 1;
-  localparam int CARR_OFFSET      = 2;
-  localparam int CARR_PHASE_INIT  = 3;
-  localparam int CARR_CYCLES_INIT = 4;
-  localparam int CODE_FREQ        = 5;
-  localparam int CODE_PHASE_INIT  = 6;
-  localparam int CODE_CHIP_INIT   = 7;
-  localparam int LFSR_INIT        = 8;
-  localparam int LFSR_START       = 9;
-  localparam int COUNT_INIT       = 10;
-  localparam int SEC_INIT         = 11;
-  localparam int CB_STATUS        = 12;
+  localparam int CB_CTRL     = 0;
+  localparam int CARR_FREQ   = 1;
+  localparam int CARR_OFFSET = 2;
+  localparam int CARR_PHASE  = 3;
+  localparam int CARR_CYCLES = 4;
+  localparam int CODE_FREQ   = 5;
+  localparam int CODE_PHASE  = 6;
+  localparam int CODE_CHIP   = 7;
+  localparam int LFSR_STATE  = 8;
+  localparam int LFSR_START  = 9;
+  localparam int COUNT       = 10;
+  localparam int SEC_INDEX   = 11;
+  localparam int CB_STATUS   = 12;
 
   // Loop gains with every shift at 31, so each term is off
   localparam logic [31:0] GAIN_E1_OFF   = 32'h001F_1F1F;
@@ -66,6 +66,7 @@ module trk_tb;
   localparam int CASE_SLOTS       = 1 << 18;
   localparam int CASE_WRITES      = 1 << 14;
   localparam int CASE_PROMPTS     = 1 << 16;
+  localparam int CASE_READS       = 1 << 10;
   localparam int WORD_LOG_SIZE    = 1 << 16;
   localparam int RECORD_LOG_SIZE  = 1 << 14;
 
@@ -211,6 +212,9 @@ module trk_tb;
   // The sample clocks are derived from the core half-period count so that
   // their rising edges coincide exactly with core edges 0 mod 2 and 0 mod 3.
   realtime core_period;
+  bit      functional_clocks;
+  bit      apb_on_scan;
+  logic    bus_clk;
 
   initial begin
     realtime start;
@@ -225,19 +229,28 @@ module trk_tb;
     for (longint half = 0; ; half++) begin
       if (half % 2 == 0)
         core_cycle = half / 2;
-      core_clk = (half % 2 == 0);
-      e5_clk   = (half % 4 < 2);
-      e1_clk   = (half % 6 < 3);
+      core_clk = functional_clocks && (half % 2 == 0);
+      e5_clk   = functional_clocks && (half % 4 < 2);
+      e1_clk   = functional_clocks && (half % 6 < 3);
       #(start + (half + 1) * core_period / 2.0 - $realtime);
     end
   end
 
   // APB clock: 20 ns, offset from the core so that its phase drifts
   initial begin
-    apb_pclk = 1'b0;
+    bit apb_phase;
+    apb_pclk  = 1'b0;
+    apb_phase = 1'b0;
     #3.3;
-    forever #10.0 apb_pclk = ~apb_pclk;
+    forever begin
+      #10.0;
+      apb_phase = ~apb_phase;
+      apb_pclk  = apb_phase & functional_clocks;
+    end
   end
+
+  // The APB master follows scan_clk while the block is in shift
+  assign bus_clk = apb_on_scan ? scan_clk : apb_pclk;
 
   initial begin
     scan_clk = 1'b0;
@@ -289,7 +302,7 @@ module trk_tb;
                               output logic [31:0] rdata, output bit error);
     int waits;
     if ($realtime != apb_free_time) begin
-      @(posedge apb_pclk);
+      @(posedge bus_clk);
       #1;
     end
     apb_psel    = 1'b1;
@@ -297,14 +310,14 @@ module trk_tb;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = write ? wdata : 32'h0;
-    @(posedge apb_pclk);
+    @(posedge bus_clk);
     #1;
     apb_penable      = 1'b1;
     apb_access_cycle = core_cycle;
     apb_aborted      = 1'b0;
     waits            = 0;
     forever begin
-      @(negedge apb_pclk);
+      @(negedge bus_clk);
       if (!apb_presetn) begin
         apb_aborted = 1'b1;
         break;
@@ -317,12 +330,12 @@ module trk_tb;
         fail($sformatf("APB %s of 0x%04h got no PREADY in %0d cycles", write ? "write" : "read", address, waits));
         finish_run();
       end
-      @(posedge apb_pclk);
+      @(posedge bus_clk);
       #1;
     end
     rdata = apb_prdata;
     error = apb_pslverr | apb_aborted;
-    @(posedge apb_pclk);
+    @(posedge bus_clk);
     #1;
     apb_psel      = 1'b0;
     apb_penable   = 1'b0;
@@ -750,6 +763,9 @@ module trk_tb;
   logic [71:0] case_expect [16];
   logic [31:0] case_params [1];
   int          case_write_length;
+  logic [63:0] case_records [16];
+  logic [47:0] case_readback [CASE_READS];
+  int          case_readback_length;
 
   function automatic int slot_length(input logic [11:0] slots [CASE_SLOTS]);
     for (int index = 0; index < CASE_SLOTS; index++)
@@ -783,6 +799,25 @@ module trk_tb;
       $readmemh({folder, "prompts.hex"}, case_prompts);
     if (with_expect)
       $readmemh({folder, "expect.hex"}, case_expect);
+    if (name == "loops") begin
+      for (int index = 0; index < CASE_READS; index++)
+        case_readback[index] = '1;
+      for (int index = 0; index < 16; index++)
+        case_records[index] = '1;
+      $readmemh({folder, "records.hex"}, case_records);
+      $readmemh({folder, "readback.hex"}, case_readback);
+      case_readback_length = CASE_READS;
+      for (int index = 0; index < CASE_READS; index++)
+        if (case_readback[index] === '1) begin
+          case_readback_length = index;
+          break;
+        end
+      if (case_readback_length == 0 || case_readback_length == CASE_READS)
+        fail($sformatf("case %s: readback.hex is missing, empty or too long", name));
+      for (int index = 0; index < 16; index++)
+        if (case_records[index] === '1)
+          fail($sformatf("case %s: records.hex has no line %0d", name, index));
+    end
 
     case_write_length = CASE_WRITES;
     for (int index = 0; index < CASE_WRITES; index++)
@@ -836,7 +871,7 @@ module trk_tb;
     latency_min    = 1000;
     latency_max    = -1000;
     measured       = 0;
-    watchdog_cycle = 40000;
+    watchdog_cycle = 50000;
 
     for (int phase = 0; phase < 6; phase++) begin
       longint base;
@@ -879,10 +914,11 @@ module trk_tb;
         if (step == 0) begin
           cb_write(tile, 3 * slot + band, CB_CTRL, 1);
           apb_flush();
-          base = align6(core_cycle + 12);
+          base = align6(core_cycle + 30);
           start_streams(base, base, 2);
           expected_end = base + end_offset(band);
-        end else begin
+        end else if (step % 2 == 0) begin
+          // Armed at least 16 slots before a boundary, so it starts there
           boundary = next_boundary(band, core_cycle);
           if (boundary - core_cycle < 80) begin
             wait_cycle(boundary + 2);
@@ -893,6 +929,15 @@ module trk_tb;
           if (boundary - core_cycle < 3 * 16 + 4)
             fail($sformatf("arming of tag 0x%02h came too close to the boundary at %0d", tag, boundary));
           expected_end = boundary + INTEGRATION;
+        end else begin
+          // Armed fewer than 16 slots before a boundary, so that boundary is skipped
+          boundary = next_boundary(band, core_cycle + 45);
+          wait_cycle(boundary - 30);
+          cb_write(tile, 3 * slot + band, CB_CTRL, 1);
+          if (apb_access_cycle > boundary - 14)
+            fail($sformatf("late arming of tag 0x%02h reached the bus at %0d, too close to the boundary at %0d", tag, apb_access_cycle, boundary));
+          apb_flush();
+          expected_end = boundary + 2 * INTEGRATION;
         end
 
         // One word at the boundary plus 11
@@ -941,11 +986,12 @@ module trk_tb;
   // Run: burst
   // =========================================================================
   task automatic run_burst();
+    localparam logic [15:0] SPARSE = 16'b0101_1000_0000_0010;
     longint base;
     longint first_end;
     int     integrations;
     integrations   = 4;
-    watchdog_cycle = 12000;
+    watchdog_cycle = 16000;
 
     apb_write(ADDR_CTRL, CTRL_TEST_INT);
     apb_write(ADDR_SAT_ENABLE, 32'hFFFF);
@@ -954,7 +1000,7 @@ module trk_tb;
     apb_flush();
 
     // E5 starts one cycle ahead, so that every band ends at one core edge
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base + 3, base + 2, 2);
     first_end = base + 3 + E1_END_OFFSET;
     serve_queue_until(first_end + integrations * INTEGRATION + 150);
@@ -1027,6 +1073,38 @@ module trk_tb;
     for (int satellite = 0; satellite < 16; satellite++)
       for (int integration = 0; integration < integrations; integration++)
         expect_record(satellite, integration, 3'b111, "burst");
+
+    // Four satellites alone, with gaps of 10, 1, 2 and 3 in the round robin.
+    // E5 stops ahead of E1, so that no E5 dump is left without a job.
+    for (int band = 2; band >= 0; band--)
+      for (int satellite = 0; satellite < 16; satellite++)
+        if (!SPARSE[satellite])
+          cb_write(satellite / 4, 3 * (satellite % 4) + band, CB_CTRL, 0);
+    apb_flush();
+    base         = next_boundary(E1, core_cycle + 1);
+    record_count = 0;
+    serve_queue_until(base + INTEGRATION + 150);
+    drain_queue();
+    for (int count = int'((base - first_end) / INTEGRATION); count < int'((base - first_end) / INTEGRATION) + 2; count++) begin
+      int previous;
+      previous = -1;
+      for (int index = 0; index < int'(record_count); index++) begin
+        int satellite;
+        if (record_log[index][59:44] != 16'(count))
+          continue;
+        satellite = int'(record_log[index][63:60]);
+        if (!SPARSE[satellite])
+          fail($sformatf("record of satellite %0d count %0d after its channel-bands stopped", satellite, count));
+        if (previous >= 0)
+          for (int skipped = (previous + 1) % 16; skipped != satellite; skipped = (skipped + 1) % 16)
+            if (SPARSE[skipped])
+              fail($sformatf("count %0d: satellite %0d follows %0d, passing due satellite %0d", count, satellite, previous, skipped));
+        previous = satellite;
+      end
+      for (int satellite = 0; satellite < 16; satellite++)
+        if (SPARSE[satellite])
+          expect_record(satellite, count, 3'b111, "round robin over four satellites");
+    end
     apb_expect(ADDR_STATUS, 32'h0, "STATUS");
     apb_expect(ADDR_JOB_OVERRUNS, 32'h0, "JOB_OVERRUNS");
     apb_expect(ADDR_DUMP_OVERRUNS, 32'h0, "DUMP_OVERRUNS");
@@ -1063,7 +1141,7 @@ module trk_tb;
     longint      base;
     logic [31:0] e1_frequency [4];
     logic [31:0] value;
-    watchdog_cycle = 16000;
+    watchdog_cycle = 40000;
 
     apb_write(ADDR_CTRL, CTRL_TEST_INT);
     apb_write(ADDR_GAIN_E1, GAIN_E1_OFF);
@@ -1080,12 +1158,12 @@ module trk_tb;
     for (int slot = 0; slot < 4; slot++) begin
       cb_write(0, 3 * slot + 1, CB_CTRL, 1);
       cb_write(0, 3 * slot + 2, CB_CTRL, 1);
-      cb_write(0, 3 * slot + 0, COUNT_INIT, 100);
+      cb_write(0, 3 * slot + 0, COUNT, 100);
       tag_allowed[tag_of(0, slot, E5A)] = 1'b1;
       tag_allowed[tag_of(0, slot, E5B)] = 1'b1;
     end
     apb_flush();
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base, base, 2);
     tag_rule = 1'b1;
     serve_queue_until(base + E5_END_OFFSET + 2 * INTEGRATION + 20);
@@ -1126,7 +1204,7 @@ module trk_tb;
     wait_action(base + E1_END_OFFSET + 10 * INTEGRATION + 30, 60, "E1 stop");
     cb_write(0, 3, CB_CTRL, 0);
     serve_queue_until(base + E1_END_OFFSET + 11 * INTEGRATION + 30);
-    cb_write(0, 3, COUNT_INIT, 200);
+    cb_write(0, 3, COUNT, 200);
     cb_write(0, 3, CB_CTRL, 1);
     apb_flush();
     serve_queue_until(base + E1_END_OFFSET + 14 * INTEGRATION + 150);
@@ -1184,6 +1262,9 @@ module trk_tb;
       apb_expect(cb_address(0, 3 * slot + 2, CODE_FREQ), 32'h2AAA_AAAB + aid_product(f1, 72629), $sformatf("satellite %0d E5b CODE_FREQ", slot));
     end
 
+    // A write to the E5a channel-band of satellite 1 against its update
+    collision_sweep(0, 4, aid_product(e1_frequency[1], 8352294), 32'h2AAA_AAAB + aid_product(e1_frequency[1], 72629));
+
     apb_expect(ADDR_JOB_OVERRUNS, 32'h0, "JOB_OVERRUNS");
   endtask
 
@@ -1223,7 +1304,7 @@ module trk_tb;
     apb_flush();
 
     // Streams start at an edge where all three clocks rise
-    start            = align6(core_cycle + 12);
+    start            = align6(core_cycle + 30);
     case_start_cycle = start;
     stream_mode      = 2;
     prompt_rule      = with_prompts;
@@ -1263,9 +1344,11 @@ module trk_tb;
       for (int kind = 0; kind < 4; kind++)
         seen_kind[satellite][kind] = 1'b0;
     end
+    // The run ends two integrations after the 16th narrow-lane fix
     first_fixes = 0;
     fix_cycle   = -1;
-    while (core_cycle < start + longint'(case_params[0])) begin
+    while (core_cycle < start + longint'(case_params[0])
+           && !(fix_cycle >= 0 && core_cycle > tracking_start + fix_cycle + 2 * INTEGRATION)) begin
       bit          got;
       logic [63:0] record;
       int          satellite;
@@ -1315,6 +1398,308 @@ module trk_tb;
       fail($sformatf("%0d satellites fixed with the known integers, expected 16", fixed));
     if (drops != 0)
       fail($sformatf("QUEUE_DROPS %0d with the queue read at the full APB rate", drops));
+  endtask
+
+  // =========================================================================
+  // Run: loops
+  // =========================================================================
+  // One test integration on all 48 channel-bands from written loop state.
+  // The sample resets then hold every oscillator, so each satellite makes
+  // exactly one job, and its records, updates and state rows are compared
+  // with the model.
+  task automatic run_loops();
+    int          line;
+    longint      start;
+    logic [31:0] data;
+    logic [31:0] busy_seen;
+    logic [63:0] record;
+    bit          got;
+    int          polls;
+
+    load_case("loops", 1'b1, 1'b0);
+    watchdog_cycle = core_cycle + 20 * case_write_length + 20 * case_readback_length + 20000;
+    if (error_count != 0)
+      return;
+
+    line = 0;
+    while (line < case_write_length && case_writes[line] != CASE_MARKER) begin
+      apb_write(case_writes[line][47:32], case_writes[line][31:0]);
+      line++;
+    end
+    if (line != case_write_length - 1)
+      fail("case loops: the stream marker is not the last write");
+    apb_flush();
+
+    start            = align6(core_cycle + 30);
+    case_start_cycle = start;
+    stream_mode      = 2;
+    prompt_rule      = 1'b1;
+    prompt_matched   = 0;
+    prompt_extra     = 0;
+
+    // Freeze once the last E5 slot has crossed into the core domain
+    wait_cycle(start + E5_END_OFFSET + 1);
+    #1;
+    e1_rst_n = 1'b0;
+    e5_rst_n = 1'b0;
+
+    // Every satellite shows busy while its job runs. A read takes about 30
+    // cycles, less than a job is busy, so no job can pass unseen.
+    busy_seen = 32'h0;
+    polls     = 0;
+    data      = 32'h0;
+    while ((busy_seen == 32'h0 || data != 32'h0) && polls < 100) begin
+      apb_read(ADDR_SAT_BUSY, data);
+      busy_seen |= data;
+      polls++;
+    end
+    if (busy_seen != 32'h0000_FFFF)
+      fail($sformatf("SAT_BUSY showed 0x%04h over the jobs of all 16 satellites", busy_seen));
+    polls = 0;
+    while (data[9:0] != 10'd16 && polls < 20) begin
+      apb_read(ADDR_QUEUE_LEVEL, data);
+      polls++;
+    end
+    if (data[9:0] != 10'd16)
+      fail($sformatf("QUEUE_LEVEL %0d once every job is done, expected 16", data[9:0]));
+    prompt_rule = 1'b0;
+    if (prompt_matched != case_prompt_length)
+      fail($sformatf("case loops: %0d of %0d prompt words matched", prompt_matched, case_prompt_length));
+
+    // Records in round-robin order, each as the model wrote it
+    record_count = 0;
+    for (int index = 0; index < 16; index++) begin
+      queue_read(got, record);
+      if (!got) begin
+        fail($sformatf("queue empty after %0d of 16 records", index));
+        break;
+      end
+    end
+    apb_expect_error(1'b0, ADDR_QUEUE_LO, "QUEUE_LO after the 16 records of one integration");
+    for (int index = 0; index < int'(record_count); index++) begin
+      logic [63:0] expected;
+      expected = case_records[record_log[index][63:60]];
+      if (index > 0 && record_log[index][63:60] != record_log[index - 1][63:60] + 4'd1)
+        fail($sformatf("record of satellite %0d follows satellite %0d", record_log[index][63:60], record_log[index - 1][63:60]));
+      if (record_log[index] !== expected)
+        fail($sformatf("satellite %0d record 0x%016h, expected 0x%016h", record_log[index][63:60], record_log[index], expected));
+    end
+
+    // Loop words and state rows
+    for (int index = 0; index < case_readback_length; index++)
+      apb_expect(case_readback[index][47:32], case_readback[index][31:0], "state after the job");
+    apb_expect(ADDR_JOB_OVERRUNS, 32'h0, "JOB_OVERRUNS");
+    apb_expect(ADDR_DUMP_OVERRUNS, 32'h0, "DUMP_OVERRUNS");
+  endtask
+
+  // =========================================================================
+  // Run: shift
+  // =========================================================================
+  // The RTL has no scan chains, so in shift every flop still runs its own
+  // logic, now on scan_clk. With the functional clocks stopped, anything
+  // that still moves proves that its root mux selected scan_clk.
+  task automatic wait_scan(input int count);
+    repeat (count) @(posedge scan_clk);
+  endtask
+
+  task automatic enter_shift();
+    @(negedge scan_clk);
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    apb_on_scan = 1'b1;
+    wait_scan(2);
+    functional_clocks = 1'b0;
+    apb_free_time     = -1.0;
+    wait_scan(4);
+  endtask
+
+  task automatic leave_shift();
+    @(negedge scan_clk);
+    functional_clocks = 1'b1;
+    wait_scan(2);
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    apb_on_scan = 1'b0;
+    apb_free_time = -1.0;
+    wait_cycles(4);
+  endtask
+
+  // Asserts one raw reset for 10 scan cycles and releases it
+  task automatic shift_reset(input int which);
+    @(negedge scan_clk);
+    case (which)
+      0:       core_rst_n  = 1'b0;
+      1:       e1_rst_n    = 1'b0;
+      2:       e5_rst_n    = 1'b0;
+      default: apb_presetn = 1'b0;
+    endcase
+    wait_scan(10);
+    @(negedge scan_clk);
+    core_rst_n  = 1'b1;
+    e1_rst_n    = 1'b1;
+    e5_rst_n    = 1'b1;
+    apb_presetn = 1'b1;
+    wait_scan(6);
+  endtask
+
+  task automatic run_shift();
+    localparam string RESET_NAMES [4] = '{"core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"};
+    longint      base;
+    logic [31:0] data;
+    logic [31:0] first_e1;
+    logic [31:0] first_e5;
+    logic [31:0] level;
+    logic [63:0] record;
+    logic [63:0] code_row [2];
+    logic [63:0] state_row [2];
+    int          last_count;
+    int          polls;
+    bit          got;
+    watchdog_cycle = 30000;
+
+    // Memory contents, registers and two slot counters in tile 0
+    for (int index = 0; index < 2; index++) begin
+      code_row[index]  = {random32(), random32()};
+      state_row[index] = {random32(), random32()};
+    end
+    apb_write(code_address(0, 100, 0), code_row[0][31:0]);
+    apb_write(code_address(0, 100, 1), code_row[0][63:32]);
+    apb_write(code_address(3, 301, 0), code_row[1][31:0]);
+    apb_write(code_address(3, 301, 1), code_row[1][63:32]);
+    state_write(0, 5, state_row[0]);
+    state_write(3, 77, state_row[1]);
+
+    // With the loop terms off, the jobs of satellite 0 write both counters' word of 1 again
+    apb_write(ADDR_CTRL, CTRL_TEST_INT);
+    apb_write(ADDR_GAIN_E1, GAIN_E1_OFF);
+    apb_write(ADDR_GAIN_E5, GAIN_E5_OFF);
+    apb_write(ADDR_GAIN_CODE, GAIN_CODE_OFF);
+    load_satellite_state(0, 32'h1, 32'h0, 32'h0);
+    load_satellite_state(5, 32'h0, 32'h0, 32'h0);
+    state_write(0, 1, {32'h0, 32'h1});
+    cb_write(0, 0, CARR_FREQ, 1);
+    cb_write(0, 1, CARR_FREQ, 1);
+    cb_write(0, 0, CB_CTRL, 1);
+    cb_write(0, 1, CB_CTRL, 1);
+    cb_write(1, 3, CARR_CYCLES, 32'h0000_ABCD);
+    cb_write(1, 3, CB_CTRL, 1);
+    apb_write(ADDR_SAT_ENABLE, 32'h0021);
+    apb_flush();
+    base = align6(core_cycle + 30);
+    start_streams(base, base, 2);
+
+    // Records read so that QUEUE_HI holds one, then two left at the head
+    serve_queue_until(base + E1_END_OFFSET + 2 * INTEGRATION + 150);
+    if (record_count < 4)
+      fail($sformatf("%0d records before the shift, expected 4", record_count));
+    wait_cycle(base + E1_END_OFFSET + 3 * INTEGRATION + 150);
+
+    // Jobs in shift only for satellite 5. Its carrier stands at cycle
+    // 0x00ABCD, which its records carry in the low half.
+    apb_write(ADDR_SAT_ENABLE, 32'h0020);
+    apb_flush();
+    origin_known = 3'b000;
+
+    // ---------------------------------------------------------------------
+    // Every domain on scan_clk
+    // ---------------------------------------------------------------------
+    enter_shift();
+    apb_expect(ADDR_ID, ID_VALUE, "ID read on scan_clk");
+    apb_expect(ADDR_GAIN_E1, GAIN_E1_OFF, "GAIN_E1 in shift");
+    apb_read(cb_address(0, 0, CARR_PHASE), first_e1);
+    apb_read(cb_address(0, 1, CARR_PHASE), first_e5);
+    wait_scan(300);
+    apb_read(cb_address(0, 0, CARR_PHASE), data);
+    if (data == first_e1)
+      fail("the E1 slot counter stood still in shift, so the E1 port is not on scan_clk");
+    first_e1 = data;
+    apb_read(cb_address(0, 1, CARR_PHASE), data);
+    if (data == first_e5)
+      fail("the E5 slot counter stood still in shift, so the E5 port is not on scan_clk");
+    first_e5 = data;
+
+    // Writes through the windows leave both memories as they were
+    apb_write(code_address(0, 100, 0), ~code_row[0][31:0]);
+    apb_write(code_address(3, 301, 1), ~code_row[1][63:32]);
+    apb_write(state_address(0, 5, 0), ~state_row[0][31:0]);
+    apb_write(state_address(3, 77, 1), ~state_row[1][63:32]);
+
+    // The last jobs end before func returns, so every record since the
+    // shift began was written with the queue memory held idle
+    apb_write(ADDR_SAT_ENABLE, 32'h0);
+    data  = 32'hFFFF;
+    polls = 0;
+    while (data != 32'h0 && polls < 20) begin
+      apb_read(ADDR_SAT_BUSY, data);
+      polls++;
+    end
+    leave_shift();
+
+    // Only the two records from before the shift come out as records
+    apb_read(ADDR_QUEUE_LEVEL, level);
+    if (level < 4)
+      fail($sformatf("QUEUE_LEVEL %0d after the shift, so fewer than two jobs ran in it", level));
+    last_count = -1;
+    for (int index = 0; index < int'(level) && index < 16; index++) begin
+      queue_read(got, record);
+      if (index < 2 && record[63:60] == 4'd5)
+        last_count = int'(record[59:44]);
+      if (index >= 2 && record[63:60] == 4'd5 && int'(record[59:44]) > last_count && int'(record[59:44]) < last_count + 20)
+        fail($sformatf("record %0d of satellite 5 count %0d was stored while the block was in shift", index, record[59:44]));
+      if (index >= 2 && record[31:0] == 32'h0000_ABCD)
+        fail($sformatf("record %0d holds the low half of a record written in shift", index));
+    end
+    if (last_count < 0)
+      fail("no record of satellite 5 among the two from before the shift");
+
+    // ---------------------------------------------------------------------
+    // Each reset alone clears nothing in shift
+    // ---------------------------------------------------------------------
+    enter_shift();
+    for (int which = 0; which < 4; which++) begin
+      shift_reset(which);
+      apb_expect(ADDR_GAIN_E1, GAIN_E1_OFF, {"GAIN_E1 after ", RESET_NAMES[which], " in shift"});
+      apb_expect(ADDR_CTRL, CTRL_TEST_INT, {"CTRL after ", RESET_NAMES[which], " in shift"});
+      apb_expect(cb_address(0, 0, CB_CTRL), 32'h1, {"E1 CB_CTRL after ", RESET_NAMES[which], " in shift"});
+      apb_expect(cb_address(0, 1, CARR_FREQ), 32'h1, {"E5a CARR_FREQ after ", RESET_NAMES[which], " in shift"});
+      apb_expect(ADDR_QUEUE_HI, last_queue_hi, {"QUEUE_HI after ", RESET_NAMES[which], " in shift"});
+      apb_read(cb_address(0, 0, CARR_PHASE), data);
+      if (data - first_e1 > 32'h8000_0000 || data == first_e1)
+        fail({"the E1 slot counter went back or stood still over ", RESET_NAMES[which], " in shift"});
+      first_e1 = data;
+      apb_read(cb_address(0, 1, CARR_PHASE), data);
+      if (data - first_e5 > 32'h8000_0000 || data == first_e5)
+        fail({"the E5 slot counter went back or stood still over ", RESET_NAMES[which], " in shift"});
+      first_e5 = data;
+    end
+    leave_shift();
+
+    // ---------------------------------------------------------------------
+    // Back in func after a full reset
+    // ---------------------------------------------------------------------
+    stop_streams();
+    quiet = 1'b1;
+    #1;
+    assert_all_resets();
+    #(RESET_NS + 50);
+    wait_cycles(1);
+    #1;
+    core_rst_n  = 1'b1;
+    e1_rst_n    = 1'b1;
+    e5_rst_n    = 1'b1;
+    apb_presetn = 1'b1;
+    wait_cycles(30);
+    quiet = 1'b0;
+    apb_expect(code_address(0, 100, 0), code_row[0][31:0], "code memory row written in shift");
+    apb_expect(code_address(0, 100, 1), code_row[0][63:32], "code memory row beside the shift write");
+    apb_expect(code_address(3, 301, 1), code_row[1][63:32], "code memory row written in shift");
+    apb_expect(state_address(0, 5, 0), state_row[0][31:0], "state row written in shift");
+    apb_expect(state_address(3, 77, 1), state_row[1][63:32], "state row written in shift");
+    apb_expect(state_address(3, 77, 0), state_row[1][31:0], "state row beside the shift write");
+    apb_expect(ADDR_GAIN_E1, 32'h0, "GAIN_E1 after the reset that follows the shift");
+    queue_read(got, record);
+    if (got)
+      fail("a record in the queue after the reset that follows the shift");
   endtask
 
   // =========================================================================
@@ -1368,7 +1753,7 @@ module trk_tb;
     tag_allowed[tag_of(1, 1, E5A)] = 1'b1;
     tag_rule       = 1'b1;
     wait_zero_rule = 1'b1;
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base, base + 96, 2);
 
     // ---------------------------------------------------------------------
@@ -1397,7 +1782,9 @@ module trk_tb;
     // ---------------------------------------------------------------------
     // Core reset alone, swept across an APB write
     // ---------------------------------------------------------------------
-    origin_known = 3'b000;
+    // From here on the resets choose the origins, so E1 and E5 words may meet.
+    origin_known   = 3'b000;
+    wait_zero_rule = 1'b0;
     for (int point = 0; point < 40; point++) begin
       logic [31:0] old_value;
       logic [31:0] new_value;
@@ -1612,6 +1999,67 @@ module trk_tb;
     end
 
     // ---------------------------------------------------------------------
+    // Slot counts across E1 and E5 resets
+    // ---------------------------------------------------------------------
+    // Two channel-bands of satellite 15, which makes no jobs, count slots in
+    // their carrier phase. Each reset comes two E1 or one E5 core cycles after
+    // a sample edge, so that slot has crossed and no captured slot is in
+    // doubt. The count of slots between two resets must equal the number of
+    // samples that the port took, whichever way the port toggle stood.
+    cb_write(3, 9, CARR_FREQ, 1);
+    cb_write(3, 10, CARR_FREQ, 1);
+    cb_write(3, 9, CB_CTRL, 1);
+    cb_write(3, 10, CB_CTRL, 1);
+    tag_allowed[tag_of(3, 3, E1)]  = 1'b1;
+    tag_allowed[tag_of(3, 3, E5A)] = 1'b1;
+    serve_queue_until(core_cycle + 2 * INTEGRATION);
+    begin
+      logic [31:0] count_before;
+      logic [31:0] count_now;
+      longint      release_edge;
+      for (int point = 0; point < 8; point++) begin
+        int     band;
+        int     step;
+        int     samples;
+        longint last_sample;
+        band    = point < 4 ? E1 : E5A;
+        step    = band == E1 ? 3 : 2;
+        samples = 40 + point;
+        if (point % 4 == 0)
+          last_sample = ((core_cycle + 10) / step) * step;
+        else
+          last_sample = ((release_edge / step) + 3) * step + (samples - 1) * step;
+        wait_cycle(last_sample + step - 1);
+        #1;
+        if (band == E1)
+          e1_rst_n = 1'b0;
+        else
+          e5_rst_n = 1'b0;
+        origin_known[band] = 1'b0;
+        origin_learn[band] = 1'b1;
+        if (band == E5A) begin
+          origin_known[E5B] = 1'b0;
+          origin_learn[E5B] = 1'b1;
+        end
+        wait_cycles(30);
+        apb_read(cb_address(3, 9 + band, CARR_PHASE), count_now);
+        if (point % 4 != 0 && count_now - count_before != 32'(samples))
+          fail($sformatf("%s reset after %0d samples: %0d slots reached the channel-band",
+                         band == E1 ? "E1" : "E5", samples, count_now - count_before));
+        count_before = count_now;
+        wait_until_time($realtime + RESET_NS);
+        wait_cycles(1);
+        #1;
+        release_edge = core_cycle;
+        if (band == E1)
+          e1_rst_n = 1'b1;
+        else
+          e5_rst_n = 1'b1;
+      end
+    end
+    serve_queue_until(core_cycle + 2 * INTEGRATION);
+
+    // ---------------------------------------------------------------------
     // All resets together, in mid-traffic
     // ---------------------------------------------------------------------
     for (int point = 0; point < 4; point++) begin
@@ -1673,11 +2121,12 @@ module trk_tb;
     logic [31:0] hold;
     field_t      globals [8];
     logic [31:0] cb_masks [12];
+    logic [31:0] patterns [4][12][12];
     longint      base;
     int          produced;
     bit          busy_seen;
     bit          error;
-    watchdog_cycle = 40000;
+    watchdog_cycle = 100000;
 
     // Reset values
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1721,27 +2170,50 @@ module trk_tb;
     apb_expect(ADDR_SAT_BUSY, 32'h0, "SAT_BUSY after a write");
     apb_expect(ADDR_QUEUE_DROPS, 32'h0, "QUEUE_DROPS after a write");
 
-    // Channel-band registers: posted writes, then reads in order
-    for (int tile = 0; tile < 4; tile++) begin
-      int index;
-      index = (5 * tile + 3) % 12;
-      for (int register = CARR_FREQ; register < CB_STATUS; register++)
-        cb_write(tile, index, register, 32'h1357_9BDF * 32'(register + 1) + 32'(tile));
-      for (int register = CARR_FREQ; register < CB_STATUS; register++) begin
-        logic [31:0] mask;
-        mask = cb_masks[register];
+    // Channel-band registers: every register of all 48 holds its own value,
+    // a random one and then its inverse
+    for (int tile = 0; tile < 4; tile++)
+      for (int index = 0; index < 12; index++)
+        for (int register = CARR_FREQ; register < CB_STATUS; register++)
+          patterns[tile][index][register] = random32();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int tile = 0; tile < 4; tile++)
+        for (int index = 0; index < 12; index++)
+          for (int register = CARR_FREQ; register < CB_STATUS; register++)
+            cb_write(tile, index, register, pass == 0 ? patterns[tile][index][register] : ~patterns[tile][index][register]);
+      for (int tile = 0; tile < 4; tile++)
+        for (int index = 0; index < 12; index++)
+          for (int register = CARR_FREQ; register < CB_STATUS; register++) begin
+            logic [31:0] mask;
+            mask = cb_masks[register];
 
-        // LFSR registers exist on E5 channel-bands and COUNT_INIT on E1 ones
-        if ((register == LFSR_INIT || register == LFSR_START) && index % 3 == E1)
-          mask = 32'h0;
-        if (register == COUNT_INIT && index % 3 != E1)
-          mask = 32'h0;
-        apb_expect(cb_address(tile, index, register), (32'h1357_9BDF * 32'(register + 1) + 32'(tile)) & mask,
-                   $sformatf("tile %0d channel-band %0d register %0d", tile, index, register));
-      end
-      for (int register = CARR_FREQ; register < CB_STATUS; register++)
-        cb_write(tile, index, register, 32'h0);
+            // LFSR registers exist on E5 channel-bands and COUNT on E1 ones
+            if ((register == LFSR_STATE || register == LFSR_START) && index % 3 == E1)
+              mask = 32'h0;
+            if (register == COUNT && index % 3 != E1)
+              mask = 32'h0;
+            apb_expect(cb_address(tile, index, register),
+                       (pass == 0 ? patterns[tile][index][register] : ~patterns[tile][index][register]) & mask,
+                       $sformatf("tile %0d channel-band %0d register %0d", tile, index, register));
+          end
     end
+    for (int tile = 0; tile < 4; tile++)
+      for (int index = 0; index < 12; index++)
+        for (int register = CARR_FREQ; register < CB_STATUS; register++)
+          cb_write(tile, index, register, 32'h0);
+
+    // State registers ignore writes while ENABLE is 1
+    cb_write(2, 6, CB_CTRL, 1);
+    cb_write(2, 6, CARR_PHASE, 32'h1234_5678);
+    cb_write(2, 6, CODE_CHIP, 32'h0000_0123);
+    cb_write(2, 6, COUNT, 32'h0000_0077);
+    apb_expect(cb_address(2, 6, CARR_PHASE), 32'h0, "CARR_PHASE written while enabled");
+    apb_expect(cb_address(2, 6, CODE_CHIP), 32'h0, "CODE_CHIP written while enabled");
+    apb_expect(cb_address(2, 6, COUNT), 32'h0, "COUNT written while enabled");
+    cb_write(2, 6, CB_CTRL, 0);
+    cb_write(2, 6, CARR_PHASE, 32'h1234_5678);
+    apb_expect(cb_address(2, 6, CARR_PHASE), 32'h1234_5678, "CARR_PHASE written while disabled");
+    cb_write(2, 6, CARR_PHASE, 32'h0);
 
     // Broadcast writes reach all four tiles
     apb_write(broadcast_address(7, CARR_OFFSET), 32'hC0DE_0007);
@@ -1799,7 +2271,7 @@ module trk_tb;
     for (int index = 0; index < 12; index += 3)
       apb_write(broadcast_address(index, CB_CTRL), 1);
     apb_flush();
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base, base, 2);
 
     wait_cycle(base + E1_END_OFFSET + 4 * INTEGRATION);
@@ -1873,14 +2345,89 @@ module trk_tb;
   endtask
 
   // =========================================================================
+  // One CARR_FREQ write against a loop update
+  // =========================================================================
+  // Outcome 0: the update followed the write; 1: the write followed the
+  // update; 2: both met at one edge and the whole update was dropped.
+  task automatic collision_point(input int tile, input int index, input logic [31:0] update_carrier,
+                                 input logic [31:0] update_code, input int point, input int delay,
+                                 output int outcome);
+    longint      end_cycle;
+    logic [31:0] written;
+    logic [31:0] marker;
+    logic [31:0] carrier;
+    logic [31:0] code;
+    longint      access;
+    written = 32'h7000_0000 + 32'(point);
+    marker  = 32'h0333_0000 + 32'(point);
+
+    // The marker goes in after the update of the boundary before the target
+    // one, since an update lands well within 120 cycles of its end
+    end_cycle = next_boundary(E1, core_cycle + 1);
+    serve_queue_until(end_cycle + 120);
+    cb_write(tile, index, CODE_FREQ, marker);
+    end_cycle = end_cycle + INTEGRATION;
+    serve_queue_until(end_cycle + delay);
+    cb_write(tile, index, CARR_FREQ, written);
+    access = apb_access_cycle - end_cycle;
+    serve_queue_until(end_cycle + 120);
+    apb_read(cb_address(tile, index, CARR_FREQ), carrier);
+    apb_read(cb_address(tile, index, CODE_FREQ), code);
+    if (carrier == update_carrier && code == update_code)
+      outcome = 0;
+    else if (carrier == written && code == update_code)
+      outcome = 1;
+    else if (carrier == written && code == marker)
+      outcome = 2;
+    else begin
+      outcome = 0;
+      fail($sformatf("CARR_FREQ 0x%08h and CODE_FREQ 0x%08h after a write at end+%0d: no allowed outcome", carrier, code, delay));
+    end
+    $display("CARR_FREQ write at end+%0d (access phase at end+%0d): outcome %0d", delay, access, outcome);
+  endtask
+
+  // Coarse steps find where the write passes the update, then single cycles
+  // around that point, each three times as the APB phase drifts
+  task automatic collision_sweep(input int tile, input int index, input logic [31:0] update_carrier,
+                                 input logic [31:0] update_code);
+    int flip;
+    int collisions;
+    int outcome;
+    flip       = -1;
+    collisions = 0;
+    for (int point = 0; point < 12; point++) begin
+      collision_point(tile, index, update_carrier, update_code, point, 12 * point, outcome);
+      if (outcome != 0 && flip < 0)
+        flip = 12 * point;
+      if (outcome == 0 && flip >= 0)
+        fail($sformatf("CARR_FREQ write at end+%0d came before the update, one at end+%0d after it", 12 * point, flip));
+    end
+    if (flip < 0) begin
+      fail("no CARR_FREQ write in the sweep came after the update");
+      return;
+    end
+    for (int point = 0; point < 30; point++) begin
+      collision_point(tile, index, update_carrier, update_code, 100 + point, flip - 8 + point / 3, outcome);
+      if (outcome == 2)
+        collisions++;
+    end
+    $display("CARR_FREQ write and loop update met at one edge in %0d of 30 fine points", collisions);
+    if (collisions == 0)
+      fail("the fine sweep never met the update at its edge, or the update was not dropped as a whole");
+
+    // The next update overwrites both words again
+    serve_queue_until(next_boundary(E1, core_cycle + 1) + 120);
+    apb_expect(cb_address(tile, index, CARR_FREQ), update_carrier, "CARR_FREQ after the following update");
+    apb_expect(cb_address(tile, index, CODE_FREQ), update_code, "CODE_FREQ after the following update");
+  endtask
+
+  // =========================================================================
   // Run: conflicts
   // =========================================================================
   task automatic run_conflicts();
     longint      base;
     logic [31:0] data;
     logic [31:0] code_rows [16][2];
-    int          flips;
-    int          last_outcome;
     watchdog_cycle = 60000;
 
     apb_write(ADDR_CTRL, CTRL_TEST_INT);
@@ -1909,7 +2456,7 @@ module trk_tb;
     cb_write(2, 5, CODE_FREQ, 32'h2AAA_AAAB);
     cb_write(3, 7, CODE_FREQ, 32'h2AAA_AAAB);
     cb_write(2, 4, LFSR_START, 32'h1FFF_3FFF);
-    cb_write(2, 4, LFSR_INIT, 32'h1FFF_3FFF);
+    cb_write(2, 4, LFSR_STATE, 32'h1FFF_3FFF);
     cb_write(2, 4, CB_CTRL, 1);
     cb_write(2, 5, CB_CTRL, 1);
     cb_write(3, 7, CB_CTRL, 1);
@@ -1924,7 +2471,7 @@ module trk_tb;
     tag_rule = 1'b1;
 
     // E5 ends 96 cycles after E1 ends, so the two groups never meet
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base, base + 96, 2);
     for (int integration = 0; integration < 10; integration++) begin
       longint end_cycle;
@@ -2005,52 +2552,6 @@ module trk_tb;
     tag_allowed[tag_of(2, 1, E5A)] = 1'b0;
     tag_allowed[tag_of(2, 1, E5B)] = 1'b0;
     tag_allowed[tag_of(3, 2, E5A)] = 1'b0;
-
-    // ---------------------------------------------------------------------
-    // CARR_FREQ write against the loop update of satellite 0
-    // ---------------------------------------------------------------------
-    // With the loop terms off, every job writes the state's F (0x05550000).
-    load_satellite_state(0, 32'h0555_0000, 32'h4000_0000, 32'h2AAA_AAAB);
-    apb_write(ADDR_SAT_ENABLE, 32'h0001);
-    apb_flush();
-    flips        = 0;
-    last_outcome = -1;
-    for (int point = 0; point < 12; point++) begin
-      longint      end_cycle;
-      logic [31:0] written;
-      int          outcome;
-      end_cycle = next_boundary(E1, core_cycle + 30);
-      written   = 32'h7000_0000 + 32'(point);
-      serve_queue_until(end_cycle + 12 * point);
-      cb_write(0, 0, CARR_FREQ, written);
-      serve_queue_until(end_cycle + 170);
-      apb_read(cb_address(0, 0, CARR_FREQ), data);
-      if (data == written)
-        outcome = 1;
-      else if (data == 32'h0555_0000)
-        outcome = 0;
-      else begin
-        outcome = 2;
-        fail($sformatf("CARR_FREQ 0x%08h after a write of 0x%08h at end+%0d: neither the write nor the update",
-                       data, written, 12 * point));
-      end
-      if (outcome != last_outcome && last_outcome >= 0)
-        flips++;
-      last_outcome = outcome;
-      $display("CARR_FREQ write at end+%0d: %s", 12 * point, outcome == 1 ? "write in use" : "update followed");
-
-      // The next update overwrites the written word again
-      serve_queue_until(end_cycle + INTEGRATION + 150);
-      apb_expect(cb_address(0, 0, CARR_FREQ), 32'h0555_0000, "CARR_FREQ after the following update");
-    end
-    if (last_outcome != 1)
-      fail("a CARR_FREQ write long after the update was not in use");
-    if (flips != 1)
-      fail($sformatf("the CARR_FREQ outcome changed %0d times over the sweep, expected once", flips));
-    apb_write(ADDR_SAT_ENABLE, 32'h0);
-    cb_write(0, 0, CB_CTRL, 0);
-    apb_flush();
-    drain_queue();
 
     // ---------------------------------------------------------------------
     // Satellite disabled while its job is in flight
@@ -2158,8 +2659,42 @@ module trk_tb;
   endtask
 
   // =========================================================================
+  // E5 code registers and record order
+  // =========================================================================
+  // Stage k of a register is bit k - 1; each register shifts towards bit 13
+  function automatic logic [31:0] lfsr_advance(input logic [31:0] start, input int band, input int chips);
+    logic [13:0] r1;
+    logic [13:0] r2;
+    logic [13:0] taps1;
+    logic [13:0] taps2;
+    r1    = start[13:0];
+    r2    = start[29:16];
+    taps1 = band == E5A ? 14'b10_0000_1010_0001 : 14'b11_0100_0000_1000;
+    taps2 = band == E5A ? 14'b10_1000_1101_1000 : 14'b10_0011_0011_0001;
+    for (int chip = 0; chip < chips; chip++) begin
+      r1 = {r1[12:0], ^(r1 & taps1)};
+      r2 = {r2[12:0], ^(r2 & taps2)};
+    end
+    return {2'b00, r2, 2'b00, r1};
+  endfunction
+
+  // Records of one integration count come in round-robin order of satellites
+  task automatic check_record_order(input string what);
+    for (int index = 1; index < int'(record_count); index++)
+      if (record_log[index][59:44] == record_log[index - 1][59:44]
+          && record_log[index][63:60] != record_log[index - 1][63:60] + 4'd1)
+        fail($sformatf("%s: record of satellite %0d follows satellite %0d within count %0d", what,
+                       record_log[index][63:60], record_log[index - 1][63:60], record_log[index][59:44]));
+  endtask
+
+  // =========================================================================
   // Run: workload
   // =========================================================================
+  // Sixteen identical satellites: every channel-band of a band must deliver
+  // the same prompt words and end in the same oscillator state. The loop
+  // terms are off and the state is chosen so that every update writes the
+  // configured words again, because updates reach the satellites 9 cycles
+  // apart and would otherwise shift their phases.
   task automatic run_workload();
     longint      base;
     longint      last_end_cycle;
@@ -2169,20 +2704,81 @@ module trk_tb;
     longint      e5_cycles;
     longint      e5_samples;
     logic [31:0] drops;
+    logic [31:0] code_words [2][4];
+    logic [63:0] secondary_rows [6];
+    logic [31:0] lfsr_start [3];
+    logic [31:0] carrier [3];
+    logic [31:0] code [3];
     integrations   = 10;
-    watchdog_cycle = 12000;
+    watchdog_cycle = 40000;
 
     apb_write(ADDR_CTRL, CTRL_TEST_INT | CTRL_FIX_EN);
-    apb_write(ADDR_GAIN_E1, 32'h000C_100A);
-    apb_write(ADDR_GAIN_E5, 32'h0000_100A);
-    apb_write(ADDR_GAIN_CODE, 32'h0000_0E0C);
-    apb_write(ADDR_LOCK, 32'h0004_1000);
+    apb_write(ADDR_GAIN_E1, GAIN_E1_OFF);
+    apb_write(ADDR_GAIN_E5, GAIN_E5_OFF);
+    apb_write(ADDR_GAIN_CODE, GAIN_CODE_OFF);
+    apb_write(ADDR_LOCK, 32'h0001_FFFF);
     apb_write(ADDR_FIX, 32'h0800_0404);
+    carrier[E1]  = 32'h0B00_0000;
+    carrier[E5A] = 32'h0700_0000;
+    carrier[E5B] = 32'hF600_0000;
+    code[E1]     = 32'h0664_6666;
+    code[E5A]    = 32'h2AA8_AAAB;
+    code[E5B]    = 32'h2AA8_AAAB;
+
+    // Code words around the E1 code wrap, the same in every slot
+    for (int code = 0; code < 2; code++)
+      for (int word = 0; word < 4; word++)
+        code_words[code][word] = random32();
+    for (int slot = 0; slot < 4; slot++)
+      for (int code = 0; code < 2; code++) begin
+        apb_write(16'hC000 + 16'((slot * 128 + code * 64 + 63) * 8), code_words[code][0]);
+        apb_write(16'hC004 + 16'((slot * 128 + code * 64 + 63) * 8), code_words[code][1]);
+        apb_write(16'hC000 + 16'((slot * 128 + code * 64) * 8), code_words[code][2]);
+        apb_write(16'hC004 + 16'((slot * 128 + code * 64) * 8), code_words[code][3]);
+      end
+
+    // Oscillators a few chips before their code and secondary wraps
+    lfsr_start[E5A] = 32'h1A5B_3FFF;
+    lfsr_start[E5B] = 32'h2C3D_1234;
     for (int index = 0; index < 12; index++) begin
-      apb_write(broadcast_address(index, CARR_FREQ), index % 3 == 0 ? 32'h0B00_0000 : index % 3 == 1 ? 32'h0700_0000 : 32'hF600_0000);
-      apb_write(broadcast_address(index, CODE_FREQ), index % 3 == 0 ? 32'h0666_6666 : 32'h2AAA_AAAB);
-      apb_write(broadcast_address(index, CB_CTRL), 1);
+      int band;
+      band = index % 3;
+      apb_write(broadcast_address(index, CARR_FREQ), carrier[band]);
+      apb_write(broadcast_address(index, CARR_OFFSET), 32'h0010_0000 * 32'(band + 1));
+      apb_write(broadcast_address(index, CARR_PHASE), 32'h3000_0000);
+      apb_write(broadcast_address(index, CARR_CYCLES), 32'h0000_0123);
+      apb_write(broadcast_address(index, CODE_FREQ), code[band]);
+      apb_write(broadcast_address(index, CODE_CHIP), band == E1 ? 32'd4080 : 32'd10200);
+      apb_write(broadcast_address(index, SEC_INDEX), band == E1 ? 32'd24 : 32'd99);
+      if (band == E1)
+        apb_write(broadcast_address(index, COUNT), 32'h0000_0100);
+      else begin
+        apb_write(broadcast_address(index, LFSR_START), lfsr_start[band]);
+        apb_write(broadcast_address(index, LFSR_STATE), lfsr_advance(lfsr_start[band], band, 10200));
+      end
     end
+
+    // The same loop state for every satellite
+    for (int row = 0; row < 6; row++)
+      secondary_rows[row] = {random32(), random32()};
+    for (int satellite = 0; satellite < 16; satellite++) begin
+      int row;
+      row = 16 * satellite;
+      state_write(0, row + 0, {32'h0, carrier[E1]});
+      state_write(0, row + 1, {32'h0, carrier[E5A] - aid_product(carrier[E1], 8352294)});
+      state_write(0, row + 2, {32'h0, carrier[E5B] - aid_product(carrier[E1], 8570180)});
+      state_write(1, row + 0, {32'h0, code[E1] - aid_product(carrier[E1], 10894)});
+      state_write(1, row + 1, {32'h0, code[E5A] - aid_product(carrier[E1], 72629)});
+      state_write(1, row + 2, {32'h0, code[E5B] - aid_product(carrier[E1], 72629)});
+      for (int secondary = 0; secondary < 6; secondary++)
+        if (secondary != 1)
+          state_write(2, row + secondary, secondary_rows[secondary]);
+      state_write(3, row + 0, 64'h0);
+      state_write(3, row + 1, 64'h0);
+      state_write(3, row + 2, 64'h0);
+    end
+    for (int index = 0; index < 12; index++)
+      apb_write(broadcast_address(index, CB_CTRL), 1);
     apb_write(ADDR_SAT_ENABLE, 32'hFFFF);
     apb_flush();
 
@@ -2190,7 +2786,7 @@ module trk_tb;
     for (int tag = 0; tag < 64; tag++)
       tag_allowed[tag] = tag[1:0] != 2'd3;
     tag_rule = 1'b1;
-    base = align6(core_cycle + 12);
+    base = align6(core_cycle + 30);
     start_streams(base, base, 1);
     last_end_cycle = base + E5_END_OFFSET + (integrations - 1) * INTEGRATION;
     serve_queue_until(last_end_cycle + 80);
@@ -2248,12 +2844,62 @@ module trk_tb;
     if (e5_cycles > 2 * e5_samples)
       fail($sformatf("E5 takes %0.3f cycles per sample, limit 2", real'(e5_cycles) / real'(e5_samples)));
 
-    // Records at the stated rate without drops
-    serve_queue_until(core_cycle + 150);
+    // Identical satellites give identical prompt words
+    for (int word = 0; word < int'(word_count); word++) begin
+      logic [5:0] reference_tag;
+      reference_tag = {4'b0000, word_tag_log[word][1:0]};
+      if (word_tag_log[word] == reference_tag)
+        continue;
+      for (int other = 0; other < int'(word_count); other++)
+        if (word_tag_log[other] == reference_tag && word_end(other) == word_end(word)) begin
+          if (word_data_log[other][63:8] != word_data_log[word][63:8])
+            fail($sformatf("tag 0x%02h prompt 0x%014h differs from satellite 0's 0x%014h at the end at %0d",
+                           word_tag_log[word], word_data_log[word][63:8], word_data_log[other][63:8], word_end(word)));
+          break;
+        end
+    end
+
+    // Freeze every oscillator at one slot and compare their states
+    #1;
+    e1_rst_n = 1'b0;
+    e5_rst_n = 1'b0;
+    for (int band = 0; band < 3; band++) begin
+      int registers [5];
+      int register_count;
+      registers      = '{CARR_PHASE, CARR_CYCLES, CODE_CHIP, SEC_INDEX, LFSR_STATE};
+      register_count = band == E1 ? 4 : 5;
+      for (int register = 0; register < register_count; register++) begin
+        logic [31:0] reference;
+        for (int satellite = 0; satellite < 16; satellite++) begin
+          logic [31:0] value;
+          apb_read(cb_address(satellite / 4, 3 * (satellite % 4) + band, registers[register]), value);
+          if (satellite == 0)
+            reference = value;
+          else if (value != reference)
+            fail($sformatf("satellite %0d band %0d register %0d is 0x%08h, satellite 0 has 0x%08h",
+                           satellite, band, registers[register], value, reference));
+        end
+        if (registers[register] == SEC_INDEX && reference != 0)
+          fail($sformatf("band %0d secondary index %0d after one code wrap, expected 0", band, reference));
+        if (registers[register] == CODE_CHIP && reference > 200)
+          fail($sformatf("band %0d chip index %0d, expected a wrap from %0d", band, reference, band == E1 ? 4080 : 10200));
+      end
+    end
+
+    // Records at the stated rate without drops, the same for every satellite
     drain_queue();
     for (int satellite = 0; satellite < 16; satellite++)
-      for (int count = 0; count < integrations; count++)
+      for (int count = 256; count < 256 + integrations; count++)
         expect_record(satellite, count, 3'b111, "workload");
+    check_record_order("workload");
+    for (int index = 0; index < int'(record_count); index++)
+      for (int other = 0; other < index; other++)
+        if (record_log[other][59:44] == record_log[index][59:44] && record_log[other][59:0] != record_log[index][59:0]) begin
+          fail($sformatf("record of satellite %0d count %0d is 0x%015h, satellite %0d has 0x%015h",
+                         record_log[index][63:60], record_log[index][59:44], record_log[index][59:0],
+                         record_log[other][63:60], record_log[other][59:0]));
+          break;
+        end
     apb_read(ADDR_QUEUE_DROPS, drops);
     $display("workload: %0d records, QUEUE_DROPS %0d", record_count, drops);
     if (drops != 0)
@@ -2268,6 +2914,8 @@ module trk_tb;
   initial begin
     error_count    = 0;
     watchdog_cycle = 0;
+    functional_clocks = 1'b1;
+    apb_on_scan    = 1'b0;
     random_state   = 32'h2545_F491;
     apb_free_time  = -1.0;
     apb_aborted    = 1'b0;
@@ -2315,6 +2963,8 @@ module trk_tb;
       "apb":       run_apb();
       "conflicts": run_conflicts();
       "workload":  run_workload();
+      "loops":     run_loops();
+      "shift":     run_shift();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -65,8 +65,8 @@ module smp_dist (
 
   // A toggle taken in the first cycle after a core reset has no trusted
   // predecessor, so slots are marked only once two captures are live. A
-  // sample-domain reset holds the port toggle at 0, so its clear leaves both
-  // captures live at 0.
+  // sample-domain reset stops the port toggle, and the clear keeps taking
+  // it, so both captures stay live and equal.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e1_capture_q     <= '0;
@@ -75,8 +75,8 @@ module smp_dist (
       e1_live_q        <= 2'b00;
     end else if (!e1_ready) begin
       e1_capture_q     <= '0;
-      e1_toggle_q      <= 1'b0;
-      e1_toggle_last_q <= 1'b0;
+      e1_toggle_q      <= e1_toggle;
+      e1_toggle_last_q <= e1_toggle_q;
       e1_live_q        <= 2'b11;
     end else begin
       e1_capture_q     <= e1_sample;
@@ -94,8 +94,8 @@ module smp_dist (
       e5_live_q        <= 2'b00;
     end else if (!e5_ready) begin
       e5_capture_q     <= '0;
-      e5_toggle_q      <= 1'b0;
-      e5_toggle_last_q <= 1'b0;
+      e5_toggle_q      <= e5_toggle;
+      e5_toggle_last_q <= e5_toggle_q;
       e5_live_q        <= 2'b11;
     end else begin
       e5_capture_q     <= e5_sample;

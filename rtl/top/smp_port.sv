@@ -6,6 +6,7 @@ module smp_port #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear_n,
   input  logic [WIDTH-1:0] sample_in,
   output logic [WIDTH-1:0] sample_q,
   output logic             toggle_q
@@ -14,9 +15,18 @@ module smp_port #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_q <= '0;
-      toggle_q <= 1'b0;
     end else begin
       sample_q <= sample_in;
+    end
+  end
+
+  // The toggle stops through a reset of its own domain, because a clear
+  // would reach the core side as a slot that no sample edge made. It is
+  // cleared only while the core domain is in reset as well.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      toggle_q <= 1'b0;
+    end else if (rst_n) begin
       toggle_q <= ~toggle_q;
     end
   end

@@ -58,6 +58,10 @@ module trk_top (
   logic              apb_rst_n_sync;
   logic              e1_ready_core;
   logic              e5_ready_core;
+  logic              core_ready_e1;
+  logic              core_ready_e5;
+  logic              e1_toggle_clear_n;
+  logic              e5_toggle_clear_n;
   logic              apb_ready_core;
   logic              core_ready_apb;
 
@@ -250,6 +254,26 @@ module trk_top (
     .data_out (apb_ready_core)
   );
 
+  // Core reset state in the sample domains, which clears the port toggles
+  // only while both domains are in reset. These synchronizers have no reset
+  // of their own, since either sample reset must leave them running.
+  bit_sync u_e1_core_sync (
+    .clk      (e1_clk_root),
+    .rst_n    (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_ready_e1)
+  );
+
+  bit_sync u_e5_core_sync (
+    .clk      (e5_clk_root),
+    .rst_n    (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_ready_e5)
+  );
+
+  assign e1_toggle_clear_n = e1_rst_n_sync | core_ready_e1;
+  assign e5_toggle_clear_n = e5_rst_n_sync | core_ready_e5;
+
   bit_sync u_core_ready_sync (
     .clk      (apb_clk_root),
     .rst_n    (apb_rst_n_sync),
@@ -264,6 +288,7 @@ module trk_top (
   smp_port #(.WIDTH(9)) u_e1_port (
     .clk       (e1_clk_root),
     .rst_n     (e1_rst_n_sync),
+    .clear_n   (e1_toggle_clear_n),
     .sample_in ({e1_valid, e1_data}),
     .sample_q  (e1_port_q),
     .toggle_q  (e1_toggle_q)
@@ -272,6 +297,7 @@ module trk_top (
   smp_port #(.WIDTH(18)) u_e5_port (
     .clk       (e5_clk_root),
     .rst_n     (e5_rst_n_sync),
+    .clear_n   (e5_toggle_clear_n),
     .sample_in ({e5b_valid, e5b_data, e5a_valid, e5a_data}),
     .sample_q  (e5_port_q),
     .toggle_q  (e5_toggle_q)
