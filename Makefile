@@ -20,7 +20,7 @@ stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new; \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth place place-tile place-top views reports images ci-place early tile top \
-        check-floorplan check-floorplan-bad clean FORCE
+        check-floorplan check-floorplan-bad check-exceptions check-exceptions-bad clean FORCE
 .DELETE_ON_ERROR:
 
 # Every stage's database is kept, so that a later stage restarts from it
@@ -210,7 +210,21 @@ check-floorplan-bad: build/tile/3_place.odb
 	  grep '^FAIL' build/tile/check_floorplan_bad.log; echo "check_floorplan rejected the bad case as expected"; \
 	fi
 
-ci-place: place-tile views build/top/1_synth.v
+# The crossings' hold exceptions in shift, on the top's scan flops
+check-exceptions: build/top/2_floorplan.odb
+	DB=$< $(OPENROAD) scripts/check_exceptions.tcl
+
+# The bad case cuts the hold of a scan enable pin, so the check must fail
+check-exceptions-bad: build/top/2_floorplan.odb
+	@if DB=$< SDC=tests/cases/exceptions_bad/top_crossings.sdc \
+	    $(OPENROAD) scripts/check_exceptions.tcl > build/top/check_exceptions_bad.log 2>&1; then \
+	  cat build/top/check_exceptions_bad.log; echo "check_exceptions passed a bad case"; false; \
+	else \
+	  grep '^FAIL' build/top/check_exceptions_bad.log; echo "check_exceptions rejected the bad case as expected"; \
+	fi
+
+# CI stops at placement, so it runs with VIEW_STAGE=3_place
+ci-place: place-tile views build/top/2_floorplan.odb
 
 early: ci-place
 	signoff run signoff/tile.toml --early build/tile/3_place.odb

@@ -7,6 +7,11 @@
 # holds in shift, where all of these registers run on scan_clk.
 set crossing_bound 8.145
 
+# Both modes read these exceptions. In shift the two sides share scan_clk,
+# and every pin whose hold is cut below is the functional input of a scan
+# flop that scan_en holds on its scan input, so no capture is lost there.
+# scripts/check_exceptions.tcl confirms that on the top's scan netlist.
+
 # ---------------------------------------------------------------------------
 # Raw resets
 # ---------------------------------------------------------------------------

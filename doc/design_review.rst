@@ -35,8 +35,8 @@ it. The runs are described in the verification plan. A coverage entry marked
                   fix wrong integers.                          a four-quadrant discriminator.
    R7   Minor     Queue reads with a wait state overflow the   Head prefetch for zero-wait reads, posted   Runs ``fixing``, ``workload``
                   queue; code loading takes 30,000 cycles.     writes, broadcast code load.
-   R8   Serious   A 0 shifted into a reset synchronizer        Synchronized resets held inactive while     Scan shift simulation (open)
-                  clears its domain in shift.                  ``test_mode`` is 1.
+   R8   Serious   A 0 shifted into a reset synchronizer        Synchronized resets held inactive while     Run ``shift``; scan shift
+                  clears its domain in shift.                  ``test_mode`` is 1.                         simulation (open)
    R9   Serious   A one-sided reset of the bridge makes a      Both halves cleared by either reset, each   Run ``resets``
                   phantom or replayed write.                   through its own synchronizer; PSLVERR
                                                                while the core is in reset.
@@ -106,4 +106,8 @@ The cases below were found while the specification was written.
    D3   Minor     An enable that takes effect at an unknown    Armed channel-bands load their initial      Run ``datapath``
                   slot makes the initial phases inexact.       values at the origin of the slot count or
                                                                at an integration boundary.
+   D4   Serious   An E1 or E5 reset cleared the port toggle    The toggle stops through its own domain's   Run ``resets``
+                  at once, and the core side, which learns of  reset and is cleared only while the core
+                  the reset two cycles later, took the fall    domain is in reset too.
+                  for one more slot.
    ===  ========  ===========================================  ==========================================  ============================

@@ -41,7 +41,17 @@ generator, which also gives their expected prompt words and integers.
                   fetches, competing prompt words, disable of a satellite in flight
    ``workload``   Sustained tracking of 16 satellites on all bands; samples per      throughput
                   cycle; activity for power
+   ``loops``      One job of every satellite: prompt words, records, frequency       R2, R5
+                  words and state rows against the model, bit for bit
+   ``shift``      ``test_mode`` and ``scan_en`` at 1: clocks from ``scan_clk``,      R8
+                  resets held inactive, SRAM enables low
    =============  =================================================================  ====================
+
+The ``resets`` run counts the slots that reach two channel-bands across an
+E1 and an E5 reset asserted away from a sample edge. It found that a
+toggle cleared by its own domain's reset made one slot too many after an
+odd number of samples. The toggles now stop through that reset
+(specification, section 6).
 
 2 Results
 =========

@@ -62,7 +62,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in on the floorplan and the chains are stitched after synthesis"
+reason = "scan flops are swapped in on the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch before scan_out, since the chain leaves the tile there"
 
 # ---------------------------------------------------------------------------
 # Crossings

@@ -64,7 +64,12 @@ lib  = { slow = "build/tile/trk_tile_slow.lib", typical = "build/tile/trk_tile_t
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in on the floorplan and the chains are stitched after synthesis"
+reason = "scan flops are swapped in on the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another and before scan_out"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -78,7 +83,8 @@ reason = "raw domain resets into the reset synchronizers of their own domains"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
-to     = ["u_core_ready_sync.stage1_q", "u_e1_ready_sync.stage1_q", "u_e5_ready_sync.stage1_q", "u_apb_ready_sync.stage1_q"]
+to     = ["u_core_ready_sync.stage1_q", "u_e1_ready_sync.stage1_q", "u_e5_ready_sync.stage1_q", "u_apb_ready_sync.stage1_q",
+          "u_e1_core_sync.stage1_q", "u_e5_core_sync.stage1_q"]
 reason = "reset state of a neighbouring domain, taken through a two-flop synchronizer"
 
 [[crossing]]

@@ -22,11 +22,16 @@ if {$timing_driven} {
 }
 estimate_parasitics -placement
 
-# Electrical and timing repair
+# Electrical repair
+if {[info exists repair_slew]} {
+  set_max_transition $repair_slew [current_design]
+}
 repair_design
-repair_timing -setup -setup_margin 0.0
 
-# Legal placement
+# Legal placement, then timing repair on it
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 {*}$repair_timing_args
 detailed_placement
 check_placement -verbose
 

@@ -33,3 +33,4 @@ set pin_groups {
 # Placement
 set place_density 0.60
 set timing_driven 1
+set repair_timing_args {}

@@ -38,3 +38,11 @@ set place_density 0.60
 # Timing-driven global placement spent over 20 minutes in its first
 # virtual repair on the top's long nets, so the top places by wire length
 set timing_driven 0
+
+# The library's slew limit let repair drive the column's long nets through
+# chains of the smallest buffers, so the top repairs to a tighter slew
+set repair_slew 0.75
+
+# Timing repair sizes and swaps only, because its buffering move made no
+# progress in twenty minutes on the top
+set repair_timing_args {-sequence sizeup,swap}
