@@ -552,19 +552,22 @@ them at 0 in ``func`` and at 1 in ``shift``.
 10 Sizes
 ========
 
-The plan estimated 16,000 cells in a tile and 13,000 in the top. The first
+The plan estimated 16,000 cells in a tile and 13,000 in the top. The
 synthesis of the function as specified gives the counts below, buffers and
 tie cells not counted. ``TAPS`` is 3, the smallest accepted value, because
-the tile already exceeds its estimate at three taps.
+the tile already exceeds its estimate at three taps. Each module is mapped
+on its own, so that its adders keep their prefix carries, which costs about
+a tenth more cells than the flat mapping of the first synthesis (70,763 and
+41,913 cells).
 
-.. table:: Sizes at the first synthesis
+.. table:: Sizes at synthesis
 
    =====  =========  ===========  ===============  ================================
    Level  Flops      Logic cells  Planned (limit)  Main contributors
    =====  =========  ===========  ===============  ================================
-   tile   10,205     70,763       16,000 (48,000)  Oscillators, 36 accumulator
+   tile   10,238     78,350       16,000 (48,000)  Oscillators, 36 accumulator
                                                    pairs, dump registers, code words
-   top    6,520      41,913       13,000 (39,000)  Loop pipeline about 30,500 cells
+   top    6,713      49,162       13,000 (39,000)  Loop pipeline about 30,500 cells
    =====  =========  ===========  ===============  ================================
 
 A channel-band holds about 850 flops (E5) or 1,100 (E1): the oscillator
@@ -576,6 +579,6 @@ the sign-off configuration, which remain as written and are reported as
 open items.
 
 The tile outline follows from the synthesized area at 52% utilization: a
-core of 1,946 by 1,391 um in a die of 1,966 by 1,414 um. The top die is
-6,626 by 2,903 um (2.28:1) with 37.8 um channels between the tiles of a
+core of 1,982 by 1,418 um in a die of 2,003 by 1,440 um. The top die is
+6,699 by 2,956 um (2.27:1) with 37.8 um channels between the tiles of a
 side and a center column of 2,653 um.

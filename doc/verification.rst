@@ -68,16 +68,41 @@ lock,design,bench``. The run prints the figures below.
    ``dump_latency_spread_cycles``   0          0
    ``e1_cycles_per_sample``         3.0        3.0
    ``e5_cycles_per_sample``         2.0        2.0
-   ``fix_cycles``                   25,699     50,000
+   ``fix_cycles``                   25,718     50,000
    ``fixed_satellites``             16         16 at least
    ===============================  =========  ==========
 
-The first mutant run caught 15 of 30 mutants over all modules and 11 of 20
-in control logic, below the bars of 85% and 70%. The survivors sit in state
-that the runs reach but do not observe at the ports, such as readback of
-channel-band registers, the scheduler's round-robin order and the bridge's
-handshake edge. Directed tests for them are open.
+The mutant run (``--only lock,design,bench,mutants``) catches 27 of 30
+mutants over all modules and 19 of 20 in control logic, against bars of 26
+and 14. Three control mutants were replaced as proved equivalent. The
+survivors change nothing at the ports that the specification defines:
 
-Not run yet: coverage, gate-level simulation, the scan shift simulation
-through every chain, the four-state reset simulation, and a run across many
-code epochs with Doppler in 1 ms mode.
+.. table:: Surviving mutants
+
+   ==========================================  ==============================================
+   Mutant                                      Why no port shows it
+   ==========================================  ==============================================
+   ``loop_filter`` ``word_band_q[0]`` stuck    The register changes only while no update or
+                                               code store is valid
+   ``dump_merge`` ``dump_tag[2]`` stuck        The tag changes only while ``dump_valid`` is
+                                               0, when the bus is not defined
+   ``e1_rst_n_sync`` inverted in the toggle    The toggle is then cleared while only the core
+   clear                                       is in reset, and the core side restarts its
+                                               capture after its own reset anyway
+   ``cfg_bridge`` case match inverted          The command register loads the same held entry
+                                               one cycle early
+   ==========================================  ==============================================
+
+The coverage run (``--only lock,design,bench,coverage``) reaches 98.75% of
+the lines and 98.14% of the branches, against the bar of 90%, with no
+exclusion. The 15 points not reached are listed in the run's
+``coverage/uncovered.txt``: a wait count or a lock count at 255, an answer
+for a fourth band, a job overrun, saturation of the event and combiner
+counters, an E5 slot index of 1 modulo 3 at a combiner job, a core reset
+while the APB side waits, a write to the queue registers, an access phase
+without its setup phase, the queue level's underflow guard and the
+default read value.
+
+Not run yet: gate-level simulation, the scan shift simulation through every
+chain, the four-state reset simulation, and a run across many code epochs
+with Doppler in 1 ms mode.
