@@ -3,21 +3,34 @@
 # ===========================================================================
 
 set level     $::env(LEVEL)
-set build_dir build/$level
+set stage     $::env(STAGE)
+set role      $::env(ROLE)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 
 # One corner in the session, or the fast view takes the slow clock-to-output
-set corner_roles [list $::env(ROLE)]
+set corner_roles [list $role]
 source flow/lib/setup.tcl
-read_db $build_dir/$::env(STAGE).odb
-setup_layers
-estimate_parasitics -placement
+read_db $build_dir/$stage.odb
 
 # The port drivers stay out, because write_timing_model counts them into
 # every arc
 set views_without_drivers 1
-read_sdc constraints/${level}_func.sdc
 
-write_timing_model -library_name ${design}_$::env(ROLE) -cell_name $design $build_dir/${design}_$::env(ROLE).lib
-if {$::env(ROLE) eq "slow"} {
+# The routed level is timed on its extracted parasitics with the built tree,
+# and an unrouted one on estimates with ideal clocks
+set spef $build_dir/${stage}_$role.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/${level}_func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  setup_layers
+  estimate_parasitics -placement
+  read_sdc constraints/${level}_func.sdc
+}
+
+write_timing_model -library_name ${design}_$role -cell_name $design $build_dir/${design}_$role.lib
+if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
