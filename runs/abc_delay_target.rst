@@ -36,4 +36,5 @@ mapping stays as the reference flow's area script with the core period
 given to sizing only. The ripple carry on ``code_sum`` is still open: a
 small module with the same 33-bit sum maps to a prefix carry of 1.4 ns, so
 the chain comes from the mapping of the full tile, and the next attempt is
-to keep the wire-load model out of ABC's timing.
+to keep the wire-load model out of ABC's timing. The record of the
+mapping by module gives that attempt and the cause that it found.
