@@ -40,7 +40,7 @@ slack_figures global
 # ---------------------------------------------------------------------------
 # Setup is repaired by sizing only here, since new buffers on global
 # routes strung into chains as after the tree
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -max_passes 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.05 -allow_setup_violations
 

@@ -239,7 +239,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   foreach inst $chain {
     if {$previous ne "" && [clock_net $previous] ne [clock_net $inst]} {
       set data_net [lockup_latch scan_lockup_${k}_$latches $data_net [clock_net $previous] [center $previous]]
-      puts $report "chain $k [$previous getName]_lockup scan_lockup_${k}_$latches"
+      puts $report "chain $k scan_lockup_${k}_$latches"
       incr latches
     }
     if {$previous ne ""} {
