@@ -14,6 +14,11 @@ setup_layers
 # each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# High-fanout nets buffered by fanout first, where the level asks for it
+if {[info exists pre_placement_buffering] && $pre_placement_buffering} {
+  repair_design -pre_placement
+}
+
 # Global placement
 if {$timing_driven} {
   global_placement -timing_driven -density $place_density

@@ -34,6 +34,11 @@ set north_pins {apb_*}
 set south_pins {scan_* test_mode}
 
 # Placement
+# The scan enable, test mode and reset nets reach every register of the
+# column and the four tiles. Repaired after placement, each buffer on them
+# rebuilt a Steiner tree of several thousand pins and the repair ran for
+# hours, so they are buffered by fanout before global placement.
+set pre_placement_buffering 1
 set place_density 0.60
 # Timing-driven global placement spent over 20 minutes in its first
 # virtual repair on the top's long nets, so the top places by wire length

@@ -1,0 +1,102 @@
+# ===========================================================================
+# eco.tcl: timing repair on the routed level's extracted parasitics
+# ===========================================================================
+
+set level     $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+source flow/lib/setup.tcl
+read_db $build_dir/5_route.odb
+foreach role $corner_roles {
+  read_spef -corner $role $build_dir/5_route_$role.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+setup_layers
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+
+proc slack_figures {title} {
+  foreach corner $::corner_roles {
+    set scene [sta::find_scene $corner]
+    puts [format "SLACK %s %s: setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.1f ns" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+slack_figures extracted
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+source flow/$level/eco.tcl
+
+# Cells that repair added or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] cells added or resized"
+
+# Only those cells move in legalization: the rest are locked meanwhile
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets on those cells are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set route_args [list \
+  -output_drc           $build_dir/5_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1]
+detailed_route {*}$route_args
+
+set antenna_diode sg13g2_antennanp
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -iterations 1
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build_dir/5_eco_antennas.rpt
+
+write_db $build_dir/5_eco.odb

@@ -1,0 +1,16 @@
+# ===========================================================================
+# eco.tcl: tile repairs on the routed database
+# ===========================================================================
+
+# The update bus registers drive every channel-band, and their extracted
+# loads came out above the 300 fF limit that the route stage met on global
+# routes
+repair_design -slew_margin 10 -cap_margin 10
+
+# The configuration read mux gathers registers from the whole tile, and its
+# detailed routes came out longer than the global routes that the route
+# stage repaired on. Port buffers are kept, as in the tree stage.
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal
+repair_timing -hold  -hold_margin  0.03 -allow_setup_violations
+slack_figures repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators
