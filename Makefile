@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile: Braunite-TRK flow from RTL to placement
+# Makefile: Braunite-TRK flow from RTL to GDS and sign-off
 # ===========================================================================
 
 SHELL    := bash
@@ -107,22 +107,43 @@ build/%/5_route.odb: build/%/5_route.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/route.tcl,build/$*/5_route.log)
 
 # ---------------------------------------------------------------------------
-# Fill, final database, netlist and parasitics
+# Extraction and timing repair on the routed database
 # ---------------------------------------------------------------------------
-build/%/6_final.stamp: build/%/5_route.odb $(SETUP) flow/lib/finish.tcl FORCE
+build/%/5_route_extract.stamp: build/%/5_route.odb $(SETUP) flow/lib/extract.tcl FORCE
 	@$(stamp)
 
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v \
-build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef: build/%/6_final.stamp
+build/%/5_route_slow.spef build/%/5_route_typ.spef build/%/5_route_fast.spef: build/%/5_route_extract.stamp
+	$(call run,LEVEL=$* STAGE=5_route $(OPENROAD) flow/lib/extract.tcl,build/$*/5_route_extract.log)
+
+build/%/5_eco.stamp: build/%/5_route.odb build/%/5_route_slow.spef build/%/5_route_fast.spef $(SETUP) \
+                     flow/lib/eco.tcl flow/%/eco.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/5_eco.odb: build/%/5_eco.stamp
+	$(call run,LEVEL=$* $(OPENROAD) flow/lib/eco.tcl,build/$*/5_eco.log)
+
+# ---------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ---------------------------------------------------------------------------
+build/%/6_final.stamp: build/%/5_eco.odb $(SETUP) flow/lib/finish.tcl FORCE
+	@$(stamp)
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v: build/%/6_final.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
 
-build/%/6_final_func.stamp: build/%/6_final.odb flow/lib/timing.tcl constraints/%_func.sdc FORCE
+build/%/6_final_extract.stamp: build/%/6_final.odb $(SETUP) flow/lib/extract.tcl FORCE
+	@$(stamp)
+
+build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef: build/%/6_final_extract.stamp
+	$(call run,LEVEL=$* STAGE=6_final $(OPENROAD) flow/lib/extract.tcl,build/$*/6_final_extract.log)
+
+build/%/6_final_func.stamp: build/%/6_final.odb build/%/6_final_slow.spef flow/lib/timing.tcl constraints/%_func.sdc FORCE
 	@$(stamp)
 
 build/%/6_final_func.rpt: build/%/6_final_func.stamp
 	$(call run,LEVEL=$* MODE=func $(OPENROAD) flow/lib/timing.tcl,$@)
 
-build/%/6_final_shift.stamp: build/%/6_final.odb flow/lib/timing.tcl constraints/%_shift.sdc FORCE
+build/%/6_final_shift.stamp: build/%/6_final.odb build/%/6_final_slow.spef flow/lib/timing.tcl constraints/%_shift.sdc FORCE
 	@$(stamp)
 
 build/%/6_final_shift.rpt: build/%/6_final_shift.stamp
@@ -166,7 +187,7 @@ top: build/top/6_final.gds build/top/6_final_func.rpt build/top/6_final_shift.rp
 # starts before the tile is routed.
 VIEW_STAGE ?= 6_final
 
-build/tile/views.stamp: build/tile/$(VIEW_STAGE).odb flow/lib/views.tcl constraints/tile_func.sdc FORCE
+build/tile/views.stamp: build/tile/$(VIEW_STAGE).odb $(if $(filter 6_final,$(VIEW_STAGE)),build/tile/6_final_slow.spef) flow/lib/views.tcl constraints/tile_func.sdc FORCE
 	@$(stamp)
 
 build/tile/trk_tile_%.lib: build/tile/views.stamp
@@ -229,6 +250,33 @@ ci-place: place-tile views build/top/2_floorplan.odb
 early: ci-place
 	signoff run signoff/tile.toml --early build/tile/3_place.odb
 	signoff run signoff/top.toml --early build/top/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+include flow/checks_sim.mk
+include flow/checks_sta.mk
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks and their bad cases. Every step runs whatever an earlier one found,
+# and the target fails when any of them failed.
+SIGNOFF_STEPS = signoff-tile signoff-top \
+                check-scan check-reset-x check-clocks check-hold check-flat check-floorplan \
+                check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad
+
+.PHONY: signoff signoff-tile signoff-top
+signoff: tile top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
+
+signoff-tile:
+	signoff run signoff/tile.toml
+
+signoff-top:
+	signoff run signoff/top.toml
 
 clean:
 	rm -rf build/tile build/top

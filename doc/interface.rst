@@ -57,7 +57,9 @@ numerically controlled oscillators advance once per slot.
 
 The scan ports have no function in the RTL: ``scan_out`` is driven low there,
 and the chains are stitched by the flow. In functional use ``test_mode`` and
-``scan_en`` are held at 0.
+``scan_en`` are held at 0. Each ``scan_out`` then shows the last flop of its
+chain, which can be a data register without a reset, so its value is
+undefined in the functional mode and it is not a control output.
 
 2 Tile ports
 ============

@@ -129,6 +129,28 @@ verdict macro_orientation [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros as planned"}]
 
 # ---------------------------------------------------------------------------
+# Channels between tiles
+# ---------------------------------------------------------------------------
+# Tiles that share a side of the column stand one above the other
+if {$level eq "top"} {
+  set channel_limit 40.0
+  set tiles [lsearch -all -inline -exact -not [lmap macro $macros {
+    expr {[[$macro getMaster] getName] in $hard_blocks ? $macro : ""}}] ""]
+  set gaps {}
+  foreach a $tiles {
+    foreach b $tiles {
+      set box_a [$a getBBox]
+      set box_b [$b getBBox]
+      if {[$box_a yMax] <= [$box_b yMin] && [$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]} {
+        lappend gaps [expr {([$box_b yMin] - [$box_a yMax]) / double($dbu)}]
+      }
+    }
+  }
+  verdict channels [expr {[llength $gaps] == 2 && [tcl::mathfunc::max {*}$gaps] <= $channel_limit}] \
+    "[llength $gaps] channels of [join [lmap gap $gaps {format %.1f $gap}] {, }] um, at most $channel_limit um"
+}
+
+# ---------------------------------------------------------------------------
 # Pin sides
 # ---------------------------------------------------------------------------
 proc pin_edge_of {bterm} {

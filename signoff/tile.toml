@@ -55,6 +55,14 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The bench builds the whole block around the tile, so the top's SRAMs need
+# their models too
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -77,12 +85,6 @@ scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "raw block reset into the tile's own reset synchronizer"
-
-[[crossing]]
-scheme = "static"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "test_mode masks the raw reset ahead of the synchronizer in shift"
 
 # ---------------------------------------------------------------------------
 # Power
