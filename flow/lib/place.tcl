@@ -8,6 +8,7 @@ source flow/lib/setup.tcl
 read_db $build_dir/2_floorplan.odb
 read_sdc constraints/${level}_func.sdc
 setup_layers
+ideal_sram_lead
 
 # The test controls stay free in the flow, so that repair builds their
 # trees and shift paths are timed. Sign-off holds them by case analysis in

@@ -10,6 +10,7 @@ source flow/lib/setup.tcl
 read_db $build_dir/$stage.odb
 read_sdc constraints/${level}_$mode.sdc
 setup_layers
+ideal_sram_lead
 estimate_parasitics -placement
 
 # Area

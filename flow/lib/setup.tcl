@@ -33,6 +33,19 @@ foreach role $corner_roles {
   }
 }
 
+# Before the tree, the SRAM clock pins of a level that sets sram_lead are
+# timed at the lead that its clock script will give them
+proc ideal_sram_lead {} {
+  if {[info exists ::sram_lead]} {
+    foreach macro $::sram_macros {
+      set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro" *] -filter "name == A_CLK || name == B_CLK"]
+      if {$pins ne ""} {
+        set_clock_latency [expr {-$::sram_lead}] $pins
+      }
+    }
+  }
+}
+
 # Parasitic estimates and layers, once a database is loaded
 proc setup_layers {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

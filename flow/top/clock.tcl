@@ -2,9 +2,8 @@
 # clock.tcl: top clock trees from four root muxes, branches padded
 # ===========================================================================
 
-# SRAM clock pins lead their registers by 0.7 ns at the slow corner, and the
-# lockup latches by 0.4 ns, as in the tile
-set sram_lead  0.7
+# The lockup latches lead their registers by 0.4 ns, as in the tile. The
+# SRAM lead is a setting of the level.
 set latch_lead 0.4
 
 # Each branch is padded until its registers' arrival from its mux is the core

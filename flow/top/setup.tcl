@@ -33,6 +33,12 @@ set east_pins  {dump_*}
 set north_pins {apb_*}
 set south_pins {scan_* test_mode}
 
+# Clock tree
+# SRAM clock pins lead their registers by 0.7 ns at the slow corner, which
+# covers their input hold. The bank read paths cross the column and need
+# that lead, so placement times them with it too.
+set sram_lead 0.7
+
 # Placement
 # The scan enable, test mode and reset nets reach every register of the
 # column and the four tiles. Repaired after placement, each buffer on them
