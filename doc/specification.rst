@@ -582,3 +582,35 @@ The tile outline follows from the synthesized area at 52% utilization: a
 core of 1,982 by 1,418 um in a die of 2,003 by 1,440 um. The top die is
 6,699 by 2,956 um (2.27:1) with 37.8 um channels between the tiles of a
 side and a center column of 2,653 um.
+
+11 Clock trees and hold buffers
+===============================
+
+The skew of a domain is the spread of the clock arrivals at its flops, and
+the insertion delay is the latest arrival at any of its sinks, counted from
+the clock port. An arrival is the mean of the early and late latency of the
+pin's active edge, so that the derates cancel. SRAM clock pins lead the
+flops around them by 0.7 ns at the slow corner, which covers the macros'
+input hold and adds to their read paths. The lockup latches before
+``scan_out`` lead by 0.4 ns. Both leads are planned at the slow corner and
+shrink with the tree at the typical and fast corners. These pins count in
+the insertion delay and are left out of the skew. Before the tree is
+built, placement times the top's SRAM clock pins at their lead.
+
+.. table:: Clock tree limits
+
+   ================  ==========  ==================
+   Scope             Skew (ns)   Insertion (ns)
+   ================  ==========  ==================
+   Within a tile     0.6         2.7
+   Across the block  0.8         5.1 from the ports
+   ================  ==========  ==================
+
+Hold buffers are the cells that the hold repair inserts. Each is charged
+to the worst hold path through it at the fast corner, in the mode ``func``
+with the test controls left free, as the repair saw the design. A path
+into an SRAM counts as SRAM, a path into a scan input or a lockup latch as
+scan, a path between two clocks as a crossing, and every other path as
+other. The area must stay under 8% of the standard-cell area at each level,
+and as placed, where the top's own buffers and cells add to four times the
+tile's.
