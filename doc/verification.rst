@@ -103,6 +103,54 @@ while the APB side waits, a write to the queue registers, an access phase
 without its setup phase, the queue level's underflow guard and the
 default read value.
 
-Not run yet: gate-level simulation, the scan shift simulation through every
-chain, the four-state reset simulation, and a run across many code epochs
-with Doppler in 1 ms mode.
+3 Netlist checks
+================
+
+Two simulations of the project's own run on the netlists, since the
+sign-off command neither traces scan chains nor looks for unknown values
+after reset. Each is seen to fail on a bad case in ``tests/cases/``.
+
+The scan shift simulation (``make check-scan``) holds ``test_mode`` and
+``scan_en`` at 1, shifts a repeating 0011 pattern into every ``scan_in``
+and requires each ``scan_out`` to return it delayed by exactly its chain's
+length in flops, as the stitching report gives it. It runs six times: with
+the resets held asserted, held released and toggled every 13 cycles, each
+from all-zero and from all-one flops. The simulation uses Verilator with
+cell models written from the typical Liberty, so an output that depends on
+the start state fails one of the two starts. The bad case reconnects one
+flop's scan input past its neighbour and must fail on that chain's length.
+
+The reset simulation (``make check-reset-x``) runs the netlist in Icarus
+with the kit's cell models, every flop starting unknown and the four
+functional clocks at their real ratios. All resets are held for 200 ns and
+released together, and from the release on every control output must be
+known in every cycle: ``dump_valid``, ``apb_pready`` and ``apb_pslverr`` at
+the top, ``pmt_valid``, ``dmp_valid``, ``dmp_last``, ``dmp_overrun``,
+``dmp_pending`` and ``cfg_ack`` in a tile, and the data outputs while they
+are qualified. The reads cover every global register, an empty queue and an
+unmapped address. ``scan_out`` is left out in the functional mode, where it
+is undefined. The bad case ties the reset of the tile's ``pmt_valid`` flop
+inactive and must find ``pmt_valid`` unknown.
+
+.. table:: Netlist checks run
+
+   ======================  ==========================  ==========================================
+   Check                   Netlist                     Result
+   ======================  ==========================  ==========================================
+   Scan shift, tile        routed tile (6_final.v)     4 chains of 2,560, 2,559, 2,560, 2,559
+                                                       flops found as stitched, 6 runs pass
+   Scan shift, bad case    one flop skipped            chain 3 found 2,558 of 2,559, fails
+   Reset, tile             routed tile (6_final.v)     600 core cycles, no unknown output
+   Reset, bad case         pmt_valid reset tied        pmt_valid unknown from the release, fails
+   Reset, top              synthesized netlists        646 core and 263 APB cycles, no unknown
+   ======================  ==========================  ==========================================
+
+With ``test_mode`` held at 0 instead, every tile chain failed in all three
+reset modes, which is the failure that review row R8 describes. The top's
+scan shift has run only on a trial stitching of an earlier placement (16
+chains of 2,967 to 2,969 flops, all passing), not on the top's routed
+netlist.
+
+Not run yet: gate-level simulation of the testbench, the scan shift and
+reset simulations on the top's routed netlist, and a run across many code
+epochs with Doppler in 1 ms mode.

@@ -1,17 +1,18 @@
 .. ===========================================================================
-.. table.rst: placement runs of the tile and the top
+.. table.rst: flow runs of the tile and the top
 .. ===========================================================================
 
-==============
-Placement runs
-==============
+=========
+Flow runs
+=========
 
-Each run below went from synthesis through detailed placement of one
-level. Timing is at the slow corner (1.08 V, 125 C) in the mode ``func``
-with ideal clocks, 5% derates and the specification's uncertainty. Hold is
-the slow corner's, before any hold repair. Overflow is the global placer's
-at its last timing-driven pass, and no run was routed, so the DRC count is
-open. Area is the placed standard-cell area without the macros.
+Each run below went from synthesis to the stage named. Timing is at the
+slow corner (1.08 V, 125 C) in the mode ``func`` with 5% derates and the
+specification's uncertainty, with ideal clocks up to placement and the
+built tree after it. Hold is the slow corner's before the tree and the
+fast corner's after it. Overflow is the global placer's at its last pass
+for placement runs and the global router's for routed runs. Area is the
+standard-cell area without the macros.
 
 .. table:: Runs
 
@@ -29,6 +30,11 @@ open. Area is the placed standard-cell area without the macros.
    tile, -noabc, repair    3_place      0.006     0.0        -0.585     0.19      open   1,393,258    54.9%
    top, by module          3_place      -11.000   -4,358.5   open       open      open   open         67%  
    top, 0.75 ns, sizing    3_place      -1.409    -414.6     open       0.08      open   open         open
+   top, stock repair       3_place      stopped   stopped    stopped    open      open   open         open
+   top, early buffering    3_place      -0.639    -12.5      -0.602     0.10      open   1,027,386    68.1%
+   top, SRAM lead timed    3_place      -0.113    -0.2       +0.091     0.10      open   1,021,567    68.1%
+   tile, routed            6_final      -1.194    -9.6       +0.029     0         0      1,502,082    open
+   tile, ECO, extracted    6_final      -1.021    -69.4      +0.031     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -41,3 +47,10 @@ The RTL changed between the first two tile runs (12,139 flops, then
 placed by wire length alone, and their utilization counts the tiles and
 SRAMs as macros. The first top run used the tile views of the run with tie
 cells, which are 31.7 um narrower than the current tile.
+
+The top runs from "stock repair" on used the committed scripts, each in a
+folder of its own, with the views of the routed tile before its ECO
+(``runs/top_prebuffer.rst``). The last of them is the placement that the
+committed flow gives. The routed tile runs are recorded in
+``runs/tile_backend.rst``. Their DRC count is the router's, and their
+utilization is left open because fill cells occupy every free site.

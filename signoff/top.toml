@@ -88,12 +88,6 @@ to     = ["u_core_ready_sync.stage1_q", "u_e1_ready_sync.stage1_q", "u_e5_ready_
 reason = "reset state of a neighbouring domain, taken through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "static"
-from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "test_mode masks every raw reset ahead of its synchronizer in shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_bridge.req_q", "u_cfg_bridge.ack_q"]
 reason = "request and acknowledge toggles of the bridge's four-phase handshake"

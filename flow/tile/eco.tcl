@@ -7,6 +7,22 @@
 # routes
 repair_design -slew_margin 10 -cap_margin 10
 
+# Registers still over the limit keep their nets whole and take the next
+# drive strength
+with_output_to_variable overloads {
+  report_check_types -max_capacitance -violators
+}
+foreach line [split $overloads "\n"] {
+  if {[regexp {^(\S+)/Q\s.*VIOLATED} $line -> name]} {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regsub {_1$} $master _2 stronger]} {
+      replace_cell $cell $stronger
+      puts "ECO: $name from $master to $stronger"
+    }
+  }
+}
+
 # The configuration read mux gathers registers from the whole tile, and its
 # detailed routes came out longer than the global routes that the route
 # stage repaired on. Port buffers are kept, as in the tree stage.
