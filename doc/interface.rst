@@ -145,8 +145,9 @@ previous answer.
 
 ``cfg_``: the top issues one access and waits for ``cfg_ack`` before the
 next one to the same tile. Code-memory accesses wait for free SRAM cycles,
-since the E1 code fetch has priority. All other accesses are answered in the
-second cycle.
+since the E1 code fetch has priority. A register access is answered in the
+third cycle: the channel-band registers its read word at the first edge, and
+the tile's band mux at the second.
 
 ``upd_``: an update is applied at the next edge to the channel-band that
 ``upd_tag`` names, if that channel-band is enabled. An update to a disabled
@@ -280,7 +281,7 @@ read returns the word in use. Writes to ``CARR_FREQ``, ``CARR_OFFSET`` and
 Writing ENABLE from 0 to 1 arms the channel-band, which starts from its
 state registers as the specification describes (section 3.4). Writing
 ENABLE to 0 stops the channel-band at once, and a pending dump stays
-readable. A register access is acknowledged in the second cycle after it
+readable. A register access is acknowledged in the third cycle after it
 enters the tile. A code-memory access waits for a cycle in which the E1 code
 fetch leaves the SRAM free.
 

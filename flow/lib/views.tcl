@@ -25,9 +25,17 @@ if {[file exists $spef]} {
   read_sdc constraints/${level}_func.sdc
   set_propagated_clock [all_clocks]
 } else {
+  # A stage with the tree built (the top's early start) keeps its tree's
+  # latency in the view, and a placed one has ideal clocks
   setup_layers
   estimate_parasitics -placement
+  if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+  }
   read_sdc constraints/${level}_func.sdc
+  if {$stage ne "3_place"} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 write_timing_model -library_name ${design}_$role -cell_name $design $build_dir/${design}_$role.lib

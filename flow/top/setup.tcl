@@ -10,11 +10,13 @@ set hard_blocks  {trk_tile}
 set block_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set core_period  8.145
 
-# Views of the placed tile
-set block_views(trk_tile,lef)  build/tile/trk_tile.lef
-set block_views(trk_tile,slow) build/tile/trk_tile_slow.lib
-set block_views(trk_tile,typ)  build/tile/trk_tile_typ.lib
-set block_views(trk_tile,fast) build/tile/trk_tile_fast.lib
+# Views of the hardened tile, from the tile's build folder unless a trial
+# names another
+set tile_views [expr {[info exists ::env(TILE_VIEW_DIR)] ? $::env(TILE_VIEW_DIR) : "build/tile"}]
+set block_views(trk_tile,lef)  $tile_views/trk_tile.lef
+set block_views(trk_tile,slow) $tile_views/trk_tile_slow.lib
+set block_views(trk_tile,typ)  $tile_views/trk_tile_typ.lib
+set block_views(trk_tile,fast) $tile_views/trk_tile_fast.lib
 
 # Floorplan
 set core_margin   {20.16 18.90}

@@ -161,23 +161,32 @@ module chan_band #(
     end
   end
 
-  // Register read
+  // Register read, registered in the channel-band: the read mux and the
+  // tile's band mux are a cycle each, since together they cross the tile
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (access_select) begin
+      access_rdata <= read_word;
+    end
+  end
+
   always_comb begin
     case (access_register)
-      4'd0:    access_rdata = {31'd0, enable_q};
-      4'd1:    access_rdata = carr_freq_q;
-      4'd2:    access_rdata = carr_offset_q;
-      4'd3:    access_rdata = carr_phase_q;
-      4'd4:    access_rdata = {8'd0, carr_cycles_q};
-      4'd5:    access_rdata = code_freq_q;
-      4'd6:    access_rdata = code_phase_q;
-      4'd7:    access_rdata = {18'd0, chip_q};
-      4'd8:    access_rdata = {2'd0, lfsr_state[27:14], 2'd0, lfsr_state[13:0]};
-      4'd9:    access_rdata = {2'd0, lfsr_start_q[27:14], 2'd0, lfsr_start_q[13:0]};
-      4'd10:   access_rdata = {16'd0, count_q};
-      4'd11:   access_rdata = {25'd0, sec_q};
-      4'd12:   access_rdata = status;
-      default: access_rdata = '0;
+      4'd0:    read_word = {31'd0, enable_q};
+      4'd1:    read_word = carr_freq_q;
+      4'd2:    read_word = carr_offset_q;
+      4'd3:    read_word = carr_phase_q;
+      4'd4:    read_word = {8'd0, carr_cycles_q};
+      4'd5:    read_word = code_freq_q;
+      4'd6:    read_word = code_phase_q;
+      4'd7:    read_word = {18'd0, chip_q};
+      4'd8:    read_word = {2'd0, lfsr_state[27:14], 2'd0, lfsr_state[13:0]};
+      4'd9:    read_word = {2'd0, lfsr_start_q[27:14], 2'd0, lfsr_start_q[13:0]};
+      4'd10:   read_word = {16'd0, count_q};
+      4'd11:   read_word = {25'd0, sec_q};
+      4'd12:   read_word = status;
+      default: read_word = '0;
     endcase
   end
 

@@ -50,7 +50,22 @@ module tile_config (
     assign band_update[band] = update_valid & (update_tag == TAG) & ~(band_select[band] & access_write);
   end
 
-  assign register_rdata = (index < 4'd12) ? band_rdata[32 * index +: 32] : 32'd0;
+  // The channel-bands register their read words at the access edge, and the
+  // band mux takes them one cycle later
+  logic       register_read_q;
+  logic [3:0] index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_read_q <= 1'b0;
+      index_q         <= 4'd0;
+    end else begin
+      register_read_q <= register_access;
+      index_q         <= index;
+    end
+  end
+
+  assign register_rdata = (index_q < 4'd12) ? band_rdata[32 * index_q +: 32] : 32'd0;
 
   // Code memory access, held until the memory is free
   logic hold_valid_q;
@@ -82,8 +97,8 @@ module tile_config (
       cfg_ack   <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= register_access | memory_done;
-      if (register_access) begin
+      cfg_ack <= register_read_q | memory_done;
+      if (register_read_q) begin
         cfg_rdata <= register_rdata;
       end else if (memory_done) begin
         cfg_rdata <= memory_rdata;
