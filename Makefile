@@ -112,8 +112,12 @@ build/%/5_route.odb: build/%/5_route.stamp
 build/%/5_route_extract.stamp: build/%/5_route.odb $(SETUP) flow/lib/extract.tcl FORCE
 	@$(stamp)
 
-build/%/5_route_slow.spef build/%/5_route_typ.spef build/%/5_route_fast.spef: build/%/5_route_extract.stamp
+# One target per recipe: make reran a rule with several targets even when
+# its stamp had not changed
+build/%/5_route_slow.spef: build/%/5_route_extract.stamp
 	$(call run,LEVEL=$* STAGE=5_route $(OPENROAD) flow/lib/extract.tcl,build/$*/5_route_extract.log)
+
+build/%/5_route_typ.spef build/%/5_route_fast.spef: build/%/5_route_slow.spef ;
 
 build/%/5_eco.stamp: build/%/5_route.odb build/%/5_route_slow.spef build/%/5_route_fast.spef $(SETUP) \
                      flow/lib/eco.tcl flow/%/eco.tcl constraints/%_func.sdc FORCE
@@ -128,14 +132,18 @@ build/%/5_eco.odb: build/%/5_eco.stamp
 build/%/6_final.stamp: build/%/5_eco.odb $(SETUP) flow/lib/finish.tcl FORCE
 	@$(stamp)
 
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v: build/%/6_final.stamp
+build/%/6_final.odb: build/%/6_final.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
+
+build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
 
 build/%/6_final_extract.stamp: build/%/6_final.odb $(SETUP) flow/lib/extract.tcl FORCE
 	@$(stamp)
 
-build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef: build/%/6_final_extract.stamp
+build/%/6_final_slow.spef: build/%/6_final_extract.stamp
 	$(call run,LEVEL=$* STAGE=6_final $(OPENROAD) flow/lib/extract.tcl,build/$*/6_final_extract.log)
+
+build/%/6_final_typ.spef build/%/6_final_fast.spef: build/%/6_final_slow.spef ;
 
 build/%/6_final_func.stamp: build/%/6_final.odb build/%/6_final_slow.spef flow/lib/timing.tcl constraints/%_func.sdc FORCE
 	@$(stamp)

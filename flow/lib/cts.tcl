@@ -111,7 +111,7 @@ proc rebuffer_chains {} {
 }
 
 # The test controls stay free, so that repair also sees the shift paths
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 
 # ---------------------------------------------------------------------------
 # Port buffers
@@ -136,7 +136,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 estimate_parasitics -placement
 
 clock_figures tree

@@ -6,14 +6,21 @@ set level     $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
 read_db $build_dir/5_route.odb
-foreach role $corner_roles {
-  read_spef -corner $role $build_dir/5_route_$role.spef
-}
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 setup_layers
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
+
+# Nets that repair adds or splits have no extracted parasitics. Without an
+# estimate they counted their pin loads only, and the first ECO drove
+# 0.24 pF routes from its smallest buffers. Placement estimates come first,
+# so that repair keeps them for its own nets, and the extracted parasitics
+# then replace them on every routed net.
+estimate_parasitics -placement
+foreach role $corner_roles {
+  read_spef -corner $role $build_dir/5_route_$role.spef
+}
 
 set block [ord::get_db_block]
 

@@ -35,6 +35,8 @@ foreach {role scale} {slow 1.12 typ 1.0 fast 0.88} {
   set input  [open $build_dir/$stage.spef]
   set output [open $build_dir/${stage}_$role.spef w]
   set header [read $input 4096]
+  # The date goes, so that the files change only when the parasitics do
+  regsub {\*DATE "[^"]*"} $header {*DATE ""} header
   puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $header]
   fcopy $input $output
   close $input

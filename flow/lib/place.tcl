@@ -13,7 +13,7 @@ ideal_sram_lead
 # The test controls stay free in the flow, so that repair builds their
 # trees and shift paths are timed. Sign-off holds them by case analysis in
 # each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 
 # High-fanout nets buffered by fanout first, where the level asks for it
 if {[info exists pre_placement_buffering] && $pre_placement_buffering} {

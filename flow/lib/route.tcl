@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 setup_layers
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 
 proc slack_figures {title} {
   foreach corner $::corner_roles {

@@ -46,6 +46,18 @@ proc ideal_sram_lead {} {
   }
 }
 
+# The flow times both modes at once: the test controls stay free, so that
+# repair also sees the shift paths. A scan input between two functional
+# clocks is then timed at their closest common edges, which shift never
+# has, so a level with several functional clocks leaves the setup of its
+# scan inputs to the shift reports.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {[info exists ::scan_setup_in_shift] && $::scan_setup_in_shift} {
+    set_false_path -setup -to [get_pins -quiet */SCD]
+  }
+}
+
 # Parasitic estimates and layers, once a database is loaded
 proc setup_layers {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

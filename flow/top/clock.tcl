@@ -61,12 +61,141 @@ dict for {port inst} $muxes {
 }
 
 # ---------------------------------------------------------------------------
+# Clock trunks from the ports
+# ---------------------------------------------------------------------------
+# The ports stand 1.3 to 3.5 mm from the muxes, on the west, north and
+# south edges. Left to repair_clock_nets, the longest of these nets came
+# out with a 2 mm span at the port (0.96 ns there alone), so each one is
+# built here as a chain of equal buffers at a fixed pitch. The chain leaves
+# the port square to its edge, which keeps the west trunks in the channel
+# between the west tiles, and then turns toward the muxes.
+set trunk_cell  sg13g2_buf_16
+set trunk_pitch 300.0
+
+# Mux pins that a net reaches, through the buffers that placement's repair
+# put on it, which are collected for removal
+proc trunk_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match {u_*_clk_mux.u_mux} [$inst getName]]} {
+      lappend loads $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend ::trunk_removed $inst
+      lappend loads {*}[trunk_loads [[$inst findITerm X] getNet]]
+    } else {
+      error "clock net [$net getName] drives [$inst getName], not a root mux"
+    }
+  }
+  return $loads
+}
+
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+foreach port {core_clk e1_clk e5_clk apb_pclk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set trunk_removed {}
+  set loads [trunk_loads $net]
+  if {$trunk_removed ne ""} {
+    remove_buffers {*}[lmap inst $trunk_removed {$inst getName}]
+    set loads [trunk_loads $net]
+  }
+
+  # Port, edge and the loads' centre
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set end_x 0.0
+  set end_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set end_x [expr {$end_x + $x / double($dbu) / [llength $loads]}]
+    set end_y [expr {$end_y + $y / double($dbu) / [llength $loads]}]
+  }
+  set die [$block getDieArea]
+  set across_x [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+
+  # Buffer sites along the two legs, the first at the port
+  set first [expr {$across_x ? abs($end_x - $start_x) : abs($end_y - $start_y)}]
+  set total [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {max(1, int(ceil($total / $trunk_pitch)))}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set driver_net $net
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {min($i * $trunk_pitch + 25.0, $total)}]
+    if {$across_x} {
+      set leg_x [expr {min($along, $first)}]
+      set leg_y [expr {max(0.0, $along - $first)}]
+    } else {
+      set leg_y [expr {min($along, $first)}]
+      set leg_x [expr {max(0.0, $along - $first)}]
+    }
+    set x [expr {$start_x + ($end_x >= $start_x ? $leg_x : -$leg_x)}]
+    set y [expr {$start_y + ($end_y >= $start_y ? $leg_y : -$leg_y)}]
+    set buffer [odb::dbInst_create $block $trunk_master ${port}_trunk_$i]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block ${port}_trunk_$i]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm X] connect $driver_net
+  }
+  foreach iterm $loads {
+    $iterm connect $driver_net
+  }
+  puts [format "Trunk %s: %d buffers over %.0f um" $port $count $total]
+}
+
+# Puts one buffer right after a mux and returns its instance name.
+# insert_buffer appends a number to the name that it is given, and
+# remove_buffers with a name that matches nothing strips every buffer of
+# the design, the trees too: the name is therefore read back from the mux
+# output, whose only load is the new buffer, and checked.
+proc buffer_after {mux cell name location} {
+  set net [[$mux findITerm X] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name $name
+  set loads {}
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match ${name}* [lindex $loads 0]]} {
+    error "buffer $name: mux [$mux getName] drives $loads"
+  }
+  return [lindex $loads 0]
+}
+
+# A mux2 drives the tree's first wires slowly (0.76 ns into 0.09 pF), so
+# each mux gets a root buffer beside it, and the trees start there
+set roots [dict create]
+dict for {port mux} $muxes {
+  lassign [$mux getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]]
+  set root [$block findInst [buffer_after $mux $trunk_cell ${port}_root $location]]
+  # The tree builder skips a net that a repair buffer of its own cells
+  # drives, so the root buffer is marked as a netlist cell
+  $root setSourceType NETLIST
+  dict set roots $port $root
+}
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Early clock pins off the trees
 # ---------------------------------------------------------------------------
 set early_pins [dict create]
-dict for {port inst} $muxes {
+dict for {port root} $roots {
   dict set early_pins $port {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       continue
@@ -87,18 +216,20 @@ dict for {port entries} $early_pins {
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# The trees start at the mux outputs. The nets from the west clock ports to
-# their muxes run side by side and are repaired alike, so that core_clk,
-# e1_clk and e5_clk reach their muxes together in func as scan_clk does in
-# shift. Liberty's fanout limit of 8 binds the clock nets as well, and the
+# The trees start at the root buffers. The west trunks are alike, so that
+# core_clk, e1_clk and e5_clk reach their muxes together in func as
+# scan_clk does in shift. Liberty's fanout limit of 8 binds the clock nets as well, and the
 # tiles' own insertion delay comes from their Liberty views. A tree limited
 # by -clk_nets loses that balance between the tiles and the registers.
+# Clustered as one, the four tile pins were left at the ends of 1.2 mm
+# unbuffered wires, so each tile pin is a cluster of its own.
 clock_tree_synthesis \
   -root_buf                     sg13g2_buf_16 \
   -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
   -sink_clustering_max_diameter 60 \
+  -macro_clustering_size        1 \
   -distance_between_buffers     200 \
   -apply_ndr                    none \
   -repair_clock_nets
@@ -134,9 +265,7 @@ dict for {port mux} $muxes {
     # Once one buffer's delay is known, whole buffers go in at once
     set batch [expr {$step > 0.0 ? max(1, int($short / $step)) : 1}]
     for {set i 0} {$i < $batch} {incr i} {
-      set net [[$mux findITerm X] getNet]
-      insert_buffer -net [$net getName] -buffer_cell $pad_cell -location $location \
-        -buffer_name ${port}_pad_$count -net_name ${port}_pad_$count
+      set last [buffer_after $mux $pad_cell ${port}_pad_$count $location]
       incr count
     }
     estimate_parasitics -placement
@@ -144,7 +273,7 @@ dict for {port mux} $muxes {
     # A single last buffer that overshoots by more than was missing comes out
     if {$batch == 1 && abs($padded) > abs($short)} {
       incr count -1
-      remove_buffers ${port}_pad_$count
+      remove_buffers $last
       estimate_parasitics -placement
       break
     }

@@ -35,6 +35,11 @@ set east_pins  {dump_*}
 set north_pins {apb_*}
 set south_pins {scan_* test_mode}
 
+# Scan stitching
+# Chains pass between the four functional clocks through lockup latches,
+# and their setup is timed in shift only
+set scan_setup_in_shift 1
+
 # Clock tree
 # SRAM clock pins lead their registers by 0.7 ns at the slow corner, which
 # covers their input hold. The bank read paths cross the column and need
