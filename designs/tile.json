@@ -1,7 +1,10 @@
 {
   "top": "trk_tile",
   "files": [
-    "rtl/lib/*.sv",
+    "rtl/lib/bit_sync.sv",
+    "rtl/lib/clk_mux.sv",
+    "rtl/lib/rst_sync.sv",
+    "rtl/lib/sram_1p_512x64.sv",
     "rtl/tile/*.sv"
   ],
   "inc": [],
@@ -20,6 +23,8 @@
   "bench": {
     "top": "trk_tb",
     "files": [
+      "rtl/lib/sram_1p_256x64.sv",
+      "rtl/lib/sram_2p_512x32.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],

@@ -35,6 +35,8 @@ standard-cell area without the macros.
    top, SRAM lead timed    3_place      -0.113    -0.2       +0.091     0.10      open   1,021,567    68.1%
    tile, routed            6_final      -1.194    -9.6       +0.029     0         0      1,502,082    open
    tile, ECO, extracted    6_final      -1.021    -69.4      +0.031     0         0      open         open
+   tile, read registered   3_place      0.491     0.0        open       0.19      open   1,426,315    54.8%
+   tile, ECO estimates     6_final      0.021     0.0        +0.044     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

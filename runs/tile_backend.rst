@@ -84,3 +84,50 @@ models for the top's SRAMs, and its crossing check failed on an entry for
 the mode ``shift`` that the check never searches. Both were corrected in
 the configuration, and the bench then passed its 13 items through the
 block's testbench.
+
+Second pass
+===========
+
+Both causes of the first pass were removed, and ``make tile`` rebuilt the
+tile from synthesis with eight threads (commit 94d2921 and its parent).
+Synthesis, placement, scan and the tree took 12 minutes, routing 30, and
+the ECO with its three antenna rounds 25.
+
+The configuration read mux was split in two cycles. Each channel-band now
+registers its read word at the access edge, and the tile's band mux takes
+the twelve registered words one cycle later, so a register read is
+acknowledged one cycle later than before. This added 386 flops and took
+the placed tile from +0.006 to +0.491 ns.
+
+The ECO's own figures had been too optimistic because the nets that
+repair added had no parasitics at all: the extracted ones replaced every
+routed net, and no estimate had been made for the new ones. Repair
+therefore drove 0.24 pF routes from its smallest buffers:
+
+.. code-block:: text
+
+   8    0.244    1.531    1.239    4.643 ^ fanout36294/X (sg13g2_buf_1)
+
+The stage now estimates every net from the placement first and then reads
+the extracted parasitics over them, so that repair keeps estimates for
+the nets that it makes. The same repair then held at extraction.
+
+.. table:: Tile, second pass, slow corner unless stated
+
+   ==================================  ==========  ==========  ==========
+   Database                            WNS (ns)    TNS (ns)    Hold (ns)
+   ==================================  ==========  ==========  ==========
+   Placed, ideal clocks                +0.491      0.0         open
+   Tree, estimated                     +0.280      0.0         +0.050 fast
+   Routed, extracted                   -0.216      -0.6        +0.040 fast
+   ECO without estimates, extracted    -0.563      -11.1       +0.045 fast
+   ECO with estimates, extracted       +0.021      0.0         +0.044 fast
+   ==================================  ==========  ==========  ==========
+
+The final tile reads +0.398 ns at the typical corner and +0.443 at the
+fast one, with hold met at all three (+0.100, +0.068, +0.044), and the
+mode ``shift`` has +6.606 ns of setup and +0.045 ns of hold. The tree
+spreads 0.408 ns over all 10,631 clock pins at the slow corner, 169 hold
+buffers take 2,760 um2 (0.18%), global routing has no overflow (38% of
+the resources used), and detailed routing and the antenna rounds end with
+no violation.
