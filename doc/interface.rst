@@ -180,6 +180,9 @@ the posted-write queue has room, and the write takes effect in the core
 domain in order. Reads of the core domain add wait states until the answer
 returns. Reads of ``QUEUE_LO`` and ``QUEUE_HI`` never wait. Every read of
 the core domain returns after all earlier posted writes have taken effect.
+A transfer that begins within four ``apb_pclk`` cycles of the end of an APB
+reset can wait until the slave's reset synchronizers have settled (three
+wait states for the first write).
 
 While the core domain is in reset, every transfer to the core domain
 completes with PSLVERR at 1 and is not posted. ``QUEUE_LO`` and

@@ -28,13 +28,15 @@ generator, which also gives their expected prompt words and integers.
    ``burst``      48 channel-bands ending together; every prompt word leaves at      R2, R3, S2
                   end + 11 + wait; no overrun; one record per satellite
    ``e5_first``   E5 channel-bands enabled before E1, bands restarted alone;         R5, S2, S4
-                  counts match again and loops update
+                  counts match again and loops update; ``CB_STATUS`` fields; a
+                  stopped channel-band holds its oscillator state
    ``fixing``     Sixteen satellites, some carriers started 114 to 158 degrees       R6, R7, D1, D2
                   off; fixes against the known integers; queue drops
    ``datapath``   Prompt words bit-exact against the model                           D3
    ``fullscale``  1 ms integration ended on the code epoch; saturation               R10, S1
    ``resets``     Each reset alone in mid-traffic at 200 ns, swept across an APB     R9, R11, S3
-                  handshake; all together; an access in the first cycle after each
+                  handshake; all together; an access in the first cycle after each;
+                  an APB reset empties the measurement queue
    ``apb``        Register map, reset values, PSLVERR, posted-write order, queue
                   empty and full, ``SAT_BUSY``, W1C
    ``conflicts``  Register write against a loop update, code-memory write against    S5
@@ -46,6 +48,15 @@ generator, which also gives their expected prompt words and integers.
    ``shift``      ``test_mode`` and ``scan_en`` at 1: clocks from ``scan_clk``,      R8
                   resets held inactive, SRAM enables low
    =============  =================================================================  ====================
+
+Every run also checks the wait states of each APB transfer. Reads of
+``QUEUE_LO`` and ``QUEUE_HI`` must complete in their access phase, and so
+must the first four writes after a completed read of the core domain,
+because that read leaves the posted-write queue empty. A transfer that
+begins within four APB cycles of the end of an APB reset is left out. The
+slave holds it until its own reset synchronizer and its synchronizer of the
+core's reset state have settled, which costs the first write after an APB
+reset three wait states.
 
 The ``resets`` run counts the slots that reach two channel-bands across an
 E1 and an E5 reset asserted away from a sample edge. It found that a
@@ -68,7 +79,7 @@ lock,design,bench``. The run prints the figures below.
    ``dump_latency_spread_cycles``   0          0
    ``e1_cycles_per_sample``         3.0        3.0
    ``e5_cycles_per_sample``         2.0        2.0
-   ``fix_cycles``                   25,718     50,000
+   ``fix_cycles``                   25,717     50,000
    ``fixed_satellites``             16         16 at least
    ===============================  =========  ==========
 
@@ -153,4 +164,7 @@ netlist.
 
 Not run yet: gate-level simulation of the testbench, the scan shift and
 reset simulations on the top's routed netlist, and a run across many code
-epochs with Doppler in 1 ms mode.
+epochs with Doppler in 1 ms mode. The tile handshakes of the interface
+description (section 2.1) are not checked, because the testbench sees only
+the top ports and the sign-off command does not let it reach inside the
+design.

@@ -61,6 +61,8 @@ module trk_tb;
   localparam int E5_END_OFFSET    = 190;
   localparam int RESET_NS         = 200;
   localparam int APB_WAIT_LIMIT   = 400;
+  localparam int POSTED_WRITES    = 4;
+  localparam int APB_RESET_SETTLE = 4;
 
   localparam logic [47:0] CASE_MARKER = 48'hFFFF_0000_0000;
   localparam int CASE_SLOTS       = 1 << 18;
@@ -297,14 +299,26 @@ module trk_tb;
   realtime apb_free_time;
   longint  apb_access_cycle;
   bit      apb_aborted;
+  int      apb_posted;
+  int      apb_cycles_out_of_reset;
+
+  // APB cycles since the APB reset ended
+  always @(posedge bus_clk or negedge apb_presetn) begin
+    if (!apb_presetn)
+      apb_cycles_out_of_reset = 0;
+    else
+      apb_cycles_out_of_reset++;
+  end
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
     int waits;
+    bit settled;
     if ($realtime != apb_free_time) begin
       @(posedge bus_clk);
       #1;
     end
+    settled     = apb_cycles_out_of_reset >= APB_RESET_SETTLE;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -335,6 +349,22 @@ module trk_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr | apb_aborted;
+
+    // Queue reads never wait, and a write waits only on a full posted-write queue.
+    // A completed read of the core domain leaves that queue empty. Just after an
+    // APB reset a transfer may wait until the slave's reset synchronizer and its
+    // synchronizer of the core's reset state have settled, two cycles each.
+    if (settled && !apb_aborted && waits != 0) begin
+      if (!write && (address == ADDR_QUEUE_LO || address == ADDR_QUEUE_HI))
+        fail($sformatf("read of 0x%04h took %0d wait states, expected none", address, waits));
+      if (write && apb_posted < POSTED_WRITES)
+        fail($sformatf("write of 0x%04h took %0d wait states with only %0d writes since the last read of the core domain",
+                       address, waits, apb_posted));
+    end
+    if (write)
+      apb_posted++;
+    else if (!error && (address < ADDR_QUEUE_LO || address > ADDR_QUEUE_LEVEL))
+      apb_posted = 0;
     @(posedge bus_clk);
     #1;
     apb_psel      = 1'b0;
@@ -1176,6 +1206,9 @@ module trk_tb;
     apb_flush();
     if (core_cycle > base + E1_END_OFFSET + 3 * INTEGRATION - 3 * 16)
       fail("E1 arming came less than 16 slots before the boundary");
+    apb_read(cb_address(0, 0, CB_STATUS), value);
+    if (value[2:0] != 3'b000)
+      fail($sformatf("E1 CB_STATUS 0x%08h while armed and not started, expected bits 2:0 at 0", value));
     wait_cycle(base + E5_END_OFFSET + 2 * INTEGRATION + 60);
 
     // Without E1 no satellite is due, so every E5 dump after the first is overwritten
@@ -1189,12 +1222,48 @@ module trk_tb;
       if (word_end(word) < base + E5_END_OFFSET + 3 * INTEGRATION && word_data_log[word][23:8] != 0)
         fail($sformatf("tag 0x%02h count %0d while its E1 channel-band is disabled", word_tag_log[word], word_data_log[word][23:8]));
     apb_expect(cb_address(0, 1, CARR_FREQ), 32'h0, "E5a CARR_FREQ before any job");
+
+    // CB_STATUS with E5 dumps that no job reads
+    for (int band = E5A; band <= E5B; band++) begin
+      apb_read(cb_address(0, band, CB_STATUS), value);
+      if (value[2:0] != 3'b111)
+        fail($sformatf("band %0d CB_STATUS 0x%08h with its dumps unread, expected integrating, pending and overrun", band, value));
+    end
     serve_queue_until(base + E1_END_OFFSET + 4 * INTEGRATION + 150);
+
+    // CB_STATUS with all three bands running and their dumps read
+    wait_cycle(next_boundary(E1, core_cycle) + 60);
+    apb_read(cb_address(0, 0, CB_STATUS), value);
+    if (value[2:0] != 3'b001 || value[31:16] != last_count[tag_of(0, 0, E1)] + 16'd1)
+      fail($sformatf("E1 CB_STATUS 0x%08h after count %0d, expected integrating count %0d with nothing pending",
+                     value, last_count[tag_of(0, 0, E1)], last_count[tag_of(0, 0, E1)] + 16'd1));
+    apb_read(cb_address(0, 1, CB_STATUS), value);
+    if (value[2:0] != 3'b101)
+      fail($sformatf("E5a CB_STATUS 0x%08h after its dump was read, expected integrating with the earlier overrun", value));
 
     // E5a of satellite 0 restarts on its own
     serve_queue_until(base + E1_END_OFFSET + 7 * INTEGRATION + 30);
     wait_action(base + E1_END_OFFSET + 7 * INTEGRATION + 30, 60, "E5a stop");
     cb_write(0, 1, CB_CTRL, 0);
+
+    // The stopped E5a stands still while E5b of the same satellite moves on
+    begin
+      logic [31:0] stopped [3];
+      logic [31:0] running;
+      apb_read(cb_address(0, 1, CARR_PHASE), stopped[0]);
+      apb_read(cb_address(0, 1, CODE_PHASE), stopped[1]);
+      apb_read(cb_address(0, 1, CODE_CHIP), stopped[2]);
+      apb_read(cb_address(0, 2, CARR_PHASE), running);
+      apb_read(cb_address(0, 1, CB_STATUS), value);
+      if (value[0])
+        fail($sformatf("E5a CB_STATUS 0x%08h after ENABLE was written to 0, still integrating", value));
+      apb_expect(cb_address(0, 1, CARR_PHASE), stopped[0], "stopped E5a CARR_PHASE");
+      apb_expect(cb_address(0, 1, CODE_PHASE), stopped[1], "stopped E5a CODE_PHASE");
+      apb_expect(cb_address(0, 1, CODE_CHIP), stopped[2], "stopped E5a CODE_CHIP");
+      apb_read(cb_address(0, 2, CARR_PHASE), value);
+      if (value == running)
+        fail("E5b CARR_PHASE stood still while enabled, so the stopped E5a proves nothing");
+    end
     serve_queue_until(base + E1_END_OFFSET + 8 * INTEGRATION + 30);
     cb_write(0, 1, CB_CTRL, 1);
     apb_flush();
@@ -1261,6 +1330,14 @@ module trk_tb;
       apb_expect(cb_address(0, 3 * slot + 1, CODE_FREQ), 32'h2AAA_AAAB + aid_product(f1, 72629), $sformatf("satellite %0d E5a CODE_FREQ", slot));
       apb_expect(cb_address(0, 3 * slot + 2, CODE_FREQ), 32'h2AAA_AAAB + aid_product(f1, 72629), $sformatf("satellite %0d E5b CODE_FREQ", slot));
     end
+
+    // Overrun since enable: cleared by the E5a restart, kept by E5b
+    apb_read(cb_address(0, 1, CB_STATUS), value);
+    if (value[2])
+      fail($sformatf("E5a CB_STATUS 0x%08h still shows the overrun from before its restart", value));
+    apb_read(cb_address(0, 2, CB_STATUS), value);
+    if (!value[2])
+      fail($sformatf("E5b CB_STATUS 0x%08h lost the overrun of the E5-only integrations", value));
 
     // A write to the E5a channel-band of satellite 1 against its update
     collision_sweep(0, 4, aid_product(e1_frequency[1], 8352294), 32'h2AAA_AAAB + aid_product(e1_frequency[1], 72629));
@@ -1736,12 +1813,14 @@ module trk_tb;
     int          first_ok [3];
     int          first_error [3];
     int          write_landed;
+    int          queue_emptied;
     watchdog_cycle = 60000;
     for (int kind = 0; kind < 3; kind++) begin
       first_ok[kind]    = 0;
       first_error[kind] = 0;
     end
-    write_landed = 0;
+    write_landed  = 0;
+    queue_emptied = 0;
 
     // Random start state and traffic: E1 of satellite 0, E5a of satellite 5
     apb_write(ADDR_GAIN_E1, random32() & 32'h001F_1F1F);
@@ -1871,12 +1950,16 @@ module trk_tb;
       logic [31:0] new_value;
       logic [31:0] after_value;
       logic [31:0] late_value;
+      logic [31:0] level_before;
+      logic [31:0] level_after;
       bit          late_error;
       realtime     assert_time;
+      longint      assert_cycle;
       old_value   = 32'h0002_0300 | 32'(point);
       new_value   = 32'h001E_0000 | 32'(point);
       after_value = 32'h0003_0400 | 32'(point);
       late_value  = 32'h0000_0B00 | 32'(point);
+      apb_read(ADDR_QUEUE_LEVEL, level_before);
       apb_write(ADDR_GAIN_E1, old_value);
       apb_write(ADDR_GAIN_E5, 32'h0000_0707);
       apb_flush();
@@ -1887,8 +1970,9 @@ module trk_tb;
         end
         begin
           #(4.9 * point);
-          apb_presetn = 1'b0;
-          assert_time = $realtime;
+          apb_presetn  = 1'b0;
+          assert_time  = $realtime;
+          assert_cycle = core_cycle;
         end
       join
       wait (apb_presetn == 1'b0);
@@ -1903,6 +1987,15 @@ module trk_tb;
       apb_free_time = $realtime;
       apb_transfer(1'b1, ADDR_GAIN_CODE, late_value, data, late_error);
       wait_core_ready();
+
+      // The reset empties the queue, which then holds only records written since.
+      // Satellite 0 writes one record per integration.
+      apb_read(ADDR_QUEUE_LEVEL, level_after);
+      if (level_after > 32'((core_cycle - assert_cycle) / INTEGRATION + 1))
+        fail($sformatf("QUEUE_LEVEL %0d %0d cycles after APB reset point %0d, %0d before it: the reset left records",
+                       level_after, core_cycle - assert_cycle, point, level_before));
+      if (level_before > level_after)
+        queue_emptied++;
 
       // The core keeps its registers, and no write is invented or repeated
       if (late_error)
@@ -1925,6 +2018,10 @@ module trk_tb;
       apb_expect(ADDR_GAIN_E1, after_value, $sformatf("GAIN_E1 40 cycles after APB reset point %0d", point));
       apb_write(ADDR_GAIN_CODE, 32'h0);
     end
+
+    $display("APB resets emptied the measurement queue of older records at %0d of 30 points", queue_emptied);
+    if (queue_emptied == 0)
+      fail("no APB reset of the sweep met records in the queue");
 
     // Records after the APB resets are whole and in order
     record_count = 0;
@@ -2919,6 +3016,7 @@ module trk_tb;
     random_state   = 32'h2545_F491;
     apb_free_time  = -1.0;
     apb_aborted    = 1'b0;
+    apb_posted     = 0;
     apb_psel       = 1'b0;
     apb_penable    = 1'b0;
     apb_pwrite     = 1'b0;

@@ -28,7 +28,7 @@ that the figure has not been measured yet.
 |---|---|---|---|
 | Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | `signoff run signoff/top.toml --only lock,design,bench`, commit 23804ce |
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | same |
-| Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,718 cycles | same, run `test=fixing` |
+| Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,717 cycles | same, run `test=fixing` |
 | Bench runs | all pass | 12 of 12; tile configuration 13 of 13 items | same; `signoff run signoff/tile.toml --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `--only lock,design,bench,mutants`, commit 23804ce |
 | Line and branch coverage | 90% each | 98.75%, 98.14% | `--only lock,design,bench,coverage`, commit 23804ce |
