@@ -86,4 +86,18 @@ set_input_delay  {*}[at_mean_arrival core_clk] -min 0.0 $scan_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 3.3 $scan_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
 
+# ---------------------------------------------------------------------------
+# Scan inputs across the APB boundary
+# ---------------------------------------------------------------------------
+# The chains pass between apb_pclk flops and the others through lockup
+# latches. Here scan_en holds every scan mux on its functional input, but
+# the flops' Liberty times the scan input's setup whatever the enable, so
+# those paths would be timed between unrelated clocks at their closest
+# edges. Their setup is timed in shift, where all flops run on scan_clk.
+set scan_data [get_pins -quiet */SCD]
+foreach other {core_clk e5_clk e1_clk} {
+  set_false_path -setup -from [get_clocks apb_pclk] -through $scan_data -to [get_clocks $other]
+  set_false_path -setup -from [get_clocks $other] -through $scan_data -to [get_clocks apb_pclk]
+}
+
 source constraints/top_crossings.sdc

@@ -579,9 +579,10 @@ the sign-off configuration, which remain as written and are reported as
 open items.
 
 The tile outline follows from the synthesized area at 52% utilization: a
-core of 1,982 by 1,418 um in a die of 2,003 by 1,440 um. The top die is
-6,699 by 2,956 um (2.27:1) with 37.8 um channels between the tiles of a
-side and a center column of 2,653 um.
+core of 2,008 by 1,433 um in a die of 2,028 by 1,455 um. The top die is
+6,750 by 2,986 um (2.26:1) with 37.8 um channels between the tiles of a
+side and a center column of 2,653 um. The planned die was about 4,080 by
+2,080 um.
 
 11 Clock trees and hold buffers
 ===============================
@@ -605,6 +606,23 @@ built, placement times the top's SRAM clock pins at their lead.
    Within a tile     0.6         2.7
    Across the block  0.8         5.1 from the ports
    ================  ==========  ==================
+
+At the top, each clock port reaches its root mux through a trunk of equal
+buffers 300 um apart. The channels between the tiles have no rows, so the
+west trunks begin at the edge of the center column, 2 mm from their ports.
+A root buffer stands beside each mux. The tree builder balances the core
+tree's registers against the tiles' clock pins, allowing for the tiles'
+insertion delay from their slow view. Each tile pin then gets a chain of
+buffers of its own from the tree, and the register branch gives up as many
+of the builder's delay buffers as the tiles gained. The ``e1_clk``,
+``e5_clk`` and ``apb_pclk`` branches are padded after their muxes until
+their registers' mean arrival is the core tree's.
+
+The die is 1.65 times as wide as planned (section 10), so the trees from
+the west ports are longer than the limit of 5.1 ns allowed for. The placed
+top's tree reaches its registers at a mean of 5.42 ns and the tiles' pins
+at 3.71 ns at the slow corner, of which 2.1 ns lie between the ports and
+the root buffers.
 
 Hold buffers are the cells that the hold repair inserts. Each is charged
 to the worst hold path through it at the fast corner, in the mode ``func``
