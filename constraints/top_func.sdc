@@ -94,10 +94,13 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
 # the flops' Liberty times the scan input's setup whatever the enable, so
 # those paths would be timed between unrelated clocks at their closest
 # edges. Their setup is timed in shift, where all flops run on scan_clk.
+# The synthesized netlist has no scan flops yet.
 set scan_data [get_pins -quiet */SCD]
-foreach other {core_clk e5_clk e1_clk} {
-  set_false_path -setup -from [get_clocks apb_pclk] -through $scan_data -to [get_clocks $other]
-  set_false_path -setup -from [get_clocks $other] -through $scan_data -to [get_clocks apb_pclk]
+if {[llength $scan_data] > 0} {
+  foreach other {core_clk e5_clk e1_clk} {
+    set_false_path -setup -from [get_clocks apb_pclk] -through $scan_data -to [get_clocks $other]
+    set_false_path -setup -from [get_clocks $other] -through $scan_data -to [get_clocks apb_pclk]
+  }
 }
 
 source constraints/top_crossings.sdc

@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. top_backend.rst: top from placement to GDS, first full passes
+.. ===========================================================================
+
+=================================
+Top back end, first full passes
+=================================
+
+The top was placed, stitched, clocked, routed and streamed to GDS by
+``make place-top top`` with eight threads, on the views of the routed tile
+(commit 94d2921 for the flow). Placement took 5 minutes, the tree stage 25,
+routing 30 and the ECO 10. The placed top met setup at the slow corner by
++0.002 ns with ideal clocks, and hold by +0.119 ns.
+
+Clock trees
+===========
+
+An earlier trial tree had left the top at -4.3 ns after the tree. Its
+padding step removed its last pad buffer by the name that it had given to
+``insert_buffer``, which appends a number to it, and ``remove_buffers``
+with a name that matches nothing strips every buffer of the design:
+
+.. code-block:: text
+
+   [INFO RSZ-0026] Removed 11857 buffers.
+
+The pad buffers are now found at the mux output and removed by their real
+names. With the trees intact, the path from the ports to the muxes and on
+to the tiles was the larger part of the insertion delay:
+
+.. code-block:: text
+
+     1    0.392    0.414    0.956    9.101 ^ core_clk (in)
+     2    0.090    0.298    0.763   10.446 ^ u_core_clk_mux.u_mux/X (sg13g2_mux2_2)
+     2    0.735    0.056    0.139   11.762 ^ clkbuf_1_0_2_core_clk_root/X (sg13g2_buf_16)
+                   1.828    0.866   12.629 ^ u_tile0/core_clk (trk_tile)
+
+The port drives 2 mm of channel, where the tiles' halos leave no rows, the
+mux drove the tree's first wires directly, and the tree builder left each
+pair of tiles on one net of 0.7 pF. The clock script now builds a trunk of
+buffers from each port to its mux on the rows, puts a root buffer beside
+each mux, and gives each tile pin a chain of its own after the tree, after
+which the register branch gives up the builder's delay buffers that the
+tiles no longer need (specification, section 11).
+
+.. table:: Core tree at the slow corner, tree stage, placement estimates
+
+   ===================================  ==============  ==============  =============
+   Tree                                 Registers mean  Tile pins       Skew, all pins
+   ===================================  ==============  ==============  =============
+   Stock tree, stripped buffers         5.68 ns         open            open
+   Stock tree                           5.79 ns         3.96 ns         0.521 ns
+   Trunks and root buffers              6.29 ns         4.76 ns         0.495 ns
+   Trunks on rows, tile pin chains      5.42 ns         3.71 ns         0.493 ns
+   ===================================  ==============  ==============  =============
+
+The third row still had seven trunk buffers stacked at the column's edge,
+where the legalizer put the ones planned in the channel.
+
+Routing
+=======
+
+The first full pass (third row above) routed without overflow, using 18%
+of the global routing resources, and the detailed router went from 18,876
+violations to none in about 20 minutes. No antenna violation remained.
+The extracted database before the ECO missed setup by 0.109 ns at the
+slow corner, and the ECO sized 21 cells.
+
+The final timing report then read -4.04 ns. Every failing endpoint was a
+scan input between ``apb_pclk`` flops and the others: the flops' Liberty
+times the scan input's setup whatever ``scan_en`` holds, so these paths
+were timed at the unrelated clocks' closest edges. The func constraints
+now leave their setup to shift (commit 0e1f7b8), which read the same
+database at -0.12 ns with TNS -0.53 ns, on ``scan_out[3]``, whose budget
+in func is the tile edge's.
+
+.. table:: Top, first full pass, extracted
+
+   ==========  ===========  ==========  ==========  ==========
+   Corner      Mode         Setup (ns)  TNS (ns)    Hold (ns)
+   ==========  ===========  ==========  ==========  ==========
+   slow        func         -0.12       -0.53       +0.073
+   typical     func         open        open        +0.056
+   fast        func         open        open        +0.031
+   slow        shift        +5.947      0.0         +0.237
+   fast        shift        +6.539      0.0         +0.049
+   ==========  ===========  ==========  ==========  ==========
+
+The typical and fast setup figures of the func report came from the
+constraints before the change and are left open. The tree stage added 377
+hold buffers, 6,164 um2 or 0.55% of the top's standard-cell area (SRAM 39,
+scan 75, ports 51, other 212).
