@@ -67,7 +67,7 @@ dict for {port inst} $muxes {
 # south edges. Left to repair_clock_nets, the longest of these nets came
 # out with a 2 mm span at the port (0.96 ns there alone), so each one is
 # built here as a chain of equal buffers at a fixed pitch. The chain leaves
-# the port square to its edge, which keeps the west trunks in the channel
+# the port square to its edge, so that the west trunks run in the channel
 # between the west tiles, and then turns toward the muxes.
 set trunk_cell  sg13g2_buf_16
 set trunk_pitch 300.0
@@ -93,7 +93,69 @@ proc trunk_loads {net} {
   return $loads
 }
 
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
+# The channels between the tiles have no rows, so no chain buffer stands
+# there: a site off the rows is passed over
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+proc on_rows {x y} {
+  set x [expr {round($x * $::dbu)}]
+  set y [expr {round($y * $::dbu)}]
+  foreach box $::row_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Builds a chain of trunk buffers from a net to the given loads, which
+# leave that net, along an L from one point to another. The first leg runs
+# in x or in y as asked. Returns the number of buffers.
+proc buffer_chain {net loads from to x_first name} {
+  lassign $from start_x start_y
+  lassign $to end_x end_y
+  set run_x [expr {abs($end_x - $start_x)}]
+  set run_y [expr {abs($end_y - $start_y)}]
+  set first [expr {$x_first ? $run_x : $run_y}]
+  set total [expr {$run_x + $run_y}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set master [[ord::get_db] findMaster $::trunk_cell]
+  set driver_net $net
+  set placed 0
+  set along 0.0
+  while {$along < $total} {
+    set along [expr {min($along + 5.0, $total)}]
+    set leg_1 [expr {min($along, $first)}]
+    set leg_2 [expr {max(0.0, $along - $first)}]
+    set leg_x [expr {$x_first ? $leg_1 : $leg_2}]
+    set leg_y [expr {$x_first ? $leg_2 : $leg_1}]
+    set x [expr {$start_x + ($end_x >= $start_x ? $leg_x : -$leg_x)}]
+    set y [expr {$start_y + ($end_y >= $start_y ? $leg_y : -$leg_y)}]
+    if {![on_rows $x $y]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $::block $master ${name}_$placed]
+    $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $::block ${name}_$placed]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm X] connect $driver_net
+    incr placed
+    set along [expr {$along - 5.0 + $::trunk_pitch}]
+  }
+  foreach iterm $loads {
+    $iterm connect $driver_net
+  }
+  return $placed
+}
+
+proc microns_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
 foreach port {core_clk e1_clk e5_clk apb_pclk scan_clk} {
   set bterm [$block findBTerm $port]
   set net   [$bterm getNet]
@@ -104,51 +166,20 @@ foreach port {core_clk e1_clk e5_clk apb_pclk scan_clk} {
     set loads [trunk_loads $net]
   }
 
-  # Port, edge and the loads' centre
+  # From the port, square to its edge, to the loads' centre
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set start_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set end_x 0.0
-  set end_y 0.0
+  set from [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set to_x 0.0
+  set to_y 0.0
   foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    set end_x [expr {$end_x + $x / double($dbu) / [llength $loads]}]
-    set end_y [expr {$end_y + $y / double($dbu) / [llength $loads]}]
+    lassign [microns_xy $iterm] x y
+    set to_x [expr {$to_x + $x / [llength $loads]}]
+    set to_y [expr {$to_y + $y / [llength $loads]}]
   }
   set die [$block getDieArea]
-  set across_x [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
-
-  # Buffer sites along the two legs, the first at the port
-  set first [expr {$across_x ? abs($end_x - $start_x) : abs($end_y - $start_y)}]
-  set total [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-  set count [expr {max(1, int(ceil($total / $trunk_pitch)))}]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  set driver_net $net
-  for {set i 0} {$i < $count} {incr i} {
-    set along [expr {min($i * $trunk_pitch + 25.0, $total)}]
-    if {$across_x} {
-      set leg_x [expr {min($along, $first)}]
-      set leg_y [expr {max(0.0, $along - $first)}]
-    } else {
-      set leg_y [expr {min($along, $first)}]
-      set leg_x [expr {max(0.0, $along - $first)}]
-    }
-    set x [expr {$start_x + ($end_x >= $start_x ? $leg_x : -$leg_x)}]
-    set y [expr {$start_y + ($end_y >= $start_y ? $leg_y : -$leg_y)}]
-    set buffer [odb::dbInst_create $block $trunk_master ${port}_trunk_$i]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block ${port}_trunk_$i]
-    $driver_net setSigType CLOCK
-    [$buffer findITerm X] connect $driver_net
-  }
-  foreach iterm $loads {
-    $iterm connect $driver_net
-  }
-  puts [format "Trunk %s: %d buffers over %.0f um" $port $count $total]
+  set x_first [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+  set count [buffer_chain $net $loads $from [list $to_x $to_y] $x_first ${port}_trunk]
+  puts [format "Trunk %s: %d buffers" $port $count]
 }
 
 # Puts one buffer right after a mux and returns its instance name.
@@ -231,12 +262,70 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -macro_clustering_size        1 \
   -distance_between_buffers     200 \
-  -apply_ndr                    none \
-  -repair_clock_nets
-repair_clock_nets
+  -apply_ndr                    none
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Tile clock pins
+# ---------------------------------------------------------------------------
+# The tree builder left each pair of tiles on one net of about 0.7 pF, with
+# 1.8 ns of slew at the tile pins. Each tile pin gets a chain of its own
+# from that net's driver, and the register branch then gives up as many of
+# the tree builder's delay buffers as the tiles gained, so that the tiles'
+# flops and the top's meet again.
+proc slow_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrival $clock slow]]
+}
+
+# The tiles' own insertion delay, as their slow view gives it
+set view [open $block_views(trk_tile,slow)]
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion]} {
+  error "no clock tree path in $block_views(trk_tile,slow)"
+}
+close $view
+
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "trk_tile"} {
+    lappend tile_pins [$inst findITerm core_clk]
+  }
+}
+foreach pin $tile_pins {
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set tile [[$pin getInst] getName]
+  set count [buffer_chain $net [list $pin] [microns_xy $driver] [microns_xy $pin] 0 ${tile}_clock]
+  puts [format "Tile clock %s: %d buffers" $tile $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set tile_arrival 0.0
+foreach pin $tile_pins {
+  set tile_arrival [expr {$tile_arrival + [slow_arrival [[$pin getInst] getName]/core_clk core_clk] / [llength $tile_pins]}]
+}
+set late [expr {[mean_clock_arrival core_clk slow] - $tile_arrival - $tile_insertion}]
+set delay_buffers {}
+for {set i 0} {[$block findInst delaybuf_${i}_core_clk] ne "NULL"} {incr i} {
+  lappend delay_buffers delaybuf_${i}_core_clk
+}
+set step 0.09
+set count [expr {min([llength $delay_buffers], max(0, int(round($late / $step))))}]
+if {$count > 0} {
+  remove_buffers {*}[lrange $delay_buffers end-[expr {$count - 1}] end]
+  estimate_parasitics -placement
+}
+puts [format "Tile flops %.3f ns before the registers; %d of %d delay buffers removed" \
+  $late $count [llength $delay_buffers]]
 
 # ---------------------------------------------------------------------------
 # Branches padded to the core tree
