@@ -58,6 +58,11 @@ slave holds it until its own reset synchronizer and its synchronizer of the
 core's reset state have settled, which costs the first write after an APB
 reset three wait states.
 
+The monitor of the east port logs and judges prompt words only after the
+first assertion of ``core_rst_n``. Until then ``dump_valid``, ``dump_tag``
+and ``dump_data`` hold the start values of their flops, which the
+gate-level runs set to random or all-one values.
+
 The ``resets`` run counts the slots that reach two channel-bands across an
 E1 and an E5 reset asserted away from a sample edge. It found that a
 toggle cleared by its own domain's reset made one slot too many after an
@@ -162,9 +167,13 @@ scan shift has run only on a trial stitching of an earlier placement (16
 chains of 2,967 to 2,969 flops, all passing), not on the top's routed
 netlist.
 
-Not run yet: gate-level simulation of the testbench, the scan shift and
-reset simulations on the top's routed netlist, and a run across many code
-epochs with Doppler in 1 ms mode. The tile handshakes of the interface
-description (section 2.1) are not checked, because the testbench sees only
-the top ports and the sign-off command does not let it reach inside the
-design.
+The ten runs of the sign-off configuration pass with the tile's
+synthesized and routed netlists in place of the four tiles (``signoff run
+signoff/tile.toml --only lock,design,bench,gatesim``), each from three
+random starts and from all ones. They have not run with the top's netlist.
+
+Not run yet: the scan shift and reset simulations on the top's routed
+netlist, and a run across many code epochs with Doppler in 1 ms mode. The
+tile handshakes of the interface description (section 2.1) are not checked,
+because the testbench sees only the top ports and the sign-off command does
+not let it reach inside the design.

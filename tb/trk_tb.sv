@@ -633,10 +633,14 @@ module trk_tb;
       check_case_prompt(tag, data);
   endtask
 
+  // The east port is judged only once the first core reset has been asserted,
+  // since until then its flops and the reset input hold their start values.
+  bit core_reset_applied = 1'b0;
+
   always @(negedge core_clk) begin
-    if (core_cycle >= 0 && core_rst_n === 1'b0 && dump_valid !== 1'b0)
+    if (core_reset_applied && core_rst_n === 1'b0 && dump_valid !== 1'b0)
       fail("dump_valid is not 0 while the core is in reset");
-    if (core_rst_n === 1'b1 && dump_valid === 1'b1) begin
+    if (core_reset_applied && core_rst_n === 1'b1 && dump_valid === 1'b1) begin
       if (word_count < WORD_LOG_SIZE) begin
         word_tag_log[word_count]   = dump_tag;
         word_data_log[word_count]  = dump_data;
@@ -754,6 +758,7 @@ module trk_tb;
     apb_presetn = 1'b1;
     #1;
     assert_all_resets();
+    core_reset_applied = 1'b1;
     #(RESET_NS + 50);
     wait_cycles(1);
     #1;
