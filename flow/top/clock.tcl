@@ -139,7 +139,8 @@ proc buffer_chain {net loads from to x_first name} {
     $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $::block ${name}_$placed]
+    # A net never shares its name with a cell, which the netlist could not hold
+    set driver_net [odb::dbNet_create $::block ${name}_net_$placed]
     $driver_net setSigType CLOCK
     [$buffer findITerm X] connect $driver_net
     incr placed
@@ -190,7 +191,7 @@ foreach port {core_clk e1_clk e5_clk apb_pclk scan_clk} {
 proc buffer_after {mux cell name location} {
   set net [[$mux findITerm X] getNet]
   insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
   set loads {}
   foreach iterm [[[$mux findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
