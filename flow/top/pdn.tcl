@@ -25,9 +25,9 @@ add_pdn_stripe  -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Tiles, joined from TopMetal2 across their TopMetal1 supply pins
+# Tiles, joined from the core grid's TopMetal2 straps, which cross them,
+# to their TopMetal1 supply pins
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $hard_blocks -halo 0.0
-add_pdn_stripe  -grid tiles -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid tiles -layers {TopMetal1 TopMetal2}
 
 pdngen
