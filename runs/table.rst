@@ -37,6 +37,9 @@ standard-cell area without the macros.
    tile, ECO, extracted    6_final      -1.021    -69.4      +0.031     0         0      open         open
    tile, read registered   3_place      0.491     0.0        open       0.19      open   1,426,315    54.8%
    tile, ECO estimates     6_final      0.021     0.0        +0.044     0         0      open         open
+   top, make-built         3_place      0.002     0.0        +0.119     0.10      open   1,020,990    68.2%
+   top, first full pass    6_final      -0.120    -0.5       +0.031     0         0      open         open
+   top, tile pin chains    6_final      -0.070    -0.6       +0.035     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

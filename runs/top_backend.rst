@@ -90,3 +90,56 @@ The typical and fast setup figures of the func report came from the
 constraints before the change and are left open. The tree stage added 377
 hold buffers, 6,164 um2 or 0.55% of the top's standard-cell area (SRAM 39,
 scan 75, ports 51, other 212).
+
+Second pass
+===========
+
+The fourth tree of the table above (commit 2c39317) was routed in a trial
+folder with the committed scripts and the same scan database, and its
+databases were then taken into ``build/top``. Routing and the ECO behaved
+as in the first pass, and the extracted database missed setup by only
+0.072 ns before the ECO. The timing report of the final database:
+
+.. table:: Top, second pass, extracted
+
+   ==========  ===========  ==========  ==========  ==========
+   Corner      Mode         Setup (ns)  TNS (ns)    Hold (ns)
+   ==========  ===========  ==========  ==========  ==========
+   slow        func         -0.070      -0.6        +0.077
+   typical     func         +0.118      0.0         +0.060
+   fast        func         +0.285      0.0         +0.035
+   slow        shift        +5.948      0.0         +0.250
+   typical     shift        +6.333      0.0         +0.128
+   fast        shift        +6.528      0.0         +0.058
+   ==========  ===========  ==========  ==========  ==========
+
+The three worst endpoints were loop state write data registers
+(``u_loop_state.memory_wdata_q``). On extracted parasitics the core tree
+reached the top's own registers at a mean of 4.697 ns (4.804 ns at most,
+0.320 ns of skew) at the slow corner, 0.7 ns earlier than the estimates of
+the tree stage had it. The padded branches came out 0.3 to 0.6 ns earlier
+than the core tree's registers (``e5_clk`` 4.077 ns, ``e1_clk`` 4.432 ns,
+``apb_pclk`` 3.755 ns), because they were padded on estimates.
+
+Sign-off on this database stopped at two faults of the layout. Every check
+that reads the netlist failed to read it, since the clock script had given
+the trunks' nets the names of their buffers:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\apb_pclk_trunk_0' because a signal with the same name
+   was already created
+
+and the grid check found the tiles' supply pins cut off:
+
+.. code-block:: text
+
+   fail connected/VDD: 280 pins and shapes are cut off: u_tile2/VDD, u_tile0/VDD, ...
+
+The tiles had a macro grid of their own, whose TopMetal2 straps ended at
+the tiles' outer supply pins and never met the core grid's. The core
+grid's TopMetal2 straps now cross the tiles, and the tiles' grid only
+places the vias to their TopMetal1 pins (commits 064e4c4 and b07ec3c).
+Antenna and placement passed, and the bench and coverage passed on the
+RTL. The third pass rebuilds the top from its floorplan with both
+corrections.
