@@ -584,6 +584,10 @@ core of 2,008 by 1,433 um in a die of 2,028 by 1,455 um. The top die is
 side and a center column of 2,653 um. The planned die was about 4,080 by
 2,080 um.
 
+The RTL is frozen at commit 676a986, the last change that the runs called
+for (the channel-bands' registered read words). The die area at the freeze
+is 20.16 mm2, of which each tile takes 2.95 mm2.
+
 11 Clock trees and hold buffers
 ===============================
 
