@@ -87,20 +87,18 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 3.3 $scan_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
 
 # ---------------------------------------------------------------------------
-# Scan inputs across the APB boundary
+# Scan inputs
 # ---------------------------------------------------------------------------
-# The chains pass between apb_pclk flops and the others through lockup
-# latches. Here scan_en holds every scan mux on its functional input, but
-# the flops' Liberty times the scan input's setup whatever the enable, so
-# those paths would be timed between unrelated clocks at their closest
-# edges. Their setup is timed in shift, where all flops run on scan_clk.
-# The synthesized netlist has no scan flops yet.
+# Here scan_en holds every scan mux on its functional input, but the flops'
+# Liberty times the scan input's setup whatever the enable. Where a chain
+# passes between apb_pclk flops and the others, those paths would be timed
+# between unrelated clocks at their closest edges. The scan inputs' setup
+# is timed in shift, where all flops run on scan_clk. Written with -to
+# alone, since one with -through on every scan input slowed each timing
+# update of the tree stage several times over.
 set scan_data [get_pins -quiet */SCD]
 if {[llength $scan_data] > 0} {
-  foreach other {core_clk e5_clk e1_clk} {
-    set_false_path -setup -from [get_clocks apb_pclk] -through $scan_data -to [get_clocks $other]
-    set_false_path -setup -from [get_clocks $other] -through $scan_data -to [get_clocks apb_pclk]
-  }
+  set_false_path -setup -to $scan_data
 }
 
 source constraints/top_crossings.sdc
