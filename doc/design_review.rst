@@ -36,7 +36,7 @@ it. The runs are described in the verification plan. A coverage entry marked
    R7   Minor     Queue reads with a wait state overflow the   Head prefetch for zero-wait reads, posted   Runs ``fixing``, ``workload``
                   queue; code loading takes 30,000 cycles.     writes, broadcast code load.
    R8   Serious   A 0 shifted into a reset synchronizer        Synchronized resets held inactive while     Run ``shift``; scan shift
-                  clears its domain in shift.                  ``test_mode`` is 1.                         simulation (open)
+                  clears its domain in shift.                  ``test_mode`` is 1.                         simulation of the routed top
    R9   Serious   A one-sided reset of the bridge makes a      Both halves cleared by either reset, each   Run ``resets``
                   phantom or replayed write.                   through its own synchronizer; PSLVERR
                                                                while the core is in reset.
@@ -46,10 +46,10 @@ it. The runs are described in the verification plan. A coverage entry marked
                   record joins two records.                    holding register.
    R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis and floorplan
                   cell area, so 52% fails.
-   R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     Clock tree step (open)
-                  for their own clocks.                        net, branches padded to the core arrival.
-   R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   Clock tree step (open)
-                  at the top.
+   R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     Routed top: shift met, but
+                  for their own clocks.                        net, branches padded to the core arrival.   0.940 ns spread (open)
+   R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   Tree stage of the top:
+                  at the top.                                                                              39 SRAM hold cells
    R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        Size check (fails, open)
                   bound.
    R16  Minor     The top grid had no Metal5 to reach the      Metal5 straps over the top's SRAMs.         Floorplan check in CI

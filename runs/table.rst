@@ -40,6 +40,7 @@ standard-cell area without the macros.
    top, make-built         3_place      0.002     0.0        +0.119     0.10      open   1,020,990    68.2%
    top, first full pass    6_final      -0.120    -0.5       +0.031     0         0      open         open
    top, tile pin chains    6_final      -0.070    -0.6       +0.035     0         0      open         open
+   top, grid over tiles    6_final      -0.070    -0.5       +0.035     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

@@ -143,3 +143,54 @@ places the vias to their TopMetal1 pins (commits 064e4c4 and b07ec3c).
 Antenna and placement passed, and the bench and coverage passed on the
 RTL. The third pass rebuilds the top from its floorplan with both
 corrections.
+
+Third pass
+==========
+
+``make place-top top`` rebuilt the top from its floorplan with both
+corrections (commit 30e425a for the flow). Placement, the tree and routing
+gave the second pass's figures again. The func constraints first cut the
+scan inputs' setup with ``-through`` every scan input, which slowed each
+timing update of the tree stage so much that the stage had not ended after
+35 minutes (8 before), and were rewritten with ``-to`` alone.
+
+.. table:: Top, third pass, extracted
+
+   ==========  ===========  ==========  ==========  ==========
+   Corner      Mode         Setup (ns)  TNS (ns)    Hold (ns)
+   ==========  ===========  ==========  ==========  ==========
+   slow        func         -0.070      -0.5        +0.077
+   typical     func         +0.129      0.0         +0.060
+   fast        func         +0.288      0.0         +0.035
+   slow        shift        +5.948      0.0         +0.250
+   typical     shift        +6.346      0.0         +0.128
+   fast        shift        +6.532      0.0         +0.058
+   ==========  ===========  ==========  ==========  ==========
+
+The core tree reached the top's registers at a mean of 4.857 ns and 4.964
+ns at the latest (slow), with 0.337 ns of skew. The padded branches came
+out earlier than the core tree (``e5_clk`` 4.287 ns, ``e1_clk`` 4.632 ns,
+``apb_pclk`` 3.970 ns), and ``scan_clk`` spread 0.940 ns over all its
+pins in shift, SRAM and lockup latch pins included.
+
+The sign-off command ran every check but DRC, LVS, the gate-level runs,
+bench, mutants and coverage. Grid, IR drop, antenna, routing, placement,
+parasitics, electrical, macros, clocks, corners, sdc, exceptions, power,
+equivalence and design passed. It failed on:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.004192 ns (at least 0), u_loop_state.u_bank3.u_macro/A_DOUT[63]
+        to u_loop_state.window_word_q[127]_reg/D; 1 of 8084 endpoints miss
+   fail output_setup/func/slow_1p08V_125C: -0.033883 ns (at least 0), scan_lockup_3_2/Q to scan_out[3]
+   fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1]
+   fail reset/core_rst_n: core_rst_n reaches u_tile0.core_rst_n, which is no flip-flop, ...
+   fail crossings/func: core_clk to e5_clk: no bound on the paths to u_e5_port.sample_q[2]_reg/SCD, ...
+
+The project's own checks on the third pass: the scan shift simulation
+passed through all 16 chains (3,075 to 3,077 cells each, through the
+tiles), the four-state reset simulation found no unknown control output in
+648 core and 264 APB cycles, and flat timing across both levels read
+-0.201 ns of setup (TNS -1.2 ns) and +0.077 ns of hold at the slow corner,
+and +0.250 and +0.035 ns at the fast corner, against -0.070 and +0.021 ns
+by each level's own Liberty view.

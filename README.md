@@ -11,13 +11,15 @@ design holds ten SRAMs of the kit.
 
 ![Placed tile](runs/tile_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed
-within the placement bound. The tile has been routed to GDS, passed LVS,
-routing, antenna, grid and clock checks of the sign-off, and missed setup
-and capacitance on its routed database, which the ECO stage has not yet
-repaired. The
-top is placed and has had trial scan stitching and clock trees, but is not
-routed, and no sign-off of its layout has run.
+The design is **not signed off**. The RTL is frozen at commit 676a986.
+The tile has been routed to GDS, and its sign-off (`signoff run
+signoff/tile.toml`) passes 26 checks, DRC, LVS, IR drop, timing at every
+corner and mode and the gate-level simulations among them, and fails on
+mutants (19 of 30 caught at the tile) with its size open. The top has been
+routed to GDS three times; the third pass carries the corrections of the
+clock trunks' net names and of the grid over the tiles that stopped the
+second pass's sign-off, and its sign-off results are listed under open
+items below.
 
 ## Targets and results
 
@@ -26,24 +28,30 @@ that the figure has not been measured yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | `signoff run signoff/top.toml --only lock,design,bench`, commit 23804ce |
+| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | `.ci/run` at commit 30e425a |
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | same |
 | Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,717 cycles | same, run `test=fixing` |
-| Bench runs | all pass | 12 of 12; tile configuration 13 of 13 items | same; `signoff run signoff/tile.toml --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `--only lock,design,bench,mutants`, commit 23804ce |
-| Line and branch coverage | 90% each | 98.75%, 98.14% | `--only lock,design,bench,coverage`, commit 23804ce |
-| Tile size | 32,000 cells (48,000 at synthesis) | 78,350 logic cells, 10,238 flops | `signoff run signoff/tile.toml --only lock,size`, commit 23804ce |
-| Top size | 26,000 cells (39,000 at synthesis) | 49,162 logic cells, 6,713 flops | `signoff run signoff/top.toml --only lock,size`, commit 23804ce |
-| Tile utilization | 52% | 52% at the floorplan, 54.9% after placement | `make place`, `runs/table.rst` |
-| Channels between tiles | at most 40 um | 37.8 um | `make check-floorplan` on the placed top |
-| Outline | about 2:1, west to east | 6,699 x 2,956 um (2.27:1) | top floorplan |
-| Setup, slow corner, after placement | WNS no worse than -0.41 ns | tile +0.006 ns; top -0.113 ns (TNS -0.2) | `runs/table.rst`, commit 5c99961 |
-| Setup, routed tile, slow, extracted | 0 | -1.194 ns before the ECO, -1.021 ns (TNS -69.4) after it | `runs/tile_backend.rst` |
-| Hold, routed tile, slow, typical, fast | 0 | +0.073, +0.047, +0.029 ns | routed tile before the ECO |
-| Tile skew and insertion, slow | 0.6 ns, 2.7 ns | 0.242 ns over the flops, 1.977 ns | `make check-clocks`, routed tile before the ECO |
-| Hold-buffer area, tile | under 8% | 0.19% (177 cells, 2,890 um2: SRAM 65, scan 147, other 2,678, crossings 0) | `make check-hold`, routed tile before the ECO |
-| Tile LVS, routing, antenna | clean | pass | `signoff run signoff/tile.toml`, routed tile before the ECO |
-| Block skew and insertion, top hold buffers, flat timing, IR drop, top DRC and LVS | as the specification | - | not run: the top is not routed |
+| Bench runs | all pass | 12 of 12 (19 of 19 items); tile configuration 13 of 13 | same; tile sign-off at commit cf1d7d9 |
+| Gate-level runs of the tile | all pass | 20 of 20 on the synthesized and routed netlists | tile sign-off, commit cf1d7d9 |
+| Mutants caught, top configuration | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `.ci/run` at commit 30e425a |
+| Mutants caught, tile configuration | 85% | 19 of 30 (63%), 18 of 20 control | tile sign-off, commit cf1d7d9 |
+| Line and branch coverage | 90% each | pass (98.75%, 98.14% at commit 23804ce) | `.ci/run` at commit 30e425a |
+| Tile size | 32,000 cells (48,000 at synthesis) | 79,114 cells, 10,627 flops | tile sign-off |
+| Top size | 26,000 cells (39,000 at synthesis) | 49,162 logic cells, 6,713 flops | top sign-off, check `size` |
+| Tile utilization | 52% | 52% at the floorplan, 54.8% after placement | `make place`, `runs/table.rst` |
+| Channels between tiles | at most 40 um | 37.8 um | `make check-floorplan` |
+| Outline | about 2:1, west to east | 6,750 x 2,986 um (2.26:1), 20.16 mm2 | top floorplan |
+| Setup, slow corner, after placement | WNS no worse than -0.41 ns | tile +0.491 ns; top +0.002 ns | `make place`, commit 1101a91 |
+| Setup and hold, routed tile, extracted | 0 | setup +0.021 (slow), +0.398, +0.443 ns; hold +0.100, +0.068, +0.044 ns; shift +6.606 / +0.045 ns | `make tile`, `runs/tile_backend.rst` |
+| Tile skew and insertion, slow | 0.6 ns, 2.7 ns | 0.234 ns over the flops, 1.950 ns | `make check-clocks`, routed tile |
+| Hold-buffer area, tile | under 8% | 0.18% (169 cells, 2,760 um2: ports 166, scan 3) | tree stage of `make tile` |
+| Tile DRC, LVS, antenna, grid, IR | clean | pass | tile sign-off, commit cf1d7d9 |
+| Setup and hold, routed top, extracted | 0 | setup -0.070 (slow, TNS -0.5), +0.129, +0.288 ns; hold +0.077, +0.060, +0.035 ns; shift +5.948 / +0.058 ns | `make top`, third pass, `runs/top_backend.rst` |
+| Flat timing, func, slow and fast | 0 | setup -0.201 ns (TNS -1.2) slow, +0.250 fast; hold +0.077, +0.035 ns | `make check-flat`, third pass |
+| Top core tree, slow, extracted | 0.8 ns skew, 5.1 ns from the ports | 0.337 ns over the top's registers, mean 4.857 ns, latest 4.964 ns | third pass timing report |
+| Scan shift and reset simulations, top | pass | 16 chains of 3,075 to 3,077 cells through the tiles; no unknown in 648 core cycles | `make check-scan`, `make check-reset-x`, third pass |
+| Top grid, IR, antenna, routing, electrical | clean | pass | `signoff run signoff/top.toml --only ...`, third pass |
+| Top DRC, LVS, gate-level runs | clean, all pass | - | not run to the end in this pass |
 
 ## Building
 
@@ -79,11 +87,14 @@ when it is missing.
 
 ## Open items
 
-Every miss is listed in `signoff/pending` with its figure. The sizes of
-both levels exceed the planned cell counts with the function as specified.
-The tile still misses setup at the slow corner by 1.021 ns after its ECO,
-and one ECO buffer is over its capacitance limit. The tile's DRC result is
-not yet recorded. The top's
-trial clock tree reached a mean insertion of 5.7 ns at its own registers
-(slow corner), above the 5.1 ns target, and left setup misses of up to
-4.3 ns. Its routing, views, GDS and every layout check are still to run.
+Every miss of the sign-off is listed in `signoff/pending` with its figure
+and cause. The sizes of both levels exceed the planned cell counts with the
+function as specified. The tile's mutants reach 63% against 85%. The
+top's partial sign-off of its third pass (all checks but DRC, LVS, the
+gate-level runs, bench, mutants and coverage, which pass in CI on the RTL)
+fails on slack (-0.004 ns at an SRAM read and -0.034 ns at `scan_out[3]`),
+on two unread address bits not yet listed, on the raw core reset reaching
+the tiles' own synchronizers, and on the chains' hops between clocks, which
+the func constraints leave unbounded. Flat timing misses setup by 0.201 ns
+at the slow corner. The top's DRC and LVS have not run to the end, and the
+insertion delay has not been measured flat from the ports.
