@@ -26,10 +26,13 @@ generator, which also gives their expected prompt words and integers.
    ``latency``    Resets released at every relative phase of the three related       R1, R4
                   clocks; single channel-bands of each kind; constant dump latency
    ``burst``      48 channel-bands ending together; every prompt word leaves at      R2, R3, S2
-                  end + 11 + wait; no overrun; one record per satellite
+                  end + 11 + wait; no overrun; one record per satellite; the code
+                  integrator of every channel-band after its jobs
    ``e5_first``   E5 channel-bands enabled before E1, bands restarted alone;         R5, S2, S4
-                  counts match again and loops update; ``CB_STATUS`` fields; a
-                  stopped channel-band holds its oscillator state
+                  counts match again and loops update; ``CB_STATUS`` fields, also
+                  after ENABLE is written again and after a stop; a stopped
+                  channel-band holds its oscillator state; an E5 chip index
+                  passes 4,095
    ``fixing``     Sixteen satellites, some carriers started 114 to 158 degrees       R6, R7, D1, D2
                   off; fixes against the known integers; queue drops
    ``datapath``   Prompt words bit-exact against the model                           D3
@@ -42,7 +45,8 @@ generator, which also gives their expected prompt words and integers.
    ``conflicts``  Register write against a loop update, code-memory write against    S5
                   fetches, competing prompt words, disable of a satellite in flight
    ``workload``   Sustained tracking of 16 satellites on all bands; samples per      throughput
-                  cycle; activity for power
+                  cycle; oscillator state, carrier rows and lane averages equal
+                  across satellites; activity for power
    ``loops``      One job of every satellite: prompt words, records, frequency       R2, R5
                   words and state rows against the model, bit for bit
    ``shift``      ``test_mode`` and ``scan_en`` at 1: clocks from ``scan_clk``,      R8
@@ -62,6 +66,15 @@ The monitor of the east port logs and judges prompt words only after the
 first assertion of ``core_rst_n``. Until then ``dump_valid``, ``dump_tag``
 and ``dump_data`` hold the start values of their flops, which the
 gate-level runs set to random or all-one values.
+
+The ``burst`` run holds every code oscillator still, with the E1 code
+phase in the third quarter of a chip and the E5 code phase in the second
+half of a chip whose successor has the same value. The E5 early, prompt and
+late replicas are then equal, so every E5 code discriminator output is 0.
+On E1 the late replica is the negated prompt and the early replica equals
+it, so E - L is twice the prompt and the output is clamped at 32,767. With
+KC at 16 and every other loop term off, the code integrator G must end at
+32,767 times the satellite's job count on E1 and at 0 on E5a and E5b.
 
 The ``resets`` run counts the slots that reach two channel-bands across an
 E1 and an E5 reset asserted away from a sample edge. It found that a
@@ -108,6 +121,37 @@ survivors change nothing at the ports that the specification defines:
    ``cfg_bridge`` case match inverted          The command register loads the same held entry
                                                one cycle early
    ==========================================  ==============================================
+
+The tile configuration (``signoff/tile.toml``) draws its mutants in tile 0
+and runs the ten runs other than ``loops`` and ``shift``. Its mutant run
+catches 26 of 30 mutants over all modules and 16 of 20 in control logic,
+against bars of 26 and 14. The survivors are listed below.
+
+.. table:: Surviving mutants of the tile configuration
+
+   ==============================================  ============================================
+   Mutant                                          Why no run shows it
+   ==============================================  ============================================
+   ``e1_code_fetch`` step constant of the round    Only the order of the E1 code reads
+   robin, and ``any_request`` inverted in the      changes, and every word still arrives
+   pointer update                                  before it is used
+   ``dump_chip_q`` bit of an E5b channel-band      The loop pipeline does not use the chip
+                                                   index of an E5b full dump
+   ``dump_sec_q`` loaded in every cycle on E5b     It differs only when the secondary index
+                                                   moves between the last slot and the dump
+                                                   read. That happens at every dump in 1 ms
+                                                   mode, where no run checks loop outputs
+   ``dump_carr_phase_q`` bit 2 of an E1            A shift of 2^-14 cycle in the combiner
+   channel-band                                    floats changes no fixed integer; only the
+                                                   ``loops`` run compares the lane averages
+                                                   with the model
+   ``arm_slots_q`` bit 0 on E5a                    The count gains one slot at one phase of
+                                                   the arming, which an APB write cannot place
+   ``fetch_fill`` stuck at 1 and ``code_slot_q``   Not analysed yet
+   inverted in ``half_q``
+   ``advance_q`` of an E1 channel-band never       Not analysed yet
+   reset
+   ==============================================  ============================================
 
 The coverage run (``--only lock,design,bench,coverage``) reaches 98.75% of
 the lines and 98.14% of the branches, against the bar of 90%, with no

@@ -48,6 +48,10 @@ module trk_tb;
   localparam logic [31:0] GAIN_E5_OFF   = 32'h0000_1F1F;
   localparam logic [31:0] GAIN_CODE_OFF = 32'h0000_1F1F;
 
+  // KC of 16 adds each code discriminator output to G unscaled
+  localparam logic [31:0] GAIN_CODE_DELTA = 32'h0000_1F10;
+  localparam int          DELTA_LIMIT     = 32767;
+
   // =========================================================================
   // Timing of the sample path
   // =========================================================================
@@ -1022,13 +1026,43 @@ module trk_tb;
   // =========================================================================
   task automatic run_burst();
     localparam logic [15:0] SPARSE = 16'b0101_1000_0000_0010;
-    longint base;
-    longint first_end;
-    int     integrations;
+    longint      base;
+    longint      first_end;
+    int          integrations;
+    int          jobs [16];
+    logic [31:0] lfsr_start [3];
+    logic [31:0] value;
     integrations   = 4;
     watchdog_cycle = 16000;
 
     apb_write(ADDR_CTRL, CTRL_TEST_INT);
+    apb_write(ADDR_GAIN_E1, GAIN_E1_OFF);
+    apb_write(ADDR_GAIN_E5, GAIN_E5_OFF);
+    apb_write(ADDR_GAIN_CODE, GAIN_CODE_DELTA);
+
+    // Code oscillators held still, so every job sees the same taps
+    lfsr_start[E5A] = 32'h1A5B_3FFF;
+    lfsr_start[E5B] = 32'h2C3D_1234;
+    for (int index = 0; index < 12; index++) begin
+      int band;
+      band = index % 3;
+      if (band == E1)
+        apb_write(broadcast_address(index, CODE_PHASE), 32'hA000_0000);
+      else begin
+        int chip;
+        chip = flat_chip(lfsr_start[band], band);
+        apb_write(broadcast_address(index, CODE_PHASE), 32'hC000_0000);
+        apb_write(broadcast_address(index, CODE_CHIP), chip);
+        apb_write(broadcast_address(index, LFSR_START), lfsr_start[band]);
+        apb_write(broadcast_address(index, LFSR_STATE), lfsr_advance(lfsr_start[band], band, chip));
+      end
+    end
+    for (int satellite = 0; satellite < 16; satellite++) begin
+      apb_write(state_address(0, 16 * satellite, 0), 32'h0);
+      for (int band = 0; band < 3; band++)
+        state_write(1, 16 * satellite + band, 64'h0);
+    end
+
     apb_write(ADDR_SAT_ENABLE, 32'hFFFF);
     for (int index = 0; index < 12; index++)
       apb_write(broadcast_address(index, CB_CTRL), 1);
@@ -1116,7 +1150,11 @@ module trk_tb;
         if (!SPARSE[satellite])
           cb_write(satellite / 4, 3 * (satellite % 4) + band, CB_CTRL, 0);
     apb_flush();
-    base         = next_boundary(E1, core_cycle + 1);
+    base = next_boundary(E1, core_cycle + 1);
+    for (int satellite = 0; satellite < 16; satellite++)
+      jobs[satellite] = 0;
+    for (int index = 0; index < int'(record_count); index++)
+      jobs[record_log[index][63:60]]++;
     record_count = 0;
     serve_queue_until(base + INTEGRATION + 150);
     drain_queue();
@@ -1144,6 +1182,27 @@ module trk_tb;
     apb_expect(ADDR_JOB_OVERRUNS, 32'h0, "JOB_OVERRUNS");
     apb_expect(ADDR_DUMP_OVERRUNS, 32'h0, "DUMP_OVERRUNS");
     apb_expect(ADDR_QUEUE_DROPS, 32'h0, "QUEUE_DROPS");
+
+    // Code integrators after the last job
+    #1;
+    e1_rst_n = 1'b0;
+    e5_rst_n = 1'b0;
+    wait_cycles(INTEGRATION);
+    value = 32'h1;
+    while (value != 32'h0)
+      apb_read(ADDR_SAT_BUSY, value);
+    drain_queue();
+    for (int index = 0; index < int'(record_count); index++)
+      jobs[record_log[index][63:60]]++;
+    for (int satellite = 0; satellite < 16; satellite++)
+      for (int band = 0; band < 3; band++) begin
+        logic [31:0] expected;
+        expected = band == E1 ? 32'(jobs[satellite] * DELTA_LIMIT) : 32'h0;
+        apb_read(state_address(1, 16 * satellite + band, 1), value);
+        if (value != expected)
+          fail($sformatf("satellite %0d band %0d code integrator 0x%08h after %0d jobs, expected 0x%08h",
+                         satellite, band, value, jobs[satellite], expected));
+      end
   endtask
 
   // =========================================================================
@@ -1270,6 +1329,7 @@ module trk_tb;
         fail("E5b CARR_PHASE stood still while enabled, so the stopped E5a proves nothing");
     end
     serve_queue_until(base + E1_END_OFFSET + 8 * INTEGRATION + 30);
+    cb_write(0, 1, CODE_CHIP, 4090);
     cb_write(0, 1, CB_CTRL, 1);
     apb_flush();
 
@@ -1344,8 +1404,31 @@ module trk_tb;
     if (!value[2])
       fail($sformatf("E5b CB_STATUS 0x%08h lost the overrun of the E5-only integrations", value));
 
+    // The restarted E5a passed chip 4,095 without a wrap
+    apb_read(cb_address(0, 1, CODE_CHIP), value);
+    if (value < 4096 || value > 4090 + 200)
+      fail($sformatf("E5a CODE_CHIP %0d after a restart at chip 4090", value));
+
     // A write to the E5a channel-band of satellite 1 against its update
     collision_sweep(0, 4, aid_product(e1_frequency[1], 8352294), 32'h2AAA_AAAB + aid_product(e1_frequency[1], 72629));
+
+    // ENABLE written to 1 again is no arming, so the overrun flags stay
+    for (int index = 2; index < 12; index++) begin
+      if (index % 3 == E1)
+        continue;
+      cb_write(0, index, CB_CTRL, 1);
+      apb_read(cb_address(0, index, CB_STATUS), value);
+      if (value[2:0] != 3'b101 && value[2:0] != 3'b111)
+        fail($sformatf("channel-band %0d CB_STATUS 0x%08h after ENABLE was written to 1 again, expected integrating with its overrun",
+                       index, value));
+    end
+
+    // Neither a stop nor a state write of a stopped channel-band clears the flag
+    cb_write(0, 2, CB_CTRL, 0);
+    cb_write(0, 2, CARR_PHASE, 32'h0000_0001);
+    apb_read(cb_address(0, 2, CB_STATUS), value);
+    if (value[2] != 1'b1 || value[0] != 1'b0)
+      fail($sformatf("stopped E5b CB_STATUS 0x%08h after a state write, expected the overrun and no integration", value));
 
     apb_expect(ADDR_JOB_OVERRUNS, 32'h0, "JOB_OVERRUNS");
   endtask
@@ -2780,6 +2863,17 @@ module trk_tb;
     return {2'b00, r2, 2'b00, r1};
   endfunction
 
+  // First chip after chip 0 that equals its successor and differs from chip 0
+  function automatic int flat_chip(input logic [31:0] start, input int band);
+    for (int chip = 1; chip < 100; chip++) begin
+      logic [31:0] state;
+      state = lfsr_advance(start, band, chip);
+      if ((state[13] ^ state[29]) == (state[12] ^ state[28]) && (state[13] ^ state[29]) != (start[13] ^ start[29]))
+        return chip;
+    end
+    return 0;
+  endfunction
+
   // Records of one integration count come in round-robin order of satellites
   task automatic check_record_order(input string what);
     for (int index = 1; index < int'(record_count); index++)
@@ -2848,7 +2942,7 @@ module trk_tb;
       apb_write(broadcast_address(index, CARR_FREQ), carrier[band]);
       apb_write(broadcast_address(index, CARR_OFFSET), 32'h0010_0000 * 32'(band + 1));
       apb_write(broadcast_address(index, CARR_PHASE), 32'h3000_0000);
-      apb_write(broadcast_address(index, CARR_CYCLES), 32'h0000_0123);
+      apb_write(broadcast_address(index, CARR_CYCLES), 32'h0000_0410);
       apb_write(broadcast_address(index, CODE_FREQ), code[band]);
       apb_write(broadcast_address(index, CODE_CHIP), band == E1 ? 32'd4080 : 32'd10200);
       apb_write(broadcast_address(index, SEC_INDEX), band == E1 ? 32'd24 : 32'd99);
@@ -2987,6 +3081,22 @@ module trk_tb;
           fail($sformatf("band %0d chip index %0d, expected a wrap from %0d", band, reference, band == E1 ? 4080 : 10200));
       end
     end
+
+    // Carrier rows and lane averages, the same for every satellite
+    for (int bank = 0; bank < 4; bank += 3)
+      for (int row = 0; row < 3; row++)
+        for (int half = bank == 0 ? 1 : 0; half < 2; half++) begin
+          logic [31:0] reference;
+          for (int satellite = 0; satellite < 16; satellite++) begin
+            logic [31:0] value;
+            apb_read(state_address(bank, 16 * satellite + row, half), value);
+            if (satellite == 0)
+              reference = value;
+            else if (value != reference)
+              fail($sformatf("satellite %0d bank %0d row %0d half %0d is 0x%08h, satellite 0 has 0x%08h",
+                             satellite, bank, row, half, value, reference));
+          end
+        end
 
     // Records at the stated rate without drops, the same for every satellite
     drain_queue();
