@@ -51,6 +51,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 
 build/top/2_floorplan.stamp: $(TILE_VIEWS)
 build/top/3_place.stamp build/top/3_place_func.stamp build/top/3_place_shift.stamp: constraints/top_crossings.sdc
+build/top/5_cts.stamp build/top/5_eco.stamp: flow/top/branches.tcl
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -217,9 +218,14 @@ build/%/3_place.def: build/%/3_place.odb flow/lib/write_def.tcl
 
 runs/%_place.png: build/%/3_place.def flow/lib/image.py
 	klayout -b -r flow/lib/image.py -rd def_file=$< -rd "lefs=$(KIT_LEFS) $(wildcard build/tile/trk_tile.lef)" \
-	  -rd png=$@ -rd width=800 -rd height=$(if $(filter top,$*),420,600)
+	  -rd layers= -rd png=$@ -rd width=800 -rd height=$(if $(filter top,$*),420,600)
 
-images: runs/tile_place.png runs/top_place.png
+# The routed picture adds the signal layers
+runs/%_final.png: build/%/6_final.def flow/lib/image.py
+	klayout -b -r flow/lib/image.py -rd def_file=$< -rd "lefs=$(KIT_LEFS) $(wildcard build/tile/trk_tile.lef)" \
+	  -rd "layers=Metal2 Metal3 Metal4" -rd png=$@ -rd width=800 -rd height=$(if $(filter top,$*),420,600)
+
+images: runs/tile_place.png runs/top_place.png runs/tile_final.png runs/top_final.png
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -77,28 +77,63 @@ set_output_delay {*}[at_mean_arrival apb_pclk] -min 0.0 $apb_outputs
 # ---------------------------------------------------------------------------
 # South edge: scan chains
 # ---------------------------------------------------------------------------
-# The chains are idle in this mode but still reach flops, so the ports get
-# the same share of the core period as the tile edge
+# The chains are idle in this mode but still reach flops, so the ports keep
+# the scan budget of 30% of the period, here of the core period
+set scan_budget  [expr {0.3 * $core_period}]
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}[at_mean_arrival core_clk] -max 3.3 $scan_inputs
-set_input_delay  {*}[at_mean_arrival core_clk] -min 0.0 $scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 3.3 $scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
+set_input_delay  {*}[at_mean_arrival core_clk] -max $scan_budget $scan_inputs
+set_input_delay  {*}[at_mean_arrival core_clk] -min 0.0          $scan_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max $scan_budget $scan_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0          $scan_outputs
 
 # ---------------------------------------------------------------------------
-# Scan inputs
+# Scan hops into and out of apb_pclk
 # ---------------------------------------------------------------------------
-# Here scan_en holds every scan mux on its functional input, but the flops'
-# Liberty times the scan input's setup whatever the enable. Where a chain
-# passes between apb_pclk flops and the others, those paths would be timed
-# between unrelated clocks at their closest edges. The scan inputs' setup
-# is timed in shift, where all flops run on scan_clk. Written with -to
-# alone, since one with -through on every scan input slowed each timing
-# update of the tree stage several times over.
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data] > 0} {
-  set_false_path -setup -to $scan_data
+# A chain passes between clocks through a lockup latch or a tile's scan
+# output. Between apb_pclk and the other clocks such a hop is a crossing
+# between unrelated clocks. scan_en holds every scan mux on its functional
+# input in this mode, so the hop carries nothing here, and it is bounded
+# like the other crossings, by one core period without clock latency, with
+# its hold cut. Hops between the related clocks are timed as ordinary paths.
+set hops_from_apb {}
+set hops_into_apb {}
+foreach driver [get_pins -quiet {scan_lockup_*/Q u_tile*/scan_out*}] {
+  set gate [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/GATE_N]
+  set launch [expr {[llength $gate] ? [get_name [get_property $gate clocks]] : "core_clk"}]
+  set endpoints {}
+  set frontier [list $driver]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach pin $frontier {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[string match */SCD [get_full_name $load]]} {
+          lappend endpoints $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach endpoint $endpoints {
+    set capture [get_name [get_property [get_pins [get_full_name [get_cells -of_objects $endpoint]]/CLK] clocks]]
+    if {$launch eq "apb_pclk" && $capture ne "apb_pclk"} {
+      lappend hops_from_apb $endpoint
+    } elseif {$launch ne "apb_pclk" && $capture eq "apb_pclk"} {
+      lappend hops_into_apb $endpoint
+    }
+  }
+}
+set apb_clock [get_clocks apb_pclk]
+if {[llength $hops_from_apb] > 0} {
+  set_max_delay -ignore_clock_latency $core_period -from $apb_clock -to $hops_from_apb
+  set_false_path -hold -from $apb_clock -to $hops_from_apb
+}
+if {[llength $hops_into_apb] > 0} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks {core_clk e1_clk e5_clk}] -to $hops_into_apb
+  set_false_path -hold -from [get_clocks {core_clk e1_clk e5_clk}] -to $hops_into_apb
 }
 
 source constraints/top_crossings.sdc

@@ -546,6 +546,9 @@ The budgets below are written into the tile's constraints.
 
 In the mode ``shift``, ``core_clk`` carries ``scan_clk`` (40 ns), and every
 port except the clock has 12 ns (30% of the scan period) outside the tile.
+At the top, the scan ports are idle in ``func`` but still reach flops and
+lockup latches there. They keep the scan budget of 30% of the period,
+which in ``func`` is 2.44 ns of the core period.
 ``test_mode`` and ``scan_en`` have no budget, since case analysis holds
 them at 0 in ``func`` and at 1 in ``shift``.
 
@@ -620,7 +623,10 @@ insertion delay from their slow view. Each tile pin then gets a chain of
 buffers of its own from the tree, and the register branch gives up as many
 of the builder's delay buffers as the tiles gained. The ``e1_clk``,
 ``e5_clk`` and ``apb_pclk`` branches are padded after their muxes until
-their registers' mean arrival is the core tree's.
+their registers' mean arrival is the core tree's. The clock stage pads on
+placement estimates, and the ECO on the routed database pads again on the
+extracted arrivals, since in ``shift`` all four trees carry ``scan_clk``
+and any gap between them adds to the block's skew.
 
 The die is 1.65 times as wide as planned (section 10), so the trees from
 the west ports are longer than the limit of 5.1 ns allowed for. The placed

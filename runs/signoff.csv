@@ -13,7 +13,7 @@ tile,exceptions,6
 tile,hold_slack_ns,0.058457
 tile,max_delays_ns,8.145
 tile,period_ns,8.145
-tile,power_mw,110.06
+tile,power_mw,109.622
 tile,setup_slack_ns,0.189736
 tile,synth_cells,87143
 tile,timed_endpoints,46728

@@ -83,9 +83,16 @@ proc owner {pin} {
   return [expr {[regexp {^(u_tile\d+)/} $name -> tile] ? $tile : "top"}]
 }
 
+# The worst paths anywhere come first, then those across the boundary
 set boundary [get_pins -of_objects $tiles]
 set path_count 10
 foreach {check delay} {setup max hold min} {
+  foreach end [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
+    set from  [get_property $end startpoint]
+    set to    [get_property $end endpoint]
+    puts [format "INFO worst %s path %s: slack %.3f ns from %s (%s) to %s (%s)" $check $title \
+      [get_property $end slack] [get_full_name $from] [owner $from] [get_full_name $to] [owner $to]]
+  }
   set ends [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack \
     -group_path_count $path_count -endpoint_path_count 1]
   foreach end [lrange $ends 0 [expr {$path_count - 1}]] {

@@ -27,17 +27,17 @@ sdc  = ["constraints/top_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
-# The scan ports are idle in func and get the tile edge's share of the core
-# period there
+# The scan ports are idle in func and keep the scan budget of 30% of the
+# period there, of the core period
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 3.3]
+input_ns  = [0.0, 2.443]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 3.3]
+output_ns = [0.0, 2.443]
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -67,6 +67,11 @@ stage  = "layout"
 reason = "scan flops are swapped in on the floorplan and the chains are stitched after placement"
 
 [[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register access is a 32-bit word, so the byte address bits are not decoded"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock tree to another and before scan_out"
@@ -74,18 +79,20 @@ reason = "lockup latches where a chain passes from one clock tree to another and
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
+# Each tile deasserts core_rst_n through its own two-flop synchronizer, which
+# the tile's crossing check covers
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_tile0.core_rst_n", "u_tile1.core_rst_n", "u_tile2.core_rst_n", "u_tile3.core_rst_n"]
+modes  = ["func"]
+reason = "the tiles synchronize core_rst_n inside, where the tile's own sign-off checks the synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "raw domain resets into the reset synchronizers of their own domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["core_rst_n", "e1_rst_n", "e5_rst_n", "apb_presetn"]
-to     = ["u_core_ready_sync.stage1_q", "u_e1_ready_sync.stage1_q", "u_e5_ready_sync.stage1_q", "u_apb_ready_sync.stage1_q",
-          "u_e1_core_sync.stage1_q", "u_e5_core_sync.stage1_q"]
-reason = "reset state of a neighbouring domain, taken through a two-flop synchronizer"
+reason = "raw domain resets into the reset synchronizers of their own domains and into the two-flop synchronizers that carry each domain's reset state to its neighbours"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# image.py: small layout picture of a placed level
+# image.py: small layout picture of a placed or routed level
 # ===========================================================================
 import os
 import pya
@@ -15,8 +15,9 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# Outlines of cells and macros, the grid's top layers and the pins
-shown = ("OUTLINE", "TopMetal1", "TopMetal2", "Metal5")
+# Outlines of cells and macros, the grid's top layers and the pins, and
+# the signal layers of a routed level
+shown = ("OUTLINE", "TopMetal1", "TopMetal2", "Metal5") + tuple(layers.split())
 for layer in view.each_layer():
     name = layer.source_name
     layer.visible = any(name.startswith(prefix) for prefix in shown) or "PIN" in name

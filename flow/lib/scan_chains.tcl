@@ -177,6 +177,17 @@ if {$tiles eq ""} {
   set regions [lmap tile $tiles {dict get $regions [$tile getName]}]
 }
 
+# A clock group must not end on the first stage of a synchronizer, whose
+# output would then reach a lockup latch or a port beside its second stage.
+# The last such flop is moved ahead of the last other flop of the group.
+set synchronizer_first {*sync*stage1_q*}
+
+proc sync_last {members} {
+  set last [llength $members]
+  while {$last > 0 && [string match $::synchronizer_first [[lindex $members [incr last -1]] getName]]} {}
+  return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+}
+
 # ---------------------------------------------------------------------------
 # Chain order
 # ---------------------------------------------------------------------------
@@ -204,26 +215,15 @@ foreach region $regions {
     set chain {}
     dict for {name members} $groups {
       if {$name ne $main_clock} {
-        lappend chain {*}$members
+        lappend chain {*}[sync_last $members]
       }
     }
     if {[dict exists $groups $main_clock]} {
-      lappend chain {*}[dict get $groups $main_clock]
+      lappend chain {*}[sync_last [dict get $groups $main_clock]]
     }
     lappend chains $chain
   }
 }
-
-# A chain must not end on the first stage of a synchronizer, whose output
-# would then reach a port
-set synchronizer_first {*sync*stage1_q*}
-set ordered {}
-foreach chain $chains {
-  set last [llength $chain]
-  while {[string match $synchronizer_first [[lindex $chain [incr last -1]] getName]]} {}
-  lappend ordered [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
-}
-set chains $ordered
 
 # ---------------------------------------------------------------------------
 # Stitching

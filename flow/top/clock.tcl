@@ -6,10 +6,7 @@
 # SRAM lead is a setting of the level.
 set latch_lead 0.4
 
-# Each branch is padded until its registers' arrival from its mux is the core
-# tree's within this much, or the next buffer would overshoot further
-set pad_tolerance 0.05
-set pad_cell      sg13g2_buf_4
+source flow/top/branches.tcl
 
 # ---------------------------------------------------------------------------
 # Root muxes
@@ -183,27 +180,6 @@ foreach port {core_clk e1_clk e5_clk apb_pclk scan_clk} {
   puts [format "Trunk %s: %d buffers" $port $count]
 }
 
-# Puts one buffer right after a mux and returns its instance name.
-# insert_buffer appends a number to the name that it is given, and
-# remove_buffers with a name that matches nothing strips every buffer of
-# the design, the trees too: the name is therefore read back from the mux
-# output, whose only load is the new buffer, and checked.
-proc buffer_after {mux cell name location} {
-  set net [[$mux findITerm X] getNet]
-  insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
-    -buffer_name $name -net_name ${name}_net
-  set loads {}
-  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getName]
-    }
-  }
-  if {[llength $loads] != 1 || ![string match ${name}* [lindex $loads 0]]} {
-    error "buffer $name: mux [$mux getName] drives $loads"
-  }
-  return [lindex $loads 0]
-}
-
 # A mux2 drives the tree's first wires slowly (0.76 ns into 0.09 pF), so
 # each mux gets a root buffer beside it, and the trees start there
 set roots [dict create]
@@ -332,46 +308,8 @@ puts [format "Tile flops %.3f ns before the registers; %d of %d delay buffers re
 # Branches padded to the core tree
 # ---------------------------------------------------------------------------
 # In shift every mux passes scan_clk from the same net, so the trees are
-# balanced from the mux outputs. Buffers go in after each mux until its
-# registers' arrival is the core tree's.
-proc tree_delay {clock mux} {
-  set mean   [mean_clock_arrival $clock slow]
-  set output [lindex [[get_pins [$mux getName]/X] vertices] 0]
-  set start  [dict get [::clock_arrival::at_vertex $output rise 1] $clock slow]
-  return [expr {$mean - [sta::time_sta_ui $start]}]
-}
-
-set core_delay [tree_delay core_clk $core_mux]
-dict for {port mux} $muxes {
-  if {$mux eq $core_mux} {
-    continue
-  }
-  lassign [$mux getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set count 0
-  set step  0.0
-  set short [expr {$core_delay - [tree_delay $port $mux]}]
-  while {$short > $pad_tolerance && $count < 60} {
-    # Once one buffer's delay is known, whole buffers go in at once
-    set batch [expr {$step > 0.0 ? max(1, int($short / $step)) : 1}]
-    for {set i 0} {$i < $batch} {incr i} {
-      set last [buffer_after $mux $pad_cell ${port}_pad_$count $location]
-      incr count
-    }
-    estimate_parasitics -placement
-    set padded [expr {$core_delay - [tree_delay $port $mux]}]
-    # A single last buffer that overshoots by more than was missing comes out
-    if {$batch == 1 && abs($padded) > abs($short)} {
-      incr count -1
-      remove_buffers $last
-      estimate_parasitics -placement
-      break
-    }
-    set step  [expr {($short - $padded) / $batch}]
-    set short $padded
-  }
-  puts [format "Branch %s: %d pad buffers, %+.3f ns against the core tree" $port $count [expr {-$short}]]
-}
+# balanced from the mux outputs
+pad_branches $muxes
 
 # ---------------------------------------------------------------------------
 # Early clock pins on upper tree levels
