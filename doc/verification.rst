@@ -49,9 +49,15 @@ generator, which also gives their expected prompt words and integers.
                   across satellites; activity for power
    ``loops``      One job of every satellite: prompt words, records, frequency       R2, R5
                   words and state rows against the model, bit for bit
-   ``shift``      ``test_mode`` and ``scan_en`` at 1: clocks from ``scan_clk``,      R8
-                  resets held inactive, SRAM enables low
+   ``shift``      ``test_mode`` at 1 with ``scan_en`` at 0: clocks from              R8
+                  ``scan_clk``, resets held inactive, SRAM enables low
    =============  =================================================================  ====================
+
+The ``shift`` run holds ``scan_en`` at 0. The RTL does not read it, but in
+a netlist with stitched chains it makes every flop a shift register stage,
+so the gate-level run of the fourth top pass, which set it to 1, failed
+its first register read with PSLVERR. The chains' shift is checked by the
+scan shift simulation below.
 
 Every run also checks the wait states of each APB transfer. Reads of
 ``QUEUE_LO`` and ``QUEUE_HI`` must complete in their access phase, and so

@@ -1667,10 +1667,11 @@ module trk_tb;
     repeat (count) @(posedge scan_clk);
   endtask
 
+  // scan_en stays 0: in a netlist with stitched chains it turns every flop
+  // into a shift register stage, and the chains' shift has a check of its own
   task automatic enter_shift();
     @(negedge scan_clk);
     test_mode   = 1'b1;
-    scan_en     = 1'b1;
     apb_on_scan = 1'b1;
     wait_scan(2);
     functional_clocks = 1'b0;
@@ -1683,7 +1684,6 @@ module trk_tb;
     functional_clocks = 1'b1;
     wait_scan(2);
     test_mode   = 1'b0;
-    scan_en     = 1'b0;
     apb_on_scan = 1'b0;
     apb_free_time = -1.0;
     wait_cycles(4);
