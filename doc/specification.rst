@@ -561,16 +561,18 @@ tie cells not counted. ``TAPS`` is 3, the smallest accepted value, because
 the tile already exceeds its estimate at three taps. Each module is mapped
 on its own, so that its adders keep their prefix carries, which costs about
 a tenth more cells than the flat mapping of the first synthesis (70,763 and
-41,913 cells).
+41,913 cells). The top keeps every register of the RTL, equal copies too
+(155 flops), so that the final netlist can be compared with the RTL
+register by register.
 
 .. table:: Sizes at synthesis
 
    =====  =========  ===========  ===============  ================================
    Level  Flops      Logic cells  Planned (limit)  Main contributors
    =====  =========  ===========  ===============  ================================
-   tile   10,238     78,350       16,000 (48,000)  Oscillators, 36 accumulator
+   tile   10,627     79,114       16,000 (48,000)  Oscillators, 36 accumulator
                                                    pairs, dump registers, code words
-   top    6,713      49,162       13,000 (39,000)  Loop pipeline about 30,500 cells
+   top    6,868      49,080       13,000 (39,000)  Loop pipeline about 30,500 cells
    =====  =========  ===========  ===============  ================================
 
 A channel-band holds about 850 flops (E5) or 1,100 (E1): the oscillator

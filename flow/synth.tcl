@@ -24,6 +24,9 @@ foreach block [concat $sram_macros $block_macros $hard_blocks] {
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
+if {[info exists keep_registers] && $keep_registers} {
+  setattr -set keep 1 t:\$*dff*
+}
 
 # Root clock muxes stay one named cell each, for the clock script
 proc selected {args} {

@@ -29,6 +29,13 @@ set north_srams   {u_meas_queue.u_ram0* u_meas_queue.u_ram1* u_loop_state.u_bank
 set south_srams   {u_loop_state.u_bank0* u_loop_state.u_bank1* u_loop_state.u_bank2*}
 set signal_layers Metal2-Metal5
 
+# Synthesis
+# Every register of the RTL stays a register of its own. Merged copies (the
+# top bits of a binary and a Gray pointer, repeated bits of a constant
+# fraction, sign bits) left 149 registers of the RTL without a partner in
+# the comparison of the final netlist with the RTL.
+set keep_registers 1
+
 # Block pins by edge
 set west_pins  {e1_* e5a_* e5b_* core_clk e1_clk e5_clk core_rst_n e1_rst_n e5_rst_n}
 set east_pins  {dump_*}
