@@ -23,14 +23,64 @@ pad_branches $muxes 0
 # Timing repair
 # ---------------------------------------------------------------------------
 # Electrical limits on extracted loads first, then setup by sizing as in
-# placement, buffering where sizing can't help, and hold
+# placement, buffers after weak gates, and hold
 repair_design -slew_margin 10 -cap_margin 10
+
+# Macro outputs over their capacitance limit
+# repair_design left two read data pins of a queue SRAM at 68 fF against
+# 64 once extracted. Each such pin gets a buffer beside it, which the
+# legalizer puts at the edge of the macro's halo.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set over {}
+foreach line [split $cap_report "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    lappend over $name
+  }
+}
+set macro_pins {}
+foreach name $over {
+  set inst [$block findInst [file dirname $name]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    lappend macro_pins [$inst findITerm [file tail $name]]
+  }
+}
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 -buffer_name macro_buffer \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+puts "ECO: [llength $macro_pins] macro outputs buffered"
+
 repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
 
 # The library has only one o21ai, so sizing leaves those that drive a long
-# route. Buffering is left to the few paths that still miss, so that it
-# stays short.
-repair_timing -setup -setup_margin 0.05 -max_passes 20 -skip_buffer_removal -sequence buffer
+# route. On the bank read paths such a gate drove 40 fF with 0.6 ns of
+# slew, and the buffering move of repair_timing left it alone. Each gate
+# output on a path within the margin whose slew exceeds weak_slew gets a
+# buffer beside it that takes over its route, and sizing runs again.
+set weak_slew 0.3
+set weak_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] ne "output" || [get_property $cell is_macro]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $weak_slew} {
+      dict set weak_nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $cell]
+    }
+  }
+}
+dict for {net cell} $weak_nets {
+  lassign [[$block findInst $cell] getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name weak_buffer \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+puts "ECO: [dict size $weak_nets] weak gates buffered"
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
 repair_timing -hold  -hold_margin  0.03 -allow_setup_violations
 slack_figures repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
