@@ -46,10 +46,11 @@ it. The runs are described in the verification plan. A coverage entry marked
                   record joins two records.                    holding register.
    R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis and floorplan
                   cell area, so 52% fails.
-   R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     Routed top: shift met, but
-                  for their own clocks.                        net, branches padded to the core arrival.   0.940 ns spread (open)
-   R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   Tree stage of the top:
-                  at the top.                                                                              39 SRAM hold cells
+   R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     ``make check-clocks``: 0.522
+                  for their own clocks.                        net, branches padded to the core arrival,   ns over all flops in shift
+                                                               again in the ECO on extracted arrivals.     (slow); shift hold at sign-off
+   R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   ``make check-hold``: 228
+                  at the top.                                                                              SRAM hold cells at the top
    R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        Size check (fails, open)
                   bound.
    R16  Minor     The top grid had no Metal5 to reach the      Metal5 straps over the top's SRAMs.         Floorplan check in CI

@@ -41,6 +41,9 @@ standard-cell area without the macros.
    top, first full pass    6_final      -0.120    -0.5       +0.031     0         0      open         open
    top, tile pin chains    6_final      -0.070    -0.6       +0.035     0         0      open         open
    top, grid over tiles    6_final      -0.070    -0.5       +0.035     0         0      open         open
+   top, fourth pass        6_final      +0.029    0.0        +0.031     0         0      1,129,390    open
+   top, registers kept     6_final      -0.046    -0.0       +0.045     0         0      open         open
+   top, weak gates         6_final      +0.007    0.0        +0.045     0         0      1,140,136    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -60,3 +63,10 @@ folder of its own, with the views of the routed tile before its ECO
 committed flow gives. The routed tile runs are recorded in
 ``runs/tile_backend.rst``. Their DRC count is the router's, and their
 utilization is left open because fill cells occupy every free site.
+
+The fourth top pass was rebuilt from its placement with the scan and
+constraint corrections and the ECO's second padding of the branches, and
+the fifth from its synthesis with every register kept, first with the
+earlier ECO and then with the weak-gate buffers (``runs/top_backend.rst``).
+The area of the fourth pass is the standard-cell area that the hold-buffer
+check counts.

@@ -194,3 +194,125 @@ tiles), the four-state reset simulation found no unknown control output in
 -0.201 ns of setup (TNS -1.2 ns) and +0.077 ns of hold at the slow corner,
 and +0.250 and +0.035 ns at the fast corner, against -0.070 and +0.021 ns
 by each level's own Liberty view.
+
+Fourth pass
+===========
+
+The third pass's sign-off found three faults of the flow and constraints
+beside its two slack misses. The crossing check found a scan chain whose
+``e5_clk`` group ended on a synchronizer's first stage, so that the stage
+fed a lockup latch beside the second stage:
+
+.. code-block:: text
+
+   fail reset/core_rst_n: core_rst_n to u_e5_core_sync.stage1_q_reg: stage 1 of 2
+        (u_e5_core_sync.stage1_q_reg) must feed one flip-flop of its own clock and
+        nothing else, and feeds scan_lockup_8_0, u_e5_core_sync.data_out_reg
+
+The stitching script had kept synchronizer first stages off the end of a
+chain only. It now keeps them off the end of every clock group. The func
+constraints had cut the setup of every scan input, which left the chains'
+hops between clocks unbounded. They now time the hops between the related
+clocks as ordinary paths and bound the four hops into and out of
+``apb_pclk`` like the other crossings, with ``set_max_delay
+-ignore_clock_latency`` of one core period and their hold cut. The scan
+ports keep the specification's scan budget of 30% of the period in func
+too (2.44 ns of the core period, against the tile edge's 3.3 ns before).
+The tiles' reset pins, whose synchronizers lie inside the tiles, and the
+unread byte address bits were listed in the sign-off configuration.
+
+The ECO now pads the ``e1_clk``, ``e5_clk`` and ``apb_pclk`` branches a
+second time on the extracted arrivals from the muxes, and after sizing
+buffers the paths that still miss. ``make top`` rebuilt the top from its
+placement (commit cd633f2), in 68 minutes on eight threads.
+
+.. table:: Top, fourth pass, by stage (slow corner, func)
+
+   ===========================  ==========  ==========  ==========
+   Stage                        Setup (ns)  TNS (ns)    Hold (ns)
+   ===========================  ==========  ==========  ==========
+   Tree, after repair           -0.405      -6.9        +0.050
+   Global route, after repair   -0.444      -9.0        +0.051
+   Routed, extracted            -0.017      0.0         +0.021
+   ECO                          +0.023      0.0         +0.030
+   ===========================  ==========  ==========  ==========
+
+Hold is the fast corner's. The ECO added four pad buffers (``e1_clk``
+three, ``e5_clk`` one), nine buffers for slew and fanout, three larger
+gates on the bank read paths, one buffer from the buffering pass, which
+did not move the worst slack, and two hold buffers, and routed 30 nets
+again.
+
+.. table:: Top, fourth pass, extracted
+
+   ==========  ===========  ==========  ==========  ==========
+   Corner      Mode         Setup (ns)  TNS (ns)    Hold (ns)
+   ==========  ===========  ==========  ==========  ==========
+   slow        func         +0.029      0.0         +0.073
+   typical     func         +0.988      0.0         +0.054
+   fast        func         +1.148      0.0         +0.031
+   slow        shift        +5.937      0.0         +0.174
+   typical     shift        +6.356      0.0         +0.093
+   fast        shift        +6.541      0.0         +0.038
+   ==========  ===========  ==========  ==========  ==========
+
+The typical and fast setup figures rose by 0.9 ns because the scan
+outputs, which bound them before, now have the scan budget. Flat across
+both levels (``make check-clocks``), the clock trees met their limits at
+every corner in both modes. At the slow corner ``core_clk`` reached its
+48,642 flops, the tiles' among them, with 0.524 ns of skew and 4.981 ns
+at the latest, and in shift ``scan_clk`` reached all 49,221 flops with
+0.524 ns of skew and 4.037 ns at the latest, against 0.8 ns and 5.1 ns.
+The third pass's spread of 0.940 ns counted the SRAM and lockup latch pins,
+which lead on purpose and are left out of the skew.
+
+The full sign-off of the fourth pass (``signoff run signoff/top.toml
+--record``, 92 minutes) passed 26 checks, DRC (0 markers, in 92 minutes
+with the tiles as black boxes that passed at their own level) and LVS (12
+of 12) among them. It failed on two checks:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 445 s
+         fail final/test=shift: fails from seed1, seed2, seed3, ones: BENCH FAIL shift:
+              read of 0x0000 ended with PSLVERR (23061.000 ns, core cycle 2830)
+   FAIL  rtl          4 of 6 items passed, 1060 s
+         fail registers: 573 of 6785 registers' next states differ from the RTL: ...
+         note: 149 registers of the RTL have no partner: secondary_row[7],
+               u_meas_queue.wr_ptr_q[9], u_loop_filter.steer_e5_q[31], ...
+
+The bench's ``shift`` run had set ``scan_en`` to 1, which the RTL ignores
+but which makes every flop of the stitched netlist a shift register stage.
+The run now holds ``scan_en`` at 0, and the chains' shift stays with the
+scan shift simulation. The comparison with the RTL failed because
+synthesis had merged equal registers: bits 2 to 14 of ``time_chips_q``
+repeat bits 0 and 1 of a constant fraction, the top bits of a binary and
+a Gray pointer are equal, and sign bits repeat. Their copies in the RTL
+had no partner in the netlist and took free values, so everything after
+them differed. The top's synthesis now keeps every register of the RTL
+(6,868 flops, 155 more, and 49,080 logic cells against 49,162).
+
+Fifth pass
+==========
+
+``make top`` rebuilt the top from its synthesis with every register kept
+(commit 2cd2d1c), in 60 minutes. The routed top met setup by +0.004 ns
+after the ECO's sizing, and the final extraction read -0.046 ns at
+``window_word_q[100]``, with two read data pins of a queue SRAM over their
+capacitance limit:
+
+.. code-block:: text
+
+     1    0.040    0.633    0.600   10.900 ^ _89465_/Y (sg13g2_o21ai_1)
+     1    0.043    0.112    0.422   11.323 ^ wire12746/X (sg13g2_buf_4)
+
+   u_meas_queue.u_ram0.u_macro/B_DOUT[17]    0.06    0.07   -0.00 (VIOLATED)
+
+The bank read paths pass a select gate that the library has in one size
+only, and here it drove 40 fF of route at 0.63 ns of slew. The buffering
+move of ``repair_timing`` had inserted one buffer elsewhere and moved
+nothing. The ECO now puts a buffer beside every gate output on a path
+within its margin whose slew exceeds 0.3 ns, and beside every macro
+output over its capacitance limit, and sizes again (commit 6d5105d).
+Rerun from the routed database, it buffered two weak gates and both SRAM
+pins and ended at +0.054 ns on its estimates.

@@ -93,6 +93,12 @@ foreach {check delay} {setup max hold min} {
     puts [format "INFO worst %s path %s: slack %.3f ns from %s (%s) to %s (%s)" $check $title \
       [get_property $end slack] [get_full_name $from] [owner $from] [get_full_name $to] [owner $to]]
   }
+  # In shift every flop is on scan_clk, and this search had not ended after
+  # two hours, so shift lists the worst paths alone
+  if {$::env(MODE) eq "shift"} {
+    puts "INFO $check path $title: paths across the tile boundary not listed in shift"
+    continue
+  }
   set ends [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack \
     -group_path_count $path_count -endpoint_path_count 1]
   foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
