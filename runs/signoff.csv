@@ -18,3 +18,22 @@ tile,setup_slack_ns,0.189736
 tile,synth_cells,87143
 tile,timed_endpoints,46728
 tile,wire_length_um,5.40864e+06
+top,bench_dump_latency_cycles,11
+top,bench_dump_latency_spread_cycles,0
+top,bench_e1_cycles_per_sample,3
+top,bench_e5_cycles_per_sample,2
+top,bench_fix_cycles,25717
+top,bench_fixed_satellites,16
+top,cell_area_um2,1.14014e+06
+top,core_area_um2,1.97821e+07
+top,die_area_um2,2.01561e+07
+top,excepted_endpoints,500
+top,exceptions,18
+top,hold_slack_ns,0.055794
+top,max_delays_ns,8.145
+top,period_ns,8.145
+top,power_mw,520.291
+top,setup_slack_ns,0.052061
+top,synth_cells,52974
+top,timed_endpoints,31355
+top,wire_length_um,7.11492e+06

@@ -316,3 +316,29 @@ within its margin whose slew exceeds 0.3 ns, and beside every macro
 output over its capacitance limit, and sizes again (commit 6d5105d).
 Rerun from the routed database, it buffered two weak gates and both SRAM
 pins and ended at +0.054 ns on its estimates.
+
+.. table:: Top, fifth pass, extracted
+
+   ==========  ===========  ==========  ==========  ==========
+   Corner      Mode         Setup (ns)  TNS (ns)    Hold (ns)
+   ==========  ===========  ==========  ==========  ==========
+   slow        func         +0.007      0.0         +0.094
+   typical     func         +1.033      0.0         +0.063
+   fast        func         +1.175      0.0         +0.045
+   slow        shift        +5.707      0.0         +0.255
+   typical     shift        +6.400      0.0         +0.128
+   fast        shift        +6.568      0.0         +0.051
+   ==========  ===========  ==========  ==========  ==========
+
+The full sign-off of the fifth pass (``signoff run signoff/top.toml
+--record``, 70 minutes) gave SIGNOFF OPEN: 28 checks passed, DRC (0
+markers), LVS (12 of 12), rtl, equiv, gatesim (24 of 24), slack (setup
++0.052 ns, hold +0.056 ns by its own timing), electrical, clocks,
+crossings, constrained and mutants among them, and only size and levels
+(the tile's OPEN verdict on its size) stayed open. The project's own
+checks passed on the same database: flat timing in both modes at every
+corner (setup +0.007 ns, hold +0.044 ns at worst), skew and insertion
+(``core_clk`` 0.522 ns over 48,796 flops and 4.924 ns at the latest,
+``e5_clk`` 5.051 ns, ``scan_clk`` 0.522 ns in shift, slow corner), hold
+buffers (0.62% at the top, 0.25% as placed), the scan shift simulation
+through all 16 chains and the reset simulation.

@@ -9,49 +9,50 @@ filter pipeline with E1-to-E5 aiding, the extra-wide-lane, wide-lane and
 narrow-lane combiner, a 512-record measurement queue and the APB3 slave. The
 design holds ten SRAMs of the kit.
 
-![Placed tile](runs/tile_place.png)
+![Routed top with the four tiles](runs/top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 676a986.
-The tile has been routed to GDS, and its sign-off (`signoff run
-signoff/tile.toml`) passes 26 checks, DRC, LVS, IR drop, timing at every
-corner and mode and the gate-level simulations among them, and fails on
-mutants (19 of 30 caught at the tile) with its size open. The top has been
-routed to GDS three times; the third pass carries the corrections of the
-clock trunks' net names and of the grid over the tiles that stopped the
-second pass's sign-off, and its sign-off results are listed under open
-items below.
+Both levels are routed to GDS by `make tile top`. The tile's sign-off
+(`signoff run signoff/tile.toml`) passes all 27 checks that apply, DRC,
+LVS, IR drop, timing in both modes at every corner, the gate-level runs
+and mutants among them, and stays open on its size. The top's sign-off
+(`signoff run signoff/top.toml`, fifth pass, commit 6d5105d) passes all 28
+checks that apply, DRC, LVS, equivalence with the RTL, timing and the
+gate-level runs among them, and stays open on its size and on the tile's
+verdict (`levels`). Both
+levels exceed the planned cell counts with the function as specified
+(`signoff/pending`).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. A dash means
-that the figure has not been measured yet.
+The figures below come from the runs named in the last column. Hold-buffer
+figures are by level, by cause and as placed, from `make check-hold`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | `.ci/run` at commit 30e425a |
+| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | top sign-off, bench, commit b6c5c81 |
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | same |
 | Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,717 cycles | same, run `test=fixing` |
-| Bench runs | all pass | 12 of 12 (19 of 19 items); tile configuration 13 of 13 | same; tile sign-off at commit cf1d7d9 |
-| Gate-level runs of the tile | all pass | 20 of 20 on the synthesized and routed netlists | tile sign-off, commit cf1d7d9 |
-| Mutants caught, top configuration | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `.ci/run` at commit 30e425a |
-| Mutants caught, tile configuration | 85% | 19 of 30 (63%), 18 of 20 control | tile sign-off, commit cf1d7d9 |
-| Line and branch coverage | 90% each | pass (98.75%, 98.14% at commit 23804ce) | `.ci/run` at commit 30e425a |
-| Tile size | 32,000 cells (48,000 at synthesis) | 79,114 cells, 10,627 flops | tile sign-off |
-| Top size | 26,000 cells (39,000 at synthesis) | 49,162 logic cells, 6,713 flops | top sign-off, check `size` |
-| Tile utilization | 52% | 52% at the floorplan, 54.8% after placement | `make place`, `runs/table.rst` |
+| Bench runs | all pass | 12 of 12 (19 of 19 items); tile configuration 13 of 13 | top and tile sign-off |
+| Gate-level runs | all pass | tile 20 of 20; top 24 of 24 items, on the synthesized and final netlists | tile and top sign-off |
+| Mutants caught, top configuration | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top sign-off |
+| Mutants caught, tile configuration | 85% | 26 of 30, 16 of 20 control | tile sign-off, commit 9fea587 |
+| Line and branch coverage | 90% each | pass | top and tile sign-off |
+| Tile size | 32,000 cells (48,000 at synthesis) | 79,114 cells, 10,627 flops | tile sign-off, check `size` (open) |
+| Top size | 26,000 cells (39,000 at synthesis) | 49,080 logic cells, 6,868 flops | top sign-off, check `size` (open) |
+| Tile utilization | 52% | 52% at the floorplan, 54.8% after placement | `make check-floorplan` |
 | Channels between tiles | at most 40 um | 37.8 um | `make check-floorplan` |
 | Outline | about 2:1, west to east | 6,750 x 2,986 um (2.26:1), 20.16 mm2 | top floorplan |
-| Setup, slow corner, after placement | WNS no worse than -0.41 ns | tile +0.491 ns; top +0.002 ns | `make place`, commit 1101a91 |
-| Setup and hold, routed tile, extracted | 0 | setup +0.021 (slow), +0.398, +0.443 ns; hold +0.100, +0.068, +0.044 ns; shift +6.606 / +0.045 ns | `make tile`, `runs/tile_backend.rst` |
-| Tile skew and insertion, slow | 0.6 ns, 2.7 ns | 0.234 ns over the flops, 1.950 ns | `make check-clocks`, routed tile |
-| Hold-buffer area, tile | under 8% | 0.18% (169 cells, 2,760 um2: ports 166, scan 3) | tree stage of `make tile` |
-| Tile DRC, LVS, antenna, grid, IR | clean | pass | tile sign-off, commit cf1d7d9 |
-| Setup and hold, routed top, extracted | 0 | setup -0.070 (slow, TNS -0.5), +0.129, +0.288 ns; hold +0.077, +0.060, +0.035 ns; shift +5.948 / +0.058 ns | `make top`, third pass, `runs/top_backend.rst` |
-| Flat timing, func, slow and fast | 0 | setup -0.201 ns (TNS -1.2) slow, +0.250 fast; hold +0.077, +0.035 ns | `make check-flat`, third pass |
-| Top core tree, slow, extracted | 0.8 ns skew, 5.1 ns from the ports | 0.337 ns over the top's registers, mean 4.857 ns, latest 4.964 ns | third pass timing report |
-| Scan shift and reset simulations, top | pass | 16 chains of 3,075 to 3,077 cells through the tiles; no unknown in 648 core cycles | `make check-scan`, `make check-reset-x`, third pass |
-| Top grid, IR, antenna, routing, electrical | clean | pass | `signoff run signoff/top.toml --only ...`, third pass |
-| Top DRC, LVS, gate-level runs | clean, all pass | - | not run to the end in this pass |
+| Setup and hold, tile, extracted | 0 | func setup +0.021 (slow), +0.398, +0.443 ns; hold +0.100, +0.068, +0.044 ns; shift setup +6.606, hold +0.045 ns | `make tile`, `runs/tile_backend.rst` |
+| Setup and hold, top, extracted | 0 | func setup +0.007 (slow), +1.033, +1.175 ns; hold +0.094, +0.063, +0.045 ns; shift setup +5.707, hold +0.255, +0.128, +0.051 ns | `make top`, fifth pass, commit 6d5105d; sign-off reads setup +0.052 ns, hold +0.056 ns |
+| Flat timing across both levels | 0 | func setup +0.007 (slow), +0.961, +1.139 ns; hold +0.094, +0.063, +0.044 ns; shift setup +5.204 (slow), hold +0.121 (slow), +0.108 (typical), +0.051 ns (fast) | `make check-flat`, fifth pass |
+| Skew and insertion in a tile | 0.6 ns, 2.7 ns | 0.234 ns, 1.950 ns (slow); 0.114 ns, 0.859 ns (fast) | `make check-clocks` |
+| Skew and insertion across the block, from the ports | 0.8 ns, 5.1 ns | core_clk 0.522 ns over 48,796 flops, tiles included, latest 4.924 ns; e5_clk latest 5.051 ns; scan_clk in shift 0.522 ns over 49,376 flops, latest 4.013 ns (slow) | `make check-clocks`, fifth pass |
+| Hold-buffer area, tile | under 8% | 0.18%: 172 cells, 2,809 um2 (SRAM 49, scan 114, other 2,645 um2, crossings 0) | `make check-hold` |
+| Hold-buffer area, top | under 8% | 0.62%: 434 cells, 7,089 um2 (SRAM 3,725, crossings 980, scan 1,192, other 1,192 um2) | `make check-hold`, fifth pass |
+| Hold-buffer area as placed | under 8% | 0.25%: 18,324 um2 of 7,285,836 um2 | `make check-hold`, fifth pass |
+| Scan shift and reset simulations | pass | 16 top chains of 3,085 to 3,087 cells through the tiles and 4 tile chains, six runs each; no unknown control output after reset at either level | `make check-scan`, `make check-reset-x` |
+| DRC, LVS, antenna, grid, IR drop | clean | tile pass; top pass (DRC 0 markers, LVS 12 of 12, the tiles and SRAMs as black boxes) | tile and top sign-off |
 
 ## Building
 
@@ -88,13 +89,13 @@ when it is missing.
 ## Open items
 
 Every miss of the sign-off is listed in `signoff/pending` with its figure
-and cause. The sizes of both levels exceed the planned cell counts with the
-function as specified. The tile's mutants reach 63% against 85%. The
-top's partial sign-off of its third pass (all checks but DRC, LVS, the
-gate-level runs, bench, mutants and coverage, which pass in CI on the RTL)
-fails on slack (-0.004 ns at an SRAM read and -0.034 ns at `scan_out[3]`),
-on two unread address bits not yet listed, on the raw core reset reaching
-the tiles' own synchronizers, and on the chains' hops between clocks, which
-the func constraints leave unbounded. Flat timing misses setup by 0.201 ns
-at the slow corner. The top's DRC and LVS have not run to the end, and the
-insertion delay has not been measured flat from the ports.
+and cause. Both levels exceed their size limits with the function as
+specified (tile 79,114 cells against 48,000, top 49,080 against 39,000),
+so neither level can give SIGNOFF PASS, and the top's `levels` check stays
+open with the tile's verdict. The project's own checks (scan shift, reset,
+flat timing, clock trees, hold-buffer area, floorplan) passed on the fifth
+top pass and failed on their bad cases. Still open in the design review:
+the sizes (R12, R15) and a run across many code epochs with Doppler (S1).
+The tile's configuration handshake (acknowledge in the third cycle) is
+checked by no run, since the bench sees the tile only through the top's
+ports.
