@@ -1,7 +1,7 @@
 # Channel tile: limits from the Braunite-TRK specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                    # twice the planned 16,000 cells of one tile
+cells = 160000                   # twice the corrected plan of 80,000 cells for one tile at three taps
 
 [limits]
 ir_drop_pct = 1.5                # the tile's share of the 3% static drop per rail
@@ -23,3 +23,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at the RTL freeze: the tile's die at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2960000

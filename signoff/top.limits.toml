@@ -1,7 +1,7 @@
 # Braunite-TRK top: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000                    # twice the planned 13,000 cells of the top's own logic
+cells = 100000                   # twice the corrected plan of 50,000 cells for the top's own logic
 
 [limits]
 ir_drop_pct = 1.5                # the top grid's share of the 3% static drop per rail
@@ -82,6 +82,11 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Outline at the RTL freeze: four tiles at 52% utilization, 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 20200000
 
 # Throughput, latency and fixing, from the testbench's FIGURE lines
 [[goal]]
