@@ -52,6 +52,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 build/top/2_floorplan.stamp: $(TILE_VIEWS)
 build/top/3_place.stamp build/top/3_place_func.stamp build/top/3_place_shift.stamp: constraints/top_crossings.sdc
 build/top/5_cts.stamp build/top/5_eco.stamp: flow/top/branches.tcl
+build/top/3_place.stamp: flow/top/place.tcl
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -272,25 +273,35 @@ include flow/checks_sim.mk
 include flow/checks_sta.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks and their bad cases. Every step runs whatever an earlier one found,
-# and the target fails when any of them failed.
-SIGNOFF_STEPS = signoff-tile signoff-top \
-                check-scan check-reset-x check-clocks check-hold check-flat check-floorplan \
-                check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad
+# checks and their bad cases. The tile's sign-off runs beside the top's
+# build, and the top's beside the own checks. Every step runs whatever an
+# earlier one found, and the target fails when any of them failed.
+# SIGNOFF_FLAGS takes --record and --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 6
+OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan \
+             check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad
 
-.PHONY: signoff signoff-tile signoff-top
-signoff: tile top
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory tile || failed="$$failed tile"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile top || failed="$$failed signoff-tile-or-top"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed signoff-top-or-own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
 
+own-checks:
+	@failed=""; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; fi
+
 signoff-tile:
-	signoff run signoff/tile.toml
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/top.toml
+	signoff run signoff/top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/tile build/top

@@ -68,11 +68,17 @@ if {$level eq "tile"} {
 # ---------------------------------------------------------------------------
 # Macro keep-outs
 # ---------------------------------------------------------------------------
-set halo [expr {round($macro_halo * $dbu) - 1}]
+# The top's tiles keep the channel gap from the rows between them, since
+# they have no pins on those edges
 set intruders 0
 set overlaps  0
 set outside   0
 foreach macro $macros {
+  set halo_um $macro_halo
+  if {[info exists channel_gap] && [[$macro getMaster] getName] in $hard_blocks} {
+    set halo_um $channel_gap
+  }
+  set halo [expr {round($halo_um * $dbu) - 1}]
   set box [$macro getBBox]
   set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -96,7 +102,7 @@ foreach macro $macros {
     }
   }
 }
-verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+verdict keep_outs [expr {$intruders == 0}] "$intruders cells within a macro's keep-out ($macro_halo um, tiles [expr {[info exists channel_gap] ? $channel_gap : $macro_halo}] um)"
 verdict macro_overlap [expr {$overlaps == 0 && $outside == 0}] "$overlaps overlapping pairs, $outside macros outside the core"
 
 # ---------------------------------------------------------------------------

@@ -20,11 +20,20 @@ if {[info exists pre_placement_buffering] && $pre_placement_buffering} {
   repair_design -pre_placement
 }
 
+# Cells that the level places itself, held through global placement
+set anchored {}
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # Global placement
 if {$timing_driven} {
   global_placement -timing_driven -density $place_density
 } else {
   global_placement -density $place_density
+}
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 

@@ -90,18 +90,24 @@ proc trunk_loads {net} {
   return $loads
 }
 
-# The channels between the tiles have no rows, so no chain buffer stands
-# there: a site off the rows is passed over
+# A trunk buffer stands on the row nearest its point, within a row's height,
+# and a point off the rows is passed over. The channel rows stand one row
+# clear of the tiles, and a port may sit level with that gap.
 set row_boxes [lmap row [$block getRows] {$row getBBox}]
-proc on_rows {x y} {
+proc row_y {x y} {
   set x [expr {round($x * $::dbu)}]
   set y [expr {round($y * $::dbu)}]
+  set best ""
   foreach box $::row_boxes {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
+    if {$x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0)}]
+    if {$distance <= [$box dy] && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance [$box yMin]]
     }
   }
-  return 0
+  return [expr {$best eq "" ? "" : [lindex $best 1] / double($::dbu)}]
 }
 
 # Builds a chain of trunk buffers from a net to the given loads, which
@@ -129,7 +135,8 @@ proc buffer_chain {net loads from to x_first name} {
     set leg_y [expr {$x_first ? $leg_2 : $leg_1}]
     set x [expr {$start_x + ($end_x >= $start_x ? $leg_x : -$leg_x)}]
     set y [expr {$start_y + ($end_y >= $start_y ? $leg_y : -$leg_y)}]
-    if {![on_rows $x $y]} {
+    set y [row_y $x $y]
+    if {$y eq ""} {
       continue
     }
     set buffer [odb::dbInst_create $::block $master ${name}_$placed]

@@ -111,6 +111,47 @@ foreach row [list $north_row $south_row] side {north south} {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Rows in the channels between the tiles of a side
+# The halo takes every row out of these channels, which left the west clock
+# trunks 2 mm of wire from the port to their first buffer (1.3 ns at the
+# slow corner). The tiles have no pins on these edges, so rows stand one row
+# clear of them. A soft blockage keeps the global placer out, and only
+# trunk and repair buffers are legalized there.
+set reference_row ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [expr {round(($margin_y + $tile_height + $channel_gap) * $dbu)}]} {
+    set reference_row $row
+    break
+  }
+}
+if {$reference_row eq ""} {
+  error "no row in the center column level with the channels"
+}
+set site        [$reference_row getSite]
+set site_width  [$site getWidth]
+set row_height  [$site getHeight]
+set channel_y0  [expr {round(($margin_y + $tile_height + $channel_gap) * $dbu)}]
+set channel_y1  [expr {round(($north_y - $channel_gap) * $dbu)}]
+set row_sites   [expr {int(round($tile_width * $dbu) / $site_width)}]
+set channel_rows 0
+foreach side {west east} x [list $west_x $east_x] {
+  set origin_x [expr {round($x * $dbu)}]
+  for {set y $channel_y0} {$y + $row_height <= $channel_y1} {incr y $row_height} {
+    set orient R0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        set orient [$row getOrient]
+        break
+      }
+    }
+    odb::dbRow_create $block CHANNEL_${side}_$channel_rows $site $origin_x $y $orient HORIZONTAL $row_sites $site_width
+    incr channel_rows
+  }
+  set blockage [odb::dbBlockage_create $block $origin_x $channel_y0 [expr {$origin_x + $row_sites * $site_width}] $channel_y1]
+  $blockage setSoft
+}
+puts "Channel rows: $channel_rows"
+
 # Block pins
 # West and east pins sit in the channel between the tiles of a side, and
 # north and south pins over the widest gap of the SRAM row beneath them

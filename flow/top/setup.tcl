@@ -23,6 +23,7 @@ set core_margin   {20.16 18.90}
 set tile_channel  40.0
 set tile_orients  {R0 MY MX R180}
 set macro_halo    30.0
+set channel_gap   3.78
 set column_edge   40.0
 set pin_gap       100.0
 set north_srams   {u_meas_queue.u_ram0* u_meas_queue.u_ram1* u_loop_state.u_bank3*}
@@ -63,6 +64,8 @@ set place_density 0.60
 # Timing-driven global placement spent over 20 minutes in its first
 # virtual repair on the top's long nets, so the top places by wire length
 set timing_driven 0
+# Window reads are captured beside their own bank, at most this far from it
+set capture_rows  4
 
 # The library's slew limit let repair drive the column's long nets through
 # chains of the smallest buffers, so the top repairs to a tighter slew
