@@ -19,7 +19,7 @@ run = $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
 stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new; \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth place place-tile place-top views reports images ci-place early tile top \
+.PHONY: all synth unit-sizes place place-tile place-top views reports images ci-place early tile top \
         check-floorplan check-floorplan-bad check-exceptions check-exceptions-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -38,6 +38,11 @@ build/%/1_synth.v: build/%/1_synth.stamp
 	$(call run,LEVEL=$* $(YOSYS) -c flow/synth.tcl -l build/$*/1_synth.log,build/$*/1_synth.out)
 
 synth: build/tile/1_synth.v build/top/1_synth.v
+
+# Flops and cells by unit, for the specification's size tables
+unit-sizes:
+	LEVEL=tile $(YOSYS) -c scripts/unit_sizes.tcl
+	LEVEL=top $(YOSYS) -c scripts/unit_sizes.tcl
 
 # ---------------------------------------------------------------------------
 # Floorplan, scan flops and power grid

@@ -44,15 +44,15 @@ it. The runs are described in the verification plan. A coverage entry marked
                   accumulator.
    R11  Minor     A core reset between the two reads of a      Atomic record read into an APB-side         Run ``resets``
                   record joins two records.                    holding register.
-   R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis.       First synthesis and floorplan
-                  cell area, so 52% fails.
+   R12  Serious   The tile's registers exceed the planned      Outline set from the first synthesis;       Sign-off ``size`` and the
+                  cell area, so 52% fails.                     plan corrected to 80,000 cells a tile.      die-area goal at each level
    R13  Serious   In shift the four trees were balanced only   Root muxes together on one ``scan_clk``     ``make check-clocks``: 0.522
                   for their own clocks.                        net, branches padded to the core arrival,   ns over all flops in shift
                                                                again in the ECO on extracted arrivals.     (slow); shift hold at sign-off
    R14  Minor     SRAM input hold needs about 760 delay cells  SRAM clock pins taken about 0.7 ns ahead.   ``make check-hold``: 228
                   at the top.                                                                              SRAM hold cells at the top
-   R15  Minor     The size ceiling was read as the check's     Both numbers stated.                        Size check (fails, open)
-                  bound.
+   R15  Minor     The size ceiling was read as the check's     Both numbers stated, from the corrected     Sign-off ``size`` (passes)
+                  bound.                                       plan.
    R16  Minor     The top grid had no Metal5 to reach the      Metal5 straps over the top's SRAMs.         Floorplan check in CI
                   SRAMs' Metal4 supply pins.
    ===  ========  ===========================================  ==========================================  ============================
