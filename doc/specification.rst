@@ -496,9 +496,17 @@ four tiles sit in its corners, mirrored so that each tile's interface edge
 faces a center column that holds the top's logic and its six SRAMs. Samples
 flow from the west pins through the center column into the tiles, and
 prompt words flow back through the center to the east pins. The channels
-between the two tiles of a side are 40 um wide. The tile outline is sized
-from the synthesized area at 52% utilization. Signals route on Metal2 to
-Metal5.
+between the two tiles of a side are 37.8 um wide (ten rows, within the
+limit of 40 um). The tile outline is sized from the synthesized area at 52%
+utilization. Signals route on Metal2 to Metal5.
+
+SRAMs keep a halo of 30 um, which leaves room for their pin access and
+hold buffers. The tiles have no pins on the edges that face the channels,
+so the channels keep eight rows, one row clear of each tile. A soft
+blockage keeps the global placer out of them, and only the west clock
+trunks' buffers and repair buffers are legalized there. The 128 window read
+registers of the loop state are placed beside their own banks, in the rows
+outside each bank's pin edge, before global placement.
 
 8 Verification figures
 ======================
@@ -713,8 +721,9 @@ built, placement times the top's SRAM clock pins at their lead.
    ================  ==========  ==================
 
 At the top, each clock port reaches its root mux through a trunk of equal
-buffers 300 um apart. The channels between the tiles have no rows, so the
-west trunks begin at the edge of the center column, 2 mm from their ports.
+buffers 300 um apart. The west trunks run through the channel between the
+west tiles on its rows, so their first buffer stands at the channel's
+mouth.
 A root buffer stands beside each mux. The tree builder balances the core
 tree's registers against the tiles' clock pins, allowing for the tiles'
 insertion delay from their slow view. Each tile pin then gets a chain of
@@ -736,9 +745,38 @@ top pass reaches its latest flop at 4.924 ns (``core_clk``) and 5.051 ns
 
 Hold buffers are the cells that the hold repair inserts. Each is charged
 to the worst hold path through it at the fast corner, in the mode ``func``
-with the test controls left free, as the repair saw the design. A path
-into an SRAM counts as SRAM, a path into a scan input or a lockup latch as
-scan, a path between two clocks as a crossing, and every other path as
-other. The area must stay under 8% of the standard-cell area at each level,
-and as placed, where the top's own buffers and cells add to four times the
+with the test controls left free, as the repair saw the design. The first
+class that matches the path is taken, in the order of the table below. The
+area must stay under 8% of the standard-cell area at each level, and as
+placed, where the top's own buffers and cells add to four times the
 tile's.
+
+.. table:: Hold-buffer causes
+
+   ======================  ==========================================================  ==================================
+   Cause                   Why the path is short                                       Bound
+   ======================  ==========================================================  ==================================
+   SRAM input              The macros need 0.37 to 0.41 ns of input hold at the fast   One cell per SRAM input pin driven
+                           corner, and the clock-pin lead of 0.7 ns at the slow        straight from a register
+                           corner shrinks to 0.05 to 0.22 ns there.
+   Scan                    A scan input is fed straight from the previous flop, so     One cell per chain link
+                           the skew between two leaves is the whole margin.
+   Input port              A tile input has a minimum input delay of 0 at the mean     One cell per clocked input bit
+                           register arrival, and a register on a later leaf misses
+                           hold by the leaf's lateness and the uncertainty. The top's
+                           APB inputs do the same on ``apb_pclk``.
+   Crossing                The sample trees start at their own ports, so no common     Two cells per sample bit
+                           path is credited and the whole difference between the
+                           trees counts against hold.
+   Tile boundary           A path from or into a tile at the top.                      One cell per tile port bit
+   Synchronizer            A synchronizer's output into a capture enable.              The synchronizers' fanout
+   Reset pin               A path into a flop's reset pin.                             One cell per reset branch
+   Output port             A path to an output port with its minimum output delay.     One cell per output bit
+   Register to register    A short path on one clock across the tree's skew.           Paths without logic between
+                                                                                       distant leaves
+   ======================  ==========================================================  ==================================
+
+``make check-hold`` reports the cells and area of each cause at each level
+and as placed. A class that holds nothing is left out of its table. Paths
+across the tile boundary are timed only in the flat timing check, since
+each level sees the other through its budgets.

@@ -86,34 +86,67 @@ verdict "hold cells $level" [expr {[llength $not_buffer] == 0}] \
 # ---------------------------------------------------------------------------
 set memory_macros [concat $sram_macros $block_macros]
 
-# A buffer takes the cause of the worst hold path through it: an SRAM input,
-# a scan path (scan input, lockup latch, scan port), a crossing between two
-# clocks, or other. That order decides a path with two causes, because a
-# scan path between two domains needs its hold only in shift, where both
-# ends are on scan_clk.
+# A buffer takes the cause of the worst hold path through it. The first
+# rule that matches decides. Scan comes before the crossings, because a scan
+# path between two domains needs its hold only in shift, where both ends
+# are on scan_clk. An input port is named by its group (upd_*), and a
+# crossing by its two clocks.
 proc path_cause {end} {
   set pin   [get_property $end endpoint]
   set start [get_property $end startpoint]
   set from  [get_property $end startpoint_clock]
   set to    [get_property $end endpoint_clock]
-  set port  [expr {[$start is_top_level_port] ? "port" : "register"}]
+  set from  [expr {$from eq "NULL" ? "" : [get_name $from]}]
+  set to    [expr {$to eq "NULL" ? "" : [get_name $to]}]
+
   if {[$pin is_top_level_port]} {
-    set cell ""
-    set name [get_full_name $pin]
+    set end_cell ""
+    set end_name [get_full_name $pin]
   } else {
-    set cell [[[$pin instance] cell] name]
-    set name [$pin port_name]
+    set end_cell [[[$pin instance] cell] name]
+    set end_name [$pin port_name]
   }
-  if {$cell in $::memory_macros} {
-    return [list sram $port]
+  if {[$start is_top_level_port]} {
+    set start_cell ""
+    set start_inst ""
+    set start_name [get_full_name $start]
+  } else {
+    set start_cell [[[$start instance] cell] name]
+    set start_inst [get_full_name [$start instance]]
+    set start_name [$start port_name]
   }
-  if {$name eq "SCD" || $cell eq "sg13g2_dllrq_1" || [string match scan_* $name]} {
-    return [list scan $port]
+
+  if {$end_cell in $::memory_macros} {
+    return sram
   }
-  if {$from ne "NULL" && $to ne "NULL" && [get_name $from] ne [get_name $to]} {
-    return [list crossing $port]
+  if {$end_name eq "SCD" || $end_cell eq "sg13g2_dllrq_1" || [string match scan_* $end_name] || [string match scan_* $start_name]} {
+    return scan
   }
-  return [list other $port]
+  if {$start_cell eq ""} {
+    return "input [lindex [split $start_name _] 0]_*"
+  }
+  if {$from ne "" && $to ne "" && $from ne $to} {
+    return "crossing $from to $to"
+  }
+  if {$start_cell in $::hard_blocks} {
+    return "from tile"
+  }
+  if {$end_cell in $::hard_blocks} {
+    return "into tile"
+  }
+  if {[regexp {_sync\.[^.]+$} $start_inst]} {
+    return synchronizer
+  }
+  if {$end_name eq "RESET_B"} {
+    return reset
+  }
+  if {$end_cell eq ""} {
+    return "output [lindex [split $end_name _] 0]_*"
+  }
+  if {$from ne "" && $from eq $to} {
+    return "register to register"
+  }
+  return "other paths"
 }
 
 set cause [dict create]
@@ -168,26 +201,45 @@ verdict "hold causes $level" [expr {[llength $unclassified] == 0}] \
 # ---------------------------------------------------------------------------
 # Area by cause and by level
 # ---------------------------------------------------------------------------
+# Rows follow the kind of cause, and a buffer without a timed path is a row
+# of its own
+set kinds {sram scan input tile crossing from into synchronizer reset output register other no}
+proc cause_order {labels} {
+  set ranked [lmap label $labels {format "%02d %s" [lsearch -exact $::kinds [lindex $label 0]] $label}]
+  return [lmap entry [lsort $ranked] {string range $entry 3 end}]
+}
+
+proc cause_row {scope label count area base {note ""}} {
+  puts [format "INFO hold %-6s %-30s %5d cells %8.0f um2 %7.3f%%%s" $scope $label $count $area \
+    [expr {100.0 * $area / $base}] $note]
+}
+
+foreach name $unclassified {
+  dict set cause $name "no timed path"
+}
+set causes    [dict create]
+set slacks    [dict create]
 set hold_area 0.0
-foreach kind {sram crossing scan other} {
-  set count 0
-  set ports 0
-  set area  0.0
-  dict for {name entry} $cause {
-    if {[lindex $entry 0] eq $kind} {
-      incr count
-      set area [expr {$area + [dict get $holds $name]}]
-      if {[lindex $entry 1] eq "port"} {
-        incr ports
-      }
+dict for {name label} $cause {
+  set area [dict get $holds $name]
+  set hold_area [expr {$hold_area + $area}]
+  if {![dict exists $causes $label]} {
+    dict set causes $label [list 0 0.0]
+  }
+  lassign [dict get $causes $label] count sum
+  dict set causes $label [list [incr count] [expr {$sum + $area}]]
+  if {[dict exists $worst $name]} {
+    set slack [dict get $worst $name]
+    if {![dict exists $slacks $label] || $slack < [dict get $slacks $label]} {
+      dict set slacks $label $slack
     }
   }
-  set hold_area [expr {$hold_area + $area}]
-  puts [format "INFO hold %s %s: %d buffers, %.0f um2, %.3f%% of the standard cells, %d on paths from input ports" \
-    $level $kind $count $area [expr {100.0 * $area / $cell_area}] $ports]
 }
-foreach name $unclassified {
-  set hold_area [expr {$hold_area + [dict get $holds $name]}]
+
+foreach label [cause_order [dict keys $causes]] {
+  lassign [dict get $causes $label] count area
+  set slack [expr {[dict exists $slacks $label] ? [format "%+.3f ns" [dict get $slacks $label]] : "none"}]
+  cause_row $level $label $count $area $cell_area ", worst slack $slack"
 }
 
 verdict "hold area $level" [expr {$hold_area <= $budget * $cell_area}] \
@@ -202,7 +254,7 @@ verdict "hold area $level" [expr {$hold_area <= $budget * $cell_area}] \
 set summary $::env(TILE_SUMMARY)
 if {$level eq "tile"} {
   set handle [open $summary w]
-  puts $handle [list cell_area $cell_area hold_area $hold_area database $::env(DB)]
+  puts $handle [list cell_area $cell_area hold_area $hold_area causes $causes database $::env(DB)]
   close $handle
 } else {
   if {![file exists $summary]} {
@@ -211,8 +263,15 @@ if {$level eq "tile"} {
     set handle [open $summary]
     set tile [read $handle]
     close $handle
-    set tile_cells [dict get $tile cell_area]
-    set tile_holds [dict get $tile hold_area]
+    set tile_cells  [dict get $tile cell_area]
+    set tile_holds  [dict get $tile hold_area]
+    set tile_causes [dict get $tile causes]
+    dict for {label entry} $tile_causes {
+      lassign $entry count area
+      if {![string is integer -strict $count] || ![string is double -strict $area]} {
+        error "cause $label"
+      }
+    }
   }]} {
     verdict "hold area as placed" 0 "tile figures in $summary cannot be read"
   } elseif {$copies == 0} {
@@ -220,6 +279,33 @@ if {$level eq "tile"} {
   } else {
     set placed_cells [expr {$cell_area + $copies * $tile_cells}]
     set placed_holds [expr {$hold_area + $copies * $tile_holds}]
+
+    # Causes of both levels, the tile's port causes kept apart from the
+    # top's own ports
+    set placed [dict create]
+    dict for {label entry} $causes {
+      lassign $entry count area
+      dict set placed $label [list $count $area]
+    }
+    dict for {label entry} $tile_causes {
+      lassign $entry count area
+      if {[lindex $label 0] in {input output}} {
+        set label "tile $label"
+      }
+      set count [expr {$copies * $count}]
+      set area  [expr {$copies * $area}]
+      if {[dict exists $placed $label]} {
+        lassign [dict get $placed $label] top_count top_area
+        set count [expr {$count + $top_count}]
+        set area  [expr {$area + $top_area}]
+      }
+      dict set placed $label [list $count $area]
+    }
+    foreach label [cause_order [dict keys $placed]] {
+      lassign [dict get $placed $label] count area
+      cause_row placed $label $count $area $placed_cells
+    }
+
     verdict "hold area as placed" [expr {$placed_holds <= $budget * $placed_cells}] \
       [format "%.0f um2 (top %.0f, %d x tile %.0f), %.2f%% of %.0f um2 of standard cells, limit %.0f%%" \
         $placed_holds $hold_area $copies $tile_holds [expr {100.0 * $placed_holds / $placed_cells}] \
