@@ -1,0 +1,415 @@
+.. ===========================================================================
+.. integration.rst: placing trk_top in a chip
+.. ===========================================================================
+
+===============================
+Braunite-TRK integration notes
+===============================
+
+1 Design
+========
+
+The block ``trk_top`` is one hard macro in IHP SG13G2. It contains the four
+placements of the channel tile ``trk_tile``, one in each corner, and a center
+column with the top's logic and six SRAMs. Each tile holds one more SRAM, so
+the block holds ten SRAMs of the kit. The chip sees only the ports of
+``trk_top``, which the interface description lists in its section 1, and
+two supply nets. The function, clocks and floorplan are given in the
+specification.
+
+The block is not signed off. The top's sign-off of the fifth pass gave
+SIGNOFF OPEN, with 28 checks passed and its size and the tile's verdict
+open. The measured figures come from the runs below, which a release run
+will replace, and each table of them names its run.
+
+.. table:: Runs that give the figures
+
+   ================  ==========================================================  ====================================================
+   Run               Command and database                                        Record
+   ================  ==========================================================  ====================================================
+   Fifth top pass    ``make top`` at commit 6d5105d                              Top back end, first full passes, section Fifth pass
+   Top sign-off      ``signoff run signoff/top.toml --record`` on that pass      Same section
+   Top checks        ``make check-clocks``, ``check-scan``, ``check-flat``       Same section
+   Second tile pass  ``make tile``, the tile that the fifth top pass places      Tile back end, first full pass, section Second pass
+   Tile sign-off     ``signoff run signoff/tile.toml`` on that tile              Braunite-TRK, section Targets and results
+   ================  ==========================================================  ====================================================
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 6,749.76 by 2,986.20 um (20.16 mm2) with its
+long axis west to east. Its rows span x = 20.16 to 6,729.60 um and
+y = 18.90 to 2,967.30 um. Signals are routed on Metal2 to Metal5, and the
+grid uses Metal1, Metal5, TopMetal1 and TopMetal2, so chip routes must go
+around the block.
+
+2.2 Signal pins
+---------------
+
+Every signal pin is a 0.20 by 0.72 um rectangle at the die edge. The west
+and east pins sit in the 37.8 um channel between the two tiles of that side,
+and the north and south pins above the widest gap of the SRAM row beneath
+them. Within a group the bits follow the pin placer's order, not the bit
+order. The table below gives the groups of the fifth top pass.
+
+.. table:: Signal pins by edge (fifth top pass)
+
+   =====  ================  ==========================================================  =====  ======  ====================
+   Edge   Interface         Ports                                                       Count  Layer   Span (um)
+   =====  ================  ==========================================================  =====  ======  ====================
+   West   Clocks            ``core_clk``, ``e1_clk``, ``e5_clk``                        3      Metal3  y 1,486.8 to 1,512.0
+   West   Resets            ``core_rst_n``, ``e1_rst_n``, ``e5_rst_n``                  3      Metal3  same
+   West   E1 samples        ``e1_data[7:0]``, ``e1_valid``                              9      Metal3  same
+   West   E5 samples        ``e5a_data[7:0]``, ``e5a_valid``, ``e5b_data[7:0]``,        18     Metal3  same
+                            ``e5b_valid``
+   East   Dump bus          ``dump_data[63:0]``, ``dump_valid``, ``dump_tag[5:0]``      71     Metal3  y 1,478.4 to 1,507.8
+   North  APB clock, reset  ``apb_pclk``, ``apb_presetn``                               2      Metal2  x 3,698.4 to 3,847.2
+   North  APB inputs        ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``,         51     Metal2  same
+                            ``apb_pwrite``, ``apb_pwdata[31:0]``
+   North  APB outputs       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``       34     Metal2  same
+   South  Test controls     ``scan_clk``, ``scan_en``, ``test_mode``                    3      Metal2  x 3,797.3 to 3,847.2
+   South  Chains            ``scan_in[15:0]``, ``scan_out[15:0]``                       32     Metal2  same
+   =====  ================  ==========================================================  =====  ======  ====================
+
+The block has 226 signal pins. ``apb_paddr[1:0]`` are not decoded and may be
+tied.
+
+2.3 Supply pins and grid
+------------------------
+
+The supply pins are the top grid's TopMetal2 straps. VDD and VSS have 59
+straps each, 4.0 um wide, running west to east over the full row width
+(x = 20.16 to 6,729.60 um) at a pitch of 50 um. The VSS straps are centered
+at y = 28.9 + 50 k um and the VDD straps at y = 53.9 + 50 k um, for k = 0 to
+58. The straps cross the tiles and reach the tiles' TopMetal1 supply pins by
+vias. The grids of both levels are listed below, besides the Metal1 rails
+of the rows (0.44 um).
+
+.. table:: Power grid
+
+   =====  =========  ==========  ==========  ==========  ==================================
+   Level  Layer      Direction   Width (um)  Pitch (um)  Use
+   =====  =========  ==========  ==========  ==========  ==================================
+   top    TopMetal2  horizontal  4.0         50          Block supply pins, across the tiles
+   top    TopMetal1  vertical    4.0         50          Center column
+   top    Metal5     horizontal  3.0         20          Over the six SRAMs
+   tile   TopMetal1  vertical    4.0         50          Tile supply pins
+   tile   Metal5     horizontal  3.0         20          Over the code SRAM
+   =====  =========  ==========  ==========  ==========  ==================================
+
+3 Clocks
+========
+
+3.1 Sources and relations
+-------------------------
+
+All clocks except ``apb_pclk`` come from one board synthesizer locked to the
+10.23 MHz reference and enter the chip by pads. The block divides no clock,
+so each of the clocks below has a separate pin.
+
+.. table:: Clock pins
+
+   ============  ===========  ==============================================
+   Clock         Period (ns)  Relation at the block pins
+   ============  ===========  ==============================================
+   ``core_clk``  8.145        Reference (122.76 MHz)
+   ``e5_clk``    16.290       Core/2, rising edges aligned with ``core_clk``
+   ``e1_clk``    24.435       Core/3, rising edges aligned with ``core_clk``
+   ``apb_pclk``  20.000       Asynchronous (50 MHz)
+   ``scan_clk``  40.000       Mode ``shift`` only (25 MHz), every flop
+   ============  ===========  ==============================================
+
+The sign-off times the three related clocks as ideal and aligned at the
+pins. The E1 and E5 port registers are captured in the core domain at the
+next core edge (specification, section 2.1), so a skew between the pins
+spends the slack of those crossings. A sample clock that leads ``core_clk``
+spends their hold slack, and one that lags spends their setup slack. The
+table below gives the worst slack of these crossings, which bounds the skew
+that the chip's tree may leave between the three pins.
+
+.. table:: Sample crossings into the core domain (top sign-off)
+
+   ===========  ==================  =================
+   Launch       Setup, slow (ns)    Hold, fast (ns)
+   ===========  ==================  =================
+   ``e1_clk``   +5.032              +0.271
+   ``e5_clk``   +4.410              +0.537
+   ===========  ==================  =================
+
+3.2 Insertion delay
+-------------------
+
+Every port budget counts from the mean clock arrival at the top level's
+registers at each corner, the tiles' registers not counted. The chip's tree
+should therefore balance each clock pin of ``trk_top`` as a sink with the
+mean insertion delay given below, and must deliver ``core_clk``, ``e5_clk``
+and ``e1_clk`` with aligned edges at the pins. The latest arrival and the
+skew are taken over all flops of the block, the tiles' included, with SRAM
+clock pins and lockup latches left out of the skew because they lead on
+purpose (specification, section 11). The arrivals below are held to 5.1 ns
+of insertion from the ports and 0.8 ns of skew.
+
+.. table:: Clock arrival from the pins (fifth top pass and top checks)
+
+   ============  ==========  ==========  ==========  ============  ==========
+   Clock         Mean,       Mean,       Mean,       Latest,       Skew,
+                 slow (ns)   typ (ns)    fast (ns)   slow (ns)     slow (ns)
+   ============  ==========  ==========  ==========  ============  ==========
+   ``core_clk``  4.780       3.069       2.128       4.924         0.522
+   ``e5_clk``    5.026       3.219       2.231       5.051         0.003
+   ``e1_clk``    4.581       2.889       1.969       4.620         0.003
+   ``apb_pclk``  4.084       2.592       1.784       4.128         0.194
+   ``scan_clk``  3.865       2.463       1.709       4.013         0.522
+   ============  ==========  ==========  ==========  ============  ==========
+
+``core_clk`` reaches 48,796 flops and ``scan_clk`` 49,376 in the mode
+``shift``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
+
+4 Port budgets
+==============
+
+Each budget is the maximum external delay of a port against its clock at
+the mean arrival of section 3.2. The minimum external delay of every port
+is 0 ns, which the chip's paths must not undercut. The sign-off drives each
+input from a ``sg13g2_buf_4`` and loads each output with 20 fF, so the chip
+must place a repeater near each pin. This matters most for the dump bus,
+which crosses the die to the navigation processor. The budgets and the
+worst port slacks are listed below.
+
+.. table:: Port budgets and worst slacks in the mode func (top sign-off)
+
+   ===============  ============  ==========  ============  ================  ================
+   Interface        Clock         Direction   Budget (ns)   Setup, slow (ns)  Hold, fast (ns)
+   ===============  ============  ==========  ============  ================  ================
+   E1 samples       ``e1_clk``    in          9.8           +11.696           +0.095
+   E5 samples       ``e5_clk``    in          6.5           +7.054            +0.099
+   Dump bus         ``core_clk``  out         3.3           +2.774            +0.366
+   APB inputs       ``apb_pclk``  in          9.0           +5.982            +0.223
+   APB outputs      ``apb_pclk``  out         9.0           +9.382            +0.226
+   ``scan_in``      ``core_clk``  in          2.443         +2.639            +0.351
+   ``scan_out``     ``core_clk``  out         2.443         +0.879            +4.095
+   ===============  ============  ==========  ============  ================  ================
+
+The scan ports are idle in ``func`` but still reach flops and latches, so
+they keep the scan budget of 30% of the period there, of the core period.
+In the mode ``shift`` each port except the clock pins has 12 ns (30% of the
+scan period) against ``scan_clk``. The worst port slacks there are
++6.223 ns of setup (``scan_out``, slow) and +0.143 ns of hold (E1 samples,
+fast).
+
+The four resets are asynchronous and have no external budget. Inside the
+block each one is bounded by one core period to its synchronizers.
+``test_mode`` and ``scan_en`` have no budget, because they are static in
+both modes.
+
+5 Resets
+========
+
+Each clock domain has an active-low reset. A reset is asserted
+asynchronously and released through a two-flop synchronizer in its
+domain (for ``core_rst_n``, also inside each tile). What each reset clears
+alone is given in the specification, section 6, and the resets are listed
+below.
+
+.. table:: Resets
+
+   ===============  =====  =============  ===========  ===============================
+   Reset            Edge   Domain         Minimum      Release synchronized
+   ===============  =====  =============  ===========  ===============================
+   ``core_rst_n``   West   ``core_clk``   200 ns       In the top and in each tile
+   ``e1_rst_n``     West   ``e1_clk``     200 ns       In the E1 port domain
+   ``e5_rst_n``     West   ``e5_clk``     200 ns       In the E5 port domain
+   ``apb_presetn``  North  ``apb_pclk``   200 ns       In the APB slave and queue
+   ===============  =====  =============  ===========  ===============================
+
+The clocks must run while a reset is held, since 200 ns covers the 24 core
+cycles and four APB cycles that the synchronizers and cross-domain clears
+need. The order of the resets is free. They may be asserted and released
+alone or together, in any order and at any phase of the clocks, and the dump
+latency stays constant. APB transfers just after a reset can wait or end
+with PSLVERR, as the interface description states in its section 3.
+
+The synchronized resets are held inactive in the mode ``shift``, so each
+reset must be applied again after ``test_mode`` returns to 0 and before
+functional use.
+
+6 Scan
+======
+
+The block has 16 scan chains, and each one passes through a tile.
+``scan_in[k]`` enters tile floor(k / 4) at its chain k mod 4. That chain
+leaves the tile through a lockup latch and continues through the top's
+flops of the quadrant next to the tile to ``scan_out[k]``. In the top part
+of a chain the flops are grouped by clock, with a lockup latch where the
+clock tree changes, and the ``core_clk`` group comes last. Every chain ends
+in a lockup latch beside its ``scan_out`` pin, so ``scan_out`` changes half a
+period after the rising edge of ``scan_clk``. The latches add no shift
+cycles. The lengths below are those that the scan shift simulation measured
+on the final netlist.
+
+.. table:: Scan chains (fifth top pass, second tile pass)
+
+   ======  ======  ==========  =========  ==============  ==============
+   Chains  Tile    Tile flops  Top flops  Length (flops)  Lockup latches
+   ======  ======  ==========  =========  ==============  ==============
+   0       0       2,657       430        3,087           3
+   1       0       2,657       429        3,086           3
+   2       0       2,657       429        3,086           2
+   3       0       2,656       429        3,085           4
+   4       1       2,657       430        3,087           3
+   5, 6    1       2,657       429        3,086           2
+   7       1       2,656       429        3,085           2
+   8       2       2,657       430        3,087           2
+   9, 10   2       2,657       429        3,086           2
+   11      2       2,656       429        3,085           2
+   12      3       2,657       430        3,087           2
+   13, 14  3       2,657       429        3,086           2
+   15      3       2,656       429        3,085           2
+   ======  ======  ==========  =========  ==============  ==============
+
+To shift, the chip's test controller holds ``test_mode`` and ``scan_en`` at 1
+and clocks ``scan_clk`` at 25 MHz at most. The four root multiplexers then
+pass ``scan_clk`` to every flop, the synchronized resets are held inactive
+and the SRAM enables are held low. A full load takes 3,087 cycles, or
+123.5 us at 40 ns. There is no capture mode.
+
+Nothing inside the block holds the test controls. In functional use the
+chip must hold ``test_mode`` and ``scan_en`` at 0, which is what the sign-off
+assumes for the inserted chains. The root multiplexers are plain ``mux2``
+cells, so ``test_mode`` must change only while the functional clocks and
+``scan_clk`` are stopped, to avoid clock pulses shorter than a period. In
+the mode ``func`` each ``scan_out`` shows the last flop of its chain and is
+undefined.
+
+7 SRAM test pins
+================
+
+Each SRAM sits behind a wrapper that ties its test pins and gates each
+memory enable (``A_MEN``, ``B_MEN``) with the inverse of ``test_mode``, so
+the memories stay idle and keep their contents during shift. No test pin of
+an SRAM reaches a block port, so the memories have no built-in self-test
+access and are not covered by scan. The SRAMs are listed below.
+
+.. table:: SRAMs and their tied pins
+
+   ===================================  ===================================  =====  ==================================================
+   Instances                            Macro                                Count  Tied pins
+   ===================================  ===================================  =====  ==================================================
+   ``u_loop_state.u_bank0`` to          ``RM_IHPSG13_1P_256x64_c2_bm_bist``  4      ``A_BIST_*`` at 0, ``A_DLY`` at 1
+   ``u_bank3``
+   ``u_meas_queue.u_ram0``, ``u_ram1``  ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2      ``*_BIST_*`` at 0 and ``*_DLY`` at 1, port A
+                                                                                    write only with ``A_BM`` at 1, port B read only
+   ``u_tile*.u_code_mem.u_sram``        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  4      ``A_BIST_*`` at 0, ``A_DLY`` at 1
+   ===================================  ===================================  =====  ==================================================
+
+8 Power
+=======
+
+The block has one supply pair (VDD and VSS at 1.2 V). The static IR-drop
+limit of 3% per rail is shared between the levels, since their drops add.
+The sign-off configuration allows 1.5% to the tile and 1.5% to the top grid,
+which takes the whole budget. The measured drops leave 2.83% for the chip.
+The power and drop figures below are estimates, because the activity comes
+from a run without cell delays, the top counts each tile as one load of its
+own run's power, and the SRAM power comes from the kit's typical view.
+
+.. table:: Power and static IR drop
+
+   =====================  =====  ======================================  ================
+   Figure                 Limit  Measured                                Run
+   =====================  =====  ======================================  ================
+   Power, ``workload``           520.3 mW typical, 109.6 mW per tile     Top sign-off
+   Drop, top grid         1.5%   VDD 0.045%, VSS 0.046%                  Top sign-off
+   Drop, tile grid        1.5%   VDD 0.054%, VSS 0.122%                  Tile sign-off
+   Drop, both levels      3%     0.168% (VSS)                            Sum of the above
+   =====================  =====  ======================================  ================
+
+The check takes each TopMetal2 supply pin as an ideal source along its full
+length, so the drop along the straps is left to the chip. If the straps were
+fed at their ends only, each would carry 7.4 mA (434 mA over 59 straps)
+through 24.3 ohms end to end (6,709 um of 4.0 um TopMetal2 at 0.0145 ohm
+per square), and its middle would drop about 22 mV, or 1.9% of the supply.
+The chip's grid must therefore feed the straps at intervals along their
+length, or carry that drop in the chip's share.
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+The views are built from the routed databases of both levels into a
+hand-off folder under the build folder, as listed below. Build outputs are
+not committed.
+
+.. table:: Hand-off views
+
+   =======  ============================  ===============================================================
+   View     Levels                        Content
+   =======  ============================  ===============================================================
+   GDS      ``trk_top``, ``trk_tile``     Layouts with the tiles and the kit's SRAM layouts merged
+   LEF      ``trk_top``, ``trk_tile``     Abstracts with pins, supply straps and occupied layers blocked
+   Liberty  ``trk_top``, ``trk_tile``     Timing models at the slow, typical and fast corners
+   Netlist  ``trk_top``, ``trk_tile``     Final gate netlists with the chains stitched
+   SPEF     ``trk_top``, ``trk_tile``     Parasitics at each extraction corner
+   SDC      ``trk_top``, ``trk_tile``     Plain constraints per mode (``func``, ``shift``) and corner
+   =======  ============================  ===============================================================
+
+The plain constraints hold the port delays as numbers, which differ by
+corner because they count from that corner's mean arrival. The extraction
+corners follow the timing corners. The kit's extraction rules
+are nominal only, so the slow and fast parasitics scale the extracted
+capacitance by 1.12 and 0.88. The SRAM timing views of the fast corner are
+characterized at -55 C rather than -40 C.
+
+9.2 Rebuilding
+--------------
+
+``make tile top`` rebuilds both levels from the checkout to GDS, and
+``make handoff`` then writes the views. ``make check-handoff`` reads the
+hand-off netlists, SPEF and SDC into a fresh timer and compares its worst
+slacks with the signed-off ones below.
+
+.. table:: Signed-off worst slacks (top sign-off, tile sign-off)
+
+   =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
+   Level  Mode   Setup,      Hold,       Setup,      Hold,       Setup,      Hold,
+                 slow (ns)   slow (ns)   typ (ns)    typ (ns)    fast (ns)   fast (ns)
+   =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
+   top    func   +0.052      +0.112      +1.031      +0.076      +1.175      +0.056
+   top    shift  +5.712      +0.294      +6.398      +0.156      +6.568      +0.074
+   tile   func   +0.190      +0.121      +0.396      +0.084      +0.443      +0.058
+   tile   shift  +6.602      +0.291      +6.669      +0.151      +6.716      +0.071
+   =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
+
+The top's figures are timed with the tile's Liberty view. Flat timing across
+both levels (top checks) reads +0.007 ns of setup and +0.044 ns of hold at
+worst in ``func``.
+
+10 Not checked
+==============
+
+The following was not checked, or rests on a model:
+
+* Capture. Only shift is a mode, so no capture with ``test_mode`` at 1 and
+  ``scan_en`` at 0 is timed, and no test pattern beyond the shift has run.
+* LVS and DRC at the top treat the tiles and the SRAMs as black boxes, and
+  the tile's checks treat its code SRAM likewise. The tile passed both in
+  its own sign-off, and the SRAM layouts are the kit's. Metal density was
+  not checked at either level.
+* The top's timing and IR drop use the tile's abstract views. Flat timing
+  confirms the timing, and the IR-drop and power figures are estimates.
+* The drop along the TopMetal2 supply straps (section 8) is outside all
+  checks.
+* The skew that the chip may leave between ``core_clk``, ``e5_clk`` and
+  ``e1_clk`` is read from the crossing slacks (section 3.1) and has no check
+  of its own.
+* The SRAMs have no test access, and no memory test exists.
+* The hand-off views have not yet been compared by ``make check-handoff``.
+* The tile's configuration handshake and a run across many code epochs with
+  Doppler in 1 ms mode are not covered by the testbench (Braunite-TRK
+  verification, section 3).
