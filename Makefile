@@ -276,6 +276,7 @@ early: ci-place
 # ---------------------------------------------------------------------------
 include flow/checks_sim.mk
 include flow/checks_sta.mk
+include flow/handoff.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
