@@ -20,7 +20,11 @@ specification.
 The block is not signed off. The top's sign-off of the fifth pass gave
 SIGNOFF OPEN, with 28 checks passed and its size and the tile's verdict
 open. The measured figures come from the runs below, which a release run
-will replace, and each table of them names its run.
+will replace, and each table of them names its run. The sixth top pass adds
+rows in the channels between the tiles for the west clock trunks and
+places the loop state's window read registers beside their banks. It
+changes the clock arrivals and slacks of section 3 (top back end, section
+Sixth pass), and has not been signed off.
 
 .. table:: Runs that give the figures
 
@@ -409,7 +413,15 @@ The following was not checked, or rests on a model:
   ``e1_clk`` is read from the crossing slacks (section 3.1) and has no check
   of its own.
 * The SRAMs have no test access, and no memory test exists.
-* The hand-off views have not yet been compared by ``make check-handoff``.
-* The tile's configuration handshake and a run across many code epochs with
-  Doppler in 1 ms mode are not covered by the testbench (Braunite-TRK
-  verification, section 3).
+* The hand-off views of the fifth pass match the signed-off slacks within
+  0.082 ps in ``make check-handoff``. That match holds with the cell
+  Liberty that the sign-off reads, which is the flow platform's copy of the
+  standard cells (revision 0.1.3). The PDK's own Liberty (revision 0.1.4),
+  which the flow uses, reads lower slack: +0.021 ns against +0.190 ns of
+  slow setup in the tile and +0.0065 ns against +0.052 ns in the top, all
+  still positive. ``make check-handoff HANDOFF_LIBRARIES=kit`` times the
+  views with the PDK's files.
+* The tile's own port handshakes are checked by a bench of the tile alone
+  only where the Braunite-TRK verification says so. Closed loops and fixing
+  from an unfixed start in 1 ms mode are not covered by the epoch drift run
+  (Braunite-TRK verification, section 4).

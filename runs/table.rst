@@ -44,6 +44,7 @@ standard-cell area without the macros.
    top, fourth pass        6_final      +0.029    0.0        +0.031     0         0      1,129,390    open
    top, registers kept     6_final      -0.046    -0.0       +0.045     0         0      open         open
    top, weak gates         6_final      +0.007    0.0        +0.045     0         0      1,140,136    open
+   top, sixth pass (trial) 6_final      +0.066    0.0        +0.037     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -69,4 +70,7 @@ constraint corrections and the ECO's second padding of the branches, and
 the fifth from its synthesis with every register kept, first with the
 earlier ECO and then with the weak-gate buffers (``runs/top_backend.rst``).
 The area of the fourth pass is the standard-cell area that the hold-buffer
-check counts.
+check counts. The sixth pass, with rows in the tile channels and the window
+read registers anchored beside their banks, ran from the floorplan in a
+folder of its own with the committed scripts of commit 5705d95 and the
+routed tile, and has not been signed off.

@@ -342,3 +342,83 @@ corner (setup +0.007 ns, hold +0.044 ns at worst), skew and insertion
 ``e5_clk`` 5.051 ns, ``scan_clk`` 0.522 ns in shift, slow corner), hold
 buffers (0.62% at the top, 0.25% as placed), the scan shift simulation
 through all 16 chains and the reset simulation.
+
+Sixth pass: margins at their cause
+==================================
+
+The fifth pass met every limit, but with thin margins: +0.007 ns of slow
+func setup and ``e5_clk`` reaching its latest flop 0.049 ns inside the
+5.1 ns insertion limit. Both have a cause in the floorplan.
+
+All 42 endpoints within 0.3 ns of the slow setup limit were window read
+registers of the loop state, fed from bank 3 (31 endpoints) and bank 0
+(11). Placed by wire length, the 128 registers had gathered beside bank 2,
+at x 3,512 to 4,050 um and y 189 to 374 um, so that a read of bank 3 on the
+north row crossed the whole column through a select gate placed half way:
+
+::
+
+   u_loop_state.u_bank3.u_macro/A_DOUT[48]      5.522    9.915 ^
+   wire15407/X (sg13g2_buf_16)                  0.134   10.508 ^
+   _89426_/Y (sg13g2_o21ai_1)                   0.219   10.808 ^
+   wire12847/X (sg13g2_buf_16)                  0.107   12.293 ^
+   u_loop_state.window_word_q[112]_reg/D                12.461 ^
+                                                         0.007   slack (MET)
+
+The RTL captures each bank's word before it selects between banks, so
+that the capture can stand beside its bank. The placement step now puts
+each bank's 32 window read registers in the row outside the bank's pin
+edge, under their two read pins, and holds them through global placement.
+
+The west clock trunks crossed the 2 mm channel between the west tiles
+without a buffer, because the SRAM halo of 30 um had taken every row out
+of the 37.8 um channel. The port drove 0.625 pF at 0.93 ns of slew, and the
+port and the first trunk buffer took 1.29 ns:
+
+::
+
+   e5_clk (in)                                  0.862    0.862 ^
+   e5_clk_trunk_0/X (sg13g2_buf_16)             0.428    1.290 ^
+
+The tiles have no pins on the channel edges, so the floorplan now keeps
+eight rows in each channel, one row clear of each tile, under a soft
+blockage that keeps the global placer out. The trunk buffers stand on the
+nearest row, 300 um apart, from the channel's mouth on.
+
+The trial ran from the floorplan with the committed scripts (commit
+5705d95) and the routed tile. Global routing read +0.129 ns of slow setup
+against -0.243 ns in the fifth pass. The routed and extracted figures
+follow.
+
+.. table:: Top, fifth and sixth passes, extracted, slow corner unless named
+
+   ==================================  ===========  ===========
+   Figure                              Fifth pass   Sixth pass
+   ==================================  ===========  ===========
+   Func setup (ns)                     +0.007       +0.066
+   Func hold, fast (ns)                +0.045       +0.037
+   Shift setup (ns)                    +5.707       +6.086
+   Shift hold, fast (ns)               +0.051       +0.063
+   ``core_clk`` latest flop (ns)       4.924        4.988
+   ``e5_clk`` latest flop (ns)         5.051        4.792
+   ``e1_clk`` latest flop (ns)         4.620        4.827
+   ``core_clk`` skew, flat (ns)        0.522        0.479
+   ``scan_clk`` latest, shift (ns)     4.013        4.016
+   Router DRC, antenna                 0, 0         0, 0
+   ==================================  ===========  ===========
+
+The west clocks now reach their flops 0.26 ns earlier (``e5_clk`` 0.308 ns
+inside its limit), and the slow setup margin is +0.066 ns. Neither reaches
+the aim of +0.1 ns of setup and 0.2 ns of insertion margin everywhere. The
+latest ``core_clk`` flop is now a window read register beside bank 3, at
+the north edge of the column (``u_loop_state.window_word_q[124]_reg``,
+4.988 ns), which the tree reaches last. That late capture is useful skew on
+the bank 3 read, but it leaves 0.112 ns of insertion margin. The worst
+setup paths remain bank reads. A further pass would move that branch's
+delay buffers toward the banks; it needs another routed pass and is not
+taken here.
+
+The sixth pass has not been signed off. Its figures come from the flow's
+timing reports and ``make check-clocks`` on the trial database. A clean
+rebuild of the tile from commit 5705d95 gave a netlist and slow view equal
+byte for byte to the fifth pass's.
