@@ -276,6 +276,8 @@ early: ci-place
 # ---------------------------------------------------------------------------
 include flow/checks_sim.mk
 include flow/checks_sta.mk
+include flow/checks_drift.mk
+include flow/checks_tile_ports.mk
 include flow/handoff.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
@@ -285,8 +287,10 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS takes --record and --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 6
-OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan \
-             check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad
+OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
+             check-tile-ports \
+             check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
+             check-epoch-drift-bad check-tile-ports-bad
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 signoff:

@@ -68,9 +68,11 @@ A second reading of the plan found the cases below.
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ============================
    S1   Serious   Integrations of a fixed sample count drift   In 1 ms mode an integration ends on the     Run ``fullscale`` (epoch end);
-                  against the code epoch, so secondary chips   code epoch and the secondary chip index     epoch drift run (open)
-                  are removed across sign changes after        advances with the code period.
-                  minutes.
+                  against the code epoch, so secondary chips   code epoch and the secondary chip index     ``make check-epoch-drift``:
+                  are removed across sign changes after        advances with the code period.              100 epochs, 100 slot
+                  minutes.                                                                                 crossings, 396 sign changes,
+                                                                                                           integers held, prompt power
+                                                                                                           at least 0.70 of the mean
    S2   Serious   The tile chose the dump order and the        ``dmp_ready`` with ``dmp_sel`` requests     Runs ``burst``, ``e5_first``
                   scheduler could not store all dumps, so the  one satellite; ``dmp_pending`` shows
                   dump port could deadlock.                    which dumps are ready.
@@ -111,4 +113,8 @@ The cases below were found while the specification was written.
                   at once, and the core side, which learns of  reset and is cleared only while the core
                   the reset two cycles later, took the fall    domain is in reset too.
                   for one more slot.
+   D5   Minor     The tile's own port rules (``cfg_``          A bench of the tile alone, written from     ``make check-tile-ports``;
+                  acknowledge in the third cycle, ``pmt_``,    the interface description.                  extra bench of the tile's
+                  ``dmp_``, ``upd_``, its reset) were checked                                              sign-off configuration
+                  only through the top.
    ===  ========  ===========================================  ==========================================  ============================

@@ -212,18 +212,79 @@ inactive and must find ``pmt_valid`` unknown.
    ======================  ==========================  ==========================================
 
 With ``test_mode`` held at 0 instead, every tile chain failed in all three
-reset modes, which is the failure that review row R8 describes. The top's
-scan shift has run only on a trial stitching of an earlier placement (16
-chains of 2,967 to 2,969 flops, all passing), not on the top's routed
-netlist.
+reset modes, which is the failure that review row R8 describes. On the
+routed top, the scan shift finds 16 chains of 3,085 to 3,087 cells through
+the tiles and passes all six runs, and the reset simulation passes (fifth
+top pass).
 
 The ten runs of the sign-off configuration pass with the tile's
-synthesized and routed netlists in place of the four tiles (``signoff run
-signoff/tile.toml --only lock,design,bench,gatesim``), each from three
-random starts and from all ones. They have not run with the top's netlist.
+synthesized and routed netlists in place of the four tiles, and the twelve
+runs of the top's configuration on the top's netlists, each from three
+random starts and from all ones (gate-level runs of the sign-off).
 
-Not run yet: the scan shift and reset simulations on the top's routed
-netlist, and a run across many code epochs with Doppler in 1 ms mode. The
-tile handshakes of the interface description (section 2.1) are not checked,
-because the testbench sees only the top ports and the sign-off command does
-not let it reach inside the design.
+4 Epoch drift run
+=================
+
+The epoch drift run (``make check-epoch-drift``) runs 100 code epochs in
+1 ms mode on four satellites at line-of-sight speeds of 900, -900, 470 and
+-230 m/s (up to 4.73 kHz of Doppler on E1). Its stimulus, about 65 MB, is
+written into the build folder by the model's case generator, so it is not
+kept with the other cases. Every lane is fixed at the start and every loop
+shift is 31, so each update writes back the words that were written, and
+every prompt word, end time, record and state row is compared bit for bit
+with the model. The run also requires each satellite to keep its three
+integers, and each integration after a secondary sign change to keep at
+least 0.5 of the mean prompt power of that channel-band's integrations
+without one.
+
+.. table:: Epoch drift run
+
+   ==========================================  ===============================================
+   Figure                                      Value
+   ==========================================  ===============================================
+   E5 code epochs                              100, one E5a-Q secondary period
+   Sample-boundary crossings                   100 (18 per channel-band at 900 m/s)
+   E5 integrations after a sign change         396 (438 with E1)
+   Prompt power after a sign change            E5 at least 0.841 of the mean, every band at
+                                               least 0.702, mean 1.00
+   Words compared with the model               1,212 prompt words, 404 records, 72 state
+                                               words, none differ
+   Integers                                    unchanged on all four satellites
+   ==========================================  ===============================================
+
+In the bad case (``make check-epoch-drift-bad``) the E5 integrations end at
+chip 5,114 instead of the code wrap, and the run must fail on prompt power
+(0.000 to 0.005 after a sign change). Closed loops and fixing from an
+unfixed start in 1 ms mode are not covered, because the model closes its
+loops in the test mode only, and the run spans 100 epochs, not minutes.
+Integer loss trips slowly there: with the epoch misplaced, the four
+satellites kept their integers over 12 epochs, since a lock count of 200
+takes several bad jobs to fall below 8.
+
+5 Tile port bench
+=================
+
+The bench ``trk_tile_tb`` drives the ports of one ``trk_tile`` alone, with
+the tile's RTL and SRAM model, in four runs (``cfg``, ``prompt``, ``dump``
+and ``resets``). It checks the port rules of the interface description: the
+``cfg_`` acknowledge in the third cycle and its read data, loop updates,
+the ``pmt_`` handshake with its held word and wait count, the ``dmp_``
+request and answer with ``dmp_pending`` and ``dmp_overrun``, the sample
+inputs, and the tile's reset (what it clears, no transfer accepted while in
+reset, the first access after it, and memories that keep their contents).
+``make check-tile-ports`` runs it, and the tile's sign-off configuration
+lists it as an extra bench, so that it counts in coverage and mutants (it
+raises the tile's line coverage from 99.6% to 100%). ``make
+check-tile-ports-bad`` applies 14 edits to a copy of the RTL, one for each
+rule, and each must fail on its own check.
+
+The bench reads three rules where the interface description is not
+explicit. The request edge of a dump is the edge that captures
+``dmp_ready``, so the first beat leaves three cycles after it. After the
+release of ``core_rst_n`` the transfers captured at the first two edges
+are dropped and the third is taken, as the two-flop synchronizer gives. A
+configuration write and a loop update on one channel-band in one cycle
+drop the whole update. The bench does not run on netlists, since the
+sign-off runs extra benches in coverage and mutants only, and it checks no
+answer to channel-band indices 12 to 15, which no rule describes.
+

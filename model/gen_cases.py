@@ -3,6 +3,8 @@
 # gen_cases.py: synthetic test cases from the reference model
 # ===========================================================================
 """Writes tests/cases/<case>/ for the cases datapath, fixing, fullscale and loops.
+The case epoch_drift goes to the folder given by --out, since its streams
+are too large to commit.
 
 Each case folder holds these files, one hex word per line:
 
@@ -14,12 +16,19 @@ e5b.hex
 prompts.hex  Expected prompt words, 16 digits: [63:56] dump tag, [55:36]
              prompt I, [35:16] prompt Q, [15:0] integration count (datapath
              and fullscale).
+dumps.hex    Expected prompt words, 24 digits: [95:32] as in prompts.hex,
+             [31:4] last slot of the integration, [3:2] 0, [1] first
+             integration of the channel-band, [0] its secondary chip differs
+             from that of the integration before (epoch_drift).
 expect.hex   Known integers per satellite, 18 digits: [71:48] N_EWL,
-             [47:24] N_WL, [23:0] N_E1 (fixing).
+             [47:24] N_WL, [23:0] N_E1 (fixing), or 19 digits with the
+             satellite number in [75:72] (epoch_drift).
 params.hex   Core cycles to run after the stream start, 8 digits.
-records.hex  Expected measurement records in queue order, 16 digits (loops).
+records.hex  Expected measurement records in queue order, 16 digits (loops),
+             or per satellite in job order with the last slot of the job's
+             E1 integration in 8 more digits (epoch_drift).
 readback.hex Expected APB reads once the jobs are done, 12 digits: [47:32]
-             byte address, [31:0] data (loops).
+             byte address, [31:0] data (loops and epoch_drift).
 """
 
 import argparse
@@ -40,6 +49,9 @@ from trk_model import E1, E5A, E5B, BANDS
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("datapath", "fixing", "fullscale", "loops")
+
+# Cases too large to commit, which make generates into the build folder
+BUILD_CASES = ("epoch_drift",)
 output_root = CASES
 
 MARKER = (0xFFFF, 0)
@@ -773,6 +785,248 @@ def loops_case():
     print("loops: %d prompt words, %d records of kinds %s, %d reads back"
           % (len(prompts), len(records), "".join(str(kind) for kind in kinds), len(readback)))
 
+
+# ---------------------------------------------------------------------------
+# Epoch drift case
+# ---------------------------------------------------------------------------
+
+# Four satellites at line-of-sight speeds up to 900 m/s, whose fixed
+# integers must hold over one E5 secondary period of 1 ms integrations.
+# Every loop shift is 31 and the code rows hold B minus the code aid, so
+# each update writes back the words that software wrote. The channel-bands
+# then run open loop, bit for bit as in the model.
+DRIFT_SPEEDS = {0: 900.0, 5: -900.0, 10: 470.0, 15: -230.0}
+DRIFT_EPOCHS = 100
+DRIFT_REGISTERS = dict(
+    lock_threshold=0x1000, lock_count=8,
+    fix_shift=5, fix_count=40, fix_threshold=16384,
+    fix_enable=True,
+)
+DRIFT_AMPLITUDE = 0.5
+DRIFT_NOISE = 2.0
+DRIFT_LOCK = 200
+DRIFT_CHUNK = 64
+EPOCH_SLOTS = 61380
+
+# The first integration ends about DRIFT_RHO chips after the origin. The
+# streams end half an epoch after the last whole one, so the bench can stop
+# the jobs before the next epoch.
+DRIFT_TAIL = 30000
+DRIFT_RHO = 959.5
+
+E1_CARRIER_HZ = 1575.42e6
+E5A_CARRIER_HZ = 1176.45e6
+
+
+def drift_scenario(seed=4401):
+    rng = np.random.default_rng(seed)
+    satellites = []
+    for number, speed in sorted(DRIFT_SPEEDS.items()):
+        sat = SimpleNamespace(number=number, speed=speed)
+        sat.rate = speed / SPEED_OF_LIGHT * E5_CHIP_RATE / E5_SLOT_RATE
+        sat.rho0 = DRIFT_RHO + rng.uniform(0.0, 0.5)
+        sat.integers = {band: int(rng.integers(-2000000, 2000000)) for band in BANDS}
+        sat.secondary = {E1: [int(b) for b in rng.integers(0, 2, 25)],
+                         E5A: [int(b) for b in rng.integers(0, 2, 100)],
+                         E5B: [int(b) for b in rng.integers(0, 2, 100)]}
+        sat.sec_start = {band: int(rng.integers(0, tm.SEC_CHIPS[band])) for band in BANDS}
+        sat.e1_data = rng.integers(0, 2, 4092)
+        sat.e1_pilot = rng.integers(0, 2, 4092)
+        sat.symbols = rng.integers(0, 2, DRIFT_EPOCHS // 4 + 4)
+        sat.lfsr = {band: (int(rng.integers(1, 0x4000)), int(rng.integers(1, 0x4000))) for band in (E5A, E5B)}
+        sat.count = int(rng.integers(0, 0x10000))
+        satellites.append(sat)
+    return rng, satellites
+
+
+def drift_signal(rng, satellites, band, slots):
+    slot = np.arange(slots, dtype=np.int64)
+    total = rng.normal(0.0, DRIFT_NOISE, slots) + 1j * rng.normal(0.0, DRIFT_NOISE, slots)
+    for sat in satellites:
+        length = tm.CODE_CHIPS[band]
+        code = initial_code(sat, band) + code_rate(sat, band) * slot
+        wraps = np.floor(code / length).astype(np.int64)
+        chip = np.floor(code - wraps * length).astype(np.int64)
+        secondary = np.array(sat.secondary[band])[(sat.sec_start[band] + wraps) % tm.SEC_CHIPS[band]]
+        _, fraction = initial_carrier(sat, band)
+        rotation = np.exp(2j * np.pi * (fraction + carrier_rate(sat, band) * slot))
+        if band == E1:
+            subcarrier = 1 - 2 * (np.floor(2 * (code - np.floor(code))).astype(np.int64))
+            pilot = (1 - 2 * sat.e1_pilot[chip]) * (1 - 2 * secondary)
+            data = (1 - 2 * sat.e1_data[chip]) * (1 - 2 * sat.symbols[wraps])
+            total += DRIFT_AMPLITUDE * (pilot + data) * subcarrier * rotation
+        else:
+            pilot = (1 - 2 * sat.codes[band][chip]) * (1 - 2 * secondary)
+            total += DRIFT_AMPLITUDE * pilot * rotation
+    return tm.Stream(quantize(total.real), quantize(total.imag), np.ones(slots, dtype=np.int64))
+
+
+def drift_configs(satellites):
+    configs = []
+    for sat in satellites:
+        tile, slot = divmod(sat.number, 4)
+        for band in BANDS:
+            cycles, phase = split_fraction(sum(initial_carrier(sat, band)))
+            chip, code_phase = split_fraction(initial_code(sat, band))
+            registers = dict(
+                carr_freq=round(carrier_rate(sat, band) * 2 ** 32),
+                carr_phase=phase,
+                carr_cycles=cycles & 0xFFFFFF,
+                code_freq=round(code_rate(sat, band) * 2 ** 32),
+                code_phase=code_phase,
+                code_chip=chip,
+                sec_index=sat.sec_start[band],
+            )
+            if band == E1:
+                registers["count"] = sat.count
+            else:
+                registers["lfsr_start"] = sat.lfsr[band]
+                registers["lfsr_state"] = tm.lfsr_after(band, sat.lfsr[band], chip)
+            configs.append(tm.BandConfig(tile, slot, band, **registers))
+    return configs
+
+
+def drift_state(sat, configs):
+    """Loop state whose updates give back the written words, with every lane fixed."""
+    words = {c.band: c for c in configs if c.satellite == sat.number}
+    e1_word = tm.wrap(words[E1].carr_freq, 32)
+    carrier = [e1_word]
+    for band, aid in ((E5A, tm.AID_E5A), (E5B, tm.AID_E5B)):
+        carrier.append(tm.wrap(words[band].carr_freq - ((e1_word * aid) >> 24), 32))
+    code = [words[E1].code_freq - ((e1_word * tm.AID_CODE_E1) >> 24)]
+    for band in (E5A, E5B):
+        code.append(words[band].code_freq - ((e1_word * tm.AID_CODE_E5) >> 24))
+    state = tm.SatelliteState(carrier, code, sat.secondary)
+    n_e1, n_a, n_b = (sat.integers[band] for band in BANDS)
+    for step, integer in enumerate((n_b - n_a, n_e1 - n_a, n_e1)):
+        state.average[step] = tm.wrap(integer, 24) << 16
+        state.counts[step] = 255
+        state.fixed[step] = True
+        state.started[step] = True
+    state.lock = [DRIFT_LOCK] * 3
+    return state
+
+
+def run_drift_datapath(datapath, e5_slots):
+    """Dumps of the streams in segments of DRIFT_CHUNK test windows."""
+    dumps = []
+    for window in range(0, -(-e5_slots // 96), DRIFT_CHUNK):
+        for band in BANDS:
+            slots = tm.TEST_SLOTS[band]
+            dumps.extend(datapath._segment(datapath.groups[band], window * slots, (window + DRIFT_CHUNK) * slots))
+    return dumps
+
+
+def drift_jobs(satellites, states, dumps, registers):
+    """Records of the satellite jobs in E1 order, with the last slot of each job's E1 dump."""
+    records = []
+    for sat, state in zip(satellites, states):
+        own = [d for d in dumps if d.config.satellite == sat.number]
+        e1_dumps = sorted((d for d in own if d.config.band == E1), key=lambda d: d.last_slot)
+        for e1 in e1_dumps:
+            job = {E1: e1}
+            for band in (E5A, E5B):
+                match = [d for d in own if d.config.band == band and d.count == e1.count]
+                job[band] = match[0] if len(match) == 1 else None
+            updates, record, detail = tm.run_job(sat.number, state, job, registers)
+            for band, (carrier_word, code_word) in updates.items():
+                config = job[band].config
+                if (carrier_word, code_word) != (tm.wrap(config.carr_freq, 32), config.code_freq):
+                    raise SystemExit("epoch drift case: an update changes the words of %s" % tm.BAND_NAMES[band])
+            if detail["kind"] != 3:
+                raise SystemExit("epoch drift case: satellite %d lost its fix in the model" % sat.number)
+            records.append((record, e1.last_slot))
+    return records
+
+
+def drift_lines(satellites, dumps):
+    """Expected prompt words with their last slot and flags, and the run's figures."""
+    secondary = {sat.number: sat.secondary for sat in satellites}
+    lines = []
+    previous = {}
+    lengths = {}
+    changes = 0
+    for dump in sorted(dumps, key=lambda d: (d.config.tag, d.last_slot)):
+        tag = dump.config.tag
+        chip = secondary[dump.config.satellite][dump.config.band][dump.secondary]
+        first = tag not in previous
+        changed = not first and chip != previous[tag][0]
+        if not first and dump.config.band != E1:
+            lengths.setdefault(tag, []).append(dump.last_slot - previous[tag][1])
+            changes += int(changed)
+        previous[tag] = (chip, dump.last_slot)
+        flags = int(changed) | (int(first) << 1)
+        lines.append("%016X%07X%X" % (dump.prompt_word(), dump.last_slot, flags))
+    crossings = sum(abs(length - EPOCH_SLOTS) for band_lengths in lengths.values() for length in band_lengths)
+    return lines, crossings, changes
+
+
+def epoch_drift_case():
+    rng, satellites = drift_scenario()
+    for sat in satellites:
+        sat.codes = {band: tm.e5_code(band, sat.lfsr[band]) for band in (E5A, E5B)}
+    e5_slots = math.ceil(6 * DRIFT_RHO) + DRIFT_EPOCHS * EPOCH_SLOTS + DRIFT_TAIL
+    e1_slots = (2 * e5_slots) // 3
+    streams = {E1: drift_signal(rng, satellites, E1, e1_slots),
+               E5A: drift_signal(rng, satellites, E5A, e5_slots),
+               E5B: drift_signal(rng, satellites, E5B, e5_slots)}
+
+    configs = drift_configs(satellites)
+    memories = [[0] * 512 for _ in range(4)]
+    for sat in satellites:
+        tile, slot = divmod(sat.number, 4)
+        memories[tile][128 * slot:128 * slot + 128] = tm.code_rows(sat.e1_data, sat.e1_pilot)
+    datapath = tm.Datapath(configs, memories, streams, test_mode=False)
+    dumps = [d for d in run_drift_datapath(datapath, e5_slots)
+             if d.last_slot < (e1_slots if d.config.band == E1 else e5_slots)]
+    late = [d for d in dumps if d.config.band != E1 and d.last_slot > e5_slots - DRIFT_TAIL // 2]
+    if late:
+        raise SystemExit("epoch drift case: an E5 integration ends in the tail of the streams")
+
+    registers = tm.LoopRegisters(**DRIFT_REGISTERS)
+    states = [drift_state(sat, configs) for sat in satellites]
+    writes = registers.writes(test_mode=False)
+    for sat in satellites:
+        tile, slot = divmod(sat.number, 4)
+        writes += memory_writes(0x4000 + 0x2000 * tile, memories[tile][128 * slot:128 * slot + 128], 128 * slot)
+    for config in configs:
+        for register, data in config.register_writes():
+            writes.append((band_register(config.tile, config.index, register), data))
+    for sat, state in zip(satellites, states):
+        writes += state_writes(state.rows(sat.number))
+    writes.append((SAT_ENABLE, sum(1 << sat.number for sat in satellites)))
+    writes.append(MARKER)
+
+    records = drift_jobs(satellites, states, dumps, registers)
+    readback = []
+    for sat, state in zip(satellites, states):
+        for bank, row, value in state.rows(sat.number):
+            if bank != 2:
+                readback.append((state_address(bank, row, 0), value & tm.MASK32))
+                readback.append((state_address(bank, row, 1), value >> 32))
+    lines, crossings, changes = drift_lines(satellites, dumps)
+
+    folder = os.path.join(output_root, "epoch_drift")
+    os.makedirs(folder, exist_ok=True)
+    write_lines(folder, "apb.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in writes])
+    write_lines(folder, "e1.hex", streams[E1].hex_lines())
+    write_lines(folder, "e5a.hex", streams[E5A].hex_lines())
+    write_lines(folder, "e5b.hex", streams[E5B].hex_lines())
+    write_lines(folder, "params.hex", ["%08X" % (2 * e5_slots)])
+    write_lines(folder, "dumps.hex", lines)
+    write_lines(folder, "records.hex", ["%016X%08X" % pair for pair in records])
+    write_lines(folder, "readback.hex", ["%04X%08X" % (address, data & tm.MASK32) for address, data in readback])
+    integers = expected_integers(dict(satellites=satellites))
+    write_lines(folder, "expect.hex", ["%X%06X%06X%06X" % ((sat.number,) + tuple(n & 0xFFFFFF for n in row))
+                                       for sat, row in zip(satellites, integers)])
+    for sat in satellites:
+        print("epoch_drift: satellite %2d at %+6.0f m/s, Doppler %+6.0f Hz on E1, %+6.0f Hz on E5a"
+              % (sat.number, sat.speed, -sat.speed / SPEED_OF_LIGHT * E1_CARRIER_HZ,
+                 -sat.speed / SPEED_OF_LIGHT * E5A_CARRIER_HZ))
+    print("epoch_drift: %d epochs, %d prompt words, %d records, %d sample-boundary crossings, "
+          "%d E5 secondary sign changes" % (DRIFT_EPOCHS, len(lines), len(records), crossings, changes))
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -807,21 +1061,31 @@ def main():
     global output_root
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASE_NAMES),
-                        help="cases to generate, from %s" % ", ".join(CASE_NAMES))
+                        help="cases to generate, from %s" % ", ".join(CASE_NAMES + BUILD_CASES))
     parser.add_argument("--check", action="store_true",
                         help="compare the case files with freshly generated ones instead of writing them")
     parser.add_argument("--cases-dir", default=CASES,
                         help="folder of the case files that --check compares (default tests/cases)")
+    parser.add_argument("--out",
+                        help="folder that receives the case folders (default tests/cases), needed by %s"
+                        % ", ".join(BUILD_CASES))
     arguments = parser.parse_args()
-    unknown = [case for case in arguments.cases if case not in CASE_NAMES]
+    unknown = [case for case in arguments.cases if case not in CASE_NAMES + BUILD_CASES]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
+    built = [case for case in arguments.cases if case in BUILD_CASES]
+    if built and arguments.check:
+        parser.error("%s has no committed files to check" % ", ".join(built))
+    if built and not arguments.out:
+        parser.error("%s is generated at build time and needs --out" % ", ".join(built))
+    if arguments.out:
+        output_root = arguments.out
     if arguments.check:
         output_root = tempfile.mkdtemp(prefix="cases_")
     try:
         for case in arguments.cases:
             {"datapath": datapath_case, "fixing": fixing_case, "fullscale": fullscale_case,
-             "loops": loops_case}[case]()
+             "loops": loops_case, "epoch_drift": epoch_drift_case}[case]()
         if arguments.check:
             differences = compare_cases(output_root, arguments.cases_dir, arguments.cases)
             for path, reason in differences:

@@ -87,6 +87,16 @@ modes  = ["func"]
 reason = "raw block reset into the tile's own reset synchronizer"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+# The block bench sees the tile only through the top, so its own port rules
+# have a bench of their own
+[[extra_bench]]
+top      = "trk_tile_tb"
+files    = ["tb/tile/trk_tile_tb.sv"]
+plusargs = ["+test=cfg", "+test=prompt", "+test=dump", "+test=resets"]
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 [power]
