@@ -231,7 +231,13 @@ runs/%_final.png: build/%/6_final.def flow/lib/image.py
 	klayout -b -r flow/lib/image.py -rd def_file=$< -rd "lefs=$(KIT_LEFS) $(wildcard build/tile/trk_tile.lef)" \
 	  -rd "layers=Metal2 Metal3 Metal4" -rd png=$@ -rd width=800 -rd height=$(if $(filter top,$*),420,600)
 
-images: runs/tile_place.png runs/top_place.png runs/tile_final.png runs/top_final.png
+# The README's picture of the routed top shows the tiles, the SRAMs and the
+# center column by their outlines and names
+runs/top_plan.png: build/top/6_final.def flow/lib/plan_image.py
+	klayout -b -r flow/lib/plan_image.py -rd def_file=$< -rd "lefs=$(KIT_LEFS) build/tile/trk_tile.lef" \
+	  -rd png=$@ -rd width=800 -rd height=380
+
+images: runs/tile_place.png runs/top_place.png runs/tile_final.png runs/top_final.png runs/top_plan.png
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -284,7 +290,8 @@ include flow/handoff.mk
 # checks and their bad cases. The tile's sign-off runs beside the top's
 # build, and the top's beside the own checks. Every step runs whatever an
 # earlier one found, and the target fails when any of them failed.
-# SIGNOFF_FLAGS takes --record and --release.
+# SIGNOFF_FLAGS takes --record or --release, never both: a release run
+# compares its figures with the record, so the record is written first.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
@@ -292,7 +299,7 @@ OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-f
              check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
              check-epoch-drift-bad check-tile-ports-bad
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory tile || failed="$$failed tile"; \
@@ -312,6 +319,13 @@ signoff-tile:
 
 signoff-top:
 	signoff run signoff/top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# A release follows a recorded run on the same build: the sign-off of both
+# levels under the release bars, the own checks, then the hand-off views and
+# their retiming
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
 
 clean:
 	rm -rf build/tile build/top
