@@ -290,9 +290,11 @@ include flow/handoff.mk
 # checks and their bad cases. The tile's sign-off runs beside the top's
 # build, and the top's beside the own checks. Every step runs whatever an
 # earlier one found, and the target fails when any of them failed.
-# SIGNOFF_FLAGS takes --record or --release, never both: a release run
-# compares its figures with the record, so the record is written first.
+# SIGNOFF_FLAGS takes --record. A run under the release bars compares its
+# figures with the record and can't write it, so RELEASE=1 adds one after
+# each level's first run and keeps that run's folder beside it.
 SIGNOFF_FLAGS ?=
+RELEASE       ?=
 SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
              check-tile-ports \
@@ -314,17 +316,17 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; fi
 
-signoff-tile:
-	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-tile signoff-top: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+ifneq ($(RELEASE),)
+	rm -rf build/signoff/$*_first && cp -a build/signoff/$* build/signoff/$*_first
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release
+endif
 
-signoff-top:
-	signoff run signoff/top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# A release follows a recorded run on the same build: the sign-off of both
-# levels under the release bars, the own checks, then the hand-off views and
-# their retiming
+# Release from a clean checkout: both levels recorded and then judged under
+# the release bars, the own checks, the hand-off views and their retiming
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record RELEASE=1
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
 
 clean:
