@@ -17,25 +17,22 @@ the block holds ten SRAMs of the kit. The chip sees only the ports of
 two supply nets. The function, clocks and floorplan are given in the
 specification.
 
-The block is not signed off. The top's sign-off of the fifth pass gave
-SIGNOFF OPEN, with 28 checks passed and its size and the tile's verdict
-open. The measured figures come from the runs below, which a release run
-will replace, and each table of them names its run. The sixth top pass adds
-rows in the channels between the tiles for the west clock trunks and
-places the loop state's window read registers beside their banks. It
-changes the clock arrivals and slacks of section 3 (top back end, section
-Sixth pass), and has not been signed off.
+These notes describe release 1.0. One ``make release`` from a clean
+checkout built both levels to GDS and gave SIGNOFF PASS at the tile and the
+top, first in a recorded run and then under the release bars, and every
+check of the project's own passed with its bad case. The measured figures
+come from the runs below.
 
 .. table:: Runs that give the figures
 
    ================  ==========================================================  ====================================================
    Run               Command and database                                        Record
    ================  ==========================================================  ====================================================
-   Fifth top pass    ``make top`` at commit 6d5105d                              Top back end, first full passes, section Fifth pass
-   Top sign-off      ``signoff run signoff/top.toml --record`` on that pass      Same section
-   Top checks        ``make check-clocks``, ``check-scan``, ``check-flat``       Same section
-   Second tile pass  ``make tile``, the tile that the fifth top pass places      Tile back end, first full pass, section Second pass
-   Tile sign-off     ``signoff run signoff/tile.toml`` on that tile              Braunite-TRK, section Targets and results
+   Release build     ``make release``: ``make tile top`` from an empty build     Release 1.0 sign-off run
+   Top sign-off      ``signoff run signoff/top.toml``, recorded and release      Same record
+   Tile sign-off     ``signoff run signoff/tile.toml``, recorded and release     Same record
+   Top checks        ``make check-clocks``, ``check-scan``, ``check-flat``       Same record
+   Hand-off check    ``make check-handoff`` on the release build                 Same record
    ================  ==========================================================  ====================================================
 
 2 Outline and pins
@@ -57,9 +54,9 @@ Every signal pin is a 0.20 by 0.72 um rectangle at the die edge. The west
 and east pins sit in the 37.8 um channel between the two tiles of that side,
 and the north and south pins above the widest gap of the SRAM row beneath
 them. Within a group the bits follow the pin placer's order, not the bit
-order. The table below gives the groups of the fifth top pass.
+order. The table below gives the groups of release 1.0.
 
-.. table:: Signal pins by edge (fifth top pass)
+.. table:: Signal pins by edge (release 1.0)
 
    =====  ================  ==========================================================  =====  ======  ====================
    Edge   Interface         Ports                                                       Count  Layer   Span (um)
@@ -139,8 +136,8 @@ that the chip's tree may leave between the three pins.
    ===========  ==================  =================
    Launch       Setup, slow (ns)    Hold, fast (ns)
    ===========  ==================  =================
-   ``e1_clk``   +5.032              +0.271
-   ``e5_clk``   +4.410              +0.537
+   ``e1_clk``   +5.277              +0.408
+   ``e5_clk``   +5.276              +0.372
    ===========  ==================  =================
 
 3.2 Insertion delay
@@ -156,17 +153,17 @@ clock pins and lockup latches left out of the skew because they lead on
 purpose (specification, section 11). The arrivals below are held to 5.1 ns
 of insertion from the ports and 0.8 ns of skew.
 
-.. table:: Clock arrival from the pins (fifth top pass and top checks)
+.. table:: Clock arrival from the pins (top sign-off and top checks, release 1.0)
 
    ============  ==========  ==========  ==========  ============  ==========
    Clock         Mean,       Mean,       Mean,       Latest,       Skew,
                  slow (ns)   typ (ns)    fast (ns)   slow (ns)     slow (ns)
    ============  ==========  ==========  ==========  ============  ==========
-   ``core_clk``  4.780       3.069       2.128       4.924         0.522
-   ``e5_clk``    5.026       3.219       2.231       5.051         0.003
-   ``e1_clk``    4.581       2.889       1.969       4.620         0.003
-   ``apb_pclk``  4.084       2.592       1.784       4.128         0.194
-   ``scan_clk``  3.865       2.463       1.709       4.013         0.522
+   ``core_clk``  4.884       3.118       2.161       4.988         0.479
+   ``e5_clk``    4.773       3.035       2.092       4.792         0.006
+   ``e1_clk``    4.800       3.042       2.089       4.827         0.001
+   ``apb_pclk``  4.083       2.594       1.785       4.111         0.176
+   ``scan_clk``  3.911       2.491       1.730       4.016         0.479
    ============  ==========  ==========  ==========  ============  ==========
 
 ``core_clk`` reaches 48,796 flops and ``scan_clk`` 49,376 in the mode
@@ -189,20 +186,20 @@ worst port slacks are listed below.
    ===============  ============  ==========  ============  ================  ================
    Interface        Clock         Direction   Budget (ns)   Setup, slow (ns)  Hold, fast (ns)
    ===============  ============  ==========  ============  ================  ================
-   E1 samples       ``e1_clk``    in          9.8           +11.696           +0.095
-   E5 samples       ``e5_clk``    in          6.5           +7.054            +0.099
-   Dump bus         ``core_clk``  out         3.3           +2.774            +0.366
-   APB inputs       ``apb_pclk``  in          9.0           +5.982            +0.223
-   APB outputs      ``apb_pclk``  out         9.0           +9.382            +0.226
-   ``scan_in``      ``core_clk``  in          2.443         +2.639            +0.351
-   ``scan_out``     ``core_clk``  out         2.443         +0.879            +4.095
+   E1 samples       ``e1_clk``    in          9.8           +11.743           +0.074
+   E5 samples       ``e5_clk``    in          6.5           +7.121            +0.073
+   Dump bus         ``core_clk``  out         3.3           +2.545            +0.407
+   APB inputs       ``apb_pclk``  in          9.0           +5.936            +0.231
+   APB outputs      ``apb_pclk``  out         9.0           +9.352            +0.225
+   ``scan_in``      ``core_clk``  in          2.443         +2.669            +0.343
+   ``scan_out``     ``core_clk``  out         2.443         +0.827            +4.069
    ===============  ============  ==========  ============  ================  ================
 
 The scan ports are idle in ``func`` but still reach flops and latches, so
 they keep the scan budget of 30% of the period there, of the core period.
 In the mode ``shift`` each port except the clock pins has 12 ns (30% of the
 scan period) against ``scan_clk``. The worst port slacks there are
-+6.223 ns of setup (``scan_out``, slow) and +0.143 ns of hold (E1 samples,
++6.274 ns of setup (``scan_out``, slow) and +0.146 ns of hold (E1 samples,
 fast).
 
 The four resets are asynchronous and have no external budget. Inside the
@@ -255,19 +252,19 @@ period after the rising edge of ``scan_clk``. The latches add no shift
 cycles. The lengths below are those that the scan shift simulation measured
 on the final netlist.
 
-.. table:: Scan chains (fifth top pass, second tile pass)
+.. table:: Scan chains (release 1.0)
 
    ======  ======  ==========  =========  ==============  ==============
    Chains  Tile    Tile flops  Top flops  Length (flops)  Lockup latches
    ======  ======  ==========  =========  ==============  ==============
    0       0       2,657       430        3,087           3
-   1       0       2,657       429        3,086           3
-   2       0       2,657       429        3,086           2
-   3       0       2,656       429        3,085           4
+   1, 2    0       2,657       429        3,086           2
+   3       0       2,656       429        3,085           2
    4       1       2,657       430        3,087           3
-   5, 6    1       2,657       429        3,086           2
-   7       1       2,656       429        3,085           2
-   8       2       2,657       430        3,087           2
+   5       1       2,657       429        3,086           3
+   6       1       2,657       429        3,086           2
+   7       1       2,656       429        3,085           3
+   8       2       2,657       430        3,087           3
    9, 10   2       2,657       429        3,086           2
    11      2       2,656       429        3,085           2
    12      3       2,657       430        3,087           2
@@ -326,10 +323,10 @@ own run's power, and the SRAM power comes from the kit's typical view.
    =====================  =====  ======================================  ================
    Figure                 Limit  Measured                                Run
    =====================  =====  ======================================  ================
-   Power, ``workload``           520.3 mW typical, 109.6 mW per tile     Top sign-off
-   Drop, top grid         1.5%   VDD 0.045%, VSS 0.046%                  Top sign-off
+   Power, ``workload``           521.5 mW typical, 109.6 mW per tile     Top sign-off
+   Drop, top grid         1.5%   VDD 0.045%, VSS 0.048%                  Top sign-off
    Drop, tile grid        1.5%   VDD 0.054%, VSS 0.122%                  Tile sign-off
-   Drop, both levels      3%     0.168% (VSS)                            Sum of the above
+   Drop, both levels      3%     0.170% (VSS)                            Sum of the above
    =====================  =====  ======================================  ================
 
 The check takes each TopMetal2 supply pin as an ideal source along its full
@@ -384,14 +381,14 @@ slacks with the signed-off ones below.
    Level  Mode   Setup,      Hold,       Setup,      Hold,       Setup,      Hold,
                  slow (ns)   slow (ns)   typ (ns)    typ (ns)    fast (ns)   fast (ns)
    =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
-   top    func   +0.052      +0.112      +1.031      +0.076      +1.175      +0.056
-   top    shift  +5.712      +0.294      +6.398      +0.156      +6.568      +0.074
+   top    func   +0.148      +0.113      +0.978      +0.073      +1.149      +0.050
+   top    shift  +6.091      +0.298      +6.421      +0.164      +6.581      +0.086
    tile   func   +0.190      +0.121      +0.396      +0.084      +0.443      +0.058
    tile   shift  +6.602      +0.291      +6.669      +0.151      +6.716      +0.071
    =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The top's figures are timed with the tile's Liberty view. Flat timing across
-both levels (top checks) reads +0.007 ns of setup and +0.044 ns of hold at
+both levels (top checks) reads +0.021 ns of setup and +0.037 ns of hold at
 worst in ``func``.
 
 10 Not checked
@@ -413,12 +410,12 @@ The following was not checked, or rests on a model:
   ``e1_clk`` is read from the crossing slacks (section 3.1) and has no check
   of its own.
 * The SRAMs have no test access, and no memory test exists.
-* The hand-off views of the fifth pass match the signed-off slacks within
+* The hand-off views of release 1.0 match the signed-off slacks within
   0.082 ps in ``make check-handoff``. That match holds with the cell
   Liberty that the sign-off reads, which is the flow platform's copy of the
   standard cells (revision 0.1.3). The PDK's own Liberty (revision 0.1.4),
   which the flow uses, reads lower slack: +0.021 ns against +0.190 ns of
-  slow setup in the tile and +0.0065 ns against +0.052 ns in the top, all
+  slow setup in the tile and +0.066 ns against +0.148 ns in the top, all
   still positive. ``make check-handoff HANDOFF_LIBRARIES=kit`` times the
   views with the PDK's files.
 * The tile's own port handshakes are checked by a bench of the tile alone

@@ -743,8 +743,8 @@ between the ports and the root buffers. Routed and extracted, the fifth
 top pass reached its latest flop at 4.924 ns (``core_clk``) and 5.051 ns
 (``e5_clk``) at the slow corner, 0.049 ns inside the limit, with the west
 trunks unbuffered for 2 mm. With buffers in the channel rows, the sixth
-pass reaches 4.988 ns (``core_clk``, a window read register beside the
-north bank) and 4.792 ns (``e5_clk``).
+pass, which release 1.0 ships, reaches 4.988 ns (``core_clk``, a window
+read register beside the north bank) and 4.792 ns (``e5_clk``).
 
 Hold buffers are the cells that the hold repair inserts. Each is charged
 to the worst hold path through it at the fast corner, in the mode ``func``

@@ -203,19 +203,19 @@ inactive and must find ``pmt_valid`` unknown.
    ======================  ==========================  ==========================================
    Check                   Netlist                     Result
    ======================  ==========================  ==========================================
-   Scan shift, tile        routed tile (6_final.v)     4 chains of 2,560, 2,559, 2,560, 2,559
+   Scan shift, tile        routed tile (6_final.v)     4 chains of 2,657, 2,657, 2,657, 2,656
                                                        flops found as stitched, 6 runs pass
-   Scan shift, bad case    one flop skipped            chain 3 found 2,558 of 2,559, fails
+   Scan shift, bad case    one flop skipped            chain 3 found 2,655 of 2,656, fails
    Reset, tile             routed tile (6_final.v)     600 core cycles, no unknown output
    Reset, bad case         pmt_valid reset tied        pmt_valid unknown from the release, fails
-   Reset, top              synthesized netlists        646 core and 263 APB cycles, no unknown
+   Reset, top              routed top (6_final.v)      648 core and 264 APB cycles, no unknown
    ======================  ==========================  ==========================================
 
 With ``test_mode`` held at 0 instead, every tile chain failed in all three
 reset modes, which is the failure that review row R8 describes. On the
 routed top, the scan shift finds 16 chains of 3,085 to 3,087 cells through
-the tiles and passes all six runs, and the reset simulation passes (fifth
-top pass).
+the tiles and passes all six runs, and the reset simulation passes
+(release 1.0).
 
 The ten runs of the sign-off configuration pass with the tile's
 synthesized and routed netlists in place of the four tiles, and the twelve
@@ -274,7 +274,10 @@ inputs, and the tile's reset (what it clears, no transfer accepted while in
 reset, the first access after it, and memories that keep their contents).
 ``make check-tile-ports`` runs it, and the tile's sign-off configuration
 lists it as an extra bench, so that it counts in coverage and mutants (it
-raises the tile's line coverage from 99.6% to 100%). ``make
+raises the tile's line coverage from 99.6% to 100%). A run under the
+release bars leaves extra benches out, so release 1.0's tile sign-off reads
+26 of 30 and 16 of 20 mutants and 99.6% of the lines, and its recorded run
+28 of 30, 16 of 20 and 100% with the bench. ``make
 check-tile-ports-bad`` applies 14 edits to a copy of the RTL, one for each
 rule, and each must fail on its own check.
 

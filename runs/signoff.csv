@@ -24,16 +24,16 @@ top,bench_e1_cycles_per_sample,3
 top,bench_e5_cycles_per_sample,2
 top,bench_fix_cycles,25717
 top,bench_fixed_satellites,16
-top,cell_area_um2,1.14014e+06
+top,cell_area_um2,1.12784e+06
 top,core_area_um2,1.97821e+07
 top,die_area_um2,2.01561e+07
-top,excepted_endpoints,500
+top,excepted_endpoints,480
 top,exceptions,18
-top,hold_slack_ns,0.055794
+top,hold_slack_ns,0.049538
 top,max_delays_ns,8.145
 top,period_ns,8.145
-top,power_mw,520.291
-top,setup_slack_ns,0.052061
+top,power_mw,521.546
+top,setup_slack_ns,0.147821
 top,synth_cells,52974
-top,timed_endpoints,31355
-top,wire_length_um,7.11492e+06
+top,timed_endpoints,31345
+top,wire_length_um,7.21865e+06

@@ -44,13 +44,17 @@ standard-cell area without the macros.
    top, fourth pass        6_final      +0.029    0.0        +0.031     0         0      1,129,390    open
    top, registers kept     6_final      -0.046    -0.0       +0.045     0         0      open         open
    top, weak gates         6_final      +0.007    0.0        +0.045     0         0      1,140,136    open
-   top, sixth pass (trial) 6_final      +0.066    0.0        +0.037     0         0      open         open
+   top, sixth pass, trial  6_final      +0.066    0.0        +0.037     0         0      open         open
+   tile, release 1.0       6_final      +0.021    0.0        +0.044     0         0      1,536,425    open
+   top, release 1.0        6_final      +0.066    0.0        +0.037     0         0      1,127,842    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
 The trial top runs with "open" entries were judged by their worst slack
-alone, on databases saved outside the flow. The last tile run is the one
-that make builds from the committed files.
+alone, on databases saved outside the flow. The release 1.0 rows come from
+one ``make release`` on an empty build (release 1.0 sign-off run); they are
+the databases that make builds from the committed files, and both levels
+hold SIGNOFF PASS there.
 
 The RTL changed between the first two tile runs (12,139 flops, then
 10,205), so their difference is not the adders' alone. Both top runs were
@@ -73,4 +77,5 @@ The area of the fourth pass is the standard-cell area that the hold-buffer
 check counts. The sixth pass, with rows in the tile channels and the window
 read registers anchored beside their banks, ran from the floorplan in a
 folder of its own with the committed scripts of commit 5705d95 and the
-routed tile, and has not been signed off.
+routed tile. The release 1.0 run rebuilt it from an empty build with the
+same result, and signed it off (``runs/release_1_0.rst``).

@@ -418,7 +418,9 @@ setup paths remain bank reads. A further pass would move that branch's
 delay buffers toward the banks; it needs another routed pass and is not
 taken here.
 
-The sixth pass has not been signed off. Its figures come from the flow's
-timing reports and ``make check-clocks`` on the trial database. A clean
-rebuild of the tile from commit 5705d95 gave a netlist and slow view equal
-byte for byte to the fifth pass's.
+The figures above come from the flow's timing reports and ``make
+check-clocks`` on the trial database. The release 1.0 run rebuilt the sixth
+pass from an empty build with the same flow figures and signed it off, at
++0.148 ns of slow setup and +0.050 ns of fast hold by the sign-off's timing
+(release 1.0 sign-off run). Its tile equals the fifth pass's tile byte for
+byte.

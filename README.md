@@ -9,66 +9,77 @@ filter pipeline with E1-to-E5 aiding, the extra-wide-lane, wide-lane and
 narrow-lane combiner, a 512-record measurement queue and the APB3 slave. The
 design holds ten SRAMs of the kit.
 
-![Routed top with the four tiles](runs/top_final.png)
+![Routed top: four tiles (blue), six SRAMs (orange), center column (grey standard cells)](runs/top_plan.png)
 
-The design is **not signed off**. The RTL is frozen at commit 676a986.
-Both levels are routed to GDS by `make tile top`. The last full sign-offs
-ran on the fifth top pass (commit 6d5105d) and the tile of commit 9fea587,
-under the earlier size limits: every check passed but the size at both
-levels and the top's `levels`, which follows the tile. The limits of the
-RTL freeze correct the plan to 80,000 cells a tile and 50,000 in the top,
-which both levels meet, and add die-area goals that both dies meet; no
-sign-off has run under them yet, and `signoff/pending` is empty. The sixth
-top pass (rows in the tile channels, window read registers beside their
-banks) is routed in a trial build and recorded in `runs/top_backend.rst`;
-one clean `make signoff` of it has not run. The figures below are the
-fifth pass's unless named.
+The routed top of release 1.0 is shown above: the four tiles in the corners,
+the four loop state banks and the two measurement queue SRAMs at the north
+and south edges of the center column, and the top's standard cells in grey
+between them.
+
+## Status
+
+Release 1.0 is signed off. One `make release` from a clean checkout
+built both levels to GDS and gave SIGNOFF PASS at the tile and the top,
+first in a recorded run and then under the release bars (`--release`), and
+every check of the project's own passed with its bad case. `make handoff`
+then built the views of both levels on the same build, and `make
+check-handoff` retimed them to the signed-off slacks. `signoff/pending` is
+empty. The figures below come from that run, made at commit 2ab2050 on a
+build begun at d313b9c with the same design inputs (`runs/release_1_0.rst`);
+the documents were brought up to date afterwards.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. Hold-buffer
-figures are by level, by cause and as placed, from `make check-hold`.
+The figures below come from the release run (`runs/release_1_0.rst`), with
+the command or report named in the last column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | top sign-off, bench, commit b6c5c81 |
+| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | top sign-off, bench |
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | same |
 | Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16 with the known integers, 25,717 cycles | same, run `test=fixing` |
-| Bench runs | all pass | 12 of 12 (19 of 19 items); tile configuration 13 of 13 | top and tile sign-off |
-| Gate-level runs | all pass | tile 20 of 20; top 24 of 24 items, on the synthesized and final netlists | tile and top sign-off |
-| Mutants caught, top configuration | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top sign-off |
-| Mutants caught, tile configuration | 85% | 26 of 30, 16 of 20 control | tile sign-off, commit 9fea587 |
-| Line and branch coverage | 90% each | pass | top and tile sign-off |
-| Tile size | plan 80,000 cells (limit 160,000) | 79,114 logic cells, 10,627 flops | synthesis, `make unit-sizes`; size check not yet run under this limit |
-| Top size | plan 50,000 cells (limit 100,000) | 49,080 logic cells, 6,868 flops | same |
-| Tile utilization | 52% | 52% at the floorplan, 54.8% after placement | `make check-floorplan` |
+| Bench runs | all pass | top 12 of 12 (19 items); tile configuration 13 of 13 | top and tile sign-off |
+| Gate-level runs | all pass | top 24 of 24 items, tile 20 of 20, synthesized and final netlists | top and tile sign-off |
+| Mutants caught, top configuration | 85%, control 70% | 27 of 30, 19 of 20 | top sign-off |
+| Mutants caught, tile configuration | 85%, control 70% | 26 of 30, 16 of 20 (28 of 30 with the tile port bench) | tile sign-off, release (recorded) |
+| Line and branch coverage | 90% each | top 98.8%, 98.2%; tile 99.6%, 98.8% | top and tile sign-off |
+| Tile size | plan 80,000 cells (limit 160,000) | 79,114 logic cells, 10,627 flops | tile sign-off, size |
+| Top size | plan 50,000 cells (limit 100,000) | 49,080 logic cells, 6,868 flops; 365,536 as placed | top sign-off, size and levels |
+| Die area | tile at most 2,960,000 um2, top 20,200,000 um2 | 2,951,348 and 20,156,133 um2 | sign-off goals |
+| Tile utilization | 52% | 52% at the floorplan, 54.8% placed, 58.6% final | `make check-floorplan`, tile sign-off |
 | Channels between tiles | at most 40 um | 37.8 um | `make check-floorplan` |
-| Outline | about 2:1, west to east | 6,750 x 2,986 um (2.26:1), 20.16 mm2 | top floorplan |
-| Setup and hold, tile, extracted | 0 | func setup +0.021 (slow), +0.398, +0.443 ns; hold +0.100, +0.068, +0.044 ns; shift setup +6.606, hold +0.045 ns | `make tile`, `runs/tile_backend.rst` |
-| Setup and hold, top, extracted | 0 | sixth pass (trial): func setup +0.066 (slow), hold +0.037 (fast); fifth pass: func setup +0.007 (slow), +1.033, +1.175 ns; hold +0.094, +0.063, +0.045 ns; shift setup +5.707, hold +0.255, +0.128, +0.051 ns | `make top`, fifth pass, commit 6d5105d; sign-off reads setup +0.052 ns, hold +0.056 ns |
-| Flat timing across both levels | 0 | func setup +0.007 (slow), +0.961, +1.139 ns; hold +0.094, +0.063, +0.044 ns; shift setup +5.204 (slow), hold +0.121 (slow), +0.108 (typical), +0.051 ns (fast) | `make check-flat`, fifth pass |
+| Outline | about 2:1, west to east | 6,750 x 2,986 um (2.26:1) | top floorplan |
+| Setup and hold, tile | 0, both modes | func setup +0.190 (slow), +0.396, +0.443 ns; hold +0.121, +0.084, +0.058 ns; shift setup +6.602, hold +0.071 ns (fast) | tile sign-off |
+| Setup and hold, top | 0, both modes | func setup +0.148 (slow), +0.978, +1.149 ns; hold +0.113, +0.073, +0.050 ns; shift setup +6.091, hold +0.086 ns (fast) | top sign-off |
+| Flat timing across both levels | 0 | func setup +0.021 (slow), +0.914, +1.116 ns; hold +0.095, +0.059, +0.037 ns; shift setup +5.619, hold +0.134, +0.119, +0.058 ns | `make check-flat` |
 | Skew and insertion in a tile | 0.6 ns, 2.7 ns | 0.234 ns, 1.950 ns (slow); 0.114 ns, 0.859 ns (fast) | `make check-clocks` |
-| Skew and insertion across the block, from the ports | 0.8 ns, 5.1 ns | core_clk 0.522 ns over 48,796 flops, tiles included, latest 4.924 ns; e5_clk latest 5.051 ns (sixth pass: core_clk 0.479 ns, latest 4.988 ns; e5_clk 4.792 ns); scan_clk in shift 0.522 ns over 49,376 flops, latest 4.013 ns (slow) | `make check-clocks`, fifth pass |
+| Skew and insertion across the block, from the ports | 0.8 ns, 5.1 ns | `core_clk` 0.479 ns over 48,796 flops, tiles included, latest 4.988 ns; `e5_clk` 4.792 ns, `e1_clk` 4.827 ns, `apb_pclk` 4.111 ns; `scan_clk` in shift 0.479 ns, latest 4.016 ns (slow) | `make check-clocks` |
 | Hold-buffer area, tile | under 8% | 0.18%: 172 cells, 2,809 um2 | `make check-hold` |
-| Hold-buffer area, top | under 8% | 0.62%: 434 cells, 7,089 um2 | `make check-hold`, fifth pass |
-| Hold-buffer area as placed | under 8% | 0.25%: 1,122 cells, 18,324 um2 of 7,285,836 um2 | `make check-hold`, fifth pass |
-| Scan shift and reset simulations | pass | 16 top chains of 3,085 to 3,087 cells through the tiles and 4 tile chains, six runs each; no unknown control output after reset at either level | `make check-scan`, `make check-reset-x` |
-| DRC, LVS, antenna, grid, IR drop | clean | tile pass; top pass (DRC 0 markers, LVS 12 of 12, the tiles and SRAMs as black boxes) | tile and top sign-off |
+| Hold-buffer area, top | under 8% | 0.45%: 305 cells, 5,022 um2 | `make check-hold` |
+| Hold-buffer area as placed | under 8% | 0.22%: 993 cells, 16,257 um2 of 7,273,541 um2 | `make check-hold` |
+| Scan shift and reset simulations | pass | 16 top chains of 3,085 to 3,087 flops through the tiles, 4 tile chains, six runs each; no unknown control output after reset at either level | `make check-scan`, `make check-reset-x` |
+| Epoch drift run | prompt power held, integers kept | 100 epochs, 100 sample-boundary crossings, 396 secondary sign changes, power at least 0.702 of the mean, integers unchanged | `make check-epoch-drift` |
+| Tile port rules | pass, each check fails once | 4 runs pass, 14 of 14 bad cases caught | `make check-tile-ports` |
+| Static IR drop | 1.5% a level, 3% in all | top 0.048%, tile 0.122% (VSS) | top and tile sign-off |
+| DRC, LVS, antenna, grid | clean | both levels pass; top DRC 0 markers and LVS 12 of 12, the tiles and SRAMs as black boxes | top and tile sign-off |
+| Hand-off retiming | within 1 ps | 24 of 24 mode and corner items within 0.082 ps; bad case rejected | `make check-handoff` |
 
-Hold-buffer area by cause (`make check-hold`, fifth pass), in um2. Every
+Hold-buffer area by cause (`make check-hold`, release run), in um2. Every
 buffer is a 16.33 um2 delay cell, charged to the worst hold path through it
 at the fast corner; the specification gives each cause and its bound.
 
 | Cause | Tile | Top | As placed |
 |---|---|---|---|
 | Tile input ports (`upd_`, `smp_`, `cfg_`, `dmp_`) | 2,646 | | 10,581 |
-| SRAM inputs | 49 | 3,725 | 3,921 |
-| Scan | 114 | 1,192 | 1,649 |
-| APB inputs | | 816 | 816 |
-| Sample crossings to `core_clk` (E5, E1) | | 980 | 980 |
-| Synchronizer outputs | | 294 | 294 |
-| Register to register | | 82 | 82 |
-| Total | 2,809 (0.18%) | 7,089 (0.62%) | 18,324 (0.25%) |
+| SRAM inputs | 49 | 2,067 | 2,263 |
+| Scan | 114 | 816 | 1,274 |
+| APB inputs | | 800 | 800 |
+| Sample inputs (`e1_`, `e5a_`) | | 82 | 82 |
+| Sample crossings to `core_clk` (E5, E1) | | 948 | 948 |
+| Tile boundary | | 16 | 16 |
+| Synchronizer outputs | | 16 | 16 |
+| Register to register | | 278 | 278 |
+| Total | 2,809 (0.18%) | 5,022 (0.45%) | 16,257 (0.22%) |
 
 ## Building
 
@@ -82,12 +93,14 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make check-floorplan` | The project's own check of the placed tile against the floorplan and scan targets |
 | `make tile`, `make top` | Scan chains, clock tree, routing, ECO, fill, extraction, GDS, timing reports and the tile's views |
 | `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build; `SIGNOFF_FLAGS=--record`), and the project's own checks with their bad cases |
+| `make release` | `make signoff` with each level recorded and then judged under the release bars, then `make handoff check-handoff check-handoff-bad` |
 | `make check-scan`, `make check-reset-x` | The project's scan shift and reset simulations of the final netlists |
 | `make check-clocks`, `make check-hold`, `make check-flat` | The project's skew and insertion, hold-buffer area and flat timing checks |
 | `make check-exceptions` | The project's own check that the crossings' hold exceptions cut only scan flops' functional inputs |
 | `make check-epoch-drift`, `make check-tile-ports` | The epoch drift run and the bench of the tile's own ports, each with its bad case (`-bad`) |
 | `make handoff`, `make check-handoff` | Hand-off views under `build/handoff/` and their retiming against the signed-off slacks |
 | `make unit-sizes` | Flops and cells by unit, for the specification's size tables |
+| `make images` | Layout pictures under `runs/`, the labelled top (`runs/top_plan.png`) among them |
 | `python3 model/gen_cases.py --check` | Regenerates the test cases and compares them with `tests/cases/` |
 | `bash .ci/run` | The CI test command: bench with mutants, tile placement, early sign-off of both levels and the project's checks |
 
@@ -108,19 +121,20 @@ when it is missing.
 
 ## Open items
 
-`signoff/pending` is empty. What stays open:
+`signoff/pending` is empty. What stays open, or was noticed and left:
 
-- One clean `make signoff` (both levels from an empty `build/`, both
-  sign-off runs with `--record`, every own check and bad case) has not run
-  on the sixth pass, so neither level holds SIGNOFF PASS under the limits of
-  the RTL freeze, and release 1.0 is not cut. A clean rebuild of the tile
-  from commit 5705d95 matched the fifth pass's tile byte for byte.
-- Margins of the sixth pass: +0.066 ns of slow setup on the bank reads, and
-  `core_clk` reaching a north-bank read register 0.112 ns inside the 5.1 ns
-  insertion limit (`runs/top_backend.rst`).
-- The signed-off slacks rest on the cell Liberty that the sign-off command
-  loads, an older revision than the PDK's; with the PDK's Liberty the same
-  databases read +0.007 ns (top) and +0.021 ns (tile) of slow setup
+- Margins. The top's slow setup is +0.148 ns by the sign-off's timing and
+  +0.066 ns by the flow's, on the loop state bank reads, and `core_clk`
+  reaches a north-bank read register 0.112 ns inside the 5.1 ns insertion
+  limit (`runs/top_backend.rst`, sixth pass).
+- The sign-off times with the cell Liberty of the flow platform, an older
+  revision than the PDK's. With the PDK's the same databases read +0.021 ns
+  (tile) and +0.066 ns (top) of slow setup, still positive
   (`doc/integration.rst`, section 10).
+- The IR-drop check feeds the TopMetal2 supply straps along their whole
+  length; fed at their ends only they would drop about 1.9%, over the top's
+  1.5% share, so the chip must feed them along their length.
+- The size check allows 1.5 times the `cells` limit.
 - The epoch drift run holds the loops open and starts fixed, and the tile
-  port bench runs on RTL only (`doc/verification.rst`, sections 4 and 5).
+  port bench runs on RTL only and is left out of a release run's mutants
+  and coverage (`doc/verification.rst`, sections 4 and 5).
