@@ -18,10 +18,13 @@ between them.
 
 ## Status
 
-Release 1.0 is signed off. One `make release` from a clean checkout
-built both levels to GDS and gave SIGNOFF PASS at the tile and the top,
-first in a recorded run and then under the release bars (`--release`), and
-every check of the project's own passed with its bad case. `make handoff`
+Release 1.0 is signed off. In a clean checkout with an empty build,
+`make release` built both levels to GDS and gave SIGNOFF PASS at the tile
+and the top, first in a recorded run and then under the release bars
+(`--release`), and every check of the project's own passed with its bad
+case. Two earlier invocations on that build stopped (the sign-off refuses
+`--record` with `--release`, and one run ran out of memory beside a second
+build), and `make release` kept the stages that they had built. `make handoff`
 then built the views of both levels on the same build, and `make
 check-handoff` retimed them to the signed-off slacks. `signoff/pending` is
 empty. The figures below come from that run, made at commit 2ab2050 on a
