@@ -67,9 +67,11 @@ the command or report named in the last column.
 | DRC, LVS, antenna, grid | clean | both levels pass; top DRC 0 markers and LVS 12 of 12, the tiles and SRAMs as black boxes | top and tile sign-off |
 | Hand-off retiming | within 1 ps | 24 of 24 mode and corner items within 0.082 ps; bad case rejected | `make check-handoff` |
 
-Hold-buffer area by cause (`make check-hold`, release run), in um2. Every
-buffer is a 16.33 um2 delay cell, charged to the worst hold path through it
-at the fast corner; the specification gives each cause and its bound.
+Hold-buffer area by cause (`make check-hold`, release run), in um2. In the
+tile every hold buffer is a 16.33 um2 delay cell; in the top 293 are, and
+12 are plain buffers (`sg13g2_buf_4`, `sg13g2_buf_8`). Each is charged to
+the worst hold path through it at the fast corner; the specification gives
+each cause and its bound.
 
 | Cause | Tile | Top | As placed |
 |---|---|---|---|
