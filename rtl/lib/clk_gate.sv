@@ -1,0 +1,18 @@
+// ===========================================================================
+// clk_gate.sv: register group clock gate, kit cell
+// ===========================================================================
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic clk_gated
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (clk_gated)
+  );
+
+endmodule
