@@ -2,6 +2,7 @@
   "top": "trk_tile",
   "files": [
     "rtl/lib/bit_sync.sv",
+    "rtl/lib/clk_gate.sv",
     "rtl/lib/clk_mux.sv",
     "rtl/lib/rst_sync.sv",
     "rtl/lib/sram_1p_512x64.sv",

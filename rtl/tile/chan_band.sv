@@ -7,6 +7,7 @@ module chan_band #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Slot marks at the input register
   input  logic         next_strobe,
@@ -137,14 +138,28 @@ module chan_band #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q      <= 1'b0;
+      enable_q <= 1'b0;
+    end else if (write_ctrl) begin
+      enable_q <= access_wdata[0];
+    end
+  end
+
+  // Frequency words
+  logic clk_freq;
+
+  clk_gate u_gate_freq (
+    .clk       (clk),
+    .enable    (write_carr_freq | write_carr_offset | write_code_freq | update_apply),
+    .scan_en   (scan_en),
+    .clk_gated (clk_freq)
+  );
+
+  always_ff @(posedge clk_freq or negedge rst_n) begin
+    if (!rst_n) begin
       carr_freq_q   <= '0;
       carr_offset_q <= '0;
       code_freq_q   <= '0;
     end else begin
-      if (write_ctrl) begin
-        enable_q <= access_wdata[0];
-      end
       if (write_carr_freq) begin
         carr_freq_q <= access_wdata;
       end else if (update_apply) begin
@@ -164,11 +179,17 @@ module chan_band #(
   // Register read, registered in the channel-band: the read mux and the
   // tile's band mux are a cycle each, since together they cross the tile
   logic [31:0] read_word;
+  logic        clk_read;
 
-  always_ff @(posedge clk) begin
-    if (access_select) begin
-      access_rdata <= read_word;
-    end
+  clk_gate u_gate_read (
+    .clk       (clk),
+    .enable    (access_select),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    access_rdata <= read_word;
   end
 
   always_comb begin
@@ -267,29 +288,20 @@ module chan_band #(
   assign carr_wrap   = carr_sum[32] ^ carr_freq_q[31];
   assign angle_sum   = 4'((carr_phase_q + offset_phase_q) >> 28);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_phase_q  <= '0;
-      carr_cycles_q <= '0;
-    end else begin
-      if (write_carr_phase) begin
-        carr_phase_q <= access_wdata;
-      end else if (advance) begin
-        carr_phase_q <= carr_sum[31:0];
-      end
-      if (write_carr_cycles) begin
-        carr_cycles_q <= access_wdata[23:0];
-      end else if (advance & carr_wrap) begin
-        carr_cycles_q <= cycles_step;
-      end
-    end
-  end
+  // Omega stays at 0 until the channel-band starts, so its gate is open while stopped
+  logic clk_offset;
 
-  // Omega stays at 0 until the channel-band starts
-  always_ff @(posedge clk) begin
+  clk_gate u_gate_offset (
+    .clk       (clk),
+    .enable    (advance | ~running_q),
+    .scan_en   (scan_en),
+    .clk_gated (clk_offset)
+  );
+
+  always_ff @(posedge clk_offset) begin
     if (!running_q) begin
       offset_phase_q <= '0;
-    end else if (advance) begin
+    end else begin
       offset_phase_q <= offset_phase_q + carr_offset_q;
     end
   end
@@ -317,16 +329,53 @@ module chan_band #(
   assign chip_step  = chip_last ? 14'd0 : chip_q + 14'd1;
   assign sec_step   = (sec_q == SEC_LAST) ? 7'd0 : sec_q + 7'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Phases, which advance on every slot
+  logic clk_phase;
+  logic clk_index;
+
+  clk_gate u_gate_phase (
+    .clk       (clk),
+    .enable    (advance | write_carr_phase | write_code_phase),
+    .scan_en   (scan_en),
+    .clk_gated (clk_phase)
+  );
+
+  always_ff @(posedge clk_phase or negedge rst_n) begin
     if (!rst_n) begin
+      carr_phase_q <= '0;
       code_phase_q <= '0;
-      chip_q       <= '0;
-      sec_q        <= '0;
     end else begin
+      if (write_carr_phase) begin
+        carr_phase_q <= access_wdata;
+      end else if (advance) begin
+        carr_phase_q <= carr_sum[31:0];
+      end
       if (write_code_phase) begin
         code_phase_q <= access_wdata;
       end else if (advance) begin
         code_phase_q <= code_sum[31:0];
+      end
+    end
+  end
+
+  // Cycle count, chip and secondary index, which step on a carry
+  clk_gate u_gate_index (
+    .clk       (clk),
+    .enable    ((advance & (carr_wrap | code_carry)) | write_carr_cycles | write_code_chip | write_sec_index),
+    .scan_en   (scan_en),
+    .clk_gated (clk_index)
+  );
+
+  always_ff @(posedge clk_index or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_cycles_q <= '0;
+      chip_q        <= '0;
+      sec_q         <= '0;
+    end else begin
+      if (write_carr_cycles) begin
+        carr_cycles_q <= access_wdata[23:0];
+      end else if (advance & carr_wrap) begin
+        carr_cycles_q <= cycles_step;
       end
       if (write_code_chip) begin
         chip_q <= access_wdata[13:0];
@@ -396,21 +445,79 @@ module chan_band #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (crossing) begin
+    // One gate a word, the previous pilot chip with the current word
+    logic fill_pilot_current;
+    logic fill_pilot_next;
+    logic fill_pilot_previous;
+    logic fill_data_current;
+    logic fill_data_next;
+    logic clk_pilot_current;
+    logic clk_pilot_next;
+    logic clk_data_current;
+    logic clk_data_next;
+
+    assign fill_pilot_current  = fetch_fill & (fetch_fill_kind == 3'd0);
+    assign fill_pilot_next     = fetch_fill & (fetch_fill_kind == 3'd1);
+    assign fill_pilot_previous = fetch_fill & (fetch_fill_kind == 3'd2);
+    assign fill_data_current   = fetch_fill & (fetch_fill_kind == 3'd3);
+    assign fill_data_next      = fetch_fill & (fetch_fill_kind >= 3'd4);
+
+    clk_gate u_gate_pilot_current (
+      .clk       (clk),
+      .enable    (crossing | fill_pilot_current | fill_pilot_previous),
+      .scan_en   (scan_en),
+      .clk_gated (clk_pilot_current)
+    );
+
+    clk_gate u_gate_pilot_next (
+      .clk       (clk),
+      .enable    (fill_pilot_next),
+      .scan_en   (scan_en),
+      .clk_gated (clk_pilot_next)
+    );
+
+    clk_gate u_gate_data_current (
+      .clk       (clk),
+      .enable    (crossing | fill_data_current),
+      .scan_en   (scan_en),
+      .clk_gated (clk_data_current)
+    );
+
+    clk_gate u_gate_data_next (
+      .clk       (clk),
+      .enable    (fill_data_next),
+      .scan_en   (scan_en),
+      .clk_gated (clk_data_next)
+    );
+
+    // A fill wins over a crossing in the same cycle
+    always_ff @(posedge clk_pilot_current) begin
+      if (fill_pilot_current) begin
+        pilot_current_q <= fetch_data;
+      end else if (crossing) begin
+        pilot_current_q <= pilot_next_q;
+      end
+      if (fill_pilot_previous) begin
+        pilot_previous_q <= (fetch_word == 6'd0) ? fetch_data[59] : fetch_data[63];
+      end else if (crossing) begin
         pilot_previous_q <= chip_current;
-        pilot_current_q  <= pilot_next_q;
-        data_current_q   <= data_next_q;
       end
-      if (fetch_fill) begin
-        case (fetch_fill_kind)
-          3'd0:    pilot_current_q  <= fetch_data;
-          3'd1:    pilot_next_q     <= fetch_data;
-          3'd2:    pilot_previous_q <= (fetch_word == 6'd0) ? fetch_data[59] : fetch_data[63];
-          3'd3:    data_current_q   <= fetch_data;
-          default: data_next_q      <= fetch_data;
-        endcase
+    end
+
+    always_ff @(posedge clk_pilot_next) begin
+      pilot_next_q <= fetch_data;
+    end
+
+    always_ff @(posedge clk_data_current) begin
+      if (fill_data_current) begin
+        data_current_q <= fetch_data;
+      end else begin
+        data_current_q <= data_next_q;
       end
+    end
+
+    always_ff @(posedge clk_data_next) begin
+      data_next_q <= fetch_data;
     end
 
     assign fetch_need = need_q;
@@ -445,6 +552,7 @@ module chan_band #(
     ) u_code (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .write         (write_lfsr_state),
       .write_data    ({access_wdata[29:16], access_wdata[13:0]}),
       .lfsr_start    (lfsr_start_q),
@@ -457,10 +565,19 @@ module chan_band #(
       .chip_next     (chip_next)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_start;
+
+    clk_gate u_gate_start (
+      .clk       (clk),
+      .enable    (write_lfsr_start),
+      .scan_en   (scan_en),
+      .clk_gated (clk_start)
+    );
+
+    always_ff @(posedge clk_start or negedge rst_n) begin
       if (!rst_n) begin
         lfsr_start_q <= '0;
-      end else if (write_lfsr_start) begin
+      end else begin
         lfsr_start_q <= {access_wdata[29:16], access_wdata[13:0]};
       end
     end
@@ -572,7 +689,17 @@ module chan_band #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Sums hold between slots, since a slot without a sample adds zero
+  logic clk_total;
+
+  clk_gate u_gate_total (
+    .clk       (clk),
+    .enable    (code_slot_q | load),
+    .scan_en   (scan_en),
+    .clk_gated (clk_total)
+  );
+
+  always_ff @(posedge clk_total) begin
     for (int index = 0; index < VALUES; index++) begin
       if (load | close) begin
         total_q[index] <= '0;
@@ -610,12 +737,21 @@ module chan_band #(
     end
 
     // Updated together at edge 7, so an E5 band never sees a count and a half flag of different slots
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_count;
+
+    clk_gate u_gate_count (
+      .clk       (clk),
+      .enable    (write_count | close),
+      .scan_en   (scan_en),
+      .clk_gated (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
       if (!rst_n) begin
         count_q <= '0;
       end else if (write_count) begin
         count_q <= access_wdata[15:0];
-      end else if (close) begin
+      end else begin
         count_q <= count_q + 16'd1;
       end
     end
@@ -671,19 +807,35 @@ module chan_band #(
   logic               overrun;
 
   // Phases are taken when the last slot leaves the oscillators, two edges before the sums
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      dump_cycles_q     <= carr_cycles_q;
-      dump_carr_phase_q <= carr_phase_q[31:16];
-      dump_chip_q       <= chip_q;
-      dump_code_phase_q <= code_phase_q[31:16];
-      dump_sec_q        <= sec_q;
-    end
-    if (close) begin
-      dump_count_q <= close_count;
-      for (int index = 0; index < VALUES; index++) begin
-        dump_total_q[index] <= total_next[index];
-      end
+  logic clk_finish;
+  logic clk_close;
+
+  clk_gate u_gate_finish (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .clk_gated (clk_finish)
+  );
+
+  clk_gate u_gate_close (
+    .clk       (clk),
+    .enable    (close),
+    .scan_en   (scan_en),
+    .clk_gated (clk_close)
+  );
+
+  always_ff @(posedge clk_finish) begin
+    dump_cycles_q     <= carr_cycles_q;
+    dump_carr_phase_q <= carr_phase_q[31:16];
+    dump_chip_q       <= chip_q;
+    dump_code_phase_q <= code_phase_q[31:16];
+    dump_sec_q        <= sec_q;
+  end
+
+  always_ff @(posedge clk_close) begin
+    dump_count_q <= close_count;
+    for (int index = 0; index < VALUES; index++) begin
+      dump_total_q[index] <= total_next[index];
     end
   end
 
@@ -730,10 +882,8 @@ module chan_band #(
   end else begin : g_e5_extra
     logic [15:0] dump_time_q;
 
-    always_ff @(posedge clk) begin
-      if (finish) begin
-        dump_time_q <= slot_time;
-      end
+    always_ff @(posedge clk_finish) begin
+      dump_time_q <= slot_time;
     end
 
     assign dump_extra = {dump_time_q, 4'd0};

@@ -6,6 +6,7 @@ module e5_code_gen #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [27:0] write_data,
   input  logic [27:0] lfsr_start,
@@ -48,14 +49,23 @@ module e5_code_gen #(
   assign back_r1 = r1_q[0] ^ (^(r1_q[13:1] & TAPS_R1[12:0]));
   assign back_r2 = r2_q[0] ^ (^(r2_q[13:1] & TAPS_R2[12:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_lfsr;
+
+  clk_gate u_gate_lfsr (
+    .clk       (clk),
+    .enable    (write | advance),
+    .scan_en   (scan_en),
+    .clk_gated (clk_lfsr)
+  );
+
+  always_ff @(posedge clk_lfsr or negedge rst_n) begin
     if (!rst_n) begin
       r1_q <= '0;
       r2_q <= '0;
     end else if (write) begin
       r1_q <= write_data[13:0];
       r2_q <= write_data[27:14];
-    end else if (advance) begin
+    end else begin
       if (chip_last) begin
         r1_q <= start_r1;
         r2_q <= start_r2;

@@ -305,6 +305,7 @@ module trk_tile #(
         .TAPS (TAPS)
       ) u_band (
         .clk              (core_clk),
+        .scan_en          (scan_en),
         .rst_n            (rst_n),
         .next_strobe      (next_strobe),
         .next_first       (next_first),
