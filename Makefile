@@ -98,7 +98,7 @@ build/%/4_scan.odb: build/%/4_scan.stamp
 # ---------------------------------------------------------------------------
 # Clock tree and timing repair
 # ---------------------------------------------------------------------------
-build/%/5_cts.stamp: build/%/4_scan.odb $(SETUP) flow/lib/cts.tcl flow/%/clock.tcl constraints/%_func.sdc FORCE
+build/%/5_cts.stamp: build/%/4_scan.odb $(SETUP) flow/lib/cts.tcl flow/lib/gate_trees.tcl flow/%/clock.tcl constraints/%_func.sdc FORCE
 	@$(stamp)
 
 build/%/5_cts.odb: build/%/5_cts.stamp
