@@ -101,3 +101,13 @@ plusargs = ["+test=cfg", "+test=prompt", "+test=dump", "+test=resets"]
 # ---------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+# Tracking window only, first sample of the first integration to the last
+# dump, since the run spends most of its time loading registers and code
+from_ns  = 109000
+to_ns    = 126000
+
+# Clock gating: at least 40% below release 1.0 over the same window, which
+# was 122.1 mW for the tile, u_tile0 of the workload run (runs/power_1_0_window.rst)
+[[goal]]
+figure = "power_mw"
+max    = 73.2

@@ -114,3 +114,13 @@ reason = "the bridge's head entry and read answer are held while their toggle is
 # ---------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+# Tracking window only, first sample of the first integration to the last
+# dump, since the run spends most of its time loading registers and code
+from_ns  = 109000
+to_ns    = 126000
+
+# Clock gating: at least 40% below release 1.0 over the same window, which
+# was 594.3 mW for the block, its four tiles included (runs/power_1_0_window.rst)
+[[goal]]
+figure = "power_mw"
+max    = 356.5
