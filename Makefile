@@ -285,6 +285,7 @@ include flow/checks_sta.mk
 include flow/checks_drift.mk
 include flow/checks_tile_ports.mk
 include flow/handoff.mk
+include flow/checks_compare.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
@@ -297,9 +298,9 @@ SIGNOFF_FLAGS ?=
 RELEASE       ?=
 SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
-             check-tile-ports \
+             check-tile-ports check-compare \
              check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
-             check-epoch-drift-bad check-tile-ports-bad
+             check-epoch-drift-bad check-tile-ports-bad check-compare-bad
 
 .PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:
