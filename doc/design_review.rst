@@ -118,3 +118,43 @@ The cases below were found while the specification was written.
                   ``dmp_``, ``upd_``, its reset) were checked                                              sign-off configuration
                   only through the top.
    ===  ========  ===========================================  ==========================================  ============================
+
+4 Release 1.1 findings
+======================
+
+The plan of release 1.1 (clock gating and the grid's edge feed) was
+reviewed before the RTL change. Its findings and their coverage are listed
+below. A finding whose run has not yet been made on the final 1.1 layout
+says so.
+
+.. table:: Findings of the release 1.1 review
+
+   ===  ========  ===========================================  ==========================================  ==================================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ==================================
+   G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   Tile: ``make check-clocks`` on the
+                  loop state window read register beside a     on free branches. A gate stands where a     gated tile. Top: open, the gated
+                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    top has not been taken through its
+                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   tree yet
+                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its
+                  5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.
+                  ``e5_clk`` trees move later with the tile.
+   G2   Serious   A gate enabled by ``next_strobe`` passes     Each enable is exactly the group's 1.0      ``make check-compare``; locked
+                  the edge that ends the strobe's cycle and    load condition in the same cycle.           testbench
+                  blocks the one that loads the phase. The
+                  sign-off's equivalence compares 1.1 with
+                  1.1 and passes.
+   G3   Serious   A slot-rate enable drops the accumulators'   Each enable includes every clear and load   ``make check-compare`` with a band
+                  clear by ``load`` and the offset phase's     of its group.                               stopped and re-armed and each reset
+                  clear while stopped: a band re-armed                                                     alone; ``make check-compare-bad``
+                  mid-integration dumps its old sum too.                                                   and the offset case
+   G4   Minor     Phase snapshots load on the code carry and   Any enable depth is allowed, and the        Sign-off gating slack, slow corner,
+                  a chip compare, several gates deep.          clock-gating check times it.                ``func``
+   G5   Minor     A wrapper with the kit cell and a model      ``clk_gate`` holds only                     Sign-off design check
+                  needs a tool ``ifdef``, which the design     ``sg13g2_slgcp_1``.
+                  check rejects.
+   ===  ========  ===========================================  ==========================================  ==================================
+
+The grid feed was worked through with no failing case: fed at both strap
+ends, 4 um TopMetal2 straps drop about 1.9% at release 1.0's power, and
+straps of about 5.3 um or more meet the 1.5% share.

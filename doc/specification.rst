@@ -783,3 +783,73 @@ tile's.
 and as placed. A class that holds nothing is left out of its table. Paths
 across the tile boundary are timed only in the flat timing check, since
 each level sees the other through its budgets.
+
+12 Clock gating
+===============
+
+Register groups that load in few cycles take their clock through a gate.
+Each gate is one ``clk_gate``, which holds the kit's latch-based gate
+``sg13g2_slgcp_1`` with the group's enable on ``GATE`` and ``scan_en`` on
+``SCE``. The gate's latch samples the enable while the clock is low, so a
+register behind it loads at the edge that ends the cycle in which the
+enable is 1, as it did through its hold multiplexer in release 1.0. Each
+enable is therefore exactly the group's 1.0 load condition in the same
+cycle, with every clear and load of every register in the group. Where the
+registers of one group load under different conditions, their own
+multiplexers stay and the gate takes the OR. In ``shift`` ``scan_en`` is 1
+and opens every gate, and in ``func`` it is held at 0.
+
+The gates of a channel-band are listed below. The rate is the fraction of
+core cycles in which the enable is 1 over the tracking window of the
+workload run (109,000 to 126,000 ns), measured on release 1.0's RTL.
+
+.. table:: Gated groups of a channel-band
+
+   ===================  ==========================================  ==========  ==============================================  ==========================
+   Gate                 Registers                                   Flops       Enable                                          Rate E1 / E5
+                                                                    E1 / E5
+   ===================  ==========================================  ==========  ==============================================  ==========================
+   ``u_gate_phase``     ``carr_phase_q``, ``code_phase_q``          64 / 64     ``advance``, or a write of either phase          0.321 / 0.481
+   ``u_gate_index``     ``carr_cycles_q``, ``chip_q``, ``sec_q``    45 / 45     ``advance`` with a carrier wrap or code carry,   at most 0.021 / 0.096
+                                                                                or a write of any of the three
+   ``u_gate_offset``    ``offset_phase_q``                          32 / 32     ``advance | ~running_q``                         0.336 / 0.497
+   ``u_gate_freq``      ``carr_freq_q``, ``carr_offset_q``,         96 / 96     A write of any of the three, or a loop update    0.005 / 0.005
+                        ``code_freq_q``
+   ``u_gate_read``      ``access_rdata``                            32 / 32     ``access_select``                                under 0.001
+   ``u_gate_total``     ``total_q``                                 140 / 120   ``code_slot_q | load``                           0.321 / 0.482
+   ``u_gate_count``     ``count_q`` (E1)                            16 / --     A write of the count, or ``close``               0.005 / --
+   ``u_gate_finish``    Dump phases, cycles, chip and index, E5     77 / 93     ``finish``                                       0.005 / 0.005
+                        slot time
+   ``u_gate_close``     ``dump_total_q``, ``dump_count_q``          156 / 136   ``close``                                        0.005 / 0.005
+   Four word gates      E1 pilot and data code words, current and   257 / --    A crossing or a fill of that word                0.001 / --
+                        next, and the previous pilot chip
+   ``u_gate_start``     ``lfsr_start_q`` (E5)                       -- / 28     A write of the start state                       -- / 0
+   ``u_gate_lfsr``      E5 code registers ``r1_q``, ``r2_q``        -- / 28     A write of the state, or a chip step             -- / 0.080
+   ===================  ==========================================  ==========  ==============================================  ==========================
+
+An E1 channel-band holds 915 gated flops and an E5 band 674, so 9,052 of a
+tile's 10,643 flops are gated. The rate of ``u_gate_index`` is bounded by
+the sum of the carrier-wrap and code-carry rates. The slot pipeline, the
+arming and dump flags and the angle register load in nearly every cycle and
+stay on the free clock, as do the synchronizers and the tile's port
+registers.
+
+12.1 Trees through the gates
+----------------------------
+
+A group's flops spread over up to 1.5 mm of the tile, because each band's
+dump registers stand near the tile's dump multiplexer and its oscillators
+near the broadcast. One gate driving such a group took up to 1.2 ns to its
+flops, so the clock stage clones each gate for every cluster of up to four
+leaves within 150 um. A clone has the gate's enable and ``scan_en`` and
+stands where a middle buffer of the tree would, so it drives leaf buffers
+only. Each leaf drives at most eight flops within a 60 um square and is an
+``sg13g2_buf_2``. The sign-off's equivalence checks prove every clone as an
+enable of its flops.
+
+The clock port's net is split into a branch to the gates and a branch to
+the free flops, and each gets a tree of its own. The earlier branch is
+padded at its root until the two branches' flops have the same mean
+arrival, and leaves whose flops come 0.15 ns or more early are padded
+toward a target 0.1 ns after the mean. A pad below a gate runs only when
+the gate opens.
