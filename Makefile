@@ -56,7 +56,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 
 build/top/2_floorplan.stamp: $(TILE_VIEWS)
 build/top/3_place.stamp build/top/3_place_func.stamp build/top/3_place_shift.stamp: constraints/top_crossings.sdc
-build/top/5_cts.stamp build/top/5_eco.stamp: flow/top/branches.tcl
+build/top/5_cts.stamp build/top/5_eco.stamp build/top/5_eco2.stamp: flow/top/branches.tcl
 build/top/3_place.stamp: flow/top/place.tcl
 
 # ---------------------------------------------------------------------------
@@ -133,10 +133,26 @@ build/%/5_eco.stamp: build/%/5_route.odb build/%/5_route_slow.spef build/%/5_rou
 build/%/5_eco.odb: build/%/5_eco.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/eco.tcl,build/$*/5_eco.log)
 
+# A second round on the first one's extracted routes
+build/%/5_eco_extract.stamp: build/%/5_eco.odb $(SETUP) flow/lib/extract.tcl FORCE
+	@$(stamp)
+
+build/%/5_eco_slow.spef: build/%/5_eco_extract.stamp
+	$(call run,LEVEL=$* STAGE=5_eco $(OPENROAD) flow/lib/extract.tcl,build/$*/5_eco_extract.log)
+
+build/%/5_eco_typ.spef build/%/5_eco_fast.spef: build/%/5_eco_slow.spef ;
+
+build/%/5_eco2.stamp: build/%/5_eco.odb build/%/5_eco_slow.spef build/%/5_eco_fast.spef $(SETUP) \
+                      flow/lib/eco.tcl flow/%/eco.tcl constraints/%_func.sdc FORCE
+	@$(stamp)
+
+build/%/5_eco2.odb: build/%/5_eco2.stamp
+	$(call run,LEVEL=$* ECO_FROM=5_eco ECO_TO=5_eco2 $(OPENROAD) flow/lib/eco.tcl,build/$*/5_eco2.log)
+
 # ---------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ---------------------------------------------------------------------------
-build/%/6_final.stamp: build/%/5_eco.odb $(SETUP) flow/lib/finish.tcl FORCE
+build/%/6_final.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/finish.tcl FORCE
 	@$(stamp)
 
 build/%/6_final.odb: build/%/6_final.stamp
@@ -286,6 +302,7 @@ include flow/checks_drift.mk
 include flow/checks_tile_ports.mk
 include flow/handoff.mk
 include flow/checks_compare.mk
+include flow/supply.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
@@ -300,13 +317,14 @@ SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
              check-tile-ports check-compare \
              check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
-             check-epoch-drift-bad check-tile-ports-bad check-compare-bad
+             check-epoch-drift-bad check-tile-ports-bad check-compare-bad supply-sources-bad
 
 .PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory tile || failed="$$failed tile"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile top || failed="$$failed signoff-tile-or-top"; \
+	$(MAKE) --no-print-directory supply-sources || failed="$$failed supply-sources"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed signoff-top-or-own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
 

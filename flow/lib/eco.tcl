@@ -4,8 +4,14 @@
 
 set level     $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+
+# A second round starts from the first one's database and extraction,
+# since the first round's new routes can come out longer than their
+# estimates
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_eco"}]
 source flow/lib/setup.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 setup_layers
@@ -19,7 +25,7 @@ free_test_controls
 # then replace them on every routed net.
 estimate_parasitics -placement
 foreach role $corner_roles {
-  read_spef -corner $role $build_dir/5_route_$role.spef
+  read_spef -corner $role $build_dir/${from}_$role.spef
 }
 
 set block [ord::get_db_block]
@@ -87,13 +93,13 @@ dict for {name net} $nets {
   }
 }
 puts "ECO: [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${to}_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 set route_args [list \
-  -output_drc           $build_dir/5_eco_drc.rpt \
+  -output_drc           $build_dir/${to}_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1]
 detailed_route {*}$route_args
@@ -104,6 +110,6 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $build_dir/5_eco_antennas.rpt
+check_antennas -report_file $build_dir/${to}_antennas.rpt
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$to.odb

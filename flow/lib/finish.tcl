@@ -5,7 +5,7 @@
 set level     $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_eco2.odb
 
 # ---------------------------------------------------------------------------
 # Fill

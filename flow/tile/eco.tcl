@@ -25,8 +25,11 @@ foreach line [split $overloads "\n"] {
 
 # The configuration read mux gathers registers from the whole tile, and its
 # detailed routes came out longer than the global routes that the route
-# stage repaired on. Port buffers are kept, as in the tree stage.
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal
+# stage repaired on. Its buffers' new routes also come out longer than
+# their estimates: a repair to +0.05 ns read -0.75 and then -0.20 ns once
+# routed, so the margin covers that. Port buffers are kept, as in the tree
+# stage.
+repair_timing -setup -setup_margin 0.3 -max_passes 100 -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.03 -allow_setup_violations
 slack_figures repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
