@@ -82,7 +82,7 @@ tied.
 ------------------------
 
 The supply pins are the top grid's TopMetal2 straps. VDD and VSS have 59
-straps each, 4.0 um wide, running west to east over the full row width
+straps each, 8.0 um wide, running west to east over the full row width
 (x = 20.16 to 6,729.60 um) at a pitch of 50 um. The VSS straps are centered
 at y = 28.9 + 50 k um and the VDD straps at y = 53.9 + 50 k um, for k = 0 to
 58. The straps cross the tiles and reach the tiles' TopMetal1 supply pins by
@@ -94,7 +94,7 @@ of the rows (0.44 um).
    =====  =========  ==========  ==========  ==========  ==================================
    Level  Layer      Direction   Width (um)  Pitch (um)  Use
    =====  =========  ==========  ==========  ==========  ==================================
-   top    TopMetal2  horizontal  4.0         50          Block supply pins, across the tiles
+   top    TopMetal2  horizontal  8.0         50          Block supply pins, across the tiles
    top    TopMetal1  vertical    4.0         50          Center column
    top    Metal5     horizontal  3.0         20          Over the six SRAMs
    tile   TopMetal1  vertical    4.0         50          Tile supply pins
@@ -310,32 +310,106 @@ access and are not covered by scan. The SRAMs are listed below.
 8 Power
 =======
 
-The block has one supply pair (VDD and VSS at 1.2 V). The static IR-drop
-limit of 3% per rail is shared between the levels, since their drops add.
-The sign-off configuration allows 1.5% to the tile and 1.5% to the top grid,
-which takes the whole budget. The measured drops leave 2.83% for the chip.
-The power and drop figures below are estimates, because the activity comes
-from a run without cell delays, the top counts each tile as one load of its
-own run's power, and the SRAM power comes from the kit's typical view.
+8.1 Supply and feed
+-------------------
 
-.. table:: Power and static IR drop
+The block has one supply pair (VDD and VSS at 1.2 V), and its supply pins
+are the TopMetal2 straps of section 2.3. TopMetal2 is the kit's top layer,
+so a chip with a pad ring reaches the straps only from the block's edges.
+The chip's core ring must feed every strap of both nets at its west end
+(x = 20.16 um) and at its east end (x = 6,729.60 um), and the straps need no
+feed along their length. The block's abstract obstructs TopMetal2 over the
+whole outline, so the feed must join each strap on its end. The feed points
+are listed in the generated sign-off file of supply sources, which
+``make supply-sources`` writes from the routed top database. It holds one
+point at each end of every strap (236 points), and the top's IR-drop check
+holds each net at those points and nowhere else.
 
-   =====================  =====  ======================================  ================
-   Figure                 Limit  Measured                                Run
-   =====================  =====  ======================================  ================
-   Power, ``workload``           521.5 mW typical, 109.6 mW per tile     Top sign-off
-   Drop, top grid         1.5%   VDD 0.045%, VSS 0.048%                  Top sign-off
-   Drop, tile grid        1.5%   VDD 0.054%, VSS 0.122%                  Tile sign-off
-   Drop, both levels      3%     0.170% (VSS)                            Sum of the above
-   =====================  =====  ======================================  ================
+The current at the feed points is given below for release 1.0's workload at
+the typical corner. The check draws each tile's current near the tile's
+center, so the largest end currents fall on the straps across the tile
+centers. Sign-off does not judge current density. The figures come from the
+check's current files of the rebuilt top (section 8.2).
 
-The check takes each TopMetal2 supply pin as an ideal source along its full
-length, so the drop along the straps is left to the chip. If the straps were
-fed at their ends only, each would carry 7.4 mA (434 mA over 59 straps)
-through 24.3 ohms end to end (6,709 um of 4.0 um TopMetal2 at 0.0145 ohm
-per square), and its middle would drop about 22 mV, or 1.9% of the supply.
-The chip's grid must therefore feed the straps at intervals along their
-length, or carry that drop in the chip's share.
+.. table:: Current at the strap ends
+
+   ==================================  ==================================
+   Figure                              Value
+   ==================================  ==================================
+   Current per net                     434.6 mA
+   Mean current at one strap end       3.68 mA
+   Largest current at one strap end    17.0 mA (VSS), 15.8 mA (VDD)
+   Largest TopMetal2 current density   2.1 mA/um, kit limit 16 mA/um
+   ==================================  ==================================
+
+8.2 Static IR drop
+------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The sign-off configuration allows 1.5% to the tile and
+1.5% to the top grid, which takes the whole budget. The top's drop is
+measured with the feed of section 8.1, and the tile's with its own
+TopMetal1 supply pins as sources, which the top's straps cross every 50 um.
+
+The top's figures come from two runs of
+``signoff run signoff/top.toml --only power,ir`` on release 1.0's design,
+each with the feed points generated from its own database. The released top
+run uses the release 1.0 database, which has 4.0 um straps. The rebuilt top
+run uses the same design rebuilt by ``make top`` with the 8.0 um straps of
+this grid, which changed no signal wire and moved no slack by more than
+2 ps. All figures are estimates, because the activity comes from a run
+without cell delays, the top counts each tile as one load of its own run's
+power, and the SRAM power comes from the kit's typical view.
+
+.. table:: Power and static IR drop (release 1.0 design)
+
+   ===============================  =====  =====================================  ================
+   Figure                           Limit  Measured                               Run
+   ===============================  =====  =====================================  ================
+   Power, ``workload``                     521.5 mW typical, 109.6 mW per tile    Rebuilt top
+   Drop, top grid, 8.0 um straps    1.5%   VDD 0.433% (5.20 mV), VSS 0.420%       Rebuilt top
+   Drop, top grid, 4.0 um straps    1.5%   VDD 0.702% (8.43 mV), VSS 0.676%       Released top
+   Drop, tile grid                  1.5%   VDD 0.054%, VSS 0.122%                 Tile sign-off
+   Drop, both levels                3%     0.542% (VSS, 8.0 um straps)            Sum of the above
+   ===============================  =====  =====================================  ================
+
+The measured drops leave 2.46% of the 3% for the chip.
+
+8.3 Strap width
+---------------
+
+Each strap is 6,709.44 um long, so its resistance from end to end is
+97.3 ohm um divided by its width at 0.0145 ohm per square (12.2 ohm at
+8.0 um). The largest drop lies in the center column, about 3,350 um from
+either end, where the top's own 82 mW is drawn. The tiles take 438.4 mW
+but lie within 2,028 um of the nearer end, so the drop stays well below
+that of a load spread evenly along the straps. The two runs fit a drop of
+2.0 mV beneath the straps plus 25.9 mV um divided by the strap width, which
+gives 14.9 mV (1.24%) at the kit's minimum width of 2.0 um. By this fit,
+any legal width meets the 1.5% limit at release 1.0's power.
+
+The width is therefore set by the kit's TopMetal2 rules, which the table
+below holds against the grid. Two straps of 8.0 um in every 50 um give
+32.0% density away from the edges, and the sparsest 200 um window, at a
+corner of the block, holds 25.2%. The 4.0 um straps of release 1.0 gave
+15.7% over the block. Release 1.1 draws less power, so its drop can only
+be lower.
+
+.. table:: TopMetal2 rules against the 8.0 um straps
+
+   =======================================================  ============  ================================
+   Rule                                                     Kit           Grid
+   =======================================================  ============  ================================
+   Minimum width (TM2.a)                                    2.0 um        8.0 um
+   Minimum space (TM2.b)                                    2.0 um        17.0 um between VDD and VSS
+   Space beside a line over 5.0 um wide for 50 um (TM2.bR)  5.0 um        17.0 um
+   Widest line without slits (Slt.c.TM2)                    30 um         8.0 um
+   Density (TM2.c, TM2.d, and the LEF's 200 um window)      25% to 70%    31.4% over the block, 25.2% in
+                                                                          the sparsest window
+   =======================================================  ============  ================================
+
+The sign-off's DRC does not run the density rules, so the density figures
+are computed from the strap geometry.
 
 9 Hand-off views
 ================
@@ -404,8 +478,9 @@ The following was not checked, or rests on a model:
   not checked at either level.
 * The top's timing and IR drop use the tile's abstract views. Flat timing
   confirms the timing, and the IR-drop and power figures are estimates.
-* The drop along the TopMetal2 supply straps (section 8) is outside all
-  checks.
+* The drop is checked with the straps fed at their west and east ends
+  only (section 8). Metal density of TopMetal2 was computed from the strap
+  geometry and not run as a check.
 * The skew that the chip may leave between ``core_clk``, ``e5_clk`` and
   ``e1_clk`` is read from the crossing slacks (section 3.1) and has no check
   of its own.

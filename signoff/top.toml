@@ -2,7 +2,7 @@
 # top.toml: sign-off configuration of the Braunite-TRK top
 # ===========================================================================
 
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top_sources.toml"]
 design  = "designs/top.json"
 
 # The sample clocks are core/2 and core/3 with rising edges aligned

@@ -12,10 +12,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# The chip feeds the TopMetal2 straps at their west and east ends only.
+# They are 8 um wide, which halves their resistance against 4 um and gives
+# the layer 32% density, above the kit's minimum of 25%, without fill.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 4.0  -pitch 50.0 -offset 10.0
-add_pdn_stripe  -grid core -layer TopMetal2 -width 4.0  -pitch 50.0 -offset 10.0
+add_pdn_stripe  -grid core -layer TopMetal2 -width 8.0  -pitch 50.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
