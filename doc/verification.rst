@@ -291,3 +291,55 @@ drop the whole update. The bench does not run on netlists, since the
 sign-off runs extra benches in coverage and mutants only, and it checks no
 answer to channel-band indices 12 to 15, which no rule describes.
 
+
+6 Comparison with release 1.0
+=============================
+
+The sign-off's equivalence checks compare the 1.1 netlist with the 1.1 RTL,
+so a gate whose enable misses a clear or a load passes them.
+``make check-compare`` therefore simulates the 1.1 RTL beside release 1.0's
+RTL, taken from commit d6549df by ``git archive``, on the same inputs from
+reset. Both copies are renamed (``_r10``, ``_r11``) and built into one
+Verilator model with the kit's SRAM and clock gate models. A wrapper with
+the level's name drives both copies, returns the 1.0 outputs and stops at
+the first difference with the signal and cycle. Every run is made from an
+all-zeros and an all-ones start, the same in both copies.
+
+The comparison covers every output of the tile and of the top in every
+cycle after reset, the registers of every gated group in all 48
+channel-bands (the accumulators while a band runs or a slot is in the
+pipeline), the code SRAM traffic of each tile, and at the top the four
+loop state banks, both queue ports, every port of the four tiles and the
+register file's control fields. Other units are compared only through
+these signals.
+
+.. table:: Runs of the comparison
+
+   ======================  ===============================================  ==========================
+   Bench                   Runs                                             Cycles per run
+   ======================  ===============================================  ==========================
+   Locked tile bench       cfg, prompt, dump, resets                        1,528 to 6,057
+   Locked top bench        The twelve runs of the top configuration         4,191 to 138,713
+   Directed tile bench     Seeds 1 to 4                                     about 130,500
+   Directed top bench      Seeds 1 to 4                                     about 72,200 to 75,900
+   ======================  ===============================================  ==========================
+
+The directed tile bench stops channel-bands in mid-integration and arms
+them again, writes frequency, offset, phase and code registers while the
+bands run, applies loop updates on the same edge as writes, and resets the
+core mid-run. It counts each of its 23 scenarios and fails if one is never
+reached. The directed top bench asserts each of the four resets alone and
+all together, with a band running and an APB transfer open. The bad case
+(``make check-compare-bad``) removes ``load`` from the accumulators' gate
+enable and is caught at the tile and the top. A second case, the offset
+phase's gate without ``~running_q``, is caught too, but only from the
+all-ones start or by the directed stop and re-arm: the locked tile stimulus
+alone misses it from an all-zeros start.
+
+Not covered: ``scan_en`` at 1 in functional operation (every gate opens, by
+design), different start states in the two copies, X values (Verilator is
+two-state), gate timing, and resets in each cycle of a clock-crossing
+transfer. One millisecond mode is thin at the tile (12 E1 and 7 E5 dumps a
+run). With the gated tile and release 1.0's top RTL (commit 996cf52), and
+again with the gated top RTL that is not yet on main, 48 of 48 runs pass
+each time (9 min 38 s for the second).

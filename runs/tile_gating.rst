@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. tile_gating.rst: first gated tile, tree trials and sign-off
+.. ===========================================================================
+
+===========================
+First gated tile (1.1 pass)
+===========================
+
+1 Result
+========
+
+The tile with its register group gates (specification, section 12) was
+built from synthesis to GDS once and signed off without ``--record``
+(``signoff run signoff/tile.toml -j 6``, build of commits 27f41a8 to the
+ECO change of this record, layout from the tree stage of ab8ce09). Its
+power over the tracking window is 52.5 mW against release 1.0's 122.1 mW,
+57% lower, which meets the goal of at most 73.2 mW. Two checks failed: slow
+setup by 0.128 ns on four configuration read paths, and the port-register
+skew of one scan lockup latch by 0.045 ns. Every other check that ran
+passed, among them equivalence with every gate clone proved as an enable,
+LVS, DRC of the routed nets, the gating checks, IR drop and the locked
+benches.
+
+The table below sets the pass beside release 1.0. Power is the sign-off's
+at the typical corner over 109,000 to 126,000 ns of the workload run,
+grouped from its ``power/instances.tsv``. Release 1.0's window figures are
+those of the run record of release 1.0 power over the tracking window.
+
+.. table:: Release 1.0 and the first gated tile
+
+   =====================================  ====================  =======================
+   Figure                                 Release 1.0           Gated tile
+   =====================================  ====================  =======================
+   Power, tracking window                 122.09 mW             52.46 mW
+   Clock tree cells                       55.94 mW              17.42 mW
+   Clock gates and clones                 --                    3.53 mW
+   Flops and latches                      54.97 mW              20.27 mW
+   Combinational logic                    11.04 mW              11.10 mW
+   SRAM                                   0.11 mW               0.11 mW
+   Cell area after synthesis              1,345,036 um2         1,269,373 um2
+   Die                                    2,028.00 x 1,455.30   1,982.40 x 1,421.28 um
+   Flops                                  10,627                10,643 (9,052 gated)
+   Slow setup, sign-off                   +0.190 ns             -0.128 ns (4 endpoints)
+   Fast hold, sign-off                    +0.058 ns             positive (slack check)
+   Skew, slow (``make check-clocks``)     0.234 ns              0.512 ns
+   Insertion, slow                        1.950 ns              2.413 ns
+   Hold buffers after the tree            169 cells, 2,760 um2  228 cells, 3,723 um2
+                                                                (0.26%)
+   Static drop                            within 1.5%           0.04%
+   =====================================  ====================  =======================
+
+2 Tree through the gates
+========================
+
+Each trial below went from the scanned placement through the clock stage,
+with the figures that the stage prints (slow corner, placement estimates,
+lockup latches and SRAM included).
+
+.. table:: Clock stage trials
+
+   ==============================================  ==========  ==========  ==========
+   Trial                                           Mean (ns)   Latest      Spread
+   ==============================================  ==========  ==========  ==========
+   Release 1.0, no gates                           2.077       2.126       0.408
+   Tree builder through the gates                  2.932       3.492       1.038
+   Gates hung on the register tree at their lead   2.633       3.569       1.686
+   One gate, root and middle buffers               2.336       3.086       1.273
+   Clones of up to eight leaves, split branches    2.490       2.916       1.088
+   Clones of up to four leaves                     2.265       2.717       0.955
+   Wider gate leaves, leaf pads to mean + 0.1 ns   2.396       2.640       0.821
+   ==============================================  ==========  ==========  ==========
+
+Left to the tree builder, the gates formed a tree of their own, clustered
+over 1.5 mm, and each gated net got a tree of ``sg13g2_buf_16`` cells
+(2,731 of them). Hanging the gates on the register tree at the lead of
+their subtrees failed for want of drivers with free fanout near the target
+arrival: gates arrived up to 1.3 ns late. The groups' flops spread over up
+to 1.5 mm, because each band's dump registers stand near the dump
+multiplexer, and one gate driving such a group through root and middle
+buffers took up to 1.2 ns. The last trials therefore clone each gate per
+cluster of leaves and split the port's net into a gated and a free branch,
+each with a tree of its own. The spread left in the last trial comes from
+the lockup latches, which lead by design, and from the gates' far leaves.
+
+3 Routing and repair
+====================
+
+The first ECO round repaired the routed tile to +0.025 ns on its own
+estimates, and the extracted final read -0.749 ns on the configuration
+read mux, whose ``sg13g2_nand3_1`` cells (the kit has no wider one) drive
+0.1 pF routes across the tile. A second round on the first round's
+extraction repaired to +0.054 ns and read -0.201 ns once routed, and the
+sign-off read -0.128 ns:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.12836 ns (at least 0),
+     u_config.index_q[0]_reg/Q to u_config.cfg_rdata[19]_reg/D;
+     4 of 22543 endpoints miss, by 0.3695 ns in all
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.54522 ns (at most 0.5),
+     scan_lockup_2_52/GATE_N at 1.619, mean 2.164; 4 of 428 port registers over
+
+A third round with a 0.3 ns margin was tried on a copy of the second
+round's database and repaired to +0.096 ns on its estimates. The flow now
+repairs with that margin; the tile has not been rebuilt with it.
+
+4 Open
+======
+
+* Slow setup on the configuration read paths (-0.128 ns). The read mux
+  needs buffering that holds once routed, or a placement that keeps the
+  select decode near the bands.
+* The scan lockup latches lead by 0.4 ns at the tree stage and arrive
+  0.545 ns before the mean once routed. A lead of 0.3 ns keeps them within
+  the 0.5 ns of port registers.
+* Flop skew 0.512 ns is inside the 0.6 ns limit but short of the 0.1 ns
+  margin.
+* The top has not been built with the gated tile. Its clock stage, with the
+  top's own gates, stopped in the tree builder (``[CRITICAL ORD-2008]
+  unknown master term type``) after building trees for the 55 gated nets.

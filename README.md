@@ -18,6 +18,23 @@ between them.
 
 ## Status
 
+Release 1.0 (commit d6549df) is the signed-off release; the rest of this
+section and the targets below describe it. To rebuild it, check out that
+commit in a clean clone with an empty `build/` and run `make release`.
+
+Release 1.1 (clock gating and the grid fed from its edges) is in progress
+on main and is not signed off. Its state:
+
+| Item | State | Record |
+|---|---|---|
+| Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; locked bench passes | specification, section 12 |
+| Comparison with 1.0 | `make check-compare` passes 48 of 48 runs at the tile and the top; `make check-compare-bad` fails as it should | `doc/verification.rst` |
+| Tile layout | built once: tracking-window power 52.5 mW against 1.0's 122.1 mW (goal at most 73.2); sign-off fails slow setup by 0.128 ns on four configuration read paths and one lockup latch's port skew by 0.045 ns; every other check run passed | `runs/tile_gating.rst` |
+| Top RTL | gated version written and passing the locked bench, not on main: its mutant score in the top configuration is 24 of 30 against a bar of 26 | open |
+| Top layout | not built with the gated tile; the clock stage with the top's own gates stopped in the tree builder (ORD-2008) | open |
+| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from generated feed points; 0.433% drop measured on 1.0's design | `doc/integration.rst`, section 8 |
+| Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
+
 Release 1.0 is signed off. In a clean checkout with an empty build,
 `make release` built both levels to GDS and gave SIGNOFF PASS at the tile
 and the top, first in a recorded run and then under the release bars
@@ -136,9 +153,11 @@ when it is missing.
   revision than the PDK's. With the PDK's the same databases read +0.021 ns
   (tile) and +0.066 ns (top) of slow setup, still positive
   (`doc/integration.rst`, section 10).
-- The IR-drop check feeds the TopMetal2 supply straps along their whole
-  length; fed at their ends only they would drop about 1.9%, over the top's
-  1.5% share, so the chip must feed them along their length.
+- The IR-drop check feeds the TopMetal2 supply straps at their west and
+  east ends only, from feed points that `make supply-sources` writes from
+  the routed top into `signoff/top_sources.toml`. The 8.0 um straps of 1.1
+  were measured on release 1.0's design (0.433%); the 1.1 top has not been
+  built with them yet.
 - The size check allows 1.5 times the `cells` limit.
 - The epoch drift run holds the loops open and starts fixed, and the tile
   port bench runs on RTL only and is left out of a release run's mutants
