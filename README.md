@@ -35,6 +35,9 @@ on main and is not signed off. Its state:
 | Grid feed | 8.0 um TopMetal2 straps, fed at their ends from generated feed points; 0.433% drop measured on 1.0's design | `doc/integration.rst`, section 8 |
 | Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
 
+`signoff/pending` lists the tile's two misses and the whole top until the
+top is rebuilt with the gated tile.
+
 Release 1.0 is signed off. In a clean checkout with an empty build,
 `make release` built both levels to GDS and gave SIGNOFF PASS at the tile
 and the top, first in a recorded run and then under the release bars
