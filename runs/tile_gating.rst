@@ -116,5 +116,5 @@ repairs with that margin; the tile has not been rebuilt with it.
 * Flop skew 0.512 ns is inside the 0.6 ns limit but short of the 0.1 ns
   margin.
 * The top has not been built with the gated tile. Its clock stage, with the
-  top's own gates, stopped in the tree builder (``[CRITICAL ORD-2008]
+  top's own gates of branch ``top-gating``, stopped in the tree builder (``[CRITICAL ORD-2008]
   unknown master term type``) after building trees for the 55 gated nets.
