@@ -47,6 +47,7 @@ standard-cell area without the macros.
    top, sixth pass, trial  6_final      +0.066    0.0        +0.037     0         0      open         open
    tile, release 1.0       6_final      +0.021    0.0        +0.044     0         0      1,536,425    open
    top, release 1.0        6_final      +0.066    0.0        +0.037     0         0      1,127,842    open
+   tile, gated, first      6_final      -0.201    -0.9       +0.032     0         0      1,445,324    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

@@ -14,12 +14,20 @@ built from synthesis to GDS once and signed off without ``--record``
 (``signoff run signoff/tile.toml -j 6``, build of commits 27f41a8 to the
 ECO change of this record, layout from the tree stage of ab8ce09). Its
 power over the tracking window is 52.5 mW against release 1.0's 122.1 mW,
-57% lower, which meets the goal of at most 73.2 mW. Two checks failed: slow
-setup by 0.128 ns on four configuration read paths, and the port-register
-skew of one scan lockup latch by 0.045 ns. Every other check that ran
-passed, among them equivalence with every gate clone proved as an enable,
-LVS, DRC of the routed nets, the gating checks, IR drop and the locked
-benches.
+57% lower, which meets the goal of at most 73.2 mW. Two checks of the
+design failed: slow setup by 0.128 ns on four configuration read paths,
+and the port-register skew of one scan lockup latch by 0.045 ns. The record
+check failed as well, since the recorded figures are release 1.0's. Every
+other check passed (26 in all), among them equivalence with every gate
+clone proved as an enable, LVS, DRC of the routed nets, IR drop, the locked
+benches, coverage and mutants (26 of 30, 16 of 20 in control).
+
+The gate-level runs of that sign-off failed ``apb``, ``datapath`` and
+``fullscale`` from the second random start, on both netlists. The tile's
+bench runs inside the top's RTL, and the working tree held the gated top
+RTL at the time. Run again with release 1.0's top RTL
+(``signoff run signoff/tile.toml --only gatesim``), all 20 items pass, so the
+misses belong to the gated top RTL, which is therefore kept off main.
 
 The table below sets the pass beside release 1.0. Power is the sign-off's
 at the typical corner over 109,000 to 126,000 ns of the workload run,
