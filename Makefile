@@ -6,7 +6,11 @@ SHELL    := bash
 OPENROAD := openroad -no_splash -exit
 YOSYS    := yosys -q
 
-RTL        := $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)
+# Each level's synthesis reads the files that its flow setup lists: the
+# tile's RTL leaves the top's out, so a change at the top rebuilds no tile
+RTL_tile   := $(wildcard rtl/lib/*.sv rtl/tile/*.sv)
+RTL_top    := $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)
+RTL        := $(RTL_top)
 SETUP      := flow/lib/kit.tcl flow/lib/setup.tcl
 TILE_VIEWS := build/tile/trk_tile.lef $(foreach role,slow typ fast,build/tile/trk_tile_$(role).lib)
 
@@ -31,8 +35,11 @@ all: place
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-build/%/1_synth.stamp: $(RTL) flow/synth.tcl flow/lib/kit.tcl flow/lib/clock_mux_map.v flow/%/setup.tcl FORCE
+build/%/1_synth.stamp: flow/synth.tcl flow/lib/kit.tcl flow/lib/clock_mux_map.v flow/%/setup.tcl FORCE
 	@$(stamp)
+
+build/tile/1_synth.stamp: $(RTL_tile)
+build/top/1_synth.stamp: $(RTL_top)
 
 build/%/1_synth.v: build/%/1_synth.stamp
 	$(call run,LEVEL=$* $(YOSYS) -c flow/synth.tcl -l build/$*/1_synth.log,build/$*/1_synth.out)

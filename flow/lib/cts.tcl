@@ -156,8 +156,11 @@ foreach inst [$block getInsts] {
 # which look free until they are legalized and then cost up to 0.7 ns. Each
 # round therefore legalizes and takes the chains out, and a last round
 # sizes only.
+# A level may ask for more setup margin than 0.05 ns here, where routing
+# takes more than that back (cts_setup_margin in its setup)
+set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 0.05}]
 foreach round {1 2} {
-  repair_timing -setup -setup_margin 0.05 -max_passes 200 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_buffer_removal
   detailed_placement
   set chains [rebuffer_chains]
   if {$chains ne ""} {
@@ -167,7 +170,7 @@ foreach round {1 2} {
   estimate_parasitics -placement
   slack_figures setup_$round
 }
-repair_timing -setup -setup_margin 0.05 -max_passes 200 -skip_buffer_removal -sequence sizeup,swap
+repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_buffer_removal -sequence sizeup,swap
 
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 slack_figures hold

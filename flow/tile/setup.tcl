@@ -34,3 +34,9 @@ set pin_groups {
 set place_density 0.60
 set timing_driven 1
 set repair_timing_args {}
+
+# Clock tree
+# The gate enables fan out over a channel-band to a gate per leaf cluster,
+# and their routes came out up to 1.4 ns slower than the tree stage's
+# estimates, so the stage repairs setup to 0.2 ns
+set cts_setup_margin 0.2
