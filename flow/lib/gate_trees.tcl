@@ -181,19 +181,23 @@ proc mean_pin_arrival {pins clock} {
 }
 
 # Pads the earlier of two branches ahead of its split buffer until its
-# flops' mean is the other's within 0.05 ns, and returns both means
+# flops' mean is the other's within 0.05 ns, and returns both means. Only
+# the branch that starts early is padded: a pad that overshoots stays if it
+# leaves a smaller difference, and padding then stops, since a pad on each
+# branch adds its delay to both.
 proc balance_branches {clock first second} {
   set master   [[ord::get_db] findMaster sg13g2_buf_4]
   set splits   [list [$::block findInst $first] [$::block findInst $second]]
   set pads     0
+  set means [lmap split $splits {mean_pin_arrival [branch_flop_pins [[$split findITerm X] getNet]] $clock}]
+  set early [expr {[lindex $means 0] < [lindex $means 1] ? 0 : 1}]
+  set late  [expr {1 - $early}]
+  set split [lindex $splits $early]
   while {1} {
-    set means [lmap split $splits {mean_pin_arrival [branch_flop_pins [[$split findITerm X] getNet]] $clock}]
-    set early [expr {[lindex $means 0] < [lindex $means 1] ? 0 : 1}]
-    set short [expr {abs([lindex $means 0] - [lindex $means 1])}]
+    set short [expr {[lindex $means $late] - [lindex $means $early]}]
     if {$short <= 0.05 || $pads >= 40} {
       break
     }
-    set split [lindex $splits $early]
     set pad [odb::dbInst_create $::block $master branch_pad_$pads]
     $pad setLocation {*}[$split getLocation]
     $pad setPlacementStatus PLACED
@@ -206,7 +210,22 @@ proc balance_branches {clock first second} {
     [$split findITerm A] connect $net
     incr pads
     estimate_parasitics -placement
+    set means [lmap split_inst $splits {mean_pin_arrival [branch_flop_pins [[$split_inst findITerm X] getNet]] $clock}]
     puts [format "Branch pad before %s, %.3f ns short" [$split getName] $short]
+    set over [expr {[lindex $means $early] - [lindex $means $late]}]
+    if {$over > $short} {
+      [$split findITerm A] disconnect
+      [$split findITerm A] connect $input
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      set means [lmap split_inst $splits {mean_pin_arrival [branch_flop_pins [[$split_inst findITerm X] getNet]] $clock}]
+      puts [format "Branch pad before %s taken out, %.3f ns over" [$split getName] $over]
+      break
+    }
+    if {$over > 0.0} {
+      break
+    }
   }
   return $means
 }
