@@ -24,19 +24,24 @@ if {[dict size $muxes] != 4} {
 }
 set core_mux [dict get $muxes core_clk]
 
-# The muxes stand side by side at the centroid of the core tree's sinks,
-# so that the core tree starts there and one short scan_clk net feeds all
-# four
+# The muxes stand side by side at the centre of the four tiles' clock
+# pins, so that the tile chains, the longest clock paths of the block, are
+# equal and as short as the pins allow. The registers' tree and the short
+# scan_clk net to all four muxes start there too.
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
 foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]
+      && [[[$iterm getInst] getMaster] getName] eq "trk_tile"} {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr sinks
   }
+}
+if {$sinks != 4} {
+  error "expected four tile clock pins on the core mux, found $sinks"
 }
 set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
@@ -113,7 +118,10 @@ proc row_y {x y} {
 # Builds a chain of trunk buffers from a net to the given loads, which
 # leave that net, along an L from one point to another. The first leg runs
 # in x or in y as asked. Returns the number of buffers.
-proc buffer_chain {net loads from to x_first name} {
+proc buffer_chain {net loads from to x_first name {pitch ""}} {
+  if {$pitch eq ""} {
+    set pitch $::trunk_pitch
+  }
   lassign $from start_x start_y
   lassign $to end_x end_y
   set run_x [expr {abs($end_x - $start_x)}]
@@ -148,7 +156,7 @@ proc buffer_chain {net loads from to x_first name} {
     $driver_net setSigType CLOCK
     [$buffer findITerm X] connect $driver_net
     incr placed
-    set along [expr {$along - 5.0 + $::trunk_pitch}]
+    set along [expr {$along - 5.0 + $pitch}]
   }
   foreach iterm $loads {
     $iterm connect $driver_net
@@ -229,18 +237,56 @@ dict for {port entries} $early_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Register group gates
+# ---------------------------------------------------------------------------
+# The tree builder crashed in its latency balancing with the gates' nets
+# left to it (ORD-2008), so each gate gets its subtree here, as in the
+# tile, and the core root net is split into a branch to the gates and a
+# branch to the free registers. The tile pins stay on the root net and get
+# chains of their own below.
+source flow/lib/gate_trees.tcl
+set gate_pins [build_gate_trees]
+if {$gate_pins eq ""} {
+  error "no register group gates on the core clock"
+}
+set core_root [dict get $roots core_clk]
+set core_net  [[$core_root findITerm X] getNet]
+set free_pins {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal] || [lsearch -exact $gate_pins $iterm] >= 0} {
+    continue
+  }
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend free_pins $iterm
+  }
+}
+set root_xy [$core_root getLocation]
+set gate_branch [split_branch $core_net $gate_pins gate_branch $root_xy]
+set free_branch [split_branch $core_net $free_pins free_branch $root_xy]
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# The trees start at the root buffers. The west trunks are alike, so that
-# core_clk, e1_clk and e5_clk reach their muxes together in func as
-# scan_clk does in shift. Liberty's fanout limit of 8 binds the clock nets as well, and the
-# tiles' own insertion delay comes from their Liberty views. A tree limited
-# by -clk_nets loses that balance between the tiles and the registers.
-# Clustered as one, the four tile pins were left at the ends of 1.2 mm
-# unbuffered wires, so each tile pin is a cluster of its own.
+# The trees start at the root buffers, and the core tree at its two
+# branches. The west trunks are alike, so that core_clk, e1_clk and e5_clk
+# reach their muxes together in func as scan_clk does in shift. Liberty's
+# fanout limit of 8 binds the clock nets as well. Eight flops within 60 um
+# load a leaf with about 35 fF, which sg13g2_buf_2 drives within the clock
+# slew limit, so the wide buffer serves only the root and the trunks.
+set tree_nets [list [$gate_branch getName] [$free_branch getName]]
+dict for {port root} $roots {
+  if {$port ne "core_clk"} {
+    lappend tree_nets [[[$root findITerm X] getNet] getName]
+  }
+}
 clock_tree_synthesis \
+  -clk_nets                     $tree_nets \
   -root_buf                     sg13g2_buf_16 \
-  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf                     sg13g2_buf_16 \
+  -sink_clustering_buffer       sg13g2_buf_2 \
+  -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
   -sink_clustering_max_diameter 60 \
@@ -251,14 +297,31 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder's buf_2 leaves drove up to eight gates over 340 um in
+# the tile, and the gate then adds its own stage, so those leaves are
+# widened
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*gate_branch* [$inst getName]]} {
+    lappend gate_leaves $inst
+  }
+}
+foreach inst $gate_leaves {
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
+estimate_parasitics -placement
+set branch_means [balance_branches core_clk gate_branch free_branch]
+puts [format "Branches: %d gate leaves widened; gated flops %.3f ns, free flops %.3f ns" \
+  [llength $gate_leaves] {*}$branch_means]
+
 # ---------------------------------------------------------------------------
 # Tile clock pins
 # ---------------------------------------------------------------------------
-# The tree builder left each pair of tiles on one net of about 0.7 pF, with
-# 1.8 ns of slew at the tile pins. Each tile pin gets a chain of its own
-# from that net's driver, and the register branch then gives up as many of
-# the tree builder's delay buffers as the tiles gained, so that the tiles'
-# flops and the top's meet again.
+# Each tile pin gets a chain of its own from the root buffer. A wide buffer
+# drives 600 um of clock wire with little wire delay, so the chains take
+# half the trunks' buffers and the tiles' longer insertion comes out of
+# them. The tiles are then padded to the latest one, and the registers to
+# the tiles' flops, or the other way round.
 proc slow_arrival {pin clock} {
   sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -272,6 +335,7 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
 }
 close $view
 
+set tile_chain_pitch 600.0
 set tile_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "trk_tile"} {
@@ -279,37 +343,81 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin $tile_pins {
-  set net [$pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
   set tile [[$pin getInst] getName]
-  set count [buffer_chain $net [list $pin] [microns_xy $driver] [microns_xy $pin] 0 ${tile}_clock]
+  set count [buffer_chain $core_net [list $pin] [microns_xy [$core_root findITerm X]] [microns_xy $pin] 0 \
+    ${tile}_clock $tile_chain_pitch]
   puts [format "Tile clock %s: %d buffers" $tile $count]
 }
 detailed_placement
 estimate_parasitics -placement
 
-set tile_arrival 0.0
-foreach pin $tile_pins {
-  set tile_arrival [expr {$tile_arrival + [slow_arrival [[$pin getInst] getName]/core_clk core_clk] / [llength $tile_pins]}]
-}
-set late [expr {[mean_clock_arrival core_clk slow] - $tile_arrival - $tile_insertion}]
-set delay_buffers {}
-for {set i 0} {[$block findInst delaybuf_${i}_core_clk] ne "NULL"} {incr i} {
-  lappend delay_buffers delaybuf_${i}_core_clk
-}
-set step 0.09
-set count [expr {min([llength $delay_buffers], max(0, int(round($late / $step))))}]
-if {$count > 0} {
-  remove_buffers {*}[lrange $delay_buffers end-[expr {$count - 1}] end]
+# Puts a pad buffer ahead of the given cells' inputs, which share one net
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc pad_ahead {cells name} {
+  set first [lindex $cells 0]
+  set pad [odb::dbInst_create $::block $::pad_master $name]
+  $pad setLocation {*}[$first getLocation]
+  $pad setPlacementStatus PLACED
+  set input [[$first findITerm A] getNet]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach cell $cells {
+    [$cell findITerm A] disconnect
+    [$cell findITerm A] connect $net
+  }
+  [$pad findITerm A] connect $input
+  [$pad findITerm X] connect $net
   estimate_parasitics -placement
 }
-puts [format "Tile flops %.3f ns before the registers; %d of %d delay buffers removed" \
-  $late $count [llength $delay_buffers]]
+
+proc tile_flops {pin} {
+  return [expr {[slow_arrival [[$pin getInst] getName]/core_clk core_clk] + $::tile_insertion}]
+}
+proc register_flops {} {
+  return [mean_pin_arrival [concat [branch_flop_pins $::gate_branch] [branch_flop_pins $::free_branch]] core_clk]
+}
+
+set splits [list [$block findInst gate_branch] [$block findInst free_branch]]
+set register_pads 0
+for {set round 0} {$round < 40} {incr round} {
+  set tile_times [lmap pin $tile_pins {tile_flops $pin}]
+  set latest [tcl::mathfunc::max {*}$tile_times]
+  set registers [register_flops]
+  set target [expr {max($latest, $registers)}]
+  set padded 0
+  foreach pin $tile_pins time $tile_times {
+    if {$time < $target - 0.05} {
+      set tile [[$pin getInst] getName]
+      pad_ahead [list [$block findInst ${tile}_clock_0]] ${tile}_clock_pad_$round
+      incr padded
+    }
+  }
+  if {$registers < $target - 0.05} {
+    pad_ahead $splits register_pad_$register_pads
+    incr register_pads
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach pin $tile_pins {
+  puts [format "Tile clock %s: flops at %.3f ns" [[$pin getInst] getName] [tile_flops $pin]]
+}
+puts [format "Registers: %d pads, flops at %.3f ns" $register_pads [register_flops]]
+
+# Leaves whose flops come 0.15 ns or more before the target are padded
+# toward it, 0.1 ns after the registers' mean
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[string match gate_leaf_* [$inst getName]] || [string match clkbuf_leaf_*free_branch* [$inst getName]]} {
+    lappend drivers $inst
+  }
+}
+set target [expr {[mean_clock_arrival core_clk slow] + 0.1}]
+puts [format "Leaf pads: %d, for %.3f ns" [pad_early_drivers core_clk $drivers $target] $target]
 
 # ---------------------------------------------------------------------------
 # Branches padded to the core tree
