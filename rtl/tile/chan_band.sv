@@ -145,11 +145,14 @@ module chan_band #(
   end
 
   // Frequency words
+  // The reset opens the gates of registers with a reset. A simulation that
+  // starts with the reset already low sees no falling edge, and resets
+  // them only at a clock edge.
   logic clk_freq;
 
   clk_gate u_gate_freq (
     .clk       (clk),
-    .enable    (write_carr_freq | write_carr_offset | write_code_freq | update_apply),
+    .enable    (write_carr_freq | write_carr_offset | write_code_freq | update_apply | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_freq)
   );
@@ -335,7 +338,7 @@ module chan_band #(
 
   clk_gate u_gate_phase (
     .clk       (clk),
-    .enable    (advance | write_carr_phase | write_code_phase),
+    .enable    (advance | write_carr_phase | write_code_phase | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_phase)
   );
@@ -361,7 +364,7 @@ module chan_band #(
   // Cycle count, chip and secondary index, which step on a carry
   clk_gate u_gate_index (
     .clk       (clk),
-    .enable    ((advance & (carr_wrap | code_carry)) | write_carr_cycles | write_code_chip | write_sec_index),
+    .enable    ((advance & (carr_wrap | code_carry)) | write_carr_cycles | write_code_chip | write_sec_index | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_index)
   );
@@ -569,7 +572,7 @@ module chan_band #(
 
     clk_gate u_gate_start (
       .clk       (clk),
-      .enable    (write_lfsr_start),
+      .enable    (write_lfsr_start | ~rst_n),
       .scan_en   (scan_en),
       .clk_gated (clk_start)
     );
@@ -741,7 +744,7 @@ module chan_band #(
 
     clk_gate u_gate_count (
       .clk       (clk),
-      .enable    (write_count | close),
+      .enable    (write_count | close | ~rst_n),
       .scan_en   (scan_en),
       .clk_gated (clk_count)
     );

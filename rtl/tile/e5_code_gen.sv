@@ -53,7 +53,7 @@ module e5_code_gen #(
 
   clk_gate u_gate_lfsr (
     .clk       (clk),
-    .enable    (write | advance),
+    .enable    (write | advance | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_lfsr)
   );
