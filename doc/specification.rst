@@ -796,8 +796,13 @@ enable is 1, as it did through its hold multiplexer in release 1.0. Each
 enable is therefore exactly the group's 1.0 load condition in the same
 cycle, with every clear and load of every register in the group. Where the
 registers of one group load under different conditions, their own
-multiplexers stay and the gate takes the OR. In ``shift`` ``scan_en`` is 1
-and opens every gate, and in ``func`` it is held at 0.
+multiplexers stay and the gate takes the OR. A group with an asynchronous
+reset also takes the reset into its enable, so that its gate passes the
+clock while the reset is asserted. The hardware does not need it, but a
+simulation that starts with the reset already low sees no falling edge,
+and those registers would keep their power-up values through the reset.
+In ``shift`` ``scan_en`` is 1 and opens every gate, and in ``func`` it is
+held at 0.
 
 The gates of a channel-band are listed below. The rate is the fraction of
 core cycles in which the enable is 1 over the tracking window of the

@@ -320,8 +320,10 @@ puts [format "Branches: %d gate leaves widened; gated flops %.3f ns, free flops 
 # Each tile pin gets a chain of its own from the root buffer. A wide buffer
 # drives 600 um of clock wire with little wire delay, so the chains take
 # half the trunks' buffers and the tiles' longer insertion comes out of
-# them. The tiles are then padded to the latest one, and the registers to
-# the tiles' flops, or the other way round.
+# them. The tiles are then padded to the latest one, and the registers
+# until the latest of them meets the tiles' latest flop, or the other way
+# round. Met by their means, the top's latest register came 0.21 ns after
+# the tiles' latest flop, and the latest of the block at 5.198 ns.
 proc slow_arrival {pin clock} {
   sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -373,8 +375,15 @@ proc pad_ahead {cells name} {
 proc tile_flops {pin} {
   return [expr {[slow_arrival [[$pin getInst] getName]/core_clk core_clk] + $::tile_insertion}]
 }
+# The latest register, since the tiles' view gives their latest flop
 proc register_flops {} {
-  return [mean_pin_arrival [concat [branch_flop_pins $::gate_branch] [branch_flop_pins $::free_branch]] core_clk]
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin [concat [branch_flop_pins $::gate_branch] [branch_flop_pins $::free_branch]] {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    set latest [expr {max($latest, [dict get $arrival core_clk slow])}]
+  }
+  return [sta::time_sta_ui $latest]
 }
 
 set splits [list [$block findInst gate_branch] [$block findInst free_branch]]
@@ -406,7 +415,7 @@ estimate_parasitics -placement
 foreach pin $tile_pins {
   puts [format "Tile clock %s: flops at %.3f ns" [[$pin getInst] getName] [tile_flops $pin]]
 }
-puts [format "Registers: %d pads, flops at %.3f ns" $register_pads [register_flops]]
+puts [format "Registers: %d pads, latest at %.3f ns" $register_pads [register_flops]]
 
 # Leaves whose flops come 0.15 ns or more before the target are padded
 # toward it, 0.1 ns after the registers' mean
