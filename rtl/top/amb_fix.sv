@@ -4,6 +4,7 @@
 module amb_fix (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Registers
   input  logic        cfg_fix_en,
@@ -83,19 +84,25 @@ module amb_fix (
   logic [39:0] e5b_minus_e5a_q;
   logic [15:0] time_q;
   logic [29:0] code_q;
+  logic        clk_summary;
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      sat_q           <= job_sat;
-      count_q         <= job_count;
-      present_q       <= job_present;
-      sign_q          <= job_data_sign;
-      phase_e1_q      <= job_phase_e1;
-      e1_minus_e5a_q  <= job_phase_e1 - job_phase_e5a;
-      e5b_minus_e5a_q <= job_phase_e5b - job_phase_e5a;
-      time_q          <= job_time_e5a;
-      code_q          <= job_code_e5a;
-    end
+  clk_gate u_gate_summary (
+    .clk       (clk),
+    .enable    (job_valid),
+    .scan_en   (scan_en),
+    .clk_gated (clk_summary)
+  );
+
+  always_ff @(posedge clk_summary) begin
+    sat_q           <= job_sat;
+    count_q         <= job_count;
+    present_q       <= job_present;
+    sign_q          <= job_data_sign;
+    phase_e1_q      <= job_phase_e1;
+    e1_minus_e5a_q  <= job_phase_e1 - job_phase_e5a;
+    e5b_minus_e5a_q <= job_phase_e5b - job_phase_e5a;
+    time_q          <= job_time_e5a;
+    code_q          <= job_code_e5a;
   end
 
   // ------------------------------------------------------------------------
@@ -109,6 +116,7 @@ module amb_fix (
   logic [1:0]  third_rest_q;
   logic [29:0] time_chips_q;
   logic [14:0] third_fraction;
+  logic        clk_third;
 
   // Restoring division by 3, bits 14 to 7 of the quotient first. Bit 15 is
   // always 0 because T is below 2^16, so T[15] is the starting remainder.
@@ -144,7 +152,14 @@ module amb_fix (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  clk_gate u_gate_third (
+    .clk       (clk),
+    .enable    (tick_q[1] | tick_q[2]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_third)
+  );
+
+  always_ff @(posedge clk_third) begin
     if (tick_q[1]) begin
       third_high_q <= third_high;
       third_rest_q <= third_high_rest;
@@ -160,14 +175,20 @@ module amb_fix (
   logic [30:0] range_difference;
   logic [29:0] range_wrapped;
   logic [29:0] range_q;
+  logic        clk_range;
 
   assign range_difference = {1'b0, time_chips_q} - {1'b0, code_q};
   assign range_wrapped    = range_difference[29:0] + CODE_PERIOD[29:0];
 
-  always_ff @(posedge clk) begin
-    if (tick_q[3]) begin
-      range_q <= range_difference[30] ? range_wrapped : range_difference[29:0];
-    end
+  clk_gate u_gate_range (
+    .clk       (clk),
+    .enable    (tick_q[3]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_range)
+  );
+
+  always_ff @(posedge clk_range) begin
+    range_q <= range_difference[30] ? range_wrapped : range_difference[29:0];
   end
 
   // ------------------------------------------------------------------------
@@ -179,28 +200,57 @@ module amb_fix (
   logic [39:0] range_39_q;
   logic [39:0] extra_residual_q;
   logic [39:0] wide_float_q;
-  lane_t [2:0] lane_old_q;
+  lane_t       extra_old_q;
+  lane_t       wide_old_q;
+  lane_t       narrow_old_q;
+  lane_t [2:0] lane_old;
   logic [13:0] error_old_q;
+  logic        clk_step4;
+  logic        clk_step5;
+  logic        clk_step6;
 
   assign range_word = {10'd0, range_q};
 
-  always_ff @(posedge clk) begin
-    if (tick_q[4]) begin
-      wide_residual_q <= ambiguity_rdata[39:0] - e1_minus_e5a_q;
-      lane_old_q[1]   <= ambiguity_rdata[49:0];
-      error_old_q     <= ambiguity_rdata[63:50];
-      extra_float_q   <= e5b_minus_e5a_q + (range_word << 1) + range_word;
-      range_39_q      <= (range_word << 5) + (range_word << 3) - range_word;
-    end
-    if (tick_q[5]) begin
-      extra_residual_q <= ambiguity_rdata[39:0] - e5b_minus_e5a_q;
-      lane_old_q[0]    <= ambiguity_rdata[49:0];
-    end
-    if (tick_q[6]) begin
-      wide_float_q  <= e1_minus_e5a_q + (extra_residual_q << 3) + (extra_residual_q << 2) + extra_residual_q;
-      lane_old_q[2] <= ambiguity_rdata[49:0];
-    end
+  clk_gate u_gate_step4 (
+    .clk       (clk),
+    .enable    (tick_q[4]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step4)
+  );
+
+  clk_gate u_gate_step5 (
+    .clk       (clk),
+    .enable    (tick_q[5]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step5)
+  );
+
+  clk_gate u_gate_step6 (
+    .clk       (clk),
+    .enable    (tick_q[6]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step6)
+  );
+
+  always_ff @(posedge clk_step4) begin
+    wide_residual_q <= ambiguity_rdata[39:0] - e1_minus_e5a_q;
+    wide_old_q      <= ambiguity_rdata[49:0];
+    error_old_q     <= ambiguity_rdata[63:50];
+    extra_float_q   <= e5b_minus_e5a_q + (range_word << 1) + range_word;
+    range_39_q      <= (range_word << 5) + (range_word << 3) - range_word;
   end
+
+  always_ff @(posedge clk_step5) begin
+    extra_residual_q <= ambiguity_rdata[39:0] - e5b_minus_e5a_q;
+    extra_old_q      <= ambiguity_rdata[49:0];
+  end
+
+  always_ff @(posedge clk_step6) begin
+    wide_float_q <= e1_minus_e5a_q + (extra_residual_q << 3) + (extra_residual_q << 2) + extra_residual_q;
+    narrow_old_q <= ambiguity_rdata[49:0];
+  end
+
+  assign lane_old = {narrow_old_q, wide_old_q, extra_old_q};
 
   // R(X) of the wide-lane residual X, steps 5 to 10
   logic [0:0][39:0] narrow_correction;
@@ -216,6 +266,7 @@ module amb_fix (
   ) u_wide_to_narrow (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (tick_q[5]),
     .operand (wide_residual_q),
     .result  (narrow_correction)
@@ -230,18 +281,33 @@ module amb_fix (
   logic        record_sign_q;
   logic [39:0] record_phase_q;
   logic [39:0] narrow_float_q;
+  logic        clk_step9;
+  logic        clk_step11;
 
-  always_ff @(posedge clk) begin
-    if (tick_q[9]) begin
-      record_sat_q     <= sat_q;
-      record_count_q   <= count_q;
-      record_present_q <= present_q;
-      record_sign_q    <= sign_q;
-      record_phase_q   <= phase_e1_q;
-    end
-    if (tick_q[11]) begin
-      narrow_float_q <= record_phase_q + narrow_correction[0];
-    end
+  clk_gate u_gate_step9 (
+    .clk       (clk),
+    .enable    (tick_q[9]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step9)
+  );
+
+  clk_gate u_gate_step11 (
+    .clk       (clk),
+    .enable    (tick_q[11]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step11)
+  );
+
+  always_ff @(posedge clk_step9) begin
+    record_sat_q     <= sat_q;
+    record_count_q   <= count_q;
+    record_present_q <= present_q;
+    record_sign_q    <= sign_q;
+    record_phase_q   <= phase_e1_q;
+  end
+
+  always_ff @(posedge clk_step11) begin
+    narrow_float_q <= record_phase_q + narrow_correction[0];
   end
 
   // ------------------------------------------------------------------------
@@ -257,8 +323,12 @@ module amb_fix (
   logic  [39:0] lane_difference_q;
   lane_t        lane_mean_q;
   logic         lane_fixed_old_q;
-  lane_t [2:0]  lane_out_q;
-  logic  [2:0]  lane_fixed_before_q;
+  lane_t [2:0]  lane_out;
+  logic  [2:0]  lane_fixed_before;
+  logic         clk_difference;
+  logic         clk_mean;
+  logic         lane_fixing;
+  logic  [39:0] lane_rounded;
 
   assign difference_lane = tick_q[11] ? 2'd1 : (tick_q[12] ? 2'd2 : 2'd0);
   assign mean_lane       = tick_q[12] ? 2'd1 : (tick_q[13] ? 2'd2 : 2'd0);
@@ -277,37 +347,71 @@ module amb_fix (
     endcase
   end
 
-  assign difference_average = lane_old_q[difference_lane].average;
-  assign mean_old           = lane_old_q[mean_lane];
+  assign difference_average = lane_old[difference_lane].average;
+  assign mean_old           = lane_old[mean_lane];
 
-  always_ff @(posedge clk) begin
-    if (tick_q[10] || tick_q[11] || tick_q[12]) begin
-      lane_difference_q <= lane_float - difference_average;
+  clk_gate u_gate_difference (
+    .clk       (clk),
+    .enable    (tick_q[10] | tick_q[11] | tick_q[12]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_difference)
+  );
+
+  clk_gate u_gate_mean (
+    .clk       (clk),
+    .enable    (tick_q[11] | tick_q[12] | tick_q[13]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_mean)
+  );
+
+  always_ff @(posedge clk_difference) begin
+    lane_difference_q <= lane_float - difference_average;
+  end
+
+  always_ff @(posedge clk_mean) begin
+    lane_fixed_old_q <= mean_old.fixed;
+    if (mean_old.fixed) begin
+      lane_mean_q <= mean_old;
+    end else if (mean_old.started) begin
+      lane_mean_q.average <= mean_old.average + scale(lane_difference_q, cfg_fix_m);
+      lane_mean_q.count   <= (mean_old.count == 8'hff) ? 8'hff : mean_old.count + 1'b1;
+      lane_mean_q.started <= 1'b1;
+      lane_mean_q.fixed   <= 1'b0;
+    end else begin
+      lane_mean_q.average <= mean_float;
+      lane_mean_q.count   <= 8'd1;
+      lane_mean_q.started <= 1'b1;
+      lane_mean_q.fixed   <= 1'b0;
     end
-    if (tick_q[11] || tick_q[12] || tick_q[13]) begin
-      lane_fixed_old_q <= mean_old.fixed;
-      if (mean_old.fixed) begin
-        lane_mean_q <= mean_old;
-      end else if (mean_old.started) begin
-        lane_mean_q.average <= mean_old.average + scale(lane_difference_q, cfg_fix_m);
-        lane_mean_q.count   <= (mean_old.count == 8'hff) ? 8'hff : mean_old.count + 1'b1;
-        lane_mean_q.started <= 1'b1;
-        lane_mean_q.fixed   <= 1'b0;
-      end else begin
-        lane_mean_q.average <= mean_float;
-        lane_mean_q.count   <= 8'd1;
-        lane_mean_q.started <= 1'b1;
-        lane_mean_q.fixed   <= 1'b0;
+  end
+
+  assign lane_fixing  = !lane_fixed_old_q && lane_mean_q.count >= cfg_fix_l && fraction_distance(lane_mean_q.average[15:0]) <= {1'b0, cfg_fix_thr};
+  assign lane_rounded = {lane_mean_q.average[39:16] + 24'(lane_mean_q.average[15]), 16'd0};
+
+  // Lane results, one gate a lane
+  for (genvar j = 0; j < 3; j++) begin : g_lane
+    logic  clk_lane;
+    lane_t out_q;
+    logic  fixed_before_q;
+
+    clk_gate u_gate_lane (
+      .clk       (clk),
+      .enable    ((tick_q[12] | tick_q[13] | tick_q[14]) & (fix_lane == 2'(j))),
+      .scan_en   (scan_en),
+      .clk_gated (clk_lane)
+    );
+
+    always_ff @(posedge clk_lane) begin
+      fixed_before_q <= lane_fixed_old_q;
+      out_q          <= lane_mean_q;
+      if (lane_fixing) begin
+        out_q.fixed   <= 1'b1;
+        out_q.average <= lane_rounded;
       end
     end
-    if (tick_q[12] || tick_q[13] || tick_q[14]) begin
-      lane_fixed_before_q[fix_lane] <= lane_fixed_old_q;
-      lane_out_q[fix_lane]          <= lane_mean_q;
-      if (!lane_fixed_old_q && lane_mean_q.count >= cfg_fix_l && fraction_distance(lane_mean_q.average[15:0]) <= {1'b0, cfg_fix_thr}) begin
-        lane_out_q[fix_lane].fixed   <= 1'b1;
-        lane_out_q[fix_lane].average <= {lane_mean_q.average[39:16] + 24'(lane_mean_q.average[15]), 16'd0};
-      end
-    end
+
+    assign lane_out[j]          = out_q;
+    assign lane_fixed_before[j] = fixed_before_q;
   end
 
   // Arithmetic right shift in which 31 turns the term off
@@ -330,20 +434,35 @@ module amb_fix (
   // ------------------------------------------------------------------------
   logic [39:0] error_raw_q;
   logic [13:0] error_new_q;
+  logic        clk_step12;
+  logic        clk_step13;
+
+  clk_gate u_gate_step12 (
+    .clk       (clk),
+    .enable    (tick_q[12]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step12)
+  );
+
+  clk_gate u_gate_step13 (
+    .clk       (clk),
+    .enable    (tick_q[13]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_step13)
+  );
+
+  always_ff @(posedge clk_step12) begin
+    error_raw_q <= range_39_q - wide_residual_q;
+  end
 
   // Clamped to +-0.5 cycle and kept as E * 2^13
-  always_ff @(posedge clk) begin
-    if (tick_q[12]) begin
-      error_raw_q <= range_39_q - wide_residual_q;
-    end
-    if (tick_q[13]) begin
-      if (!error_raw_q[39] && error_raw_q > 40'd32768) begin
-        error_new_q <= 14'd4096;
-      end else if (error_raw_q[39] && error_raw_q < 40'hff_ffff_8000) begin
-        error_new_q <= -14'sd4096;
-      end else begin
-        error_new_q <= error_raw_q[16:3];
-      end
+  always_ff @(posedge clk_step13) begin
+    if (!error_raw_q[39] && error_raw_q > 40'd32768) begin
+      error_new_q <= 14'd4096;
+    end else if (error_raw_q[39] && error_raw_q < 40'hff_ffff_8000) begin
+      error_new_q <= -14'sd4096;
+    end else begin
+      error_new_q <= error_raw_q[16:3];
     end
   end
 
@@ -351,11 +470,9 @@ module amb_fix (
   logic        steer_enable_q;
   logic [13:0] steer_error_q;
 
-  always_ff @(posedge clk) begin
-    if (tick_q[13]) begin
-      steer_enable_q <= lane_old_q[1].fixed;
-      steer_error_q  <= error_old_q;
-    end
+  always_ff @(posedge clk_step13) begin
+    steer_enable_q <= wide_old_q.fixed;
+    steer_error_q  <= error_old_q;
   end
 
   // ------------------------------------------------------------------------
@@ -374,20 +491,26 @@ module amb_fix (
   logic [13:0] hold_error_new_q;
   logic        hold_steer_enable_q;
   logic [13:0] hold_steer_error_q;
+  logic        clk_hold;
 
-  always_ff @(posedge clk) begin
-    if (tick_q[17]) begin
-      hold_lane_q         <= lane_out_q;
-      hold_fixed_before_q <= lane_fixed_before_q;
-      hold_sat_q          <= record_sat_q;
-      hold_count_q        <= record_count_q;
-      hold_present_q      <= record_present_q;
-      hold_sign_q         <= record_sign_q;
-      hold_cycles_q       <= record_phase_q[39:16];
-      hold_error_new_q    <= error_new_q;
-      hold_steer_enable_q <= steer_enable_q;
-      hold_steer_error_q  <= steer_error_q;
-    end
+  clk_gate u_gate_hold (
+    .clk       (clk),
+    .enable    (tick_q[17]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    hold_lane_q         <= lane_out;
+    hold_fixed_before_q <= lane_fixed_before;
+    hold_sat_q          <= record_sat_q;
+    hold_count_q        <= record_count_q;
+    hold_present_q      <= record_present_q;
+    hold_sign_q         <= record_sign_q;
+    hold_cycles_q       <= record_phase_q[39:16];
+    hold_error_new_q    <= error_new_q;
+    hold_steer_enable_q <= steer_enable_q;
+    hold_steer_error_q  <= steer_error_q;
   end
 
   // The loop filter forms the job's code words in steps 30 to 36
@@ -464,6 +587,7 @@ module amb_fix (
   logic        error_update_q;
   logic        record_valid_q;
   logic [63:0] record_q;
+  logic        clk_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -481,10 +605,15 @@ module amb_fix (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick_q[22]) begin
-      record_q <= {hold_sat_q, hold_count_q, hold_present_q, locked_q, fixed_after, hold_sign_q, kind, value};
-    end
+  clk_gate u_gate_record (
+    .clk       (clk),
+    .enable    (tick_q[22]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_record)
+  );
+
+  always_ff @(posedge clk_record) begin
+    record_q <= {hold_sat_q, hold_count_q, hold_present_q, locked_q, fixed_after, hold_sign_q, kind, value};
   end
 
   assign rec_valid = record_valid_q;

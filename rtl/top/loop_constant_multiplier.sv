@@ -16,6 +16,7 @@ module loop_constant_multiplier #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  start,
   input  logic [WIDTH-1:0]                      operand,
   output logic [PRODUCTS-1:0][RESULT_WIDTH-1:0] result
@@ -36,7 +37,6 @@ module loop_constant_multiplier #(
   logic [1:0]                            carry_q;
   logic                                  first_q;
   logic [SUM_WIDTH-1:0]                  accumulator_q;
-  logic [PRODUCTS-1:0][RESULT_WIDTH-1:0] result_q;
 
   logic                   prepare;
   logic [COUNT_WIDTH-1:0] prepare_step;
@@ -48,6 +48,7 @@ module loop_constant_multiplier #(
   logic [SUM_WIDTH-1:0]   base;
   logic [SUM_WIDTH-1:0]   sum;
   logic [SUM_WIDTH-1:0]   shifted;
+  logic                   clk_operand;
 
   // Step terms
   assign prepare      = start | prepare_busy_q;
@@ -90,10 +91,18 @@ module loop_constant_multiplier #(
     end
   end
 
+  clk_gate u_gate_operand (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .clk_gated (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
+    operand_q <= operand;
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      operand_q <= operand;
-    end
     if (prepare) begin
       term_a_q <= term_a;
       term_b_q <= term_b;
@@ -131,14 +140,28 @@ module loop_constant_multiplier #(
   always_ff @(posedge clk) begin
     if (sum_valid_q) begin
       accumulator_q <= shifted;
-      for (int k = 0; k < PRODUCTS; k++) begin
-        if (sum_step_q == COUNT_WIDTH'((k == PRODUCTS - 1) ? STEPS - 1 : SPLIT - 1)) begin
-          result_q[k] <= shifted[RESULT_WIDTH-1:0];
-        end
-      end
     end
   end
 
-  assign result = result_q;
+  // One gate a product, open in the product's last step
+  for (genvar k = 0; k < PRODUCTS; k++) begin : g_result
+    localparam int LAST_STEP = (k == PRODUCTS - 1) ? STEPS - 1 : SPLIT - 1;
+
+    logic                    clk_result;
+    logic [RESULT_WIDTH-1:0] result_q;
+
+    clk_gate u_gate_result (
+      .clk       (clk),
+      .enable    (sum_valid_q & (sum_step_q == COUNT_WIDTH'(LAST_STEP))),
+      .scan_en   (scan_en),
+      .clk_gated (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+      result_q <= shifted[RESULT_WIDTH-1:0];
+    end
+
+    assign result[k] = result_q;
+  end
 
 endmodule

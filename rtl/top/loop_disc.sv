@@ -4,6 +4,7 @@
 module loop_disc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Secondary chip lookups
   input  logic        secondary_valid,
@@ -200,6 +201,7 @@ module loop_disc (
   tag_t    [4:0]      stage_tag_q;
   logic    [4:0][2:0] stage_cycle_q;
   vector_t [4:0]      stage_next;
+  logic               clk_stage_tag;
 
   for (genvar k = 0; k < 5; k++) begin : g_cordic
     localparam int BASE = 3 * k;
@@ -238,14 +240,30 @@ module loop_disc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_cycle_q <= '0;
-      stage_tag_q   <= '0;
     end else begin
       stage_cycle_q[0] <= {stage_cycle_q[0][1:0], item_valid};
+      for (int k = 1; k < 5; k++) begin
+        stage_cycle_q[k] <= {stage_cycle_q[k][1:0], stage_cycle_q[k-1][2]};
+      end
+    end
+  end
+
+  // Stage tags, which move once an item
+  clk_gate u_gate_stage_tag (
+    .clk       (clk),
+    .enable    (item_valid | stage_cycle_q[0][2] | stage_cycle_q[1][2] | stage_cycle_q[2][2] | stage_cycle_q[3][2]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_stage_tag)
+  );
+
+  always_ff @(posedge clk_stage_tag or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_tag_q <= '0;
+    end else begin
       if (item_valid) begin
         stage_tag_q[0] <= '{valid: 1'b1, present: item_present, sat: item_sat, band: item_band};
       end
       for (int k = 1; k < 5; k++) begin
-        stage_cycle_q[k] <= {stage_cycle_q[k][1:0], stage_cycle_q[k-1][2]};
         if (stage_cycle_q[k-1][2]) begin
           stage_tag_q[k] <= stage_tag_q[k-1];
         end
@@ -346,6 +364,9 @@ module loop_disc (
   logic [3:0]           delta_sat_q;
   logic [1:0]           delta_band_q;
   logic [15:0]          delta_q;
+  logic                 clk_divider_tag;
+  logic                 clk_sign;
+  logic                 clk_delta;
 
   for (genvar k = 0; k < 5; k++) begin : g_divider
     assign divider_next[k] = divide_step(divider_q[k]);
@@ -364,30 +385,15 @@ module loop_disc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divider_cycle_q <= '0;
-      divider_tag_q   <= '0;
       sign_valid_q    <= 1'b0;
       delta_valid_q   <= 1'b0;
-      delta_present_q <= 1'b0;
-      delta_sat_q     <= '0;
-      delta_band_q    <= '0;
     end else begin
       divider_cycle_q[0] <= {divider_cycle_q[0][1:0], stage_cycle_q[4][2]};
-      if (stage_cycle_q[4][2]) begin
-        divider_tag_q[0] <= stage_tag_q[4];
-      end
       for (int k = 1; k < 5; k++) begin
         divider_cycle_q[k] <= {divider_cycle_q[k][1:0], divider_cycle_q[k-1][2]};
-        if (divider_cycle_q[k-1][2]) begin
-          divider_tag_q[k] <= divider_tag_q[k-1];
-        end
       end
       sign_valid_q  <= divider_cycle_q[4][2];
       delta_valid_q <= sign_valid_q;
-      if (sign_valid_q) begin
-        delta_present_q <= sign_present_q;
-        delta_sat_q     <= sign_sat_q;
-        delta_band_q    <= sign_band_q;
-      end
     end
   end
 
@@ -404,18 +410,71 @@ module loop_disc (
         divider_q[k] <= divider_next[k];
       end
     end
-    if (divider_cycle_q[4][2]) begin
-      sign_present_q  <= divider_tag_q[4].present;
-      sign_sat_q      <= divider_tag_q[4].sat;
-      sign_band_q     <= divider_tag_q[4].band;
-      sign_quotient_q <= divider_next[4].quotient;
-      sign_negative_q <= divider_q[4].negative;
-      sign_overflow_q <= divider_q[4].overflow;
-      sign_zero_q     <= divider_q[4].zero;
+  end
+
+  // Divider tags
+  clk_gate u_gate_divider_tag (
+    .clk       (clk),
+    .enable    (stage_cycle_q[4][2] | divider_cycle_q[0][2] | divider_cycle_q[1][2] | divider_cycle_q[2][2] | divider_cycle_q[3][2]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_divider_tag)
+  );
+
+  always_ff @(posedge clk_divider_tag or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_tag_q <= '0;
+    end else begin
+      if (stage_cycle_q[4][2]) begin
+        divider_tag_q[0] <= stage_tag_q[4];
+      end
+      for (int k = 1; k < 5; k++) begin
+        if (divider_cycle_q[k-1][2]) begin
+          divider_tag_q[k] <= divider_tag_q[k-1];
+        end
+      end
     end
-    if (sign_valid_q) begin
-      delta_q <= delta_result;
+  end
+
+  // Sign stage
+  clk_gate u_gate_sign (
+    .clk       (clk),
+    .enable    (divider_cycle_q[4][2]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_sign)
+  );
+
+  always_ff @(posedge clk_sign) begin
+    sign_present_q  <= divider_tag_q[4].present;
+    sign_sat_q      <= divider_tag_q[4].sat;
+    sign_band_q     <= divider_tag_q[4].band;
+    sign_quotient_q <= divider_next[4].quotient;
+    sign_negative_q <= divider_q[4].negative;
+    sign_overflow_q <= divider_q[4].overflow;
+    sign_zero_q     <= divider_q[4].zero;
+  end
+
+  // Code discriminator output
+  clk_gate u_gate_delta (
+    .clk       (clk),
+    .enable    (sign_valid_q),
+    .scan_en   (scan_en),
+    .clk_gated (clk_delta)
+  );
+
+  always_ff @(posedge clk_delta or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_present_q <= 1'b0;
+      delta_sat_q     <= '0;
+      delta_band_q    <= '0;
+    end else begin
+      delta_present_q <= sign_present_q;
+      delta_sat_q     <= sign_sat_q;
+      delta_band_q    <= sign_band_q;
     end
+  end
+
+  always_ff @(posedge clk_delta) begin
+    delta_q <= delta_result;
   end
 
   assign code_ahead_valid   = divider_cycle_q[4][1];

@@ -4,6 +4,7 @@
 module loop_filter (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Registers
   input  logic [4:0]        cfg_kp1,
@@ -114,6 +115,7 @@ module loop_filter (
   logic [31:0] first_proportional_q;
   logic [31:0] first_change_q;
   logic [7:0]  first_lock_q;
+  logic        clk_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,18 +125,23 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_valid) begin
-      first_present_q      <= phase_present;
-      first_sat_q          <= phase_sat;
-      first_band_q         <= phase_band;
-      first_phase_q        <= phase_value;
-      first_frequency_q    <= carrier_rdata[31:0];
-      first_integral_q     <= scale(phase_word, integral_shift);
-      first_proportional_q <= scale(phase_word, proportional_shift);
-      first_change_q       <= scale({phase_change, 16'd0}, cfg_kf);
-      first_lock_q         <= lock_next;
-    end
+  clk_gate u_gate_first (
+    .clk       (clk),
+    .enable    (phase_valid),
+    .scan_en   (scan_en),
+    .clk_gated (clk_first)
+  );
+
+  always_ff @(posedge clk_first) begin
+    first_present_q      <= phase_present;
+    first_sat_q          <= phase_sat;
+    first_band_q         <= phase_band;
+    first_phase_q        <= phase_value;
+    first_frequency_q    <= carrier_rdata[31:0];
+    first_integral_q     <= scale(phase_word, integral_shift);
+    first_proportional_q <= scale(phase_word, proportional_shift);
+    first_change_q       <= scale({phase_change, 16'd0}, cfg_kf);
+    first_lock_q         <= lock_next;
   end
 
   // ------------------------------------------------------------------------
@@ -150,6 +157,7 @@ module loop_filter (
   logic [7:0]  second_lock_q;
   logic        second_locked_q;
   logic        carrier_store;
+  logic        clk_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,17 +167,22 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_valid_q) begin
-      second_present_q      <= first_present_q;
-      second_sat_q          <= first_sat_q;
-      second_band_q         <= first_band_q;
-      second_phase_q        <= first_phase_q;
-      second_frequency_q    <= first_frequency_q + first_integral_q + first_change_q;
-      second_proportional_q <= first_proportional_q;
-      second_lock_q         <= first_lock_q;
-      second_locked_q       <= (first_lock_q >= cfg_lock_cnt);
-    end
+  clk_gate u_gate_second (
+    .clk       (clk),
+    .enable    (first_valid_q),
+    .scan_en   (scan_en),
+    .clk_gated (clk_second)
+  );
+
+  always_ff @(posedge clk_second) begin
+    second_present_q      <= first_present_q;
+    second_sat_q          <= first_sat_q;
+    second_band_q         <= first_band_q;
+    second_phase_q        <= first_phase_q;
+    second_frequency_q    <= first_frequency_q + first_integral_q + first_change_q;
+    second_proportional_q <= first_proportional_q;
+    second_lock_q         <= first_lock_q;
+    second_locked_q       <= (first_lock_q >= cfg_lock_cnt);
   end
 
   assign lock_valid  = second_first_q;
@@ -189,7 +202,8 @@ module loop_filter (
   // A carrier word waits 16 cycles for its code word, longer than the nine
   // cycles between jobs, so two jobs alternate between two sets of words.
   // The E5 words still lack their aid here.
-  logic [1:0][2:0][31:0] carrier_partial_q;
+  logic [1:0][2:0][31:0] carrier_partial;
+  logic [31:0]           partial_sum;
   logic                  store_parity_q;
   logic                  store_parity;
 
@@ -203,9 +217,26 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_first_q) begin
-      carrier_partial_q[store_parity][second_band_q] <= second_frequency_q + second_proportional_q;
+  assign partial_sum = second_frequency_q + second_proportional_q;
+
+  // One gate a word
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    for (genvar b = 0; b < 3; b++) begin : g_band
+      logic        clk_partial;
+      logic [31:0] partial_q;
+
+      clk_gate u_gate_partial (
+        .clk       (clk),
+        .enable    (second_first_q & (store_parity == 1'(p)) & (second_band_q == 2'(b))),
+        .scan_en   (scan_en),
+        .clk_gated (clk_partial)
+      );
+
+      always_ff @(posedge clk_partial) begin
+        partial_q <= partial_sum;
+      end
+
+      assign carrier_partial[p][b] = partial_q;
     end
   end
 
@@ -218,19 +249,28 @@ module loop_filter (
   logic [6:0]       aid_delay_q;
   logic [1:0][31:0] aid_code;
   logic [1:0][31:0] aid_carrier;
+  logic             aid_start;
+  logic             clk_aid;
+
+  assign aid_start = second_first_q & (second_band_q == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aid_delay_q <= '0;
     end else begin
-      aid_delay_q <= {aid_delay_q[5:0], second_first_q & (second_band_q == 2'd0)};
+      aid_delay_q <= {aid_delay_q[5:0], aid_start};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_first_q && second_band_q == 2'd0) begin
-      aid_operand_q <= second_frequency_q;
-    end
+  clk_gate u_gate_aid (
+    .clk       (clk),
+    .enable    (aid_start),
+    .scan_en   (scan_en),
+    .clk_gated (clk_aid)
+  );
+
+  always_ff @(posedge clk_aid) begin
+    aid_operand_q <= second_frequency_q;
   end
 
   // Code aids: F1 * 2^24/1540, then F1 * 2^24/231
@@ -245,6 +285,7 @@ module loop_filter (
   ) u_code_aid (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (aid_delay_q[6]),
     .operand (aid_operand_q),
     .result  (aid_code)
@@ -262,6 +303,7 @@ module loop_filter (
   ) u_carrier_aid (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (aid_delay_q[6]),
     .operand (aid_operand_q),
     .result  (aid_carrier)
@@ -296,6 +338,7 @@ module loop_filter (
   logic [31:0]     base_partial_q;
   logic [31:0]     base_nominal_q;
   logic [31:0]     base_integral_q;
+  logic            clk_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,12 +355,17 @@ module loop_filter (
   assign code_aid   = (base_band_q[2] == 2'd0) ? aid_code[0] : aid_code[1];
   assign steer_term = (base_band_q[2] == 2'd0) ? steer_e1_q : steer_e5_q;
 
-  always_ff @(posedge clk) begin
-    if (base_valid_q[2]) begin
-      base_partial_q  <= code_rdata[31:0] + code_aid + steer_term;
-      base_nominal_q  <= code_rdata[31:0];
-      base_integral_q <= code_rdata[63:32];
-    end
+  clk_gate u_gate_base (
+    .clk       (clk),
+    .enable    (base_valid_q[2]),
+    .scan_en   (scan_en),
+    .clk_gated (clk_base)
+  );
+
+  always_ff @(posedge clk_base) begin
+    base_partial_q  <= code_rdata[31:0] + code_aid + steer_term;
+    base_nominal_q  <= code_rdata[31:0];
+    base_integral_q <= code_rdata[63:32];
   end
 
   // ------------------------------------------------------------------------
@@ -340,6 +388,8 @@ module loop_filter (
   logic [31:0] word_code_q;
   logic [31:0] word_carrier_q;
   logic [3:0]  update_valid_q;
+  logic        clk_term;
+  logic        clk_word;
 
   assign fetch_parity = (term_band_q == 2'd0) ? ~fetch_parity_q : fetch_parity_q;
   assign carrier_aid  = (term_band_q == 2'd0) ? 32'd0 : ((term_band_q == 2'd1) ? aid_carrier[0] : aid_carrier[1]);
@@ -362,22 +412,35 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (delta_valid) begin
-      term_present_q <= delta_present;
-      term_sat_q     <= delta_sat;
-      term_band_q    <= delta_band;
-      term_delta_q   <= scale({delta_value, 16'd0}, cfg_kc);
-    end
-    if (term_valid_q) begin
-      word_present_q  <= term_present_q;
-      word_sat_q      <= term_sat_q;
-      word_band_q     <= term_band_q;
-      word_nominal_q  <= base_nominal_q;
-      word_integral_q <= base_integral_q + term_delta_q;
-      word_code_q     <= base_partial_q + base_integral_q + term_delta_q;
-      word_carrier_q  <= carrier_partial_q[fetch_parity][term_band_q] + carrier_aid;
-    end
+  clk_gate u_gate_term (
+    .clk       (clk),
+    .enable    (delta_valid),
+    .scan_en   (scan_en),
+    .clk_gated (clk_term)
+  );
+
+  always_ff @(posedge clk_term) begin
+    term_present_q <= delta_present;
+    term_sat_q     <= delta_sat;
+    term_band_q    <= delta_band;
+    term_delta_q   <= scale({delta_value, 16'd0}, cfg_kc);
+  end
+
+  clk_gate u_gate_word (
+    .clk       (clk),
+    .enable    (term_valid_q),
+    .scan_en   (scan_en),
+    .clk_gated (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
+    word_present_q  <= term_present_q;
+    word_sat_q      <= term_sat_q;
+    word_band_q     <= term_band_q;
+    word_nominal_q  <= base_nominal_q;
+    word_integral_q <= base_integral_q + term_delta_q;
+    word_code_q     <= base_partial_q + base_integral_q + term_delta_q;
+    word_carrier_q  <= carrier_partial[fetch_parity][term_band_q] + carrier_aid;
   end
 
   assign code_store = word_first_q & word_present_q & ~sat_cancel[word_sat_q];

@@ -4,6 +4,7 @@
 module loop_sched (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Tiles
   input  logic [3:0][11:0]       tile_dmp_pending,
@@ -228,8 +229,16 @@ module loop_sched (
   logic [5:0][3:0] slot_sat_q;
   logic            answer_first;
   logic            answer_formed;
+  logic            clk_slots;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_gate_slots (
+    .clk       (clk),
+    .enable    (grid_wrap | (answer_first & answer_formed)),
+    .scan_en   (scan_en),
+    .clk_gated (clk_slots)
+  );
+
+  always_ff @(posedge clk_slots or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid_q  <= '0;
       slot_formed_q <= '0;
@@ -261,15 +270,17 @@ module loop_sched (
   logic        beat_second_half;
 
   logic [2:0]       present_q;
-  logic [2:0][19:0] prompt_i_q;
-  logic [2:0][19:0] prompt_q_q;
-  logic [2:0][20:0] early_late_i_q;
-  logic [2:0][20:0] early_late_q_q;
-  logic [2:0][39:0] phase_band_q;
+  logic [2:0][19:0] band_prompt_i;
+  logic [2:0][19:0] band_prompt_q;
+  logic [2:0][20:0] band_early_late_i;
+  logic [2:0][20:0] band_early_late_q;
+  logic [2:0][39:0] band_phase;
   logic [15:0]      count_q;
   logic             data_sign_q;
   logic [15:0]      time_e5a_q;
   logic [29:0]      code_e5a_q;
+  logic [20:0]      beat_early_late_i;
+  logic [20:0]      beat_early_late_q;
 
   assign beat_band        = beat_band_q;
   assign answer_first     = beat_valid_q & armed_q;
@@ -278,6 +289,9 @@ module loop_sched (
   assign beat_count_match = (beat_band == 2'd0) | (beat_data_q[127:112] == count_q);
   assign beat_first_half  = beat_valid_q & beat_formed & (beat_band != 2'd3) & ~second_q;
   assign beat_second_half = beat_valid_q & beat_formed & (beat_band != 2'd3) & second_q;
+
+  assign beat_early_late_i = 21'($signed(beat_data_q[87:68])) - 21'($signed(beat_data_q[47:28]));
+  assign beat_early_late_q = 21'($signed(beat_data_q[67:48])) - 21'($signed(beat_data_q[27:8]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,20 +319,56 @@ module loop_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_first_half) begin
-      prompt_i_q[beat_band]     <= beat_data_q[127:108];
-      prompt_q_q[beat_band]     <= beat_data_q[107:88];
-      early_late_i_q[beat_band] <= 21'($signed(beat_data_q[87:68])) - 21'($signed(beat_data_q[47:28]));
-      early_late_q_q[beat_band] <= 21'($signed(beat_data_q[67:48])) - 21'($signed(beat_data_q[27:8]));
+  // Band fields, one gate for each beat of a band
+  for (genvar b = 0; b < 3; b++) begin : g_band
+    logic        clk_first;
+    logic        clk_second;
+    logic [19:0] prompt_i_q;
+    logic [19:0] prompt_q_q;
+    logic [20:0] early_late_i_q;
+    logic [20:0] early_late_q_q;
+    logic [39:0] phase_snapshot_q;
+
+    clk_gate u_gate_first (
+      .clk       (clk),
+      .enable    (beat_first_half & (beat_band == 2'(b))),
+      .scan_en   (scan_en),
+      .clk_gated (clk_first)
+    );
+
+    clk_gate u_gate_second (
+      .clk       (clk),
+      .enable    (beat_second_half & (beat_band == 2'(b))),
+      .scan_en   (scan_en),
+      .clk_gated (clk_second)
+    );
+
+    always_ff @(posedge clk_first) begin
+      prompt_i_q     <= beat_data_q[127:108];
+      prompt_q_q     <= beat_data_q[107:88];
+      early_late_i_q <= beat_early_late_i;
+      early_late_q_q <= beat_early_late_q;
     end
-    if (beat_second_half) begin
-      phase_band_q[beat_band] <= beat_data_q[111:72];
-      if (beat_band == 2'd0) begin
+
+    always_ff @(posedge clk_second) begin
+      phase_snapshot_q <= beat_data_q[111:72];
+    end
+
+    assign band_prompt_i[b]     = prompt_i_q;
+    assign band_prompt_q[b]     = prompt_q_q;
+    assign band_early_late_i[b] = early_late_i_q;
+    assign band_early_late_q[b] = early_late_q_q;
+    assign band_phase[b]        = phase_snapshot_q;
+
+    if (b == 0) begin : g_count
+      always_ff @(posedge clk_second) begin
         count_q     <= beat_data_q[127:112];
         data_sign_q <= beat_data_q[34];
       end
-      if (beat_band == 2'd1) begin
+    end
+
+    if (b == 1) begin : g_code
+      always_ff @(posedge clk_second) begin
         time_e5a_q <= beat_data_q[34:19];
         code_e5a_q <= beat_data_q[71:42];
       end
@@ -374,19 +424,19 @@ module loop_sched (
   assign item_present      = emit_present_q;
   assign item_sat          = emit_sat_q;
   assign item_band         = emit_band_q;
-  assign item_prompt_i     = prompt_i_q[emit_band_q];
-  assign item_prompt_q     = prompt_q_q[emit_band_q];
-  assign item_early_late_i = early_late_i_q[emit_band_q];
-  assign item_early_late_q = early_late_q_q[emit_band_q];
+  assign item_prompt_i     = band_prompt_i[emit_band_q];
+  assign item_prompt_q     = band_prompt_q[emit_band_q];
+  assign item_early_late_i = band_early_late_i[emit_band_q];
+  assign item_early_late_q = band_early_late_q[emit_band_q];
 
   assign job_valid     = job_valid_q;
   assign job_sat       = job_sat_q;
   assign job_count     = count_q;
   assign job_present   = present_q;
   assign job_data_sign = data_sign_q;
-  assign job_phase_e1  = phase_band_q[0];
-  assign job_phase_e5a = phase_band_q[1];
-  assign job_phase_e5b = phase_band_q[2];
+  assign job_phase_e1  = band_phase[0];
+  assign job_phase_e5a = band_phase[1];
+  assign job_phase_e5b = band_phase[2];
   assign job_time_e5a  = time_e5a_q;
   assign job_code_e5a  = code_e5a_q;
 

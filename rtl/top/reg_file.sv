@@ -4,6 +4,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Register access from the bridge
   input  logic        access_valid,
@@ -57,6 +58,7 @@ module reg_file (
   localparam logic [31:0] ID_VALUE = 32'h4252_4E54;
 
   logic        write;
+  logic        control_write;
   logic [2:0]  status_q;
   logic [2:0]  status_set;
   logic [15:0] queue_drops_q;
@@ -67,6 +69,9 @@ module reg_file (
   logic [3:0]  dump_overrun_q;
   logic [2:0]  dump_overrun_sum;
   logic [16:0] dump_overruns_next;
+  logic        queue_drops_step;
+  logic        dump_overruns_step;
+  logic        job_overruns_step;
   logic [31:0] read_value;
 
   // ------------------------------------------------------------------------
@@ -78,6 +83,7 @@ module reg_file (
   logic        access_write_q;
   logic [5:0]  access_offset_q;
   logic [31:0] access_wdata_q;
+  logic        clk_access;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,12 +93,17 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_write_q  <= access_write;
-      access_offset_q <= access_offset;
-      access_wdata_q  <= access_wdata;
-    end
+  clk_gate u_gate_access (
+    .clk       (clk),
+    .enable    (access_valid),
+    .scan_en   (scan_en),
+    .clk_gated (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
+    access_write_q  <= access_write;
+    access_offset_q <= access_offset;
+    access_wdata_q  <= access_wdata;
   end
 
   assign write = access_valid_q & access_write_q;
@@ -100,8 +111,24 @@ module reg_file (
   // ------------------------------------------------------------------------
   // Control registers
   // ------------------------------------------------------------------------
+  logic clk_control;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign control_write = write & ((access_offset_q == CTRL)
+                                | (access_offset_q == SAT_ENABLE)
+                                | (access_offset_q == GAIN_E1)
+                                | (access_offset_q == GAIN_E5)
+                                | (access_offset_q == GAIN_CODE)
+                                | (access_offset_q == LOCK)
+                                | (access_offset_q == FIX));
+
+  clk_gate u_gate_control (
+    .clk       (clk),
+    .enable    (control_write),
+    .scan_en   (scan_en),
+    .clk_gated (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       test_int   <= 1'b0;
       fix_en     <= 1'b0;
@@ -118,7 +145,7 @@ module reg_file (
       fix_m      <= '0;
       fix_l      <= '0;
       fix_thr    <= '0;
-    end else if (write) begin
+    end else begin
       case (access_offset_q)
         CTRL: begin
           test_int <= access_wdata_q[0];
@@ -181,6 +208,10 @@ module reg_file (
 
   assign dump_overruns_next = {1'b0, dump_overruns_q} + {14'd0, dump_overrun_sum};
 
+  assign queue_drops_step   = queue_drop_q & (queue_drops_q != 16'hFFFF);
+  assign dump_overruns_step = |dump_overrun_q;
+  assign job_overruns_step  = job_overrun_q & (job_overruns_q != 16'hFFFF);
+
   // An event in the cycle of a clearing write keeps its bit set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,13 +223,24 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The dump overrun count adds zero in a cycle without an overrun, so its
+  // gate leaves those cycles out
+  logic clk_counters;
+
+  clk_gate u_gate_counters (
+    .clk       (clk),
+    .enable    (queue_drops_step | dump_overruns_step | job_overruns_step),
+    .scan_en   (scan_en),
+    .clk_gated (clk_counters)
+  );
+
+  always_ff @(posedge clk_counters or negedge rst_n) begin
     if (!rst_n) begin
       queue_drops_q   <= '0;
       dump_overruns_q <= '0;
       job_overruns_q  <= '0;
     end else begin
-      if (queue_drop_q && queue_drops_q != 16'hFFFF) begin
+      if (queue_drops_step) begin
         queue_drops_q <= queue_drops_q + 16'd1;
       end
       if (dump_overruns_next[16]) begin
@@ -206,7 +248,7 @@ module reg_file (
       end else begin
         dump_overruns_q <= dump_overruns_next[15:0];
       end
-      if (job_overrun_q && job_overruns_q != 16'hFFFF) begin
+      if (job_overruns_step) begin
         job_overruns_q <= job_overruns_q + 16'd1;
       end
     end
@@ -238,13 +280,26 @@ module reg_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_ack   <= 1'b0;
-      access_rdata <= '0;
+      access_ack <= 1'b0;
     end else begin
       access_ack <= access_valid_q;
-      if (access_valid_q && !access_write_q) begin
-        access_rdata <= read_value;
-      end
+    end
+  end
+
+  logic clk_read;
+
+  clk_gate u_gate_read (
+    .clk       (clk),
+    .enable    (access_valid_q & ~access_write_q),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else begin
+      access_rdata <= read_value;
     end
   end
 

@@ -610,6 +610,7 @@ module trk_top (
   loop_sched u_loop_sched (
     .clk               (core_clk_root),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .tile_dmp_pending  (tile_dmp_pending),
     .tile_dmp_valid    (tile_dmp_valid),
     .tile_dmp_data     (tile_dmp_data),
@@ -648,6 +649,7 @@ module trk_top (
   loop_disc u_loop_disc (
     .clk                 (core_clk_root),
     .rst_n               (core_rst_n_sync),
+    .scan_en             (scan_en),
     .secondary_valid     (secondary_valid),
     .secondary_sat       (secondary_sat),
     .secondary_band      (secondary_band),
@@ -685,6 +687,7 @@ module trk_top (
   loop_filter u_loop_filter (
     .clk                 (core_clk_root),
     .rst_n               (core_rst_n_sync),
+    .scan_en             (scan_en),
     .cfg_kp1             (cfg_kp1),
     .cfg_ki1             (cfg_ki1),
     .cfg_kf              (cfg_kf),
@@ -766,6 +769,7 @@ module trk_top (
   amb_fix u_amb_fix (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cfg_fix_en      (cfg_fix_en),
     .cfg_fix_m       (cfg_fix_m),
     .cfg_fix_l       (cfg_fix_l),
@@ -860,6 +864,7 @@ module trk_top (
   reg_file u_reg_file (
     .clk           (core_clk_root),
     .rst_n         (core_rst_n_sync),
+    .scan_en       (scan_en),
     .access_valid  (reg_valid),
     .access_write  (reg_write),
     .access_offset (reg_offset),
