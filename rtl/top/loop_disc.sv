@@ -248,10 +248,12 @@ module loop_disc (
     end
   end
 
-  // Stage tags, which move once an item
+  // Stage tags, which move once an item. The reset opens the gate, because
+  // a simulation that starts with the reset already low sees no falling
+  // edge and resets these flops only on a clock edge.
   clk_gate u_gate_stage_tag (
     .clk       (clk),
-    .enable    (item_valid | stage_cycle_q[0][2] | stage_cycle_q[1][2] | stage_cycle_q[2][2] | stage_cycle_q[3][2]),
+    .enable    (item_valid | stage_cycle_q[0][2] | stage_cycle_q[1][2] | stage_cycle_q[2][2] | stage_cycle_q[3][2] | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_stage_tag)
   );
@@ -387,6 +389,9 @@ module loop_disc (
       divider_cycle_q <= '0;
       sign_valid_q    <= 1'b0;
       delta_valid_q   <= 1'b0;
+      delta_present_q <= 1'b0;
+      delta_sat_q     <= '0;
+      delta_band_q    <= '0;
     end else begin
       divider_cycle_q[0] <= {divider_cycle_q[0][1:0], stage_cycle_q[4][2]};
       for (int k = 1; k < 5; k++) begin
@@ -394,6 +399,11 @@ module loop_disc (
       end
       sign_valid_q  <= divider_cycle_q[4][2];
       delta_valid_q <= sign_valid_q;
+      if (sign_valid_q) begin
+        delta_present_q <= sign_present_q;
+        delta_sat_q     <= sign_sat_q;
+        delta_band_q    <= sign_band_q;
+      end
     end
   end
 
@@ -415,7 +425,7 @@ module loop_disc (
   // Divider tags
   clk_gate u_gate_divider_tag (
     .clk       (clk),
-    .enable    (stage_cycle_q[4][2] | divider_cycle_q[0][2] | divider_cycle_q[1][2] | divider_cycle_q[2][2] | divider_cycle_q[3][2]),
+    .enable    (stage_cycle_q[4][2] | divider_cycle_q[0][2] | divider_cycle_q[1][2] | divider_cycle_q[2][2] | divider_cycle_q[3][2] | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_divider_tag)
   );
@@ -460,18 +470,6 @@ module loop_disc (
     .scan_en   (scan_en),
     .clk_gated (clk_delta)
   );
-
-  always_ff @(posedge clk_delta or negedge rst_n) begin
-    if (!rst_n) begin
-      delta_present_q <= 1'b0;
-      delta_sat_q     <= '0;
-      delta_band_q    <= '0;
-    end else begin
-      delta_present_q <= sign_present_q;
-      delta_sat_q     <= sign_sat_q;
-      delta_band_q    <= sign_band_q;
-    end
-  end
 
   always_ff @(posedge clk_delta) begin
     delta_q <= delta_result;

@@ -231,9 +231,12 @@ module loop_sched (
   logic            answer_formed;
   logic            clk_slots;
 
+  // The reset opens the gate. A simulation that starts with the reset
+  // already low sees no falling edge, so these flops reset only on a clock
+  // edge.
   clk_gate u_gate_slots (
     .clk       (clk),
-    .enable    (grid_wrap | (answer_first & answer_formed)),
+    .enable    (grid_wrap | (answer_first & answer_formed) | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_slots)
   );

@@ -121,9 +121,12 @@ module reg_file (
                                 | (access_offset_q == LOCK)
                                 | (access_offset_q == FIX));
 
+  // The reset opens the gates of reset registers. A simulation that starts
+  // with the reset already low sees no falling edge, so these flops reset
+  // only on a clock edge.
   clk_gate u_gate_control (
     .clk       (clk),
-    .enable    (control_write),
+    .enable    (control_write | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_control)
   );
@@ -229,7 +232,7 @@ module reg_file (
 
   clk_gate u_gate_counters (
     .clk       (clk),
-    .enable    (queue_drops_step | dump_overruns_step | job_overruns_step),
+    .enable    (queue_drops_step | dump_overruns_step | job_overruns_step | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_counters)
   );
@@ -290,7 +293,7 @@ module reg_file (
 
   clk_gate u_gate_read (
     .clk       (clk),
-    .enable    (access_valid_q & ~access_write_q),
+    .enable    ((access_valid_q & ~access_write_q) | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_read)
   );
