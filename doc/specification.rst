@@ -858,3 +858,59 @@ padded at its root until the two branches' flops have the same mean
 arrival, and leaves whose flops come 0.15 ns or more early are padded
 toward a target 0.1 ns after the mean. A pad below a gate runs only when
 the gate opens.
+
+12.2 Gates of the top
+---------------------
+
+The top gates its loop pipeline stages, the ambiguity fixer's step
+registers and the register file, in 52 gates over 3,167 of its flops. They
+are listed by unit below, with rates measured over the same window as the
+tile's. The loop state's window read registers, which arrived within
+0.2 ns of the insertion limit in release 1.0, the synchronizers, the
+crossings and every port register stay on free branches.
+
+.. table:: Gated groups of the top
+
+   ============================  =====  ===================================  ======  ==========================================  ============
+   Unit                          Gates  Groups                               Flops   Enable                                      Rate
+   ============================  =====  ===================================  ======  ==========================================  ============
+   ``loop_sched``                1      Slot flags                           36      Grid wrap, or a formed first answer         0.190
+   ``loop_sched``                6      Prompt and phase words by band,      429     Beat half and band                          0.075 each
+                                        first and second half of a beat
+   ``loop_disc``                 2      Stage and divider tags               80      An item or a step of the stage or divider   0.244, 0.242
+   ``loop_disc``                 2      Sign stage, delta                    41      Divider done, sign valid                    0.221, 0.220
+   ``loop_filter``               2      First and second stage               255     Phase valid, first valid                    0.223
+   ``loop_filter``               6      Partial sums by parity and band      192     First of the second stage, parity, band     0.037 each
+   ``loop_filter``               4      Aid operand, base, term, word        302     Aid start, base valid, delta and term       0.074 to
+                                                                                     valid                                       0.220
+   ``loop_constant_multiplier``  3      Operands                             104     Start                                       0.074, 0.075
+   ``loop_constant_multiplier``  5      Partial and final results            168     Sum valid at the result's step              0.073 to
+                                                                                                                                 0.075
+   ``amb_fix``                   1      Job summary                          190     Job valid                                   0.075
+   ``amb_fix``                   11     Step registers                       698     The step's tick, or its ticks               0.074 to
+                                                                                                                                 0.224
+   ``amb_fix``                   3      Lane outputs                         153     Ticks 12 to 14 of the lane                  0.074
+   ``amb_fix``                   2      Hold and record                      294     Ticks 17 and 22                             0.074
+   ``reg_file``                  4      Access, control, counters, read      225     Access valid, a control write, a counter    0
+                                                                                     step, a read
+   ============================  =====  ===================================  ======  ==========================================  ============
+
+The slot flags, both tags, the control fields, the counters and the read
+word have an asynchronous reset, and their gates take the reset into the
+enable. The delta stage's flags keep their reset on the free clock, and its
+gate serves only the 16 unreset delta flops, so that a reset does not load
+them where release 1.0 held them.
+
+12.3 Top tree
+-------------
+
+The top builds its gates' subtrees as the tile does, and splits the core
+root net into a gated and a free branch. The four tile clock pins stay on
+the root net, and each gets a chain of ``sg13g2_buf_16`` at a 600 um pitch
+from the root buffer. The four root muxes stand at the centre of the tile
+clock pins, 1.8 mm from each, because the tiles' insertion (2.06 ns in the
+slow view, release 1.0's 1.65 ns) makes the tile chains the block's
+longest clock paths. The tiles are padded to the latest of them, and the
+registers, ahead of both split buffers, until their latest meets the
+tiles' latest flop. Release 1.0 met the two levels by their means, which
+left the top's latest register after the tiles' latest flop.

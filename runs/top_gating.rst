@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. top_gating.rst: top tree through its gates, trials
+.. ===========================================================================
+
+=====================================
+Top tree through its gates (1.1 pass)
+=====================================
+
+1 Result
+========
+
+The top with its register group gates (52 gates, specification, section
+12) was taken through the clock stage four times and once to a routed and
+extracted database, on the first gated tile's views (latest flop 2.114 ns
+in the slow view, release 1.0's 1.646 ns). The routed trial meets setup
+and hold at every corner by the flow's timing, but its latest register
+arrives at 5.198 ns, past the 5.1 ns limit and 0.21 ns after release 1.0's
+4.988 ns. The tree was balanced by means then; it is now balanced by the
+latest flop of each level, which takes three of the seven register pads
+out (trial 4). The trials used the gated top RTL before its reset fix,
+whose gates and registers are the same.
+
+.. table:: Routed trial against release 1.0 (flow timing, slow corner unless named)
+
+   =====================================  ====================  =====================
+   Figure                                 Release 1.0           Trial 3
+   =====================================  ====================  =====================
+   Setup, slow                            +0.066 ns             +0.195 ns
+   Hold, slow / fast                      +0.095 / +0.037 ns    +0.098 / +0.031 ns
+   ``core_clk`` registers, mean           4.881 ns              4.985 ns
+   ``core_clk`` registers, latest         4.988 ns              5.198 ns
+   ``core_clk`` spread with lockups       0.382 ns              0.681 ns
+   ``apb_pclk`` latest                    4.111 ns              4.201 ns
+   Hold buffers after the tree            244 cells, 4,026 um2  373 cells, 6,084 um2
+   Standard cell area after the tree      1,123,598 um2         1,030,973 um2
+   =====================================  ====================  =====================
+
+The latest registers of trial 3 are gated ones: the ambiguity fixer's lane
+registers (``lane_old``, 5.198 ns), the E5a job code registers of the loop
+scheduler (5.194 ns) and ``extra_residual_q`` (5.186 ns). The plan keeps
+registers within 0.2 ns of the limit on free branches; in this trial the
+gated branch's late leaves lie 0.21 ns after the mean, against 0.11 ns for
+release 1.0's whole tree.
+
+2 Clock stage trials
+====================
+
+Each trial below ran the clock stage on the same scanned placement. Times
+are the stage's own (slow corner, placement estimates).
+
+.. table:: Clock stage trials of the top
+
+   ===================================================  ===========  ===========  ===========
+   Trial                                                Tile pins    Registers,   Registers,
+                                                        (ns)         mean (ns)    latest (ns)
+   ===================================================  ===========  ===========  ===========
+   Release 1.0, no gates                                3.43         5.152        5.368
+   Tree builder through the gates                       stopped      --           --
+   1: gate subtrees, split branches, 300 um chains      3.05-3.48    4.592        4.852
+   2: tiles and registers met by means, 600 um chains   3.43         5.703        6.019
+   3: muxes at the tile pins' centre                    2.95         5.145        5.459
+   4: registers met by their latest                     2.95         4.775        5.086
+   ===================================================  ===========  ===========  ===========
+
+Left to the tree builder, the 52 gated nets got trees of their own and the
+builder then stopped in its latency balancing (``[CRITICAL ORD-2008]
+unknown master term type``). The top therefore builds the gates' subtrees
+itself, as the tile does, and splits the core root net into a gated and a
+free branch. In trial 1 the tile pins kept the chains of release 1.0, and
+the tiles' flops came 0.62 to 1.05 ns after the registers: the gated
+tile's insertion rose by 0.47 ns, and its pins stood 1.5 to 2.1 mm from
+the muxes, which stood at the registers' centroid. Padding the registers
+to the tiles (trial 2) put them 0.55 ns after release 1.0's. With the
+muxes at the centre of the four tile clock pins (trial 3), each tile pin
+is 1.8 mm from the root, and its chain of three ``sg13g2_buf_16`` at a
+600 um pitch brings it to 2.95 ns, 0.48 ns earlier than in release 1.0.
+The latest flops of the two levels now meet (trial 4), with four register
+pads, and the registers' latest moves 0.37 ns earlier than in trial 3 at
+the same stage.
+
+3 Open
+======
+
+* The top has not been built with the second gated tile, whose tree stage
+  gives a latest flop 0.21 ns earlier than the first's (2.447 against
+  2.657 ns at that stage).
+* No sign-off has run on the gated top. Block skew, the 0.2 ns rule for
+  gated registers and the top's latest register against 4.988 ns are open
+  until it does.
