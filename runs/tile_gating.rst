@@ -112,17 +112,50 @@ A third round with a 0.3 ns margin was tried on a copy of the second
 round's database and repaired to +0.096 ns on its estimates. The flow now
 repairs with that margin; the tile has not been rebuilt with it.
 
-4 Open
+4 Second build
+==============
+
+The tile was built again from synthesis with four changes: the tree stage
+repairs setup to 0.2 ns, since the gate enables and the configuration read
+mux lost up to 1.4 ns from that stage's estimates to the routed
+extraction; the branch balance pads only the branch that starts early (the
+first build padded both, five pads where three met the balance); the
+lockup latches lead by 0.3 ns; and the gates of registers with a reset
+take the reset into their enable. The last was found by the comparison
+with release 1.0 from random start states: a run that starts with the
+reset already low gives those registers no falling edge, and their closed
+gates passed no clock edge either, so they kept their power-up values.
+
+The sign-off of the second build (``signoff run signoff/tile.toml -j 6``,
+not recorded, build of commit e7ab8d2 to the reset change) passed 27
+checks, slow setup among them. Two remain: the port-register skew of one
+lockup latch, 0.528 ns against 0.5 (0.3 ns of lead at the tree stage still
+puts it 0.03 ns too early once routed), and the record, whose figures are
+release 1.0's. Its slack check also names the pending row of the first
+build's setup miss, which no longer covers a failure.
+
+.. table:: Release 1.0 and both gated tiles (sign-off figures)
+
+   =====================================  ====================  ====================  ====================
+   Figure                                 Release 1.0           First build           Second build
+   =====================================  ====================  ====================  ====================
+   Power, tracking window                 122.09 mW             52.46 mW              52.18 mW
+   Slow setup                             +0.190 ns             -0.128 ns             +0.326 ns
+   Fast hold                              +0.058 ns             positive              +0.064 ns
+   Port-register skew                     within 0.5 ns         0.545 ns              0.528 ns
+   Latest flop in the slow view           1.646 ns              2.114 ns              2.055 ns
+   Cell area                              1,536,400 um2         --                    1,455,962 um2
+   Die                                    2,028.00 x 1,455.30   1,982.40 x 1,421.28   1,987.20 x 1,425.06
+   Hold buffers after the tree            169 cells, 2,760 um2  228 cells, 3,723 um2  258 cells, 4,213 um2
+   Mutants, all and control               26 of 30 (release)    26 of 30, 16 of 20    26 of 30, 16 of 20
+   Static drop                            0.04%                 0.04%                 0.04%
+   =====================================  ====================  ====================  ====================
+
+5 Open
 ======
 
-* Slow setup on the configuration read paths (-0.128 ns). The read mux
-  needs buffering that holds once routed, or a placement that keeps the
-  select decode near the bands.
-* The scan lockup latches lead by 0.4 ns at the tree stage and arrive
-  0.545 ns before the mean once routed. A lead of 0.3 ns keeps them within
-  the 0.5 ns of port registers.
-* Flop skew 0.512 ns is inside the 0.6 ns limit but short of the 0.1 ns
-  margin.
-* The top has not been built with the gated tile. Its clock stage, with the
-  top's own gates of branch ``top-gating``, stopped in the tree builder (``[CRITICAL ORD-2008]
-  unknown master term type``) after building trees for the 55 gated nets.
+* Port-register skew of the lockup latches, 0.528 ns against 0.5 ns. A
+  lead of 0.2 ns at the tree stage is the next step; the tile has not been
+  built with it.
+* Flop skew passes the sign-off's 0.6 ns, but its margin of 0.1 ns is
+  judged by ``make check-clocks``, which has not run on the second build.
