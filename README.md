@@ -23,20 +23,21 @@ section and the targets below describe it. To rebuild it, check out that
 commit in a clean clone with an empty `build/` and run `make release`.
 
 Release 1.1 (clock gating and the grid fed from its edges) is in progress
-on main and is not signed off. Its state:
+on main and is not signed off: both levels have been built and signed off
+once without `--record`, and the release run has not been made. Its state:
 
 | Item | State | Record |
 |---|---|---|
-| Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; locked bench passes | specification, section 12 |
-| Comparison with 1.0 | `make check-compare` passes 48 of 48 runs at the tile and the top; `make check-compare-bad` fails as it should | `doc/verification.rst` |
-| Tile layout | built once: tracking-window power 52.5 mW against 1.0's 122.1 mW (goal at most 73.2); sign-off fails slow setup by 0.128 ns on four configuration read paths and one lockup latch's port skew by 0.045 ns; every other check run passed | `runs/tile_gating.rst` |
-| Top RTL | 52 gates over 3,174 flops, passing the locked bench and `make check-compare`, kept on branch `top-gating` (commit d1e7a50): with it the top configuration's mutant draw changes and 25 of 30 are caught against a bar of 26, and the tile sign-off's gate-level runs (tile netlist in the top RTL) fail `apb`, `datapath` and `fullscale` from one random start (seed 2), which the comparison's all-zeros and all-ones starts miss | open |
-| Top layout | not built with the gated tile; the clock stage with the top's own gates stopped in the tree builder (ORD-2008) | open |
-| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from generated feed points; 0.433% drop measured on 1.0's design | `doc/integration.rst`, section 8 |
+| Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; gates of reset registers open during reset; locked bench passes | specification, section 12 |
+| Top RTL | 52 gates over 3,167 flops, with the same reset rule; locked bench passes; top configuration's mutants 27 of 30 (control 16 of 20), with a slot origin check beside the locked bench | specification, section 12.2 |
+| Comparison with 1.0 | `make check-compare` from zeros, ones and random start states; `make check-compare-bad` and its control reset case fail as they should | `doc/verification.rst` |
+| Tile layout | second build: sign-off passes 27 checks, slow setup +0.326 ns, tracking-window power 52.18 mW against 1.0's 122.09 (goal at most 73.2); one lockup latch's port skew is 0.528 ns against 0.5, and the record check reads 1.0's figures | `runs/tile_gating.rst` |
+| Top layout | built with the second tile through its own gate trees and tile-pin chains: flow setup +0.573 ns (slow), latest `core_clk` register 4.908 ns (1.0: 4.988); sign-off run without `--record` (see the record) | `runs/top_gating.rst` |
+| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from feed points generated from the gated top | `doc/integration.rst`, section 8 |
 | Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
 
-`signoff/pending` lists the tile's two misses and the whole top until the
-top is rebuilt with the gated tile.
+`signoff/pending` lists the tile's lockup port skew and the whole top until
+release 1.1 is recorded.
 
 Release 1.0 is signed off. In a clean checkout with an empty build,
 `make release` built both levels to GDS and gave SIGNOFF PASS at the tile
