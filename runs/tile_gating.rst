@@ -154,8 +154,8 @@ build's setup miss, which no longer covers a failure.
 5 Open
 ======
 
-* Port-register skew of the lockup latches, 0.528 ns against 0.5 ns. A
-  lead of 0.2 ns at the tree stage is the next step; the tile has not been
-  built with it.
+* Port-register skew of the lockup latches, 0.528 ns against 0.5 ns. The
+  flow now gives them a lead of 0.2 ns at the tree stage; the tile has not
+  been built with it.
 * Flop skew passes the sign-off's 0.6 ns, but its margin of 0.1 ns is
   judged by ``make check-clocks``, which has not run on the second build.
