@@ -7,9 +7,12 @@ COMPARE_BASE  ?= d6549df
 COMPARE_SEEDS ?= 1 2 3 4
 COMPARE_BAD   ?= tests/cases/compare/accumulator_clear.patch
 
-# Start states of every register and memory, the same in both copies, as
-# values of +verilator+rand+reset: 0 all zeros, 1 all ones
+# Start states of every register and memory, as values of
+# +verilator+rand+reset: 0 all zeros and 1 all ones, the same in both
+# copies. Each run is also made COMPARE_RANDOM times from a random start, in
+# which the copies differ.
 COMPARE_STARTS ?= 0 1
+COMPARE_RANDOM ?= 2
 
 # Kit models of the SRAMs and of the clock gate cell
 COMPARE_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -30,9 +33,14 @@ COMPARE_TOP_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(op
 COMPARE_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("designs/top.json"))["clocks"][0]["period_ns"])')
 COMPARE_SEED_RUNS = $(foreach seed,$(COMPARE_SEEDS),+seed=$(seed))
 
-# A run is its plusargs joined by commas, once for each start state
+# A run is its plusargs joined by commas, once for each start state. The
+# runs of one bench share their start state for one +verilator+seed, so
+# every random run gets a seed of its own.
 comma := ,
-compare_started = $(foreach start,$(COMPARE_STARTS),$(addsuffix $(comma)+verilator+rand+reset+$(start),$(1)))
+compare_random  = $(shell seed=0; for round in $$(seq 1 $(COMPARE_RANDOM)); do for run in $(1); do \
+                    seed=$$((seed + 1)); echo "$$run,+verilator+rand+reset+2,+verilator+seed+$$seed"; done; done)
+compare_started = $(foreach start,$(COMPARE_STARTS),$(addsuffix $(comma)+verilator+rand+reset+$(start),$(1))) \
+                  $(call compare_random,$(1))
 
 # Sources of one renamed copy by level
 compare_tile_rtl = $(COMPARE_DIR)/$(1)/rtl/lib/*.sv $(COMPARE_DIR)/$(1)/rtl/tile/*.sv
@@ -101,7 +109,7 @@ $(COMPARE_DIR)/bad_top/obj/bench: $(COMPARE_DIR)/r10/rtl.sha $(COMPARE_DIR)/bad/
 # COMPARE PASS. Each run's line in verdicts.txt says PASS, or FAIL with the
 # first difference, the bench's failure, or the crash or time-out.
 compare_runs = for run in $(2); do \
-    log=$(1)/run.$$(echo $$run | sed 's/+verilator+rand+reset+/start/; s/[^a-zA-Z0-9=]\+/_/g; s/^_//').log; \
+    log=$(1)/run.$$(echo $$run | sed 's/+verilator+rand+reset+2,+verilator+seed+/random/; s/+verilator+rand+reset+/start/; s/[^a-zA-Z0-9=]\+/_/g; s/^_//').log; \
     start=$$(date +%s); \
     timeout 300 $(1)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(COMPARE_PERIOD) > $$log 2>&1; status=$$?; \
     seconds=$$(( $$(date +%s) - start )); \

@@ -180,6 +180,8 @@ module trk_tile #(
   logic   compare_active;
   logic   compare_internal;
   bit     outputs_only;
+  bit     same_start;
+  bit     read_open;
   longint cycle;
   longint first_cycle;
   longint compared_cycles;
@@ -227,6 +229,7 @@ module trk_tile #(
     differences     = 0;
     compare_active  = 1'b0;
     outputs_only    = $test$plusargs("compare_outputs_only");
+    same_start      = !$test$plusargs("verilator+rand+reset+2");
   end
 
   always @(posedge core_clk) begin
@@ -237,25 +240,46 @@ module trk_tile #(
     cycle++;
   end
 
+  // A random start can put a falling edge at time 0, so the checks wait for
+  // a rising edge that the reset has seen
   always @(negedge core_clk) begin
-    if (!core_rst_n && !compare_active) begin
+    if (!core_rst_n && !compare_active && cycle != 0) begin
       compare_active = 1'b1;
       first_cycle    = cycle;
+      if (!same_start) begin
+        `COPY_MEMORY(u_r10.u_code_mem.u_sram, u_r11.u_code_mem.u_sram)
+      end
     end
     if (compare_active) begin
       compared_cycles++;
       if (cfg_ack !== new_cfg_ack)         report("output cfg_ack", 128'(cfg_ack), 128'(new_cfg_ack));
-      if (cfg_rdata !== new_cfg_rdata)     report("output cfg_rdata", 128'(cfg_rdata), 128'(new_cfg_rdata));
       if (pmt_valid !== new_pmt_valid)     report("output pmt_valid", 128'(pmt_valid), 128'(new_pmt_valid));
-      if (pmt_data !== new_pmt_data)       report("output pmt_data", 128'(pmt_data), 128'(new_pmt_data));
-      if (pmt_tag !== new_pmt_tag)         report("output pmt_tag", 128'(pmt_tag), 128'(new_pmt_tag));
       if (dmp_pending !== new_dmp_pending) report("output dmp_pending", 128'(dmp_pending), 128'(new_dmp_pending));
       if (dmp_valid !== new_dmp_valid)     report("output dmp_valid", 128'(dmp_valid), 128'(new_dmp_valid));
-      if (dmp_data !== new_dmp_data)       report("output dmp_data", 128'(dmp_data), 128'(new_dmp_data));
-      if (dmp_tag !== new_dmp_tag)         report("output dmp_tag", 128'(dmp_tag), 128'(new_dmp_tag));
-      if (dmp_last !== new_dmp_last)       report("output dmp_last", 128'(dmp_last), 128'(new_dmp_last));
+
+      // Data outputs from a random start only while qualified
+      if (same_start || (cfg_ack && read_open)) begin
+        if (cfg_rdata !== new_cfg_rdata) report("output cfg_rdata", 128'(cfg_rdata), 128'(new_cfg_rdata));
+      end
+      if (same_start || pmt_valid) begin
+        if (pmt_data !== new_pmt_data) report("output pmt_data", 128'(pmt_data), 128'(new_pmt_data));
+        if (pmt_tag !== new_pmt_tag)   report("output pmt_tag", 128'(pmt_tag), 128'(new_pmt_tag));
+      end
+      if (same_start || dmp_valid) begin
+        if (dmp_data !== new_dmp_data) report("output dmp_data", 128'(dmp_data), 128'(new_dmp_data));
+        if (dmp_tag !== new_dmp_tag)   report("output dmp_tag", 128'(dmp_tag), 128'(new_dmp_tag));
+        if (dmp_last !== new_dmp_last) report("output dmp_last", 128'(dmp_last), 128'(new_dmp_last));
+      end
       if (dmp_overrun !== new_dmp_overrun) report("output dmp_overrun", 128'(dmp_overrun), 128'(new_dmp_overrun));
       if (scan_out !== new_scan_out)       report("output scan_out", 128'(scan_out), 128'(new_scan_out));
+    end
+
+    // A write is acknowledged too, with read data of no meaning
+    if (cfg_ack) begin
+      read_open = 1'b0;
+    end
+    if (cfg_valid) begin
+      read_open = ~cfg_write;
     end
   end
 

@@ -133,8 +133,10 @@ module trk_top (
   logic   compare_active;
   logic   compare_internal;
   bit     outputs_only;
+  bit     same_start;
   logic   apb_clk;
   logic   apb_active;
+  bit     apb_edge_seen;
   longint cycle;
   longint first_cycle;
   longint compared_cycles;
@@ -173,6 +175,20 @@ module trk_top (
     end
   endtask
 
+  // SRAM contents from a random start
+  task automatic copy_memories();
+    `COPY_MEMORY(u_r10.u_tile0.u_code_mem.u_sram, u_r11.u_tile0.u_code_mem.u_sram)
+    `COPY_MEMORY(u_r10.u_tile1.u_code_mem.u_sram, u_r11.u_tile1.u_code_mem.u_sram)
+    `COPY_MEMORY(u_r10.u_tile2.u_code_mem.u_sram, u_r11.u_tile2.u_code_mem.u_sram)
+    `COPY_MEMORY(u_r10.u_tile3.u_code_mem.u_sram, u_r11.u_tile3.u_code_mem.u_sram)
+    `COPY_MEMORY(u_r10.u_loop_state.u_bank0, u_r11.u_loop_state.u_bank0)
+    `COPY_MEMORY(u_r10.u_loop_state.u_bank1, u_r11.u_loop_state.u_bank1)
+    `COPY_MEMORY(u_r10.u_loop_state.u_bank2, u_r11.u_loop_state.u_bank2)
+    `COPY_MEMORY(u_r10.u_loop_state.u_bank3, u_r11.u_loop_state.u_bank3)
+    `COPY_QUEUE_MEMORY(u_r10.u_meas_queue.u_ram0, u_r11.u_meas_queue.u_ram0)
+    `COPY_QUEUE_MEMORY(u_r10.u_meas_queue.u_ram1, u_r11.u_meas_queue.u_ram1)
+  endtask
+
   // =========================================================================
   // Comparison
   // =========================================================================
@@ -184,6 +200,7 @@ module trk_top (
     differences     = 0;
     compare_active  = 1'b0;
     outputs_only    = $test$plusargs("compare_outputs_only");
+    same_start      = !$test$plusargs("verilator+rand+reset+2");
     apb_active      = 1'b0;
   end
 
@@ -199,11 +216,19 @@ module trk_top (
     cycle++;
   end
 
-  // Core domain and scan outputs
+  always @(posedge apb_clk) begin
+    apb_edge_seen = 1'b1;
+  end
+
+  // Core domain and scan outputs. A random start can put a falling edge at
+  // time 0, so the checks wait for a rising edge that the reset has seen.
   always @(negedge compare_clk) begin
-    if (!core_rst_n && !compare_active) begin
+    if (!core_rst_n && !compare_active && cycle != 0) begin
       compare_active = 1'b1;
       first_cycle    = cycle;
+      if (!same_start) begin
+        copy_memories();
+      end
     end
     if (compare_active) begin
       compared_cycles++;
@@ -216,7 +241,7 @@ module trk_top (
 
   // APB outputs
   always @(negedge apb_clk) begin
-    if (!apb_presetn) begin
+    if (!apb_presetn && apb_edge_seen) begin
       apb_active = 1'b1;
     end
     if (apb_active) begin
