@@ -22,7 +22,7 @@
     "sync": false
   },
   "bench": {
-    "top": "trk_tb",
+    "top": "trk_tb_top",
     "files": [
       "rtl/lib/sram_1p_256x64.sv",
       "rtl/lib/sram_2p_512x32.sv",
@@ -33,7 +33,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile0",
+    "instance": "bench.dut.u_tile0",
     "plusargs": [
       "+test=latency",
       "+test=burst",

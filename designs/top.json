@@ -56,7 +56,7 @@
     }
   ],
   "bench": {
-    "top": "trk_tb",
+    "top": "trk_tb_top",
     "files": [
       "tb/*.sv"
     ],
