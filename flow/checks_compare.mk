@@ -6,6 +6,7 @@ COMPARE_DIR   ?= build/compare
 COMPARE_BASE  ?= d6549df
 COMPARE_SEEDS ?= 1 2 3 4
 COMPARE_BAD   ?= tests/cases/compare/accumulator_clear.patch
+COMPARE_RESET_BAD ?= tests/cases/compare/control_reset.patch
 
 # Start states of every register and memory, as values of
 # +verilator+rand+reset: 0 all zeros and 1 all ones, the same in both
@@ -61,6 +62,9 @@ $(COMPARE_DIR)/r11/rtl.sha: scripts/rtl_copy.py FORCE
 $(COMPARE_DIR)/bad/rtl.sha: scripts/rtl_copy.py $(COMPARE_BAD) FORCE
 	@python3 scripts/rtl_copy.py --tree rtl --suffix _r11 --out $(COMPARE_DIR)/bad --patch $(COMPARE_BAD)
 
+$(COMPARE_DIR)/reset_bad/rtl.sha: scripts/rtl_copy.py $(COMPARE_RESET_BAD) FORCE
+	@python3 scripts/rtl_copy.py --tree rtl --suffix _r11 --out $(COMPARE_DIR)/reset_bad --patch $(COMPARE_RESET_BAD)
+
 # ---------------------------------------------------------------------------
 # Benches
 # ---------------------------------------------------------------------------
@@ -100,6 +104,13 @@ $(COMPARE_DIR)/bad_top/obj/bench: $(COMPARE_DIR)/r10/rtl.sha $(COMPARE_DIR)/bad/
                                   tb/compare/top_compare_tb.sv $(COMPARE_BUILD)
 	@scripts/compare_build.sh top_compare_tb $(COMPARE_DIR)/bad_top $(COMPARE_MODELS) \
 	  $(call compare_top_rtl,r10) $(call compare_top_rtl,bad) tb/compare/trk_top.sv tb/compare/top_compare_tb.sv
+
+# The reset case under the locked top bench, whose random starts leave the
+# register file's reset synchronizer low in some runs
+$(COMPARE_DIR)/reset_bad_top/obj/bench: $(COMPARE_DIR)/r10/rtl.sha $(COMPARE_DIR)/reset_bad/rtl.sha tb/compare/trk_top.sv \
+                                        tb/trk_tb.sv $(COMPARE_BUILD)
+	@scripts/compare_build.sh trk_tb $(COMPARE_DIR)/reset_bad_top $(COMPARE_MODELS) \
+	  $(call compare_top_rtl,r10) $(call compare_top_rtl,reset_bad) tb/compare/trk_top.sv tb/trk_tb.sv
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -150,14 +161,16 @@ check-compare: $(COMPARE_DIR)/gate_order/obj/bench $(COMPARE_DIR)/tile_locked/ob
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Bad case
+# Bad cases
 # ---------------------------------------------------------------------------
-# The patch takes a clear out of a gate enable in a copy of the 1.1 RTL. At
-# each level some directed run must stop on a difference, and no run may
-# fail otherwise. The kit's gate cell without its latch must fail the order
-# case.
+# The first patch takes a clear out of a gate enable in a copy of the 1.1
+# RTL. At each level some directed run must stop on a difference, and no run
+# may fail otherwise. The kit's gate cell without its latch must fail the
+# order case. The reset case closes the control registers' gate during the
+# reset, and some random start of the locked top bench must stop on the
+# register file.
 check-compare-bad: $(COMPARE_DIR)/bad_tile/obj/bench $(COMPARE_DIR)/bad_top/obj/bench \
-                   tb/compare/gate_order_tb.sv $(COMPARE_BUILD)
+                   $(COMPARE_DIR)/reset_bad_top/obj/bench tb/compare/gate_order_tb.sv $(COMPARE_BUILD)
 	@mkdir -p $(COMPARE_DIR)/gate_order_bad
 	@awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(word 2,$(COMPARE_CELLS)) \
 	  | sed 's/and (GCLK, delayed_CLK, int_fwire_int_GATE);/and (GCLK, delayed_CLK, int_fwire_test);/' \
@@ -188,3 +201,12 @@ check-compare-bad: $(COMPARE_DIR)/bad_tile/obj/bench $(COMPARE_DIR)/bad_top/obj/
 	done; \
 	if [ $$status -eq 0 ]; then echo "the comparison rejected $(COMPARE_BAD) at both levels as expected"; fi; \
 	exit $$status
+	@$(call compare_runs,$(COMPARE_DIR)/reset_bad_top,$(call compare_random,$(COMPARE_TOP_RUNS)))
+	@echo "reset_bad_top:"; sed 's/^/  /' $(COMPARE_DIR)/reset_bad_top/verdicts.txt; \
+	if grep -v ': PASS\|: FAIL COMPARE FAIL' $(COMPARE_DIR)/reset_bad_top/verdicts.txt > /dev/null; then \
+	  echo "reset_bad_top: a run failed before any comparison"; false; \
+	elif ! grep -q ': FAIL COMPARE FAIL trk_top u_reg_file' $(COMPARE_DIR)/reset_bad_top/verdicts.txt; then \
+	  echo "reset_bad_top: no random start stopped on the register file"; false; \
+	else \
+	  echo "the comparison rejected $(COMPARE_RESET_BAD) as expected"; \
+	fi
