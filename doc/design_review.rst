@@ -147,7 +147,9 @@ says so.
    G3   Serious   A slot-rate enable drops the accumulators'   Each enable includes every clear and load   ``make check-compare`` with a band
                   clear by ``load`` and the offset phase's     of its group.                               stopped and re-armed and each reset
                   clear while stopped: a band re-armed                                                     alone; ``make check-compare-bad``
-                  mid-integration dumps its old sum too.                                                   and the offset case
+                  mid-integration dumps its old sum too.                                                   and the offset case; random starts
+                                                                                                           in ``make check-compare`` and its
+                                                                                                           control reset case
    G4   Minor     Phase snapshots load on the code carry and   Any enable depth is allowed, and the        Sign-off gating slack, slow corner,
                   a chip compare, several gates deep.          clock-gating check times it.                ``func``
    G5   Minor     A wrapper with the kit cell and a model      ``clk_gate`` holds only                     Sign-off design check

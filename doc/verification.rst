@@ -88,6 +88,26 @@ toggle cleared by its own domain's reset made one slot too many after an
 odd number of samples. The toggles now stop through that reset
 (specification, section 6).
 
+The bench's top is ``trk_tb_top``, which holds ``trk_tb`` as ``bench`` and
+checkers that watch the same port nets in every run. The sign-off's design
+check refuses ``bind`` in bench files, so the checkers stand beside the
+bench instead of inside it.
+
+The slot origin checker (``tb/slot_origin_check.sv``) holds the slot counts
+to the specification after a core reset alone. Once ``core_rst_n`` rises,
+with the sample domain out of reset from at least 20 core cycles before the
+reset, the count of a band starts at the first slot that holds a sample
+and whose sample edge is the third core edge after the release or later
+(two edges for the reset synchronizer and one for the capture). Every
+later prompt word of that band in test mode must then end on that count's
+integration end: edge 189 of 192 after the origin on E1 and edge 190 on
+E5, taken as the launch edge less 11 and the word's wait count. Test mode
+is taken from completed ``CTRL`` writes, and words that end within 40 core
+cycles of such a write are left out. The ``resets`` run gives both bands an
+origin after the last point of its core reset sweep. A toggle that is
+cleared while only the core is in reset loses the first slot after the
+release and fails this check.
+
 2 Results
 =========
 
@@ -127,6 +147,49 @@ survivors change nothing at the ports that the specification defines:
    ``cfg_bridge`` case match inverted          The command register loads the same held entry
                                                one cycle early
    ==========================================  ==============================================
+
+With the gated top RTL of release 1.1 the draw changes. Before the slot
+origin checker, 25 of 30 were caught over all modules (bar 26) and 16 of 20
+in control logic. With it, the toggle-clear mutant in the table above is
+caught by the ``resets`` run, since it loses the first E1 slot after a core
+reset alone, and the score is 26 of 30 and 16 of 20. Commit bd07fbb edits
+``loop_disc``, which moves the draw there: its overflow mutant below is
+replaced by a clock gate enable that the ``workload`` run catches, and the
+score is 27 of 30 and 16 of 20. Each survivor was also run as an edited
+copy beside the unedited RTL under the comparison's wrapper, outputs only,
+over the twelve runs, to see whether any port shows it.
+
+.. table:: Surviving mutants of the gated top RTL
+
+   ===============================================  ===============================================
+   Mutant                                           Why no run catches it
+   ===============================================  ===============================================
+   ``loop_sched`` ``slot_sat_q`` never reset        Equivalent: every use of a slot's satellite is
+                                                    qualified by its valid bit, which is reset and
+                                                    shifts in together with the satellite
+   ``dump_merge`` ``dump_tag[2]`` stuck             The tag changes only while ``dump_valid`` is
+                                                    0, when the interface does not define the bus
+   ``loop_disc`` bit 12 of x in the positive        No port differs in any run. It needs a job
+   overflow compare (before bd07fbb)                with x having bit 12 set and E - L within
+                                                    4,096 below x, with KC below 31, which no
+                                                    locked stimulus gives
+   ``pilot_next_q[29]`` of tile 2 slot 0 E1 lost    Only prompt words of the ``apb`` run differ,
+   at a crossing                                    and no rule of that run judges their values
+   ``fetch_fill`` stuck in tile 3 slot 1 E1         No port differs in any run
+   (control)
+   ``first_present_q`` stuck at 1 (control)         Only a state row that the ``conflicts`` run
+                                                    reads and prints differs
+   ``cfg_bridge`` case match inverted (control)     The command register loads the same held entry
+                                                    one cycle early
+   ``crossing`` of ``pilot_previous_q`` in tile 3   No port differs in any run
+   slot 2 E1 (control)
+   ===============================================  ===============================================
+
+The ``loop_disc``, ``fetch_fill`` and ``crossing`` mutants need stimulus
+that the locked bench does not give, and the ``pilot_next_q`` and
+``first_present_q`` mutants a rule on values that the bench reads but does
+not judge. An extra bench could give the stimulus, but a run under the
+release bars leaves extra benches out.
 
 The tile configuration (``signoff/tile.toml``) draws its mutants in tile 0
 and runs the ten runs other than ``loops`` and ``shift``. Its mutant run
@@ -303,7 +366,24 @@ reset. Both copies are renamed (``_r10``, ``_r11``) and built into one
 Verilator model with the kit's SRAM and clock gate models. A wrapper with
 the level's name drives both copies, returns the 1.0 outputs and stops at
 the first difference with the signal and cycle. Every run is made from an
-all-zeros and an all-ones start, the same in both copies.
+all-zeros and an all-ones start, the same in both copies, and twice more
+from a random start (``+verilator+rand+reset+2``).
+
+Verilator draws each register's random start value from its instance
+path, so the two copies start from different states, as two chips would,
+and the comparison asks that 1.1 behaves as 1.0 whatever either started
+from. The runs of one bench share their start state for one
+``+verilator+seed``, so each random run gets a seed of its own, 1 to 24 in
+the locked top bench and 1 to 8 in the other three. From a random start,
+registers that release 1.0 resets are still compared in every cycle, and
+so are the outputs, but a register that release 1.0 leaves without a reset
+is compared only from the edge after release 1.0 first loads it, and data
+ports (tile ports included) only while their valid, acknowledge or ready
+qualifies them. The SRAM arrays of the 1.1 copy take the 1.0 contents in
+the first cycle of the reset, since neither release clears them and the
+first edge can write a random row from the unreset enable flops. The
+checks also wait for a rising edge, because a random start can put a
+falling clock edge at time 0.
 
 The comparison covers every output of the tile and of the top in every
 cycle after reset, the registers of every gated group in all 48
@@ -334,12 +414,48 @@ all together, with a band running and an APB transfer open. The bad case
 enable and is caught at the tile and the top. A second case, the offset
 phase's gate without ``~running_q``, is caught too, but only from the
 all-ones start or by the directed stop and re-arm: the locked tile stimulus
-alone misses it from an all-zeros start.
+alone misses it from an all-zeros start. A third case
+(``control_reset.patch``) closes the register file's control gate during
+the reset again, and ``make check-compare-bad`` requires a random start of
+the locked top bench to stop on ``u_reg_file``. Six of the 24 do.
+
+The random starts found the fault that the tile sign-off's gate-level runs
+had met. A flop with an asynchronous reset behind a clock gate whose
+enable leaves out the reset is reset in simulation only by a falling edge
+of its reset or by a clock edge. When the reset synchronizer starts low,
+neither comes, and the flop keeps its power-up value after the reset. The
+netlists and the silicon reset on the level, so only RTL simulation shows
+it, but the RTL then disagrees with release 1.0. Commit bd07fbb opens the
+six top gates of this kind in reset.
+
+.. table:: Results of the comparison
+
+   =====================================  ==========  ====================================================
+   RTL                                    Runs pass   First differences of the failing runs
+   =====================================  ==========  ====================================================
+   Gated top before bd07fbb               70 of 96    ``u_reg_file`` control fields (6 runs), channel-band
+                                                      frequency words, phases, indices and counts (20)
+   Gated top with bd07fbb                 72 of 96    Channel-band groups only (24 runs)
+   Release 1.0 against itself             192 of 192  None (eight random seeds of every run)
+   =====================================  ==========  ====================================================
+
+Every failing run fails from a random start, and every all-zeros and
+all-ones run passes. The gated tile RTL has the same fault: its gates of
+the frequency words, phases, chip and secondary indices, LFSR start and
+state, and integration count leave the reset out, so a tile whose reset
+synchronizer starts low keeps those registers' power-up values, and reads
+of ``CARR_FREQ`` after a reset return them. The tile's own gate-level runs
+use the tile netlist and pass. The comparison of release 1.0 against
+itself, with the same rules, shows that the random starts add no
+difference of their own.
 
 Not covered: ``scan_en`` at 1 in functional operation (every gate opens, by
-design), different start states in the two copies, X values (Verilator is
-two-state), gate timing, and resets in each cycle of a clock-crossing
-transfer. One millisecond mode is thin at the tile (12 E1 and 7 E5 dumps a
-run). With the gated tile and release 1.0's top RTL (commit 996cf52), and
-again with the gated top RTL that is not yet on main, 48 of 48 runs pass
-each time (9 min 38 s for the second).
+design), X values (Verilator is two-state), gate timing, and resets in each
+cycle of a clock-crossing transfer. From a random start the registers that
+release 1.0 never loads in a run are not compared. One millisecond mode is
+thin at the tile (12 E1 and 7 E5 dumps a run). With the gated tile and
+release 1.0's top RTL (commit 996cf52), and again with the gated top RTL
+that is not yet on main, the 48 runs from all-zeros and all-ones starts
+pass each time. A copy of the RTL whose six tile gates of this kind also
+open in reset passes all 96 runs, in 12 min 2 s on three cores with the
+builds.

@@ -27,10 +27,10 @@ on main and is not signed off. Its state:
 
 | Item | State | Record |
 |---|---|---|
-| Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; locked bench passes | specification, section 12 |
-| Comparison with 1.0 | `make check-compare` passes 48 of 48 runs at the tile and the top; `make check-compare-bad` fails as it should | `doc/verification.rst` |
+| Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; locked bench passes; six kinds of gate in front of reset registers leave the reset out, so from a random start the RTL keeps those registers' power-up values after reset (netlists reset them) | specification, section 12; `doc/verification.rst`, section 6 |
+| Comparison with 1.0 | `make check-compare` makes each of its 24 runs from all zeros, all ones and two random starts; with the gated top RTL and commit bd07fbb, 72 of 96 pass, and the 24 that fail are random starts that stop on channel-band groups whose gates leave the reset out; `make check-compare-bad` fails as it should | `doc/verification.rst` |
 | Tile layout | built once: tracking-window power 52.5 mW against 1.0's 122.1 mW (goal at most 73.2); sign-off fails slow setup by 0.128 ns on four configuration read paths and one lockup latch's port skew by 0.045 ns; every other check run passed | `runs/tile_gating.rst` |
-| Top RTL | 52 gates over 3,174 flops, passing the locked bench and `make check-compare`, kept on branch `top-gating` (commit d1e7a50): with it the top configuration's mutant draw changes and 25 of 30 are caught against a bar of 26, and the tile sign-off's gate-level runs (tile netlist in the top RTL) fail `apb`, `datapath` and `fullscale` from one random start (seed 2), which the comparison's all-zeros and all-ones starts miss | open |
+| Top RTL | 52 gates over 3,174 flops, passing the locked bench, kept on branch `top-gating-2`: commit bd07fbb opens the gates of its reset registers in reset, after the comparison's random starts and the tile sign-off's gate-level runs found them keeping power-up values; the top configuration's mutants catch 27 of 30 (bar 26) and 16 of 20 (bar 14) with the slot origin checker | open |
 | Top layout | not built with the gated tile; the clock stage with the top's own gates stopped in the tree builder (ORD-2008) | open |
 | Grid feed | 8.0 um TopMetal2 straps, fed at their ends from generated feed points; 0.433% drop measured on 1.0's design | `doc/integration.rst`, section 8 |
 | Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
