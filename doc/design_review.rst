@@ -133,10 +133,10 @@ says so.
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ==================================
    G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   Tile: ``make check-clocks`` on the
-                  loop state window read register beside a     on free branches. A gate stands where a     gated tile. Top: open, the gated
-                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    top has not been taken through its
-                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   tree yet
-                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its
+                  loop state window read register beside a     on free branches. A gate stands where a     gated tile. Top: the tree trials
+                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    and the gated top's build (run
+                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   record of the top tree trials);
+                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its     the release run is open
                   5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.
                   ``e5_clk`` trees move later with the tile.
    G2   Serious   A gate enabled by ``next_strobe`` passes     Each enable is exactly the group's 1.0      ``make check-compare``; locked
@@ -146,8 +146,8 @@ says so.
                   1.1 and passes.
    G3   Serious   A slot-rate enable drops the accumulators'   Each enable includes every clear and load   ``make check-compare`` with a band
                   clear by ``load`` and the offset phase's     of its group.                               stopped and re-armed and each reset
-                  clear while stopped: a band re-armed                                                     alone; ``make check-compare-bad``
-                  mid-integration dumps its old sum too.                                                   and the offset case; random starts
+                  clear while stopped: a band re-armed         The reset opens the gate of a group that    alone; ``make check-compare-bad``
+                  mid-integration dumps its old sum too.       has one.                                    and the offset case; random starts
                                                                                                            in ``make check-compare`` and its
                                                                                                            control reset case
    G4   Minor     Phase snapshots load on the code carry and   Any enable depth is allowed, and the        Sign-off gating slack, slow corner,

@@ -155,7 +155,11 @@ caught by the ``resets`` run, since it loses the first E1 slot after a core
 reset alone, and the score is 26 of 30 and 16 of 20. Commit bd07fbb edits
 ``loop_disc``, which moves the draw there: its overflow mutant below is
 replaced by a clock gate enable that the ``workload`` run catches, and the
-score is 27 of 30 and 16 of 20. Each survivor was also run as an edited
+score is 27 of 30 and 16 of 20. The tile's reset fix moves nothing further:
+a run of the top configuration with both fixes
+(``signoff run signoff/top.toml --only lock,design,bench,mutants,coverage``)
+gives 27 of 30 and 16 of 20, with the survivors below less the
+``loop_disc`` one. Each survivor was also run as an edited
 copy beside the unedited RTL under the comparison's wrapper, outputs only,
 over the twelve runs, to see whether any port shows it.
 
@@ -436,16 +440,20 @@ six top gates of this kind in reset.
    Gated top before bd07fbb               70 of 96    ``u_reg_file`` control fields (6 runs), channel-band
                                                       frequency words, phases, indices and counts (20)
    Gated top with bd07fbb                 72 of 96    Channel-band groups only (24 runs)
+   Both levels with the reset rule        96 of 96    None
    Release 1.0 against itself             192 of 192  None (eight random seeds of every run)
    =====================================  ==========  ====================================================
 
 Every failing run fails from a random start, and every all-zeros and
-all-ones run passes. The gated tile RTL has the same fault: its gates of
+all-ones run passes. The gated tile RTL had the same fault: its gates of
 the frequency words, phases, chip and secondary indices, LFSR start and
-state, and integration count leave the reset out, so a tile whose reset
-synchronizer starts low keeps those registers' power-up values, and reads
-of ``CARR_FREQ`` after a reset return them. The tile's own gate-level runs
-use the tile netlist and pass. The comparison of release 1.0 against
+state, and integration count left the reset out, so a tile whose reset
+synchronizer started low kept those registers' power-up values, and reads
+of ``CARR_FREQ`` after a reset returned them. The tile's own gate-level
+runs use the tile netlist and passed. Those six gates now open in reset
+too, and ``make check-compare`` on main passes all 96 runs
+(11 min 48 s), while ``make check-compare-bad`` rejects both the
+accumulator case and the control reset case. The comparison of release 1.0 against
 itself, with the same rules, shows that the random starts add no
 difference of their own.
 
@@ -455,7 +463,5 @@ cycle of a clock-crossing transfer. From a random start the registers that
 release 1.0 never loads in a run are not compared. One millisecond mode is
 thin at the tile (12 E1 and 7 E5 dumps a run). With the gated tile and
 release 1.0's top RTL (commit 996cf52), and again with the gated top RTL
-that is not yet on main, the 48 runs from all-zeros and all-ones starts
-pass each time. A copy of the RTL whose six tile gates of this kind also
-open in reset passes all 96 runs, in 12 min 2 s on three cores with the
-builds.
+before its reset fix, the 48 runs from all-zeros and all-ones starts pass
+each time.

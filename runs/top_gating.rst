@@ -78,7 +78,38 @@ The latest flops of the two levels now meet (trial 4), with four register
 pads, and the registers' latest moves 0.37 ns earlier than in trial 3 at
 the same stage.
 
-3 Open
+3 Gated top build
+=================
+
+The top was then built from synthesis with the fixed top RTL (gates of
+reset registers open during reset) and the second gated tile's views
+(latest flop 2.055 ns), with the tree of trial 4. The flow's figures
+(``build/top/6_final_func.rpt``, kit Liberty, slow corner unless named):
+
+.. table:: Gated top build against release 1.0 (flow timing)
+
+   =====================================  ====================  =====================
+   Figure                                 Release 1.0           Gated top
+   =====================================  ====================  =====================
+   Setup, slow / typ / fast               +0.066 / +0.982 /     +0.573 / +1.088 /
+                                          +1.149 ns             +1.200 ns
+   Hold, slow / typ / fast                +0.095 / +0.059 /     +0.027 / +0.001 /
+                                          +0.037 ns             -0.019 ns
+   ``core_clk`` registers, mean           4.881 ns              4.675 ns
+   ``core_clk`` registers, latest         4.988 ns              4.908 ns
+   ``core_clk`` spread with lockups       0.382 ns              0.622 ns
+   ``apb_pclk`` latest                    4.111 ns              3.791 ns
+   Hold buffers after the tree            244 cells, 4,026 um2  291 cells, 4,752 um2
+   Standard cell area after the tree      1,123,598 um2         1,028,638 um2
+   Tile pins, tree stage                  3.43 ns               2.98 to 2.99 ns
+   =====================================  ====================  =====================
+
+The flow's fast hold of -0.019 ns is read with the kit's newer cell
+Liberty, which the flow uses; the sign-off's reading follows below.
+
+SIGNOFF_PLACEHOLDER
+
+4 Open
 ======
 
 * The top has not been built with the second gated tile, whose tree stage

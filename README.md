@@ -30,7 +30,7 @@ once without `--record`, and the release run has not been made. Its state:
 |---|---|---|
 | Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; gates of reset registers open during reset; locked bench passes | specification, section 12 |
 | Top RTL | 52 gates over 3,167 flops, with the same reset rule; locked bench passes; top configuration's mutants 27 of 30 (control 16 of 20), with a slot origin check beside the locked bench | specification, section 12.2 |
-| Comparison with 1.0 | `make check-compare` from zeros, ones and random start states; `make check-compare-bad` and its control reset case fail as they should | `doc/verification.rst` |
+| Comparison with 1.0 | `make check-compare` passes 96 of 96 runs from zeros, ones and random start states; `make check-compare-bad` rejects the accumulator and control reset cases as it should | `doc/verification.rst` |
 | Tile layout | second build: sign-off passes 27 checks, slow setup +0.326 ns, tracking-window power 52.18 mW against 1.0's 122.09 (goal at most 73.2); one lockup latch's port skew is 0.528 ns against 0.5, and the record check reads 1.0's figures | `runs/tile_gating.rst` |
 | Top layout | built with the second tile through its own gate trees and tile-pin chains: flow setup +0.573 ns (slow), latest `core_clk` register 4.908 ns (1.0: 4.988); sign-off run without `--record` (see the record) | `runs/top_gating.rst` |
 | Grid feed | 8.0 um TopMetal2 straps, fed at their ends from feed points generated from the gated top | `doc/integration.rst`, section 8 |
