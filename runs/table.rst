@@ -48,6 +48,8 @@ standard-cell area without the macros.
    tile, release 1.0       6_final      +0.021    0.0        +0.044     0         0      1,536,425    open
    top, release 1.0        6_final      +0.066    0.0        +0.037     0         0      1,127,842    open
    tile, gated, first      6_final      -0.201    -0.9       +0.032     0         0      1,445,324    open
+   tile, gated, second     6_final      +0.196    0.0        +0.036     0         0      1,455,962    open
+   top, gated              6_final      +0.573    0.0        -0.019     0         0      1,034,219    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -80,3 +82,8 @@ read registers anchored beside their banks, ran from the floorplan in a
 folder of its own with the committed scripts of commit 5705d95 and the
 routed tile. The release 1.0 run rebuilt it from an empty build with the
 same result, and signed it off (``runs/release_1_0.rst``).
+
+The gated rows are the flow's timing at 6_final with the kit's cell
+Liberty, and their areas the sign-off's cell area. The second gated tile
+and the gated top were built in the shared build and signed off without
+``--record`` (``runs/tile_gating.rst``, ``runs/top_gating.rst``).

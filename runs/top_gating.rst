@@ -107,14 +107,49 @@ reset registers open during reset) and the second gated tile's views
 The flow's fast hold of -0.019 ns is read with the kit's newer cell
 Liberty, which the flow uses; the sign-off's reading follows below.
 
-SIGNOFF_PLACEHOLDER
+The gated top was then signed off without ``--record``
+(``signoff run signoff/top.toml -j 8``, 83 minutes, with the second tile's
+sign-off as its level below). 29 checks passed, DRC, LVS, equivalence,
+gate-level runs (24 of 24, random starts included), slack, clocks,
+crossings, IR drop and goals among them. Two failed: ``levels``, because
+the tile's own verdict is FAIL (its lockup port skew and a pending row that
+no longer covers a failure), and ``record``, whose figures are release
+1.0's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4986 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail trk_tile: .../sig_tile12/report.json says FAIL
+   FAIL  record       12 of 21 items passed, 0 s
+           fail power_mw: 272.83, recorded as 521.55 (within 10.4)
+   SIGNOFF FAIL top (not signed off): 29 passed; failed: levels, record
+
+.. table:: Sign-off figures of the gated top against release 1.0
+
+   =====================================  ====================  =====================
+   Figure                                 Release 1.0           Gated top
+   =====================================  ====================  =====================
+   Block power, tracking window           594.26 mW             272.83 mW
+   Slow setup                             +0.148 ns             +0.673 ns
+   Fast hold                              +0.050 ns             +0.008 ns
+   Static drop, fed at the strap ends     0.433% (8 um straps)  0.282%
+   Cell area                              1,127,842 um2         1,034,219 um2
+   Mutants, all and control               27 of 30, 19 of 20    26 of 30, 16 of 20
+   =====================================  ====================  =====================
+
+The block's power over the window is 54% below release 1.0's and meets the
+goal of at most 356.5 mW. The mutant run of this sign-off read the bench
+configuration from before the slot origin checker joined it; a run of the
+configuration as committed catches 27 of 30 (verification, section 2). The
+fast hold of +0.008 ns is positive but well short of the tile's.
+
 
 4 Open
 ======
 
-* The top has not been built with the second gated tile, whose tree stage
-  gives a latest flop 0.21 ns earlier than the first's (2.447 against
-  2.657 ns at that stage).
-* No sign-off has run on the gated top. Block skew, the 0.2 ns rule for
-  gated registers and the top's latest register against 4.988 ns are open
-  until it does.
+* The gated top is not recorded, and the release run has not been made.
+* ``make check-clocks`` has not run on the gated top, so block skew, the
+  0.2 ns rule for gated registers and the latest register against 4.988 ns
+  are read here from the flow's report only (latest 4.908 ns).
+* Fast hold is +0.008 ns at the sign-off.

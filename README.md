@@ -32,8 +32,8 @@ once without `--record`, and the release run has not been made. Its state:
 | Top RTL | 52 gates over 3,167 flops, with the same reset rule; locked bench passes; top configuration's mutants 27 of 30 (control 16 of 20), with a slot origin check beside the locked bench | specification, section 12.2 |
 | Comparison with 1.0 | `make check-compare` passes 96 of 96 runs from zeros, ones and random start states; `make check-compare-bad` rejects the accumulator and control reset cases as it should | `doc/verification.rst` |
 | Tile layout | second build: sign-off passes 27 checks, slow setup +0.326 ns, tracking-window power 52.18 mW against 1.0's 122.09 (goal at most 73.2); one lockup latch's port skew is 0.528 ns against 0.5, and the record check reads 1.0's figures | `runs/tile_gating.rst` |
-| Top layout | built with the second tile through its own gate trees and tile-pin chains: flow setup +0.573 ns (slow), latest `core_clk` register 4.908 ns (1.0: 4.988); sign-off run without `--record` (see the record) | `runs/top_gating.rst` |
-| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from feed points generated from the gated top | `doc/integration.rst`, section 8 |
+| Top layout | built with the second tile through its own gate trees and tile-pin chains; sign-off without `--record` passes 29 checks: block power over the window 272.8 mW against 1.0's 594.3 (goal at most 356.5), slow setup +0.673 ns, fast hold +0.008 ns, drop 0.28% fed at the strap ends; it fails `levels` (the tile's verdict) and `record` (1.0's figures); latest `core_clk` register 4.908 ns by the flow (1.0: 4.988) | `runs/top_gating.rst` |
+| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from feed points generated from the gated top: 0.28% drop at its sign-off | `doc/integration.rst`, section 8 |
 | Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
 
 `signoff/pending` lists the tile's lockup port skew and the whole top until
