@@ -76,7 +76,8 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# Nets on those cells are routed again
+# Nets on those cells, and those that the level's edits rewired, are
+# routed again
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -84,6 +85,11 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+if {[info exists ::eco_nets]} {
+  foreach net $::eco_nets {
+    dict set nets [$net getName] $net
   }
 }
 dict for {name net} $nets {

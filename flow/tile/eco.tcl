@@ -2,6 +2,107 @@
 # eco.tcl: tile repairs on the routed database
 # ===========================================================================
 
+# ---------------------------------------------------------------------------
+# Scan-out lockup latches
+# ---------------------------------------------------------------------------
+# The tree stage hangs these latches 0.3 ns ahead of the mean, but once
+# routed one of them opened 0.53 ns ahead of it, where sign-off allows
+# 0.5 ns for port registers, and a smaller lead at the tree stage moved them
+# by a fraction of the change. Each latch outside 0.2 to 0.42 ns of lead on
+# the extracted routes therefore moves to the free tree net whose routed
+# fall arrival lies nearest 0.33 ns ahead of the mean. Its output budget
+# on scan_out had 0.44 ns to spare at 0.53 ns of lead.
+set latch_target 0.33
+set latch_window {0.2 0.42}
+set clock_mean [mean_clock_arrival core_clk slow]
+set eco_nets {}
+set dbu [$block getDbUnitsPerMicron]
+
+proc fall_arrival {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
+  if {![dict exists $arrival core_clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrival core_clk slow]]
+}
+
+set port_latches {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_dllrq_1"} {
+      lappend port_latches $driver
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set arrival [fall_arrival [get_pins [$inst getName]/X]]
+  if {$arrival ne ""} {
+    lappend candidates [list $output $arrival {*}[lrange [$output getAvgXY] 1 2]]
+  }
+}
+
+foreach latch $port_latches {
+  set name [$latch getName]
+  set pin [$latch findITerm GATE_N]
+  set lead [expr {$clock_mean - [fall_arrival [get_pins $name/GATE_N]]}]
+  if {$lead >= [lindex $latch_window 0] && $lead <= [lindex $latch_window 1]} {
+    puts [format "ECO: %s leads by %.3f ns, kept on %s" $name $lead [[$pin getNet] getName]]
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set target [expr {$clock_mean - $latch_target}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate output arrival x y
+    set net [$output getNet]
+    if {[llength [$net getITerms]] > 8 || $net eq [$pin getNet]} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.0003 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $best
+  lappend eco_nets $old $best
+  puts [format "ECO: %s led by %.3f ns, moved from %s to %s (driver %.3f ns, %.0f um, target %.3f ns)" \
+    $name $lead [$old getName] [$best getName] $best_arrival $best_distance $target]
+}
+
+# ---------------------------------------------------------------------------
+# Electrical and timing repair
+# ---------------------------------------------------------------------------
 # The update bus registers drive every channel-band, and their extracted
 # loads came out above the 300 fF limit that the route stage met on global
 # routes

@@ -81,6 +81,9 @@ dict for {net cell} $weak_nets {
 }
 puts "ECO: [dict size $weak_nets] weak gates buffered"
 repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
-repair_timing -hold  -hold_margin  0.03 -allow_setup_violations
+
+# Hold is repaired to 0.06 ns, because the gated build's fast hold came out
+# at +0.010 ns once routed after a repair to 0.03 ns
+repair_timing -hold  -hold_margin  0.06 -allow_setup_violations
 slack_figures repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
