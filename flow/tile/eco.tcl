@@ -100,6 +100,15 @@ foreach latch $port_latches {
     $name $lead [$old getName] [$best getName] $best_arrival $best_distance $target]
 }
 
+# The rewired nets leave the estimator's state inconsistent, and repair then
+# stops (EST-0104), so the parasitics are set up again as at the start
+if {[llength $eco_nets]} {
+  estimate_parasitics -placement
+  foreach role $corner_roles {
+    read_spef -corner $role $build_dir/${from}_$role.spef
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Electrical and timing repair
 # ---------------------------------------------------------------------------
