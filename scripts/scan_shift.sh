@@ -69,7 +69,8 @@ chains_found=$(awk '$1 > 0' "$work/lengths.txt" | wc -l)
 # ---------------------------------------------------------------------------
 # Yosys writes the cells from the Liberty functions. Its flops use
 # nonblocking assignments, so flops behind a deeper clock tree still take
-# the old data of the flop before them.
+# the old data of the flop before them. The clock gate, which it leaves out,
+# has a model of its own.
 yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   || fail "cell models from the Liberty file"
 
@@ -87,7 +88,7 @@ start_time=$SECONDS
 timeout 1200 verilator --binary --timing -j 4 --x-initial unique "${defines[@]}" \
   --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --Mdir "$work/obj" -o scan_shift_tb \
-  tb/netlist/scan_shift_tb.sv "${sources[@]}" "$work/cells.v" "${sram_files[@]}" \
+  tb/netlist/scan_shift_tb.sv "${sources[@]}" "$work/cells.v" tb/netlist/clock_gate_model.sv "${sram_files[@]}" \
   > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; fail "build, see $work/build.log"; }
 echo "Built in $((SECONDS - start_time)) s"
 
