@@ -20,6 +20,9 @@ set insertion_limit(tile) 2.7
 set skew_limit(flat)      0.8
 set insertion_limit(flat) 5.1
 
+# Release 1.0's latest core_clk register of the top's own, slow corner
+set top_latest_limit      4.988
+
 # ---------------------------------------------------------------------------
 # Design, parasitics and constraints of one corner
 # ---------------------------------------------------------------------------
@@ -52,6 +55,9 @@ if {$level eq "tile"} {
   set_propagated_clock [all_clocks]
 } elseif {$level eq "flat"} {
   source scripts/flat_design.tcl
+  if {[info exists ::env(TREE_EDIT)] && $::env(TREE_EDIT) ne ""} {
+    source $::env(TREE_EDIT)
+  }
 } else {
   puts "FAIL level: $level is neither tile nor flat"
   exit 1
@@ -171,6 +177,26 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   verdict "insertion $title $clock" [expr {[lindex $latest 0] <= $insertion_limit($level)}] \
     [format "%.3f ns at %s, limit %.3f ns" [lindex $latest 0] [lindex $latest 1] $insertion_limit($level)]
+}
+
+# Gating must move no register of the top's own later than in release 1.0
+if {$level eq "flat" && $mode eq "func" && $corner eq "slow"} {
+  set own {}
+  if {[info exists arrivals(core_clk,flop)]} {
+    foreach entry $arrivals(core_clk,flop) {
+      if {![string match u_tile* [lindex $entry 1]]} {
+        lappend own $entry
+      }
+    }
+  }
+  if {![llength $own]} {
+    verdict "top registers $title core_clk" 0 "no register of the top's own found"
+  } else {
+    set latest [lindex [lsort -real -index 0 $own] end]
+    verdict "top registers $title core_clk" [expr {[lindex $latest 0] <= $top_latest_limit}] \
+      [format "latest %.3f ns at %s over %d flops, limit %.3f ns" \
+        [lindex $latest 0] [lindex $latest 1] [llength $own] $top_latest_limit]
+  }
 }
 
 puts "$failures failed"
