@@ -9,12 +9,14 @@ DRIFT_RTL     = $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)
 DRIFT_SRAMS   = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
                   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+DRIFT_CELLS   = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
 
 # The bad run stops after this many epochs, past several sign changes
 DRIFT_BAD_EPOCHS ?= 12
 
 drift_build = timeout 1200 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-              --top-module epoch_drift_tb --Mdir $(1) -o epoch_drift_tb tb/drift/epoch_drift_tb.sv $(2) $(DRIFT_SRAMS)
+              --top-module epoch_drift_tb --Mdir $(1) -o epoch_drift_tb tb/drift/epoch_drift_tb.sv $(2) $(DRIFT_SRAMS) \
+              $(DRIFT_CELLS)
 
 .PHONY: check-epoch-drift check-epoch-drift-bad
 

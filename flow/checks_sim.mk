@@ -30,12 +30,12 @@ build/simcheck/top/%.v: build/top/%.odb scripts/write_sim_netlist.tcl
 # ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
-check-scan: $(SIM_INPUTS) tb/netlist/scan_shift_tb.sv tb/netlist/clock_gate_model.sv scripts/scan_shift.sh
+check-scan: $(SIM_INPUTS) tb/netlist/scan_shift_tb.sv scripts/scan_shift.sh
 	$(foreach level,$(SIM_LEVELS),scripts/scan_shift.sh $(level) $(call sim_netlists,$(level)) &&) true
 
 # The bad case leaves one flop out of a tile chain, so the check must fail
 # on that chain's length
-check-scan-bad: $(SCAN_BAD_DB) tests/cases/scan_bad/skip_flop.tcl tb/netlist/scan_shift_tb.sv tb/netlist/clock_gate_model.sv scripts/scan_shift.sh
+check-scan-bad: $(SCAN_BAD_DB) tests/cases/scan_bad/skip_flop.tcl tb/netlist/scan_shift_tb.sv scripts/scan_shift.sh
 	@mkdir -p build/simcheck/scan_bad
 	$(call run,DB=$(SCAN_BAD_DB) EDIT=tests/cases/scan_bad/skip_flop.tcl NETLIST=build/simcheck/scan_bad/trk_tile.v \
 	  $(OPENROAD) scripts/write_sim_netlist.tcl,build/simcheck/scan_bad/netlist.log)

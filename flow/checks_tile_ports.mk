@@ -6,6 +6,7 @@ TILE_PORTS_DIR   ?= build/tile_ports
 TILE_PORTS_BENCH := tb/tile/trk_tile_tb.sv
 TILE_PORTS_BAD   := $(wildcard tests/cases/tile_ports_bad/*.sed)
 TILE_PORTS_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TILE_PORTS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Runs and core period as the sign-off configuration gives them
 TILE_PORTS_RUNS := $(shell python3 -c 'import tomllib; \
@@ -20,13 +21,15 @@ TILE_PORTS_PERIOD := $(shell python3 -c 'import json; \
 # Build and runs
 # ---------------------------------------------------------------------------
 # $(1) RTL folder, $(2) output folder. The tile's own sources in the order of
-# designs/tile.json, with the kit's model of the code SRAM.
+# designs/tile.json, with the kit's models of the code SRAM and the clock
+# gate cell.
 tile_ports_build = verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
   --top-module trk_tile_tb --Mdir $(2)/obj -o bench \
   $(TILE_PORTS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TILE_PORTS_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(1)/lib/bit_sync.sv $(1)/lib/clk_mux.sv $(1)/lib/rst_sync.sv $(1)/lib/sram_1p_512x64.sv \
+  $(TILE_PORTS_CELLS)/sg13g2_udp.v $(TILE_PORTS_CELLS)/sg13g2_stdcell.v \
+  $(1)/lib/bit_sync.sv $(1)/lib/clk_gate.sv $(1)/lib/clk_mux.sv $(1)/lib/rst_sync.sv $(1)/lib/sram_1p_512x64.sv \
   $(1)/tile/*.sv $(TILE_PORTS_BENCH) > $(2)/build.log 2>&1
 
 # Each run's log ends in its verdict, or in CRASH when the run died or

@@ -70,9 +70,11 @@ chains_found=$(awk '$1 > 0' "$work/lengths.txt" | wc -l)
 # Yosys writes the cells from the Liberty functions. Its flops use
 # nonblocking assignments, so flops behind a deeper clock tree still take
 # the old data of the flop before them. The clock gate, which it leaves out,
-# has a model of its own.
+# comes from the kit's Verilog models.
 yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   || fail "cell models from the Liberty file"
+awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$kit_ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/clock_gate.v"
+grep -q '^endmodule' "$work/clock_gate.v" || fail "clock gate model from the kit's Verilog models"
 
 sram_files=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 for sram in "${srams[@]}"; do
@@ -88,7 +90,7 @@ start_time=$SECONDS
 timeout 1200 verilator --binary --timing -j 4 --x-initial unique "${defines[@]}" \
   --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --Mdir "$work/obj" -o scan_shift_tb \
-  tb/netlist/scan_shift_tb.sv "${sources[@]}" "$work/cells.v" tb/netlist/clock_gate_model.sv "${sram_files[@]}" \
+  tb/netlist/scan_shift_tb.sv "${sources[@]}" "$work/cells.v" "$work/clock_gate.v" "$kit_ref/sg13g2_stdcell/verilog/sg13g2_udp.v" "${sram_files[@]}" \
   > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; fail "build, see $work/build.log"; }
 echo "Built in $((SECONDS - start_time)) s"
 
