@@ -706,7 +706,12 @@ the clock port. An arrival is the mean of the early and late latency of the
 pin's active edge, so that the derates cancel. SRAM clock pins lead the
 flops around them by 0.7 ns at the slow corner, which covers the macros'
 input hold and adds to their read paths. The lockup latches before
-``scan_out`` lead by 0.4 ns. Both leads are planned at the slow corner and
+``scan_out`` launch on the falling edge into a budget that counts from the
+mean, so they lead too: by 0.4 ns in the top, and by 0.2 to 0.42 ns in the
+tile, where port registers must stay within 0.5 ns of the mean. The tile's
+tree stage hangs them 0.3 ns ahead on placement estimates, and its ECO
+moves any latch that the routed tree puts outside that window to the tree
+net nearest 0.33 ns ahead. The leads are planned at the slow corner and
 shrink with the tree at the typical and fast corners. These pins count in
 the insertion delay and are left out of the skew. Before the tree is
 built, placement times the top's SRAM clock pins at their lead.

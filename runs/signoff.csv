@@ -5,35 +5,35 @@ tile,bench_e1_cycles_per_sample,3
 tile,bench_e5_cycles_per_sample,2
 tile,bench_fix_cycles,25717
 tile,bench_fixed_satellites,16
-tile,cell_area_um2,1.53642e+06
-tile,core_area_um2,2.87647e+06
-tile,die_area_um2,2.95135e+06
+tile,cell_area_um2,1.456e+06
+tile,core_area_um2,2.75854e+06
+tile,die_area_um2,2.83188e+06
 tile,excepted_endpoints,4
 tile,exceptions,6
-tile,hold_slack_ns,0.058457
+tile,hold_slack_ns,0.064228
 tile,max_delays_ns,8.145
 tile,period_ns,8.145
-tile,power_mw,109.622
-tile,setup_slack_ns,0.189736
-tile,synth_cells,87143
-tile,timed_endpoints,46728
-tile,wire_length_um,5.40864e+06
+tile,power_mw,52.181
+tile,setup_slack_ns,0.250589
+tile,synth_cells,79908
+tile,timed_endpoints,48988
+tile,wire_length_um,5.4916e+06
 top,bench_dump_latency_cycles,11
 top,bench_dump_latency_spread_cycles,0
 top,bench_e1_cycles_per_sample,3
 top,bench_e5_cycles_per_sample,2
 top,bench_fix_cycles,25717
 top,bench_fixed_satellites,16
-top,cell_area_um2,1.12784e+06
-top,core_area_um2,1.97821e+07
-top,die_area_um2,2.01561e+07
-top,excepted_endpoints,480
+top,cell_area_um2,1.0357e+06
+top,core_area_um2,1.91407e+07
+top,die_area_um2,1.95092e+07
+top,excepted_endpoints,500
 top,exceptions,18
-top,hold_slack_ns,0.049538
+top,hold_slack_ns,0.072932
 top,max_delays_ns,8.145
 top,period_ns,8.145
-top,power_mw,521.546
-top,setup_slack_ns,0.147821
-top,synth_cells,52974
-top,timed_endpoints,31345
-top,wire_length_um,7.21865e+06
+top,power_mw,272.864
+top,setup_slack_ns,0.673293
+top,synth_cells,46008
+top,timed_endpoints,32087
+top,wire_length_um,6.90372e+06

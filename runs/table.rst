@@ -50,6 +50,8 @@ standard-cell area without the macros.
    tile, gated, first      6_final      -0.201    -0.9       +0.032     0         0      1,445,324    open
    tile, gated, second     6_final      +0.196    0.0        +0.036     0         0      1,455,962    open
    top, gated              6_final      +0.573    0.0        -0.019     0         0      1,034,219    open
+   tile, gated, third      6_final      +0.225    0.0        +0.036     0         0      1,456,000    open
+   top, gated, recorded    6_final      +0.574    0.0        +0.060     0         0      1,035,705    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -86,4 +88,8 @@ same result, and signed it off (``runs/release_1_0.rst``).
 The gated rows are the flow's timing at 6_final with the kit's cell
 Liberty, and their areas the sign-off's cell area. The second gated tile
 and the gated top were built in the shared build and signed off without
-``--record`` (``runs/tile_gating.rst``, ``runs/top_gating.rst``).
+``--record`` (``runs/tile_gating.rst``, ``runs/top_gating.rst``). The third
+tile ran the ECO rounds again on the second tile's routed database, and the
+recorded top ran from its ECO stage on its earlier routed database with the
+third tile's views. ``make signoff SIGNOFF_FLAGS=--record`` signed both
+off in the same build.

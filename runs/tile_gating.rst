@@ -151,11 +151,74 @@ build's setup miss, which no longer covers a failure.
    Static drop                            0.04%                 0.04%                 0.04%
    =====================================  ====================  ====================  ====================
 
-5 Open
+5 Third build
+=============
+
+The third build starts from the second one's routed database. The tree
+stage hung the four scan-out lockup latches 0.3 ns ahead of the mean on
+placement estimates, and once routed they opened 0.53 ns ahead of it. A
+smaller lead at the tree stage (0.4 and 0.3 ns gave 0.545 and 0.528 ns)
+moves the routed figure by a fraction of the change, because the latches
+can only take a tree net that still has free fanout near them. The ECO
+therefore measures each latch's lead as the sign-off does, from the fall
+arrival at ``GATE_N`` on the extracted routes to the mean register
+arrival, and moves any latch outside 0.2 to 0.42 ns to the free tree net
+nearest 0.33 ns ahead. The first round moved all four (tile ECO log):
+
+.. code-block:: text
+
+   ECO: scan_lockup_2_58 led by 0.530 ns, moved from clknet_4_11_0_free_branch_net
+     to clknet_6_41__leaf_free_branch_net (driver 1.755 ns, 59 um, target 1.766 ns)
+
+The rewired nets left the estimator's state inconsistent, and repair then
+stopped on ``EST-0104``, so the ECO sets up the parasitics again after the
+move. The second round read 0.328 to 0.331 ns on the first round's
+extraction and kept the latches where they were.
+
+The recorded sign-off (``make signoff SIGNOFF_FLAGS=--record``, commit
+97e35da, ECO rounds on the second build's routed database) gave SIGNOFF PASS with 29 checks
+passed. The latches' output paths to ``scan_out`` now bind slow setup,
+0.44 ns before the move and 0.25 ns after it.
+
+.. code-block:: text
+
+   pass port_skew/func/slow_1p08V_125C/core_clk: 0.33238 ns (at most 0.5),
+     scan_lockup_0_56/GATE_N at 1.763, mean 2.095; 0 of 428 port registers over
+   pass output_setup/func/slow_1p08V_125C: 0.25059 ns (at least 0),
+     scan_lockup_2_58/Q to scan_out[2]
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Second and third builds of the gated tile (sign-off figures)
+
+   =====================================  ====================  ====================
+   Figure                                 Second build          Third build
+   =====================================  ====================  ====================
+   Power, tracking window                 52.18 mW              52.18 mW
+   Clock tree and gates                   20.60 mW              20.60 mW
+   Flops and latches                      20.34 mW              20.34 mW
+   Combinational logic                    11.13 mW              11.14 mW
+   Slow setup                             +0.326 ns             +0.251 ns (``scan_out``)
+   Slow setup, register paths             +0.326 ns             +0.382 ns
+   Fast hold                              +0.064 ns             +0.064 ns
+   Port-register skew, slow               0.528 ns              0.332 ns
+   Cell area                              1,455,962 um2         1,456,000 um2
+   Mutants, all and control               26 of 30, 16 of 20    26 of 30, 16 of 20
+   Line and branch coverage               --                    100%, 99.2%
+   Static drop                            0.04%                 0.04%
+   =====================================  ====================  ====================
+
+The power figures are the sign-off's own groups at the typical corner over
+the tracking window (``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``).
+
+6 Open
 ======
 
-* Port-register skew of the lockup latches, 0.528 ns against 0.5 ns. The
-  flow now gives them a lead of 0.2 ns at the tree stage; the tile has not
-  been built with it.
-* Flop skew passes the sign-off's 0.6 ns, but its margin of 0.1 ns is
-  judged by ``make check-clocks``, which has not run on the second build.
+* Slow setup is now bound by the latches' ``scan_out`` paths at
+  +0.251 ns; register paths keep +0.382 ns.
+* Flop skew is 0.563 ns against 0.6 ns at the slow corner (``make
+  check-clocks``, third build), with the insertion at 2.382 ns against
+  2.7 ns.
+* The tile's placement strings ``scan_en`` through up to 75 ``sg13g2_buf_1``
+  cells. Both modes hold ``scan_en`` by case analysis, so the chain is not
+  timed; buffering the port before placement would give it a tree.

@@ -145,11 +145,76 @@ configuration as committed catches 27 of 30 (verification, section 2). The
 fast hold of +0.008 ns is positive but well short of the tile's.
 
 
-4 Open
+4 Recorded build
+================
+
+For the recorded sign-off the top ECO repairs hold to 0.06 ns instead of
+0.03 ns, since the gated top's fast hold had come out at +0.010 ns once
+routed. ``make signoff SIGNOFF_FLAGS=--record`` (commit 97e35da) ran the
+top's ECO rounds again on its routed database, with the third tile's
+views. The tile's ECO changed only its scan-out latches and repairs, and
+its slow view keeps the latest flop at 2.055 ns, so the tree that the
+earlier views balanced stands. The flow read +0.574 ns of slow setup and
++0.060 ns of fast hold after the second round.
+
+The sign-off gave SIGNOFF PASS with 30 checks passed, ``levels`` among
+them on the tile's recorded pass:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks ran beside it on the same build. The skew check
+holds the top's own latest ``core_clk`` register to release 1.0's
+4.988 ns from this build on:
+
+.. code-block:: text
+
+   PASS skew flat func slow core_clk: 0.770 ns over 48863 flops (4.137 ns at
+     u_tile0/...carrier_q_q[2]_reg/CLK to 4.907 ns at u_amb_fix.lane_old[58]_reg/CLK), limit 0.800 ns
+   PASS top registers flat func slow core_clk: latest 4.907 ns at
+     u_amb_fix.lane_old[58]_reg/CLK over 6291 flops, limit 4.988 ns
+
+.. table:: Recorded gated top against release 1.0 (sign-off and own checks)
+
+   =====================================  ====================  =====================
+   Figure                                 Release 1.0           Gated top, recorded
+   =====================================  ====================  =====================
+   Block power, tracking window           594.26 mW             272.86 mW
+   Top's own clock tree                   47.94 mW              20.51 mW
+   Top's own flops and latches            35.23 mW              22.15 mW
+   Top's own logic                        12.65 mW              11.41 mW
+   Top's SRAMs                            10.06 mW              10.06 mW
+   Slow setup                             +0.148 ns             +0.673 ns
+   Fast hold                              +0.050 ns             +0.073 ns
+   Flat slow setup, fast hold             +0.021, +0.037 ns     +0.238, +0.038 ns
+   ``core_clk`` skew, slow                0.479 ns              0.770 ns
+   Latest top register, slow              4.988 ns              4.907 ns
+   Hold buffers, top                      305 cells, 0.45%      496 cells, 0.78%
+   Static drop, fed at the strap ends     0.702% (4.0 um)       0.282% (8.0 um)
+   Cell area                              1,127,842 um2         1,035,705 um2
+   Die                                    6,750 x 2,986 um      6,668.16 x 2,925.72 um
+   Mutants, all and control               27 of 30, 19 of 20    27 of 30, 16 of 20
+   =====================================  ====================  =====================
+
+The latest register, ``lane_old`` of the ambiguity fixer, is gated and lies
+0.193 ns inside the insertion limit. The plan's rule keeps registers within
+0.2 ns of the limit on free branches, and it was applied to release 1.0's
+arrivals, where these registers were earlier. The block's skew of
+0.770 ns leaves 0.03 ns to its limit of 0.8 ns.
+
+5 Open
 ======
 
-* The gated top is not recorded, and the release run has not been made.
-* ``make check-clocks`` has not run on the gated top, so block skew, the
-  0.2 ns rule for gated registers and the latest register against 4.988 ns
-  are read here from the flow's report only (latest 4.908 ns).
-* Fast hold is +0.008 ns at the sign-off.
+* Release 1.1 has not been made from a clean checkout with the release
+  bars (``make release``).
+* Block skew is 0.770 ns against 0.8 ns, and the latest gated register
+  lies 0.193 ns inside the insertion limit.
+* The top's placement, tree and routing stages hash the tile's database
+  views only through the floorplan database, which the tile's timing does
+  not change. A tile change that keeps the outline and pins therefore does
+  not rebuild those stages; this build relied on the tile's slow view
+  being unchanged where the tree reads it.
