@@ -62,6 +62,11 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/floorplan.tcl,build/$*/2_floorplan.log)
 
 build/top/2_floorplan.stamp: $(TILE_VIEWS)
+
+# The tile's timing views reach the top's timed stages without changing
+# its floorplan database, so those stages hash them as well
+build/top/3_place.stamp build/top/5_cts.stamp build/top/5_route.stamp build/top/5_eco.stamp \
+build/top/5_eco2.stamp: $(TILE_VIEWS)
 build/top/3_place.stamp build/top/3_place_func.stamp build/top/3_place_shift.stamp: constraints/top_crossings.sdc
 build/top/5_cts.stamp build/top/5_eco.stamp build/top/5_eco2.stamp: flow/top/branches.tcl
 build/top/3_place.stamp: flow/top/place.tcl

@@ -213,8 +213,9 @@ arrivals, where these registers were earlier. The block's skew of
   bars (``make release``).
 * Block skew is 0.770 ns against 0.8 ns, and the latest gated register
   lies 0.193 ns inside the insertion limit.
-* The top's placement, tree and routing stages hash the tile's database
+* The top's placement, tree and routing stages hashed the tile's timing
   views only through the floorplan database, which the tile's timing does
-  not change. A tile change that keeps the outline and pins therefore does
-  not rebuild those stages; this build relied on the tile's slow view
-  being unchanged where the tree reads it.
+  not change, so this build kept the top's routed database from the
+  second tile's views. It relied on the slow view's latest flop being the
+  same (2.055 ns). Those stages now hash the views too, so the next build
+  of the top starts again from placement.
