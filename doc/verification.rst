@@ -250,7 +250,9 @@ length in flops, as the stitching report gives it. It runs six times: with
 the resets held asserted, held released and toggled every 13 cycles, each
 from all-zero and from all-one flops. The simulation uses Verilator with
 cell models written from the typical Liberty, so an output that depends on
-the start state fails one of the two starts. The bad case reconnects one
+the start state fails one of the two starts. Yosys writes no model of the
+clock gate cell from the Liberty file, so that cell comes from the kit's
+Verilog models. The bad case reconnects one
 flop's scan input past its neighbour and must fail on that chain's length.
 
 The reset simulation (``make check-reset-x``) runs the netlist in Icarus
@@ -283,6 +285,14 @@ reset modes, which is the failure that review row R8 describes. On the
 routed top, the scan shift finds 16 chains of 3,085 to 3,087 cells through
 the tiles and passes all six runs, and the reset simulation passes
 (release 1.0).
+
+On the recorded release 1.1 build, the scan shift simulation first failed
+to build, because the gated netlists hold the clock gate cell. Run again
+with the kit's model of that cell, it finds the tile's 4 chains of 2,661,
+2,661, 2,661 and 2,660 flops and the top's 16 chains of 3,089 to 3,091,
+and passes all six runs at both levels. The bad case fails on chain 3
+(2,659 of 2,660). The reset simulation passes at both levels with the same
+cycle counts as release 1.0, and its bad case fails.
 
 The ten runs of the sign-off configuration pass with the tile's
 synthesized and routed netlists in place of the four tiles, and the twelve
@@ -319,6 +329,11 @@ without one.
    Integers                                    unchanged on all four satellites
    ==========================================  ===============================================
 
+The figures above are release 1.0's. The gated RTL of release 1.1 gives
+the same figures (every band at least 0.702 of the mean, mean 1.002, 1,212
+prompt words and 404 records matched, integers unchanged), once the run
+compiles the kit's clock gate model beside ``rtl/lib/clk_gate.sv``.
+
 In the bad case (``make check-epoch-drift-bad``) the E5 integrations end at
 chip 5,114 instead of the code wrap, and the run must fail on prompt power
 (0.000 to 0.005 after a sign change). Closed loops and fixing from an
@@ -347,6 +362,10 @@ release bars leaves extra benches out, so release 1.0's tile sign-off reads
 28 of 30, 16 of 20 and 100% with the bench. ``make
 check-tile-ports-bad`` applies 14 edits to a copy of the RTL, one for each
 rule, and each must fail on its own check.
+
+On the gated RTL of release 1.1 the bench compiles the clock gate wrapper
+with the kit's cell models, and its four runs pass and all 14 bad cases
+fail on their own checks.
 
 The bench reads three rules where the interface description is not
 explicit. The request edge of a dump is the edge that captures

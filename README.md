@@ -11,7 +11,7 @@ design holds ten SRAMs of the kit.
 
 ![Routed top: four tiles (blue), six SRAMs (orange), center column (grey standard cells)](runs/top_plan.png)
 
-The routed top of release 1.0 is shown above: the four tiles in the corners,
+The routed top of release 1.1 on main is shown above: the four tiles in the corners,
 the four loop state banks and the two measurement queue SRAMs at the north
 and south edges of the center column, and the top's standard cells in grey
 between them.
@@ -22,22 +22,52 @@ Release 1.0 (commit d6549df) is the signed-off release; the rest of this
 section and the targets below describe it. To rebuild it, check out that
 commit in a clean clone with an empty `build/` and run `make release`.
 
-Release 1.1 (clock gating and the grid fed from its edges) is in progress
-on main and is not signed off: both levels have been built and signed off
-once without `--record`, and the release run has not been made. Its state:
+Release 1.1 (clock gating and the grid fed from its edges) is on main.
+Both levels give SIGNOFF PASS in a recorded run (`make signoff
+SIGNOFF_FLAGS=--record` at commit 97e35da, in a build that kept the
+stages whose inputs had not changed), and `signoff/pending` is empty. The
+release run from a clean checkout (`make release`, with the release bars
+and the hand-off) has not been made for 1.1, so release 1.0 remains the
+released design. The recorded run's own checks failed to build three
+simulations on the gated RTL (scan shift, epoch drift, tile port bench);
+they were fixed at commit bfaf09c and passed when run again on the same
+build. Its state:
 
 | Item | State | Record |
 |---|---|---|
 | Tile RTL | 132 register group gates, 9,052 of 10,643 flops gated; gates of reset registers open during reset; locked bench passes | specification, section 12 |
 | Top RTL | 52 gates over 3,167 flops, with the same reset rule; locked bench passes; top configuration's mutants 27 of 30 (control 16 of 20), with a slot origin check beside the locked bench | specification, section 12.2 |
 | Comparison with 1.0 | `make check-compare` passes 96 of 96 runs from zeros, ones and random start states; `make check-compare-bad` rejects the accumulator and control reset cases as it should | `doc/verification.rst` |
-| Tile layout | second build: sign-off passes 27 checks, slow setup +0.326 ns, tracking-window power 52.18 mW against 1.0's 122.09 (goal at most 73.2); one lockup latch's port skew is 0.528 ns against 0.5, and the record check reads 1.0's figures | `runs/tile_gating.rst` |
-| Top layout | built with the second tile through its own gate trees and tile-pin chains; sign-off without `--record` passes 29 checks: block power over the window 272.8 mW against 1.0's 594.3 (goal at most 356.5), slow setup +0.673 ns, fast hold +0.008 ns, drop 0.28% fed at the strap ends; it fails `levels` (the tile's verdict) and `record` (1.0's figures); latest `core_clk` register 4.908 ns by the flow (1.0: 4.988) | `runs/top_gating.rst` |
-| Grid feed | 8.0 um TopMetal2 straps, fed at their ends from feed points generated from the gated top: 0.28% drop at its sign-off | `doc/integration.rst`, section 8 |
+| Tile layout | third build (ECO moves the scan-out lockup latches): SIGNOFF PASS, 29 checks, recorded | `runs/tile_gating.rst` |
+| Top layout | gate trees and tile-pin chains, built with the third tile's views from its ECO stage: SIGNOFF PASS, 30 checks, recorded | `runs/top_gating.rst` |
+| Grid feed | 8.0 um TopMetal2 straps, fed only at their west and east ends from feed points generated from the routed top | `doc/integration.rst`, section 8 |
 | Power baseline | 1.0 over the tracking window: tile 122.1 mW, block 594.3 mW | `runs/power_1_0_window.rst` |
+| Own checks | on the recorded build: scan shift (4 tile and 16 top chains, 6 runs each), reset, clocks, hold buffers, flat timing, floorplan, epoch drift, tile ports and the comparison pass, and every bad case is rejected | this section, table below |
+| Hand-off | `make handoff` on the recorded build; `make check-handoff` retimes all 24 mode and corner items within 0.344 ps of the sign-off, and its bad case is rejected | `doc/integration.rst`, section 9 |
 
-`signoff/pending` lists the tile's lockup port skew and the whole top until
-release 1.1 is recorded.
+The table below sets the recorded figures of release 1.1 beside release
+1.0's. Power is over
+the tracking window of the workload run (109,000 to 126,000 ns) at the
+typical corner; 1.0's window figures come from its own build.
+
+| Figure | Target | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Tile power | at most 73.2 mW (40% below 1.0) | 122.09 mW | 52.18 mW (-57%) | tile sign-off, power |
+| Tile clock tree and gates | | 55.94 mW | 20.60 mW | same |
+| Tile flops and latches | | 54.97 mW | 20.34 mW | same |
+| Block power (top with four tiles) | at most 356.5 mW | 594.26 mW | 272.86 mW (-54%) | top sign-off, power |
+| Top's own clock tree, flops, logic, SRAMs | | 47.94, 35.23, 12.65, 10.06 mW | 20.51, 22.15, 11.41, 10.06 mW | same |
+| Slow setup, tile and top | 0 | +0.190, +0.148 ns | +0.251, +0.673 ns | sign-off, slack |
+| Fast hold, tile and top | 0 | +0.058, +0.050 ns | +0.064, +0.073 ns | sign-off, slack |
+| Flat timing, slow setup and fast hold | 0 | +0.021, +0.037 ns | +0.238, +0.038 ns | `make check-flat` |
+| Tile skew and insertion, slow | 0.6 ns, 2.7 ns | 0.234, 1.950 ns | 0.563, 2.382 ns | `make check-clocks` |
+| Block `core_clk` skew, slow | 0.8 ns | 0.479 ns | 0.770 ns | `make check-clocks` |
+| Top's own latest `core_clk` register, slow | at most 4.988 ns | 4.988 ns | 4.907 ns | `make check-clocks` |
+| Tile port-register skew, slow | 0.5 ns | within 0.5 ns | 0.332 ns | tile sign-off, clocks |
+| Hold buffers, tile, top, as placed | under 8% | 0.18%, 0.45%, 0.22% | 0.31%, 0.78%, 0.38% | `make check-hold` |
+| Static drop of the top, fed at the strap ends | 1.5% | 0.702% (4.0 um straps) | 0.282% | top sign-off, ir |
+| Die area, tile and top | 2.96, 20.2 mm2 | 2.951, 20.156 mm2 | 2.832, 19.509 mm2 | sign-off goals |
+| Mutants, tile and top (all, control) | 85%, 70% | 26/30, 16/20; 27/30, 19/20 | 26/30, 16/20; 27/30, 16/20 | sign-off, mutants |
 
 Release 1.0 is signed off. In a clean checkout with an empty build,
 `make release` built both levels to GDS and gave SIGNOFF PASS at the tile
@@ -149,7 +179,17 @@ when it is missing.
 
 `signoff/pending` is empty. What stays open, or was noticed and left:
 
-- Margins. The top's slow setup is +0.148 ns by the sign-off's timing and
+- Release 1.1 has not been made from a clean checkout (`make release`);
+  its figures above come from the recorded run on the working build.
+- Release 1.1's clock margins are thin: block `core_clk` skew 0.770 ns
+  against 0.8, tile skew 0.563 ns against 0.6, and a gated register of the
+  ambiguity fixer (`lane_old`) 0.193 ns inside the 5.1 ns insertion limit
+  (`runs/top_gating.rst`, section 4).
+- The tile's placement strings `scan_en` through up to 75 `sg13g2_buf_1`
+  cells; both modes hold it by case analysis, so it is not timed.
+- The integration notes (`doc/integration.rst`) still give release 1.0's
+  figures, apart from the grid feed of section 8.
+- Margins of release 1.0. The top's slow setup is +0.148 ns by the sign-off's timing and
   +0.066 ns by the flow's, on the loop state bank reads, and `core_clk`
   reaches a north-bank read register 0.112 ns inside the 5.1 ns insertion
   limit (`runs/top_backend.rst`, sixth pass).
@@ -159,9 +199,8 @@ when it is missing.
   (`doc/integration.rst`, section 10).
 - The IR-drop check feeds the TopMetal2 supply straps at their west and
   east ends only, from feed points that `make supply-sources` writes from
-  the routed top into `signoff/top_sources.toml`. The 8.0 um straps of 1.1
-  were measured on release 1.0's design (0.433%); the 1.1 top has not been
-  built with them yet.
+  the routed top into `signoff/top_sources.toml`. The 8.0 um straps drop
+  0.433% on release 1.0's design and 0.282% on the recorded 1.1 top.
 - The size check allows 1.5 times the `cells` limit.
 - The epoch drift run holds the loops open and starts fixed, and the tile
   port bench runs on RTL only and is left out of a release run's mutants
