@@ -124,21 +124,22 @@ The cases below were found while the specification was written.
 
 The plan of release 1.1 (clock gating and the grid's edge feed) was
 reviewed before the RTL change. Its findings and their coverage are listed
-below. A finding whose run has not yet been made on the final 1.1 layout
-says so.
+below. The runs named were made on the recorded 1.1 build unless the row
+says otherwise.
 
 .. table:: Findings of the release 1.1 review
 
    ===  ========  ===========================================  ==========================================  ==================================
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ==================================
-   G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   Tile: ``make check-clocks`` on the
-                  loop state window read register beside a     on free branches. A gate stands where a     gated tile. Top: the tree trials
-                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    and the gated top's build (run
-                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   record of the top tree trials);
-                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its     the release run is open
-                  5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.
-                  ``e5_clk`` trees move later with the tile.
+   G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   ``make check-clocks`` on the
+                  loop state window read register beside a     on free branches. A gate stands where a     recorded 1.1 build, every mode
+                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    and corner: block skew 0.770 ns,
+                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   top registers at most 4.907 ns
+                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its     (its rule of 4.988 ns has a bad
+                  5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.               case), ``e1_clk`` 4.746 ns,
+                  ``e5_clk`` trees move later with the tile.                                               ``e5_clk`` 4.540 ns; the tree
+                                                                                                           trials; the release run is open
    G2   Serious   A gate enabled by ``next_strobe`` passes     Each enable is exactly the group's 1.0      ``make check-compare``; locked
                   the edge that ends the strobe's cycle and    load condition in the same cycle.           testbench
                   blocks the one that loads the phase. The
