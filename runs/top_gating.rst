@@ -206,6 +206,19 @@ The latest register, ``lane_old`` of the ambiguity fixer, is gated and lies
 arrivals, where these registers were earlier. The block's skew of
 0.770 ns leaves 0.03 ns to its limit of 0.8 ns.
 
+The top was then judged once under the release bars on the same build
+(``signoff run signoff/top.toml -j 6 --release --out build/lead/rel_top``,
+commit 832dbcd). It compared its figures with the recorded ones and gave
+SIGNOFF PASS with 31 checks. Under the release bars the DRC check did not
+run the kit's extra rules, which it leaves out of a release of over 10,000
+cells:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS top: 31 passed; not applicable: frozen, rebuilt, faults
+
 5 Open
 ======
 
