@@ -211,6 +211,18 @@ The power figures are the sign-off's own groups at the typical corner over
 the tracking window (``clock_power_mw``, ``sequential_power_mw`` and
 ``combinational_power_mw``).
 
+The tile was then judged once under the release bars on the same build
+(``signoff run signoff/tile.toml -j 10 --release --out build/lead/rel_tile``,
+commit 832dbcd). A first attempt ran beside the top's release-bar run, an
+epoch drift build and CI, and the machine ran out of memory and killed it
+after its slack check. Run again alone, it compared its figures with the
+recorded ones and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 6 Open
 ======
 

@@ -31,7 +31,9 @@ and the hand-off) has not been made for 1.1, so release 1.0 remains the
 released design. The recorded run's own checks failed to build three
 simulations on the gated RTL (scan shift, epoch drift, tile port bench);
 they were fixed at commit bfaf09c and passed when run again on the same
-build. Its state:
+build. Both levels were then judged under the release bars on that build
+(`signoff run ... --release`): SIGNOFF PASS at the tile (30 checks) and
+the top (31), each within its recorded figures. Its state:
 
 | Item | State | Record |
 |---|---|---|
@@ -180,7 +182,8 @@ when it is missing.
 `signoff/pending` is empty. What stays open, or was noticed and left:
 
 - Release 1.1 has not been made from a clean checkout (`make release`);
-  its figures above come from the recorded run on the working build.
+  its figures above come from the recorded run and the release-bar runs
+  on the working build.
 - Release 1.1's clock margins are thin: block `core_clk` skew 0.770 ns
   against 0.8, tile skew 0.563 ns against 0.6, and a gated register of the
   ambiguity fixer (`lane_old`) 0.193 ns inside the 5.1 ns insertion limit
