@@ -386,8 +386,33 @@ proc register_flops {} {
   return [sta::time_sta_ui $latest]
 }
 
+# A register pad that takes the registers more than 0.05 ns past the tiles'
+# latest flop is taken out again, and the registers get no more pads. The
+# tiles would otherwise be padded after them, and a clean build took the
+# top's latest register to 4.989 ns, past the 4.988 ns that the clock check
+# allows.
+proc take_out {name} {
+  set pad    [$::block findInst $name]
+  set input  [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] ne $name} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
 set splits [list [$block findInst gate_branch] [$block findInst free_branch]]
 set register_pads 0
+set registers_held 0
 for {set round 0} {$round < 40} {incr round} {
   set tile_times [lmap pin $tile_pins {tile_flops $pin}]
   set latest [tcl::mathfunc::max {*}$tile_times]
@@ -401,10 +426,16 @@ for {set round 0} {$round < 40} {incr round} {
       incr padded
     }
   }
-  if {$registers < $target - 0.05} {
+  if {!$registers_held && $registers < $target - 0.05} {
     pad_ahead $splits register_pad_$register_pads
-    incr register_pads
-    incr padded
+    if {[register_flops] > $latest + 0.05} {
+      take_out register_pad_$register_pads
+      set registers_held 1
+      puts [format "Register pad %d taken out, registers past the tiles' %.3f ns" $register_pads $latest]
+    } else {
+      incr register_pads
+      incr padded
+    }
   }
   if {$padded == 0} {
     break
