@@ -386,11 +386,12 @@ proc register_flops {} {
   return [sta::time_sta_ui $latest]
 }
 
-# A register pad that takes the registers more than 0.05 ns past the tiles'
-# latest flop is taken out again, and the registers get no more pads. The
-# tiles would otherwise be padded after them, and a clean build took the
-# top's latest register to 4.989 ns, past the 4.988 ns that the clock check
-# allows.
+# Once the registers carry a pad of their own, the tiles are padded only to
+# the latest tile, never after the registers, and a register pad that takes
+# the registers more than 0.05 ns past the tiles' latest flop is taken out
+# again. Padded after each other, the two sides had climbed in turn, and a
+# clean build put the top's latest register at 4.989 ns, past the 4.988 ns
+# that the clock check allows.
 proc take_out {name} {
   set pad    [$::block findInst $name]
   set input  [[$pad findITerm A] getNet]
@@ -417,7 +418,8 @@ for {set round 0} {$round < 40} {incr round} {
   set tile_times [lmap pin $tile_pins {tile_flops $pin}]
   set latest [tcl::mathfunc::max {*}$tile_times]
   set registers [register_flops]
-  set target [expr {max($latest, $registers)}]
+  set target [expr {$register_pads > 0 ? $latest : max($latest, $registers)}]
+  puts [format "Pad round %d: tiles' latest flop %.3f ns, registers %.3f ns" $round $latest $registers]
   set padded 0
   foreach pin $tile_pins time $tile_times {
     if {$time < $target - 0.05} {
