@@ -388,10 +388,11 @@ proc register_flops {} {
 
 # Once the registers carry a pad of their own, the tiles are padded only to
 # the latest tile, never after the registers, and a register pad that takes
-# the registers more than 0.05 ns past the tiles' latest flop is taken out
-# again. Padded after each other, the two sides had climbed in turn, and a
-# clean build put the top's latest register at 4.989 ns, past the 4.988 ns
-# that the clock check allows.
+# the registers past the tiles' latest flop is taken out again. Padded after
+# each other, the two sides had climbed in turn, and a clean build put the
+# top's latest register at 4.989 ns, past the 4.988 ns that the clock check
+# allows. A pad that stopped 0.06 ns past the tiles left too little room to
+# that limit on the routed estimates.
 proc take_out {name} {
   set pad    [$::block findInst $name]
   set input  [[$pad findITerm A] getNet]
@@ -430,7 +431,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
   if {!$registers_held && $registers < $target - 0.05} {
     pad_ahead $splits register_pad_$register_pads
-    if {[register_flops] > $latest + 0.05} {
+    if {[register_flops] > $latest} {
       take_out register_pad_$register_pads
       set registers_held 1
       puts [format "Register pad %d taken out, registers past the tiles' %.3f ns" $register_pads $latest]
