@@ -132,14 +132,13 @@ says otherwise.
    ===  ========  ===========================================  ==========================================  ==================================
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ==================================
-   G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   ``make check-clocks`` on the
-                  loop state window read register beside a     on free branches. A gate stands where a     recorded 1.1 build, every mode
-                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    and corner: block skew 0.770 ns,
-                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   top registers at most 4.907 ns
-                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its     (its rule of 4.988 ns has a bad
-                  5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.               case), ``e1_clk`` 4.746 ns,
-                  ``e5_clk`` trees move later with the tile.                                               ``e5_clk`` 4.540 ns; the tree
-                                                                                                           trials; the release run is open
+   G1   Serious   Release 1.0's latest ``core_clk`` flop, a    Registers within 0.2 ns of the limit stay   ``make check-clocks`` in the
+                  loop state window read register beside a     on free branches. A gate stands where a     release 1.1 run, every mode and
+                  north bank, arrives at 4.988 ns against      buffer level would. A rise of the tile's    corner: block skew 0.635 ns, top
+                  5.1. A gate above its leaf level and a       insertion comes out of the top's tile-pin   registers at most 4.708 ns (its
+                  gated branch balanced 0.27 ns late reach     chains. The gated tile goes through its     rule of 4.988 ns has a bad case),
+                  5.26 ns, and the padded ``e1_clk`` and       tree before the RTL is final.               ``e1_clk`` 4.588 ns, ``e5_clk``
+                  ``e5_clk`` trees move later with the tile.                                               4.407 ns; the tree trials
    G2   Serious   A gate enabled by ``next_strobe`` passes     Each enable is exactly the group's 1.0      ``make check-compare``; locked
                   the edge that ends the strobe's cycle and    load condition in the same cycle.           testbench
                   blocks the one that loads the phase. The

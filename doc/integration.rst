@@ -17,18 +17,19 @@ the block holds ten SRAMs of the kit. The chip sees only the ports of
 two supply nets. The function, clocks and floorplan are given in the
 specification.
 
-These notes describe release 1.0. One ``make release`` from a clean
-checkout built both levels to GDS and gave SIGNOFF PASS at the tile and the
-top, first in a recorded run and then under the release bars, and every
-check of the project's own passed with its bad case. The measured figures
-come from the runs below.
+These notes describe release 1.1, which gates the clock by register group
+and feeds the grid from the ends of its straps. One ``make release`` from a
+clean checkout built both levels to GDS and gave SIGNOFF PASS at the tile
+and the top, first in a recorded run and then under the release bars, and
+every check of the project's own passed with its bad case. The measured
+figures come from the runs below.
 
 .. table:: Runs that give the figures
 
    ================  ==========================================================  ====================================================
    Run               Command and database                                        Record
    ================  ==========================================================  ====================================================
-   Release build     ``make release``: ``make tile top`` from an empty build     Release 1.0 sign-off run
+   Release build     ``make release``: ``make tile top`` from an empty build     Release 1.1 sign-off run
    Top sign-off      ``signoff run signoff/top.toml``, recorded and release      Same record
    Tile sign-off     ``signoff run signoff/tile.toml``, recorded and release     Same record
    Top checks        ``make check-clocks``, ``check-scan``, ``check-flat``       Same record
@@ -41,9 +42,9 @@ come from the runs below.
 2.1 Outline
 -----------
 
-The block is a rectangle of 6,749.76 by 2,986.20 um (20.16 mm2) with its
-long axis west to east. Its rows span x = 20.16 to 6,729.60 um and
-y = 18.90 to 2,967.30 um. Signals are routed on Metal2 to Metal5, and the
+The block is a rectangle of 6,668.16 by 2,925.72 um (19.51 mm2) with its
+long axis west to east. Its rows span x = 20.16 to 6,648.00 um and
+y = 18.90 to 2,906.82 um. Signals are routed on Metal2 to Metal5, and the
 grid uses Metal1, Metal5, TopMetal1 and TopMetal2, so chip routes must go
 around the block.
 
@@ -54,24 +55,24 @@ Every signal pin is a 0.20 by 0.72 um rectangle at the die edge. The west
 and east pins sit in the 37.8 um channel between the two tiles of that side,
 and the north and south pins above the widest gap of the SRAM row beneath
 them. Within a group the bits follow the pin placer's order, not the bit
-order. The table below gives the groups of release 1.0.
+order. The table below gives the groups of release 1.1.
 
-.. table:: Signal pins by edge (release 1.0)
+.. table:: Signal pins by edge (release 1.1)
 
    =====  ================  ==========================================================  =====  ======  ====================
    Edge   Interface         Ports                                                       Count  Layer   Span (um)
    =====  ================  ==========================================================  =====  ======  ====================
-   West   Clocks            ``core_clk``, ``e1_clk``, ``e5_clk``                        3      Metal3  y 1,486.8 to 1,512.0
+   West   Clocks            ``core_clk``, ``e1_clk``, ``e5_clk``                        3      Metal3  y 1,456.5 to 1,481.9
    West   Resets            ``core_rst_n``, ``e1_rst_n``, ``e5_rst_n``                  3      Metal3  same
    West   E1 samples        ``e1_data[7:0]``, ``e1_valid``                              9      Metal3  same
    West   E5 samples        ``e5a_data[7:0]``, ``e5a_valid``, ``e5b_data[7:0]``,        18     Metal3  same
                             ``e5b_valid``
-   East   Dump bus          ``dump_data[63:0]``, ``dump_valid``, ``dump_tag[5:0]``      71     Metal3  y 1,478.4 to 1,507.8
-   North  APB clock, reset  ``apb_pclk``, ``apb_presetn``                               2      Metal2  x 3,698.4 to 3,847.2
+   East   Dump bus          ``dump_data[63:0]``, ``dump_valid``, ``dump_tag[5:0]``      71     Metal3  y 1,448.1 to 1,477.7
+   North  APB clock, reset  ``apb_pclk``, ``apb_presetn``                               2      Metal2  x 3,657.5 to 3,806.5
    North  APB inputs        ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``,         51     Metal2  same
                             ``apb_pwrite``, ``apb_pwdata[31:0]``
    North  APB outputs       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``       34     Metal2  same
-   South  Test controls     ``scan_clk``, ``scan_en``, ``test_mode``                    3      Metal2  x 3,797.3 to 3,847.2
+   South  Test controls     ``scan_clk``, ``scan_en``, ``test_mode``                    3      Metal2  x 3,756.4 to 3,806.5
    South  Chains            ``scan_in[15:0]``, ``scan_out[15:0]``                       32     Metal2  same
    =====  ================  ==========================================================  =====  ======  ====================
 
@@ -81,11 +82,11 @@ tied.
 2.3 Supply pins and grid
 ------------------------
 
-The supply pins are the top grid's TopMetal2 straps. VDD and VSS have 59
+The supply pins are the top grid's TopMetal2 straps. VDD and VSS have 58
 straps each, 8.0 um wide, running west to east over the full row width
-(x = 20.16 to 6,729.60 um) at a pitch of 50 um. The VSS straps are centered
+(x = 20.16 to 6,648.00 um) at a pitch of 50 um. The VSS straps are centered
 at y = 28.9 + 50 k um and the VDD straps at y = 53.9 + 50 k um, for k = 0 to
-58. The straps cross the tiles and reach the tiles' TopMetal1 supply pins by
+57. The straps cross the tiles and reach the tiles' TopMetal1 supply pins by
 vias. The grids of both levels are listed below, besides the Metal1 rails
 of the rows (0.44 um).
 
@@ -136,8 +137,8 @@ that the chip's tree may leave between the three pins.
    ===========  ==================  =================
    Launch       Setup, slow (ns)    Hold, fast (ns)
    ===========  ==================  =================
-   ``e1_clk``   +5.277              +0.408
-   ``e5_clk``   +5.276              +0.372
+   ``e1_clk``   +5.233              +0.415
+   ``e5_clk``   +5.377              +0.396
    ===========  ==================  =================
 
 3.2 Insertion delay
@@ -153,22 +154,25 @@ clock pins and lockup latches left out of the skew because they lead on
 purpose (specification, section 11). The arrivals below are held to 5.1 ns
 of insertion from the ports and 0.8 ns of skew.
 
-.. table:: Clock arrival from the pins (top sign-off and top checks, release 1.0)
+.. table:: Clock arrival from the pins (top sign-off and top checks, release 1.1)
 
    ============  ==========  ==========  ==========  ============  ==========
    Clock         Mean,       Mean,       Mean,       Latest,       Skew,
                  slow (ns)   typ (ns)    fast (ns)   slow (ns)     slow (ns)
    ============  ==========  ==========  ==========  ============  ==========
-   ``core_clk``  4.884       3.118       2.161       4.988         0.479
-   ``e5_clk``    4.773       3.035       2.092       4.792         0.006
-   ``e1_clk``    4.800       3.042       2.089       4.827         0.001
-   ``apb_pclk``  4.083       2.594       1.785       4.111         0.176
-   ``scan_clk``  3.911       2.491       1.730       4.016         0.479
+   ``core_clk``  4.499       2.854       1.947       4.708         0.635
+   ``e5_clk``    4.391       2.753       1.870       4.407         0.003
+   ``e1_clk``    4.536       2.842       1.923       4.588         0.004
+   ``apb_pclk``  3.652       2.282       1.542       3.684         0.077
+   ``scan_clk``  3.742       2.367       1.616       3.955         0.635
    ============  ==========  ==========  ==========  ============  ==========
 
-``core_clk`` reaches 48,796 flops and ``scan_clk`` 49,376 in the mode
-``shift``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -40 C).
+``core_clk`` reaches 48,863 flops and ``scan_clk`` 49,443 in the mode
+``shift``. The latest ``core_clk`` flop is a top register
+(``u_loop_filter.base_partial_q[7]``), and the tiles' earliest flops set
+the skew. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
 
 4 Port budgets
 ==============
@@ -186,20 +190,20 @@ worst port slacks are listed below.
    ===============  ============  ==========  ============  ================  ================
    Interface        Clock         Direction   Budget (ns)   Setup, slow (ns)  Hold, fast (ns)
    ===============  ============  ==========  ============  ================  ================
-   E1 samples       ``e1_clk``    in          9.8           +11.743           +0.074
-   E5 samples       ``e5_clk``    in          6.5           +7.121            +0.073
-   Dump bus         ``core_clk``  out         3.3           +2.545            +0.407
-   APB inputs       ``apb_pclk``  in          9.0           +5.936            +0.231
-   APB outputs      ``apb_pclk``  out         9.0           +9.352            +0.225
-   ``scan_in``      ``core_clk``  in          2.443         +2.669            +0.343
-   ``scan_out``     ``core_clk``  out         2.443         +0.827            +4.069
+   E1 samples       ``e1_clk``    in          9.8           +11.667           +0.097
+   E5 samples       ``e5_clk``    in          6.5           +7.151            +0.107
+   Dump bus         ``core_clk``  out         3.3           +2.555            +0.437
+   APB inputs       ``apb_pclk``  in          9.0           +5.936            +0.248
+   APB outputs      ``apb_pclk``  out         9.0           +9.250            +0.240
+   ``scan_in``      ``core_clk``  in          2.443         +2.670            +0.302
+   ``scan_out``     ``core_clk``  out         2.443         +0.977            +4.060
    ===============  ============  ==========  ============  ================  ================
 
 The scan ports are idle in ``func`` but still reach flops and latches, so
 they keep the scan budget of 30% of the period there, of the core period.
 In the mode ``shift`` each port except the clock pins has 12 ns (30% of the
 scan period) against ``scan_clk``. The worst port slacks there are
-+6.274 ns of setup (``scan_out``, slow) and +0.146 ns of hold (E1 samples,
++6.406 ns of setup (``scan_out``, slow) and +0.134 ns of hold (E1 samples,
 fast).
 
 The four resets are asynchronous and have no external budget. Inside the
@@ -244,39 +248,47 @@ functional use.
 The block has 16 scan chains, and each one passes through a tile.
 ``scan_in[k]`` enters tile floor(k / 4) at its chain k mod 4. That chain
 leaves the tile through a lockup latch and continues through the top's
-flops of the quadrant next to the tile to ``scan_out[k]``. In the top part
-of a chain the flops are grouped by clock, with a lockup latch where the
-clock tree changes, and the ``core_clk`` group comes last. Every chain ends
-in a lockup latch beside its ``scan_out`` pin, so ``scan_out`` changes half a
-period after the rising edge of ``scan_clk``. The latches add no shift
-cycles. The lengths below are those that the scan shift simulation measured
-on the final netlist.
+flops of the quadrant next to the tile to ``scan_out[k]``. At both levels a
+chain takes its flops band by band, and within a band the flops that share
+a clock net stand together, with a lockup latch where the net changes.
+Behind the clock gates each gate's output is a net of its own, so a chain
+holds 28 to 91 latches. The free
+``core_clk`` flops come last, and every chain ends in a lockup latch beside
+its ``scan_out`` pin, so ``scan_out`` changes half a period after the rising
+edge of ``scan_clk``. The latches add no shift cycles. The lengths below
+are those that the scan shift simulation measured on the final netlists,
+and the latches are counted in the same netlists, the tile's and the top's
+together.
 
-.. table:: Scan chains (release 1.0)
+.. table:: Scan chains (release 1.1)
 
    ======  ======  ==========  =========  ==============  ==============
-   Chains  Tile    Tile flops  Top flops  Length (flops)  Lockup latches
+   Chain   Tile    Tile flops  Top flops  Length (flops)  Lockup latches
    ======  ======  ==========  =========  ==============  ==============
-   0       0       2,657       430        3,087           3
-   1, 2    0       2,657       429        3,086           2
-   3       0       2,656       429        3,085           2
-   4       1       2,657       430        3,087           3
-   5       1       2,657       429        3,086           3
-   6       1       2,657       429        3,086           2
-   7       1       2,656       429        3,085           3
-   8       2       2,657       430        3,087           3
-   9, 10   2       2,657       429        3,086           2
-   11      2       2,656       429        3,085           2
-   12      3       2,657       430        3,087           2
-   13, 14  3       2,657       429        3,086           2
-   15      3       2,656       429        3,085           2
+   0       0       2,661       430        3,091           63
+   1       0       2,661       429        3,090           90
+   2       0       2,661       430        3,091           73
+   3       0       2,660       429        3,089           38
+   4       1       2,661       430        3,091           60
+   5       1       2,661       429        3,090           88
+   6       1       2,661       430        3,091           72
+   7       1       2,660       429        3,089           38
+   8       2       2,661       430        3,091           69
+   9       2       2,661       429        3,090           91
+   10      2       2,661       429        3,090           67
+   11      2       2,660       429        3,089           32
+   12      3       2,661       430        3,091           61
+   13      3       2,661       429        3,090           86
+   14      3       2,661       430        3,091           65
+   15      3       2,660       429        3,089           28
    ======  ======  ==========  =========  ==============  ==============
 
 To shift, the chip's test controller holds ``test_mode`` and ``scan_en`` at 1
 and clocks ``scan_clk`` at 25 MHz at most. The four root multiplexers then
-pass ``scan_clk`` to every flop, the synchronized resets are held inactive
-and the SRAM enables are held low. A full load takes 3,087 cycles, or
-123.5 us at 40 ns. There is no capture mode.
+pass ``scan_clk`` to every flop, ``scan_en`` holds every clock gate open,
+the synchronized resets are held inactive and the SRAM enables are held
+low. A full load takes 3,091 cycles, or
+123.6 us at 40 ns. There is no capture mode.
 
 Nothing inside the block holds the test controls. In functional use the
 chip must hold ``test_mode`` and ``scan_en`` at 0, which is what the sign-off
@@ -317,29 +329,31 @@ The block has one supply pair (VDD and VSS at 1.2 V), and its supply pins
 are the TopMetal2 straps of section 2.3. TopMetal2 is the kit's top layer,
 so a chip with a pad ring reaches the straps only from the block's edges.
 The chip's core ring must feed every strap of both nets at its west end
-(x = 20.16 um) and at its east end (x = 6,729.60 um), and the straps need no
+(x = 20.16 um) and at its east end (x = 6,648.00 um), and the straps need no
 feed along their length. The block's abstract obstructs TopMetal2 over the
 whole outline, so the feed must join each strap on its end. The feed points
 are listed in the generated sign-off file of supply sources, which
 ``make supply-sources`` writes from the routed top database. It holds one
-point at each end of every strap (236 points), and the top's IR-drop check
-holds each net at those points and nowhere else.
+point at each end of every strap (232 points, 4 um inside the strap ends),
+and the top's IR-drop check holds each net at those points and nowhere
+else.
 
-The current at the feed points is given below for release 1.0's workload at
-the typical corner. The check draws each tile's current near the tile's
-center, so the largest end currents fall on the straps across the tile
-centers. Sign-off does not judge current density. The figures come from the
-check's current files of the rebuilt top (section 8.2).
+The current at the feed points is given below for release 1.1's workload
+over the tracking window at the typical corner. The check draws each
+tile's current near the tile's center, so the largest end currents fall on
+the straps across the tile centers. Sign-off does not judge current
+density. The figures come from the check's current files of the top
+sign-off.
 
 .. table:: Current at the strap ends
 
    ==================================  ==================================
    Figure                              Value
    ==================================  ==================================
-   Current per net                     434.6 mA
-   Mean current at one strap end       3.68 mA
-   Largest current at one strap end    17.0 mA (VSS), 15.8 mA (VDD)
-   Largest TopMetal2 current density   2.1 mA/um, kit limit 16 mA/um
+   Current per net                     227.3 mA
+   Mean current at one strap end       1.96 mA
+   Largest current at one strap end    10.6 mA (VSS), 7.8 mA (VDD)
+   Largest TopMetal2 current density   1.3 mA/um, kit limit 16 mA/um
    ==================================  ==================================
 
 8.2 Static IR drop
@@ -350,50 +364,42 @@ their drops add. The sign-off configuration allows 1.5% to the tile and
 1.5% to the top grid, which takes the whole budget. The top's drop is
 measured with the feed of section 8.1, and the tile's with its own
 TopMetal1 supply pins as sources, which the top's straps cross every 50 um.
+The figures are estimates, because the activity comes from a run without
+cell delays, the top counts each tile as one load of its own run's power,
+and the SRAM power comes from the kit's typical view. They are listed
+below.
 
-The top's figures come from two runs of
-``signoff run signoff/top.toml --only power,ir`` on release 1.0's design,
-each with the feed points generated from its own database. The released top
-run uses the release 1.0 database, which has 4.0 um straps. The rebuilt top
-run uses the same design rebuilt by ``make top`` with the 8.0 um straps of
-this grid, which changed no signal wire and moved no slack by more than
-2 ps. All figures are estimates, because the activity comes from a run
-without cell delays, the top counts each tile as one load of its own run's
-power, and the SRAM power comes from the kit's typical view.
-
-.. table:: Power and static IR drop (release 1.0 design)
+.. table:: Power and static IR drop (release 1.1)
 
    ===============================  =====  =====================================  ================
    Figure                           Limit  Measured                               Run
    ===============================  =====  =====================================  ================
-   Power, ``workload``                     521.5 mW typical, 109.6 mW per tile    Rebuilt top
-   Drop, top grid, 8.0 um straps    1.5%   VDD 0.433% (5.20 mV), VSS 0.420%       Rebuilt top
-   Drop, top grid, 4.0 um straps    1.5%   VDD 0.702% (8.43 mV), VSS 0.676%       Released top
-   Drop, tile grid                  1.5%   VDD 0.054%, VSS 0.122%                 Tile sign-off
-   Drop, both levels                3%     0.542% (VSS, 8.0 um straps)            Sum of the above
+   Power, tracking window                  272.7 mW typical, 52.2 mW per tile     Top sign-off
+   Drop, top grid                   1.5%   VDD 0.290% (3.48 mV), VSS 0.265%       Top sign-off
+   Drop, tile grid                  1.5%   VDD 0.033%, VSS 0.042%                 Tile sign-off
+   Drop, both levels                3%     0.323% (VDD)                           Sum of the above
    ===============================  =====  =====================================  ================
 
-The measured drops leave 2.46% of the 3% for the chip.
+The measured drops leave 2.68% of the 3% for the chip.
 
 8.3 Strap width
 ---------------
 
-Each strap is 6,709.44 um long, so its resistance from end to end is
-97.3 ohm um divided by its width at 0.0145 ohm per square (12.2 ohm at
-8.0 um). The largest drop lies in the center column, about 3,350 um from
-either end, where the top's own 82 mW is drawn. The tiles take 438.4 mW
-but lie within 2,028 um of the nearer end, so the drop stays well below
-that of a load spread evenly along the straps. The two runs fit a drop of
-2.0 mV beneath the straps plus 25.9 mV um divided by the strap width, which
-gives 14.9 mV (1.24%) at the kit's minimum width of 2.0 um. By this fit,
-any legal width meets the 1.5% limit at release 1.0's power.
+Each strap is 6,627.84 um long, so its resistance from end to end is
+96.1 ohm um divided by its width at 0.0145 ohm per square (12.0 ohm at
+8.0 um). The largest drop lies in the center column, about 3,300 um from
+either end, where the top's own logic and SRAMs draw their current. The
+tiles lie within 2,000 um of the nearer end, so the drop stays well below
+that of a load spread evenly along the straps. Two runs of release 1.0's
+design, which drew 521.5 mW, fitted a drop of 2.0 mV beneath the straps
+plus 25.9 mV um divided by the strap width, which gives 14.9 mV (1.24%) at
+the kit's minimum width of 2.0 um. Release 1.1 draws about half that power,
+so any legal width meets the 1.5% limit.
 
 The width is therefore set by the kit's TopMetal2 rules, which the table
 below holds against the grid. Two straps of 8.0 um in every 50 um give
 32.0% density away from the edges, and the sparsest 200 um window, at a
-corner of the block, holds 25.2%. The 4.0 um straps of release 1.0 gave
-15.7% over the block. Release 1.1 draws less power, so its drop can only
-be lower.
+corner of the block, holds 25.2%.
 
 .. table:: TopMetal2 rules against the 8.0 um straps
 
@@ -404,7 +410,7 @@ be lower.
    Minimum space (TM2.b)                                    2.0 um        17.0 um between VDD and VSS
    Space beside a line over 5.0 um wide for 50 um (TM2.bR)  5.0 um        17.0 um
    Widest line without slits (Slt.c.TM2)                    30 um         8.0 um
-   Density (TM2.c, TM2.d, and the LEF's 200 um window)      25% to 70%    31.4% over the block, 25.2% in
+   Density (TM2.c, TM2.d, and the LEF's 200 um window)      25% to 70%    31.5% over the block, 25.2% in
                                                                           the sparsest window
    =======================================================  ============  ================================
 
@@ -455,14 +461,14 @@ slacks with the signed-off ones below.
    Level  Mode   Setup,      Hold,       Setup,      Hold,       Setup,      Hold,
                  slow (ns)   slow (ns)   typ (ns)    typ (ns)    fast (ns)   fast (ns)
    =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
-   top    func   +0.148      +0.113      +0.978      +0.073      +1.149      +0.050
-   top    shift  +6.091      +0.298      +6.421      +0.164      +6.581      +0.086
-   tile   func   +0.190      +0.121      +0.396      +0.084      +0.443      +0.058
-   tile   shift  +6.602      +0.291      +6.669      +0.151      +6.716      +0.071
+   top    func   +0.580      +0.221      +1.083      +0.129      +1.200      +0.072
+   top    shift  +6.099      +0.220      +6.510      +0.129      +6.624      +0.072
+   tile   func   +0.251      +0.236      +0.332      +0.128      +0.381      +0.064
+   tile   shift  +6.523      +0.256      +6.605      +0.145      +6.653      +0.070
    =====  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The top's figures are timed with the tile's Liberty view. Flat timing across
-both levels (top checks) reads +0.021 ns of setup and +0.037 ns of hold at
+both levels (top checks) reads +0.238 ns of setup and +0.038 ns of hold at
 worst in ``func``.
 
 10 Not checked
@@ -485,14 +491,16 @@ The following was not checked, or rests on a model:
   ``e1_clk`` is read from the crossing slacks (section 3.1) and has no check
   of its own.
 * The SRAMs have no test access, and no memory test exists.
-* The hand-off views of release 1.0 match the signed-off slacks within
-  0.082 ps in ``make check-handoff``. That match holds with the cell
+* The hand-off views of release 1.1 match the signed-off slacks within
+  0.344 ps in ``make check-handoff``. That match holds with the cell
   Liberty that the sign-off reads, which is the flow platform's copy of the
   standard cells (revision 0.1.3). The PDK's own Liberty (revision 0.1.4),
-  which the flow uses, reads lower slack: +0.021 ns against +0.190 ns of
-  slow setup in the tile and +0.066 ns against +0.148 ns in the top, all
+  which the flow uses, reads lower slack: +0.225 ns against +0.251 ns of
+  slow setup in the tile and +0.398 ns against +0.580 ns in the top, and
+  +0.036 ns and +0.061 ns of fast hold against +0.064 ns and +0.072 ns, all
   still positive. ``make check-handoff HANDOFF_LIBRARIES=kit`` times the
-  views with the PDK's files.
+  views with the PDK's files, and gave these figures on the release
+  build.
 * The tile's own port handshakes are checked by a bench of the tile alone
   only where the Braunite-TRK verification says so. Closed loops and fixing
   from an unfixed start in 1 ms mode are not covered by the epoch drift run

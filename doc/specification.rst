@@ -917,5 +917,9 @@ clock pins, 1.8 mm from each, because the tiles' insertion (2.06 ns in the
 slow view, release 1.0's 1.65 ns) makes the tile chains the block's
 longest clock paths. The tiles are padded to the latest of them, and the
 registers, ahead of both split buffers, until their latest meets the
-tiles' latest flop. Release 1.0 met the two levels by their means, which
-left the top's latest register after the tiles' latest flop.
+tiles' latest flop. A register pad that takes the registers more than
+0.05 ns past the tiles' latest flop is taken out again and ends the
+padding, because the tiles would then be padded after the registers and
+the top's latest register would pass 4.988 ns. Release 1.0 met the two
+levels by their means, which left the top's latest register after the
+tiles' latest flop.

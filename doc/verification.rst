@@ -292,7 +292,9 @@ with the kit's model of that cell, it finds the tile's 4 chains of 2,661,
 2,661, 2,661 and 2,660 flops and the top's 16 chains of 3,089 to 3,091,
 and passes all six runs at both levels. The bad case fails on chain 3
 (2,659 of 2,660). The reset simulation passes at both levels with the same
-cycle counts as release 1.0, and its bad case fails.
+cycle counts as release 1.0, and its bad case fails. The release 1.1 run
+gave the same chain lengths and passed all six runs at both levels, with
+the top rebuilt from its clock tree.
 
 The ten runs of the sign-off configuration pass with the tile's
 synthesized and routed netlists in place of the four tiles, and the twelve
@@ -472,7 +474,8 @@ of ``CARR_FREQ`` after a reset returned them. The tile's own gate-level
 runs use the tile netlist and passed. Those six gates now open in reset
 too, and ``make check-compare`` on main passes all 96 runs
 (11 min 48 s), while ``make check-compare-bad`` rejects both the
-accumulator case and the control reset case. The comparison of release 1.0 against
+accumulator case and the control reset case. The release 1.1 run gave the
+same results. The comparison of release 1.0 against
 itself, with the same rules, shows that the random starts add no
 difference of their own.
 

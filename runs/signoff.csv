@@ -24,16 +24,16 @@ top,bench_e1_cycles_per_sample,3
 top,bench_e5_cycles_per_sample,2
 top,bench_fix_cycles,25717
 top,bench_fixed_satellites,16
-top,cell_area_um2,1.0357e+06
+top,cell_area_um2,1.03738e+06
 top,core_area_um2,1.91407e+07
 top,die_area_um2,1.95092e+07
-top,excepted_endpoints,500
+top,excepted_endpoints,492
 top,exceptions,18
-top,hold_slack_ns,0.072932
+top,hold_slack_ns,0.072314
 top,max_delays_ns,8.145
 top,period_ns,8.145
-top,power_mw,272.864
-top,setup_slack_ns,0.673293
+top,power_mw,272.697
+top,setup_slack_ns,0.57951
 top,synth_cells,46008
-top,timed_endpoints,32087
-top,wire_length_um,6.90372e+06
+top,timed_endpoints,32109
+top,wire_length_um,6.90471e+06

@@ -52,6 +52,9 @@ standard-cell area without the macros.
    top, gated              6_final      +0.573    0.0        -0.019     0         0      1,034,219    open
    tile, gated, third      6_final      +0.225    0.0        +0.036     0         0      1,456,000    open
    top, gated, recorded    6_final      +0.574    0.0        +0.060     0         0      1,035,705    open
+   top, clean, old pads    6_final      +0.463    0.0        +0.019     0         0      open         open
+   tile, release 1.1       6_final      +0.225    0.0        +0.036     0         0      1,455,998    open
+   top, release 1.1        6_final      +0.398    0.0        +0.061     0         0      1,037,378    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -93,3 +96,10 @@ tile ran the ECO rounds again on the second tile's routed database, and the
 recorded top ran from its ECO stage on its earlier routed database with the
 third tile's views. ``make signoff SIGNOFF_FLAGS=--record`` signed both
 off in the same build.
+
+The clean top with the old pad rounds was built by ``make top`` at commit
+8b5c0fb in a separate build with a copy of the recorded tile, and failed
+the clock check by 1 ps (``runs/release_1_1.rst``, section 2). The release
+1.1 rows come from one ``make release`` on an empty build, whose top was
+rebuilt from its clock tree at commit 144ba97; both levels hold SIGNOFF
+PASS there, and the tile is the third gated tile byte for byte.

@@ -222,13 +222,17 @@ cells:
 5 Open
 ======
 
-* Release 1.1 has not been made from a clean checkout with the release
-  bars (``make release``).
-* Block skew is 0.770 ns against 0.8 ns, and the latest gated register
-  lies 0.193 ns inside the insertion limit.
+The items below were open after the recorded build. The release run
+settled them (``runs/release_1_1.rst``).
+
+* Release 1.1 had not been made from a clean checkout with the release
+  bars. The release run made it, with the top rebuilt from placement and
+  then from its clock tree after a correction of the pad rounds.
+* Block skew was 0.770 ns against 0.8 ns, and the latest gated register
+  lay 0.193 ns inside the insertion limit. In the release run the skew is
+  0.635 ns and the latest ``core_clk`` flop arrives at 4.708 ns.
 * The top's placement, tree and routing stages hashed the tile's timing
   views only through the floorplan database, which the tile's timing does
   not change, so this build kept the top's routed database from the
-  second tile's views. It relied on the slow view's latest flop being the
-  same (2.055 ns). Those stages now hash the views too, so the next build
-  of the top starts again from placement.
+  second tile's views. Those stages now hash the views too, and the clean
+  build of the top from placement showed the pad rounds' fault.
