@@ -318,7 +318,9 @@ include flow/supply.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
-# build, and the top's beside the own checks. Every step runs whatever an
+# build, and the top's beside the own checks. A level whose build fails
+# stops the run before anything signs off or reads the databases that an
+# earlier run left in build/. Past the builds, every step runs whatever an
 # earlier one found, and the target fails when any of them failed.
 # SIGNOFF_FLAGS takes --record. A run under the release bars compares its
 # figures with the record and can't write it, so RELEASE=1 adds one after
@@ -334,11 +336,21 @@ OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-f
 .PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory tile || failed="$$failed tile"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile top || failed="$$failed signoff-tile-or-top"; \
+	$(MAKE) --no-print-directory tile || { echo "make signoff stopped: the tile build failed"; exit 1; }; \
+	rm -f build/top/6_final.done; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile build/top/6_final.done || failed="$$failed signoff-tile"; \
+	if [ ! -f build/top/6_final.done ]; then \
+	  echo "make signoff stopped: the top build failed"; exit 1; \
+	fi; \
 	$(MAKE) --no-print-directory supply-sources || failed="$$failed supply-sources"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed signoff-top-or-own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
+
+# make -k fails alike for the tile's sign-off and the top's build, so the
+# top leaves a mark when it is built. The mark is made under make -n too,
+# so that a dry run still lists the steps after it.
+build/top/6_final.done: top
+	+@mkdir -p $(@D) && touch $@
 
 own-checks:
 	@failed=""; \

@@ -55,6 +55,7 @@ standard-cell area without the macros.
    top, clean, old pads    6_final      +0.463    0.0        +0.019     0         0      open         open
    tile, release 1.1       6_final      +0.225    0.0        +0.036     0         0      1,455,998    open
    top, release 1.1        6_final      +0.398    0.0        +0.061     0         0      1,037,378    open
+   tile, floorplan error   1_synth      open      open       open       open      open   open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -103,3 +104,8 @@ the clock check by 1 ps (``runs/release_1_1.rst``, section 2). The release
 1.1 rows come from one ``make release`` on an empty build, whose top was
 rebuilt from its clock tree at commit 144ba97; both levels hold SIGNOFF
 PASS there, and the tile is the third gated tile byte for byte.
+
+The floorplan error run was ``make signoff`` on an empty build in a scratch
+clone, with the tile's floorplan script made to fail. It stopped after the
+tile's synthesis and ran no sign-off (run record "Sign-off stops on a
+failed build").
