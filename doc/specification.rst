@@ -780,14 +780,20 @@ tile's.
    Synchronizer            A synchronizer's output into a capture enable.              The synchronizers' fanout
    Reset pin               A path into a flop's reset pin.                             One cell per reset branch
    Output port             A path to an output port with its minimum output delay.     One cell per output bit
+   Clock-gate enable       The gate's latch samples the enable while the clock is      None expected, at most one cell
+                           low and closes on the rising edge at the gate's own clock   per gate and clone
+                           pin. That pin leads the gate's flops by the subtree under
+                           it, so an enable launched on the same tree gains the lead
+                           and is short only from a leaf earlier than the gate.
    Register to register    A short path on one clock across the tree's skew.           Paths without logic between
                                                                                        distant leaves
    ======================  ==========================================================  ==================================
 
 ``make check-hold`` reports the cells and area of each cause at each level
-and as placed. A class that holds nothing is left out of its table. Paths
-across the tile boundary are timed only in the flat timing check, since
-each level sees the other through its budgets.
+and as placed. A class that holds nothing is left out of its table, except
+the clock-gate enables, whose row is always shown. Paths across the tile
+boundary are timed only in the flat timing check, since each level sees
+the other through its budgets.
 
 12 Clock gating
 ===============

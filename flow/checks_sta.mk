@@ -91,11 +91,16 @@ check-hold:
 	top=$$?; \
 	test $$tile -eq 0 -a $$top -eq 0
 
-# The bad case puts a delay cell named as the repair's in front of every
-# flop of the tile, which takes about a tenth of its cell area
+# The first bad case puts a delay cell named as the repair's in front of
+# every flop of the tile, which takes about a tenth of its cell area. The
+# second puts one on a clock gate's enable, which must be charged to the
+# gate enables and so break a limit of none on them.
 check-hold-bad:
 	@$(call expect_fail,LEVEL=tile DB=$(CHECK_TILE_DB) SPEF= HOLD_EDIT=tests/cases/hold_bad/hold_edit.tcl \
 	  TILE_SUMMARY=$(CHECK_DIR)/hold_bad.txt $(OPENROAD) scripts/hold_buffers.tcl,$(CHECK_DIR)/hold_bad.log,hold_buffers,hold area tile)
+	@$(call expect_fail,LEVEL=tile DB=$(CHECK_TILE_DB) SPEF= HOLD_EDIT=tests/cases/hold_bad/gate_enable.tcl \
+	  CAUSE_LIMITS='{clock-gate enable} 0' TILE_SUMMARY=$(CHECK_DIR)/hold_gate_bad.txt \
+	  $(OPENROAD) scripts/hold_buffers.tcl,$(CHECK_DIR)/hold_gate_bad.log,hold_buffers,hold cause tile)
 
 # ---------------------------------------------------------------------------
 # Flat timing

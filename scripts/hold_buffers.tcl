@@ -85,6 +85,7 @@ verdict "hold cells $level" [expr {[llength $not_buffer] == 0}] \
 # Cause of each hold buffer
 # ---------------------------------------------------------------------------
 set memory_macros [concat $sram_macros $block_macros]
+set gate_cell     sg13g2_slgcp_1
 
 # A buffer takes the cause of the worst hold path through it. The first
 # rule that matches decides. Scan comes before the crossings, because a scan
@@ -142,6 +143,9 @@ proc path_cause {end} {
   }
   if {$end_cell eq ""} {
     return "output [lindex [split $end_name _] 0]_*"
+  }
+  if {$end_cell eq $::gate_cell && $end_name eq "GATE"} {
+    return "clock-gate enable"
   }
   if {$from ne "" && $from eq $to} {
     return "register to register"
@@ -202,8 +206,9 @@ verdict "hold causes $level" [expr {[llength $unclassified] == 0}] \
 # Area by cause and by level
 # ---------------------------------------------------------------------------
 # Rows follow the kind of cause, and a buffer without a timed path is a row
-# of its own
-set kinds {sram scan input tile crossing from into synchronizer reset output register other no}
+# of its own. The gate enables' row is printed even when empty, because no
+# buffer is expected there.
+set kinds {sram scan input tile crossing from into synchronizer reset output clock-gate register other no}
 proc cause_order {labels} {
   set ranked [lmap label $labels {format "%02d %s" [lsearch -exact $::kinds [lindex $label 0]] $label}]
   return [lmap entry [lsort $ranked] {string range $entry 3 end}]
@@ -217,7 +222,7 @@ proc cause_row {scope label count area base {note ""}} {
 foreach name $unclassified {
   dict set cause $name "no timed path"
 }
-set causes    [dict create]
+set causes    [dict create "clock-gate enable" {0 0.0}]
 set slacks    [dict create]
 set hold_area 0.0
 dict for {name label} $cause {
@@ -240,6 +245,14 @@ foreach label [cause_order [dict keys $causes]] {
   lassign [dict get $causes $label] count area
   set slack [expr {[dict exists $slacks $label] ? [format "%+.3f ns" [dict get $slacks $label]] : "none"}]
   cause_row $level $label $count $area $cell_area ", worst slack $slack"
+}
+
+# Cell limits by cause, for the bad cases
+if {[info exists ::env(CAUSE_LIMITS)]} {
+  dict for {label limit} $::env(CAUSE_LIMITS) {
+    set count [expr {[dict exists $causes $label] ? [lindex [dict get $causes $label] 0] : 0}]
+    verdict "hold cause $level" [expr {$count <= $limit}] "$label holds $count cells, limit $limit"
+  }
 }
 
 verdict "hold area $level" [expr {$hold_area <= $budget * $cell_area}] \
