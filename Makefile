@@ -74,7 +74,7 @@ build/top/3_place.stamp: flow/top/place.tcl
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-build/%/3_place.stamp: build/%/2_floorplan.odb $(SETUP) flow/lib/place.tcl constraints/%_func.sdc FORCE
+build/%/3_place.stamp: build/%/2_floorplan.odb $(SETUP) flow/lib/place.tcl flow/lib/scan_enable.tcl constraints/%_func.sdc FORCE
 	@$(stamp)
 
 build/%/3_place.odb: build/%/3_place.stamp

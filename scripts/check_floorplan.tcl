@@ -233,8 +233,7 @@ set plain 0
 set scan  0
 set loose 0
 set scan_enable [[$block findBTerm scan_en] getNet]
-# The tile's placement repair strings the scan enable through up to 75
-# buffers, so the walk stops only at 1,000, against a loop
+# The walk stops at 1,000 buffers, against a loop
 proc driven_from_port {net port_net} {
   for {set depth 0} {$depth < 1000} {incr depth} {
     if {$net eq $port_net} {

@@ -15,9 +15,17 @@ ideal_sram_lead
 # each mode.
 free_test_controls
 
-# High-fanout nets buffered by fanout first, where the level asks for it
+# Scan enable tree
+source flow/lib/scan_enable.tcl
+
+# High-fanout nets buffered by fanout first, where the level asks for it.
+# Gain buffering rebuilt every net of the scan enable tree and shrank its
+# buffers, so the tree is held through it.
 if {[info exists pre_placement_buffering] && $pre_placement_buffering} {
+  set enable_tree [concat $enable_buffers [get_nets -of_objects $enable_buffers]]
+  set_dont_touch $enable_tree
   repair_design -pre_placement
+  unset_dont_touch $enable_tree
 }
 
 # Cells that the level places itself, held through global placement
