@@ -67,7 +67,8 @@ $(FLAT_CLOCK_RUNS): check-clocks-flat-%:
 
 # The first bad case puts one leaf net of the tile's tree behind delay
 # cells. Its new nets are not in the SPEF, so the session runs on estimates.
-# The second clocks one top register late in the flat design.
+# The second clocks one top register late in the flat design. The third
+# gives the tile's scan enable a scan clock period that it cannot meet.
 check-clocks-bad:
 	@$(call expect_fail,LEVEL=tile MODE=func CORNER=slow DB=$(CHECK_TILE_DB) SPEF= \
 	  TREE_EDIT=tests/cases/clocks_bad/tree_edit.tcl $(OPENROAD) scripts/clock_trees.tcl,$(CHECK_DIR)/clocks_bad.log,clock_trees,skew|insertion)
@@ -75,6 +76,8 @@ check-clocks-bad:
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	  TOP_SPEF=$(subst CORNER,slow,$(CHECK_TOP_SPEF)) TILE_SPEF=$(subst CORNER,slow,$(CHECK_TILE_SPEF)) \
 	  TREE_EDIT=tests/cases/clocks_bad/late_top_register.tcl $(STA) scripts/clock_trees.tcl,$(CHECK_DIR)/clocks_bad_top.log,clock_trees,top registers)
+	@$(call expect_fail,LEVEL=tile MODE=shift CORNER=slow DB=$(CHECK_TILE_DB) SPEF=$(subst CORNER,slow,$(CHECK_TILE_SPEF)) \
+	  TREE_EDIT=tests/cases/clocks_bad/short_scan_period.tcl $(OPENROAD) scripts/clock_trees.tcl,$(CHECK_DIR)/clocks_bad_scan.log,clock_trees,scan enable)
 
 # ---------------------------------------------------------------------------
 # Hold buffers

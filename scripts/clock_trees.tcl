@@ -199,6 +199,56 @@ if {$level eq "flat" && $mode eq "func" && $corner eq "slow"} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# Case analysis holds scan_en in each mode, so no mode times its switch into
+# and out of shift. Here its latest arrival at any SCE pin, from 30% of the
+# period outside the level, plus that pin's setup must come within one
+# scan_clk period. The capture clock's insertion is not credited.
+if {$mode eq "shift" && $corner eq "slow"} {
+  set enable_port  [get_ports -quiet scan_en]
+  set enable_clock [get_clocks -quiet scan_clk]
+  set enable_pins  [get_pins -quiet -hierarchical */SCE]
+  if {$enable_port eq "" || $enable_clock eq ""} {
+    verdict "scan enable $title" 0 "no scan_en port or no scan_clk"
+  } elseif {![llength $enable_pins]} {
+    verdict "scan enable $title" 0 "no SCE pin found"
+  } else {
+    # A settings file of a bad case can give a shorter period
+    if {![info exists enable_period]} {
+      set enable_period [get_property $enable_clock period]
+    }
+    unset_case_analysis $enable_port
+    set_input_delay -clock scan_clk [expr {0.3 * $enable_period}] $enable_port
+    set ends [find_timing_paths -to $enable_pins -path_delay max \
+      -group_path_count [llength $enable_pins] -endpoint_path_count 1]
+
+    set reached 0
+    set latest  {0.0 none}
+    set worst   {0.0 none}
+    foreach end $ends {
+      if {[get_full_name [[[$end path] start_path] pin]] ne [get_full_name $enable_port]} {
+        continue
+      }
+      incr reached
+      set pin     [get_full_name [[$end vertex] pin]]
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set setup   [sta::time_sta_ui [$end margin]]
+      if {$arrival > [lindex $latest 0]} {
+        set latest [list $arrival $pin]
+      }
+      if {$arrival + $setup > [lindex $worst 0]} {
+        set worst [list [expr {$arrival + $setup}] $pin]
+      }
+    }
+    verdict "scan enable $title" \
+      [expr {$reached == [llength $enable_pins] && [lindex $worst 0] <= $enable_period}] \
+      [format "%d of %d SCE pins reached, latest arrival %.3f ns at %s, arrival and setup %.3f ns at %s, limit %.3f ns" \
+        $reached [llength $enable_pins] {*}$latest [lindex $worst 0] [lindex $worst 1] $enable_period]
+  }
+}
+
 puts "$failures failed"
 if {$failures > 0} {
   exit 1
