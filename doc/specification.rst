@@ -558,7 +558,16 @@ At the top, the scan ports are idle in ``func`` but still reach flops and
 lockup latches there. They keep the scan budget of 30% of the period,
 which in ``func`` is 2.44 ns of the core period.
 ``test_mode`` and ``scan_en`` have no budget, since case analysis holds
-them at 0 in ``func`` and at 1 in ``shift``.
+them at 0 in ``func`` and at 1 in ``shift``, so neither mode times them.
+``test_mode`` stays constant through a test. ``scan_en`` changes only on
+entry to and exit from shift, and the clock check bounds that transition
+instead. Its latest arrival at any ``SCE`` pin of a scan flop or clock
+gate, counted from a ``scan_clk`` edge with 12 ns (30% of the scan period)
+outside the level, plus that pin's setup must be at most the 40 ns scan
+period at the slow corner. The capture clock's insertion delay is not
+credited. The check runs on the routed tile and on the flat block, where
+the path runs through the top's tree into each tile's. Hold on
+``scan_en`` is not timed in either level.
 
 10 Sizes
 ========
