@@ -56,6 +56,8 @@ standard-cell area without the macros.
    tile, release 1.1       6_final      +0.225    0.0        +0.036     0         0      1,455,998    open
    top, release 1.1        6_final      +0.398    0.0        +0.061     0         0      1,037,378    open
    tile, floorplan error   1_synth      open      open       open       open      open   open         open
+   tile, enable tree       3_place      +0.016    0.0        -0.595     open      open   1,352,595    54.5%
+   top, enable tree        3_place      +0.022    0.0        +0.049     0.10      open   948,840      67.7%
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -109,3 +111,8 @@ The floorplan error run was ``make signoff`` on an empty build in a scratch
 clone, with the tile's floorplan script made to fail. It stopped after the
 tile's synthesis and ran no sign-off (run record "Sign-off stops on a
 failed build").
+
+The enable tree rows were placed with four threads in a build of their
+own from the scripts of commit 491fe5f, the top with release 1.1's tile
+views (``runs/scan_enable_tree.rst``). The tile's overflow is open because its
+placement log was overwritten by a stopped rerun.
