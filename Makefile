@@ -61,7 +61,7 @@ build/%/2_floorplan.stamp: build/%/1_synth.v $(SETUP) flow/lib/floorplan.tcl flo
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/floorplan.tcl,build/$*/2_floorplan.log)
 
-build/top/2_floorplan.stamp: $(TILE_VIEWS)
+build/top/2_floorplan.stamp: $(TILE_VIEWS) flow/lib/layers.tcl
 
 # The tile's timing views reach the top's timed stages without changing
 # its floorplan database, so those stages hash them as well
@@ -119,7 +119,7 @@ build/%/5_cts.odb: build/%/5_cts.stamp
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-build/%/5_route.stamp: build/%/5_cts.odb $(SETUP) flow/lib/route.tcl constraints/%_func.sdc FORCE
+build/%/5_route.stamp: build/%/5_cts.odb $(SETUP) flow/lib/route.tcl flow/lib/layers.tcl constraints/%_func.sdc FORCE
 	@$(stamp)
 
 build/%/5_route.odb: build/%/5_route.stamp

@@ -124,3 +124,12 @@ to_ns    = 126000
 [[goal]]
 figure = "power_mw"
 max    = 356.5
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Release 1.2 sizes the center column from its content: at most 15.5 mm2,
+# against release 1.1's 19,509,169 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 15500000

@@ -9,6 +9,7 @@ set gate_clone_size  4
 set gate_clone_span  150.0
 set gate_leaf_size   8
 set gate_leaf_span   120.0
+set enable_span      400.0
 
 # Splits {iterm x y} items in two along the wider side of their box until
 # each part holds at most size items within span um (x plus y extent)
@@ -58,6 +59,23 @@ proc gate_buffer {master name input items} {
   return [list [$buffer findITerm A] $x $y]
 }
 
+# One buffer on a signal net at the centre of its loads
+proc enable_buffer {master name input items} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  lassign [gate_centre $items] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm X] connect $output
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
 # Builds every gate's subtree and returns the gates' clock pins. A group's
 # flops spread over up to 1.5 mm of the tile, and one gate driving them
 # through root and middle buffers took up to 1.2 ns. The gate is therefore
@@ -72,6 +90,7 @@ proc build_gate_trees {} {
   set gates   {}
   set clones  0
   set leaves  0
+  set enable_buffers 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $::gate_cell} {
       continue
@@ -111,8 +130,33 @@ proc build_gate_trees {} {
       lappend pins [$clone findITerm CLK]
       incr clones
     }
+
+    # Test enables of the gate and its clones
+    # On the gate's own scan enable net the clones put up to 45 loads on one
+    # leaf of the enable tree, which route repair split into chains of the
+    # smallest buffers. They take a tree of their own instead.
+    set enables {}
+    foreach iterm [[[$inst findITerm SCE] getNet] getITerms] {
+      set owner [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$owner getMaster] getName] eq $::gate_cell
+          && ($owner eq $inst || [string match gate_clone_* [$owner getName]])} {
+        lappend enables [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
+    }
+    set enable_net [[$inst findITerm SCE] getNet]
+    set cell       $::gate_leaf_cell
+    while {[llength $enables] > 1} {
+      set inputs {}
+      foreach cluster [gate_clusters $enables $::gate_leaf_size $::enable_span] {
+        lappend inputs [enable_buffer $cell gate_enable_$enable_buffers $enable_net $cluster]
+        incr enable_buffers
+      }
+      set enables $inputs
+      set cell sg13g2_buf_4
+    }
   }
-  puts [format "Gate trees: %d gates, %d clones, %d leaf buffers" [llength $gates] $clones $leaves]
+  puts [format "Gate trees: %d gates, %d clones, %d leaf buffers, %d enable buffers" \
+    [llength $gates] $clones $leaves $enable_buffers]
   return $pins
 }
 

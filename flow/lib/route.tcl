@@ -24,12 +24,10 @@ proc slack_figures {title} {
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# Metal2 holds most pin access, so it is kept lightest to speed up the
-# detailed router
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/lib/layers.tcl
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing

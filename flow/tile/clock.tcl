@@ -75,6 +75,38 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Flops on upper tree nets
+# ---------------------------------------------------------------------------
+# The tree builder hangs a few free flops straight on its wide upper
+# buffers, a stage ahead of every leaf. In release 1.1 these were 41 flops,
+# 0.22 ns before the mean once routed, and they set the tile's skew, since
+# the leaf pads below pass over them. Each such net's flops get leaves of
+# their own.
+set upper_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+    lappend upper_nets [[$inst findITerm X] getNet]
+  }
+}
+set upper_leaves 0
+foreach net $upper_nets {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  foreach cluster [gate_clusters $flops $gate_leaf_size $gate_leaf_span] {
+    gate_buffer [[ord::get_db] findMaster $gate_leaf_cell] free_leaf_$upper_leaves $net $cluster
+    incr upper_leaves
+  }
+}
+puts "Upper tree flops: $upper_leaves leaves added"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -103,7 +135,8 @@ puts [format "Branches: %d gate leaves widened; gated flops %.3f ns, free flops 
 # opens.
 set drivers {}
 foreach inst [$block getInsts] {
-  if {[string match gate_leaf_* [$inst getName]] || [string match clkbuf_leaf_*free_branch* [$inst getName]]} {
+  if {[string match gate_leaf_* [$inst getName]] || [string match free_leaf_* [$inst getName]]
+      || [string match clkbuf_leaf_*free_branch* [$inst getName]]} {
     lappend drivers $inst
   }
 }

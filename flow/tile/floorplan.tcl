@@ -47,21 +47,21 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Interface pins grouped by prefix along one edge
+# Interface pins grouped by prefix, from the channel corner of the edge up
 set pin_count 0
 foreach {group patterns} $pin_groups {
   set group_pins($group) [get_ports $patterns]
   incr pin_count [llength $group_pins($group)]
 }
-set gap    20.0
-set usable [expr {$die_height - 2 * $margin_y - $gap * ([llength $pin_groups] / 2 - 1)}]
-set top    [expr {$die_height - $margin_y}]
+set usable [expr {$pin_span - $pin_gap * ([llength $pin_groups] / 2 - 1)}]
+set top    [expr {$margin_y + $pin_span}]
 foreach {group patterns} $pin_groups {
   set length [expr {$usable * [llength $group_pins($group)] / $pin_count}]
   set bottom [expr {$top - $length}]
   set_io_pin_constraint -pin_names $group_pins($group) -region $pin_edge:[format %.2f $bottom]-[format %.2f $top]
-  set top [expr {$bottom - $gap}]
+  set top [expr {$bottom - $pin_gap}]
 }
-place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -min_distance 2
+puts [format "Pins: %d in %.1f um of the %s edge above the channel corner" $pin_count $pin_span $pin_edge]
+place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -min_distance 1
 
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -12,19 +12,23 @@ set core_period  8.145
 
 # Floorplan
 set utilization   0.52
-set aspect_ratio  1.4
+set aspect_ratio  1.6
 set core_margin   {10.08 11.34}
 set macro_halo    30.0
 set pin_layers    {Metal3 Metal5}
 set signal_layers Metal2-Metal5
 
-# Interfaces on the east edge in R0, north to south
+# Interfaces on the east edge in R0, north to south, within the span
+# next to the channel between the tiles of a side. In the top that span
+# faces the center column's logic, never an SRAM stack.
 set pin_edge right
+set pin_span 480.0
+set pin_gap  10.0
 set pin_groups {
+  clock {core_clk core_rst_n}
   cfg   {cfg_*}
   upd   {upd_*}
   dmp   {dmp_*}
-  clock {core_clk core_rst_n}
   scan  {scan_* test_mode}
   smp   {smp_*}
   pmt   {pmt_*}

@@ -4,20 +4,26 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set row_height 3.78
+set site_width 0.48
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+proc snap {value grid} {
+  return [expr {$grid * round($value / $grid)}]
+}
+
 # Macros by kind
 set tiles {}
 set srams {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    continue
-  }
-  if {[$master getName] in $hard_blocks} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  } elseif {[$master getName] in $hard_blocks} {
     lappend tiles $inst
   } else {
     lappend srams $inst
@@ -31,49 +37,132 @@ set tile_master [[lindex $tiles 0] getMaster]
 set tile_width  [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 
-# SRAM rows along the north and south edges of the center column
-proc row_of {patterns} {
-  set row {}
-  foreach pattern $patterns {
-    foreach inst $::srams {
-      if {[string match $pattern [$inst getName]]} {
-        lappend row $inst
+# SRAM pairs by stack
+proc sram_of {pattern} {
+  set found {}
+  foreach inst $::srams {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "SRAM pattern $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+set stacked 0
+foreach side {north south} {
+  set stack($side) {}
+  foreach pair [set ${side}_pairs] {
+    lassign $pair upper lower
+    lappend stack($side) [list [sram_of $upper] [sram_of $lower]]
+    incr stacked 2
+  }
+}
+if {$stacked != [llength $srams]} {
+  error "every SRAM must belong to one pair, $stacked of [llength $srams] do"
+}
+
+proc width_of {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+proc height_of {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+# ---------------------------------------------------------------------------
+# Nets past each SRAM stack
+# ---------------------------------------------------------------------------
+# The SRAMs block Metal1 to Metal4 and Metal5 runs west to east, so every
+# net between a stack and the column's middle climbs a strip beside the
+# stack. Each SRAM signal net counts once, shared evenly between the two
+# strips, since its logic in the band can leave either way. Block pins on
+# the stack's die edge count on their own strip.
+source flow/lib/layers.tcl
+set tech [[ord::get_db] getTech]
+set tracks_per_um 0.0
+foreach layer {Metal2 Metal4} {
+  set pitch [microns [[$tech findLayer $layer] getPitch]]
+  set tracks_per_um [expr {$tracks_per_um + (1.0 - [dict get $layer_adjustments $layer]) / $pitch}]
+}
+
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+      return ""
+    }
+  }
+  return $net
+}
+
+foreach side {south north} {
+  set sram_nets [dict create]
+  foreach pair $stack($side) {
+    foreach inst $pair {
+      foreach iterm [$inst getITerms] {
+        set net [signal_net $iterm]
+        if {$net ne ""} {
+          dict set sram_nets [$net getName] 1
+        }
       }
     }
   }
-  return $row
+  set stack_nets($side) [dict size $sram_nets]
 }
-set north_row [row_of $north_srams]
-set south_row [row_of $south_srams]
-if {[llength $north_row] + [llength $south_row] != [llength $srams]} {
-  error "every SRAM must belong to one row"
+set edge_pins(south) [expr {max([llength [get_ports $south_west_pins]], [llength [get_ports $south_east_pins]])}]
+set edge_pins(north) [llength [get_ports $north_pins]]
+
+# The trial outline with strips at 67% of their tracks overflowed 1,429
+# global-route cells beside the inner bank pair, where the strips' own
+# cells take their share too, so the column is at least as wide as the
+# widest SRAM and two strips that carry their stack's nets at the planned
+# share
+set strip_need 0.0
+foreach side {south north} {
+  set nets [expr {int(ceil($stack_nets($side) / 2.0)) + $edge_pins($side)}]
+  set strip_need [expr {max($strip_need, $nets / ($strip_plan * $tracks_per_um))}]
+}
+set widest 0.0
+foreach inst $srams {
+  set widest [expr {max($widest, [width_of $inst])}]
 }
 
-proc row_width {row} {
-  set width 0.0
-  foreach inst $row {
-    set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
-  }
-  return $width
-}
-
+# ---------------------------------------------------------------------------
 # Outline
-# The center column is as wide as the longer SRAM row with two halos
-# between neighbours, room for the edge's pins in one gap, and a tile
-# channel's clearance at each side
-set row_span [expr {$pin_gap + max([row_width $north_row] + 2 * $macro_halo * ([llength $north_row] - 1), \
-                                   [row_width $south_row] + 2 * $macro_halo * ([llength $south_row] - 1))}]
-set column_width [expr {0.48 * ceil(($row_span + 2 * $column_edge) / 0.48)}]
+# ---------------------------------------------------------------------------
+# The column holds the top's final cells at the planned density of its free
+# area, and the SRAMs with their halos
+set final_area [expr {$cell_area * $cell_growth}]
+set sram_area  0.0
+foreach inst $srams {
+  set sram_area [expr {$sram_area + ([width_of $inst] + 2 * $macro_halo) * ([height_of $inst] + 2 * $macro_halo)}]
+}
+set column_area [expr {$final_area / $column_density + $sram_area}]
+
 # The channel between the tiles of a side is a whole number of rows within
 # its limit
-set channel [expr {3.78 * floor($tile_channel / 3.78)}]
+set channel [expr {$row_height * floor($tile_channel / $row_height)}]
 lassign $core_margin margin_x margin_y
-set core_width  [expr {2 * $tile_width + $column_width}]
-set core_height [expr {2 * $tile_height + $channel}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-puts [format "Outline: die %.2f x %.2f um (%.2f:1), center column %.2f um, channels %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $column_width $channel]
+set core_height  [expr {2 * $tile_height + $channel}]
+set area_width   [expr {$column_area / $core_height}]
+set stack_width  [expr {$widest + 2 * $strip_need}]
+set column_width [expr {$site_width * ceil(max($area_width, $stack_width) / $site_width)}]
+set core_width   [expr {2 * $tile_width + $column_width}]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+puts [format "Column: cells %.0f um2 at the floorplan, %.0f um2 final at growth %.3f, at %.0f%% density %.0f um2" \
+  $cell_area $final_area $cell_growth [expr {100 * $column_density}] [expr {$final_area / $column_density}]]
+puts [format "Column: SRAMs with halos %.0f um2, column %.0f um2 over a core height of %.2f um, %.2f um wide" \
+  $sram_area $column_area $core_height $area_width]
+puts [format "Column: strips of %.1f um carry %d and %d stack nets and %d and %d pins at %.0f%%, %.2f um wide" \
+  $strip_need $stack_nets(south) $stack_nets(north) $edge_pins(south) $edge_pins(north) [expr {100 * $strip_plan}] $stack_width]
+puts [format "Column: %.2f um" $column_width]
+puts [format "Outline: die %.2f x %.2f um (%.2f:1, %.2f mm2), center column %.2f um, channels %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}] $column_width $channel]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -90,28 +179,50 @@ foreach inst $tiles location $corners orient $tile_orients {
   place_macro -macro_name [$inst getName] -location $location -orientation $orient
 }
 
-# SRAMs spread along each row, pin edges toward the logic between the rows
-set column_x [expr {$margin_x + $tile_width + $column_edge}]
-set column_span [expr {$column_width - 2 * $column_edge}]
-foreach row [list $north_row $south_row] side {north south} {
-  set gap [expr {($column_span - [row_width $row]) / max([llength $row] - 1, 1)}]
-  set x $column_x
-  foreach inst $row {
-    set master [$inst getMaster]
-    if {$side eq "north"} {
-      set y [expr {$margin_y + $core_height - [microns [$master getHeight]]}]
-      set orient R0
-    } else {
-      set y $margin_y
-      set orient MX
-    }
-    place_macro -macro_name [$inst getName] -location [list [format %.2f $x] $y] -orientation $orient
-    set x [expr {$x + [microns [$master getWidth]] + $gap}]
-  }
+# ---------------------------------------------------------------------------
+# SRAM stacks
+# ---------------------------------------------------------------------------
+# Each pair faces its pin edges across its band: the upper SRAM in R0 with
+# its pins down, the lower in MX with its pins up. Pairs meet back to back
+# with two halos between them. The south stack builds up from the die edge
+# and the north stack down from it, centered in the column.
+set column_x0  [expr {$margin_x + $tile_width}]
+set column_mid [expr {$column_x0 + $column_width / 2.0}]
+set core_top   [expr {$margin_y + $core_height}]
+proc place_sram {inst y orient} {
+  set x [snap [expr {$::column_mid - [width_of $inst] / 2.0}] $::site_width]
+  place_macro -macro_name [$inst getName] -location [list [format %.2f $x] [format %.2f $y]] -orientation $orient
+}
+
+set y $margin_y
+foreach pair $stack(south) {
+  lassign $pair upper lower
+  place_sram $lower $y MX
+  set y [snap [expr {$y + [height_of $lower] + $pair_band}] $row_height]
+  place_sram $upper $y R0
+  set y [expr {$y + [height_of $upper] + 2 * $macro_halo}]
+}
+set stack_span(south) [list $margin_y [expr {$y - 2 * $macro_halo}]]
+
+set y $core_top
+foreach pair $stack(north) {
+  lassign $pair upper lower
+  set y [expr {$y - [height_of $upper]}]
+  place_sram $upper $y R0
+  set y [expr {$margin_y + $row_height * floor(($y - $pair_band - [height_of $lower] - $margin_y) / $row_height)}]
+  place_sram $lower $y MX
+  set y [expr {$y - 2 * $macro_halo}]
+}
+set stack_span(north) [list [expr {$y + 2 * $macro_halo}] $core_top]
+foreach side {south north} {
+  lassign $stack_span($side) from to
+  puts [format "Stack %s: y %.2f to %.2f um, %d pairs, band %.1f um" $side $from $to [llength $stack($side)] $pair_band]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ---------------------------------------------------------------------------
 # Rows in the channels between the tiles of a side
+# ---------------------------------------------------------------------------
 # The halo takes every row out of these channels, which left the west clock
 # trunks 2 mm of wire from the port to their first buffer (1.3 ns at the
 # slow corner). The tiles have no pins on these edges, so rows stand one row
@@ -128,15 +239,15 @@ if {$reference_row eq ""} {
   error "no row in the center column level with the channels"
 }
 set site        [$reference_row getSite]
-set site_width  [$site getWidth]
-set row_height  [$site getHeight]
+set site_dbu    [$site getWidth]
+set row_dbu     [$site getHeight]
 set channel_y0  [expr {round(($margin_y + $tile_height + $channel_gap) * $dbu)}]
 set channel_y1  [expr {round(($north_y - $channel_gap) * $dbu)}]
-set row_sites   [expr {int(round($tile_width * $dbu) / $site_width)}]
+set row_sites   [expr {int(round($tile_width * $dbu) / $site_dbu)}]
 set channel_rows 0
 foreach side {west east} x [list $west_x $east_x] {
   set origin_x [expr {round($x * $dbu)}]
-  for {set y $channel_y0} {$y + $row_height <= $channel_y1} {incr y $row_height} {
+  for {set y $channel_y0} {$y + $row_dbu <= $channel_y1} {incr y $row_dbu} {
     set orient R0
     foreach row [$block getRows] {
       if {[[$row getBBox] yMin] == $y} {
@@ -144,34 +255,88 @@ foreach side {west east} x [list $west_x $east_x] {
         break
       }
     }
-    odb::dbRow_create $block CHANNEL_${side}_$channel_rows $site $origin_x $y $orient HORIZONTAL $row_sites $site_width
+    odb::dbRow_create $block CHANNEL_${side}_$channel_rows $site $origin_x $y $orient HORIZONTAL $row_sites $site_dbu
     incr channel_rows
   }
-  set blockage [odb::dbBlockage_create $block $origin_x $channel_y0 [expr {$origin_x + $row_sites * $site_width}] $channel_y1]
+  set blockage [odb::dbBlockage_create $block $origin_x $channel_y0 [expr {$origin_x + $row_sites * $site_dbu}] $channel_y1]
   $blockage setSoft
 }
 puts "Channel rows: $channel_rows"
 
+# ---------------------------------------------------------------------------
 # Block pins
-# West and east pins sit in the channel between the tiles of a side, and
-# north and south pins over the widest gap of the SRAM row beneath them
-proc widest_gap {row} {
-  set best {0 0}
-  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    set from [microns [[$left getBBox] xMax]]
-    set to   [microns [[$right getBBox] xMin]]
-    if {$to - $from > [lindex $best 1] - [lindex $best 0]} {
-      set best [list $from $to]
-    }
-  }
-  return [list [expr {[lindex $best 0] + $::macro_halo}] [expr {[lindex $best 1] - $::macro_halo}]]
-}
-set channel [list [expr {$south_y + $tile_height}] $north_y]
-set regions [list left $channel right $channel top [widest_gap $north_row] bottom [widest_gap $south_row]]
-foreach edge {left right top bottom} patterns [list $west_pins $east_pins $north_pins $south_pins] {
-  lassign [dict get $regions $edge] from to
+# ---------------------------------------------------------------------------
+# West and east pins sit in the channel between the tiles of a side. North
+# and south pins stand over the rows of one strip beside the SRAMs, clear of
+# the tiles' and SRAMs' halos, so that their clock trunks find rows.
+set strip_width [expr {($column_width - $widest) / 2.0}]
+set strip_rows(west) [list [expr {$column_x0 + $macro_halo}] [expr {$column_x0 + $strip_width - $macro_halo}]]
+set strip_rows(east) [list [expr {$column_x0 + $column_width - $strip_width + $macro_halo}] \
+                           [expr {$column_x0 + $column_width - $macro_halo}]]
+set channel_span [list [expr {$south_y + $tile_height}] $north_y]
+set regions [list \
+  left   $channel_span             $west_pins \
+  right  $channel_span             $east_pins \
+  top    $strip_rows($north_pin_strip) $north_pins \
+  bottom $strip_rows(west)         $south_west_pins \
+  bottom $strip_rows(east)         $south_east_pins]
+foreach {edge span patterns} $regions {
+  lassign $span from to
   set_io_pin_constraint -pin_names [get_ports $patterns] -region $edge:[format %.2f $from]-[format %.2f $to]
 }
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Strips against their limit
+# ---------------------------------------------------------------------------
+# The placed pins count on their own strip, and so does any tile pin that
+# faces a stack
+set strip_tracks [expr {int($strip_width * $tracks_per_um)}]
+
+set crowded 0
+set facing  0
+foreach side {south north} edge {bottom top} {
+  lassign $stack_span($side) from to
+  set own(west) 0
+  set own(east) 0
+  foreach bterm [$block getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    set y_um [microns $y]
+    if {($edge eq "bottom" && $y_um < $from) || ($edge eq "top" && $y_um > $to)} {
+      incr own([expr {[microns $x] < $column_mid ? "west" : "east"}])
+    }
+  }
+  foreach tile $tiles {
+    foreach iterm [$tile getITerms] {
+      if {[signal_net $iterm] eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set y_um [microns $y]
+      if {$y_um >= $from - $macro_halo && $y_um <= $to + $macro_halo} {
+        incr own([expr {[microns $x] < $column_mid ? "west" : "east"}])
+        incr facing
+      }
+    }
+  }
+  set shared $stack_nets($side)
+  foreach strip {west east} {
+    set nets [expr {int(ceil($shared / 2.0)) + $own($strip)}]
+    set share [expr {double($nets) / $strip_tracks}]
+    puts [format "Strip %s of the %s stack: %d nets (%d SRAM nets of %d, %d own) on %d tracks of %.1f um, %.0f%% (limit %.0f%%)" \
+      $strip $side $nets [expr {int(ceil($shared / 2.0))}] $shared $own($strip) $strip_tracks $strip_width \
+      [expr {100 * $share}] [expr {100 * $strip_limit}]]
+    if {$share > $strip_limit} {
+      incr crowded
+    }
+  }
+}
+puts "Tile pins facing an SRAM stack: $facing"
+if {$facing} {
+  error "$facing tile pins face an SRAM stack"
+}
+if {$crowded} {
+  error "$crowded strips beside the SRAM stacks exceed [expr {round(100 * $strip_limit)}]% of their tracks"
+}
 
 set_routing_layers -signal $signal_layers -clock $signal_layers

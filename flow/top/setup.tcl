@@ -24,11 +24,40 @@ set tile_channel  40.0
 set tile_orients  {R0 MY MX R180}
 set macro_halo    30.0
 set channel_gap   3.78
-set column_edge   40.0
-set pin_gap       100.0
-set north_srams   {u_meas_queue.u_ram0* u_meas_queue.u_ram1* u_loop_state.u_bank3*}
-set south_srams   {u_loop_state.u_bank0* u_loop_state.u_bank1* u_loop_state.u_bank2*}
 set signal_layers Metal2-Metal5
+
+# Center column sized from its content. Release 1.1 grew from 802,036 um2
+# of cells at the floorplan to 1,037,378 um2 in its final database, and
+# the column's free area is planned at half that final area.
+set cell_growth    1.293
+set column_density 0.50
+
+# SRAM stacks as facing pairs, each listed as {upper lower} from the die
+# edge inward, with the band of their access logic between the pin edges
+set north_pairs {
+  {u_meas_queue.u_ram1* u_meas_queue.u_ram0*}
+}
+set south_pairs {
+  {u_loop_state.u_bank3* u_loop_state.u_bank2*}
+  {u_loop_state.u_bank1* u_loop_state.u_bank0*}
+}
+set pair_band 120.0
+
+# Nets past a stack take at most this share of the vertical tracks of the
+# strip beside it, and are planned at a smaller one
+set strip_limit 0.70
+set strip_plan  0.55
+
+# North pins over the rows of one strip. South pins stand on the side of
+# the tiles whose chains they carry, since one strip could not take them
+# beside the south stack's SRAM nets (71% of its tracks).
+set north_pin_strip east
+set south_west_pins {scan_clk scan_en test_mode}
+set south_east_pins {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set side [expr {($chain / 4) % 2 ? "east" : "west"}]
+  lappend south_${side}_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 
 # Synthesis
 # Every register of the RTL stays a register of its own. Merged copies (the
