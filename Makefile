@@ -61,7 +61,7 @@ build/%/2_floorplan.stamp: build/%/1_synth.v $(SETUP) flow/lib/floorplan.tcl flo
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/lib/floorplan.tcl,build/$*/2_floorplan.log)
 
-build/top/2_floorplan.stamp: $(TILE_VIEWS) flow/lib/layers.tcl
+build/top/2_floorplan.stamp: $(TILE_VIEWS) flow/lib/layers.tcl flow/top/strips.tcl
 
 # The tile's timing views reach the top's timed stages without changing
 # its floorplan database, so those stages hash them as well

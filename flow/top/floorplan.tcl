@@ -78,40 +78,10 @@ proc height_of {inst} {
 # stack. Each SRAM signal net counts once, shared evenly between the two
 # strips, since its logic in the band can leave either way. Block pins on
 # the stack's die edge count on their own strip.
-source flow/lib/layers.tcl
-set tech [[ord::get_db] getTech]
-set tracks_per_um 0.0
-foreach layer {Metal2 Metal4} {
-  set pitch [microns [[$tech findLayer $layer] getPitch]]
-  set tracks_per_um [expr {$tracks_per_um + (1.0 - [dict get $layer_adjustments $layer]) / $pitch}]
-}
-
-proc signal_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    return ""
-  }
-  foreach other [$net getITerms] {
-    if {[string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
-      return ""
-    }
-  }
-  return $net
-}
-
+source flow/top/strips.tcl
+set tracks_per_um [strip_tracks_per_um]
 foreach side {south north} {
-  set sram_nets [dict create]
-  foreach pair $stack($side) {
-    foreach inst $pair {
-      foreach iterm [$inst getITerms] {
-        set net [signal_net $iterm]
-        if {$net ne ""} {
-          dict set sram_nets [$net getName] 1
-        }
-      }
-    }
-  }
-  set stack_nets($side) [dict size $sram_nets]
+  set stack_nets($side) [stack_net_count [concat {*}$stack($side)]]
 }
 set edge_pins(south) [expr {max([llength [get_ports $south_west_pins]], [llength [get_ports $south_east_pins]])}]
 set edge_pins(north) [llength [get_ports $north_pins]]
@@ -296,32 +266,11 @@ set strip_tracks [expr {int($strip_width * $tracks_per_um)}]
 set crowded 0
 set facing  0
 foreach side {south north} edge {bottom top} {
-  lassign $stack_span($side) from to
-  set own(west) 0
-  set own(east) 0
-  foreach bterm [$block getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    set y_um [microns $y]
-    if {($edge eq "bottom" && $y_um < $from) || ($edge eq "top" && $y_um > $to)} {
-      incr own([expr {[microns $x] < $column_mid ? "west" : "east"}])
-    }
-  }
-  foreach tile $tiles {
-    foreach iterm [$tile getITerms] {
-      if {[signal_net $iterm] eq ""} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set y_um [microns $y]
-      if {$y_um >= $from - $macro_halo && $y_um <= $to + $macro_halo} {
-        incr own([expr {[microns $x] < $column_mid ? "west" : "east"}])
-        incr facing
-      }
-    }
-  }
+  lassign [strip_own_nets $edge $stack_span($side) $column_mid $tiles $macro_halo] own(west) own(east) tile_pins
+  incr facing $tile_pins
   set shared $stack_nets($side)
   foreach strip {west east} {
-    set nets [expr {int(ceil($shared / 2.0)) + $own($strip)}]
+    set nets [strip_net_count $shared $own($strip)]
     set share [expr {double($nets) / $strip_tracks}]
     puts [format "Strip %s of the %s stack: %d nets (%d SRAM nets of %d, %d own) on %d tracks of %.1f um, %.0f%% (limit %.0f%%)" \
       $strip $side $nets [expr {int(ceil($shared / 2.0))}] $shared $own($strip) $strip_tracks $strip_width \
