@@ -270,10 +270,15 @@ images: runs/tile_place.png runs/top_place.png runs/tile_final.png runs/top_fina
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+# The top's column density is held on its final database, or on the placed
+# one when FLOORPLAN_FINAL_DB is empty
+FLOORPLAN_FINAL_DB ?= build/top/6_final.odb
+
 check-floorplan: build/tile/3_place.odb
 	LEVEL=tile DB=build/tile/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@if [ -f build/top/3_place.odb ]; then \
-	  LEVEL=top DB=build/top/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	  LEVEL=top DB=build/top/3_place.odb $(if $(FLOORPLAN_FINAL_DB),FINAL_DB=$(FLOORPLAN_FINAL_DB)) \
+	    $(OPENROAD) scripts/check_floorplan.tcl; \
 	fi
 
 # The bad case moves the tile's pins to the west edge, so the check must fail

@@ -35,16 +35,72 @@ proc matches_any {name patterns} {
 # Targets
 set utilization_tolerance 0.04
 set tile_sram_orient      R0
-set north_orient          R0
-set south_orient          MX
+set upper_orient          R0
+set lower_orient          MX
+set die_area_limit        15.5e6
+set aspect_range          {1.8 2.3}
+set column_density_limit  0.40
 
 set macros {}
 set cells  {}
+set tiles  {}
+set srams  {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  } else {
+  if {![[$inst getMaster] isBlock]} {
     lappend cells $inst
+    continue
+  }
+  lappend macros $inst
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    lappend tiles $inst
+  } else {
+    lappend srams $inst
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Center column and SRAM pairs
+if {$level eq "top"} {
+  set column_x0 [$core xMin]
+  set column_x1 [$core xMax]
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    if {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]} {
+      set column_x0 [expr {max($column_x0, [$box xMax])}]
+    } else {
+      set column_x1 [expr {min($column_x1, [$box xMin])}]
+    }
+  }
+  set column_mid [microns [expr {($column_x0 + $column_x1) / 2.0}]]
+
+  set paired {}
+  set unmatched {}
+  set pairs {}
+  foreach side {north south} {
+    set stack($side) {}
+    foreach pair [set ${side}_pairs] {
+      set found {}
+      foreach pattern $pair {
+        set matches {}
+        foreach sram $srams {
+          if {[string match $pattern [$sram getName]]} {
+            lappend matches $sram
+          }
+        }
+        if {[llength $matches] != 1} {
+          lappend unmatched "$pattern matches [llength $matches] SRAMs"
+        }
+        lappend found [lindex $matches 0]
+      }
+      if {"" ni $found} {
+        lappend pairs $found
+        lappend paired {*}$found
+        lappend stack($side) {*}$found
+      }
+    }
   }
 }
 
@@ -68,20 +124,20 @@ if {$level eq "tile"} {
 # ---------------------------------------------------------------------------
 # Macro keep-outs
 # ---------------------------------------------------------------------------
-# The top's tiles keep the channel gap from the rows between them, since
-# they have no pins on those edges
+# The top's tiles keep only the channel gap above and below, from the rows
+# in the channels between them, since they have no pins on those edges
 set intruders 0
 set overlaps  0
 set outside   0
 foreach macro $macros {
-  set halo_um $macro_halo
-  if {[info exists channel_gap] && [[$macro getMaster] getName] in $hard_blocks} {
-    set halo_um $channel_gap
+  set halo_x [expr {round($macro_halo * $dbu) - 1}]
+  set halo_y $halo_x
+  if {$macro in $tiles} {
+    set halo_y [expr {round($channel_gap * $dbu) - 1}]
   }
-  set halo [expr {round($halo_um * $dbu) - 1}]
   set box [$macro getBBox]
-  set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set keep_out [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   lassign $keep_out x0 y0 x1 y1
   foreach cell $cells {
     set cell_box [$cell getBBox]
@@ -102,7 +158,8 @@ foreach macro $macros {
     }
   }
 }
-verdict keep_outs [expr {$intruders == 0}] "$intruders cells within a macro's keep-out ($macro_halo um, tiles [expr {[info exists channel_gap] ? $channel_gap : $macro_halo}] um)"
+verdict keep_outs [expr {$intruders == 0}] \
+  "$intruders cells within a macro's keep-out ($macro_halo um[expr {[llength $tiles] ? ", tiles $channel_gap um to the channels" : ""}])"
 verdict macro_overlap [expr {$overlaps == 0 && $outside == 0}] "$overlaps overlapping pairs, $outside macros outside the core"
 
 # ---------------------------------------------------------------------------
@@ -116,23 +173,111 @@ if {$level eq "tile"} {
     }
   }
 } else {
-  foreach macro $macros {
-    set name [$macro getName]
-    if {[[$macro getMaster] getName] in $hard_blocks} {
-      regexp {(\d+)$} $name -> index
-      set expected [lindex $tile_orients $index]
-    } elseif {[matches_any $name $north_srams]} {
-      set expected $north_orient
-    } else {
-      set expected $south_orient
-    }
-    if {[$macro getOrient] ne $expected} {
-      lappend wrong "$name [$macro getOrient] (expected $expected)"
+  foreach tile $tiles {
+    regexp {(\d+)$} [$tile getName] -> index
+    set expected [lindex $tile_orients $index]
+    if {[$tile getOrient] ne $expected} {
+      lappend wrong "[$tile getName] [$tile getOrient] (expected $expected)"
     }
   }
+  foreach pair $pairs {
+    foreach sram $pair expected [list $upper_orient $lower_orient] {
+      if {[$sram getOrient] ne $expected} {
+        lappend wrong "[$sram getName] [$sram getOrient] (expected $expected)"
+      }
+    }
+  }
+  foreach sram $srams {
+    if {$sram ni $paired} {
+      lappend wrong "[$sram getName] in no pair"
+    }
+  }
+  lappend wrong {*}$unmatched
 }
 verdict macro_orientation [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros as planned"}]
+
+# ---------------------------------------------------------------------------
+# SRAM pairs
+# ---------------------------------------------------------------------------
+# The pin edge is the one that holds most of the SRAM's signal pins
+proc sram_pin_edge {inst} {
+  set box [$inst getBBox]
+  set count [dict create bottom 0 top 0 left 0 right 0]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] == [$box yMin]} {
+      dict incr count bottom
+    } elseif {[$pin yMax] == [$box yMax]} {
+      dict incr count top
+    } elseif {[$pin xMin] == [$box xMin]} {
+      dict incr count left
+    } elseif {[$pin xMax] == [$box xMax]} {
+      dict incr count right
+    }
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+}
+
+if {$level eq "top"} {
+  foreach sram $srams {
+    set pin_edge_of_sram($sram) [sram_pin_edge $sram]
+  }
+
+  # The floorplan rounds the upper SRAM of a south pair to the nearest row,
+  # so its band can come out up to half a row short
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set faults $unmatched
+  set bands  {}
+  foreach pair $pairs {
+    lassign $pair upper lower
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set band [microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+    lappend bands [format %.1f $band]
+    if {$pin_edge_of_sram($upper) ne "bottom" || $pin_edge_of_sram($lower) ne "top"} {
+      lappend faults "[$upper getName] pins $pin_edge_of_sram($upper) over [$lower getName] pins $pin_edge_of_sram($lower)"
+    }
+    if {$band < $pair_band - $row_height / 2 || [$upper_box xMin] >= [$lower_box xMax] || [$lower_box xMin] >= [$upper_box xMax]} {
+      lappend faults "[$upper getName] not above [$lower getName] across the band"
+    }
+  }
+  verdict sram_pairs [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults ", "] : "[llength $pairs] pairs face each other across bands of [join $bands {, }] um ($pair_band um to the nearest row)"}]
+
+  # Nearest SRAM beyond each pin edge
+  set faults {}
+  foreach sram $srams {
+    set box  [$sram getBBox]
+    set edge $pin_edge_of_sram($sram)
+    set nearest  ""
+    set distance ""
+    foreach other $srams {
+      set other_box [$other getBBox]
+      set beside_x [expr {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]}]
+      set beside_y [expr {[$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]}]
+      switch $edge {
+        bottom { set gap [expr {$beside_x ? [$box yMin] - [$other_box yMax] : -1}] }
+        top    { set gap [expr {$beside_x ? [$other_box yMin] - [$box yMax] : -1}] }
+        left   { set gap [expr {$beside_y ? [$box xMin] - [$other_box xMax] : -1}] }
+        right  { set gap [expr {$beside_y ? [$other_box xMin] - [$box xMax] : -1}] }
+      }
+      if {$other ne $sram && $gap >= 0 && ($distance eq "" || $gap < $distance)} {
+        set nearest  $other
+        set distance $gap
+      }
+    }
+    set facing_edge [dict get {bottom top top bottom left right right left} $edge]
+    if {$nearest ne "" && $pin_edge_of_sram($nearest) ne $facing_edge} {
+      lappend faults "[$sram getName] faces the back of [$nearest getName]"
+    }
+  }
+  verdict sram_facing [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults ", "] : "no SRAM pin edge faces the back of another SRAM"}]
+}
 
 # ---------------------------------------------------------------------------
 # Channels between tiles
@@ -140,8 +285,6 @@ verdict macro_orientation [expr {[llength $wrong] == 0}] \
 # Tiles that share a side of the column stand one above the other
 if {$level eq "top"} {
   set channel_limit 40.0
-  set tiles [lsearch -all -inline -exact -not [lmap macro $macros {
-    expr {[[$macro getMaster] getName] in $hard_blocks ? $macro : ""}}] ""]
   set gaps {}
   foreach a $tiles {
     foreach b $tiles {
@@ -154,6 +297,108 @@ if {$level eq "top"} {
   }
   verdict channels [expr {[llength $gaps] == 2 && [tcl::mathfunc::max {*}$gaps] <= $channel_limit}] \
     "[llength $gaps] channels of [join [lmap gap $gaps {format %.1f $gap}] {, }] um, at most $channel_limit um"
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+if {$level eq "top"} {
+  set die_width  [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set die_area   [expr {$die_width * $die_height}]
+  set aspect     [expr {$die_width / $die_height}]
+  lassign $aspect_range aspect_min aspect_max
+  verdict outline [expr {$die_area <= $die_area_limit && $aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "die %.2f x %.2f um, %.0f um2 (at most %.0f), %.2f:1 west to east (%.1f to %.1f)" \
+      $die_width $die_height $die_area $die_area_limit $aspect $aspect_min $aspect_max]
+}
+
+# ---------------------------------------------------------------------------
+# Column density
+# ---------------------------------------------------------------------------
+# The density is a target of the final database, which FINAL_DB names, and
+# a missing one fails. Without FINAL_DB the placed cells are held to the
+# limit, which can only understate the final figure, because the later
+# stages add cells to the column.
+proc column_cell_area {column_block x0 x1} {
+  set area 0.0
+  foreach inst [$column_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$center >= $x0 && $center < $x1} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+if {$level eq "top"} {
+  set column_area [expr {[microns [expr {$column_x1 - $column_x0}]] * [microns [$core dy]]}]
+  set free_area $column_area
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set free_area [expr {$free_area - ([microns [$box getDX]] + 2 * $macro_halo) * ([microns [$box getDY]] + 2 * $macro_halo)}]
+  }
+  set counted_on "placed database, no FINAL_DB given"
+  set cell_area [column_cell_area $block $column_x0 $column_x1]
+  if {[info exists ::env(FINAL_DB)]} {
+    set counted_on "final database $::env(FINAL_DB)"
+    set cell_area 0.0
+    if {[file exists $::env(FINAL_DB)]} {
+      set final_db [odb::dbDatabase_create]
+      odb::read_db $final_db $::env(FINAL_DB)
+      set cell_area [column_cell_area [[$final_db getChip] getBlock] $column_x0 $column_x1]
+    } else {
+      set counted_on "$::env(FINAL_DB) not found"
+    }
+  }
+  set density [expr {$cell_area / $free_area}]
+  verdict column_density [expr {$density >= $column_density_limit}] \
+    [format "%.1f%% of %.0f um2 free (%.0f um2 of cells), at least %.0f%%, %s" [expr {100 * $density}] \
+      $free_area $cell_area [expr {100 * $column_density_limit}] $counted_on]
+}
+
+# ---------------------------------------------------------------------------
+# Strips beside the SRAM stacks
+# ---------------------------------------------------------------------------
+# The placed top counts more stack nets than its floorplan did, because
+# placement buffers the bit mask nets that the banks share
+if {$level eq "top"} {
+  source flow/top/strips.tcl
+  set widest 0.0
+  foreach sram $srams {
+    set widest [expr {max($widest, [microns [[$sram getMaster] getWidth]])}]
+  }
+  set strip_width  [expr {([microns [expr {$column_x1 - $column_x0}]] - $widest) / 2.0}]
+  set strip_tracks [expr {int($strip_width * [strip_tracks_per_um])}]
+  set counts  {}
+  set crowded 0
+  set facing  0
+  foreach side {south north} edge {bottom top} {
+    set low  [$core yMax]
+    set high [$core yMin]
+    foreach sram $stack($side) {
+      set low  [expr {min($low, [[$sram getBBox] yMin])}]
+      set high [expr {max($high, [[$sram getBBox] yMax])}]
+    }
+    set stack_span($side) [list [microns $low] [microns $high]]
+    set shared [stack_net_count $stack($side)]
+    lassign [strip_own_nets $edge $stack_span($side) $column_mid $tiles $macro_halo] own(west) own(east) tile_pins
+    incr facing $tile_pins
+    foreach strip {west east} {
+      set nets [strip_net_count $shared $own($strip)]
+      lappend counts [format "%s %s %d (%.0f%%)" $side $strip $nets [expr {100.0 * $nets / $strip_tracks}]]
+      if {double($nets) / $strip_tracks > $strip_limit} {
+        incr crowded
+      }
+    }
+  }
+  verdict strip_counts [expr {$crowded == 0}] \
+    [format "%s nets on %d tracks of %.1f um, at most %.0f%%" [join $counts {, }] $strip_tracks $strip_width [expr {100 * $strip_limit}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -178,7 +423,9 @@ proc pin_layer_of {bterm} {
 }
 
 set misplaced {}
+set outside_span {}
 if {$level eq "tile"} {
+  set span_top [expr {[$core yMin] + round($pin_span * $dbu)}]
   set previous_bottom [$die yMax]
   foreach {group patterns} $pin_groups {
     set low  [$die yMax]
@@ -193,6 +440,9 @@ if {$level eq "tile"} {
         set box [$bterm getBBox]
         set low  [expr {min($low, [$box yMin])}]
         set high [expr {max($high, [$box yMax])}]
+        if {[$box yMin] < [$core yMin] || [$box yMax] > $span_top} {
+          lappend outside_span [$bterm getName]
+        }
       }
     }
     if {$high > $previous_bottom} {
@@ -216,6 +466,74 @@ if {$level eq "tile"} {
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [join [lrange $misplaced 0 4] {, }]" : "every pin on its interface's edge"}]
+
+if {$level eq "tile"} {
+  verdict pin_span [expr {[llength $outside_span] == 0}] \
+    [expr {[llength $outside_span] ? "[llength $outside_span] pins outside: [join [lrange $outside_span 0 4] {, }]" : "every interface pin within $pin_span um of the channel corner"}]
+}
+
+# Pin regions
+# West and east pins stand in the channel between the tiles of their side,
+# north and south pins over the rows of a strip, clear of the halos. A pin
+# is where its center is, as for the pin placer's regions.
+proc bterms_of {patterns} {
+  set found {}
+  foreach port [get_ports -quiet $patterns] {
+    set bterm [$::block findBTerm [get_full_name $port]]
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+if {$level eq "top"} {
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach side {west east} {
+    set channel_from [$core yMax]
+    set channel_to   [$core yMin]
+    foreach tile $tiles {
+      set box [$tile getBBox]
+      if {([$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]) == ($side eq "west")} {
+        set channel_from [expr {min($channel_from, [$box yMax])}]
+        set channel_to   [expr {max($channel_to, [$box yMin])}]
+      }
+    }
+    set channel_span($side) [list $channel_from $channel_to]
+  }
+  foreach side {north south} {
+    set stack_x0 $column_x1
+    set stack_x1 $column_x0
+    foreach sram $stack($side) {
+      set stack_x0 [expr {min($stack_x0, [[$sram getBBox] xMin])}]
+      set stack_x1 [expr {max($stack_x1, [[$sram getBBox] xMax])}]
+    }
+    set strip_span($side,west) [list [expr {$column_x0 + $halo}] [expr {$stack_x0 - $halo}]]
+    set strip_span($side,east) [list [expr {$stack_x1 + $halo}] [expr {$column_x1 - $halo}]]
+  }
+  set regions [list \
+    y $channel_span(west)                   $west_pins \
+    y $channel_span(east)                   $east_pins \
+    x $strip_span(north,$north_pin_strip)   $north_pins \
+    x $strip_span(south,west)               $south_west_pins \
+    x $strip_span(south,east)               $south_east_pins]
+  set astray {}
+  set placed_pins 0
+  foreach {axis span patterns} $regions {
+    lassign $span from to
+    foreach bterm [bterms_of $patterns] {
+      incr placed_pins
+      set box [$bterm getBBox]
+      set center [expr {([$box ${axis}Min] + [$box ${axis}Max]) / 2.0}]
+      if {$center < $from || $center > $to} {
+        lappend astray "[$bterm getName] at $axis [format %.2f [microns $center]]"
+      }
+    }
+  }
+  verdict pin_regions [expr {[llength $astray] == 0 && $placed_pins > 0}] \
+    [expr {[llength $astray] ? "[llength $astray] outside their region: [join [lrange $astray 0 4] {, }]" : "$placed_pins pins in their channels and strips"}]
+  verdict tile_pins_facing [expr {$facing == 0}] "$facing tile signal pins within an SRAM stack's span and halo"
+}
 
 # ---------------------------------------------------------------------------
 # Routing layers
