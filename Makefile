@@ -281,14 +281,30 @@ check-floorplan: build/tile/3_place.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl; \
 	fi
 
-# The bad case moves the tile's pins to the west edge, so the check must fail
+# Every rule named must fail in the log
+expect_each_fail = for rule in $(2); do \
+                     grep "^FAIL $$rule:" $(1) || { cat $(1); echo "check_floorplan passed the bad $$rule"; exit 1; }; \
+                   done
+
+# The tile's bad case moves its pins to the west edge and shortens their
+# span. The top's cases run once the top is placed, as above: settings
+# that the placed top does not meet, and a copy with a wider die and two
+# SRAMs moved or turned.
 check-floorplan-bad: build/tile/3_place.odb
-	@if LEVEL=tile DB=build/tile/3_place.odb SETTINGS=tests/cases/floorplan_bad/settings.tcl \
-	    $(OPENROAD) scripts/check_floorplan.tcl > build/tile/check_floorplan_bad.log 2>&1; then \
-	  cat build/tile/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; false; \
-	else \
-	  grep '^FAIL' build/tile/check_floorplan_bad.log; echo "check_floorplan rejected the bad case as expected"; \
-	fi
+	@LEVEL=tile DB=build/tile/3_place.odb SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/tile/check_floorplan_bad.log 2>&1; \
+	$(call expect_each_fail,build/tile/check_floorplan_bad.log,pin_sides pin_span)
+	@if [ ! -f build/top/3_place.odb ]; then echo "no placed top, so its bad cases were not run"; exit 0; fi; \
+	LEVEL=top DB=build/top/3_place.odb SETTINGS=tests/cases/floorplan_bad_top/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/top/check_floorplan_bad.log 2>&1; \
+	$(call expect_each_fail,build/top/check_floorplan_bad.log,macro_orientation sram_pairs strip_counts pin_regions); \
+	DB=build/top/3_place.odb BAD_DB=build/top/floorplan_bad.odb \
+	  $(OPENROAD) tests/cases/floorplan_bad_top/database.tcl > build/top/floorplan_bad.log 2>&1 || \
+	  { tail -n 30 build/top/floorplan_bad.log; exit 1; }; \
+	LEVEL=top DB=build/top/floorplan_bad.odb FINAL_DB=build/top/floorplan_bad.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/top/check_floorplan_bad_database.log 2>&1; \
+	$(call expect_each_fail,build/top/check_floorplan_bad_database.log,sram_facing outline column_density tile_pins_facing)
+	@echo "check_floorplan rejected the bad cases as expected"
 
 # The crossings' hold exceptions in shift, on the top's scan flops
 check-exceptions: build/top/2_floorplan.odb
