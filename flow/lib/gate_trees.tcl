@@ -143,16 +143,19 @@ proc build_gate_trees {} {
         lappend enables [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
       }
     }
+    # Upper levels group by count alone, so that the tree always closes
     set enable_net [[$inst findITerm SCE] getNet]
     set cell       $::gate_leaf_cell
+    set span       $::enable_span
     while {[llength $enables] > 1} {
       set inputs {}
-      foreach cluster [gate_clusters $enables $::gate_leaf_size $::enable_span] {
+      foreach cluster [gate_clusters $enables $::gate_leaf_size $span] {
         lappend inputs [enable_buffer $cell gate_enable_$enable_buffers $enable_net $cluster]
         incr enable_buffers
       }
       set enables $inputs
       set cell sg13g2_buf_4
+      set span 1e9
     }
   }
   puts [format "Gate trees: %d gates, %d clones, %d leaf buffers, %d enable buffers" \

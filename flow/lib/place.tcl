@@ -35,11 +35,14 @@ if {[file exists flow/$level/place.tcl]} {
 }
 
 # Global placement
+set placement_args [list -density $place_density]
 if {$timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
+  lappend placement_args -timing_driven
 }
+if {[info exists routability_driven] && $routability_driven} {
+  lappend placement_args -routability_driven
+}
+global_placement {*}$placement_args
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }

@@ -86,11 +86,11 @@ foreach side {south north} {
 set edge_pins(south) [expr {max([llength [get_ports $south_west_pins]], [llength [get_ports $south_east_pins]])}]
 set edge_pins(north) [llength [get_ports $north_pins]]
 
-# The trial outline with strips at 67% of their tracks overflowed 1,429
-# global-route cells beside the inner bank pair, where the strips' own
-# cells take their share too, so the column is at least as wide as the
-# widest SRAM and two strips that carry their stack's nets at the planned
-# share
+# Trial outlines with strips at 67% and 55% of their tracks overflowed
+# 1,429 and 766 global-route cells beside the inner bank pair, where the
+# strips' own cells take their share too, so the column is at least as wide
+# as the widest SRAM and two strips that carry their stack's nets at the
+# planned share
 set strip_need 0.0
 foreach side {south north} {
   set nets [expr {int(ceil($stack_nets($side) / 2.0)) + $edge_pins($side)}]
@@ -168,7 +168,7 @@ set y $margin_y
 foreach pair $stack(south) {
   lassign $pair upper lower
   place_sram $lower $y MX
-  set y [snap [expr {$y + [height_of $lower] + $pair_band}] $row_height]
+  set y [expr {$row_height * ceil(($y + [height_of $lower] + $pair_band) / $row_height)}]
   place_sram $upper $y R0
   set y [expr {$y + [height_of $upper] + 2 * $macro_halo}]
 }
@@ -240,9 +240,14 @@ puts "Channel rows: $channel_rows"
 # and south pins stand over the rows of one strip beside the SRAMs, clear of
 # the tiles' and SRAMs' halos, so that their clock trunks find rows.
 set strip_width [expr {($column_width - $widest) / 2.0}]
-set strip_rows(west) [list [expr {$column_x0 + $macro_halo}] [expr {$column_x0 + $strip_width - $macro_halo}]]
-set strip_rows(east) [list [expr {$column_x0 + $column_width - $strip_width + $macro_halo}] \
-                           [expr {$column_x0 + $column_width - $macro_halo}]]
+set sram_x0 [expr {$column_x0 + $column_width}]
+set sram_x1 $column_x0
+foreach inst $srams {
+  set sram_x0 [expr {min($sram_x0, [microns [[$inst getBBox] xMin]])}]
+  set sram_x1 [expr {max($sram_x1, [microns [[$inst getBBox] xMax]])}]
+}
+set strip_rows(west) [list [expr {$column_x0 + $macro_halo}] [expr {$sram_x0 - $macro_halo}]]
+set strip_rows(east) [list [expr {$sram_x1 + $macro_halo}] [expr {$column_x0 + $column_width - $macro_halo}]]
 set channel_span [list [expr {$south_y + $tile_height}] $north_y]
 set regions [list \
   left   $channel_span             $west_pins \

@@ -46,7 +46,7 @@ set pair_band 120.0
 # Nets past a stack take at most this share of the vertical tracks of the
 # strip beside it, and are planned at a smaller one
 set strip_limit 0.70
-set strip_plan  0.55
+set strip_plan  0.50
 
 # North pins over the rows of one strip. South pins stand on the side of
 # the tiles whose chains they carry, since one strip could not take them
@@ -90,6 +90,10 @@ set sram_lead 0.7
 # hours, so they are buffered by fanout before global placement.
 set pre_placement_buffering 1
 set place_density 0.60
+# Placed by wire length alone, the trial outline left 204 global-route cells
+# overflowing at the ends of the bank pairs' bands, and 11 with the
+# placer's routability mode
+set routability_driven 1
 # Timing-driven global placement spent over 20 minutes in its first
 # virtual repair on the top's long nets, so the top places by wire length
 set timing_driven 0
