@@ -160,3 +160,41 @@ says otherwise.
 The grid feed was worked through with no failing case: fed at both strap
 ends, 4 um TopMetal2 straps drop about 1.9% at release 1.0's power, and
 straps of about 5.3 um or more meet the 1.5% share.
+
+5 Release 1.2 findings
+======================
+
+The plan of release 1.2 (compact outline) was reviewed against the kit's
+SRAM views and the flow's scripts before the outline was fixed. Its
+findings and their coverage are listed below.
+
+.. table:: Findings of the release 1.2 review
+
+   ===  ========  ===========================================  ==========================================  ==================================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ==================================
+   H1   Serious   North-south nets pass an SRAM stack only in  Tile pins within 480 um of the channel      The floorplan's strip count, which
+                  the strips beside it. Tile pins spread over  corner of their edge. The floorplan counts   stops the flow above 70%, and
+                  the whole interface edge face the bank       the nets past each stack and stops above    ``check-floorplan`` (strip counts,
+                  stack, and with the bank nets about 450 to   70% of a strip's tracks. The column is      tile pins facing a stack) with
+                  575 nets cross each strip, 120 to 150% of    sized for 50% (section 10.3).               its bad cases. The trials'
+                  its tracks.                                                                              global routes (outline trials
+                                                                                                           record).
+   H2   Serious   Release 1.1's tile already spreads 0.563 ns  The flattened tile goes through its clock    The tile clock stage trial
+                  against 0.6, and the wider tile adds 0.04    stage first. The free flops that the tree   (outline trials record, 0.314 ns
+                  to 0.08 ns at its farthest leaves.           builder hung on upper tree buffers, the     on estimates against 0.482) and
+                                                               whole early tail of 1.1, get leaves of      ``make check-clocks`` of the
+                                                               their own.                                  release run.
+   H3   Minor     A column from the synthesized area at 50%    The planned density applies to the final    The floorplan's printed
+                  comes out narrower than planned from the     area, from release 1.1's measured growth.   derivation and the column density
+                  final area, and the strips shrink.                                                       rule of ``check-floorplan``.
+   H4   Minor     APB or scan clock pins over a tile's halo    North and south pins over the rows of the   The pin regions rule of
+                  leave a trunk leg with no row for its        strips, clear of the halos.                 ``check-floorplan`` and the
+                  buffers.                                                                                 ``apb_pclk`` and ``scan_clk``
+                                                                                                           insertion in ``make
+                                                                                                           check-clocks``.
+   ===  ========  ===========================================  ==========================================  ==================================
+
+The tile's ``scan_en`` net, which repair strung through up to 75
+``sg13g2_buf_1`` cells, is built as a tree before placement, and the clock
+check bounds its arrival in ``shift`` (specification section 9).

@@ -497,16 +497,56 @@ faces a center column that holds the top's logic and its six SRAMs. Samples
 flow from the west pins through the center column into the tiles, and
 prompt words flow back through the center to the east pins. The channels
 between the two tiles of a side are 37.8 um wide (ten rows, within the
-limit of 40 um). The tile outline is sized from the synthesized area at 52%
-utilization. Signals route on Metal2 to Metal5.
+limit of 40 um). Signals route on Metal2 to Metal5.
+
+The SRAMs stand one to a row, centred in the column, as facing pairs. The
+upper SRAM of a pair is placed in R0 with its pin edge down and the lower
+one in MX with its pin edge up, and the band of 120 um between the two pin
+edges holds their access logic. A back edge faces another back edge, the
+die edge or the column's logic, never a pin edge. The pairs are listed
+below.
+
+.. table:: SRAM pairs
+
+   =====  ================================  ================================  ===============================
+   Stack  Upper (R0)                        Lower (MX)                        Place
+   =====  ================================  ================================  ===============================
+   North  ``u_meas_queue.u_ram1``           ``u_meas_queue.u_ram0``           At the die edge, under the APB
+                                                                              pins
+   South  ``u_loop_state.u_bank3``          ``u_loop_state.u_bank2``          At the die edge
+   South  ``u_loop_state.u_bank1``          ``u_loop_state.u_bank0``          Above the first south pair
+   =====  ================================  ================================  ===============================
+
+The loop pipeline fills the middle of the column, level with the channels,
+where the sample buses enter from the west and the prompt words leave to
+the east. The 128 window read registers of the loop state are placed in
+their own pair's band, in the four rows outside each bank's pin edge,
+before global placement.
+
+The SRAMs block Metal1 to Metal4 over their whole area and Metal5 runs
+west to east, so every net between a stack and the column's middle climbs
+a strip beside the stack. The floorplan counts these nets for each strip.
+Each SRAM signal net counts once, shared evenly between the two strips,
+and each block pin on the stack's die edge counts on its own strip. A
+strip may carry at most 70% of its vertical tracks on Metal2 and Metal4
+after the route stage's layer adjustments, and the column is sized so that
+the nets take 50% (section 10.3), since the strips also hold cells.
+
+A tile's interface pins lie within 480 um of the channel corner of its
+interface edge, so that in each of the four placements they face the
+column's middle and never an SRAM stack. The APB pins stand over the rows
+of the east strip at the north edge. The scan pins stand over the rows of
+both strips at the south edge, each on the side of the tiles whose chains
+it carries, since one strip could not carry them beside the bank stack's
+nets. Each clock trunk from these pins therefore finds rows for its
+buffers.
 
 SRAMs keep a halo of 30 um, which leaves room for their pin access and
 hold buffers. The tiles have no pins on the edges that face the channels,
 so the channels keep eight rows, one row clear of each tile. A soft
 blockage keeps the global placer out of them, and only the west clock
-trunks' buffers and repair buffers are legalized there. The 128 window read
-registers of the loop state are placed beside their own banks, in the rows
-outside each bank's pin edge, before global placement.
+trunks' buffers and repair buffers are legalized there. The top is placed
+in the placer's routability mode.
 
 8 Verification figures
 ======================
@@ -694,17 +734,44 @@ which writes ``build/units/<level>/unit_sizes.rst``.
 10.3 Outline
 ------------
 
-The tile outline follows from the synthesized area at 52% utilization: a
-core of 2,008 by 1,433 um in a die of 2,028 by 1,455 um. The top die is
-6,750 by 2,986 um (2.26:1) with 37.8 um channels between the tiles of a
-side and a center column of 2,653 um. The planned die was about 4,080 by
-2,080 um.
+The tile outline follows from the synthesized area at 52% utilization and
+an aspect ratio of 1.6: a core of 2,102.9 by 1,311.7 um in a die of
+2,123.04 by 1,334.34 um (2.833 mm2). The tile's code SRAM stands in the
+outer corner of its west edge with its pins toward the logic.
+
+The top's core is two tiles and a channel high (2,706.48 um). The
+floorplan sizes the center column at run time by its content and by its
+strips, and takes the wider of the two widths below.
+
+.. table:: Center column
+
+   ==============================================================  ==============
+   Item                                                            Value
+   ==============================================================  ==============
+   Top cells at the floorplan (scan flops and tie cells included)  802,036 um2
+   Growth to the final database in release 1.1 (1,037,378 um2)     1.293
+   Planned final cell area                                         1,037,032 um2
+   Free area at the planned density of 50%                         2,074,064 um2
+   SRAMs with their 30 um halos                                    1,021,036 um2
+   Width by content, over the core height                          1,143.6 um
+   Nets on the busier strip of the bank stack                      283 + 19
+   Vertical tracks per um after the layer adjustments              2.50
+   Strip for 50% of its tracks                                     241.6 um
+   Width by strips, with the 784.48 um bank SRAM                   1,267.7 um
+   Column, to the site grid                                        1,268.16 um
+   ==============================================================  ==============
+
+The die is 5,554.56 by 2,744.28 um (2.02:1, 15.24 mm2), against release
+1.1's 6,668 by 2,926 um (19.51 mm2). The planned 50% density applies to
+the width by content, so the column's density on its final area comes to
+about 43%, above the floorplan check's 40%. Measured from the floorplan's
+netlist, the growth to the final database is 29.3%, not the 10% of the
+plan's estimate.
 
 The RTL is frozen at commit 676a986, the last change that the runs called
-for (the channel-bands' registered read words). The die area at the freeze
-is 20.16 mm2, of which each tile takes 2.95 mm2. The sign-off holds the
-dies to goals of 2,960,000 um2 for the tile and 20,200,000 um2 for the top,
-against 2,951,350 and 20,156,100 um2 drawn.
+for (the channel-bands' registered read words). The sign-off holds the
+tile's die to a goal of 2,960,000 um2 and the top's to 20,200,000 um2
+from the freeze, and to 15,500,000 um2 from release 1.2.
 
 11 Clock trees and hold buffers
 ===============================
