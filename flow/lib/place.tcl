@@ -46,6 +46,12 @@ global_placement {*}$placement_args
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
+
+# Scan enable tree built again from the placed sinks, and held through the
+# stage's repairs
+regroup_scan_enable
+set enable_tree [concat $enable_buffers [get_nets -of_objects $enable_buffers]]
+set_dont_touch $enable_tree
 estimate_parasitics -placement
 
 # Electrical repair
@@ -60,6 +66,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 {*}$repair_timing_args
 detailed_placement
 check_placement -verbose
+unset_dont_touch $enable_tree
 
 # Supplies of the cells that placement and repair added
 global_connect

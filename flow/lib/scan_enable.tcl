@@ -4,8 +4,10 @@
 
 # Repaired after placement, the enable came out as chains of up to 75 of the
 # smallest buffers, 31 ns long in a 40 ns scan period. Before placement the
-# only locality is the hierarchy, so the tree groups its sinks in name order,
-# where a register's bits and a unit's registers lie together.
+# only locality is the hierarchy, so a first tree groups its sinks in name
+# order, where a register's bits and a unit's registers lie together. It
+# stands in for the enable during global placement and the top's repair by
+# fanout, and is built again by location once the sinks are placed (below).
 
 # Scan enable pins
 set enable_sinks {}
@@ -44,3 +46,111 @@ while {[llength $loads] + [llength $other_loads] > $enable_fanout} {
   incr depth
 }
 puts "Scan enable: [llength $enable_sinks] pins under $depth levels of buffers, [llength $other_loads] other loads on the port"
+
+# ---------------------------------------------------------------------------
+# Regrouped by location after global placement
+# ---------------------------------------------------------------------------
+# Groups in name order still spread over the die once placed: repair after
+# global placement then rebuilt the tile's tree, from its corner pin, as
+# chains of up to 75 of the smallest buffers (44.19 ns against the 40 ns
+# scan period). Once the sinks have places, the tree is built again from
+# them: the name-order buffers are taken out, the sinks are split in halves
+# across the longer side of their box until a group holds at most eight,
+# each group's buffer stands at its sinks' centre, and the levels above are
+# grouped alike from those buffers. The tree is held through the placement
+# stage's repairs.
+proc enable_group_split {items} {
+  # items: {pin x y}; halves across the longer side, cut at a multiple of
+  # the fanout so that the groups come out full
+  global enable_fanout
+  if {[llength $items] <= $enable_fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set count  [llength $sorted]
+  set groups [expr {($count + $enable_fanout - 1) / $enable_fanout}]
+  set cut    [expr {(($groups + 1) / 2) * $enable_fanout}]
+  if {$cut >= $count} {
+    set cut [expr {$count / 2}]
+  }
+  return [concat [enable_group_split [lrange $sorted 0 [expr {$cut - 1}]]] \
+                 [enable_group_split [lrange $sorted $cut end]]]
+}
+
+proc enable_pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc regroup_scan_enable {} {
+  global enable_buffers enable_sinks enable_fanout enable_cells other_loads
+  set block [ord::get_db_block]
+
+  # Every enable pin back on the port net, and the name-order tree taken out
+  set port_net [get_nets scan_en]
+  foreach sink $enable_sinks {
+    set pin [lindex $sink 1]
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ne "scan_en"} {
+      disconnect_pin $net $pin
+      if {![connect_pin $port_net $pin]} {
+        error "scan enable pin [get_full_name $pin] not joined to scan_en"
+      }
+    }
+  }
+  set removed 0
+  foreach buffer $enable_buffers {
+    set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $output -filter "direction == input"] {
+      error "scan enable buffer [get_full_name $buffer] still drives [get_full_name $pin]"
+    }
+    delete_instance $buffer
+    delete_net $output
+    incr removed
+  }
+
+  # The tree again, level by level from the placed sinks
+  set items [lmap sink $enable_sinks {
+    set pin [lindex $sink 1]
+    concat [list $pin] [enable_pin_location $pin]
+  }]
+  set depth 0
+  set buffers {}
+  set longest 0.0
+  while {[llength $items] + [llength $other_loads] > $enable_fanout} {
+    set cell [lindex $enable_cells [expr {min($depth, [llength $enable_cells] - 1)}]]
+    set next {}
+    set index 0
+    foreach group [enable_group_split $items] {
+      set x [expr {([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group]}]
+      set y [expr {([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]) / [llength $group]}]
+      foreach item $group {
+        set longest [expr {max($longest, abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y))}]
+      }
+      set buffer [insert_buffer -net scan_en -load_pins [lmap item $group {lindex $item 0}] \
+        -buffer_cell $cell -location [list $x $y] \
+        -buffer_name scan_en_place${depth}_ -net_name scan_en_place${depth}_]
+      lappend buffers $buffer
+      lappend next [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+      incr index
+    }
+    puts [format "Scan enable level %d: %d %s buffers" $depth $index $cell]
+    set items $next
+    incr depth
+  }
+  set enable_buffers $buffers
+  puts [format "Scan enable regrouped by location: %d name-order buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
+    $removed [llength $buffers] $depth $longest]
+}
