@@ -33,9 +33,17 @@ top at that commit failed the clock check by 1 ps. The top's clock script
 was corrected, and the last invocation ran at commit 144ba97, keeping the
 tile's stages, whose inputs had not changed (`runs/release_1_1.rst`).
 
-Release 1.0 is commit d6549df (`runs/release_1_0.rst`). To rebuild it,
-check out that commit in a clean clone with an empty `build/` and run
-`make release`.
+Release 1.2, the compact outline, is in progress on main. The center
+column is sized from its content, its six SRAMs stand one to a row in
+facing pairs, and the tiles are flattened to 2,123 by 1,334 um, which
+gives a die of 5,555 by 2,744 um (15.24 mm2, 2.02:1) against 1.1's
+19.51 mm2 (specification sections 7 and 10.3, `runs/outline_1_2_trials.rst`).
+Its release run has not yet completed, so the figures below are still
+release 1.1's, and `signoff/pending` lists what is open for 1.2.
+
+Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
+commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
+commit in a clean clone with an empty `build/` and run `make release`.
 
 ## Targets and results
 
@@ -95,9 +103,9 @@ Hold-buffer area by cause (`make check-hold`, release 1.1 run), in um2.
 Each hold buffer is charged to the worst hold path through it at the fast
 corner; the specification gives each cause and its bound. Every hold
 buffer is a 16.33 um2 delay cell, apart from one `sg13g2_buf_4` and one
-`sg13g2_buf_8` in the top. The check has no cause of its own for a
-clock gate's enable, so a buffer on such a path would count under register
-to register.
+`sg13g2_buf_8` in the top. Release 1.1's check had no cause of its own for
+a clock gate's enable; the check now has one, and on release 1.1's build
+it reads 0 cells at both levels.
 
 | Cause | Tile | Top | As placed |
 |---|---|---|---|
@@ -108,6 +116,7 @@ to register.
 | Sample inputs (`e1_`, `e5a_`, `e5b_`) | | 180 | 180 |
 | Sample crossings to `core_clk` (E1, E5) | | 948 | 948 |
 | Synchronizer outputs | | 16 | 16 |
+| Clock-gate enables | 0 | 0 | 0 |
 | Register to register | 33 | 1,649 | 1,780 |
 | Total | 4,540 (0.31%, 278 cells) | 7,729 (0.75%, 473 cells) | 25,888 (0.38%) |
 
@@ -122,7 +131,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | Synthesis, floorplan, power grid, scan flops and placement of both levels under `build/` |
 | `make check-floorplan` | The project's own check of the placed tile and top against the floorplan and scan targets |
 | `make tile`, `make top` | Scan chains, clock tree, routing, ECO, fill, extraction, GDS, timing reports and the tile's views |
-| `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build; `SIGNOFF_FLAGS=--record`), and the project's own checks with their bad cases |
+| `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build; `SIGNOFF_FLAGS=--record`), and the project's own checks with their bad cases; it stops when a level's build fails (`runs/signoff_stop.rst`) |
 | `make release` | `make signoff` with each level recorded and then judged under the release bars, then `make handoff check-handoff check-handoff-bad` |
 | `make check-scan`, `make check-reset-x` | The project's scan shift and reset simulations of the final netlists |
 | `make check-clocks`, `make check-hold`, `make check-flat` | The project's skew and insertion, hold-buffer area and flat timing checks |
@@ -156,17 +165,17 @@ when it is missing.
 - The tile's clock margins are thin: flop skew 0.563 ns against 0.6 at
   the slow corner, and its slow setup is bound at +0.251 ns by the
   scan-out lockup latches' `scan_out` paths (`runs/tile_gating.rst`).
-- The tile's placement strings `scan_en` through up to 75 `sg13g2_buf_1`
-  cells; both modes hold it by case analysis, so it is not timed.
+- Release 1.1's tile strings `scan_en` through up to 75 `sg13g2_buf_1`
+  cells (49.1 ns in the tile against the 40 ns scan period), and both
+  modes hold it by case analysis, so the sign-off does not time it. The
+  clock check now times it in shift, and the placement stage builds it as
+  a tree by location (`runs/scan_enable_tree.rst`); `signoff/pending`
+  keeps the row until a routed build shows the figure.
 - The sign-off times with the cell Liberty of the flow platform, an older
   revision than the PDK's. With the PDK's the release 1.1 views read
   +0.225 ns (tile) and +0.398 ns (top) of slow setup and +0.036 and
   +0.061 ns of fast hold, still positive (`doc/integration.rst`,
   section 10).
-- The hold-buffer check names no cause of its own for clock gate enables.
-- `make signoff` goes on to sign off the tile that stands in `build/` when
-  the tile's build fails, so a failed tile build can leave old figures in
-  a recorded run. It was seen once and stopped by hand.
 - More than two sign-off runs at once exhaust the machine's 47 GB; a
   release-bar run was killed once beside a second build.
 - The size check allows 1.5 times the `cells` limit.
