@@ -607,7 +607,10 @@ outside the level, plus that pin's setup must be at most the 40 ns scan
 period at the slow corner. The capture clock's insertion delay is not
 credited. The check runs on the routed tile and on the flat block, where
 the path runs through the top's tree into each tile's. Hold on
-``scan_en`` is not timed in either level.
+``scan_en`` is not timed in either level. At both levels the placement
+stage buffers ``scan_en`` as a tree with at most eight loads a buffer,
+grouped by the placed positions of its pins, so that no repair strings it
+into chains of small buffers.
 
 10 Sizes
 ========
