@@ -57,11 +57,12 @@ puts "Scan enable: [llength $enable_sinks] pins under $depth levels of buffers, 
 # them: the name-order buffers are taken out, the sinks are split in halves
 # across the longer side of their box until a group holds at most eight,
 # each group's buffer stands at its sinks' centre, and the levels above are
-# grouped alike from those buffers. The tree is held through the placement
-# stage's repairs.
+# grouped alike from those buffers. The timing-driven placer keeps buffers
+# from its own repair on the tree's nets, so every buffer between the port
+# and the pins goes. The tree is held through the placement stage's repairs.
 proc enable_group_split {items} {
-  # items: {pin x y}; halves across the longer side, cut at a multiple of
-  # the fanout so that the groups come out full
+  # items: {pin x y}; halves across the longer side, cut in proportion to
+  # the groups on each side so that the groups come out of even size
   global enable_fanout
   if {[llength $items] <= $enable_fanout} {
     return [list $items]
@@ -74,10 +75,7 @@ proc enable_group_split {items} {
   set sorted [lsort -real -index $index $items]
   set count  [llength $sorted]
   set groups [expr {($count + $enable_fanout - 1) / $enable_fanout}]
-  set cut    [expr {(($groups + 1) / 2) * $enable_fanout}]
-  if {$cut >= $count} {
-    set cut [expr {$count / 2}]
-  }
+  set cut    [expr {int(round((($groups + 1) / 2) * double($count) / $groups))}]
   return [concat [enable_group_split [lrange $sorted 0 [expr {$cut - 1}]]] \
                  [enable_group_split [lrange $sorted $cut end]]]
 }
@@ -96,10 +94,39 @@ proc enable_pin_location {pin} {
 
 proc regroup_scan_enable {} {
   global enable_buffers enable_sinks enable_fanout enable_cells other_loads
-  set block [ord::get_db_block]
 
-  # Every enable pin back on the port net, and the name-order tree taken out
+  # The buffers between the port and the enable pins, the name-order tree's
+  # and any that the timing-driven placer kept from its own repair
   set port_net [get_nets scan_en]
+  set sink_names {}
+  foreach sink $enable_sinks {
+    dict set sink_names [lindex $sink 0] 1
+  }
+  foreach pin $other_loads {
+    dict set sink_names [get_full_name $pin] 1
+  }
+  set tree_buffers {}
+  set tree_nets    {}
+  set pending      [list $port_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[dict exists $sink_names [get_full_name $pin]]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [get_property $cell ref_name]]} {
+        error "scan enable net [get_full_name $net] drives [get_full_name $pin], neither a buffer nor an enable pin"
+      }
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend tree_buffers $cell
+      lappend tree_nets $output
+      lappend pending $output
+    }
+  }
+
+  # Every enable pin back on the port net, and those buffers taken out
   foreach sink $enable_sinks {
     set pin [lindex $sink 1]
     set net [get_nets -of_objects $pin]
@@ -110,16 +137,21 @@ proc regroup_scan_enable {} {
       }
     }
   }
-  set removed 0
-  foreach buffer $enable_buffers {
-    set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-    foreach pin [get_pins -of_objects $output -filter "direction == input"] {
-      error "scan enable buffer [get_full_name $buffer] still drives [get_full_name $pin]"
+  foreach pin $other_loads {
+    if {[get_full_name [get_nets -of_objects $pin]] ne "scan_en"} {
+      error "[get_full_name $pin] has left the scan_en port net"
     }
-    delete_instance $buffer
-    delete_net $output
-    incr removed
   }
+  foreach buffer $tree_buffers {
+    delete_instance $buffer
+  }
+  foreach net $tree_nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      error "scan enable net [get_full_name $net] still reaches [get_full_name $pin]"
+    }
+    delete_net $net
+  }
+  set removed [llength $tree_buffers]
 
   # The tree again, level by level from the placed sinks
   set items [lmap sink $enable_sinks {
@@ -151,6 +183,6 @@ proc regroup_scan_enable {} {
     incr depth
   }
   set enable_buffers $buffers
-  puts [format "Scan enable regrouped by location: %d name-order buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
+  puts [format "Scan enable regrouped by location: %d placed buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
     $removed [llength $buffers] $depth $longest]
 }
