@@ -80,30 +80,28 @@ proc enable_group_split {items} {
                  [enable_group_split [lrange $sorted $cut end]]]
 }
 
-proc enable_pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
+proc enable_item {iterm} {
+  # {iterm x y} at the pin, or at the cell's centre where the pin has no shape
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return [list $iterm $x $y]
 }
 
 proc regroup_scan_enable {} {
   global enable_buffers enable_sinks enable_fanout enable_cells other_loads
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
 
   # The buffers between the port and the enable pins, the name-order tree's
   # and any that the timing-driven placer kept from its own repair
-  set port_net [get_nets scan_en]
-  set sink_names {}
-  foreach sink $enable_sinks {
-    dict set sink_names [lindex $sink 0] 1
-  }
-  foreach pin $other_loads {
-    dict set sink_names [get_full_name $pin] 1
+  set port_net [[$block findBTerm scan_en] getNet]
+  set sink_iterms {}
+  foreach pin [concat [lmap sink $enable_sinks {lindex $sink 1}] $other_loads] {
+    dict set sink_iterms [sta::sta_to_db_pin $pin] 1
   }
   set tree_buffers {}
   set tree_nets    {}
@@ -111,78 +109,79 @@ proc regroup_scan_enable {} {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      if {[dict exists $sink_names [get_full_name $pin]]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      if {![regexp {^sg13g2_buf_[0-9]+$} [get_property $cell ref_name]]} {
-        error "scan enable net [get_full_name $net] drives [get_full_name $pin], neither a buffer nor an enable pin"
+      if {[dict exists $sink_iterms $iterm]} {
+        continue
       }
-      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      lappend tree_buffers $cell
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        error "scan enable net [$net getName] drives $name, neither a buffer nor an enable pin"
+      }
+      set output [[$inst findITerm X] getNet]
+      lappend tree_buffers $inst
       lappend tree_nets $output
       lappend pending $output
     }
   }
 
-  # Every enable pin back on the port net, and those buffers taken out
-  foreach sink $enable_sinks {
-    set pin [lindex $sink 1]
-    set net [get_nets -of_objects $pin]
-    if {[get_full_name $net] ne "scan_en"} {
-      disconnect_pin $net $pin
-      if {![connect_pin $port_net $pin]} {
-        error "scan enable pin [get_full_name $pin] not joined to scan_en"
-      }
-    }
-  }
-  foreach pin $other_loads {
-    if {[get_full_name [get_nets -of_objects $pin]] ne "scan_en"} {
-      error "[get_full_name $pin] has left the scan_en port net"
-    }
-  }
-  foreach buffer $tree_buffers {
-    delete_instance $buffer
-  }
-  foreach net $tree_nets {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      error "scan enable net [get_full_name $net] still reaches [get_full_name $pin]"
-    }
-    delete_net $net
-  }
-  set removed [llength $tree_buffers]
-
-  # The tree again, level by level from the placed sinks
+  # The tree again, level by level from the placed sinks. Cells and nets are
+  # made in the database, because insert_buffer estimated the parasitics of
+  # the whole enable net again at every buffer.
   set items [lmap sink $enable_sinks {
-    set pin [lindex $sink 1]
-    concat [list $pin] [enable_pin_location $pin]
+    enable_item [sta::sta_to_db_pin [lindex $sink 1]]
   }]
-  set depth 0
+  set depth   0
   set buffers {}
   set longest 0.0
   while {[llength $items] + [llength $other_loads] > $enable_fanout} {
-    set cell [lindex $enable_cells [expr {min($depth, [llength $enable_cells] - 1)}]]
-    set next {}
-    set index 0
+    set cell   [lindex $enable_cells [expr {min($depth, [llength $enable_cells] - 1)}]]
+    set master [[ord::get_db] findMaster $cell]
+    set next   {}
+    set index  0
     foreach group [enable_group_split $items] {
-      set x [expr {([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group]}]
-      set y [expr {([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]) / [llength $group]}]
+      set x [expr {round(double([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group])}]
+      set y [expr {round(double([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]) / [llength $group])}]
+      set name   scan_en_place${depth}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net    [odb::dbNet_create $block $name]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $net
       foreach item $group {
-        set longest [expr {max($longest, abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y))}]
+        lassign $item iterm item_x item_y
+        set longest [expr {max($longest, double(abs($item_x - $x) + abs($item_y - $y)) / $dbu)}]
+        $iterm disconnect
+        $iterm connect $net
       }
-      set buffer [insert_buffer -net scan_en -load_pins [lmap item $group {lindex $item 0}] \
-        -buffer_cell $cell -location [list $x $y] \
-        -buffer_name scan_en_place${depth}_ -net_name scan_en_place${depth}_]
       lappend buffers $buffer
-      lappend next [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+      lappend next [enable_item [$buffer findITerm A]]
       incr index
     }
     puts [format "Scan enable level %d: %d %s buffers" $depth $index $cell]
     set items $next
     incr depth
   }
-  set enable_buffers $buffers
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+
+  # The old buffers and their nets out
+  foreach inst $tree_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $tree_nets {
+    if {[llength [$net getITerms]]} {
+      error "scan enable net [$net getName] still reaches [llength [$net getITerms]] pins"
+    }
+    odb::dbNet_destroy $net
+  }
+  set enable_buffers [lmap buffer $buffers {get_cells [$buffer getName]}]
   puts [format "Scan enable regrouped by location: %d placed buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
-    $removed [llength $buffers] $depth $longest]
+    [llength $tree_buffers] [llength $buffers] $depth $longest]
 }
