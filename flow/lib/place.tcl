@@ -15,17 +15,17 @@ ideal_sram_lead
 # each mode.
 free_test_controls
 
-# Scan enable tree
+# Scan enable tree, held until it is built again after global placement.
+# Gain buffering rebuilt every net of it and shrank its buffers, and buffers
+# that the timing-driven placer keeps on its nets stopped the repair below
+# once the regroup had taken them out (ORD-2018).
 source flow/lib/scan_enable.tcl
+set enable_tree [concat $enable_buffers [get_nets -of_objects $enable_buffers]]
+set_dont_touch $enable_tree
 
-# High-fanout nets buffered by fanout first, where the level asks for it.
-# Gain buffering rebuilt every net of the scan enable tree and shrank its
-# buffers, so the tree is held through it.
+# High-fanout nets buffered by fanout first, where the level asks for it
 if {[info exists pre_placement_buffering] && $pre_placement_buffering} {
-  set enable_tree [concat $enable_buffers [get_nets -of_objects $enable_buffers]]
-  set_dont_touch $enable_tree
   repair_design -pre_placement
-  unset_dont_touch $enable_tree
 }
 
 # Cells that the level places itself, held through global placement
@@ -49,6 +49,7 @@ foreach inst $anchored {
 
 # Scan enable tree built again from the placed sinks, and held through the
 # stage's repairs
+unset_dont_touch $enable_tree
 regroup_scan_enable
 set enable_tree [concat $enable_buffers [get_nets -of_objects $enable_buffers]]
 set_dont_touch $enable_tree

@@ -57,9 +57,8 @@ puts "Scan enable: [llength $enable_sinks] pins under $depth levels of buffers, 
 # them: the name-order buffers are taken out, the sinks are split in halves
 # across the longer side of their box until a group holds at most eight,
 # each group's buffer stands at its sinks' centre, and the levels above are
-# grouped alike from those buffers. The timing-driven placer keeps buffers
-# from its own repair on the tree's nets, so every buffer between the port
-# and the pins goes. The tree is held through the placement stage's repairs.
+# grouped alike from those buffers. The tree is held through the placement
+# stage's repairs.
 proc enable_group_split {items} {
   # items: {pin x y}; halves across the longer side, cut in proportion to
   # the groups on each side so that the groups come out of even size
@@ -96,12 +95,15 @@ proc regroup_scan_enable {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
-  # The buffers between the port and the enable pins, the name-order tree's
-  # and any that the timing-driven placer kept from its own repair
+  # The buffers between the port and the enable pins
   set port_net [[$block findBTerm scan_en] getNet]
   set sink_iterms {}
   foreach pin [concat [lmap sink $enable_sinks {lindex $sink 1}] $other_loads] {
     dict set sink_iterms [sta::sta_to_db_pin $pin] 1
+  }
+  set tree_names {}
+  foreach buffer $enable_buffers {
+    dict set tree_names [get_full_name $buffer] 1
   }
   set tree_buffers {}
   set tree_nets    {}
@@ -118,8 +120,8 @@ proc regroup_scan_enable {} {
       }
       set inst [$iterm getInst]
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-        error "scan enable net [$net getName] drives $name, neither a buffer nor an enable pin"
+      if {![dict exists $tree_names [$inst getName]]} {
+        error "scan enable net [$net getName] drives $name, neither a buffer of the tree nor an enable pin"
       }
       set output [[$inst findITerm X] getNet]
       lappend tree_buffers $inst
@@ -182,6 +184,6 @@ proc regroup_scan_enable {} {
     odb::dbNet_destroy $net
   }
   set enable_buffers [lmap buffer $buffers {get_cells [$buffer getName]}]
-  puts [format "Scan enable regrouped by location: %d placed buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
+  puts [format "Scan enable regrouped by location: %d name-order buffers out, %d buffers in %d levels, longest sink distance %.1f um" \
     [llength $tree_buffers] [llength $buffers] $depth $longest]
 }
