@@ -88,3 +88,47 @@ placement estimates, splits them into short chains of up to four
 The top was placed with release 1.1's tile views. Neither level has been
 routed with the tree, so the routed figures of the clock check and the
 flat block's figure are still to come.
+
+Flattened tile
+==============
+
+The first routed build of the flattened tile (release 1.2 outline, with
+``scan_en`` at the channel corner of its east edge) failed the clock check
+again:
+
+.. code-block:: text
+
+   FAIL scan enable tile shift slow: ... latest arrival 44.19 ns ..., limit 40.000 ns
+
+Its placement had rebuilt the tree into chains of up to 75
+``sg13g2_buf_1`` with eight or nine loads each. The name-order groups,
+once placed, spread over the tile, and the repair after global placement
+met their long wires with chains from the corner pin. The place stage now
+builds the tree again from the placed pins before that repair
+(``regroup_scan_enable``). Each level keeps its buffers and its count, the
+pins are split in halves across the longer side of their box in
+proportion to the buffers, and each buffer moves to the centre of its
+group and takes it. The tree is held by dont-touch from its making to the
+regroup and again through the stage's repairs.
+
+Three versions failed on the way, each in the first minutes after global
+placement of the release build. The timing-driven placer had kept buffers
+of its own repair on the tree's nets, which the first version did not
+expect. The second made the new buffers with ``insert_buffer``, which
+estimated the parasitics of the whole enable net again for each of 1,541
+buffers and had not ended after 12 minutes. The third made cells and nets
+in the database and deleted the old ones, and ``repair_design`` then
+stopped with ORD-2018 and with a crash (signal 11) on drivers that no
+longer existed. Holding the tree through global placement and moving its
+own buffers avoids all three.
+
+The regrouped tile at placement, on estimated parasitics:
+
+.. code-block:: text
+
+   Scan enable regrouped by location: 1541 buffers in 4 levels, longest sink distance 666.2 um
+   scan_en (in) 13.03 > scan_en_level3_9053/X (buf_16) 13.61 > scan_en_level2_9037/X (buf_8) 14.07
+     > scan_en_level1_8909/X (buf_4) 14.41 > scan_en_level0_7905/X (buf_2) 14.76 > ...offset_phase_q[14]_reg/SCE
+
+The latest of 10,775 pins is reached at 14.76 ns with the 12 ns of input
+delay (first flattened tile 44.19 ns routed).
