@@ -196,5 +196,7 @@ findings and their coverage are listed below.
    ===  ========  ===========================================  ==========================================  ==================================
 
 The tile's ``scan_en`` net, which repair strung through up to 75
-``sg13g2_buf_1`` cells, is built as a tree before placement, and the clock
-check bounds its arrival in ``shift`` (specification section 9).
+``sg13g2_buf_1`` cells, is built as a tree before placement and grouped
+again by the placed pins after global placement, and the clock check
+bounds its arrival in ``shift`` (specification section 9, scan enable
+record).
