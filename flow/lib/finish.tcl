@@ -16,6 +16,27 @@ check_placement -verbose
 global_connect
 
 # ---------------------------------------------------------------------------
+# Net names
+# ---------------------------------------------------------------------------
+# insert_buffer numbers its buffers and nets from one counter, so a net of
+# the scan enable tree can carry the name of a buffer, which a Verilog
+# netlist can't hold. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+}
+puts "Nets renamed apart from cells: $renamed"
+
+# ---------------------------------------------------------------------------
 # Final database
 # ---------------------------------------------------------------------------
 write_db      $build_dir/6_final.odb
