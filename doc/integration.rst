@@ -102,6 +102,31 @@ of the rows (0.44 um).
    tile   Metal5     horizontal  3.0         20          Over the code SRAM
    =====  =========  ==========  ==========  ==========  ==================================
 
+2.4 Release 1.2 outline
+-----------------------
+
+Release 1.2 keeps the ports, the pin layers and the grid above but moves
+the pins with a smaller outline. It is built but not yet signed off, so
+the figures elsewhere in these notes remain those of release 1.1. The
+outline and pins below come from the placed top of the release 1.2 build.
+The block is 5,554.56 by 2,744.28 um (15.24 mm2), with rows from
+x = 20.16 to 5,534.40 um and y = 18.90 to 2,725.38 um. VDD and VSS have 54
+TopMetal2 straps each, 8.0 um wide at a pitch of 50 um over the full row
+width, VSS centered at y = 28.9 + 50 k um and VDD at y = 53.9 + 50 k um for
+k = 0 to 53.
+
+.. table:: Signal pins by edge (release 1.2 build)
+
+   =====  ===============================================  =====  ======  ==========================================
+   Edge   Ports                                            Count  Layer   Span (um)
+   =====  ===============================================  =====  ======  ==========================================
+   West   Clocks, resets, E1 and E5 samples                30     Metal3  y 1,365.8 to 1,391.0
+   East   Dump bus                                         71     Metal3  y 1,357.4 to 1,386.8
+   North  APB clock, reset, inputs and outputs             87     Metal2  x 3,200.2 to 3,381.1
+   South  Test controls, chains 0 to 3 and 8 to 11        19     Metal2  x 2,173.4 to 2,355.4
+   South  Chains 4 to 7 and 12 to 15                       16     Metal2  x 3,200.2 to 3,381.1
+   =====  ===============================================  =====  ======  ==========================================
+
 3 Clocks
 ========
 
