@@ -380,11 +380,14 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; fi
 
+# The sign-off command's own Verilator builds run make, which would join
+# this make's job server and hold its slots, so the top's build waited
+# for the tile's sign-off. It runs without MAKEFLAGS.
 signoff-tile signoff-top: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 ifneq ($(RELEASE),)
 	rm -rf build/signoff/$*_first && cp -a build/signoff/$* build/signoff/$*_first
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release
+	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release
 endif
 
 # Release from a clean checkout: both levels recorded and then judged under
