@@ -339,7 +339,9 @@ include flow/supply.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
-# build, and the top's beside the own checks. A level whose build fails
+# build, and the top's beside the own checks, as jobs of the recipe's
+# shell: under make -j2 the top's build waited for the tile's sign-off to
+# end. A level whose build fails
 # stops the run before anything signs off or reads the databases that an
 # earlier run left in build/. Past the builds, every step runs whatever an
 # earlier one found, and the target fails when any of them failed.
@@ -358,20 +360,15 @@ OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-f
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory tile || { echo "make signoff stopped: the tile build failed"; exit 1; }; \
-	rm -f build/top/6_final.done; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile build/top/6_final.done || failed="$$failed signoff-tile"; \
-	if [ ! -f build/top/6_final.done ]; then \
-	  echo "make signoff stopped: the top build failed"; exit 1; \
-	fi; \
+	$(MAKE) --no-print-directory signoff-tile & tile_signoff=$$!; \
+	$(MAKE) --no-print-directory top; top_status=$$?; \
+	wait $$tile_signoff || failed="$$failed signoff-tile"; \
+	if [ $$top_status -ne 0 ]; then echo "make signoff stopped: the top build failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory supply-sources || failed="$$failed supply-sources"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed signoff-top-or-own-checks"; \
+	$(MAKE) --no-print-directory signoff-top & top_signoff=$$!; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	wait $$top_signoff || failed="$$failed signoff-top"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
-
-# make -k fails alike for the tile's sign-off and the top's build, so the
-# top leaves a mark when it is built. The mark is made under make -n too,
-# so that a dry run still lists the steps after it.
-build/top/6_final.done: top
-	+@mkdir -p $(@D) && touch $@
 
 own-checks:
 	@failed=""; \
@@ -380,9 +377,8 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; fi
 
-# The sign-off command's own Verilator builds run make, which would join
-# this make's job server and hold its slots, so the top's build waited
-# for the tile's sign-off. It runs without MAKEFLAGS.
+# The sign-off command's own Verilator builds run make, which must not
+# join a job server of this make, so it runs without MAKEFLAGS
 signoff-tile signoff-top: signoff-%:
 	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 ifneq ($(RELEASE),)
