@@ -16,11 +16,18 @@ the own checks in the same way.
 
 The target now stops with a failure as soon as the tile's build fails, and
 nothing after it signs off or reads the build folder. The tile's sign-off
-still runs beside the top's build under ``make -k -j2``, which fails alike
-for either of them, so the top's build leaves a mark
-(``build/top/6_final.done``) when it completes. Without the mark the target
-stops before the supply check, the top's sign-off and the own checks. The
-rest of the recipe is unchanged, ``RELEASE=1`` included.
+then runs beside the top's build, and when the top's build fails the
+target stops once the tile's sign-off has ended, before the supply check,
+the top's sign-off and the own checks. The rest of the recipe is
+unchanged, ``RELEASE=1`` included.
+
+At first the tile's sign-off and the top's build ran under ``make -k -j2``,
+with a mark file left by the top's build. In the release 1.2 run the top's
+build never started while the tile's sign-off ran, although the job
+server held a free slot, so both pairs of jobs now run as background and
+foreground jobs of the recipe's shell, and the sign-off command runs
+without ``MAKEFLAGS``, whose job server its own Verilator builds would
+otherwise join.
 
 The new target was run once in a scratch clone with an empty build folder,
 with an ``error`` command added at the head of the tile's floorplan script.
