@@ -40,7 +40,7 @@ while {[llength $loads] + [llength $other_loads] > $enable_fanout} {
     set first [expr {$group * [llength $loads] / $groups}]
     set last  [expr {($group + 1) * [llength $loads] / $groups - 1}]
     set buffer [insert_buffer -net scan_en -load_pins [lrange $loads $first $last] \
-      -buffer_cell $cell -buffer_name scan_en_level${depth}_ -net_name scan_en_level${depth}_]
+      -buffer_cell $cell -buffer_name scan_en_level${depth}_ -net_name scan_en_net${depth}_]
     lappend enable_buffers $buffer
     lappend level $buffer
     lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
