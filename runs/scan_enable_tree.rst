@@ -132,3 +132,13 @@ The regrouped tile at placement, on estimated parasitics:
 
 The latest of 10,775 pins is reached at 14.76 ns with the 12 ns of input
 delay (first flattened tile 44.19 ns routed).
+
+Routed, in the first release 1.2 run, the tile's clock check reads:
+
+.. code-block:: text
+
+   PASS scan enable tile shift slow: 11398 of 11398 SCE pins reached, latest arrival 17.049 ns at
+        gate_clone_191/SCE, arrival and setup 17.247 ns at gate_clone_191/SCE, limit 40.000 ns
+
+The latest pin is a clock gate clone's, on the enable tree that the clock
+stage builds for the clones.

@@ -33,13 +33,21 @@ top at that commit failed the clock check by 1 ps. The top's clock script
 was corrected, and the last invocation ran at commit 144ba97, keeping the
 tile's stages, whose inputs had not changed (`runs/release_1_1.rst`).
 
-Release 1.2, the compact outline, is in progress on main. The center
-column is sized from its content, its six SRAMs stand one to a row in
-facing pairs, and the tiles are flattened to 2,123 by 1,334 um, which
-gives a die of 5,555 by 2,744 um (15.24 mm2, 2.02:1) against 1.1's
-19.51 mm2 (specification sections 7 and 10.3, `runs/outline_1_2_trials.rst`).
-Its release run has not yet completed, so the figures below are still
-release 1.1's, and `signoff/pending` lists what is open for 1.2.
+Release 1.2, the compact outline, is in progress on main and is not
+signed off. The center column is sized from its content, its six SRAMs
+stand one to a row in facing pairs, and the tiles are flattened to 2,123
+by 1,334 um, which gives a die of 5,555 by 2,744 um (15.24 mm2, 2.02:1)
+against 1.1's 19.51 mm2 (specification sections 7 and 10.3,
+`runs/outline_1_2_trials.rst`). Its first release run built both levels
+to GDS with no routing overflow or router violations, but both sign-offs
+failed (`runs/release_1_2_run1.rst`). The flattened tile passed 27 checks
+and failed LVS (one short) and electrical (two pins 0.19 ns over the slew
+limit, one 19 fF over the capacitance limit); its skew fell to 0.420 ns
+and its window power to 50.40 mW. The top missed slow setup by 0.135 ns,
+the slew and capacitance limits on nets driven by small cells over long
+routes, and, by the project's clock check, the block's skew and insertion
+at one loop state register behind a long clock route. `signoff/pending`
+lists each miss. The figures below stay release 1.1's.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
@@ -169,8 +177,8 @@ when it is missing.
   cells (49.1 ns in the tile against the 40 ns scan period), and both
   modes hold it by case analysis, so the sign-off does not time it. The
   clock check now times it in shift, and the placement stage builds it as
-  a tree by location (`runs/scan_enable_tree.rst`); `signoff/pending`
-  keeps the row until a routed build shows the figure.
+  a tree by location (`runs/scan_enable_tree.rst`). The first release 1.2
+  tile reaches its latest enable pin at 17.05 ns.
 - The sign-off times with the cell Liberty of the flow platform, an older
   revision than the PDK's. With the PDK's the release 1.1 views read
   +0.225 ns (tile) and +0.398 ns (top) of slow setup and +0.036 and
