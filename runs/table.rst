@@ -58,6 +58,9 @@ standard-cell area without the macros.
    tile, floorplan error   1_synth      open      open       open       open      open   open         open
    tile, enable tree       3_place      +0.016    0.0        -0.595     open      open   1,352,595    54.5%
    top, enable tree        3_place      +0.022    0.0        +0.049     0.10      open   948,840      67.7%
+   tile, flattened, first  6_final      +0.178    0.0        +0.033     0         0      open         open
+   tile, 1.2 run 1         6_final      +0.151    0.0        +0.038     0         0      1,446,993    open
+   top, 1.2 run 1          6_final      -0.248    -1.3       +0.060     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -116,3 +119,10 @@ The enable tree rows were placed with four threads in a build of their
 own from the scripts of commit 491fe5f, the top with release 1.1's tile
 views (``runs/scan_enable_tree.rst``). The tile's overflow is open because its
 placement log was overwritten by a stopped rerun.
+
+The first flattened tile was built by ``make tile`` in a shared build from
+the outline commits (``runs/outline_1_2_trials.rst``), and failed the clock
+check's scan enable line at 44.19 ns (``runs/scan_enable_tree.rst``). The
+1.2 run 1 rows come from the first release run of release 1.2
+(``runs/release_1_2_run1.rst``), whose sign-offs failed at both levels; the
+tile's area is the sign-off's cell area.
