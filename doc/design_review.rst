@@ -195,6 +195,15 @@ findings and their coverage are listed below.
                                                                                                            check-clocks``.
    ===  ========  ===========================================  ==========================================  ==================================
 
+The first release run of release 1.2 gave these figures for the rows
+above (release 1.2 first run record). H1: the strips carry 52%, 52%, 18%
+and 32% of their tracks on the final database, and the top routed with no
+overflow. H2: the tile's skew is 0.420 ns and its insertion 2.218 ns at
+the slow corner. H3: the column's cells take 40.2% of its free area on the
+final database. H4: ``apb_pclk`` reaches its latest flop at 3.744 ns. The
+clock check's flat runs stopped after the ``func`` run at the slow corner
+failed on ``core_clk``, so ``scan_clk`` was not measured.
+
 The tile's ``scan_en`` net, which repair strung through up to 75
 ``sg13g2_buf_1`` cells, is built as a tree before placement and grouped
 again by the placed pins after global placement, and the clock check
