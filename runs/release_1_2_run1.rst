@@ -165,7 +165,41 @@ flop, placed so since global placement. The ECO rounds repaired on the
 route and ECO extractions, whose enable tree nets had lost their nodes
 (section 3).
 
-6 Not run
+6 Trials on the routed top
+==========================
+
+The top's second ECO database of this run was taken into a build folder of
+its own, its nets were renamed apart from the cells as the final stage
+does, it was extracted again, and a third ECO round was run on it with
+eight threads. The slack is the flow's at the slow corner on the third
+round's own extraction.
+
+.. table:: Third ECO round on the release 1.2 top
+
+   ==================================================  ============  ==========================
+   Third round                                         Setup, slow   Slew and capacitance
+   ==================================================  ============  ==========================
+   As committed at 255ee5b                             -0.227 ns     12 slew, 7 capacitance pins
+   Nets over a limit buffered by ``sg13g2_buf_8``      -0.279 ns     none over
+   Also fanout and gain buffers over 0.5 ns of slew    -0.020 ns     none over
+   made ``sg13g2_buf_8`` (117 cells)
+   ==================================================  ============  ==========================
+
+``repair_design`` left the nets over a limit as they were on the
+extracted parasitics, and a buffer beside each driver took them under the
+limits (15 nets). The upsized fanout and gain buffers took 1.0 to 1.4 ns
+out of the worst paths. What remains of the worst path is clock skew: its
+launching flop ``u_amb_fix.locked_q[0]`` is clocked at 4.80 ns and its
+capturing flop 1.04 ns earlier. The same cause sets the block's skew. The
+leaf buffer of ``u_loop_state.memory_wdata_q[49]`` stands in the band
+between the upper bank pair, and its parent, which stands above the
+pair, drives it over a 2,674 um route around the bank SRAM, so the leaf
+alone takes 0.83 ns. The tree builder clusters leaves by distance and does
+not see that a net between a band and the rows outside the stack must go
+round the SRAMs. Both ECO steps are committed for the next build. The
+clock tree across the stacks is not yet changed.
+
+7 Not run
 =========
 
 The release-bar runs were not reached, since the recorded run of each

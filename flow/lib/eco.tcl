@@ -48,6 +48,45 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Nets over a slew or capacitance limit after repair_design
+# repair_design left nets that it could not see to buffer on the extracted
+# parasitics, among them an sg13g2_xor2_1 driving its flop 300 um away at
+# 3.7 ns of slew, and SRAM address pins at 0.74 ns against 0.6. Each such
+# net gets an sg13g2_buf_8 beside its driver that takes over the whole net.
+proc buffer_limit_nets {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set limit_report [sta::redirect_string_end]
+  set limit_nets [dict create]
+  foreach line [split $limit_report "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set limit_nets [get_full_name $net] [$inst getLocation]
+      }
+    }
+  }
+  dict for {net location} $limit_nets {
+    lassign $location x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "ECO: [dict size $limit_nets] nets over a slew or capacitance limit buffered"
+}
+
 global_route -start_incremental
 source flow/$level/eco.tcl
 

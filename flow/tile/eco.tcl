@@ -133,6 +133,10 @@ foreach line [split $overloads "\n"] {
   }
 }
 
+# Nets still over a limit, such as a read data register input at 2.70 ns
+# of slew against 2.51 in the first release 1.2 run
+buffer_limit_nets
+
 # The configuration read mux gathers registers from the whole tile, and its
 # detailed routes came out longer than the global routes that the route
 # stage repaired on. Its buffers' new routes also come out longer than

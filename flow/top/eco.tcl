@@ -53,6 +53,29 @@ foreach iterm $macro_pins {
 }
 puts "ECO: [llength $macro_pins] macro outputs buffered"
 
+# Drivers still over a slew or capacitance limit
+buffer_limit_nets
+
+# Small buffers on long routes
+# Placement's fanout and gain buffers stay sg13g2_buf_1 where their
+# estimated loads were light. Routed beside the SRAM stacks, some drive
+# 0.2 to 0.3 pF at 1.0 to 1.8 ns a stage, and sizing one of their loads up
+# only slows them further. Each of them whose output slew exceeds
+# weak_buffer_slew becomes an sg13g2_buf_8 before sizing.
+set weak_buffer_slew 0.5
+set upsized 0
+foreach cell [get_cells -quiet {fanout* gain*}] {
+  if {[get_property $cell ref_name] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $pin slew_max] > $weak_buffer_slew} {
+    replace_cell $cell sg13g2_buf_8
+    incr upsized
+  }
+}
+puts "ECO: $upsized fanout and gain buffers made sg13g2_buf_8"
+
 repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
 
 # The library has only one o21ai, so sizing leaves those that drive a long
