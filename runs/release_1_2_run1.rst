@@ -163,7 +163,51 @@ checks:
 The worst slew is on a net that an ``sg13g2_xor2_1`` drives 300 um to its
 flop, placed so since global placement. The ECO rounds repaired on the
 route and ECO extractions, whose enable tree nets had lost their nodes
-(section 3).
+(section 3). The clock check also failed on four lockup latch clock pins
+at the typical corner (163.5 ps at ``scan_lockup_2_9/GATE_N``, at most
+150 ps). LVS stopped on the tile, which its own sign-off had not shown
+clean. The top's other checks that had ended passed, among them power,
+IR drop (0.25% at both rails, fed at the strap ends, against 0.290% in
+release 1.1), routing, the gate-level runs and the RTL comparison.
+
+5.3 Own checks
+--------------
+
+The scan shift and reset simulations passed at both levels, with 16
+chains of 3,155 cycles at the top. The floorplan check passed every rule
+on the final databases:
+
+.. code-block:: text
+
+   PASS outline: die 5554.56 x 2744.28 um, 15243268 um2 (at most 15500000), 2.02:1 west to east (1.8 to 2.3)
+   PASS column_density: 40.2% of 2411214 um2 free (970475 um2 of cells), at least 40%, final database build/top/6_final.odb
+   PASS strip_counts: south west 317 (52%), south east 314 (52%), north west 107 (18%), north east 194 (32%)
+     nets on 604 tracks of 241.8 um, at most 70%
+   PASS sram_pairs: 3 pairs face each other across bands of 123.7, 123.1, 122.0 um (120.0 um to the nearest row)
+
+The clock check passed the tile's runs and failed the block's first flat
+run on ``core_clk``, after which its later flat runs did not run:
+
+.. code-block:: text
+
+   PASS skew tile func slow core_clk: 0.420 ns over 10643 flops ..., limit 0.600 ns
+   PASS insertion tile func slow core_clk: 2.218 ns ..., limit 2.700 ns
+   PASS scan enable tile shift slow: 11398 of 11398 SCE pins reached, latest arrival 17.049 ns ..., limit 40.000 ns
+   FAIL skew flat func slow core_clk: 1.564 ns over 48863 flops (3.649 ns at u_tile1/...pilot_next_q[10]_reg/CLK
+     to 5.213 ns at u_loop_state.memory_wdata_q[49]_reg/CLK, mean 3.892 ns), limit 0.800 ns
+   FAIL insertion flat func slow core_clk: 5.213 ns at u_loop_state.memory_wdata_q[49]_reg/CLK, limit 5.100 ns
+   FAIL top registers flat func slow core_clk: latest 5.213 ns ... over 6291 flops, limit 4.988 ns
+
+The hold-buffer check passed: 242 buffers in the tile (0.27% of its cell
+area), 596 in the top (1.00%) and 0.38% as placed. Its clock gate enable
+row reads 0 cells in the tile and 2 cells (33 um2) in the top. The flat timing read -0.248 ns of
+slow setup, on the top's own paths, and +0.162 ns of slow hold.
+
+The machine's memory ran out twice while the top's sign-off ran its DRC
+decks beside the own checks and the trials of section 6: the kernel ended
+two of the sign-off's KLayout DRC processes, at about 10:08 and 10:24.
+The epoch drift run started at 10:14 and left an empty log, and was run
+again on its own afterwards.
 
 6 Trials on the routed top
 ==========================
