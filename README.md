@@ -185,7 +185,20 @@ when it is missing.
   +0.061 ns of fast hold, still positive (`doc/integration.rst`,
   section 10).
 - More than two sign-off runs at once exhaust the machine's 47 GB; a
-  release-bar run was killed once beside a second build.
+  release-bar run was killed once beside a second build. The top's DRC
+  decks alone held up to 38 GB at once in the first release 1.2 run, and
+  with the own checks and two ECO trials beside them the kernel ended two
+  of them.
+- Release 1.2's top tree clusters leaves by distance, so a leaf in the
+  band between two bank SRAMs can hang on a parent outside the stack,
+  whose route goes round the SRAMs (2.7 mm, 0.83 ns at one leaf). This
+  sets the block's skew and most of the top's setup miss in the first
+  release 1.2 run and is not yet changed.
+- The ECO steps that buffer nets over a slew or capacitance limit and
+  upsize weak fanout and gain buffers, and the scan enable nets' own
+  prefix, are committed but not yet built through a full run; a third
+  ECO round on the first 1.2 top gave -0.020 ns and no pin over a limit
+  (`runs/release_1_2_run1.rst`, section 6).
 - The size check allows 1.5 times the `cells` limit.
 - The epoch drift run holds the loops open and starts fixed, and the tile
   port bench runs on RTL only and is left out of a release run's mutants
