@@ -248,5 +248,9 @@ clock tree across the stacks is not yet changed.
 
 The release-bar runs were not reached, since the recorded run of each
 level failed, and the hand-off views were not built. The top's sign-off
-and the own checks were still running when this record was written; the
-figures above are those that had been reported.
+was stopped by hand at 10:52, after its DRC processes had been ended for
+want of memory, so its DRC, mutants and record did not finish. The tile
+port bench and the comparison with release 1.0 were still running in the
+own checks when this record was written. The tile's ECO trial with the
+new limit buffers was ended by the kernel for want of memory and gave no
+figure.
