@@ -203,6 +203,11 @@ area), 596 in the top (1.00%) and 0.38% as placed. Its clock gate enable
 row reads 0 cells in the tile and 2 cells (33 um2) in the top. The flat timing read -0.248 ns of
 slow setup, on the top's own paths, and +0.162 ns of slow hold.
 
+The tile port bench passed its four runs, and the comparison with
+release 1.0 matched in all 96 of its runs. The bad cases of the scan and
+reset simulations were rejected as they must be; the other bad cases were
+still running when this record was written.
+
 The machine's memory ran out twice while the top's sign-off ran its DRC
 decks beside the own checks and the trials of section 6: the kernel ended
 two of the sign-off's KLayout DRC processes, at about 10:08 and 10:24.
@@ -249,8 +254,6 @@ clock tree across the stacks is not yet changed.
 The release-bar runs were not reached, since the recorded run of each
 level failed, and the hand-off views were not built. The top's sign-off
 was stopped by hand at 10:52, after its DRC processes had been ended for
-want of memory, so its DRC, mutants and record did not finish. The tile
-port bench and the comparison with release 1.0 were still running in the
-own checks when this record was written. The tile's ECO trial with the
+want of memory, so its DRC, mutants and record did not finish. The tile's ECO trial with the
 new limit buffers was ended by the kernel for want of memory and gave no
 figure.
