@@ -211,8 +211,10 @@ still running when this record was written.
 The machine's memory ran out twice while the top's sign-off ran its DRC
 decks beside the own checks and the trials of section 6: the kernel ended
 two of the sign-off's KLayout DRC processes, at about 10:08 and 10:24.
-The epoch drift run started at 10:14 and left an empty log, and was run
-again on its own afterwards.
+The epoch drift run started at 10:14 and reached its 30-minute timeout
+with an empty log. Run again at 10:46 beside only the comparison and CI,
+it used 27 minutes of CPU and reached the timeout again, so it fails. Its
+RTL is release 1.1's, whose run passed, and the cause is open.
 
 6 Trials on the routed top
 ==========================
