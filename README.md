@@ -46,8 +46,8 @@ limit, one 19 fF over the capacitance limit); its skew fell to 0.420 ns
 and its window power to 50.40 mW. The top missed slow setup by 0.135 ns,
 the slew and capacitance limits on nets driven by small cells over long
 routes, and, by the project's clock check, the block's skew and insertion
-at one loop state register behind a long clock route. `signoff/pending`
-lists each miss. The figures below stay release 1.1's.
+at one loop state register behind a long clock route, and the epoch
+drift run reached its timeout. `signoff/pending` lists each miss. The figures below stay release 1.1's.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
