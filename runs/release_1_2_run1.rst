@@ -14,7 +14,8 @@ eb1e17e with its own empty ``build/`` link. The flow ran with eight threads
 and each sign-off run with six. Five faults of the flow stopped it on the
 way, and each was fixed and committed before the next invocation, which
 kept every stage whose inputs had not changed. The last invocation ran at
-commit 255ee5b and reached the top's sign-off and the own checks. Both
+commit 255ee5b and reached the top's sign-off and the own checks, and was
+stopped by hand once their results were known. Both
 levels failed their sign-off, so release 1.2 was not cut.
 
 .. table:: Invocations on the release build
@@ -36,8 +37,8 @@ levels failed their sign-off, so release 1.2 was not cut.
    08:37  08:48  02fd811      Tile's final stage, extraction and views again; the top's build
                               did not start beside the tile's sign-off (section 4); stopped
    08:48  08:51  8758c20      Same; stopped
-   08:51  open   255ee5b      Tile sign-off, top built from its tree to GDS, top sign-off and
-                              own checks
+   08:51  11:16  255ee5b      Tile sign-off, top built from its tree to GDS, top sign-off and
+                              own checks; stopped by hand in the own checks' bad cases
    =====  =====  ===========  ==================================================================
 
 2 Scan enable
@@ -205,8 +206,10 @@ slow setup, on the top's own paths, and +0.162 ns of slow hold.
 
 The tile port bench passed its four runs, and the comparison with
 release 1.0 matched in all 96 of its runs. The bad cases of the scan and
-reset simulations were rejected as they must be; the other bad cases were
-still running when this record was written.
+reset simulations, the clock check and the hold-buffer check were rejected
+as they must be. The run was stopped by hand at 11:16, before the bad
+cases of the flat timing, the floorplan check, the epoch drift run, the
+tile port bench, the comparison and the feed-point writer.
 
 The machine's memory ran out twice while the top's sign-off ran its DRC
 decks beside the own checks and the trials of section 6: the kernel ended
