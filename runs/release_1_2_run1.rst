@@ -46,8 +46,8 @@ levels failed their sign-off, so release 1.2 was not cut.
 
 The place stage builds ``scan_en`` as a tree in name order before global
 placement and groups it again by location once the pins are placed
-(scan enable record). Three versions of the regroup failed on this build,
-each within minutes of global placement. The timing-driven placer had
+(scan enable record). Four versions of the regroup failed on this build,
+each within minutes of global placement, for three causes. The timing-driven placer had
 kept buffers of its own repair on the tree's nets. Rebuilding the tree
 with ``insert_buffer`` estimated the parasitics of the whole enable net
 again for each buffer. Deleting cells behind the resizer's back left it
