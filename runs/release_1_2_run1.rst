@@ -259,6 +259,7 @@ clock tree across the stacks is not yet changed.
 The release-bar runs were not reached, since the recorded run of each
 level failed, and the hand-off views were not built. The top's sign-off
 was stopped by hand at 10:52, after its DRC processes had been ended for
-want of memory, so its DRC, mutants and record did not finish. The tile's ECO trial with the
+want of memory, so its DRC, mutants and record did not finish. The top's mutants pass in
+CI's run of the bench on the same RTL. The tile's ECO trial with the
 new limit buffers was ended by the kernel for want of memory and gave no
 figure.
