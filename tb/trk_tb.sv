@@ -61,6 +61,7 @@ module trk_tb;
   localparam int INTEGRATION      = 192;
   localparam int LATENCY          = 11;
   localparam int LATENCY_LIMIT    = 12;
+  localparam int SAMPLE_PERIOD [3] = '{3, 2, 2};
   localparam int E1_END_OFFSET    = 189;
   localparam int E5_END_OFFSET    = 190;
   localparam int RESET_NS         = 200;
@@ -906,9 +907,17 @@ module trk_tb;
   task automatic run_latency();
     longint latency_min;
     longint latency_max;
+    longint launch_min [3];
+    longint launch_max [3];
+    longint launch_worst;
+    longint launch_spread;
     int     measured;
     latency_min    = 1000;
     latency_max    = -1000;
+    for (int band = 0; band < 3; band++) begin
+      launch_min[band] = 1000;
+      launch_max[band] = -1000;
+    end
     measured       = 0;
     watchdog_cycle = 50000;
 
@@ -992,6 +1001,10 @@ module trk_tb;
           latency = word_cycle_log[word] - expected_end;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
+          // The requirement counts from the last sample's arrival at the west pins, which the
+          // front end launches one sample period before the port register captures it
+          if (latency + SAMPLE_PERIOD[band] < launch_min[band]) launch_min[band] = latency + SAMPLE_PERIOD[band];
+          if (latency + SAMPLE_PERIOD[band] > launch_max[band]) launch_max[band] = latency + SAMPLE_PERIOD[band];
           measured++;
           if (latency != LATENCY)
             fail($sformatf("tag 0x%02h: latency %0d cycles, expected %0d (end at edge %0d, word at edge %0d)",
@@ -1010,9 +1023,17 @@ module trk_tb;
       end
     end
 
+    launch_worst  = -1000;
+    launch_spread = 0;
+    for (int band = 0; band < 3; band++) begin
+      if (launch_max[band] > launch_worst) launch_worst = launch_max[band];
+      if (launch_max[band] - launch_min[band] > launch_spread) launch_spread = launch_max[band] - launch_min[band];
+    end
     $display("latency measured on %0d channel-bands over 6 reset phases", measured);
-    $display("FIGURE dump_latency_cycles %0d", latency_max);
-    $display("FIGURE dump_latency_spread_cycles %0d", latency_max - latency_min);
+    $display("latency from the capture of the last sample %0d cycles; from its launch E1 %0d, E5a %0d, E5b %0d cycles",
+             latency_max, launch_max[E1], launch_max[E5A], launch_max[E5B]);
+    $display("FIGURE dump_latency_cycles %0d", launch_worst);
+    $display("FIGURE dump_latency_spread_cycles %0d", launch_spread);
     if (measured != 48)
       fail($sformatf("latency measured on %0d channel-bands, expected 48", measured));
     if (latency_max > LATENCY_LIMIT)

@@ -2,8 +2,8 @@
 # clock.tcl: top clock trees from four root muxes, branches padded
 # ===========================================================================
 
-# The lockup latches lead their registers by 0.4 ns, as in the tile. The
-# SRAM lead is a setting of the level.
+# The lockup latches lead their registers by 0.4 ns, and the tile's by
+# 0.3 ns. The SRAM lead is a setting of the level.
 set latch_lead 0.4
 
 source flow/top/branches.tcl

@@ -768,7 +768,8 @@ module chan_band #(
           slots_q <= '0;
           half_q  <= 1'b0;
         end else begin
-          slots_q <= slots_q + 6'd1;
+          // Stops at 32, so an integration that a reset made longer than 64 slots stays half done
+          slots_q <= slots_q + {5'd0, ~slots_q[5]};
           half_q  <= code_half_q;
         end
       end
