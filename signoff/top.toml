@@ -107,7 +107,7 @@ reason = "Gray write and read pointers of the measurement queue"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_bridge.entry_q*", "u_cfg_bridge.resp_q*"]
-reason = "the bridge's head entry and read answer are held while their toggle is high and taken after its synchronizer"
+reason = "the bridge's head entry and read answer have no reset and change only while their toggle is low or as it falls, so each is held from the toggle's rise until the other half has taken it after the synchronizer or dropped the access, also over a reset of either domain"
 
 # ---------------------------------------------------------------------------
 # Power

@@ -189,7 +189,6 @@ module cfg_bridge #(
       cmd_addr_q  <= '0;
       cmd_wdata_q <= '0;
       pending_q   <= '0;
-      resp_q      <= '0;
       reg_valid   <= 1'b0;
       lsw_valid   <= 1'b0;
       cfg_valid   <= '0;
@@ -217,9 +216,6 @@ module cfg_bridge #(
         end
         WAIT: begin
           pending_q <= remaining;
-          if (|taken) begin
-            resp_q <= answer;
-          end
           if (remaining == '0) begin
             if (discard_q || !apb_ready) begin
               state_q <= IDLE;
@@ -238,6 +234,14 @@ module cfg_bridge #(
           end
         end
       endcase
+    end
+  end
+
+  // The read answer has no reset, so that a core reset after the
+  // acknowledge cannot change it before the APB half has taken it
+  always_ff @(posedge core_clk) begin
+    if (state_q == WAIT && |taken) begin
+      resp_q <= answer;
     end
   end
 

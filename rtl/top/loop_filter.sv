@@ -97,8 +97,11 @@ module loop_filter (
   assign phase_small        = phase_value[15] ? (~phase_margin[16] && phase_margin != '0) : (phase_value < cfg_lock_thr);
   assign lock_count         = carrier_rdata[55:48];
 
+  // A band outside the job keeps its stored count and is judged by it
   always_comb begin
-    if (phase_small) begin
+    if (!phase_present) begin
+      lock_next = lock_count;
+    end else if (phase_small) begin
       lock_next = (lock_count == 8'hff) ? lock_count : lock_count + 1'b1;
     end else begin
       lock_next = lock_count >> 1;
