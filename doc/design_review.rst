@@ -27,8 +27,20 @@ it. The runs are described in the verification plan. A coverage entry marked
                   accesses per test integration against 192.   access table with the busiest bank at 50%.
    R3   Serious   Prompt words had no backpressure; 36 words   ``pmt_ready``; a waiting word stays in its  Run ``burst``
                   of a 48-dump burst were lost.                dump register and carries its wait count.
-   R4   Minor     Counting from the front end's launch edge    The reference edge is the capture at the    Run ``latency``
-                  gives 14 and 13 cycles, not 11.              west port register.
+   R4   Serious   Counted from the front end's launch of the   None in this release. Taking the cycles     Run ``latency`` (open)
+                  last sample at the west pins, a prompt word  out means capturing each sample in the
+                  leaves after 14 cycles (E1) and 13 (E5)      core domain at the first core edge after
+                  against the limit of 12.                     its input budget has passed (E1 at the
+                                                               second edge after its sample edge, E5 at
+                                                               the first), which leaves E5 about 1.4 ns
+                                                               from the west pins and puts its capture
+                                                               registers beside them, about 2.1 mm from
+                                                               the center column, on a core clock branch
+                                                               of their own. Capturing E5 one edge later
+                                                               instead moves the E1 and E5 slot marks a
+                                                               cycle apart, and either change moves every
+                                                               latency that the testbench checks from the
+                                                               capture edge.
    R5   Minor     A satellite whose E5 dumps come first is     Jobs update E1 first within one count.      Run ``e5_first``
                   aided one integration late.
    R6   Minor     A Costas loop can lock half a cycle off and  Pilot tracking with secondary wipe-off and  Run ``fixing``

@@ -175,6 +175,11 @@ nothing.
    0xC000 - 0xDFFF    All tiles, writes only; a read completes with PSLVERR
    =================  =====================================================
 
+Every other address is outside the map, including the unlisted offsets of
+the global registers, channel-band register numbers 13 to 15 and
+channel-band register addresses with byte address bits 11:10 set. Register
+bits that no field uses read as 0 and ignore writes.
+
 Every write is posted: the APB transfer completes in its access phase while
 the posted-write queue has room, and the write takes effect in the core
 domain in order. Reads of the core domain add wait states until the answer
@@ -184,8 +189,17 @@ A transfer that begins within four ``apb_pclk`` cycles of the end of an APB
 reset can wait until the slave's reset synchronizers have settled (three
 wait states for the first write).
 
+A posted write to a register takes effect at most 9 core cycles after the
+end of its APB transfer, or at most 27 core cycles after the write posted
+before it took effect, whichever is later. A write to the loop state window
+or to a code memory can take two cycles more, and it also waits for a free
+SRAM cycle.
+
 While the core domain is in reset, every transfer to the core domain
-completes with PSLVERR at 1 and is not posted. ``QUEUE_LO`` and
+completes with PSLVERR at 1 and is not posted. A read of the core domain
+that a core reset meets returns the register's value with PSLVERR at 0 if
+the core domain answered before the reset, and otherwise completes with
+PSLVERR at 1 and data 0. ``QUEUE_LO`` and
 ``QUEUE_HI`` then read as an empty queue.
 
 3.1 Global registers
@@ -216,12 +230,14 @@ completes with PSLVERR at 1 and is not posted. ``QUEUE_LO`` and
    ======  ==================  ====  ====================================================================
 
 All RW registers reset to 0, except that a shift field of 0 is used as
-written. A shift field of 31 turns its term off.
+written. A shift field of 31 turns its term off. A write to a read-only
+register completes without PSLVERR and changes nothing.
 
 A read of ``QUEUE_LO`` on an empty queue returns 0 with PSLVERR at 1 and
 leaves ``QUEUE_HI`` unchanged. ``QUEUE_HI`` holds its value until the next
 read of ``QUEUE_LO`` removes a record, so a reset of the core domain between
-the two reads cannot join two records.
+the two reads cannot join two records. An APB reset clears ``QUEUE_HI``
+to 0.
 
 3.2 Loop state window
 ---------------------
@@ -231,7 +247,9 @@ Byte address bits 12:11 select the bank, bits 10:3 the row and bit 2 the
 half (0 for bits 31:0). Software writes the initial state of a satellite and
 its secondary codes here before setting its ``SAT_ENABLE`` bit. A window
 access waits for a cycle in which the loop pipeline does not use the bank.
-The row layout is given in the specification, section 5.4.
+The two halves of a row are separate accesses, so a row read while its
+satellite's jobs run can hold halves written by two jobs. The row layout is
+given in the specification, section 5.4.
 
 3.3 Tile window
 ---------------
@@ -263,7 +281,9 @@ map.
    7    ``CODE_CHIP``        RW    [13:0] chip index
    8    ``LFSR_STATE``       RW    E5 bands: [13:0] register 1, [29:16] register 2 at the current chip
    9    ``LFSR_START``       RW    E5 bands: [13:0] register 1, [29:16] register 2 at chip 0
-   10   ``COUNT``            RW    E1 bands: [15:0] count of the next integration
+   10   ``COUNT``            RW    E1 bands: [15:0] count of the next integration. While the
+                                   channel-band runs, a read returns the count of the
+                                   integration in progress.
    11   ``SEC_INDEX``        RW    [6:0] secondary chip index of the current code period
    12   ``CB_STATUS``        RO    [0] integrating, [1] dump pending, [2] overrun since enable,
                                    [31:16] count of the integration in progress
@@ -284,9 +304,10 @@ read returns the word in use. Writes to ``CARR_FREQ``, ``CARR_OFFSET`` and
 Writing ENABLE from 0 to 1 arms the channel-band, which starts from its
 state registers as the specification describes (section 3.4). Writing
 ENABLE to 0 stops the channel-band at once, and a pending dump stays
-readable. A register access is acknowledged in the third cycle after it
-enters the tile. A code-memory access waits for a cycle in which the E1 code
-fetch leaves the SRAM free.
+readable. Arming the channel-band again leaves the dump pending until it is
+taken or replaced. A register access is acknowledged in the third cycle
+after it enters the tile. A code-memory access waits for a cycle in which
+the E1 code fetch leaves the SRAM free.
 
 4 Prompt words
 ==============
@@ -302,7 +323,8 @@ enabled channel-band.
    63:44    20     Prompt I (E1: pilot E1-C prompt), signed
    43:24    20     Prompt Q, signed
    23:8     16     Integration count
-   7:0      8      Wait: core cycles by which the word left later than 11 cycles, saturating
+   7:0      8      Wait: core cycles by which the word left later than it would have
+                   without contention, saturating
    =======  =====  =======================================================================
 
 ``dump_tag`` is {tile, slot, band}. The satellite number is 4 x tile + slot.

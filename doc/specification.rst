@@ -69,7 +69,9 @@ carries the ``smp_*_first`` mark. In test mode (``CTRL.TEST_INT`` at 1) the
 slot at which a count reaches 63 or 95 carries the ``*_end`` mark.
 ``smp_e5_time`` counts E5 slots modulo 61,380 from 0 at the origin. All
 counts advance on every slot after the origin, whether or not it holds a
-sample.
+sample. Slots before the origin do not reach the channel-bands. A running
+band therefore stands still until the origin and then goes on with its
+integration in progress.
 
 The receiver time of an E5 measurement is its slot index. It is tied to the
 first sample that the front end marks valid, so the front end starts its
@@ -179,8 +181,11 @@ integration in progress if that integration is at least half done (32 slots
 in test mode, chip 512 of its quarter period in 1 ms mode), else that count
 minus 1. If the E1 channel-band is not integrating, the count is 0. The E1
 integration is half done after 32 slots in test mode, or when the E1 chip
-index is at 512 or more within its quarter period in 1 ms mode. A band that
-is restarted therefore rejoins the counts of its satellite at once.
+index is at 512 or more within its quarter period in 1 ms mode. The slots
+of an integration that an E1 reset interrupted count from its start, the
+slots before the reset included, so such an integration stays half done
+once it has taken 32. A band that is restarted therefore rejoins the
+counts of its satellite at once.
 
 3.6 Dumps and prompt words
 --------------------------
@@ -201,32 +206,39 @@ channel-bands round robin.
 4 Latency and throughput
 ========================
 
-The dump latency is counted from the core edge that coincides with the
-sample edge at which the west port register captures the last sample of an
-integration, to the core edge at which the east output register launches
-the prompt word. It is 11 cycles for every channel-band when no other word
-competes, and 11 plus the word's wait count otherwise. The offset is
-constant because every slot crosses at exactly one core edge after its
-sample edge.
+The dump latency is counted from the core edge at which the front end
+launches the last sample of an integration onto the west pins, to the core
+edge at which the east output register launches the prompt word. The front
+end launches each sample one sample period (3 core cycles for E1, 2 for E5)
+before the west port register captures it. The latency is 14 cycles for
+every E1 channel-band and 13 cycles for every E5 channel-band when no other
+word competes, and that figure plus the word's wait count otherwise. The
+limit of 12 cycles is not met. The offset is constant for each band because
+every slot crosses at exactly one core edge after its sample edge.
+
+The uncontended path is listed below. Its core edges are numbered from the
+edge at which the west port register captures the last sample.
 
 .. table:: Latency
 
-   ====  =======================================================
-   Edge  Register
-   ====  =======================================================
-   0     West port register on ``e1_clk`` or ``e5_clk``
-   1     Core capture register
-   2     Distribution register in the center column
-   3     Tile input register
-   4     Broadcast register to the twelve channel-bands
-   5     Carrier wipe-off
-   6     Code wipe-off and tap selection
-   7     Accumulators and dump registers, last sample in
-   8     Prompt word register in ``tile_dump``
-   9     Tile ``pmt_`` output register
-   10    ``dump_merge`` register
-   11    East output register
-   ====  =======================================================
+   =======  ==============================================================
+   Edge     Register
+   =======  ==============================================================
+   -3 (E1)  Front end output on ``e1_clk``, last sample at the west pins
+   -2 (E5)  Front end output on ``e5_clk``, last sample at the west pins
+   0        West port register on ``e1_clk`` or ``e5_clk``
+   1        Core capture register
+   2        Distribution register in the center column
+   3        Tile input register
+   4        Broadcast register to the twelve channel-bands
+   5        Carrier wipe-off
+   6        Code wipe-off and tap selection
+   7        Accumulators and dump registers, last sample in
+   8        Prompt word register in ``tile_dump``
+   9        Tile ``pmt_`` output register
+   10       ``dump_merge`` register
+   11       East output register
+   =======  ==============================================================
 
 A tile takes an E1 slot every third core cycle and an E5 slot every second
 one, without stalls. Each channel-band has its own oscillators and
@@ -368,6 +380,8 @@ satellite s is 16 s + r.
                      (2^-13 wide-lane cycle)
    ====  ==========  ===================================================================
 
+A job writes the bits that no field uses as 0.
+
 .. table:: Bank accesses per job with three bands
 
    ====  =====  ======  =====  ========================
@@ -422,10 +436,16 @@ count), all three steps and E are cleared, whatever ``CTRL.FIX_EN`` is.
 
 Once the wide lane is fixed, the steering error
 E = 39 rho - (N_WL - Phi_E1 + Phi_E5a), in wide-lane cycles, is kept in the
-ambiguity bank, clamped to -4,096 to 4,096 in 2^-13 units. Every later job adds (E x 2^16) >>> KS to
-the E5 code words and (E x 2^16) >>> (KS + 3) to the E1 code word, both
-computed from E in 2^-13 units, with KS = 31 turning both terms off. A job
-uses the E that the previous job stored.
+ambiguity bank, clamped to -4,096 to 4,096 in 2^-13 units. Every later job
+adds (e x 2^3) >>> KS to the E5 code words, where e is the stored E in
+2^-13 units (E x 2^16 with E in wide-lane cycles), and that term shifted
+right by three more places to the E1 code word. KS = 31 turns both terms
+off. A job uses the E that the previous job stored.
+
+A job computes and stores E only when it runs the combiner (all three bands
+in the job and locked, ``CTRL.FIX_EN`` at 1) and the wide lane was fixed
+before the job. Otherwise E keeps its stored value, which later jobs still
+apply, unless an unlocked band clears it as described above.
 
 6 Clocks, resets and modes
 ==========================
@@ -453,12 +473,12 @@ four APB cycles.
    Reset            Effect alone
    ===============  ===============================================================================
    ``core_rst_n``   Clears the tiles, loop pipeline, register file, queue write side and the core
-                    halves of the bridge and sample capture. Memories keep their contents. The
-                    APB side sees the core in reset, completes core transfers with PSLVERR and
-                    empties the queue.
+                    halves of the bridge and sample capture, except the bridge's read answer.
+                    Memories keep their contents. The APB side sees the core in reset,
+                    completes core transfers with PSLVERR and empties the queue.
    ``e1_rst_n``     Clears the E1 port register and stops its toggle, which is cleared only while
                     the core domain is in reset too. The core side clears its E1 capture and
-                    slot count. No E1 slot reaches the tiles during the reset.
+                    slot count. No E1 slot reaches the tiles before the new E1 origin.
    ``e5_rst_n``     As ``e1_rst_n`` for E5a, E5b and the E5 slot index.
    ``apb_presetn``  Clears the APB slave, the queue read side and the APB half of the bridge. The
                     core half of the bridge and the queue write side are cleared too, through

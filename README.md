@@ -63,7 +63,7 @@ typical corner; release 1.0's window figures come from its own build
 
 | Target | Limit | Release 1.0 (d6549df) | Release 1.1 (144ba97) | Run |
 |---|---|---|---|---|
-| Dump latency, last sample to east port | at most 12 cycles, constant | 11 cycles, spread 0 | 11 cycles, spread 0 | top sign-off, bench |
+| Dump latency, last sample at the west pins to east port | at most 12 cycles, constant | E1 14, E5 13, spread 0, not met | E1 14, E5 13, spread 0, not met | top sign-off, bench |
 | E1 and E5 sample rate per tile | 3.0 and 2.0 cycles per sample | 3.0 and 2.0 | 3.0 and 2.0 | same |
 | Cascaded fixes of 16 satellites | within 50,000 cycles | 16 of 16, 25,717 cycles | 16 of 16, 25,717 cycles | same, run `test=fixing` |
 | Bench runs | all pass | top 12 of 12 (19 items); tile configuration 13 of 13 | same | top and tile sign-off |
