@@ -256,10 +256,31 @@ its E1 carrier and code loops, then its E5a and E5b loops with the aid from
 that E1 update, runs the combiner, writes each state row once and writes one
 measurement record. Only one job of a satellite is in flight.
 
-``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands. A
-satellite is due when its E1 dump is pending and either its E5a and E5b
-dumps are pending too, or 8 cycles have passed since its E1 dump became
-pending. Due satellites are requested round robin, one request at a time, on a grid
+``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands.
+The window of a satellite opens when its E1 dump becomes pending and closes
+when the E1 integration after that dump is half done, where its E5
+channel-bands go over to the next count (section 3.5). In test mode the
+window closes 32 E1 slots after the dump. In 1 ms mode it counts blocks of
+640 E1 slots on a free-running count and closes after 32 blocks, 19,841 to
+20,480 slots after it opened. An E5 band is awaited unless the last two jobs
+of its satellite were requested without a dump of that band pending.
+
+A satellite is due when its E1 dump is pending and one of the following
+holds:
+
+* its E5a and E5b dumps are pending,
+* 8 cycles have passed since its E1 dump became pending, and the dump of
+  every awaited E5 band is pending or, in test mode, an E5 integration has
+  ended since the window last closed,
+* its window has closed.
+
+E5 dumps that are pending when the request is made go into the answer. An
+E5 dump that becomes pending after the request and before the window closes
+is late for that job. It is requested at once in an answer without an E1
+dump and discarded. An E5 dump that becomes pending after the window has
+closed waits for the next request of its satellite.
+
+Due satellites are requested round robin, one request at a time, on a grid
 of 9 cycles. Every event of a job comes at a fixed age from its request, so
 bank accesses never collide and the state window keeps at least three of
 every nine cycles of each bank.

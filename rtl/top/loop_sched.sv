@@ -6,6 +6,11 @@ module loop_sched (
   input  logic                   rst_n,
   input  logic                   scan_en,
 
+  // Sample bus
+  input  logic                   smp_mode,
+  input  logic                   smp_e1_strobe,
+  input  logic                   smp_e5_end,
+
   // Tiles
   input  logic [3:0][11:0]       tile_dmp_pending,
   input  logic [3:0]             tile_dmp_valid,
@@ -91,14 +96,79 @@ module loop_sched (
   // ------------------------------------------------------------------------
   // Due satellites
   // ------------------------------------------------------------------------
-  logic [15:0]      due;
-  logic [15:0][3:0] wait_q;
+  // The window of a satellite opens when its E1 dump becomes pending and
+  // closes when the E1 integration after it is half done, where its E5
+  // channel-bands go over to the next count. The E1 strobe and the E5 end
+  // mark are delayed to the stage of the pending bits, so the window closes
+  // in the cycle of that change and an end mark is seen with the E5 dumps
+  // it made. In 1 ms mode the window counts blocks of 640 E1 slots on a
+  // free-running count, so it closes up to 639 slots before chip 512.
+  localparam int STROBE_DELAY = 9;
+  localparam int END_DELAY    = 6;
+  localparam int WINDOW_TICKS = 32;
+  localparam int BLOCK_SLOTS  = 640;
 
-  always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      due[s] = pending_q[3*s] & ((pending_q[3*s+1] & pending_q[3*s+2]) | wait_q[s][3]);
+  logic [STROBE_DELAY-1:0] e1_strobe_q;
+  logic [END_DELAY-1:0]    e5_end_q;
+  logic [9:0]              block_q;
+  logic                    window_tick;
+  logic                    e5_end_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_strobe_q <= '0;
+      e5_end_q    <= '0;
+      block_q     <= '0;
+    end else begin
+      e1_strobe_q <= {e1_strobe_q[STROBE_DELAY-2:0], smp_e1_strobe};
+      e5_end_q    <= {e5_end_q[END_DELAY-2:0], smp_e5_end};
+      if (smp_mode) begin
+        block_q <= '0;
+      end else if (e1_strobe_q[STROBE_DELAY-1]) begin
+        block_q <= (block_q == 10'(BLOCK_SLOTS - 1)) ? '0 : block_q + 1'b1;
+      end
     end
   end
+
+  assign window_tick = e1_strobe_q[STROBE_DELAY-1] & (smp_mode | (block_q == 10'(BLOCK_SLOTS - 1)));
+  assign e5_end_seen = e5_end_q[END_DELAY-1];
+
+  logic [15:0]            due_job;
+  logic [15:0]            due_discard;
+  logic [15:0]            due;
+  logic [15:0][3:0]       wait_q;
+  logic [15:0][5:0]       window_q;
+  logic [15:0]            requested_q;
+  logic [15:0]            ended_q;
+  logic [15:0][1:0][1:0]  missed_q;
+  logic [15:0][1:0]       late_q;
+  logic [15:0][1:0]       e5_pending_last_q;
+  logic [15:0]            e1_rise;
+  logic [15:0]            window_open;
+  logic [15:0]            window_closing;
+  logic [15:0][1:0]       e5_pending;
+  logic [15:0][1:0]       e5_ready;
+  logic [15:0][1:0]       awaited;
+
+  // A job waits for the E5 dumps of its count while the window is open. In
+  // test mode the wait also ends at an E5 end mark, after which no dump of
+  // that count can come.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      e1_rise[s]        = pending_q[3*s] & (wait_q[s] == 4'd0);
+      window_open[s]    = ~window_q[s][5] | e1_rise[s];
+      window_closing[s] = window_tick & ~e1_rise[s] & (window_q[s] == 6'(WINDOW_TICKS - 1));
+      e5_pending[s]     = pending_q[3*s+1 +: 2];
+      e5_ready[s]       = e5_pending[s] & ~late_q[s];
+      awaited[s]        = {~missed_q[s][1][1], ~missed_q[s][0][1]};
+      due_job[s]        = pending_q[3*s] & ((&e5_ready[s])
+                                            | (wait_q[s][3] & ((&(e5_ready[s] | ~awaited[s])) | ended_q[s]))
+                                            | ~window_open[s]);
+      due_discard[s]    = ~pending_q[3*s] & (|(e5_pending[s] & late_q[s]));
+    end
+  end
+
+  assign due = due_job | due_discard;
 
   // Cycles since the E1 dump was first seen pending, saturating at 8
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,6 +286,59 @@ module loop_sched (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       tile_dmp_sel[t] = select_q;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Window state
+  // ------------------------------------------------------------------------
+  // An E5 band is awaited unless the last two jobs of its satellite were
+  // requested without a dump of it pending. An E5 dump that becomes pending
+  // in the open window after the request is late for its job, and it is
+  // read and discarded at once so that it is not overwritten by the dump
+  // of the next count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 16; s++) begin
+        window_q[s] <= 6'(WINDOW_TICKS);
+      end
+      requested_q       <= '0;
+      ended_q           <= '0;
+      missed_q          <= {32{2'd2}};
+      late_q            <= '0;
+      e5_pending_last_q <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (e1_rise[s]) begin
+          window_q[s] <= '0;
+        end else if (window_tick && window_open[s]) begin
+          window_q[s] <= window_q[s] + 1'b1;
+        end
+
+        // An end mark in the closing cycle belongs to the closing window
+        if (e5_end_seen) begin
+          ended_q[s] <= ~window_closing[s];
+        end else if (window_closing[s]) begin
+          ended_q[s] <= 1'b0;
+        end
+
+        if (request_q && request_sat_q == 4'(s)) begin
+          requested_q[s] <= 1'b1;
+        end else if (e1_rise[s]) begin
+          requested_q[s] <= 1'b0;
+        end
+
+        for (int b = 0; b < 2; b++) begin
+          if (e5_pending[s][b]) begin
+            missed_q[s][b] <= '0;
+          end else if (request_q && request_sat_q == 4'(s) && pending_q[3*s] && !missed_q[s][b][1]) begin
+            missed_q[s][b] <= missed_q[s][b] + 1'b1;
+          end
+          late_q[s][b] <= e5_pending[s][b]
+                        & (late_q[s][b] | (~e5_pending_last_q[s][b] & requested_q[s] & ~window_q[s][5] & ~e1_rise[s]));
+        end
+        e5_pending_last_q[s] <= e5_pending[s];
+      end
     end
   end
 
@@ -461,7 +584,7 @@ module loop_sched (
 
   assign release_short = slot_valid_q[1] & (phase_q == 4'd3);
   assign release_long  = slot_valid_q[5] & slot_formed_q[5] & (phase_q == 4'd5);
-  assign overrun_new   = due & active_q & ~noted_q;
+  assign overrun_new   = due_job & active_q & ~noted_q;
   assign overrun_first = overrun_pending_q & (~overrun_pending_q + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
