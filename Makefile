@@ -332,6 +332,7 @@ early: ci-place
 include flow/checks_sim.mk
 include flow/checks_sta.mk
 include flow/checks_drift.mk
+include flow/checks_faults.mk
 include flow/checks_tile_ports.mk
 include flow/handoff.mk
 include flow/checks_compare.mk
@@ -352,9 +353,9 @@ SIGNOFF_FLAGS ?=
 RELEASE       ?=
 SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
-             check-tile-ports check-compare \
+             check-tile-ports check-compare check-faults \
              check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
-             check-epoch-drift-bad check-tile-ports-bad check-compare-bad supply-sources-bad
+             check-epoch-drift-bad check-tile-ports-bad check-compare-bad check-faults-bad supply-sources-bad
 
 .PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:

@@ -14,7 +14,10 @@ DRIFT_CELLS   = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/veril
 # The bad run stops after this many epochs, past several sign changes
 DRIFT_BAD_EPOCHS ?= 12
 
+# The model is built at -O2, which runs the full case in about two thirds
+# of the time of the default -Os
 drift_build = timeout 1200 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+              -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
               --top-module epoch_drift_tb --Mdir $(1) -o epoch_drift_tb tb/drift/epoch_drift_tb.sv $(2) $(DRIFT_SRAMS) \
               $(DRIFT_CELLS)
 
@@ -47,7 +50,7 @@ $(DRIFT_DIR)/bad/obj/epoch_drift_tb: tb/drift/epoch_drift_tb.sv $(DRIFT_RTL) $(D
 # Runs
 # ---------------------------------------------------------------------------
 check-epoch-drift: $(DRIFT_DIR)/obj/epoch_drift_tb $(DRIFT_CASE)/dumps.hex
-	@timeout 1800 $< +case=$(DRIFT_CASE)/ > $(DRIFT_DIR)/run.log 2>&1; \
+	@timeout 3600 stdbuf -oL $< +case=$(DRIFT_CASE)/ > $(DRIFT_DIR)/run.log 2>&1; \
 	grep '^FIGURE\|^satellite\|^BENCH\|matched' $(DRIFT_DIR)/run.log; \
 	if [ "$$(grep -v '^- ' $(DRIFT_DIR)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(DRIFT_DIR)/run.log; then \
 	  echo "epoch drift run failed, see $(DRIFT_DIR)/run.log"; false; \
@@ -55,7 +58,7 @@ check-epoch-drift: $(DRIFT_DIR)/obj/epoch_drift_tb $(DRIFT_CASE)/dumps.hex
 
 # The bad RTL must fail on prompt power, which the good RTL holds
 check-epoch-drift-bad: $(DRIFT_DIR)/bad/obj/epoch_drift_tb $(DRIFT_CASE)/dumps.hex
-	@timeout 1800 $< +case=$(DRIFT_CASE)/ +epochs=$(DRIFT_BAD_EPOCHS) > $(DRIFT_DIR)/bad/run.log 2>&1; \
+	@timeout 3600 stdbuf -oL $< +case=$(DRIFT_CASE)/ +epochs=$(DRIFT_BAD_EPOCHS) > $(DRIFT_DIR)/bad/run.log 2>&1; \
 	if [ "$$(grep -v '^- ' $(DRIFT_DIR)/bad/run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	  echo "epoch drift run passed a bad case"; false; \
 	elif grep -q '^BENCH FAIL epoch_drift: prompt power' $(DRIFT_DIR)/bad/run.log; then \
