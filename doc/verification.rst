@@ -387,7 +387,10 @@ The sign-off's equivalence checks compare the 1.1 netlist with the 1.1 RTL,
 so a gate whose enable misses a clear or a load passes them.
 ``make check-compare`` therefore simulates the 1.1 RTL beside release 1.0's
 RTL, taken from commit d6549df by ``git archive``, on the same inputs from
-reset. Both copies are renamed (``_r10``, ``_r11``) and built into one
+reset. Release 1.0's copy first takes the mends of the four faults of
+section 7 (``tests/cases/compare/mends_1_0.patch``), because they change
+the behavior on purpose, so only the clock gating and the later layout
+changes are left to compare. Both copies are renamed (``_r10``, ``_r11``) and built into one
 Verilator model with the kit's SRAM and clock gate models. A wrapper with
 the level's name drives both copies, returns the 1.0 outputs and stops at
 the first difference with the signal and cycle. Every run is made from an
@@ -473,7 +476,7 @@ synchronizer started low kept those registers' power-up values, and reads
 of ``CARR_FREQ`` after a reset returned them. The tile's own gate-level
 runs use the tile netlist and passed. Those six gates now open in reset
 too, and ``make check-compare`` on main passes all 96 runs
-(11 min 48 s), while ``make check-compare-bad`` rejects both the
+(11 min 48 s; 96 of 96 again with the fault mends on both sides), while ``make check-compare-bad`` rejects both the
 accumulator case and the control reset case. The release 1.1 run gave the
 same results. The comparison of release 1.0 against
 itself, with the same rules, shows that the random starts add no
@@ -487,3 +490,44 @@ thin at the tile (12 E1 and 7 E5 dumps a run). With the gated tile and
 release 1.0's top RTL (commit 996cf52), and again with the gated top RTL
 before its reset fix, the 48 runs from all-zeros and all-ones starts pass
 each time.
+
+7 Directed fault runs
+=====================
+
+Four directed runs (``make check-faults``) drive ``trk_top`` at its ports
+with a harness of their own (``tb/faults``) and check one rule each. Each
+run is built with Verilator and the kit's SRAM and clock gate models, and
+ends with ``BENCH PASS`` only when every check held. ``make
+check-faults-bad`` applies each run's patch from ``tests/cases/faults``,
+which takes that rule's mend out of a copy of the RTL, and requires the run
+to fail.
+
+.. table:: Directed fault runs
+
+   ====================  ========================================================  ====================
+   Run                   Rule checked                                              Section
+   ====================  ========================================================  ====================
+   ``e5_late``           E5 dumps that end after the E1 dump of their count join   Specification 5.1
+                         its job: an E5 stream started 53 cycles after E1, then a
+                         lone E5 reset that restarts E5 70 cycles after E1, and
+                         every record after settling carries bands 111
+   ``core_reset_read``   A read that a core reset meets returns the register's     Interface 3
+                         value or ends with PSLVERR: 40 reset times in steps of
+                         2.5 ns across reads of ``ID`` and 40 across reads of a
+                         state row
+   ``absent_band_lock``  A band outside the job is locked exactly when its         Specification 5.5
+                         stored lock count reaches the ``LOCK`` count field, for
+                         four counts and thresholds, and its rows are unchanged
+   ``e1_reset_half``     E5 counts follow the E1 integration in progress when an   Specification 3.5
+                         E1 reset interrupts it after 8 to 27 slots, with the
+                         slots before the reset counted
+   ====================  ========================================================  ====================
+
+The first record of a late E5 stream and the records of the counts around
+the E5 reset are not judged, because an E5 band is awaited only once one of
+its integrations has ended. The ``e1_reset_half`` run lands four E5 ends
+past the 64th slot of an interrupted E1 integration with a fixed order of
+reset points, so a change of the reset length or of the restart delay
+needs a new order; it flags a repeated E5 count only where the rule does
+not give one, since an interrupted integration can give the same E5 count
+twice. The ``core_reset_read`` sweep is fixed, not random.

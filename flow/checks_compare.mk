@@ -53,8 +53,12 @@ compare_top_rtl  = $(call compare_tile_rtl,$(1)) $(COMPARE_DIR)/$(1)/rtl/top/*.s
 # Renamed copies
 # ---------------------------------------------------------------------------
 # Each stamp changes only with the content of its copy
-$(COMPARE_DIR)/r10/rtl.sha: scripts/rtl_copy.py FORCE
-	@python3 scripts/rtl_copy.py --commit $(COMPARE_BASE) --suffix _r10 --out $(COMPARE_DIR)/r10
+# Release 1.0's copy takes the later mends of its faults, so that only the
+# clock gating and the layout changes are left to compare
+COMPARE_MENDS ?= tests/cases/compare/mends_1_0.patch
+
+$(COMPARE_DIR)/r10/rtl.sha: scripts/rtl_copy.py $(COMPARE_MENDS) FORCE
+	@python3 scripts/rtl_copy.py --commit $(COMPARE_BASE) --suffix _r10 --out $(COMPARE_DIR)/r10 --patch $(COMPARE_MENDS)
 
 $(COMPARE_DIR)/r11/rtl.sha: scripts/rtl_copy.py FORCE
 	@python3 scripts/rtl_copy.py --tree rtl --suffix _r11 --out $(COMPARE_DIR)/r11
