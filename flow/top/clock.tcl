@@ -260,11 +260,115 @@ foreach iterm [$core_net getITerms] {
     lappend free_pins $iterm
   }
 }
+# ---------------------------------------------------------------------------
+# Bands between facing SRAMs
+# ---------------------------------------------------------------------------
+# The SRAMs block Metal1 to Metal4, so a tree net from above a stack to a
+# register in a pair's band runs round an SRAM. Left to the tree builder,
+# one band leaf hung on a buffer above the bank stack over a 2.7 mm route
+# and came 0.83 ns late. Each band's registers and gates therefore get a
+# branch of their own, split in the strip beside the band, and a chain
+# along that strip feeds the bands of a stack one after the other.
+set bands {}
+foreach lower [$block getInsts] {
+  if {[[$lower getMaster] getName] ni $sram_macros || [$lower getOrient] ne "MX"} {
+    continue
+  }
+  set lower_box [$lower getBBox]
+  set upper ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_macros || [$inst getOrient] ne "R0"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < [$lower_box yMax] || [$box xMax] <= [$lower_box xMin] || [$box xMin] >= [$lower_box xMax]} {
+      continue
+    }
+    if {$upper eq "" || [$box yMin] < [[$upper getBBox] yMin]} {
+      set upper $inst
+    }
+  }
+  if {$upper eq ""} {
+    error "SRAM [$lower getName] faces no SRAM across a band"
+  }
+  set upper_box [$upper getBBox]
+  lappend bands [list [expr {max([$lower_box xMin], [$upper_box xMin])}] [$lower_box yMax] \
+                      [expr {min([$lower_box xMax], [$upper_box xMax])}] [$upper_box yMin]]
+}
+
+proc in_band {iterm band} {
+  lassign $band x_min y_min x_max y_max
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max}]
+}
+
+# Each band splits at its end nearer the root, 40 um into the strip, which
+# clears the SRAM halo
+lassign [microns_xy [$core_root findITerm X]] root_x root_y
+set band_names {}
+set band_entries {}
+set band_index 0
+foreach band [lsort -real -index 1 $bands] {
+  lassign $band x_min y_min x_max y_max
+  set pins {}
+  foreach iterm [concat $gate_pins $free_pins] {
+    if {[in_band $iterm $band]} {
+      lappend pins $iterm
+    }
+  }
+  if {$pins eq ""} {
+    continue
+  }
+  set gate_pins [lmap iterm $gate_pins {if {$iterm in $pins} continue; set iterm}]
+  set free_pins [lmap iterm $free_pins {if {$iterm in $pins} continue; set iterm}]
+  set west [expr {$root_x <= ($x_min + $x_max) / 2.0 / $dbu}]
+  set entry_x [expr {$west ? $x_min / double($dbu) - 40.0 : $x_max / double($dbu) + 40.0}]
+  set entry_y [row_y $entry_x [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+  set name band_${band_index}_branch
+  split_branch $core_net $pins $name [list [expr {round($entry_x * $dbu)}] [expr {round($entry_y * $dbu)}]]
+  lappend band_names $name
+  lappend band_entries [list $name $entry_x $entry_y [expr {$entry_y < $root_y ? "south" : "north"}]]
+  puts [format "Band %d: %d clock pins, split at %.1f %.1f um" $band_index [llength $pins] $entry_x $entry_y]
+  incr band_index
+}
+
 set root_xy [$core_root getLocation]
 set gate_branch [split_branch $core_net $gate_pins gate_branch $root_xy]
 set free_branch [split_branch $core_net $free_pins free_branch $root_xy]
+
+# One chain for each stack, from the root to its nearest band and on along
+# the strip to the next
+set register_splits [list [$block findInst gate_branch] [$block findInst free_branch]]
+set band_chain_pitch 600.0
+foreach side {north south} {
+  set entries [lsearch -all -inline -index 3 $band_entries $side]
+  set entries [lsort -real -index 2 -increasing [lmap entry $entries {lreplace $entry 2 2 [expr {abs([lindex $entry 2] - $root_y)}]}]]
+  set net  $core_net
+  set from [list $root_x $root_y]
+  set x_first 1
+  foreach entry $entries {
+    set split [$block findInst [lindex $entry 0]]
+    set to    [microns_xy [$split findITerm A]]
+    set count [buffer_chain $net [list [$split findITerm A]] $from $to $x_first [lindex $entry 0]_clock $band_chain_pitch]
+    if {$net eq $core_net} {
+      lappend register_splits [expr {$count > 0 ? [$block findInst [lindex $entry 0]_clock_0] : $split}]
+    }
+    set net  [[$split findITerm A] getNet]
+    set from $to
+    set x_first 0
+    puts [format "Band chain %s: %d buffers" [lindex $entry 0] $count]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
+
+# The tree builder moves a net's driver to its sinks unless it is held, and
+# a band's split must stay in its strip
+foreach name $band_names {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -276,6 +380,9 @@ estimate_parasitics -placement
 # load a leaf with about 35 fF, which sg13g2_buf_2 drives within the clock
 # slew limit, so the wide buffer serves only the root and the trunks.
 set tree_nets [list [$gate_branch getName] [$free_branch getName]]
+foreach name $band_names {
+  lappend tree_nets ${name}_net
+}
 dict for {port root} $roots {
   if {$port ne "core_clk"} {
     lappend tree_nets [[[$root findITerm X] getNet] getName]
@@ -304,15 +411,90 @@ set gate_leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*gate_branch* [$inst getName]]} {
     lappend gate_leaves $inst
+  } elseif {[string match clkbuf_leaf_*band_*_branch* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $gate_cell} {
+        lappend gate_leaves $inst
+        break
+      }
+    }
   }
 }
 foreach inst $gate_leaves {
   $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 }
 estimate_parasitics -placement
-set branch_means [balance_branches core_clk gate_branch free_branch]
-puts [format "Branches: %d gate leaves widened; gated flops %.3f ns, free flops %.3f ns" \
-  [llength $gate_leaves] {*}$branch_means]
+
+# Puts a pad buffer ahead of the given cells' inputs, which share one net
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc pad_ahead {cells name} {
+  set first [lindex $cells 0]
+  set pad [odb::dbInst_create $::block $::pad_master $name]
+  $pad setLocation {*}[$first getLocation]
+  $pad setPlacementStatus PLACED
+  set input [[$first findITerm A] getNet]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach cell $cells {
+    [$cell findITerm A] disconnect
+    [$cell findITerm A] connect $net
+  }
+  [$pad findITerm A] connect $input
+  [$pad findITerm X] connect $net
+  estimate_parasitics -placement
+}
+
+# Takes a pad out and hangs its loads back on its input
+proc take_out {name} {
+  set pad    [$::block findInst $name]
+  set input  [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] ne $name} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+# Every branch is padded ahead of its split toward the latest branch's mean,
+# and a pad that overshoots by more than was missing comes out again
+proc branch_mean {name} {
+  set split [$::block findInst $name]
+  return [mean_pin_arrival [branch_flop_pins [[$split findITerm X] getNet]] core_clk]
+}
+set branch_names [concat gate_branch free_branch $band_names]
+set means [lmap name $branch_names {branch_mean $name}]
+set latest_mean [tcl::mathfunc::max {*}$means]
+puts "Branch means before padding: [join [lmap name $branch_names mean $means {format {%s %.3f ns} $name $mean}] {, }]"
+set branch_pads 0
+foreach name $branch_names {
+  set split [$block findInst $name]
+  for {set k 0} {$k < 40} {incr k} {
+    set short [expr {$latest_mean - [branch_mean $name]}]
+    if {$short <= 0.05} {
+      break
+    }
+    pad_ahead [list $split] branch_pad_$branch_pads
+    set over [expr {[branch_mean $name] - $latest_mean}]
+    puts [format "Branch pad before %s, %.3f ns short" $name $short]
+    if {$over > $short} {
+      take_out branch_pad_$branch_pads
+      puts [format "Branch pad before %s taken out, %.3f ns over" $name $over]
+      break
+    }
+    incr branch_pads
+  }
+}
+puts [format "Branches: %d gate leaves widened, %d pads; %s" [llength $gate_leaves] $branch_pads \
+  [join [lmap name $branch_names {format "%s %.3f ns" $name [branch_mean $name]}] ", "]]
 
 # ---------------------------------------------------------------------------
 # Tile clock pins
@@ -353,25 +535,6 @@ foreach pin $tile_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# Puts a pad buffer ahead of the given cells' inputs, which share one net
-set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
-proc pad_ahead {cells name} {
-  set first [lindex $cells 0]
-  set pad [odb::dbInst_create $::block $::pad_master $name]
-  $pad setLocation {*}[$first getLocation]
-  $pad setPlacementStatus PLACED
-  set input [[$first findITerm A] getNet]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  foreach cell $cells {
-    [$cell findITerm A] disconnect
-    [$cell findITerm A] connect $net
-  }
-  [$pad findITerm A] connect $input
-  [$pad findITerm X] connect $net
-  estimate_parasitics -placement
-}
-
 proc tile_flops {pin} {
   return [expr {[slow_arrival [[$pin getInst] getName]/core_clk core_clk] + $::tile_insertion}]
 }
@@ -379,7 +542,11 @@ proc tile_flops {pin} {
 proc register_flops {} {
   sta::worst_slack_cmd max
   set latest 0.0
-  foreach pin [concat [branch_flop_pins $::gate_branch] [branch_flop_pins $::free_branch]] {
+  set pins {}
+  foreach name [concat gate_branch free_branch $::band_names] {
+    lappend pins {*}[branch_flop_pins [[[$::block findInst $name] findITerm X] getNet]]
+  }
+  foreach pin $pins {
     set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     set latest [expr {max($latest, [dict get $arrival core_clk slow])}]
   }
@@ -393,26 +560,7 @@ proc register_flops {} {
 # top's latest register at 4.989 ns, past the 4.988 ns that the clock check
 # allows. A pad that stopped 0.06 ns past the tiles left too little room to
 # that limit on the routed estimates.
-proc take_out {name} {
-  set pad    [$::block findInst $name]
-  set input  [[$pad findITerm A] getNet]
-  set output [[$pad findITerm X] getNet]
-  set loads  {}
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getInst] getName] ne $name} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
-}
-
-set splits [list [$block findInst gate_branch] [$block findInst free_branch]]
+set splits $register_splits
 set register_pads 0
 set registers_held 0
 for {set round 0} {$round < 40} {incr round} {
@@ -455,7 +603,8 @@ puts [format "Registers: %d pads, latest at %.3f ns" $register_pads [register_fl
 # toward it, 0.1 ns after the registers' mean
 set drivers {}
 foreach inst [$block getInsts] {
-  if {[string match gate_leaf_* [$inst getName]] || [string match clkbuf_leaf_*free_branch* [$inst getName]]} {
+  if {[string match gate_leaf_* [$inst getName]] || [string match clkbuf_leaf_*free_branch* [$inst getName]]
+      || [string match clkbuf_leaf_*band_*_branch* [$inst getName]]} {
     lappend drivers $inst
   }
 }
