@@ -57,11 +57,16 @@ proc buffer_limit_nets {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count 500 -digits 4 -no_line_splits
   set limit_report [sta::redirect_string_end]
   set limit_nets [dict create]
   foreach line [split $limit_report "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} {
+      continue
+    }
+    # Sign-off's extraction of the rerouted nets read up to 1 fF past a
+    # limit that the flow's own saw met, so nets within 5% are buffered too
+    if {$slack >= 0.05 * $limit} {
       continue
     }
     set pin [sta::find_pin $name]
@@ -84,7 +89,7 @@ proc buffer_limit_nets {} {
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  puts "ECO: [dict size $limit_nets] nets over a slew or capacitance limit buffered"
+  puts "ECO: [dict size $limit_nets] nets over a slew or capacitance limit or within 5% of it buffered"
 }
 
 global_route -start_incremental
