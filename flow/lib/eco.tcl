@@ -51,8 +51,12 @@ foreach inst [$block getInsts] {
 # Nets over a slew or capacitance limit after repair_design
 # repair_design left nets that it could not see to buffer on the extracted
 # parasitics, among them an sg13g2_xor2_1 driving its flop 300 um away at
-# 3.7 ns of slew, and SRAM address pins at 0.74 ns against 0.6. Each such
-# net gets an sg13g2_buf_8 beside its driver that takes over the whole net.
+# 3.7 ns of slew, and SRAM address pins at 0.74 ns against 0.6. Such a net
+# gets an sg13g2_buf_8 beside its driver that takes over the whole net, as
+# long as that keeps the fanout limit of 8. A macro input over its limit,
+# a clock pin among them, gets the buffer beside the pin instead, for its
+# own load alone: the top's bank SRAM clock pins hang on early tree nets
+# routed round the stack, and a buffer at the driver slowed them further.
 proc buffer_limit_nets {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -60,6 +64,7 @@ proc buffer_limit_nets {} {
   report_check_types -max_slew -max_capacitance -max_count 500 -digits 4 -no_line_splits
   set limit_report [sta::redirect_string_end]
   set limit_nets [dict create]
+  set macro_pins [dict create]
   foreach line [split $limit_report "\n"] {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} {
       continue
@@ -77,6 +82,15 @@ proc buffer_limit_nets {} {
     if {$net eq "NULL" || $net eq ""} {
       continue
     }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] isBlock]} {
+      dict set macro_pins $name [list [get_full_name $net] [lrange [$db_pin getAvgXY] 1 2]]
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 8 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [[sta::sta_to_db_pin $driver] getInst]
       if {![[$inst getMaster] isBlock]} {
@@ -89,7 +103,13 @@ proc buffer_limit_nets {} {
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  puts "ECO: [dict size $limit_nets] nets over a slew or capacitance limit or within 5% of it buffered"
+  dict for {name entry} $macro_pins {
+    lassign $entry net location
+    lassign $location x y
+    insert_buffer -net $net -load_pins [list [get_pins $name]] -buffer_cell sg13g2_buf_8 -buffer_name pin_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "ECO: [dict size $limit_nets] nets and [dict size $macro_pins] macro pins over a slew or capacitance limit or within 5% of it buffered"
 }
 
 global_route -start_incremental
