@@ -83,8 +83,9 @@ proc buffer_limit_nets {} {
       continue
     }
     set db_pin [sta::sta_to_db_pin $pin]
-    if {[$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] isBlock]} {
-      dict set macro_pins $name [list [get_full_name $net] [lrange [$db_pin getAvgXY] 1 2]]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      set loads [expr {[$db_pin isInputSignal] ? [list [get_pins $name]] : {}}]
+      dict set macro_pins $name [list [get_full_name $net] [lrange [$db_pin getAvgXY] 1 2] $loads]
       continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -103,11 +104,16 @@ proc buffer_limit_nets {} {
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name limit_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
+  # A macro output near its limit gets the buffer beside it for the whole net
   dict for {name entry} $macro_pins {
-    lassign $entry net location
+    lassign $entry net location loads
     lassign $location x y
-    insert_buffer -net $net -load_pins [list [get_pins $name]] -buffer_cell sg13g2_buf_8 -buffer_name pin_buffer \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set at [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$loads ne ""} {
+      insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_8 -buffer_name pin_buffer -location $at
+    } else {
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name pin_buffer -location $at
+    }
   }
   puts "ECO: [dict size $limit_nets] nets and [dict size $macro_pins] macro pins over a slew or capacitance limit or within 5% of it buffered"
 }

@@ -76,7 +76,11 @@ foreach cell [get_cells -quiet {fanout* gain*}] {
 }
 puts "ECO: $upsized fanout and gain buffers made sg13g2_buf_8"
 
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
+# Each round's routes took 0.3 to 0.36 ns back from the slack that repair
+# had reached on the estimates of its changed nets, so setup is repaired
+# to a margin of 0.4 ns
+set setup_margin 0.4
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
 
 # The library has only one o21ai, so sizing leaves those that drive a long
 # route. On the bank read paths such a gate drove 40 fF with 0.6 ns of
@@ -85,7 +89,7 @@ repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}
 # buffer beside it that takes over its route, and sizing runs again.
 set weak_slew 0.3
 set weak_nets [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
   foreach point [get_property $path points] {
     set pin  [get_property $point pin]
     set cell [get_cells -quiet -of_objects $pin]
@@ -103,7 +107,7 @@ dict for {net cell} $weak_nets {
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 puts "ECO: [dict size $weak_nets] weak gates buffered"
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
 
 # Hold is repaired to 0.06 ns, because the gated build's fast hold came out
 # at +0.010 ns once routed after a repair to 0.03 ns
