@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. release_1_2_run2.rst: second build of the compact outline, fault mends
+.. ===========================================================================
+
+=====================================================
+Release 1.2, second build with the RTL fault mends
+=====================================================
+
+1 Run
+=====
+
+Both levels were built again from an empty ``build/`` in the working
+checkout, with eight threads for the flow and six for each sign-off. The
+build carries four RTL mends, the top's clock branches for the SRAM pair
+bands and the ECO's limit buffers. It is not a release run: the flow was
+started by stage (``make tile``, then ``make build/top/5_cts.odb`` to read
+the top's tree before routing, then ``make top``), and the sign-offs ran
+without ``--record``.
+
+.. table:: Commits of the build
+
+   ========  ======================================================================
+   Commit    Change
+   ========  ======================================================================
+   62415d5   E1 half flag stops at 32 slots (tile), on which the tile was built
+   23883c4   Bridge read answer without reset, lock of a band outside the job
+   9468a38   Jobs wait for the E5 dumps of their count
+   2e05270   Top clock branches for the SRAM pair bands, on which the top was built
+   236ab2d   ECO buffers nets within 5% of a slew or capacitance limit (top only)
+   ========  ======================================================================
+
+2 RTL faults
+============
+
+Four faults were seen at the ports of ``trk_top``. Each was mended at its
+cause and has a directed run (verification section 7) that fails with the
+mend taken out and passes with it.
+
+.. table:: Directed runs before and after the mends
+
+   ====================  ==================================================  ===========
+   Run                   Without the mend                                    With it
+   ====================  ==================================================  ===========
+   ``e5_late``           records of the late stream carry bands 001          BENCH PASS
+   ``core_reset_read``   14 of 40 reads of ``ID`` return 0 without PSLVERR   BENCH PASS
+   ``absent_band_lock``  E5b locked bit 1, 0, 0, 0 for 0, 1, 1, 1            BENCH PASS
+   ``e1_reset_half``     E5a count 24305 where 24306 is in progress          BENCH PASS
+   ====================  ==================================================  ===========
+
+The locked testbench passed all 19 items on the mended RTL, with the
+mutants (27 of 30 and 17 of 20) and coverage passing as well
+(``signoff run signoff/top.toml --only lock,design,bench,mutants,coverage``).
+The comparison with release 1.0 then differed in 28 of its 96 runs, at
+``dmp_ready`` where late E5 dumps are now read, and at bank 3 writes where
+an absent band keeps its lock count. Release 1.0's copy now takes the same
+mends, and all 96 runs match.
+
+3 Top clock tree across the SRAM pairs
+======================================
+
+In the first release run, a leaf buffer in the band between the upper bank
+pair hung on a tree buffer above the stack, and its route ran 2,674 um
+round the SRAM. The block's skew reached 1.564 ns and its latest flop
+5.213 ns. The tree builder places its buffers on the sinks' centroids
+without regard to the SRAMs, which block Metal1 to Metal4, so every band is
+now a branch of its own. Its split buffer stands in the strip beside the
+band, a chain of ``sg13g2_buf_16`` along the strip feeds the bands of a
+stack, and the split is held against the tree builder, which otherwise
+moved it onto its sinks. The two bank bands took 134 and 143 clock pins.
+The queue pair's band holds no register.
+
+.. code-block:: text
+
+   Branch means before padding: gate_branch 3.564 ns, free_branch 3.989 ns, band_0_branch 3.399 ns, band_1_branch 3.223 ns
+   Branches: 72 gate leaves widened, 14 pads; gate_branch 3.950 ns, free_branch 3.980 ns, band_0_branch 3.989 ns, band_1_branch 3.958 ns
+   Pad round 1: tiles' latest flop 4.449 ns, registers 4.434 ns
+
+On the global routes of the tree stage, the top's own ``core_clk``
+registers spread from 3.640 to 4.335 ns (0.695 ns) at the slow corner, and
+the tiles' clock pins came at 2.111 to 2.133 ns.
+
+4 Epoch drift run
+=================
+
+The epoch drift run had reached its 30-minute timeout with no output. Its
+model ran at 47 us of simulated time a second, so the 101 ms of the case
+needed about 36 minutes, and its output was buffered until the end. Built
+at ``-O2`` in place of Verilator's ``-Os`` it ran at 71 to 73 us a second,
+and the full run passed in 1,419 s beside the flow (every band at least
+0.702 of the mean prompt power, mean 1.002, 1,212 prompt words and 404
+records matched, integers kept). The run is now allowed an hour and
+writes its log line by line. A build with three threads ran slower than
+one on the loaded machine.
+
+5 Results
+=========
+
+5.1 Tile
+--------
+
+The tile was built at commit 62415d5. Its routes ended with no overflow and
+no router violation, and its ECO rounds took slow setup from -1.063 ns
+(extracted) to +0.165 ns in the flow's final timing. The sign-off run
+(``make signoff-tile``, without ``--record``) passed 27 checks. LVS passed:
+the short of the first run did not come back in this placement.
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 435 s
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout35183/X 301.1 fF (at most 300)
+   PASS  slack        36 of 36 items passed, 439 s
+   FAIL  lvs          10 of 11 items passed, 1089 s
+     fail pending/*: nothing fails under the pending row tile:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 4978 s
+   FAIL  record       18 of 21 items passed, 0 s
+     fail bench_dump_latency_cycles: 14, recorded as 11 (within 0.22)
+     fail power_mw: 50.13, recorded as 52.181 (within 1.04)
+   SIGNOFF FAIL tile (not signed off): 27 passed; failed: lvs, record; open: electrical
+
+The LVS failure is the pending row of the first run's short, whose check
+now passes; the row has been removed. The record holds release 1.1's
+figures. The flow's own extraction had seen the 301.1 fF net inside its
+limit, so the ECO now buffers nets within 5% of a limit too (commit
+236ab2d). A separate build of the tile at that commit, from the same
+routed database, buffered that net and is signed off apart in section 5.4.
+
+.. table:: Tile figures (sign-off and ``make check-clocks``)
+
+   ==============================  ==============  ==============  ==============
+   Figure                          Release 1.1     First 1.2 run   This build
+   ==============================  ==============  ==============  ==============
+   Slow setup (sign-off)           +0.251 ns       +0.148 ns       +0.247 ns
+   Fast hold (sign-off)            +0.064 ns       +0.057 ns       +0.059 ns
+   Window power                    52.18 mW        50.40 mW        50.13 mW
+   Skew, insertion (slow)          0.563, 2.382    0.420, 2.218    0.443, 2.345
+   Latest scan enable pin          49.1 ns         17.05 ns        16.57 ns
+   ==============================  ==============  ==============  ==============
+
+5.2 Top
+-------
+
+The top was built from commit 2e05270 to its tree, and on from there with
+the ECO changes of commits f923e90 and 3eb61f8. Its global route ended
+with no overflow (31.2% of the tracks) and its detailed route with no
+violation. The tree stage's figures are in section 3.
+
+.. table:: Top slow setup and fast hold through the routed stages (flow's timing)
+
+   ===================================  ================  ===============
+   Stage                                Setup, slow (ns)  Hold, fast (ns)
+   ===================================  ================  ===============
+   Tree, repaired                       +0.245            +0.050
+   Global route, repaired               +0.005            -0.007
+   First ECO round, extracted           -0.834            -0.064
+   First ECO round, repaired            +0.056            +0.061
+   Second ECO round, extracted          -0.274            -0.093
+   Second ECO round, repaired (0.4)     +0.402            +0.061
+   Final                                -0.209            +0.060
+   ===================================  ================  ===============
+
+The first attempt at the ECO rounds buffered two bank SRAM clock nets at
+their drivers, which raised one clock pin's slew to 0.51 ns against 0.38
+and left the buffer with 16 loads. The ECO now buffers a macro input
+beside the pin, for its own load, and passes over clock nets and nets of
+more than 8 loads at the driver (commit f923e90). With a repair margin of
+0.05 ns the final read -0.268 ns, so the second round was run again with
+0.4 ns (commit 3eb61f8), which still lost 0.6 ns to its routes.

@@ -36,18 +36,30 @@ tile's stages, whose inputs had not changed (`runs/release_1_1.rst`).
 Release 1.2, the compact outline, is in progress on main and is not
 signed off. The center column is sized from its content, its six SRAMs
 stand one to a row in facing pairs, and the tiles are flattened to 2,123
-by 1,334 um, which gives a die of 5,555 by 2,744 um (15.24 mm2, 2.02:1)
+by 1,334 um, which gives a die of 5,555 by 2,744 um (15.23 mm2, 2.02:1)
 against 1.1's 19.51 mm2 (specification sections 7 and 10.3,
-`runs/outline_1_2_trials.rst`). Its first release run built both levels
-to GDS with no routing overflow or router violations, but both sign-offs
-failed (`runs/release_1_2_run1.rst`). The flattened tile passed 27 checks
-and failed LVS (one short) and electrical (two pins 0.19 ns over the slew
-limit, one 19 fF over the capacitance limit); its skew fell to 0.420 ns
-and its window power to 50.40 mW. The top missed slow setup by 0.135 ns,
-the slew and capacitance limits on nets driven by small cells over long
-routes, and, by the project's clock check, the block's skew and insertion
-at one loop state register behind a long clock route, and the epoch
-drift run reached its timeout. `signoff/pending` lists each miss. The figures below stay release 1.1's.
+`runs/outline_1_2_trials.rst`). Main also carries four RTL mends since
+release 1.1: E5 dumps that end after the E1 dump of their count join its
+job (specification 5.1), a register read that a core reset meets returns
+the register's value or PSLVERR (interface 3), a band outside a job is
+judged locked by its stored count (specification 5.5), and an E1
+integration that an E1 reset lengthened stays half done (specification
+3.5). Each has a directed run (`make check-faults`).
+
+The second build of 1.2 (`runs/release_1_2_run2.rst`) took both levels to
+GDS with these mends, a clock branch for each SRAM pair band and new ECO
+steps. It is not a release run and was not recorded. The tile passed
+every check but electrical (one net at 301.1 fF against 300) and the
+record, whose figures are release 1.1's; its skew is 0.443 ns, its
+insertion 2.345 ns and its window power 50.13 mW. The top missed slow
+setup by 0.167 ns on an SRAM read path into a band register, after its
+last ECO round lost 0.6 ns between repair and routing. With the band branches
+the block's flat `core_clk` skew fell from the first run's 1.564 ns to
+0.697 ns and its latest flop from 5.213 to 4.384 ns (`make
+check-clocks`). The dump latency, now counted from the
+last sample at the west pins as the requirements count it, is 14 cycles
+for E1 and 13 for E5 against 12, and is not met. `signoff/pending` lists
+each miss. The figures below stay release 1.1's.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
@@ -169,7 +181,8 @@ when it is missing.
 
 ## Open items
 
-`signoff/pending` is empty. What stays open, or was noticed and left:
+`signoff/pending` lists what release 1.2 misses. What stays open, or was
+noticed and left:
 
 - The tile's clock margins are thin: flop skew 0.563 ns against 0.6 at
   the slow corner, and its slow setup is bound at +0.251 ns by the
@@ -190,16 +203,25 @@ when it is missing.
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- Release 1.2's top tree clusters leaves by distance, so a leaf in the
-  band between two bank SRAMs can hang on a parent outside the stack,
-  whose route goes round the SRAMs (2.7 mm, 0.83 ns at one leaf). This
-  sets the block's skew and most of the top's setup miss in the first
-  release 1.2 run and is not yet changed.
-- The ECO steps that buffer nets over a slew or capacitance limit and
-  upsize weak fanout and gain buffers, and the scan enable nets' own
-  prefix, are committed but not yet built through a full run; a third
-  ECO round on the first 1.2 top gave -0.020 ns and no pin over a limit
-  (`runs/release_1_2_run1.rst`, section 6).
+- The top's ECO rounds lose setup between repair and routing: the
+  second build's last round repaired to +0.402 ns on its estimates and
+  ended at -0.209 ns in the flow's final timing (-0.167 ns at sign-off),
+  all of it on the bank SRAM read paths into their band registers
+  (`runs/release_1_2_run2.rst`). The cause is not yet found.
+- The second build's tile was built before the ECO buffered nets within
+  5% of a limit, so `make tile` reruns its ECO rounds. A separate build of
+  the tile with that step buffered the one net and is described in the
+  run record. The top's last ECO rounds, finish, extraction, GDS and
+  timing were run with the Makefile's commands by hand, because make
+  would have rebuilt the tile first.
+- Antenna diodes added after the ECO's last report bring two fanout
+  buffers to 9 loads in the flow's own report. The sign-off's electrical
+  check passes them.
+- The dump latency from the last sample at the west pins is 14 cycles
+  for E1 and 13 for E5 against 12 (not met). Meeting it means capturing
+  each sample in the core domain at the first core edge after its input
+  budget, which for E5 puts the capture registers beside the west pins
+  (design review row R4).
 - The size check allows 1.5 times the `cells` limit.
 - The epoch drift run holds the loops open and starts fixed, and the tile
   port bench runs on RTL only and is left out of a release run's mutants
