@@ -15,7 +15,12 @@ build carries four RTL mends, the top's clock branches for the SRAM pair
 bands and the ECO's limit buffers. It is not a release run: the flow was
 started by stage (``make tile``, then ``make build/top/5_cts.odb`` to read
 the top's tree before routing, then ``make top``), and the sign-offs ran
-without ``--record``.
+without ``--record``. Once the ECO script had changed, make would have
+rebuilt the tile's ECO rounds before the top's, so the top's ECO rounds,
+finish, extraction, GDS and timing reports were run by hand with the
+Makefile's commands, on the tile built at 62415d5. An edit of the ECO
+script while a round was reading it stopped that round (the tool reads
+the script as it goes), which cost one round.
 
 .. table:: Commits of the build
 
@@ -77,7 +82,18 @@ The queue pair's band holds no register.
 
 On the global routes of the tree stage, the top's own ``core_clk``
 registers spread from 3.640 to 4.335 ns (0.695 ns) at the slow corner, and
-the tiles' clock pins came at 2.111 to 2.133 ns.
+the tiles' clock pins came at 2.111 to 2.133 ns. On the final netlists and
+parasitics the clock check measured the block flat:
+
+.. code-block:: text
+
+   PASS skew flat func slow core_clk: 0.697 ns over 49144 flops (3.688 ns at u_loop_disc.carrier_ahead_valid_reg/CLK
+        to 4.384 ns at u_loop_state.memory_wdata_q[161]_reg/CLK, mean 3.969 ns), limit 0.800 ns
+   PASS top registers flat func slow core_clk: latest 4.384 ns at u_loop_state.memory_wdata_q[161]_reg/CLK over 6572 flops, limit 4.988 ns
+
+The first run's figures there were 1.564 ns of skew and 5.213 ns at the
+same register. The top's sign-off also passed its clock check this time,
+with no lockup latch over the clock slew limit.
 
 4 Epoch drift run
 =================
