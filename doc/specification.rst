@@ -1049,3 +1049,11 @@ padding, because the tiles would then be padded after the registers and
 the top's latest register would pass 4.988 ns. Release 1.0 met the two
 levels by their means, which left the top's latest register after the
 tiles' latest flop.
+
+The registers and gates in the band of each SRAM pair form a branch of
+their own, because the SRAMs block Metal1 to Metal4 and a tree net from
+outside the stack would run round an SRAM. The branch is split in the
+strip beside its band, at the band's end nearer the root, and a chain of
+``sg13g2_buf_16`` along the strip feeds the bands of a stack one after the
+other. Every branch is padded ahead of its split until its flops' mean is
+within 0.05 ns of the latest branch's mean.

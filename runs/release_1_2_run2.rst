@@ -181,3 +181,79 @@ beside the pin, for its own load, and passes over clock nets and nets of
 more than 8 loads at the driver (commit f923e90). With a repair margin of
 0.05 ns the final read -0.268 ns, so the second round was run again with
 0.4 ns (commit 3eb61f8), which still lost 0.6 ns to its routes.
+
+The top's sign-off run (``make signoff-top``, without ``--record``)
+passed 24 checks, among them clocks (19 of 19, no lockup latch over the
+clock slew limit this time), IR, power, routing, gate-level runs and the
+bench.
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 442 s
+     fail pending/*: nothing fails under the pending row top:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 447 s
+     fail setup/func/slow_1p08V_125C: -0.16672 ns (at least 0), u_loop_state.u_bank1.u_macro/A_DOUT[5] to
+          u_loop_state.window_word_q[37]_reg/D; 4 of 16055 endpoints miss, by 0.2768 ns in all
+   ERROR lvs          12 of 13 items passed, 1349 s
+     error inside/trk_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds
+           and sign that off first
+   PASS  clocks       19 of 19 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 2004 s
+
+The electrical check's own items all passed: its failure is a pending row
+written from the flow's report, which counted antenna diodes as loads of
+two fanout buffers; the row has been removed. LVS of the top stops at the
+tile, whose own run failed. The miss in slack is on the bank SRAM read
+paths into the band registers, the paths that each ECO round repaired and
+then lost to its routes.
+
+The DRC decks of the top grew to about 38 GB together. With a second tile
+sign-off and the own checks beside them, the kernel ended one deck at
+14.5 GB, and the other decks were stopped by hand to leave memory for CI,
+so DRC was not judged in this run.
+
+5.3 Own checks
+--------------
+
+.. table:: Own checks on this build
+
+   ==========================  ========================================================  ====================
+   Check                       Result                                                    Bad case
+   ==========================  ========================================================  ====================
+   ``check-faults``            4 of 4 runs pass                                          4 of 4 rejected
+   ``check-compare``           96 of 96 runs match (with the mends on release 1.0)       not run
+   ``check-epoch-drift``       passes, 1,419 s (on the same RTL)                         not run
+   ``check-floorplan``         tile and top pass, column density 41.9%                   rejected
+   ``check-tile-ports``        4 runs pass                                               14 of 14 rejected
+   ``check-clocks``            tile and flat func pass at every corner, flat shift       not run
+                               slow passes; flat shift typical and fast ended by the
+                               kernel
+   ``check-hold``              ended by the kernel                                       not run
+   ``check-flat``              not run                                                   not run
+   ``check-scan``              not run                                                   not run
+   ``check-reset-x``           not run                                                   not run
+   ==========================  ========================================================  ====================
+
+5.4 Tile with the ECO margin
+----------------------------
+
+A second copy of the tile was taken on from the same routed database at
+commit 236ab2d, whose ECO buffered the one net within 5% of its limit
+(``ECO: 1 nets over a slew or capacitance limit or within 5% of it
+buffered``); its slow setup stayed at +0.301 ns after repair and its fast
+hold at +0.030 ns. Its sign-off run, with three cores, passed LVS (10 of
+10), the macros and power checks before the kernel ended it for memory
+beside the top's DRC, so its electrical result is not known. Its timing
+views differ from the first tile's by at most 0.13 ps and 1.5 um2 of area,
+which would still rebuild the top from placement.
+
+6 Not run
+=========
+
+The release itself (``make release`` in a clean clone), the recorded and
+release-bar sign-off runs, the top's DRC, the hold, flat timing, scan and
+reset simulations on this build, the flat clock runs in shift at the
+typical and fast corners, and the bad cases of clocks, hold, flat, scan,
+reset, supply sources, comparison and epoch drift. The directed fault
+runs do not cover 1 ms mode for the E5 dump rule, whose window closes on
+blocks of 640 E1 slots, up to 639 slots before chip 512.

@@ -48,18 +48,22 @@ integration that an E1 reset lengthened stays half done (specification
 
 The second build of 1.2 (`runs/release_1_2_run2.rst`) took both levels to
 GDS with these mends, a clock branch for each SRAM pair band and new ECO
-steps. It is not a release run and was not recorded. The tile passed
-every check but electrical (one net at 301.1 fF against 300) and the
-record, whose figures are release 1.1's; its skew is 0.443 ns, its
+steps. It is not a release run and was not recorded, and neither level is
+signed off. The tile passed every check but electrical (one net at
+301.1 fF against 300, which a later ECO step buffers) and the record,
+whose figures are release 1.1's; its LVS passed, and its run failed on
+the first run's pending row for that check. Its skew is 0.443 ns, its
 insertion 2.345 ns and its window power 50.13 mW. The top missed slow
 setup by 0.167 ns on an SRAM read path into a band register, after its
-last ECO round lost 0.6 ns between repair and routing. With the band branches
-the block's flat `core_clk` skew fell from the first run's 1.564 ns to
+last ECO round lost 0.6 ns between repair and routing. Its LVS stops at
+the tile, which is not signed off, and its DRC was not judged, since the
+kernel ended a rule deck when memory ran out. With the band branches the
+block's flat `core_clk` skew fell from the first run's 1.564 ns to
 0.697 ns and its latest flop from 5.213 to 4.384 ns (`make
-check-clocks`). The dump latency, now counted from the
-last sample at the west pins as the requirements count it, is 14 cycles
-for E1 and 13 for E5 against 12, and is not met. `signoff/pending` lists
-each miss. The figures below stay release 1.1's.
+check-clocks`). The dump latency, now counted from the last sample at the
+west pins as the requirements count it, is 14 cycles for E1 and 13 for E5
+against 12, and is not met. `signoff/pending` lists each miss and each
+own check that did not run. The figures below stay release 1.1's.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
