@@ -183,9 +183,12 @@ more than 8 loads at the driver (commit f923e90). With a repair margin of
 0.4 ns (commit 3eb61f8), which still lost 0.6 ns to its routes.
 
 The top's sign-off run (``make signoff-top``, without ``--record``)
-passed 24 checks, among them clocks (19 of 19, no lockup latch over the
-clock slew limit this time), IR, power, routing, gate-level runs and the
-bench.
+passed 23 checks before it was stopped, among them clocks (19 of 19, no
+lockup latch over the clock slew limit this time), IR, power, routing,
+gate-level runs and the bench. It was stopped by hand at 3,011 s, after
+its RTL check, to leave the machine to CI, so mutants, DRC, goals, levels
+and record did not report and the run printed no verdict. The top's
+mutants passed on the same RTL in the bench run of section 2.
 
 .. code-block:: text
 
@@ -209,8 +212,8 @@ then lost to its routes.
 
 The DRC decks of the top grew to about 38 GB together. With a second tile
 sign-off and the own checks beside them, the kernel ended one deck at
-14.5 GB, and the other decks were stopped by hand to leave memory for CI,
-so DRC was not judged in this run.
+14.5 GB, and the other decks were then stopped by hand, so DRC was not
+judged in this run.
 
 5.3 Own checks
 --------------
