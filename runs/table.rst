@@ -61,6 +61,8 @@ standard-cell area without the macros.
    tile, flattened, first  6_final      +0.178    0.0        +0.033     0         0      open         open
    tile, 1.2 run 1         6_final      +0.151    0.0        +0.038     0         0      1,446,993    open
    top, 1.2 run 1          6_final      -0.248    -1.3       +0.060     0         0      open         open
+   tile, 1.2 build 2       6_final      +0.165    0.0        +0.030     0         0      1,442,020    open
+   top, 1.2 build 2        6_final      -0.209    -0.6       +0.060     0         0      1,016,792    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -126,3 +128,7 @@ check's scan enable line at 44.19 ns (``runs/scan_enable_tree.rst``). The
 1.2 run 1 rows come from the first release run of release 1.2
 (``runs/release_1_2_run1.rst``), whose sign-offs failed at both levels; the
 tile's area is the sign-off's cell area.
+
+The 1.2 build 2 rows come from the second build of release 1.2
+(``runs/release_1_2_run2.rst``), with the RTL fault mends and the top's band
+branches; the areas are those of the hold check's standard cells.
