@@ -234,8 +234,10 @@ judged in this run.
                                clock-gate enables (run again after the top's sign-off)
    ``check-flat``              slow func setup -0.209 ns (fails), hold +0.154 ns; the    not run
                                other corners did not run
-   ``check-scan``              not run                                                   not run
-   ``check-reset-x``           not run                                                   not run
+   ``check-scan``              16 top chains and 4 tile chains, six runs each, pass      not run
+                               (run with the scripts, since make would rebuild the
+                               tile)
+   ``check-reset-x``           no unknown control output at either level                 not run
    ==========================  ========================================================  ====================
 
 5.4 Tile with the ECO margin
