@@ -3,6 +3,83 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
+# Extracted parasitics kept through repair
+# ---------------------------------------------------------------------------
+# Nets that a repair move touches lose their extracted parasitics and are
+# estimated again from placement. Near the bank SRAM stacks the routes run
+# round the SRAMs at 1.7 to 4.4 times their Steiner length, so a pin swap
+# or a resized gate on such a net looked 0.3 to 0.6 ns better than it was,
+# and each round's routes took that back. The repair therefore only sizes,
+# and after each pass every net whose pins are unchanged gets its extracted
+# parasitics back, so that the next pass sees what the routes give.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Writes the extracted parasitics of the given nets alone
+proc filter_spef {input output keep} {
+  set in  [open $input]
+  set out [open $output w]
+  set names [dict create]
+  set section header
+  set copy 1
+  while {[gets $in line] >= 0} {
+    if {$section eq "header"} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        dict set names "*$index" [string map {\\ {}} $name]
+      } elseif {[string match {\*D_NET *} $line]} {
+        set section nets
+      }
+    }
+    if {$section eq "nets" && [string match {\*D_NET *} $line]} {
+      set key [lindex $line 1]
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+      set copy [dict exists $keep $name]
+    }
+    if {$copy} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+}
+
+proc reread_unchanged {before title} {
+  set after [net_pins]
+  set keep [dict create]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      dict set keep $name 1
+    }
+  }
+  foreach role $::corner_roles {
+    set file $::build_dir/${::to}_reread_$role.spef
+    filter_spef $::build_dir/${::from}_$role.spef $file $keep
+    read_spef -corner $role $file
+    file delete $file
+  }
+  puts "ECO: [dict size $keep] of [dict size $after] nets back on their extracted parasitics"
+  slack_figures $title
+}
+
+# The pins of every net as routed and extracted
+set extracted_pins [net_pins]
+
+# ---------------------------------------------------------------------------
 # Branches padded again
 # ---------------------------------------------------------------------------
 # The clock stage pads the e1_clk, e5_clk and apb_pclk branches on placement
@@ -76,11 +153,11 @@ foreach cell [get_cells -quiet {fanout* gain*}] {
 }
 puts "ECO: $upsized fanout and gain buffers made sg13g2_buf_8"
 
-# Each round's routes took 0.3 to 0.36 ns back from the slack that repair
-# had reached on the estimates of its changed nets, so setup is repaired
-# to a margin of 0.4 ns
 set setup_margin 0.4
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
+foreach pass {1 2 3} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal -sequence sizeup
+  reread_unchanged $extracted_pins sized_$pass
+}
 
 # The library has only one o21ai, so sizing leaves those that drive a long
 # route. On the bank read paths such a gate drove 40 fF with 0.6 ns of
@@ -107,7 +184,9 @@ dict for {net cell} $weak_nets {
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 puts "ECO: [dict size $weak_nets] weak gates buffered"
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_timing_args
+reread_unchanged $extracted_pins buffered
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal -sequence sizeup
+reread_unchanged $extracted_pins sized_last
 
 # Hold is repaired to 0.06 ns, because the gated build's fast hold came out
 # at +0.010 ns once routed after a repair to 0.03 ns
