@@ -1056,4 +1056,11 @@ outside the stack would run round an SRAM. The branch is split in the
 strip beside its band, at the band's end nearer the root, and a chain of
 ``sg13g2_buf_16`` along the strip feeds the bands of a stack one after the
 other. Every branch is padded ahead of its split until its flops' mean is
-within 0.05 ns of the latest branch's mean.
+within 0.05 ns of the latest branch's mean. The clock pins of the SRAMs
+that face a band take one ``sg13g2_buf_8`` of their own, which stands
+beside a driver of that band's branch (a pad or chain buffer in the strip,
+the split, or a buffer of the band's tree) and drives them along the band.
+The driver is the one whose arrival plus 0.15 ns is nearest the mean less
+the lead, with 0.3 ns counted for each millimetre between it and the pins.
+Every other early pin hangs on the tree net nearest its target in the same
+way.

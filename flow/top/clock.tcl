@@ -308,6 +308,7 @@ proc in_band {iterm band} {
 # clears the SRAM halo
 lassign [microns_xy [$core_root findITerm X]] root_x root_y
 set band_names {}
+set band_boxes [dict create]
 set band_entries {}
 set band_index 0
 foreach band [lsort -real -index 1 $bands] {
@@ -329,6 +330,7 @@ foreach band [lsort -real -index 1 $bands] {
   set name band_${band_index}_branch
   split_branch $core_net $pins $name [list [expr {round($entry_x * $dbu)}] [expr {round($entry_y * $dbu)}]]
   lappend band_names $name
+  dict set band_boxes $name $band
   lappend band_entries [list $name $entry_x $entry_y [expr {$entry_y < $root_y ? "south" : "north"}]]
   puts [format "Band %d: %d clock pins, split at %.1f %.1f um" $band_index [llength $pins] $entry_x $entry_y]
   incr band_index
@@ -621,6 +623,126 @@ pad_branches $muxes
 # ---------------------------------------------------------------------------
 # Early clock pins on upper tree levels
 # ---------------------------------------------------------------------------
+# The SRAM clock pins on a band's edge take a buffer of their own, which
+# stands beside a driver of that band's own branch (the split, its tree, or
+# a pad or chain buffer ahead of the split in the strip) and drives them
+# along the band. Hung on the net nearest in time anywhere, the four bank
+# SRAMs' pins shared one net from above the stack, which was routed round
+# an SRAM (0.5 pF, 900 um away), and reached them 0.18 ns after their
+# band's registers once routed, where placement had them 0.55 ns before.
+# Hung on a pad's net in the strip, their route along the band made the
+# band's registers 0.19 ns later, hence the buffer.
+proc band_of_pin {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set edge [expr {round(1.0 * $::dbu)}]
+  dict for {name box} $::band_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min - $edge && $y <= $y_max + $edge} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc band_drivers {name} {
+  set split   [$::block findInst $name]
+  set outputs [list [$split findITerm X]]
+  set inst    $split
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([string match branch_pad_* [$driver getName]] || [string match ${name}_clock_* [$driver getName]])} {
+      break
+    }
+    lappend outputs [$driver findITerm X]
+    set inst $driver
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match clkbuf_*_${name}_net [$inst getName]]} {
+      lappend outputs [$inst findITerm X]
+    }
+  }
+  return $outputs
+}
+
+# The driver is chosen as hang_early chooses, by its arrival plus the
+# buffer's delay against the mean less the lead, and by its distance
+set band_sram_buffer sg13g2_buf_8
+set band_sram_delay  0.15
+proc hang_in_band {clock entries} {
+  set mean   [mean_clock_arrival $clock slow]
+  set groups [dict create]
+  foreach entry $entries {
+    lassign $entry pin lead name
+    dict lappend groups $name [list $pin $lead]
+  }
+  dict for {name group} $groups {
+    set lead 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry pin pin_lead
+      lassign [$pin getAvgXY] found x y
+      set lead  [expr {$lead + $pin_lead / [llength $group]}]
+      set sum_x [expr {$sum_x + $x / double([llength $group])}]
+      set sum_y [expr {$sum_y + $y / double([llength $group])}]
+    }
+    set target [expr {$mean - $lead}]
+    set best ""
+    foreach output [band_drivers $name] {
+      if {[llength [[$output getNet] getITerms]] > 7} {
+        continue
+      }
+      set inst    [$output getInst]
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise 1]
+      set arrival [expr {[sta::time_sta_ui [dict get $arrival $clock slow]] + $::band_sram_delay}]
+      lassign [$output getAvgXY] found x y
+      set distance [expr {(abs($x - $sum_x) + abs($y - $sum_y)) / double($::dbu)}]
+      set cost [expr {abs($arrival - $target) + 0.0003 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best      $output
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "no driver of $name with room for its SRAM clock buffer"
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::band_sram_buffer] ${name}_sram_clock]
+    $buffer setLocation {*}[[$best getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_sram_clock_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm X] connect $net
+    foreach entry $group {
+      [lindex $entry 0] connect $net
+    }
+    puts [format "Early clock in %s: %d SRAM clock pins on %s after %s, target %.3f ns" \
+      $name [llength $group] [$buffer getName] [[$best getNet] getName] $target]
+  }
+  estimate_parasitics -placement
+}
+
+set band_early {}
+dict for {port entries} $early_pins {
+  set rest {}
+  foreach entry $entries {
+    set name [band_of_pin [lindex $entry 0]]
+    if {$port eq "core_clk" && $name ne ""} {
+      lappend band_early [list {*}$entry $name]
+    } else {
+      lappend rest $entry
+    }
+  }
+  dict set early_pins $port $rest
+}
+if {$band_early ne ""} {
+  hang_in_band core_clk $band_early
+}
 dict for {port entries} $early_pins {
   if {$entries ne ""} {
     hang_early $port $entries
