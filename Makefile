@@ -161,14 +161,36 @@ build/%/5_eco2.stamp: build/%/5_eco.odb build/%/5_eco_slow.spef build/%/5_eco_fa
 build/%/5_eco2.odb: build/%/5_eco2.stamp
 	$(call run,LEVEL=$* ECO_FROM=5_eco ECO_TO=5_eco2 $(OPENROAD) flow/lib/eco.tcl,build/$*/5_eco2.log)
 
+# The tile's last round buffers the nets that the second round's routes
+# took over or near a slew or capacitance limit, and repairs no timing
+build/%/5_eco2_extract.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/extract.tcl FORCE
+	@$(stamp)
+
+build/%/5_eco2_slow.spef: build/%/5_eco2_extract.stamp
+	$(call run,LEVEL=$* STAGE=5_eco2 $(OPENROAD) flow/lib/extract.tcl,build/$*/5_eco2_extract.log)
+
+build/%/5_eco2_typ.spef build/%/5_eco2_fast.spef: build/%/5_eco2_slow.spef ;
+
+build/tile/5_eco3.stamp: build/tile/5_eco2.odb build/tile/5_eco2_slow.spef build/tile/5_eco2_fast.spef $(SETUP) \
+                         flow/lib/eco.tcl flow/lib/eco_limits.tcl constraints/tile_func.sdc FORCE
+	@$(stamp)
+
+build/tile/5_eco3.odb: build/tile/5_eco3.stamp
+	$(call run,LEVEL=tile ECO_FROM=5_eco2 ECO_TO=5_eco3 $(OPENROAD) flow/lib/eco_limits.tcl,build/tile/5_eco3.log)
+
 # ---------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ---------------------------------------------------------------------------
+# Each level finishes from its last ECO round
+FINISH_FROM_tile := 5_eco3
+FINISH_FROM_top  := 5_eco2
 build/%/6_final.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/finish.tcl FORCE
 	@$(stamp)
 
+build/tile/6_final.stamp: build/tile/5_eco3.odb
+
 build/%/6_final.odb: build/%/6_final.stamp
-	$(call run,LEVEL=$* $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
+	$(call run,LEVEL=$* FINISH_FROM=$(FINISH_FROM_$*) $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
 
 build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
 
