@@ -161,8 +161,8 @@ build/%/5_eco2.stamp: build/%/5_eco.odb build/%/5_eco_slow.spef build/%/5_eco_fa
 build/%/5_eco2.odb: build/%/5_eco2.stamp
 	$(call run,LEVEL=$* ECO_FROM=5_eco ECO_TO=5_eco2 $(OPENROAD) flow/lib/eco.tcl,build/$*/5_eco2.log)
 
-# The tile's last round buffers the nets that the second round's routes
-# took over or near a slew or capacitance limit, and repairs no timing
+# Each level's last round buffers the nets that the second round's routes
+# took over or near a slew or capacitance limit, and repairs no setup
 build/%/5_eco2_extract.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/extract.tcl FORCE
 	@$(stamp)
 
@@ -178,16 +178,26 @@ build/tile/5_eco3.stamp: build/tile/5_eco2.odb build/tile/5_eco2_slow.spef build
 build/tile/5_eco3.odb: build/tile/5_eco3.stamp
 	$(call run,LEVEL=tile ECO_FROM=5_eco2 ECO_TO=5_eco3 $(OPENROAD) flow/lib/eco_limits.tcl,build/tile/5_eco3.log)
 
+# The top's last round also puts a delay cell before each endpoint still
+# under its hold margin
+build/top/5_eco3.stamp: build/top/5_eco2.odb build/top/5_eco2_slow.spef build/top/5_eco2_fast.spef $(SETUP) \
+                        flow/lib/eco.tcl flow/top/eco_last.tcl constraints/top_func.sdc $(TILE_VIEWS) FORCE
+	@$(stamp)
+
+build/top/5_eco3.odb: build/top/5_eco3.stamp
+	$(call run,LEVEL=top ECO_FROM=5_eco2 ECO_TO=5_eco3 $(OPENROAD) flow/top/eco_last.tcl,build/top/5_eco3.log)
+
 # ---------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ---------------------------------------------------------------------------
 # Each level finishes from its last ECO round
 FINISH_FROM_tile := 5_eco3
-FINISH_FROM_top  := 5_eco2
+FINISH_FROM_top  := 5_eco3
 build/%/6_final.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/finish.tcl FORCE
 	@$(stamp)
 
 build/tile/6_final.stamp: build/tile/5_eco3.odb
+build/top/6_final.stamp: build/top/5_eco3.odb
 
 build/%/6_final.odb: build/%/6_final.stamp
 	$(call run,LEVEL=$* FINISH_FROM=$(FINISH_FROM_$*) $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)
