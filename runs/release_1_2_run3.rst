@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. release_1_2_run3.rst: third build of the compact outline
+.. ===========================================================================
+
+=====================================================
+Release 1.2, third build: bank SRAM clocks and ECO
+=====================================================
+
+1 Run
+=====
+
+The third build took the second build's folder on, in the working
+checkout, with eight threads for the flow and six for each sign-off. It
+is not a release run.
+
+.. table:: Steps of the build
+
+   ==========================  ========  ====================================================
+   Step                        Commit    What ran
+   ==========================  ========  ====================================================
+   Tile ECO rounds, finish     e5385ba   ``make tile``: the tile's RTL had not changed since
+                                         62415d5, so it ran again from its first ECO round,
+                                         whose script had changed
+   Top from its floorplan      81419d2   ``make top``, on the tile's views of the line above
+   Top ECO rounds, finish      81419d2   the Makefile's commands by hand (section 5)
+   Tile limit round, finish    eb826e6   ``make tile`` (section 4)
+   ==========================  ========  ====================================================
+
+The top's first ECO round was ended by a signal meant for the tile's
+sign-off run, which had been started from the same shell and shared its
+process group. That round was started again by hand with the Makefile's
+command on the same inputs. The tile's limit round (section 4) then
+changed the tile's timing views by at most 0.01 ps and 0.25 um2 of area,
+so ``make top`` would have rebuilt the top from its floorplan: the top's
+stages after its first ECO round were run with the Makefile's commands.
+The top's placement, tree and routes were therefore made on the tile's
+views before its limit round, and its second ECO round, timing reports
+and sign-off read the tile's final views.
+
+2 Setup lost between repair and routing
+=======================================
+
+In the second build each of the top's ECO rounds repaired the slow setup
+to a positive figure and its routes took 0.3 to 0.6 ns back. The failing
+path of that build, from ``u_loop_state.u_bank1`` ``A_DOUT[5]`` to
+``window_word_q[37]``, was the same path with the same cells before and
+after its second round. The round had swapped two input pins of the
+``o21ai`` at its end and nothing else. A net whose pins change, or whose
+driver or load is resized, loses its extracted parasitics, and the repair
+estimates it again from placement, as a Steiner tree. Near the bank SRAM
+stacks the routed nets run round the SRAMs:
+
+.. table:: Routed against estimated wire on the failing paths (second build, slow)
+
+   ==============  =========  ============  ==============  ===============
+   Net             HPWL (um)  Routed (um)   Estimated (pF)  Extracted (pF)
+   ==============  =========  ============  ==============  ===============
+   ``_37347_``     639        1,097         0.111           0.232
+   ``_37317_``     777        1,629         0.135           0.360
+   ``net11735``    328        979           0.057           0.212
+   ``_38144_``     245        813           0.043           0.188
+   ==============  =========  ============  ==============  ===============
+
+The swap put the first net back on its estimate of half its extracted
+load, and the round saw 0.6 ns that the routes did not give; the round had
+swapped pins on 42 cells. The ECO now only sizes, and after each pass it
+reads the extraction again for every net whose pins are those of the
+extraction, so the next pass sees what the routes give (commit 9d944f1).
+Run again on the second build's first round, the same second round
+repaired to +0.405 ns and its routes came out at +0.291 ns in the flow's
+extraction, against +0.402 and -0.209 ns before.
+
+3 Bank SRAM clock pins
+======================
+
+In the second build the four bank SRAMs' clock pins shared one tree net,
+``clknet_4_4_0_gate_branch_net``, whose driver stands above the stack,
+900 um from the pins. The tree stage had chosen it on placement estimates
+for the 0.7 ns lead (3.47 to 3.51 ns against the registers' mean of
+4.03 ns). Routed round an SRAM it carried 0.50 pF of wire, the ECO buffered
+each clock pin for its slew, and the pins came at 4.26 to 4.32 ns, 0.18 ns
+after the band registers that capture the SRAMs' read data at 4.09 ns. The
+read paths lost about 0.9 ns against placement.
+
+The clock pins of the SRAMs that face a band now take an ``sg13g2_buf_8``
+of their own. It stands beside a driver of the band's own branch in the
+strip, chosen by arrival and distance as for the other early pins, and
+drives the pins along the band (commit 81419d2, specification 12.3).
+
+.. code-block:: text
+
+   Early clock in band_0_branch: 2 SRAM clock pins on band_0_branch_sram_clock after branch_pad_3_net, target 3.321 ns
+   Early clock in band_1_branch: 2 SRAM clock pins on band_1_branch_sram_clock after branch_pad_9_net, target 3.321 ns
+   CLOCK repaired core_clk slow: mean 4.032 ns, min 3.731, max 4.461, skew 0.731 over 6722 pins
+   CLOCK repaired macro u_loop_state.u_bank0.u_macro/A_CLK slow: 3.403 ns
+
+Routed and extracted (before the ECO rounds) the bank clock pins came at
+3.67 ns, against 4.27 ns in the second build after its ECO rounds, and
+the bank read paths left the worst paths. The worst was then a path of
+logic from ``u_reg_file.sat_enable[0]`` through long routes to
+``u_loop_state.memory_row_q[22]`` (-0.897 ns).
+
+4 Tile limit round
+==================
+
+The tile's second ECO round judged the limits on the first round's
+extraction, found no net within 5% of a limit, resized 21 cells and
+rerouted 55 nets. One of them, ``net34884`` (``fanout35184``, an
+``sg13g2_buf_1`` driving eight loads over about 1.7 mm from
+``u_input.access_wdata[13]``), came out at 308.4 fF against 300 in the
+flow's final extraction, and at 306.5 fF in the sign-off's. A last round
+on the tile (``5_eco3``, ``flow/lib/eco_limits.tcl``, commit eb826e6) now
+reads the second round's extraction and buffers every net over or within
+5% of a limit, without timing repair. It is the ECO rounds' own script
+with the level's repairs replaced by the limit buffering.
+
+.. code-block:: text
+
+   SLACK extracted slow: setup WNS 0.167 ns TNS 0.0 ns, hold WNS 0.143 ns TNS 0.0 ns
+   SLACK extracted fast: setup WNS 0.402 ns TNS 0.0 ns, hold WNS 0.030 ns TNS 0.0 ns
+   ECO: 1 nets and 0 macro pins over a slew or capacitance limit or within 5% of it buffered
+   ECO: 1 cells added or resized
+   ECO: 2 nets routed again
+
+5 Top ECO rounds
+================
+
+The top's first round was run again by hand after the signal of section
+1, on the same inputs, and came to the same figures. The tile's limit
+round had then changed the tile's views, so the top's later stages were
+run with the Makefile's commands. The second round's hold repair stopped
+at +0.028 ns at the fast corner, short of its 0.06 ns margin, and its
+routes left one data input of the queue SRAM ``u_meas_queue.u_ram0`` at
+-0.005 ns. A last round on the top (``5_eco3``, ``flow/top/eco_last.tcl``,
+commit b40924f) buffers the nets near a limit, as the tile's does, and puts
+an ``sg13g2_dlygate4sd1_1`` before each endpoint still under 0.05 ns of
+hold where the slow corner leaves 1.5 ns of setup. It gave 11 endpoints a
+delay cell.
+
+.. table:: Top slow setup and fast hold through the routed stages (flow's timing)
+
+   ===================================  ================  ===============
+   Stage                                Setup, slow (ns)  Hold, fast (ns)
+   ===================================  ================  ===============
+   Tree, repaired                       +0.245            +0.050
+   Global route, repaired               -0.103            +0.050
+   First ECO round, extracted           -0.897            +0.003
+   First ECO round, repaired            +0.435            +0.023
+   Second ECO round, extracted          +0.370            +0.002
+   Second ECO round, repaired           +0.535            +0.028
+   Second ECO round, routed             +0.421            -0.005
+   Last round, delay cells              +0.421            +0.047
+   ===================================  ================  ===============
+
+6 Results
+=========
+
+6.1 Tile
+--------
+
+The tile's ECO rounds took slow setup from -1.063 ns (extracted) to
++0.168 ns in the flow's final timing, with +0.030 ns of fast hold. Its
+recorded sign-off run (``make signoff-tile SIGNOFF_FLAGS=--record``, six
+cores, 4,718 s) passed and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 692 s
+   PASS  slack        36 of 36 items passed, 694 s
+   PASS  lvs          10 of 10 items passed, 1054 s
+   PASS  drc          3 of 3 items passed, 4718 s
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... die_area_um2=2.8303e+06 core_area_um2=2.7557e+06 cell_area_um2=1.442e+06
+            power_mw=50.131 setup_slack_ns=0.24694 hold_slack_ns=0.058783
+
+A first recorded run had failed only on the pending row of the electrical
+miss, which was removed after the run had read the list, and was ended;
+a second, with the row gone, gave the verdict above.

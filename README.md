@@ -46,24 +46,39 @@ judged locked by its stored count (specification 5.5), and an E1
 integration that an E1 reset lengthened stays half done (specification
 3.5). Each has a directed run (`make check-faults`).
 
-The second build of 1.2 (`runs/release_1_2_run2.rst`) took both levels to
-GDS with these mends, a clock branch for each SRAM pair band and new ECO
-steps. It is not a release run and was not recorded, and neither level is
-signed off. The tile passed every check but electrical (one net at
-301.1 fF against 300, which a later ECO step buffers) and the record,
-whose figures are release 1.1's; its LVS passed, and its run failed on
-the first run's pending row for that check. Its skew is 0.443 ns, its
-insertion 2.345 ns and its window power 50.13 mW. The top missed slow
-setup by 0.167 ns on an SRAM read path into a band register, after its
-last ECO round lost 0.6 ns between repair and routing. Its LVS stops at
-the tile, which is not signed off, and its DRC was not judged, since the
-kernel ended a rule deck when memory ran out. With the band branches the
-block's flat `core_clk` skew fell from the first run's 1.564 ns to
-0.697 ns and its latest flop from 5.213 to 4.384 ns (`make
-check-clocks`). The dump latency, now counted from the last sample at the
-west pins as the requirements count it, is 14 cycles for E1 and 13 for E5
-against 12, and is not met. `signoff/pending` lists each miss and each
-own check that did not run. The figures below stay release 1.1's.
+The third build of 1.2 (`runs/release_1_2_run3.rst`) took both levels to
+GDS with these mends and three flow changes. The bank SRAMs' clock pins
+take a buffer of their own in their band (specification 12.3), where they
+had shared a net from above the stack that routed round an SRAM and came
+0.18 ns after their band's registers. The top's ECO rounds only size and
+put every net whose pins are unchanged back on its extracted parasitics
+after each pass, since touched nets near the stacks had been estimated at
+a third to a half of their routed length and each round lost 0.3 to
+0.6 ns to its routes. A last ECO round at each level buffers the nets
+that the second round's routes took near a limit, and the top's also
+gives its last hold endpoints a delay cell. It is not a release run: the
+top's placement, tree and routes were made on the tile's views before the
+tile's last round, which changed them by at most 0.01 ps and 0.25 um2, so
+`make top` at this commit rebuilds the top from its floorplan, and the
+top's later stages were run with the Makefile's commands.
+
+The tile gave SIGNOFF PASS in a recorded run (29 checks passed, its
+figures written to `runs/signoff.csv`): slow setup +0.247 ns, fast hold
++0.059 ns, window power 50.13 mW, die 2,830,300 um2, flop skew 0.443 ns
+and insertion 2.345 ns at the slow corner (`make check-clocks`).
+
+The top's recorded sign-off run had not ended when this was written. In
+the flow's final timing the top reads +0.421 ns of slow setup and
++0.048 ns of fast hold in `func`, and +0.038 ns of fast hold in
+`shift`.
+
+With the bank clock buffers the SRAM clock pins lead the flops' mean by
+0.51 to 0.67 ns, the block's flat `core_clk` skew is 0.739 ns and its
+latest flop 4.423 ns, and flat timing across both levels reads +0.168 ns
+of slow setup (`make check-flat`, `make check-clocks`). The dump latency,
+counted from the last sample at the west pins as the requirements count
+it, is 14 cycles for E1 and 13 for E5 against 12, and is not met.
+`signoff/pending` lists each miss. The figures below stay release 1.1's.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
@@ -207,17 +222,21 @@ noticed and left:
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- The top's ECO rounds lose setup between repair and routing: the
-  second build's last round repaired to +0.402 ns on its estimates and
-  ended at -0.209 ns in the flow's final timing (-0.167 ns at sign-off),
-  all of it on the bank SRAM read paths into their band registers
-  (`runs/release_1_2_run2.rst`). The cause is not yet found.
-- The second build's tile was built before the ECO buffered nets within
-  5% of a limit, so `make tile` reruns its ECO rounds. A separate build of
-  the tile with that step buffered the one net and is described in the
-  run record. The top's last ECO rounds, finish, extraction, GDS and
-  timing were run with the Makefile's commands by hand, because make
-  would have rebuilt the tile first.
+- The third build's top was placed, clocked and routed on the tile's
+  views before the tile's last ECO round, which changed them by at most
+  0.01 ps and 0.25 um2 of area, so `make top` (and every target that reads
+  the top's netlist, such as `make check-scan`) rebuilds the top from its
+  floorplan at this commit. Its later stages ran with the Makefile's
+  commands, and its sign-off read the tile's final views
+  (`runs/release_1_2_run3.rst`). The comment in `flow/lib/finish.tcl`
+  still names the top's second ECO round, where the top now finishes from
+  its last; it was left as built, since changing it reruns the signed-off
+  tile's finish.
+- `make supply-sources` stops on this build's grid: the VDD straps end at
+  x 5,530.56 um on the east edge and the VSS straps at 5,532.16 um, and
+  every strap must reach the block's east end. The sign-off's IR check
+  reads the feed points written from the first 1.2 top, at x 5,530.40 um,
+  which lie on both nets' straps.
 - Antenna diodes added after the ECO's last report bring two fanout
   buffers to 9 loads in the flow's own report. The sign-off's electrical
   check passes them.
