@@ -176,3 +176,55 @@ cores, 4,718 s) passed and wrote its figures to ``runs/signoff.csv``:
 A first recorded run had failed only on the pending row of the electrical
 miss, which was removed after the run had read the list, and was ended;
 a second, with the row gone, gave the verdict above.
+
+6.3 Own checks
+--------------
+
+Each ran once on the final databases of this build, the top's scan and
+reset simulations with their scripts (``scripts/scan_shift.sh``,
+``scripts/reset_x.sh``), since ``make`` would have rebuilt the top first.
+The comparison, fault, epoch drift and tile port runs read the RTL, which
+this build did not change.
+
+.. table:: Own checks on the third build
+
+   ==========================  ========================================================  ====================
+   Check                       Result                                                    Bad case
+   ==========================  ========================================================  ====================
+   ``check-faults``            4 of 4 runs pass                                          4 of 4 rejected
+   ``check-compare``           96 of 96 runs match                                       rejected
+   ``check-epoch-drift``       passes (100 epochs, 100 crossings)                        rejected
+   ``check-tile-ports``        4 runs pass                                               14 of 14 rejected
+   ``check-floorplan``         tile and top pass                                         rejected
+   ``check-clocks``            12 runs pass; block ``core_clk`` skew 0.739 ns, latest    3 of 3 rejected
+                               flop 4.423 ns, SRAM clock pins 0.513 to 0.667 ns ahead
+                               (slow); tile skew 0.443 ns, insertion 2.345 ns
+   ``check-hold``              tile 0.24% (212 cells), top 0.47% (288), 0.27% placed     2 of 2 rejected
+   ``check-flat``              6 runs pass; func setup +0.168 ns (slow), hold +0.032 ns  rejected
+                               (fast); shift hold +0.044 ns (fast)
+   ``check-scan``              16 top chains and 4 tile chains, six runs each            rejected
+   ``check-reset-x``           no unknown control output at either level                 rejected
+   ``supply-sources``          stops: VDD and VSS straps end 1.6 um apart (section 7)    stops before its
+                                                                                         cut-strap rule
+   ==========================  ========================================================  ====================
+
+7 Open and not run
+==================
+
+- ``make supply-sources`` stops on this grid. The VDD straps end at the
+  core's east edge, x 5,530.56 um, and the VSS straps at 5,532.16 um,
+  where they meet a VSS TopMetal1 stripe that stands at the edge; the
+  script asks every strap to reach the block's east end. The first 1.2
+  top had both nets' straps end at 5,534.40 um. The sign-off reads the
+  feed points written from that top, at x 5,530.40 um on the east, which
+  lie on both nets' straps here. The cut-strap case of
+  ``supply-sources-bad`` stops at the same rule before its own.
+- The release itself (``make release`` in a clean clone) and the runs
+  under the release bars (``--release``) were not run.
+- ``make`` at the landing commit rebuilds the top from its floorplan
+  (section 1). The comment in ``flow/lib/finish.tcl`` still names the
+  top's second ECO round as its last, since changing it would rerun the
+  signed-off tile's finish.
+- Processes started from one shell command share a process group, so a
+  signal sent to one group ended the top's first ECO round; background
+  runs now start in sessions of their own (``setsid``).

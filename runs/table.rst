@@ -63,6 +63,8 @@ standard-cell area without the macros.
    top, 1.2 run 1          6_final      -0.248    -1.3       +0.060     0         0      open         open
    tile, 1.2 build 2       6_final      +0.165    0.0        +0.030     0         0      1,442,020    open
    top, 1.2 build 2        6_final      -0.209    -0.6       +0.060     0         0      1,016,792    open
+   tile, 1.2 build 3       6_final      +0.168    0.0        +0.030     0         0      1,442,005    open
+   top, 1.2 build 3        6_final      +0.421    0.0        +0.048     0         0      1,007,888    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -132,3 +134,9 @@ tile's area is the sign-off's cell area.
 The 1.2 build 2 rows come from the second build of release 1.2
 (``runs/release_1_2_run2.rst``), with the RTL fault mends and the top's band
 branches; the areas are those of the hold check's standard cells.
+
+The 1.2 build 3 rows come from the third build of release 1.2
+(``runs/release_1_2_run3.rst``), with the bank SRAMs' own clock buffers,
+the ECO that keeps extracted parasitics through repair and a last ECO
+round at each level; the areas are those of the hold check's standard
+cells.

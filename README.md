@@ -232,11 +232,13 @@ noticed and left:
   still names the top's second ECO round, where the top now finishes from
   its last; it was left as built, since changing it reruns the signed-off
   tile's finish.
-- `make supply-sources` stops on this build's grid: the VDD straps end at
-  x 5,530.56 um on the east edge and the VSS straps at 5,532.16 um, and
-  every strap must reach the block's east end. The sign-off's IR check
-  reads the feed points written from the first 1.2 top, at x 5,530.40 um,
-  which lie on both nets' straps.
+- `make supply-sources` stops on this build's grid, and so does the
+  cut-strap case of `make supply-sources-bad` before it reaches its own
+  rule: the VDD straps end at the core's east edge (x 5,530.56 um) and the
+  VSS straps 1.6 um further, where they meet a VSS TopMetal1 stripe at the
+  edge, and every strap must reach the block's east end. The sign-off's
+  IR check reads the feed points written from the first 1.2 top, at
+  x 5,530.40 um, which lie on both nets' straps.
 - Antenna diodes added after the ECO's last report bring two fanout
   buffers to 9 loads in the flow's own report. The sign-off's electrical
   check passes them.
