@@ -372,9 +372,10 @@ include flow/supply.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
-# build, and the top's beside the own checks, as jobs of the recipe's
-# shell: under make -j2 the top's build waited for the tile's sign-off to
-# end. A level whose build fails
+# build, as a job of the recipe's shell: under make -j2 the top's build
+# waited for the tile's sign-off to end. The top's sign-off runs alone,
+# since its DRC decks take about 38 GB of the machine's 47, and the kernel
+# ended them, and the own checks, when they ran side by side. A level whose build fails
 # stops the run before anything signs off or reads the databases that an
 # earlier run left in build/. Past the builds, every step runs whatever an
 # earlier one found, and the target fails when any of them failed.
@@ -398,9 +399,8 @@ signoff:
 	wait $$tile_signoff || failed="$$failed signoff-tile"; \
 	if [ $$top_status -ne 0 ]; then echo "make signoff stopped: the top build failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory supply-sources || failed="$$failed supply-sources"; \
-	$(MAKE) --no-print-directory signoff-top & top_signoff=$$!; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	wait $$top_signoff || failed="$$failed signoff-top"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; false; fi
 
 own-checks:

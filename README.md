@@ -170,7 +170,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | Synthesis, floorplan, power grid, scan flops and placement of both levels under `build/` |
 | `make check-floorplan` | The project's own check of the placed tile and top against the floorplan and scan targets |
 | `make tile`, `make top` | Scan chains, clock tree, routing, ECO, fill, extraction, GDS, timing reports and the tile's views |
-| `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build; `SIGNOFF_FLAGS=--record`), and the project's own checks with their bad cases; it stops when a level's build fails (`runs/signoff_stop.rst`) |
+| `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build, the top's alone; `SIGNOFF_FLAGS=--record`), then the project's own checks with their bad cases; it stops when a level's build fails (`runs/signoff_stop.rst`) |
 | `make release` | `make signoff` with each level recorded and then judged under the release bars, then `make handoff check-handoff check-handoff-bad` |
 | `make check-scan`, `make check-reset-x` | The project's scan shift and reset simulations of the final netlists |
 | `make check-clocks`, `make check-hold`, `make check-flat` | The project's skew and insertion, hold-buffer area and flat timing checks |
