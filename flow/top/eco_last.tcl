@@ -7,7 +7,8 @@
 # (RSZ-0064), and its routes took one SRAM data input of the queue to
 # -0.005 ns in the third release 1.2 build. This round reads the second
 # round's extraction, buffers the nets over or within 5% of a slew or
-# capacitance limit as the tile's last round does, and puts a delay cell
+# capacitance limit as the tile's last round does, buffers clock pins far
+# from their tree net (below), and puts a delay cell
 # before every endpoint still under hold_margin at any corner, where the
 # slow corner's setup slack at that endpoint leaves setup_room. It repairs
 # no setup.
@@ -49,6 +50,57 @@ proc hold_delay_cells {} {
   slack_figures delayed
 }
 
+# Clock pins far from their tree net
+# The tree stage hangs early pins, such as the lockup latches, on the tree
+# net nearest their target arrival, whatever its distance. Four latches at
+# the south edge hung on a net 725 um away, and the sign-off read 161.7 ps
+# of slew at the typical corner on their clock pins, against 150 ps. The
+# session has the slow corner only for slews, where those pins read
+# 0.205 ns; typical slews on that net were 0.79 of slow ones. The lockup
+# latches that hang on a tree buffer's net (clkbuf_*, where the tree stage
+# hangs early pins) and read more than clock_pin_slew at the slow corner
+# get an sg13g2_buf_8 beside the net's driver, which takes them over and
+# drives their route. Pins on the gates' leaves, the tile pins and the
+# SRAM clock pins read up to 0.2 ns at the slow corner within the typical
+# limit, and a buffer before them would move their balanced arrivals, so
+# the rule stays with the latches that hang early.
+set clock_pin_slew 0.175
+proc buffer_far_clock_pins {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] ne "sg13g2_dllrq_1"} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::clock_pin_slew} {
+        lappend pins $pin
+      }
+    }
+    if {$pins eq "" || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name clock_pin_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "ECO: [llength $pins] clock pins of [$net getName] over $::clock_pin_slew ns buffered beside [$driver getName]"
+    incr count [llength $pins]
+  }
+  puts "ECO: $count clock pins buffered"
+}
+
 set handle [open flow/lib/eco.tcl]
 set eco_script [read $handle]
 close $handle
@@ -56,4 +108,4 @@ set level_repairs {source flow/$level/eco.tcl}
 if {[string first $level_repairs $eco_script] < 0} {
   error "flow/lib/eco.tcl no longer reads the level's repairs as '$level_repairs'"
 }
-eval [string map [list $level_repairs "buffer_limit_nets\nhold_delay_cells"] $eco_script]
+eval [string map [list $level_repairs "buffer_limit_nets\nbuffer_far_clock_pins\nhold_delay_cells"] $eco_script]
