@@ -137,6 +137,24 @@ an ``sg13g2_dlygate4sd1_1`` before each endpoint still under 0.05 ns of
 hold where the slow corner leaves 1.5 ns of setup. It gave 11 endpoints a
 delay cell.
 
+A first recorded sign-off run of the top on that database failed its
+clock check at the typical corner: four lockup latches at the south edge
+(``scan_lockup_12_12``, ``13_17``, ``14_11`` and ``15_4``), which the
+tree stage had hung on ``clknet_5_27_0_free_branch_net`` 725 um away for
+their lead, read 161.74 ps of clock slew against 150 (``4 of 7308 pins
+over``); slack, electrical and every check before it had passed. The run
+was ended at 1,400 s. The last round now also gives the lockup latches
+that hang early on a tree buffer's net, and read over 0.175 ns of slew at
+the slow corner, an ``sg13g2_buf_8`` beside the net's driver (commit
+e70f059): those four and four more on ``clknet_5_26_0_free_branch_net``.
+The round's session has the slow and fast corners only; on the latches'
+net the typical slews were 0.79 of the slow ones, so 0.175 ns stands for
+0.138 ns at the typical corner. A first version that took every early
+pin, SRAM and tile clock pins among them, would have buffered 117 nets
+and was stopped before it wrote its database. After the round no
+register or latch clock pin read more than 130 ps at the typical corner
+in the flow's extraction.
+
 .. table:: Top slow setup and fast hold through the routed stages (flow's timing)
 
    ===================================  ================  ===============
@@ -150,6 +168,7 @@ delay cell.
    Second ECO round, repaired           +0.535            +0.028
    Second ECO round, routed             +0.421            -0.005
    Last round, delay cells              +0.421            +0.047
+   Final                                +0.414            +0.048
    ===================================  ================  ===============
 
 6 Results

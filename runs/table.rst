@@ -64,7 +64,7 @@ standard-cell area without the macros.
    tile, 1.2 build 2       6_final      +0.165    0.0        +0.030     0         0      1,442,020    open
    top, 1.2 build 2        6_final      -0.209    -0.6       +0.060     0         0      1,016,792    open
    tile, 1.2 build 3       6_final      +0.168    0.0        +0.030     0         0      1,442,005    open
-   top, 1.2 build 3        6_final      +0.421    0.0        +0.048     0         0      1,007,888    open
+   top, 1.2 build 3        6_final      +0.414    0.0        +0.048     0         0      1,007,888    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

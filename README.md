@@ -67,10 +67,13 @@ figures written to `runs/signoff.csv`): slow setup +0.247 ns, fast hold
 +0.059 ns, window power 50.13 mW, die 2,830,300 um2, flop skew 0.443 ns
 and insertion 2.345 ns at the slow corner (`make check-clocks`).
 
-The top's recorded sign-off run had not ended when this was written. In
-the flow's final timing the top reads +0.421 ns of slow setup and
-+0.048 ns of fast hold in `func`, and +0.038 ns of fast hold in
-`shift`.
+The top's recorded sign-off run had not ended when this was written; its
+checks up to LVS had passed (electrical, slack, clocks, LVS with the
+signed-off tile inside among them). A first run had failed the clock
+check on four lockup latches at 161.7 ps of slew at the typical corner
+against 150, which the top's last ECO round now buffers. In the flow's
+final timing the top reads +0.414 ns of slow setup and +0.048 ns of fast
+hold in `func`, and +0.035 ns of fast hold in `shift`.
 
 With the bank clock buffers the SRAM clock pins lead the flops' mean by
 0.51 to 0.67 ns, the block's flat `core_clk` skew is 0.739 ns and its
