@@ -18,22 +18,22 @@ tile,setup_slack_ns,0.246944
 tile,synth_cells,79740
 tile,timed_endpoints,48678
 tile,wire_length_um,5.65172e+06
-top,bench_dump_latency_cycles,11
+top,bench_dump_latency_cycles,14
 top,bench_dump_latency_spread_cycles,0
 top,bench_e1_cycles_per_sample,3
 top,bench_e5_cycles_per_sample,2
 top,bench_fix_cycles,25717
 top,bench_fixed_satellites,16
-top,cell_area_um2,1.03738e+06
-top,core_area_um2,1.91407e+07
-top,die_area_um2,1.95092e+07
-top,excepted_endpoints,492
+top,cell_area_um2,1.00794e+06
+top,core_area_um2,1.49138e+07
+top,die_area_um2,1.52327e+07
+top,excepted_endpoints,480
 top,exceptions,18
-top,hold_slack_ns,0.072314
+top,hold_slack_ns,0.067039
 top,max_delays_ns,8.145
 top,period_ns,8.145
-top,power_mw,272.697
-top,setup_slack_ns,0.57951
-top,synth_cells,46008
-top,timed_endpoints,32109
-top,wire_length_um,6.90471e+06
+top,power_mw,266.779
+top,setup_slack_ns,0.52808
+top,synth_cells,47699
+top,timed_endpoints,33506
+top,wire_length_um,5.47344e+06
