@@ -196,11 +196,41 @@ A first recorded run had failed only on the pending row of the electrical
 miss, which was removed after the run had read the list, and was ended;
 a second, with the row gone, gave the verdict above.
 
+6.2 Top
+-------
+
+The top's recorded sign-off run (``make signoff-top SIGNOFF_FLAGS=--record``,
+six cores, about 3,500 s) on the database of the last round with the latch
+buffers:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 421 s
+   PASS  slack        36 of 36 items passed, 423 s
+   PASS  clocks       19 of 19 items passed, 840 s
+   PASS  lvs          12 of 12 items passed, 1250 s
+   PASS  ir           2 of 2 items passed, 1820 s
+   PASS  drc          3 of 3 items passed, 2922 s
+   PASS  mutants      2 of 2 items passed, 3500 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        8 of 9 items passed, 0 s
+     fail bench_max_dump_latency_cycles: 14 (at most 12) [open: ...]
+   SIGNOFF OPEN top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   figures: ... die_area_um2=1.5233e+07 core_area_um2=1.4914e+07 cell_area_um2=1.0079e+06
+            wire_length_um=5.4734e+06 power_mw=266.78 setup_slack_ns=0.52808 hold_slack_ns=0.067039
+
+The only open item is the dump latency, listed in ``signoff/pending``
+(specification section 4 and review row R4 give the reason). This is the
+first judged DRC of the 1.2 top; LVS passed with the tile inside signed
+off. The figures went to ``runs/signoff.csv``.
+
 6.3 Own checks
 --------------
 
-Each ran once on the final databases of this build, the top's scan and
-reset simulations with their scripts (``scripts/scan_shift.sh``,
+Each ran on the final databases of this build, and the top's checks ran
+again on the database with the latch buffers, with the same figures to
+the digits below. The top's scan and reset simulations ran with their
+scripts (``scripts/scan_shift.sh``,
 ``scripts/reset_x.sh``), since ``make`` would have rebuilt the top first.
 The comparison, fault, epoch drift and tile port runs read the RTL, which
 this build did not change.
@@ -239,7 +269,8 @@ this build did not change.
   lie on both nets' straps here. The cut-strap case of
   ``supply-sources-bad`` stops at the same rule before its own.
 - The release itself (``make release`` in a clean clone) and the runs
-  under the release bars (``--release``) were not run.
+  under the release bars (``--release``) were not run, nor were the
+  hand-off views rebuilt.
 - ``make`` at the landing commit rebuilds the top from its floorplan
   (section 1). The comment in ``flow/lib/finish.tcl`` still names the
   top's second ECO round as its last, since changing it would rerun the

@@ -67,13 +67,13 @@ figures written to `runs/signoff.csv`): slow setup +0.247 ns, fast hold
 +0.059 ns, window power 50.13 mW, die 2,830,300 um2, flop skew 0.443 ns
 and insertion 2.345 ns at the slow corner (`make check-clocks`).
 
-The top's recorded sign-off run had not ended when this was written; its
-checks up to LVS had passed (electrical, slack, clocks, LVS with the
-signed-off tile inside among them). A first run had failed the clock
-check on four lockup latches at 161.7 ps of slew at the typical corner
-against 150, which the top's last ECO round now buffers. In the flow's
-final timing the top reads +0.414 ns of slow setup and +0.048 ns of fast
-hold in `func`, and +0.035 ns of fast hold in `shift`.
+The top's recorded sign-off run ended SIGNOFF OPEN: 29 checks passed, DRC
+and LVS (with the signed-off tile inside) among them, and the only open
+item is the listed dump-latency goal. It reads +0.528 ns of slow setup,
++0.067 ns of fast hold and 266.78 mW of window power for the block, on a
+die of 15,233,000 um2, and its figures are recorded. A first run had
+failed the clock check on four lockup latches at 161.7 ps of slew at the
+typical corner against 150, which the top's last ECO round now buffers.
 
 With the bank clock buffers the SRAM clock pins lead the flops' mean by
 0.51 to 0.67 ns, the block's flat `core_clk` skew is 0.739 ns and its
