@@ -91,12 +91,13 @@ A second reading of the plan found the cases below.
    S3   Serious   A foreign reset cleared flops that feed      A foreign reset acts through a              Run ``resets``
                   running logic in the other domain.           synchronizer as a synchronous clear.
    S4   Serious   Bands restarted separately never match       E5 channel-bands take the count of the      Run ``e5_first``,
-                  counts again. E5 dumps that end more than    nearest E1 integration. A job waits for     directed run
-                  8 cycles after the E1 dump of their count    the E5 dumps of its count until the E1      ``e5_late``
-                  never join a job.                            integration after it is half done. A late
-                                                               E5 dump is read and discarded, E5 dumps of
-                                                               another count are discarded and E1 runs
-                                                               alone.
+                  counts again. E5 dumps that end more than    nearest E1 integration. A job waits for     directed runs
+                  8 cycles after the E1 dump of their count    the E5 dumps of its count until the E1      ``e5_late`` and
+                  never join a job.                            integration after it is half done, which    ``e5_window_1ms``
+                                                               the tile flags on ``dmp_half`` in both
+                                                               modes. A late E5 dump is read and
+                                                               discarded, E5 dumps of another count are
+                                                               discarded and E1 runs alone.
    S5   Serious   A job in flight overwrites the settings of   Clearing ``SAT_ENABLE`` cancels the job's   Run ``conflicts``
                   a newly assigned satellite.                  writes; ``SAT_BUSY``; updates to disabled
                                                                channel-bands are dropped.

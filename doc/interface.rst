@@ -110,6 +110,7 @@ the tag of a channel-band is {slot, band}.
    ``pmt_tag``            out   4      Tag of the word
    ``pmt_ready``          in    1      The offered word was taken at the last edge
    ``dmp_pending``        out   12     Per channel-band: a full dump waits
+   ``dmp_half``           out   4      Per slot: its E5 channel-bands take a later count than its last E1 dump
    ``dmp_ready``          in    1      Request the full dumps of slot ``dmp_sel``
    ``dmp_sel``            in    2      Slot of the request
    ``dmp_valid``          out   1      A dump beat
@@ -142,6 +143,14 @@ marks the last beat. If no dump of the slot is pending, the answer is one
 beat with band 3 and ``dmp_last`` at 1. A dump's pending bit clears when its
 last beat leaves. The top makes no new request before the last beat of the
 previous answer.
+
+``dmp_half`` of a slot is 1 while its E5 channel-bands take a later count
+than the slot's last E1 dump: from the edge at which the E1 integration after
+that dump is half done, or at which the E1 channel-band stops integrating,
+to the edge after the next E1 integration end. It is 1 in reset. The flag
+and the pending bits are registered at the same edge after the channel-band
+event, so an E5 pending bit that rises with the flag carries the later
+count.
 
 ``cfg_``: the top issues one access and waits for ``cfg_ack`` before the
 next one to the same tile. Code-memory accesses wait for free SRAM cycles,

@@ -177,11 +177,12 @@ its sample streams, and reads a register back before it lets them start.
 An E1 channel-band numbers its integrations from ``COUNT``, adding 1
 at each end. An E5 channel-band takes its count from the E1 channel-band of
 the same slot, at the integration end nearest in time: the count of the E1
-integration in progress if that integration is at least half done (32 slots
-in test mode, chip 512 of its quarter period in 1 ms mode), else that count
+integration in progress if that integration is half done, else that count
 minus 1. If the E1 channel-band is not integrating, the count is 0. The E1
 integration is half done after 32 slots in test mode, or when the E1 chip
-index is at 512 or more within its quarter period in 1 ms mode. The slots
+index is at 512 or more within its quarter period in 1 ms mode. The tile
+shows on ``dmp_half`` for each slot when its E5 channel-bands take a later
+count than its last E1 dump. The slots
 of an integration that an E1 reset interrupted count from its start, the
 slots before the reset included, so such an integration stays half done
 once it has taken 32. A band that is restarted therefore rejoins the
@@ -256,14 +257,17 @@ its E1 carrier and code loops, then its E5a and E5b loops with the aid from
 that E1 update, runs the combiner, writes each state row once and writes one
 measurement record. Only one job of a satellite is in flight.
 
-``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands.
-The window of a satellite opens when its E1 dump becomes pending and closes
-when the E1 integration after that dump is half done, where its E5
-channel-bands go over to the next count (section 3.5). In test mode the
-window closes 32 E1 slots after the dump. In 1 ms mode it counts blocks of
-640 E1 slots on a free-running count and closes after 32 blocks, 19,841 to
-20,480 slots after it opened. An E5 band is awaited unless the last two jobs
-of its satellite were requested without a dump of that band pending.
+``loop_sched`` watches the ``dmp_pending`` bits of all 48 channel-bands and
+the ``dmp_half`` flags of all 16 slots. The window of a satellite opens when
+its E1 dump becomes pending and closes where its E5 channel-bands go over to
+the next count (section 3.5), in both integration modes and for any
+integration length. That is the first cycle after the E1 dump shows in
+which ``dmp_half`` of the slot is 1: the E1 integration after the dump is
+half done, or the E1 channel-band has stopped. An E5 dump that becomes
+pending in that cycle carries the next count. After reset no E5 band is
+awaited. A band becomes awaited when one of its dumps becomes pending, a
+late one included, and is no longer awaited once two jobs of its satellite
+in a row have been requested without a dump of that band pending.
 
 A satellite is due when its E1 dump is pending and one of the following
 holds:

@@ -494,7 +494,7 @@ each time.
 7 Directed fault runs
 =====================
 
-Four directed runs (``make check-faults``) drive ``trk_top`` at its ports
+Five directed runs (``make check-faults``) drive ``trk_top`` at its ports
 with a harness of their own (``tb/faults``) and check one rule each. Each
 run is built with Verilator and the kit's SRAM and clock gate models, and
 ends with ``BENCH PASS`` only when every check held. ``make
@@ -511,6 +511,13 @@ to fail.
                          its job: an E5 stream started 53 cycles after E1, then a
                          lone E5 reset that restarts E5 70 cycles after E1, and
                          every record after settling carries bands 111
+   ``e5_window_1ms``     In 1 ms mode the job window closes where the E5 bands     Specification 5.1
+                         take the next count: three satellites at the nominal
+                         code words with the E5 ends 20,389 to 20,433 E1 slots
+                         after the E1 ends, then one with integrations of 10,230
+                         slots and the E5 ends 5 cycles before the E1 ends. Every
+                         count from the second has one record with bands 111,
+                         and no dump is overwritten
    ``core_reset_read``   A read that a core reset meets returns the register's     Interface 3
                          value or ends with PSLVERR: 40 reset times in steps of
                          2.5 ns across reads of ``ID`` and 40 across reads of a

@@ -32,7 +32,7 @@ modes     = ["func"]
 input_ns  = [0.0, 3.3]
 
 [[timing.port]]
-name      = ["cfg_ack", "cfg_rdata*", "pmt_valid", "pmt_data*", "pmt_tag*", "dmp_pending*", "dmp_valid", "dmp_data*", "dmp_tag*", "dmp_last", "dmp_overrun", "scan_out*"]
+name      = ["cfg_ack", "cfg_rdata*", "pmt_valid", "pmt_data*", "pmt_tag*", "dmp_pending*", "dmp_half*", "dmp_valid", "dmp_data*", "dmp_tag*", "dmp_last", "dmp_overrun", "scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 3.3]
 

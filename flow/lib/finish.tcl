@@ -5,7 +5,7 @@
 set level     $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/lib/setup.tcl
-# The last ECO round's database: the tile's limit round, the top's second
+# The database of the last ECO round
 set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_eco2"}]
 read_db $build_dir/$from.odb
 

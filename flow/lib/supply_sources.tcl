@@ -16,9 +16,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Straps by net
 # A strap is every stripe box of the net on the layer at one y span,
 # merged along x
-set west ""
-set east ""
 foreach name {VDD VSS} {
+  set west($name) ""
+  set east($name) ""
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq ""} {
     error "no net $name in $database"
@@ -53,30 +53,31 @@ foreach name {VDD VSS} {
       set to [expr {max($to, $right)}]
     }
     lappend straps($name) [list $low $high $from $to]
-    if {$west eq "" || $from < $west} {
-      set west $from
+    if {$west($name) eq "" || $from < $west($name)} {
+      set west($name) $from
     }
-    if {$east eq "" || $to > $east} {
-      set east $to
+    if {$east($name) eq "" || $to > $east($name)} {
+      set east($name) $to
     }
   }
   set straps($name) [lsort -integer -index 0 $straps($name)]
 }
 
 # Ends
-# Every strap must reach the block's west and east strap ends, because the
-# chip feeds the straps there and nowhere else
+# Every strap must reach its net's west and east strap ends, because the
+# chip feeds the straps there and nowhere else. The nets' ends can differ,
+# since the grid takes each net's straps over its own edge stripes.
 foreach name {VDD VSS} {
   foreach strap $straps($name) {
     lassign $strap low high from to
     set middle [expr {($low + $high) / 2.0 / $dbu}]
-    if {$from > $west} {
+    if {$from > $west($name)} {
       error [format "%s strap at y %.3f um has no wire at the west end (x %.3f um), it starts at x %.3f um" \
-        $name $middle [expr {$west / double($dbu)}] [expr {$from / double($dbu)}]]
+        $name $middle [expr {$west($name) / double($dbu)}] [expr {$from / double($dbu)}]]
     }
-    if {$to < $east} {
+    if {$to < $east($name)} {
       error [format "%s strap at y %.3f um has no wire at the east end (x %.3f um), it stops at x %.3f um" \
-        $name $middle [expr {$east / double($dbu)}] [expr {$to / double($dbu)}]]
+        $name $middle [expr {$east($name) / double($dbu)}] [expr {$to / double($dbu)}]]
     }
   }
 }
@@ -112,5 +113,6 @@ puts $stream [join $lines \n]
 close $stream
 file rename -force $output.new $output
 
-puts [format "Supply sources: VDD %d straps, VSS %d straps, %d points at x %.3f and %.3f um, written to %s" \
-  [llength $straps(VDD)] [llength $straps(VSS)] $points [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] $output]
+puts [format "Supply sources: VDD %d straps from x %.3f to %.3f um, VSS %d straps from x %.3f to %.3f um, %d points, written to %s" \
+  [llength $straps(VDD)] [expr {$west(VDD) / double($dbu)}] [expr {$east(VDD) / double($dbu)}] \
+  [llength $straps(VSS)] [expr {$west(VSS) / double($dbu)}] [expr {$east(VSS) / double($dbu)}] $points $output]

@@ -45,6 +45,7 @@ module trk_tile #(
 
   // Full dumps
   output logic [11:0]  dmp_pending,
+  output logic [3:0]   dmp_half,
   input  logic         dmp_ready,
   input  logic [1:0]   dmp_sel,
   output logic         dmp_valid,
@@ -351,6 +352,18 @@ module trk_tile #(
   end
 
   assign dmp_pending = dump_pending;
+
+  // High while the E5 channel-bands of a slot take a later count than the
+  // slot's last E1 dump: its E1 integration is half done, or its E1
+  // channel-band is stopped. One register, like the pending bits, so the top
+  // sees both at the same delay from the channel-bands.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dmp_half <= 4'hf;
+    end else begin
+      dmp_half <= e1_half | ~e1_running;
+    end
+  end
 
   // =========================================================================
   // Prompt words and full dumps

@@ -7,12 +7,11 @@ module loop_sched (
   input  logic                   scan_en,
 
   // Sample bus
-  input  logic                   smp_mode,
-  input  logic                   smp_e1_strobe,
   input  logic                   smp_e5_end,
 
   // Tiles
   input  logic [3:0][11:0]       tile_dmp_pending,
+  input  logic [3:0][3:0]        tile_dmp_half,
   input  logic [3:0]             tile_dmp_valid,
   input  logic [3:0][127:0]      tile_dmp_data,
   input  logic [3:0][3:0]        tile_dmp_tag,
@@ -97,47 +96,37 @@ module loop_sched (
   // Due satellites
   // ------------------------------------------------------------------------
   // The window of a satellite opens when its E1 dump becomes pending and
-  // closes when the E1 integration after it is half done, where its E5
-  // channel-bands go over to the next count. The E1 strobe and the E5 end
-  // mark are delayed to the stage of the pending bits, so the window closes
-  // in the cycle of that change and an end mark is seen with the E5 dumps
-  // it made. In 1 ms mode the window counts blocks of 640 E1 slots on a
-  // free-running count, so it closes up to 639 slots before chip 512.
-  localparam int STROBE_DELAY = 9;
-  localparam int END_DELAY    = 6;
-  localparam int WINDOW_TICKS = 32;
-  localparam int BLOCK_SLOTS  = 640;
+  // closes where its E5 channel-bands go over to the next count, which the
+  // tile flags once the E1 integration after the dump is half done or the
+  // E1 channel-band stops. The flag and the pending bits take the same path
+  // from the channel-bands, so a pending bit that rises with the flag
+  // belongs to the next count. In the cycle in which the E1 dump first
+  // shows, the flag is still that of the integration that the dump ended.
+  // The E5 end mark is delayed to the same stage, so that it is seen with
+  // the E5 dumps it made.
+  localparam int END_DELAY = 6;
 
-  logic [STROBE_DELAY-1:0] e1_strobe_q;
-  logic [END_DELAY-1:0]    e5_end_q;
-  logic [9:0]              block_q;
-  logic                    window_tick;
-  logic                    e5_end_seen;
+  logic [END_DELAY-1:0] e5_end_q;
+  logic [15:0]          half_q;
+  logic                 e5_end_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e1_strobe_q <= '0;
-      e5_end_q    <= '0;
-      block_q     <= '0;
+      e5_end_q <= '0;
+      half_q   <= '1;
     end else begin
-      e1_strobe_q <= {e1_strobe_q[STROBE_DELAY-2:0], smp_e1_strobe};
-      e5_end_q    <= {e5_end_q[END_DELAY-2:0], smp_e5_end};
-      if (smp_mode) begin
-        block_q <= '0;
-      end else if (e1_strobe_q[STROBE_DELAY-1]) begin
-        block_q <= (block_q == 10'(BLOCK_SLOTS - 1)) ? '0 : block_q + 1'b1;
-      end
+      e5_end_q <= {e5_end_q[END_DELAY-2:0], smp_e5_end};
+      half_q   <= tile_dmp_half;
     end
   end
 
-  assign window_tick = e1_strobe_q[STROBE_DELAY-1] & (smp_mode | (block_q == 10'(BLOCK_SLOTS - 1)));
   assign e5_end_seen = e5_end_q[END_DELAY-1];
 
   logic [15:0]            due_job;
   logic [15:0]            due_discard;
   logic [15:0]            due;
   logic [15:0][3:0]       wait_q;
-  logic [15:0][5:0]       window_q;
+  logic [15:0]            window_q;
   logic [15:0]            requested_q;
   logic [15:0]            ended_q;
   logic [15:0][1:0][1:0]  missed_q;
@@ -156,8 +145,8 @@ module loop_sched (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       e1_rise[s]        = pending_q[3*s] & (wait_q[s] == 4'd0);
-      window_open[s]    = ~window_q[s][5] | e1_rise[s];
-      window_closing[s] = window_tick & ~e1_rise[s] & (window_q[s] == 6'(WINDOW_TICKS - 1));
+      window_open[s]    = window_q[s] | e1_rise[s];
+      window_closing[s] = window_q[s] & half_q[s] & ~e1_rise[s];
       e5_pending[s]     = pending_q[3*s+1 +: 2];
       e5_ready[s]       = e5_pending[s] & ~late_q[s];
       awaited[s]        = {~missed_q[s][1][1], ~missed_q[s][0][1]};
@@ -299,9 +288,7 @@ module loop_sched (
   // of the next count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 16; s++) begin
-        window_q[s] <= 6'(WINDOW_TICKS);
-      end
+      window_q          <= '0;
       requested_q       <= '0;
       ended_q           <= '0;
       missed_q          <= {32{2'd2}};
@@ -310,9 +297,9 @@ module loop_sched (
     end else begin
       for (int s = 0; s < 16; s++) begin
         if (e1_rise[s]) begin
-          window_q[s] <= '0;
-        end else if (window_tick && window_open[s]) begin
-          window_q[s] <= window_q[s] + 1'b1;
+          window_q[s] <= 1'b1;
+        end else if (window_closing[s]) begin
+          window_q[s] <= 1'b0;
         end
 
         // An end mark in the closing cycle belongs to the closing window
@@ -335,7 +322,7 @@ module loop_sched (
             missed_q[s][b] <= missed_q[s][b] + 1'b1;
           end
           late_q[s][b] <= e5_pending[s][b]
-                        & (late_q[s][b] | (~e5_pending_last_q[s][b] & requested_q[s] & ~window_q[s][5] & ~e1_rise[s]));
+                        & (late_q[s][b] | (~e5_pending_last_q[s][b] & requested_q[s] & window_q[s] & ~half_q[s] & ~e1_rise[s]));
         end
         e5_pending_last_q[s] <= e5_pending[s];
       end

@@ -101,6 +101,7 @@ module trk_top (
 
   // Full dumps to the loop pipeline, indexed by tile
   logic [3:0][11:0]  tile_dmp_pending;
+  logic [3:0][3:0]   tile_dmp_half;
   logic [3:0]        tile_dmp_valid;
   logic [3:0][127:0] tile_dmp_data;
   logic [3:0][3:0]   tile_dmp_tag;
@@ -366,6 +367,7 @@ module trk_top (
     .pmt_tag       (tile_pmt_tag[0]),
     .pmt_ready     (tile_pmt_ready[0]),
     .dmp_pending   (tile_dmp_pending[0]),
+    .dmp_half      (tile_dmp_half[0]),
     .dmp_ready     (tile_dmp_ready[0]),
     .dmp_sel       (tile_dmp_sel[0]),
     .dmp_valid     (tile_dmp_valid[0]),
@@ -411,6 +413,7 @@ module trk_top (
     .pmt_tag       (tile_pmt_tag[1]),
     .pmt_ready     (tile_pmt_ready[1]),
     .dmp_pending   (tile_dmp_pending[1]),
+    .dmp_half      (tile_dmp_half[1]),
     .dmp_ready     (tile_dmp_ready[1]),
     .dmp_sel       (tile_dmp_sel[1]),
     .dmp_valid     (tile_dmp_valid[1]),
@@ -456,6 +459,7 @@ module trk_top (
     .pmt_tag       (tile_pmt_tag[2]),
     .pmt_ready     (tile_pmt_ready[2]),
     .dmp_pending   (tile_dmp_pending[2]),
+    .dmp_half      (tile_dmp_half[2]),
     .dmp_ready     (tile_dmp_ready[2]),
     .dmp_sel       (tile_dmp_sel[2]),
     .dmp_valid     (tile_dmp_valid[2]),
@@ -501,6 +505,7 @@ module trk_top (
     .pmt_tag       (tile_pmt_tag[3]),
     .pmt_ready     (tile_pmt_ready[3]),
     .dmp_pending   (tile_dmp_pending[3]),
+    .dmp_half      (tile_dmp_half[3]),
     .dmp_ready     (tile_dmp_ready[3]),
     .dmp_sel       (tile_dmp_sel[3]),
     .dmp_valid     (tile_dmp_valid[3]),
@@ -611,10 +616,9 @@ module trk_top (
     .clk               (core_clk_root),
     .rst_n             (core_rst_n_sync),
     .scan_en           (scan_en),
-    .smp_mode          (smp_mode),
-    .smp_e1_strobe     (smp_e1_strobe),
     .smp_e5_end        (smp_e5_end),
     .tile_dmp_pending  (tile_dmp_pending),
+    .tile_dmp_half     (tile_dmp_half),
     .tile_dmp_valid    (tile_dmp_valid),
     .tile_dmp_data     (tile_dmp_data),
     .tile_dmp_tag      (tile_dmp_tag),

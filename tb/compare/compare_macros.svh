@@ -181,6 +181,7 @@
         `COMPARE_QUALIFIED_PORT(NAME, OLD, NEW, pmt_tag, OLD.pmt_valid) \
         `COMPARE_PORT(NAME, OLD, NEW, pmt_ready) \
         `COMPARE_PORT(NAME, OLD, NEW, dmp_pending) \
+        `COMPARE_PORT(NAME, OLD, NEW, dmp_half) \
         `COMPARE_PORT(NAME, OLD, NEW, dmp_ready) \
         `COMPARE_QUALIFIED_PORT(NAME, OLD, NEW, dmp_sel, OLD.dmp_ready) \
         `COMPARE_PORT(NAME, OLD, NEW, dmp_valid) \

@@ -65,6 +65,7 @@ module tile_compare_tb;
   logic [3:0]   pmt_tag;
   logic         pmt_ready;
   logic [11:0]  dmp_pending;
+  logic [3:0]   dmp_half;
   logic         dmp_ready;
   logic [1:0]   dmp_sel;
   logic         dmp_valid;
@@ -109,6 +110,7 @@ module tile_compare_tb;
     .pmt_tag       (pmt_tag),
     .pmt_ready     (pmt_ready),
     .dmp_pending   (dmp_pending),
+    .dmp_half      (dmp_half),
     .dmp_ready     (dmp_ready),
     .dmp_sel       (dmp_sel),
     .dmp_valid     (dmp_valid),

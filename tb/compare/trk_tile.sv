@@ -48,6 +48,7 @@ module trk_tile #(
 
   // Full dumps
   output logic [11:0]  dmp_pending,
+  output logic [3:0]   dmp_half,
   input  logic         dmp_ready,
   input  logic [1:0]   dmp_sel,
   output logic         dmp_valid,
@@ -72,6 +73,7 @@ module trk_tile #(
   logic [63:0]  new_pmt_data;
   logic [3:0]   new_pmt_tag;
   logic [11:0]  new_dmp_pending;
+  logic [3:0]   new_dmp_half;
   logic         new_dmp_valid;
   logic [127:0] new_dmp_data;
   logic [3:0]   new_dmp_tag;
@@ -113,6 +115,7 @@ module trk_tile #(
     .pmt_tag       (pmt_tag),
     .pmt_ready     (pmt_ready),
     .dmp_pending   (dmp_pending),
+    .dmp_half      (dmp_half),
     .dmp_ready     (dmp_ready),
     .dmp_sel       (dmp_sel),
     .dmp_valid     (dmp_valid),
@@ -160,6 +163,7 @@ module trk_tile #(
     .pmt_tag       (new_pmt_tag),
     .pmt_ready     (pmt_ready),
     .dmp_pending   (new_dmp_pending),
+    .dmp_half      (new_dmp_half),
     .dmp_ready     (dmp_ready),
     .dmp_sel       (dmp_sel),
     .dmp_valid     (new_dmp_valid),
@@ -255,6 +259,7 @@ module trk_tile #(
       if (cfg_ack !== new_cfg_ack)         report("output cfg_ack", 128'(cfg_ack), 128'(new_cfg_ack));
       if (pmt_valid !== new_pmt_valid)     report("output pmt_valid", 128'(pmt_valid), 128'(new_pmt_valid));
       if (dmp_pending !== new_dmp_pending) report("output dmp_pending", 128'(dmp_pending), 128'(new_dmp_pending));
+      if (dmp_half !== new_dmp_half)       report("output dmp_half", 128'(dmp_half), 128'(new_dmp_half));
       if (dmp_valid !== new_dmp_valid)     report("output dmp_valid", 128'(dmp_valid), 128'(new_dmp_valid));
 
       // Data outputs from a random start only while qualified

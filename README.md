@@ -179,7 +179,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make check-clocks`, `make check-hold`, `make check-flat` | The project's skew and insertion, hold-buffer area and flat timing checks |
 | `make check-exceptions` | The project's own check that the crossings' hold exceptions cut only scan flops' functional inputs |
 | `make check-epoch-drift`, `make check-tile-ports` | The epoch drift run and the bench of the tile's own ports, each with its bad case (`-bad`) |
-| `make check-faults` | Directed runs of four mended faults (late E5 dumps, a read met by a core reset, the lock of a band outside a job, the E1 half flag across an E1 reset); `make check-faults-bad` takes each mend out again and expects its run to fail |
+| `make check-faults` | Directed runs of five mended faults (late E5 dumps, the 1 ms job window, a read met by a core reset, the lock of a band outside a job, the E1 half flag across an E1 reset); `make check-faults-bad` takes each mend out again and expects its run to fail |
 | `make handoff`, `make check-handoff` | Hand-off views under `build/handoff/` and their retiming against the signed-off slacks |
 | `make unit-sizes` | Flops and cells by unit, for the specification's size tables |
 | `make images` | Layout pictures under `runs/`, the labelled top (`runs/top_plan.png`) among them |
