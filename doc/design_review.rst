@@ -191,13 +191,13 @@ findings and their coverage are listed below.
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ==================================
    H1   Serious   North-south nets pass an SRAM stack only in  Tile pins within 480 um of the channel      The floorplan's strip count, which
-                  the strips beside it. Tile pins spread over  corner of their edge. The floorplan counts   stops the flow above 70%, and
+                  the strips beside it. Tile pins spread over  corner of their edge. The floorplan counts  stops the flow above 70%, and
                   the whole interface edge face the bank       the nets past each stack and stops above    ``check-floorplan`` (strip counts,
                   stack, and with the bank nets about 450 to   70% of a strip's tracks. The column is      tile pins facing a stack) with
                   575 nets cross each strip, 120 to 150% of    sized for 50% (section 10.3).               its bad cases. The trials'
                   its tracks.                                                                              global routes (outline trials
                                                                                                            record).
-   H2   Serious   Release 1.1's tile already spreads 0.563 ns  The flattened tile goes through its clock    The tile clock stage trial
+   H2   Serious   Release 1.1's tile already spreads 0.563 ns  The flattened tile goes through its clock   The tile clock stage trial
                   against 0.6, and the wider tile adds 0.04    stage first. The free flops that the tree   (outline trials record, 0.314 ns
                   to 0.08 ns at its farthest leaves.           builder hung on upper tree buffers, the     on estimates against 0.482) and
                                                                whole early tail of 1.1, get leaves of      ``make check-clocks`` of the
