@@ -123,7 +123,7 @@ k = 0 to 53.
    West   Clocks, resets, E1 and E5 samples                30     Metal3  y 1,365.8 to 1,391.0
    East   Dump bus                                         71     Metal3  y 1,357.4 to 1,386.8
    North  APB clock, reset, inputs and outputs             87     Metal2  x 3,200.2 to 3,381.1
-   South  Test controls, chains 0 to 3 and 8 to 11        19     Metal2  x 2,173.4 to 2,355.4
+   South  Test controls, chains 0 to 3 and 8 to 11         19     Metal2  x 2,173.4 to 2,355.4
    South  Chains 4 to 7 and 12 to 15                       16     Metal2  x 3,200.2 to 3,381.1
    =====  ===============================================  =====  ======  ==========================================
 

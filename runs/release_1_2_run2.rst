@@ -230,8 +230,9 @@ judged in this run.
    ``check-tile-ports``        4 runs pass                                               14 of 14 rejected
    ``check-clocks``            every run passes (flat shift at typical and fast run      not run
                                again after the kernel had ended them)
-   ``check-hold``              tile 0.24%, top 1.37%, 0.41% as placed; 0 cells on       not run
-                               clock-gate enables (run again after the top's sign-off)
+   ``check-hold``              tile 0.24%, top 1.37%, 0.41% as placed; 0 cells on        not run
+                               clock-gate enables (run again after the top's
+                               sign-off)
    ``check-flat``              slow func setup -0.209 ns (fails), hold +0.154 ns; the    not run
                                other corners did not run
    ``check-scan``              16 top chains and 4 tile chains, six runs each, pass      not run

@@ -55,15 +55,15 @@ drive strength.
 
 .. table:: Tile after routing, slow corner unless stated
 
-   ============================  ==========  ==========  ==========  ===============
-   Database                      WNS (ns)    TNS (ns)    Hold (ns)   Over 300 fF
-   ============================  ==========  ==========  ==========  ===============
-   Routed, router's estimate     +0.175      0.0         -0.117      not measured
-   Routed, extracted             -1.194      -9.6        +0.029 fast 6 pins
-   ECO, setup only               +0.085      0.0         +0.086      6 pins
-   ECO, with repair_design       +0.062      0.0         +0.086      3 pins
-   ECO, with stronger drivers    +0.062      0.0         +0.086      not measured
-   ============================  ==========  ==========  ==========  ===============
+   ============================  ==========  ==========  ===============  ===============
+   Database                      WNS (ns)    TNS (ns)    Hold (ns)        Over 300 fF
+   ============================  ==========  ==========  ===============  ===============
+   Routed, router's estimate     +0.175      0.0         -0.117           not measured
+   Routed, extracted             -1.194      -9.6        +0.029 (fast)    6 pins
+   ECO, setup only               +0.085      0.0         +0.086           6 pins
+   ECO, with repair_design       +0.062      0.0         +0.086           3 pins
+   ECO, with stronger drivers    +0.062      0.0         +0.086           not measured
+   ============================  ==========  ==========  ===============  ===============
 
 The ECO figures are the stage's own, on extracted parasitics for the cells
 that were there and estimates for the ones it added. The last ECO routed
