@@ -517,7 +517,10 @@ to fail.
                          after the E1 ends, then one with integrations of 10,230
                          slots and the E5 ends 5 cycles before the E1 ends. Every
                          count from the second has one record with bands 111,
-                         and no dump is overwritten
+                         and no dump is overwritten. Last, an E1 band stopped
+                         early in an integration while its E5 ends are 35,700
+                         cycles away: the record of its last count is shown
+                         within 1,000 cycles of the stop
    ``core_reset_read``   A read that a core reset meets returns the register's     Interface 3
                          value or ends with PSLVERR: 40 reset times in steps of
                          2.5 ns across reads of ``ID`` and 40 across reads of a

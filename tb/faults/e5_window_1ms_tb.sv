@@ -8,6 +8,7 @@ module e5_window_1ms_tb;
 
   localparam logic [15:0] ADDR_STATUS        = 16'h0010;
   localparam logic [15:0] ADDR_DUMP_OVERRUNS = 16'h0018;
+  localparam logic [15:0] ADDR_QUEUE_LEVEL   = 16'h0048;
 
   localparam int CODE_FREQ  = 5;
   localparam int CODE_PHASE = 6;
@@ -43,6 +44,20 @@ module e5_window_1ms_tb;
   localparam int          SHORT_E5_END = (3 * SHORT_E1_END - SHORT_LEAD) / 2;
   localparam logic [15:0] SHORT_COUNT  = 16'd7000;
   localparam int          SHORT_JOBS   = 8;
+
+  // Stopped E1 band
+  localparam int          STOP_FIRST_END = 1_000;
+  localparam int          STOP_E5_DELAY  = 12_000;
+  localparam int          STOP_AFTER     = 300;
+  localparam logic [15:0] STOP_COUNT     = 16'd9000;
+  localparam logic [15:0] STOP_LAST      = STOP_COUNT + 16'd2;
+
+  // The record of the last count is judged 1,000 core cycles after the stop
+  // write. The job needs about 53 of them (the posted write up to 9, the
+  // flag registers 2, the grid slot up to 9, the record 33) and QUEUE_LEVEL
+  // follows through its crossing, while the next E5 dumps, which end the
+  // wait when the stop does not, are 35,700 cycles away.
+  localparam int          RECORD_BOUND   = 1_000;
 
   // =========================================================================
   // Code phases
@@ -175,6 +190,84 @@ module e5_window_1ms_tb;
       fail($sformatf("%s: STATUS dump overrun bit set", what));
   endtask
 
+  // Core edges counted from a marked edge
+  longint  mark_cycle;
+  realtime mark_time;
+
+  task automatic mark_core_edge();
+    @(posedge core_clk);
+    mark_cycle = core_cycle;
+    mark_time  = $realtime;
+  endtask
+
+  function automatic longint edge_at_or_after(input realtime moment);
+    return mark_cycle + longint'($ceil((moment - mark_time) / CORE_PERIOD - 0.001));
+  endfunction
+
+  function automatic longint edge_at_or_before(input realtime moment);
+    return mark_cycle + longint'($floor((moment - mark_time) / CORE_PERIOD + 0.001));
+  endfunction
+
+  // Stops the E1 band of satellite 0 and reads QUEUE_LEVEL from the edge at
+  // which the record of its last count is due. A late record is polled for
+  // until the limit, so that the log shows when it came.
+  task automatic stop_and_expect_record(input string what, input longint limit);
+    logic [31:0] level;
+    longint      stop_edge;
+    longint      due_edge;
+    longint      start_edge;
+
+    mark_core_edge();
+    apb_read(ADDR_QUEUE_LEVEL, level);
+    if (level != 0)
+      fail($sformatf("%s: QUEUE_LEVEL %0d before the stop, expected 0", what, level));
+
+    // The transfer ends at the rising APB edge half a period after PREADY is seen
+    cb_write(0, E1, CB_CTRL, 0);
+    stop_edge = edge_at_or_after(apb_end_time + 10.0);
+    due_edge  = stop_edge + RECORD_BOUND;
+    wait_cycle(due_edge);
+
+    apb_read(ADDR_QUEUE_LEVEL, level);
+    start_edge = edge_at_or_before(apb_start_time);
+    if (level == 0)
+      fail($sformatf("%s: QUEUE_LEVEL 0 at a read from %0d cycles after the stop write, record due by %0d",
+                     what, start_edge - stop_edge, RECORD_BOUND));
+    while (level == 0 && core_cycle < limit) begin
+      apb_read(ADDR_QUEUE_LEVEL, level);
+      start_edge = edge_at_or_before(apb_start_time);
+    end
+
+    if (level == 0) begin
+      fail($sformatf("%s: no record %0d cycles after the stop write", what, core_cycle - stop_edge));
+    end else begin
+      $display("%s: record shown at a read from %0d cycles after the stop write, due by %0d",
+               what, start_edge - stop_edge, RECORD_BOUND);
+      if (level != 1)
+        fail($sformatf("%s: QUEUE_LEVEL %0d after the stop, expected 1", what, level));
+    end
+  endtask
+
+  // The E5 dumps after the stop carry count 0 and keep their distance from
+  // the last E1 end
+  task automatic expect_stopped_counts(input string what, input int first_word, input logic [15:0] last);
+    longint e1_end;
+    e1_end = end_of(first_word, 0, E1, last);
+    if (e1_end < 0) begin
+      fail($sformatf("%s: no E1 prompt word of count %0d", what, last));
+      return;
+    end
+    for (int band = E5A; band <= E5B; band++) begin
+      longint e5_end;
+      e5_end = end_of(first_word, 0, band, 16'd0);
+      if (e5_end < 0)
+        fail($sformatf("%s: no band %0d prompt word of count 0 after the stop", what, band));
+      else if (e5_end - e1_end != 3 * STOP_E5_DELAY)
+        fail($sformatf("%s: band %0d count 0 ends %0d cycles after the last E1 end, expected %0d",
+                       what, band, e5_end - e1_end, 3 * STOP_E5_DELAY));
+    end
+  endtask
+
   task automatic show_records(input string what, input int satellite);
     string line;
     line = "";
@@ -186,6 +279,7 @@ module e5_window_1ms_tb;
 
   initial begin
     longint base;
+    longint last_e1_end;
     int     first_word;
     bench_start("e5_window_1ms", 1_200_000);
 
@@ -253,6 +347,49 @@ module e5_window_1ms_tb;
       expect_bands("short", 0, SHORT_COUNT + 16'(job), 3'b111);
     show_records("short", 0);
     expect_no_overrun("short");
+
+    // -----------------------------------------------------------------------
+    // Stopped E1 band
+    // -----------------------------------------------------------------------
+    // The E5 ends follow the E1 ends by 12,000 E1 slots. The first job finds
+    // no awaited E5 band and takes E1 alone, and its E5 dumps come late. The
+    // second job waits for its E5 dumps. The E1 band is stopped 300 cycles
+    // after the third E1 end, which closes that window at once, so the job
+    // must not wait for the E5 dumps that follow with count 0.
+    stop_streams();
+    power_on_reset();
+    watchdog_cycle = core_cycle + 400_000;
+    record_count   = 0;
+    setup_globals();
+    arm_satellite(0, STOP_COUNT, E1_NOMINAL, E5_NOMINAL,
+                  start_phase(E1_EPOCH_CHIPS, E1_NOMINAL, STOP_FIRST_END),
+                  start_phase(E5_EPOCH_CHIPS, E5_NOMINAL, 3 * (STOP_FIRST_END + STOP_E5_DELAY) / 2));
+    apb_write(ADDR_SAT_ENABLE, 32'h1);
+    apb_flush();
+    base        = ((core_cycle + 40) / 6) * 6;
+    first_word  = word_count;
+    last_e1_end = base + 3 * STOP_FIRST_END + 2 * NOMINAL_PERIOD;
+    start_e1(base);
+    start_e5(base);
+    wait_cycle(last_e1_end - NOMINAL_PERIOD + 3 * STOP_E5_DELAY + 300);
+    drain_queue();
+
+    wait_cycle(last_e1_end + STOP_AFTER);
+    if (end_of(first_word, 0, E1, STOP_LAST) < 0)
+      fail($sformatf("stop: no E1 prompt word of count %0d before the stop", STOP_LAST));
+    stop_and_expect_record("stop", last_e1_end + 3 * STOP_E5_DELAY + 300);
+    wait_cycle(last_e1_end + 3 * STOP_E5_DELAY + 300);
+    drain_queue();
+
+    expect_offset("stop", first_word, 0, STOP_COUNT, STOP_COUNT + 16'd1, 3 * STOP_E5_DELAY);
+    expect_stopped_counts("stop", first_word, STOP_LAST);
+    expect_bands("stop", 0, STOP_COUNT, 3'b001);
+    expect_bands("stop", 0, STOP_COUNT + 16'd1, 3'b111);
+    expect_bands("stop", 0, STOP_LAST, 3'b001);
+    if (record_count != 3)
+      fail($sformatf("stop: %0d records, expected 3", record_count));
+    show_records("stop", 0);
+    expect_no_overrun("stop");
     finish_run();
   end
 
