@@ -508,9 +508,11 @@ to fail.
    Run                   Rule checked                                              Section
    ====================  ========================================================  ====================
    ``e5_late``           E5 dumps that end after the E1 dump of their count join   Specification 5.1
-                         its job: an E5 stream started 53 cycles after E1, then a
-                         lone E5 reset that restarts E5 70 cycles after E1, and
-                         every record after settling carries bands 111
+                         its job: all 16 satellites with the E5 streams started
+                         35 cycles after E1, each with its own E1 frequency and
+                         aid, then one satellite with a lone E5 reset that
+                         restarts E5 70 cycles after E1. Every record after
+                         settling carries bands 111, and no dump is overwritten
    ``e5_window_1ms``     In 1 ms mode the job window closes where the E5 bands     Specification 5.1
                          take the next count: three satellites at the nominal
                          code words with the E5 ends 20,389 to 20,433 E1 slots
@@ -535,7 +537,16 @@ to fail.
 
 The first record of a late E5 stream and the records of the counts around
 the E5 reset are not judged, because an E5 band is awaited only once one of
-its integrations has ended. The ``e1_reset_half`` run lands four E5 ends
+its integrations has ended. With all 16 satellites the E5 streams can trail
+E1 by at most about 45 cycles in test mode. The satellites all become due
+when their E5 dumps show, and the sixteenth request comes about 136 cycles
+later on the 9-cycle grid, so at 51 cycles and more the next E1 dumps
+replace some that are still waiting. In a trial at 47 cycles one overrun
+a count was flagged while every record still showed, and one record of
+count 1001 carried the E1 carrier-cycle field of count 1002. An answer read
+across the overrun decision at edge 5 of the last slot can therefore join
+fields of two integrations. The specification does not cover that case,
+and it stays open. The ``e1_reset_half`` run lands four E5 ends
 past the 64th slot of an interrupted E1 integration with a fixed order of
 reset points, so a change of the reset length or of the restart delay
 needs a new order; it flags a repeated E5 count only where the rule does

@@ -110,6 +110,19 @@ from   = ["u_cfg_bridge.entry_q*", "u_cfg_bridge.resp_q*"]
 reason = "the bridge's head entry and read answer have no reset and change only while their toggle is low or as it falls, so each is held from the toggle's rise until the other half has taken it after the synchronizer or dropped the access, also over a reset of either domain"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+# The block bench runs every E5 stream in step with E1, so a job window's
+# close decides no job there. The late E5 run trails E1 with E5 on all 16
+# satellites, so that a fault in one slot's dmp_half flag or in the window
+# fails a run of the coverage and mutant checks.
+[[extra_bench]]
+top      = "e5_late_tb"
+files    = ["tb/faults/e5_late_tb.sv"]
+inc      = ["tb/faults"]
+plusargs = ["+run=e5_late"]
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 [power]
