@@ -195,6 +195,18 @@ that the locked bench does not give, and the ``pilot_next_q`` and
 not judge. An extra bench could give the stimulus, but a run under the
 release bars leaves extra benches out.
 
+The job window's close on ``dmp_half`` moves the draw into its new logic.
+With the locked bench alone the same run gives 27 of 30 and 17 of 20, and
+two survivors are new: ``u_tile0.dmp_half[2]`` inverted, and the window's
+close taken in the cycle after it opens. The locked bench runs every E5
+stream in step with E1, so the close decides no job there. The top
+configuration therefore runs the ``e5_late`` directed run (section 7) as an
+extra bench, and with it the run gives 28 of 30 and 18 of 20. The
+survivors left are ``slot_sat_q`` never reset and ``dump_tag[2]`` stuck
+over all modules, and ``fetch_fill`` and ``first_present_q`` stuck in
+control logic, all in the table above. Under the release bars, which leave
+the extra bench out, the figures are the first pair.
+
 The tile configuration (``signoff/tile.toml``) draws its mutants in tile 0
 and runs the ten runs other than ``loops`` and ``shift``. Its mutant run
 catches 26 of 30 mutants over all modules and 16 of 20 in control logic,
