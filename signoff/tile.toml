@@ -96,6 +96,16 @@ top      = "trk_tile_tb"
 files    = ["tb/tile/trk_tile_tb.sv"]
 plusargs = ["+test=cfg", "+test=prompt", "+test=dump", "+test=resets"]
 
+# The block bench runs every E5 stream in step with E1, so the tile's
+# dmp_half flags decide no job there. The late E5 run builds the block
+# around the tile and trails E1 with E5 on all 16 satellites, before and
+# past the E1 half point.
+[[extra_bench]]
+top      = "e5_late_tb"
+files    = ["rtl/lib/sram_1p_256x64.sv", "rtl/lib/sram_2p_512x32.sv", "rtl/top/*.sv", "tb/faults/e5_late_tb.sv"]
+inc      = ["tb/faults"]
+plusargs = ["+run=e5_late"]
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

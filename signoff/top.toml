@@ -114,8 +114,9 @@ reason = "the bridge's head entry and read answer have no reset and change only 
 # ---------------------------------------------------------------------------
 # The block bench runs every E5 stream in step with E1, so a job window's
 # close decides no job there. The late E5 run trails E1 with E5 on all 16
-# satellites, so that a fault in one slot's dmp_half flag or in the window
-# fails a run of the coverage and mutant checks.
+# satellites, before and past the E1 half point, so that a fault in one
+# slot's dmp_half flag or in the window fails a run of the coverage and
+# mutant checks.
 [[extra_bench]]
 top      = "e5_late_tb"
 files    = ["tb/faults/e5_late_tb.sv"]

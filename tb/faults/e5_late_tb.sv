@@ -12,6 +12,7 @@ module e5_late_tb;
   localparam logic [31:0] E1_FREQUENCY = 32'h0800_0000;
   localparam logic [31:0] E1_STEP      = 32'h0011_0000;
   localparam int          E5_DELAY     = 35;
+  localparam int          HALF_DELAY   = 170;
   localparam int          LATE_COUNTS  = 8;
 
   // Each satellite gets its own E1 frequency, so an aid that reaches the
@@ -164,6 +165,33 @@ module e5_late_tb;
     expect_joined("before the E5 reset", 1, 16'd2001, 16'd2005);
     expect_joined("after the E5 reset", 1, 16'd2009, 16'd2018);
     show_records("lone E5 reset", 1);
+
+    // -----------------------------------------------------------------------
+    // E5 ends past the half point
+    // -----------------------------------------------------------------------
+    // The E5 streams start 170 cycles after E1, so every E5 end comes 171
+    // cycles after an E1 end and 21 before the next one. It lies past the
+    // next E1 integration's half point and carries the next count, and it
+    // comes after all 16 jobs of the count have read their dumps. Each
+    // window must close at the half point, so that those dumps wait for the
+    // job of their own count.
+    stop_streams();
+    power_on_reset();
+    watchdog_cycle = core_cycle + 22_000;
+    start_satellites(SATELLITES, 16'd3000);
+    base = ((core_cycle + 40) / 6) * 6;
+    start_e1(base);
+    start_e5(base + HALF_DELAY);
+    wait_cycle(base + E1_END_OFFSET + (LATE_COUNTS + 1) * INTEGRATION + 100);
+    expect_no_overrun("E5 past half");
+    apb_write(ADDR_SAT_ENABLE, 32'h0);
+    apb_flush();
+    drain_queue();
+
+    // The first job finds no E5 band awaited and runs E1 alone
+    expect_joined("E5 past half", SATELLITES, 16'd3001, 16'd3000 + 16'(LATE_COUNTS));
+    expect_aid("E5 past half", SATELLITES);
+    show_records("E5 past half", SATELLITES);
     finish_run();
   end
 
