@@ -523,8 +523,10 @@ to fail.
                          its job: all 16 satellites with the E5 streams started
                          35 cycles after E1, each with its own E1 frequency and
                          aid, then one satellite with a lone E5 reset that
-                         restarts E5 70 cycles after E1. Every record after
-                         settling carries bands 111, and no dump is overwritten
+                         restarts E5 70 cycles after E1, then all 16 with the
+                         E5 ends 171 cycles after the E1 ends, past the half
+                         point. Every record after settling carries bands 111,
+                         and no dump is overwritten
    ``e5_window_1ms``     In 1 ms mode the job window closes where the E5 bands     Specification 5.1
                          take the next count: three satellites at the nominal
                          code words with the E5 ends 20,389 to 20,433 E1 slots
@@ -553,7 +555,10 @@ its integrations has ended. With all 16 satellites the E5 streams can trail
 E1 by at most about 45 cycles in test mode. The satellites all become due
 when their E5 dumps show, and the sixteenth request comes about 136 cycles
 later on the 9-cycle grid, so at 51 cycles and more the next E1 dumps
-replace some that are still waiting. In a trial at 47 cycles one overrun
+replace some that are still waiting. Past the half point the E5 ends must
+also come after the sixteenth job of the count has read its E5 dumps: at
+121 cycles 18 E5 dumps were replaced in a trial, so the third section
+trails by 171. In a trial at 47 cycles one overrun
 a count was flagged while every record still showed, and one record of
 count 1001 carried the E1 carrier-cycle field of count 1002. An answer read
 across the overrun decision at edge 5 of the last slot can therefore join

@@ -225,23 +225,21 @@ noticed and left:
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- The third build's top was placed, clocked and routed on the tile's
-  views before the tile's last ECO round, which changed them by at most
-  0.01 ps and 0.25 um2 of area, so `make top` (and every target that reads
-  the top's netlist, such as `make check-scan`) rebuilds the top from its
-  floorplan at this commit. Its later stages ran with the Makefile's
-  commands, and its sign-off read the tile's final views
-  (`runs/release_1_2_run3.rst`). The comment in `flow/lib/finish.tcl`
-  still names the top's second ECO round, where the top now finishes from
-  its last; it was left as built, since changing it reruns the signed-off
-  tile's finish.
-- `make supply-sources` stops on this build's grid, and so does the
-  cut-strap case of `make supply-sources-bad` before it reaches its own
-  rule: the VDD straps end at the core's east edge (x 5,530.56 um) and the
-  VSS straps 1.6 um further, where they meet a VSS TopMetal1 stripe at the
-  edge, and every strap must reach the block's east end. The sign-off's
-  IR check reads the feed points written from the first 1.2 top, at
-  x 5,530.40 um, which lie on both nets' straps.
+- In test mode with all 16 satellites, E5 ends from about 45 cycles after
+  the E1 ends to about 150 lose dumps: before the half point every
+  satellite becomes due only when its E5 dumps show and the sixteenth
+  request comes about 136 cycles later, so at 51 cycles and more some E1
+  dumps are replaced while they wait; past it, at 121 cycles, the next E5
+  dumps replaced 18 that the jobs had not yet read. In a trial
+  at 47 cycles one record joined fields of two integrations, because an
+  answer was read across the overrun decision at edge 5 of the last slot.
+  The specification covers neither case (`doc/verification.rst`,
+  section 7).
+- The late E5 run that catches the window's two new mutants counts in the
+  top configuration's mutant and coverage checks as an extra bench, which
+  a run under the release bars leaves out (27 of 30 and 17 of 20 there).
+- `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
+  eight lines that read the ECO rounds' script.
 - Antenna diodes added after the ECO's last report bring two fanout
   buffers to 9 loads in the flow's own report. The sign-off's electrical
   check passes them.
