@@ -551,15 +551,16 @@ to fail.
 
 The first record of a late E5 stream and the records of the counts around
 the E5 reset are not judged, because an E5 band is awaited only once one of
-its integrations has ended. With all 16 satellites the E5 streams can trail
-E1 by at most about 45 cycles in test mode. The satellites all become due
-when their E5 dumps show, and the sixteenth request comes about 136 cycles
-later on the 9-cycle grid, so at 51 cycles and more the next E1 dumps
-replace some that are still waiting. Past the half point the E5 ends must
-also come after the sixteenth job of the count has read its E5 dumps: at
-121 cycles 18 E5 dumps were replaced in a trial, so the third section
-trails by 171. In a trial at 47 cycles one overrun
-a count was flagged while every record still showed, and one record of
+its integrations has ended. With all 16 satellites the E5 ends can follow
+the E1 ends by at most about 46 cycles in test mode. The satellites all
+become due when their E5 dumps show, and the sixteenth request comes about
+136 cycles later on the 9-cycle grid. In trials with the E5 ends 48 and 50
+cycles after the E1 ends one E1 dump a count was replaced while it waited,
+and at 52 and 54 cycles records were lost as well. Past the half point the
+E5 ends must also come after the sixteenth job of the count has read its
+E5 dumps: at 121 cycles 18 E5 dumps were replaced in a trial, so the third
+section trails by 171. In the trial at 48 cycles every record still showed,
+and one record of
 count 1001 carried the E1 carrier-cycle field of count 1002. An answer read
 across the overrun decision at edge 5 of the last slot can therefore join
 fields of two integrations. The specification does not cover that case,

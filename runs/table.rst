@@ -65,6 +65,8 @@ standard-cell area without the macros.
    top, 1.2 build 2        6_final      -0.209    -0.6       +0.060     0         0      1,016,792    open
    tile, 1.2 build 3       6_final      +0.168    0.0        +0.030     0         0      1,442,005    open
    top, 1.2 build 3        6_final      +0.414    0.0        +0.048     0         0      1,007,888    open
+   tile, 1.2 build 4       6_final      +0.119    0.0        +0.031     0         0      1,441,846    open
+   top, 1.2 build 4        6_final      +0.407    0.0        +0.049     0         0      999,675      open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -140,3 +142,8 @@ The 1.2 build 3 rows come from the third build of release 1.2
 the ECO that keeps extracted parasitics through repair and a last ECO
 round at each level; the areas are those of the hold check's standard
 cells.
+
+The 1.2 build 4 rows come from the fourth build of release 1.2
+(``runs/release_1_2_run4.rst``), with the job window closed on the tile's
+``dmp_half`` flag, both levels built by ``make`` from synthesis; the areas
+are those of the hold check's standard cells.

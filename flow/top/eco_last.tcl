@@ -59,8 +59,11 @@ proc hold_delay_cells {} {
 # 0.205 ns; typical slews on that net were 0.79 of slow ones. The lockup
 # latches that hang on a tree buffer's net (clkbuf_*, where the tree stage
 # hangs early pins) and read more than clock_pin_slew at the slow corner
-# get an sg13g2_buf_8 beside the net's driver, which takes them over and
-# drives their route. Pins on the gates' leaves, the tile pins and the
+# get an sg13g2_buf_8 at the middle of their pins, which takes them over,
+# so that the tree buffer drives the long route into one input. A buffer
+# beside the tree buffer drove the route itself, and in the fourth release
+# 1.2 build four latches behind one read 155.97 ps at the typical corner
+# over 150.7 fF. Pins on the gates' leaves, the tile pins and the
 # SRAM clock pins read up to 0.2 ns at the slow corner within the typical
 # limit, and a buffer before them would move their balanced arrivals, so
 # the rule stays with the latches that hang early.
@@ -92,10 +95,19 @@ proc buffer_far_clock_pins {} {
     if {$pins eq "" || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
       continue
     }
-    lassign [$driver getLocation] x y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins] / $dbu}]
+    set y [expr {$sum_y / [llength $pins] / $dbu}]
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name clock_pin_buffer \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts "ECO: [llength $pins] clock pins of [$net getName] over $::clock_pin_slew ns buffered beside [$driver getName]"
+      -location [list $x $y]
+    puts [format "ECO: %d clock pins of %s over %s ns buffered at their middle (%.1f, %.1f um)" \
+      [llength $pins] [$net getName] $::clock_pin_slew $x $y]
     incr count [llength $pins]
   }
   puts "ECO: $count clock pins buffered"

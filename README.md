@@ -36,52 +36,51 @@ tile's stages, whose inputs had not changed (`runs/release_1_1.rst`).
 Release 1.2, the compact outline, is in progress on main and is not
 signed off. The center column is sized from its content, its six SRAMs
 stand one to a row in facing pairs, and the tiles are flattened to 2,123
-by 1,334 um, which gives a die of 5,555 by 2,744 um (15.23 mm2, 2.02:1)
+by 1,334 um, which gives a die of 5,552 by 2,744 um (15.24 mm2, 2.02:1)
 against 1.1's 19.51 mm2 (specification sections 7 and 10.3,
-`runs/outline_1_2_trials.rst`). Main also carries four RTL mends since
-release 1.1: E5 dumps that end after the E1 dump of their count join its
-job (specification 5.1), a register read that a core reset meets returns
-the register's value or PSLVERR (interface 3), a band outside a job is
-judged locked by its stored count (specification 5.5), and an E1
-integration that an E1 reset lengthened stays half done (specification
-3.5). Each has a directed run (`make check-faults`).
+`runs/outline_1_2_trials.rst`). Main also carries five RTL mends since
+release 1.1. E5 dumps that end after the E1 dump of their count join its
+job, and a satellite's job window closes where its E5 channel-bands go
+over to the next count, on the tile's `dmp_half` flag, in both modes and
+for any integration length (specification 5.1). A register read that a
+core reset meets returns the register's value or PSLVERR (interface 3). A
+band outside a job is judged locked by its stored count (specification
+5.5), and an E1 integration that an E1 reset lengthened stays half done
+(specification 3.5). Each has a directed run (`make check-faults`).
 
-The third build of 1.2 (`runs/release_1_2_run3.rst`) took both levels to
-GDS with these mends and three flow changes. The bank SRAMs' clock pins
-take a buffer of their own in their band (specification 12.3), where they
-had shared a net from above the stack that routed round an SRAM and came
-0.18 ns after their band's registers. The top's ECO rounds only size and
-put every net whose pins are unchanged back on its extracted parasitics
-after each pass, since touched nets near the stacks had been estimated at
-a third to a half of their routed length and each round lost 0.3 to
-0.6 ns to its routes. A last ECO round at each level buffers the nets
-that the second round's routes took near a limit, and the top's also
-gives its last hold endpoints a delay cell. It is not a release run: the
-top's placement, tree and routes were made on the tile's views before the
-tile's last round, which changed them by at most 0.01 ps and 0.25 um2, so
-`make top` at this commit rebuilds the top from its floorplan, and the
-top's later stages were run with the Makefile's commands.
+The fourth build of 1.2 (`runs/release_1_2_run4.rst`) took both levels
+from synthesis to GDS with `make tile` and `make top` on the window mend,
+and every stage of both levels now comes from the committed scripts. It
+is not a release run, and the runs under the release bars were not made.
 
 The tile gave SIGNOFF PASS in a recorded run (29 checks passed, its
-figures written to `runs/signoff.csv`): slow setup +0.247 ns, fast hold
-+0.059 ns, window power 50.13 mW, die 2,830,300 um2, flop skew 0.443 ns
-and insertion 2.345 ns at the slow corner (`make check-clocks`).
+figures written to `runs/signoff.csv`): slow setup +0.161 ns at
+`scan_out` and +0.253 ns on register paths, fast hold +0.058 ns, window
+power 50.13 mW, die 2,830,936 um2, and 26 of 30 and 16 of 20 mutants
+caught with the late E5 run as an extra bench. Its flop skew is
+0.351 ns and its insertion 2.182 ns at the slow corner (`make
+check-clocks`).
 
-The top's recorded sign-off run ended SIGNOFF OPEN: 29 checks passed, DRC
-and LVS (with the signed-off tile inside) among them, and the only open
-item is the listed dump-latency goal. It reads +0.528 ns of slow setup,
-+0.067 ns of fast hold and 266.78 mW of window power for the block, on a
-die of 15,233,000 um2, and its figures are recorded. A first run had
-failed the clock check on four lockup latches at 161.7 ps of slew at the
-typical corner against 150, which the top's last ECO round now buffers.
+The top's first recorded sign-off run of this build failed only its clock
+check: four scan-out lockup latches read 155.97 ps of clock slew at the
+typical corner against 150. The last ECO round had buffered them with an
+`sg13g2_buf_8` beside their tree buffer, which then drove 150.7 fF of
+route. Every other check passed, DRC and LVS with the signed-off tile
+inside among them, with +0.456 ns of slow setup, +0.064 ns of fast hold,
+266.52 mW of window power, 28 of 30 and 18 of 20 mutants, and the listed
+dump-latency goal open. The last round now puts that buffer at the middle
+of its latches, and the top is being built and signed off again from
+that round.
 
-With the bank clock buffers the SRAM clock pins lead the flops' mean by
-0.51 to 0.67 ns, the block's flat `core_clk` skew is 0.739 ns and its
-latest flop 4.423 ns, and flat timing across both levels reads +0.168 ns
-of slow setup (`make check-flat`, `make check-clocks`). The dump latency,
-counted from the last sample at the west pins as the requirements count
-it, is 14 cycles for E1 and 13 for E5 against 12, and is not met.
-`signoff/pending` lists each miss. The figures below stay release 1.1's.
+Every own check of `make signoff` passed on the final databases of this
+build, and each bad case was rejected. The block's flat `core_clk` skew
+is 0.618 ns and its latest flop 4.193 ns, with the SRAM clock pins 0.59
+to 0.74 ns ahead of the flops' mean. Flat timing across both levels reads
++0.119 ns of slow setup and +0.033 ns of fast hold, and the hold buffers
+take 0.38% of the tile, 0.48% of the top and 0.39% as placed. The dump
+latency, counted from the last sample at the west pins as the
+requirements count it, is 14 cycles for E1 and 13 for E5 against 12, and
+is not met.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
@@ -225,19 +224,23 @@ noticed and left:
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- In test mode with all 16 satellites, E5 ends from about 45 cycles after
-  the E1 ends to about 150 lose dumps: before the half point every
+- In test mode with all 16 satellites, E5 ends from about 48 cycles after
+  the E1 ends to about 150 lose dumps. Before the half point every
   satellite becomes due only when its E5 dumps show and the sixteenth
-  request comes about 136 cycles later, so at 51 cycles and more some E1
-  dumps are replaced while they wait; past it, at 121 cycles, the next E5
-  dumps replaced 18 that the jobs had not yet read. In a trial
-  at 47 cycles one record joined fields of two integrations, because an
+  request comes about 136 cycles later, so E1 dumps are replaced while
+  they wait. Past it, at 121 cycles, the next E5 dumps replaced 18 that
+  the jobs had not yet read. In a trial
+  at 48 cycles one record joined fields of two integrations, because an
   answer was read across the overrun decision at edge 5 of the last slot.
   The specification covers neither case (`doc/verification.rst`,
   section 7).
-- The late E5 run that catches the window's two new mutants counts in the
-  top configuration's mutant and coverage checks as an extra bench, which
-  a run under the release bars leaves out (27 of 30 and 17 of 20 there).
+- The late E5 run that catches the window's new mutants counts in both
+  configurations' mutant and coverage checks as an extra bench, which a
+  run under the release bars leaves out. There the top catches 27 of 30
+  and 17 of 20, and the tile 25 of 30 against its bar of 26, since its
+  draw now holds a slot's half flag stuck at 0, which only the late E5
+  run reaches. A release run would therefore fail the tile's mutant
+  check.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
   eight lines that read the ECO rounds' script.
 - Antenna diodes added after the ECO's last report bring two fanout
