@@ -144,14 +144,38 @@ route to the latches:
 
 The last round now puts the buffer at the middle of the latches it takes
 over, so that the tree buffer drives the long route into one input and
-the new buffer drives only the short wires to the latches. The top was
-built again from that round with ``make top`` and signed off again.
+the new buffer drives only the short wires to the latches (commit
+6dfecd9). ``make top`` ran the top again from that round, and the flow's
+typical timing read 117.4 ps at worst on the lockup latches' clock pins.
+The second recorded run (2,455 s) ended open on the listed goal alone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 395 s
+   PASS  clocks       19 of 19 items passed, 1098 s
+   PASS  lvs          12 of 12 items passed, 1145 s
+   PASS  ir           2 of 2 items passed, 1430 s
+   PASS  drc          3 of 3 items passed, 2082 s
+   PASS  mutants      2 of 2 items passed, 2455 s
+   OPEN  goals        8 of 9 items passed, 0 s
+   SIGNOFF OPEN top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   figures: ... die_area_um2=1.5235e+07 core_area_um2=1.4916e+07 cell_area_um2=9.996e+05
+            power_mw=266.51 setup_slack_ns=0.52045 hold_slack_ns=0.063559
+
+The worst clock slew at the typical corner is now 132.27 ps, at
+``u_loop_filter.carrier_partial[50]``. The mutant check caught 28 of 30
+and 18 of 20 with the late E5 run, and IR drop is 0.264%. The only open
+item is the dump latency, 14 cycles for E1 and 13 for E5 against 12,
+listed in ``signoff/pending``. Both levels' figures went to
+``runs/signoff.csv``.
 
 3.3 Own checks
 --------------
 
-Each ran on the final databases of this build with ``make``. The
-comparison, fault, epoch drift and tile port runs read the mended RTL.
+Each ran on the final databases of this build with ``make``, the top's
+checks on the first top database and again on the second, with the
+figures of the second below. The comparison, fault, epoch drift and tile
+port runs read the mended RTL.
 
 .. table:: Own checks on the fourth build
 
@@ -163,8 +187,8 @@ comparison, fault, epoch drift and tile port runs read the mended RTL.
    ``check-epoch-drift``       passes (100 epochs, 404 records matched the model)        rejected
    ``check-tile-ports``        4 runs pass                                               14 of 14 rejected
    ``check-floorplan``         tile and top pass, column density 41.2%                   rejected
-   ``check-clocks``            12 runs pass; block ``core_clk`` skew 0.618 ns, latest    3 of 3 rejected
-                               flop 4.193 ns, SRAM clock pins 0.591 to 0.735 ns ahead
+   ``check-clocks``            12 runs pass; block ``core_clk`` skew 0.619 ns, latest    3 of 3 rejected
+                               flop 4.194 ns, SRAM clock pins 0.592 to 0.735 ns ahead
                                (slow); tile skew 0.351 ns, insertion 2.182 ns
    ``check-hold``              tile 0.38% (334 cells), top 0.48% (294), 0.39% placed     2 of 2 rejected
    ``check-flat``              6 runs pass; func setup +0.119 ns (slow), hold +0.033 ns  rejected

@@ -61,20 +61,21 @@ caught with the late E5 run as an extra bench. Its flop skew is
 0.351 ns and its insertion 2.182 ns at the slow corner (`make
 check-clocks`).
 
-The top's first recorded sign-off run of this build failed only its clock
-check: four scan-out lockup latches read 155.97 ps of clock slew at the
-typical corner against 150. The last ECO round had buffered them with an
-`sg13g2_buf_8` beside their tree buffer, which then drove 150.7 fF of
-route. Every other check passed, DRC and LVS with the signed-off tile
-inside among them, with +0.456 ns of slow setup, +0.064 ns of fast hold,
-266.52 mW of window power, 28 of 30 and 18 of 20 mutants, and the listed
-dump-latency goal open. The last round now puts that buffer at the middle
-of its latches, and the top is being built and signed off again from
-that round.
+The top's recorded sign-off run ended SIGNOFF OPEN: 29 checks passed, DRC
+and LVS (with the signed-off tile inside) among them, and the only open
+item is the listed dump-latency goal. It reads +0.520 ns of slow setup,
++0.064 ns of fast hold, 266.51 mW of window power for the block and
+0.264% of IR drop, on a die of 15,235,364 um2, with 28 of 30 and 18 of 20
+mutants caught, and its figures are recorded. A first run had failed its
+clock check on four scan-out lockup latches at 155.97 ps of slew at the
+typical corner against 150, behind an `sg13g2_buf_8` beside their tree
+buffer that drove 150.7 fF of route. The last ECO round now puts that
+buffer at the middle of its latches, and the second run reads 132.27 ps
+at worst.
 
 Every own check of `make signoff` passed on the final databases of this
 build, and each bad case was rejected. The block's flat `core_clk` skew
-is 0.618 ns and its latest flop 4.193 ns, with the SRAM clock pins 0.59
+is 0.619 ns and its latest flop 4.194 ns, with the SRAM clock pins 0.59
 to 0.74 ns ahead of the flops' mean. Flat timing across both levels reads
 +0.119 ns of slow setup and +0.033 ns of fast hold, and the hold buffers
 take 0.38% of the tile, 0.48% of the top and 0.39% as placed. The dump
