@@ -11,10 +11,10 @@ design holds ten SRAMs of the kit.
 
 ![Routed top: four tiles (blue), six SRAMs (orange), center column (grey standard cells)](runs/top_plan.png)
 
-The routed top of release 1.1 is shown above: the four tiles in the corners,
-the four loop state banks and the two measurement queue SRAMs at the north
-and south edges of the center column, and the top's standard cells in grey
-between them.
+The routed top of the fourth release 1.2 build is shown above: the four
+tiles in the corners, the two measurement queue SRAMs at the north end of
+the center column and the four loop state banks at its south end, in
+facing pairs, with the top's standard cells in grey between them.
 
 ## Status
 
@@ -206,9 +206,9 @@ when it is missing.
 `signoff/pending` lists what release 1.2 misses. What stays open, or was
 noticed and left:
 
-- The tile's clock margins are thin: flop skew 0.563 ns against 0.6 at
-  the slow corner, and its slow setup is bound at +0.251 ns by the
-  scan-out lockup latches' `scan_out` paths (`runs/tile_gating.rst`).
+- The tile's slow setup is bound by the scan-out lockup latches'
+  `scan_out` paths, at +0.161 ns in this build (release 1.1: +0.251 ns,
+  `runs/tile_gating.rst`). Its flop skew is 0.351 ns against 0.6.
 - Release 1.1's tile strings `scan_en` through up to 75 `sg13g2_buf_1`
   cells (49.1 ns in the tile against the 40 ns scan period), and both
   modes hold it by case analysis, so the sign-off does not time it. The
