@@ -134,6 +134,21 @@ The cases below were found while the specification was written.
                   acknowledge in the third cycle, ``pmt_``,    the interface description.                  extra bench of the tile's
                   ``dmp_``, ``upd_``, its reset) were checked                                              sign-off configuration
                   only through the top.
+   D6   Serious   E5 dumps that became pending with the        The tile leaves out of an answer every E5   Directed runs
+                  window's close, or after it and before the   dump that carries the count of the E1       ``e5_half_close`` and
+                  request, went into the answer of the         integration in progress, so it waits for    ``tile_answer``
+                  closing job and were discarded on the        the next job.
+                  count. With the E5 ends at the E1 half
+                  point every later job ran E1 alone.
+   D7   Serious   An answer read while a channel-band's dump   A band whose pending bit drops between the  Directed run ``tile_answer``
+                  registers loaded joined the phases of one    request and its second beat is answered
+                  integration with the sums of another.        with an empty second beat and stays
+                                                               pending.
+   D8   Serious   With all 16 satellites in test mode and the  None in this release. One dump register     Directed run
+                  E5 ends 46 to 144 cycles after the E1 ends,  per channel-band and one job every 9        ``e5_phase_sweep`` (open)
+                  the E1 and E5 dumps of a count are pending   cycles cannot serve these phases. A second
+                  together for fewer cycles than the 16        dump register per channel-band, or a
+                  requests take, and dumps are replaced.       faster job grid, is a change of the plan.
    ===  ========  ===========================================  ==========================================  ============================
 
 4 Release 1.1 findings

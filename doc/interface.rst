@@ -115,7 +115,7 @@ the tag of a channel-band is {slot, band}.
    ``dmp_sel``            in    2      Slot of the request
    ``dmp_valid``          out   1      A dump beat
    ``dmp_data``           out   128    Beat data (section 5)
-   ``dmp_tag``            out   4      Tag of the beat; band 3 means the slot had no pending dump
+   ``dmp_tag``            out   4      Tag of the beat; band 3 marks an empty answer or an empty second beat
    ``dmp_last``           out   1      Last beat of the answer to a request
    ``dmp_overrun``        out   1      One cycle each time a dump was overwritten before it was read
    ``scan_en``            in    1      Scan shift enable
@@ -136,13 +136,26 @@ the cycle in which it asserts that tile's ``pmt_ready``. A tile therefore
 delivers at most one word every two cycles.
 
 ``dmp_``: the top asserts ``dmp_ready`` for one cycle with ``dmp_sel``. The
-tile answers with the dumps of that slot whose ``dmp_pending`` bit is set,
-E1 first, then E5a, then E5b, two beats each, on consecutive cycles. The
-first beat leaves at the second edge after the request edge. ``dmp_last``
-marks the last beat. If no dump of the slot is pending, the answer is one
-beat with band 3 and ``dmp_last`` at 1. A dump's pending bit clears when its
-last beat leaves. The top makes no new request before the last beat of the
-previous answer.
+tile answers with the dumps of that slot whose ``dmp_pending`` bit is set at
+the request edge, E1 first, then E5a, then E5b, two beats each, on
+consecutive cycles. An E5 dump whose count equals the count of the slot's E1
+integration in progress is left out while that E1 channel-band is
+integrating, because it belongs to the E1 dump still to come, and it stays
+pending. That count moves on at the edge at which the E1 dump becomes
+pending. The first beat leaves at the second edge after the request edge.
+``dmp_last`` marks the last beat. If no dump of the slot is in the answer,
+the answer is one beat with band 3 and ``dmp_last`` at 1. A dump's pending
+bit clears when its second beat leaves. The top makes no new request before
+the last beat of the previous answer.
+
+A channel-band's dump registers load at two edges at the end of an
+integration (section 3.6 of the specification), and its pending bit is 0 in
+the two cycles between. If the pending bit of a band in the answer is 0 in
+any cycle after the request edge, up to the edge at which its second beat
+leaves, the second beat is sent with band 3 in the tag and zero data, and
+the new dump stays pending for the next request. The top ignores the first
+beat of such a band, and an answer whose E1 band is emptied forms no job.
+An answer therefore never joins fields of two integrations.
 
 ``dmp_half`` of a slot is 1 while its E5 channel-bands take a later count
 than the slot's last E1 dump: from the edge at which the E1 integration after

@@ -196,7 +196,9 @@ and its full dump have been taken. If an integration ends while the previous
 dump still waits, the new dump replaces it, the overrun is flagged in
 ``CB_STATUS`` and counted through ``dmp_overrun``, and the replaced dump is
 lost. The phase snapshots of a dump enter the dump registers at edge 5 of
-the last slot, so the overrun decision is taken there.
+the last slot, so the overrun decision is taken there. The sums and the
+count enter at edge 7, and the dump's pending bit is 0 from edge 5 to
+edge 7.
 
 Each dump's wait count starts at 0 when the dump registers load. It adds 1
 in every cycle in which the prompt word waits beyond the uncontended path,
@@ -278,11 +280,13 @@ holds:
   ended since the window last closed,
 * its window has closed.
 
-E5 dumps that are pending when the request is made go into the answer. An
-E5 dump that becomes pending after the request and before the window closes
-is late for that job. It is requested at once in an answer without an E1
-dump and discarded. An E5 dump that becomes pending after the window has
-closed waits for the next request of its satellite.
+The answer to a request holds the satellite's dumps that are pending at the
+request, except E5 dumps that carry the count of the E1 integration in
+progress (interface section 2.1). Those are exactly the E5 dumps that became
+pending in or after the cycle in which the window closed, so they stay
+pending and join the next job of their satellite. An E5 dump that becomes
+pending after the request and before the window closes is late for that
+job. It is requested at once in an answer without an E1 dump and discarded.
 
 Due satellites are requested round robin, one request at a time, on a grid
 of 9 cycles. Every event of a job comes at a fixed age from its request, so
@@ -306,6 +310,17 @@ every nine cycles of each bank.
 With all 48 dumps pending at once the 16th record leaves 169 cycles and the
 48th update 184 cycles after the dumps became pending, inside the 192-cycle
 test integration.
+
+Each channel-band holds one dump, so a satellite's E1 dump and the E5 dumps
+of its count are pending together for 192 cycles less the distance between
+the E1 and E5 integration ends. Because an E5 dump takes the count of the
+nearest E1 end, that distance is at most 96 cycles. The 16 requests of one
+count span 135 cycles of the grid, so in test mode with all 16 satellites
+every job holds all three bands only while the E5 integration ends lie within
+about 46 cycles of the E1 ends. At larger distances some dumps are replaced
+before their job reads them in every integration, and each is counted in
+``DUMP_OVERRUNS``. In 1 ms mode the shortest overlap is about 61,000 cycles,
+far longer than the grid needs.
 The E5 dumps of the answer join the job if their count equals the E1 count,
 and are discarded otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit
 is 0 is read and discarded. An answer without an E1 dump forms no job.

@@ -506,8 +506,9 @@ each time.
 7 Directed fault runs
 =====================
 
-Five directed runs (``make check-faults``) drive ``trk_top`` at its ports
-with a harness of their own (``tb/faults``) and check one rule each. Each
+Eight directed runs (``make check-faults``) check one rule each. All but
+``tile_answer`` drive ``trk_top`` at its ports with a harness of their own
+(``tb/faults``). ``tile_answer`` drives ``trk_tile`` alone. Each
 run is built with Verilator and the kit's SRAM and clock gate models, and
 ends with ``BENCH PASS`` only when every check held. ``make
 check-faults-bad`` applies each run's patch from ``tests/cases/faults``,
@@ -537,6 +538,25 @@ to fail.
                          early in an integration while its E5 ends are 35,700
                          cycles away: the record of its last count is shown
                          within 1,000 cycles of the stop
+   ``e5_half_close``     An E5 dump that becomes pending with the window's close   Specification 5.1
+                         or after it joins the next job of its satellite: two
+                         satellites in test mode, the E5 streams restarted by a
+                         lone E5 reset so that their pending bits rise 2 cycles
+                         before to 10 cycles after ``dmp_half``, with E1 ends of
+                         both parities (a lone E1 reset moves the E1 origin by
+                         3 cycles). After the count of each restart every record
+                         carries bands 111, one per count, and no dump is
+                         overwritten
+   ``e5_phase_sweep``    With all 16 satellites in test mode and the E5 ends 51,   Specification 5.1
+                         75, 95, 111 and 141 cycles after the E1 ends, no dump is
+                         overwritten, every count has one record with bands 111,
+                         and each record carries the carrier cycles of the E1
+                         dump of its count. This run fails (see below)
+   ``tile_answer``       A tile answer holds exactly the pending dumps that the    Interface 2.1
+                         rule of interface 2.1 admits, and never joins two
+                         integrations: requests at every cycle from 10 before
+                         to 10 after each dump load of E1, E5a and E5b, and E5
+                         ends 141 cycles after the E1 ends, past the half point
    ``core_reset_read``   A read that a core reset meets returns the register's     Interface 3
                          value or ends with PSLVERR: 40 reset times in steps of
                          2.5 ns across reads of ``ID`` and 40 across reads of a
@@ -551,20 +571,36 @@ to fail.
 
 The first record of a late E5 stream and the records of the counts around
 the E5 reset are not judged, because an E5 band is awaited only once one of
-its integrations has ended. With all 16 satellites the E5 ends can follow
-the E1 ends by at most about 46 cycles in test mode. The satellites all
-become due when their E5 dumps show, and the sixteenth request comes about
-136 cycles later on the 9-cycle grid. In trials with the E5 ends 48 and 50
-cycles after the E1 ends one E1 dump a count was replaced while it waited,
-and at 52 and 54 cycles records were lost as well. Past the half point the
-E5 ends must also come after the sixteenth job of the count has read its
-E5 dumps: at 121 cycles 18 E5 dumps were replaced in a trial, so the third
-section trails by 171. In the trial at 48 cycles every record still showed,
-and one record of
-count 1001 carried the E1 carrier-cycle field of count 1002. An answer read
-across the overrun decision at edge 5 of the last slot can therefore join
-fields of two integrations. The specification does not cover that case,
-and it stays open. The ``e1_reset_half`` run lands four E5 ends
+its integrations has ended.
+
+The ``e5_phase_sweep`` run fails and stays in the set as a listed miss.
+Each channel-band holds one dump and the 16 requests of a count span 135
+cycles of the 9-cycle grid, so with all 16 satellites in test mode the E1
+and E5 dumps of a count are pending together long enough only while the E5
+ends lie within about 46 cycles of the E1 ends (specification 5.1). Its
+figures on the present RTL are listed below. No record joins fields of two
+integrations, and every lost dump is counted in ``DUMP_OVERRUNS``.
+
+.. table:: Run ``e5_phase_sweep``, eight judged counts of 16 satellites per offset
+
+   ========  ========  ==============  ====================  ====================
+   Offset    Overruns  Counts without  Records without both  Records with wrong
+   (cycles)            a record        E5 bands              carrier cycles
+   ========  ========  ==============  ====================  ====================
+   51        OVR51     MISS51          BAND51                0
+   75        OVR75     MISS75          BAND75                0
+   95        OVR95     MISS95          BAND95                0
+   111       OVR111    MISS111         BAND111               0
+   141       OVR141    MISS141         BAND141               0
+   ========  ========  ==============  ====================  ====================
+
+In ``e5_half_close`` each of the two satellites finds its E5 dumps pending
+when its E1 dump arrives, at every offset but the one at the close, so a
+request that races an E5 pending bit rising after the close is reached
+only in ``e5_phase_sweep`` at 111 and 141 cycles. ``tile_answer`` covers
+test mode only, slots 0 and 1 and one E5 phase in each part, and checks
+the first beat of an emptied band only against the sums of the old or the
+new dump. The ``e1_reset_half`` run lands four E5 ends
 past the 64th slot of an interrupted E1 integration with a fixed order of
 reset points, so a change of the reset length or of the restart delay
 needs a new order; it flags a repeated E5 count only where the rule does

@@ -15,6 +15,8 @@ module tile_dump (
   input  logic [1535:0] dump_beat1,
   output logic [11:0]   dump_sent,
   input  logic [11:0]   dump_overrun,
+  input  logic [63:0]   e1_count,
+  input  logic [3:0]    e1_running,
 
   // Prompt words
   output logic          pmt_valid,
@@ -151,7 +153,23 @@ module tile_dump (
   assign sequence_last = (sequence_band_q == 2'd3) | (sequence_beat_q & (sequence_rest_q == 3'd0));
   assign beat_index    = 4'(3 * sequence_slot_q) + 4'(sequence_band_q);
 
-  // The request selects the pending bits of its slot directly
+  // An E5 dump that carries the count of the E1 integration in progress
+  // belongs to the E1 dump still to come, so it stays out of the answer
+  logic [2:0]  request_pending;
+  logic [2:0]  request_later;
+  logic [15:0] request_e1_count;
+
+  assign request_pending  = dump_pending[3 * dmp_sel +: 3];
+  assign request_e1_count = e1_count[16 * dmp_sel +: 16];
+
+  always_comb begin
+    request_later[0] = 1'b0;
+    for (int band = 1; band < 3; band++) begin
+      request_later[band] = e1_running[dmp_sel]
+                          & (dump_beat1[128 * (3 * dmp_sel + band) + 112 +: 16] == request_e1_count);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q       <= 1'b0;
@@ -166,7 +184,7 @@ module tile_dump (
       request_q <= dmp_ready;
       if (dmp_ready) begin
         request_slot_q <= dmp_sel;
-        request_mask_q <= dump_pending[3 * dmp_sel +: 3];
+        request_mask_q <= request_pending & ~request_later;
       end
       if (request_q) begin
         sequence_q      <= 1'b1;
@@ -188,8 +206,32 @@ module tile_dump (
     end
   end
 
+  // A band whose dump registers load between the request and its second
+  // beat would join two integrations. Its pending bit is low for two cycles
+  // while they load, so a band that shows it low in that time is answered
+  // with an empty second beat and stays pending.
+  logic [2:0] changed_q;
+  logic [2:0] slot_pending;
+  logic [3:0] slot_changed;
+  logic       beat_void;
+
+  assign slot_pending = dump_pending[3 * request_slot_q +: 3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changed_q <= '0;
+    end else if (dmp_ready) begin
+      changed_q <= '0;
+    end else begin
+      changed_q <= changed_q | ~slot_pending;
+    end
+  end
+
+  assign slot_changed = {1'b0, changed_q | ~slot_pending};
+  assign beat_void    = sequence_beat_q & slot_changed[sequence_band_q];
+
   for (genvar band = 0; band < 12; band++) begin : g_sent
-    assign dump_sent[band] = sequence_q & sequence_beat_q & (beat_index == 4'(band));
+    assign dump_sent[band] = sequence_q & sequence_beat_q & ~beat_void & (beat_index == 4'(band));
   end
 
   // Beat output register
@@ -202,9 +244,9 @@ module tile_dump (
     end else begin
       dmp_valid <= sequence_q;
       if (sequence_q) begin
-        dmp_tag  <= {sequence_slot_q, sequence_band_q};
+        dmp_tag  <= {sequence_slot_q, beat_void ? 2'd3 : sequence_band_q};
         dmp_last <= sequence_last;
-        if (sequence_band_q == 2'd3) begin
+        if ((sequence_band_q == 2'd3) | beat_void) begin
           dmp_data <= '0;
         end else if (sequence_beat_q) begin
           dmp_data <= dump_beat1[128 * beat_index +: 128];

@@ -380,6 +380,8 @@ module trk_tile #(
     .dump_beat1   (dump_beat1),
     .dump_sent    (dump_sent),
     .dump_overrun (dump_overrun),
+    .e1_count     ({e1_count[3], e1_count[2], e1_count[1], e1_count[0]}),
+    .e1_running   (e1_running),
     .pmt_valid    (pmt_valid),
     .pmt_data     (pmt_data),
     .pmt_tag      (pmt_tag),

@@ -302,9 +302,9 @@ module loop_sched (
           window_q[s] <= 1'b0;
         end
 
-        // An end mark in the closing cycle belongs to the closing window
+        // An end mark in the closing cycle comes with dumps of the next count
         if (e5_end_seen) begin
-          ended_q[s] <= ~window_closing[s];
+          ended_q[s] <= 1'b1;
         end else if (window_closing[s]) begin
           ended_q[s] <= 1'b0;
         end
@@ -339,6 +339,7 @@ module loop_sched (
   logic [5:0][3:0] slot_sat_q;
   logic            answer_first;
   logic            answer_formed;
+  logic            e1_void;
   logic            clk_slots;
 
   // The reset opens the gate. A simulation that starts with the reset
@@ -346,7 +347,7 @@ module loop_sched (
   // edge.
   clk_gate u_gate_slots (
     .clk       (clk),
-    .enable    (grid_wrap | (answer_first & answer_formed) | ~rst_n),
+    .enable    (grid_wrap | (answer_first & answer_formed) | e1_void | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_slots)
   );
@@ -363,6 +364,8 @@ module loop_sched (
         slot_sat_q    <= {slot_sat_q[4:0], candidate_sat_q};
       end else if (answer_first && answer_formed) begin
         slot_formed_q[0] <= 1'b1;
+      end else if (e1_void) begin
+        slot_formed_q[0] <= 1'b0;
       end
     end
   end
@@ -374,6 +377,7 @@ module loop_sched (
   // beat of the previous answer is still in the input register then.
   logic        armed_q;
   logic        formed_q;
+  logic        e1_second_q;
   logic        second_q;
   logic [3:0]  answer_sat_q;
   logic [1:0]  beat_band;
@@ -399,6 +403,10 @@ module loop_sched (
   assign answer_first     = beat_valid_q & armed_q;
   assign answer_formed    = (beat_band == 2'd0) & cfg_sat_enable[answer_sat_q];
   assign beat_formed      = answer_first ? answer_formed : formed_q;
+
+  // The tile answers a band whose dump changed under the read with an empty
+  // second beat. Without its E1 dump the answer forms no job.
+  assign e1_void = e1_second_q & beat_valid_q & (beat_band == 2'd3);
   assign beat_count_match = (beat_band == 2'd0) | (beat_data_q[127:112] == count_q);
   assign beat_first_half  = beat_valid_q & beat_formed & (beat_band != 2'd3) & ~second_q;
   assign beat_second_half = beat_valid_q & beat_formed & (beat_band != 2'd3) & second_q;
@@ -410,6 +418,7 @@ module loop_sched (
     if (!rst_n) begin
       armed_q      <= 1'b0;
       formed_q     <= 1'b0;
+      e1_second_q  <= 1'b0;
       second_q     <= 1'b0;
       answer_sat_q <= '0;
       present_q    <= '0;
@@ -422,9 +431,12 @@ module loop_sched (
         armed_q  <= 1'b0;
         second_q <= ~second_q;
       end
+      e1_second_q <= answer_first & answer_formed;
       if (answer_first) begin
         formed_q  <= answer_formed;
         present_q <= '0;
+      end else if (e1_void) begin
+        formed_q <= 1'b0;
       end
       if (beat_second_half) begin
         present_q[beat_band] <= beat_count_match;
