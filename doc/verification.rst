@@ -587,11 +587,11 @@ integrations, and every lost dump is counted in ``DUMP_OVERRUNS``.
    Offset    Overruns  Counts without  Records without both  Records with wrong
    (cycles)            a record        E5 bands              carrier cycles
    ========  ========  ==============  ====================  ====================
-   51        OVR51     MISS51          BAND51                0
-   75        OVR75     MISS75          BAND75                0
-   95        OVR95     MISS95          BAND95                0
-   111       OVR111    MISS111         BAND111               0
-   141       OVR141    MISS141         BAND141               0
+   51        9         8               0                     0
+   75        51        12              12                    0
+   95        79        28              20                    0
+   111       92        0               40                    0
+   141       23        0               8                     0
    ========  ========  ==============  ====================  ====================
 
 In ``e5_half_close`` each of the two satellites finds its E5 dumps pending
