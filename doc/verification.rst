@@ -201,16 +201,22 @@ two survivors are new: ``u_tile0.dmp_half[2]`` inverted, and the window's
 close taken in the cycle after it opens. The locked bench runs every E5
 stream in step with E1, so the close decides no job there. The top
 configuration therefore runs the ``e5_late`` directed run (section 7) as an
-extra bench, and with it the run gives 28 of 30 and 18 of 20. The
-survivors left are ``slot_sat_q`` never reset and ``dump_tag[2]`` stuck
-over all modules, and ``fetch_fill`` and ``first_present_q`` stuck in
-control logic, all in the table above. Under the release bars, which leave
-the extra bench out, the figures are the first pair.
+extra bench, and with it the run gives 28 of 30 and 18 of 20.
+
+The answer mend of interface 2.1 moves the draw again. The top's run on
+that RTL gives 28 of 30 and 16 of 20 with the extra bench, and 27 of 30
+and 16 of 20 without it, so the release bars are met. The survivors are
+``slot_sat_q`` never reset and ``dump_tag[2]`` stuck over all modules, and
+``fetch_fill``, ``first_present_q``, the ``cfg_bridge`` case match and the
+``crossing`` of ``pilot_previous_q`` in control logic, all in the table
+above.
 
 The tile configuration (``signoff/tile.toml``) draws its mutants in tile 0
-and runs the ten runs other than ``loops`` and ``shift``. Its mutant run
-catches 26 of 30 mutants over all modules and 16 of 20 in control logic,
-against bars of 26 and 14. The survivors are listed below.
+and runs the ten runs other than ``loops`` and ``shift``. On the RTL with
+the answer mend its mutant run catches 26 of 30 mutants over all modules
+and 16 of 20 in control logic, against bars of 26 and 14, with the late E5
+run as an extra bench. Without it the run catches 25 of 30, below the bar
+of 26 that binds under the release bars. The survivors are listed below.
 
 .. table:: Surviving mutants of the tile configuration
 
@@ -219,23 +225,16 @@ against bars of 26 and 14. The survivors are listed below.
    ==============================================  ============================================
    ``e1_code_fetch`` step constant of the round    Only the order of the E1 code reads
    robin, and ``any_request`` inverted in the      changes, and every word still arrives
-   pointer update                                  before it is used
-   ``dump_chip_q`` bit of an E5b channel-band      The loop pipeline does not use the chip
-                                                   index of an E5b full dump
-   ``dump_sec_q`` loaded in every cycle on E5b     It differs only when the secondary index
-                                                   moves between the last slot and the dump
-                                                   read. That happens at every dump in 1 ms
-                                                   mode, where no run checks loop outputs
-   ``dump_carr_phase_q`` bit 2 of an E1            A shift of 2^-14 cycle in the combiner
-   channel-band                                    floats changes no fixed integer; only the
-                                                   ``loops`` run compares the lane averages
-                                                   with the model
-   ``arm_slots_q`` bit 0 on E5a                    The count gains one slot at one phase of
+   pointer update (control)                        before it is used
+   ``pilot_previous_q`` of slot 1 E1 inverted,     Not analysed yet. The top's run keeps a
+   and stuck at 1 in slot 3 E1                     survivor at the same register
+   ``data_next_q[62]`` of slot 3 E1 stuck at 1     Not analysed yet
+   ``arm_slots_q`` bit 0 on E5a (control)          The count gains one slot at one phase of
                                                    the arming, which an APB write cannot place
-   ``fetch_fill`` stuck at 1 and ``code_slot_q``   Not analysed yet
-   inverted in ``half_q``
+   ``code_slot_q`` inverted in ``half_q`` of slot  Not analysed yet
+   3 E1 (control)
    ``advance_q`` of an E1 channel-band never       Not analysed yet
-   reset
+   reset (control)
    ==============================================  ============================================
 
 The coverage run (``--only lock,design,bench,coverage``) reaches 98.75% of

@@ -106,21 +106,6 @@ files    = ["rtl/lib/sram_1p_256x64.sv", "rtl/lib/sram_2p_512x32.sv", "rtl/top/*
 inc      = ["tb/faults"]
 plusargs = ["+run=e5_late"]
 
-# The tile leaves out of an answer the E5 dumps of the E1 integration in
-# progress and empties the second beat of a band whose dump registers load
-# under the read. The answer run requests at every cycle around each load,
-# and the half-close run puts the E5 ends at the E1 half point.
-[[extra_bench]]
-top      = "tile_answer_tb"
-files    = ["tb/faults/tile_answer_tb.sv"]
-plusargs = ["+run=tile_answer"]
-
-[[extra_bench]]
-top      = "e5_half_close_tb"
-files    = ["rtl/lib/sram_1p_256x64.sv", "rtl/lib/sram_2p_512x32.sv", "rtl/top/*.sv", "tb/faults/e5_half_close_tb.sv"]
-inc      = ["tb/faults"]
-plusargs = ["+run=e5_half_close"]
-
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

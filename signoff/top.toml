@@ -123,14 +123,6 @@ files    = ["tb/faults/e5_late_tb.sv"]
 inc      = ["tb/faults"]
 plusargs = ["+run=e5_late"]
 
-# The half-close run puts the E5 ends at the E1 half point, where the
-# window closes in the cycle in which the next count's E5 dumps show
-[[extra_bench]]
-top      = "e5_half_close_tb"
-files    = ["tb/faults/e5_half_close_tb.sv"]
-inc      = ["tb/faults"]
-plusargs = ["+run=e5_half_close"]
-
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

@@ -38,11 +38,15 @@ signed off. The center column is sized from its content, its six SRAMs
 stand one to a row in facing pairs, and the tiles are flattened to 2,123
 by 1,334 um, which gives a die of 5,552 by 2,744 um (15.24 mm2, 2.02:1)
 against 1.1's 19.51 mm2 (specification sections 7 and 10.3,
-`runs/outline_1_2_trials.rst`). Main also carries five RTL mends since
+`runs/outline_1_2_trials.rst`). Main also carries six RTL mends since
 release 1.1. E5 dumps that end after the E1 dump of their count join its
 job, and a satellite's job window closes where its E5 channel-bands go
 over to the next count, on the tile's `dmp_half` flag, in both modes and
-for any integration length (specification 5.1). A register read that a
+for any integration length (specification 5.1). A tile's answer leaves out
+the E5 dumps that carry the count of the E1 integration in progress, so
+they wait for the job of their own count, and empties the second beat of
+a band whose dump registers load under the read, so no answer joins two
+integrations (interface 2.1). A register read that a
 core reset meets returns the register's value or PSLVERR (interface 3). A
 band outside a job is judged locked by its stored count (specification
 5.5), and an E1 integration that an E1 reset lengthened stays half done
@@ -225,23 +229,26 @@ noticed and left:
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- In test mode with all 16 satellites, E5 ends from about 48 cycles after
-  the E1 ends to about 150 lose dumps. Before the half point every
-  satellite becomes due only when its E5 dumps show and the sixteenth
-  request comes about 136 cycles later, so E1 dumps are replaced while
-  they wait. Past it, at 121 cycles, the next E5 dumps replaced 18 that
-  the jobs had not yet read. In a trial
-  at 48 cycles one record joined fields of two integrations, because an
-  answer was read across the overrun decision at edge 5 of the last slot.
-  The specification covers neither case (`doc/verification.rst`,
-  section 7).
-- The late E5 run that catches the window's new mutants counts in both
-  configurations' mutant and coverage checks as an extra bench, which a
-  run under the release bars leaves out. There the top catches 27 of 30
-  and 17 of 20, and the tile 25 of 30 against its bar of 26, since its
-  draw now holds a slot's half flag stuck at 0, which only the late E5
-  run reaches. A release run would therefore fail the tile's mutant
-  check.
+- In test mode with all 16 satellites, E5 ends from about 46 cycles after
+  the E1 ends to about 144 lose dumps in every integration, and the
+  directed run `e5_phase_sweep` fails (listed in `signoff/pending`): at 51
+  to 141 cycles it counts 9 to 92 overwritten dumps and up to 40 of 128
+  records without both E5 bands. Each channel-band holds one dump, so the
+  E1 and E5 dumps of a count are pending together for 192 cycles less
+  their distance, and the 16 requests of a count span 135 cycles of the
+  9-cycle job grid (specification 5.1, design review D8). Serving every
+  phase needs a second dump register per channel-band or a faster job
+  grid, which is a change of the plan. Every lost dump is counted in
+  `DUMP_OVERRUNS`, and no record joins two integrations.
+- The late E5 run counts in both configurations' mutant and coverage
+  checks as an extra bench, which a run under the release bars leaves
+  out. On the present RTL the top then catches 27 of 30 and 16 of 20 and
+  meets the bars, but the tile catches 25 of 30 against its bar of 26. A
+  release run would therefore fail the tile's mutant check. Three of the
+  tile's survivors, in the E1 pilot and code word registers, are not yet
+  analysed (`doc/verification.rst`, section 2). The directed runs that
+  reach the answer rule read the design's hierarchy and cannot serve as
+  extra benches, since the mutant check builds a flattened copy.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
   eight lines that read the ECO rounds' script.
 - Antenna diodes added after the ECO's last report bring two fanout
