@@ -217,6 +217,9 @@ the answer mend its mutant run catches 26 of 30 mutants over all modules
 and 16 of 20 in control logic, against bars of 26 and 14, with the late E5
 run as an extra bench. Without it the run catches 25 of 30, below the bar
 of 26 that binds under the release bars. The survivors are listed below.
+Each was simulated in every run of the configuration with an unmutated
+copy of the tile beside it, comparing every tile output and the top's
+APB transfers, dump words, loop updates and records.
 
 .. table:: Surviving mutants of the tile configuration
 
@@ -226,15 +229,28 @@ of 26 that binds under the release bars. The survivors are listed below.
    ``e1_code_fetch`` step constant of the round    Only the order of the E1 code reads
    robin, and ``any_request`` inverted in the      changes, and every word still arrives
    pointer update (control)                        before it is used
-   ``pilot_previous_q`` of slot 1 E1 inverted,     Not analysed yet. The top's run keeps a
-   and stuck at 1 in slot 3 E1                     survivor at the same register
-   ``data_next_q[62]`` of slot 3 E1 stuck at 1     Not analysed yet
+   ``pilot_previous_q`` of slot 1 E1 inverted,     Only the late sums of that slot's E1 dumps
+   and stuck at 1 in slot 3 E1                     change, where the late tap reads the
+                                                   previous pilot chip. They feed only the
+                                                   code discriminator, and the code loop is
+                                                   off, or moves no chip, in every run but
+                                                   ``apb``, which does not judge the prompt
+                                                   values and record data signs that change
+   ``data_next_q[62]`` of slot 3 E1 stuck at 1     Needs a slot 3 E1 band tracked through
+                                                   chip 62 of a word whose E1-B chip is 0.
+                                                   The benches load all-ones words there, and
+                                                   the two words with a 0 are never read at
+                                                   that chip
    ``arm_slots_q`` bit 0 on E5a (control)          The count gains one slot at one phase of
                                                    the arming, which an APB write cannot place
-   ``code_slot_q`` inverted in ``half_q`` of slot  Not analysed yet
-   3 E1 (control)
-   ``advance_q`` of an E1 channel-band never       Not analysed yet
-   reset (control)
+   ``code_slot_q`` inverted in ``half_q`` of slot  The flag is used only in 1 ms mode, and no
+   3 E1 (control)                                  run integrates a slot 3 E1 band in 1 ms
+                                                   mode. A copy of the ``fullscale`` case on
+                                                   slot 3 shows it on ``dmp_half[3]``
+   ``advance_q`` of an E1 channel-band never       No output changes: the synchronized reset
+   reset (control)                                 holds for two edges and the first loads 0,
+                                                   while everything it feeds is in reset. The
+                                                   sign-off's proof stopped undecided
    ==============================================  ============================================
 
 The coverage run (``--only lock,design,bench,coverage``) reaches 98.75% of

@@ -244,9 +244,10 @@ noticed and left:
   checks as an extra bench, which a run under the release bars leaves
   out. On the present RTL the top then catches 27 of 30 and 16 of 20 and
   meets the bars, but the tile catches 25 of 30 against its bar of 26. A
-  release run would therefore fail the tile's mutant check. Three of the
-  tile's survivors, in the E1 pilot and code word registers, are not yet
-  analysed (`doc/verification.rst`, section 2). The directed runs that
+  release run would therefore fail the tile's mutant check. The tile's
+  survivors change late sums that no run judges, or need a slot 3 E1
+  band in 1 ms mode or on a rarely loaded code chip
+  (`doc/verification.rst`, section 2). The directed runs that
   reach the answer rule read the design's hierarchy and cannot serve as
   extra benches, since the mutant check builds a flattened copy.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
