@@ -10,12 +10,18 @@
 # capacitance limit as the tile's last round does, buffers clock pins far
 # from their tree net (below), and puts a delay cell
 # before every endpoint still under hold_margin at any corner, where the
-# slow corner's setup slack at that endpoint leaves setup_room. It repairs
-# no setup.
+# slow corner's setup slack at that endpoint leaves setup_room.
+#
+# It also buffers the slow stages of the worst paths (below). In the fifth
+# release 1.2 build the second round sized to +0.445 ns, and its routes
+# left the bank window read at -0.481 ns behind an sg13g2_nor2_2 that drove
+# 188 fF and a wire of 0.9 ns from an sg13g2_buf_16, which no size of
+# those cells repairs. repair_timing there only swapped three pins, and
+# counted +0.334 ns on estimates of the nets that it touched.
 #
 # The round is the ECO rounds' own script, read from flow/lib/eco.tcl, with
-# the level's repairs replaced by these two steps. ECO_FROM and ECO_TO name
-# its databases.
+# the level's repairs replaced by these steps. ECO_FROM and ECO_TO name its
+# databases.
 set hold_margin 0.05
 set hold_cell   sg13g2_dlygate4sd1_1
 set setup_room  1.5
@@ -113,6 +119,78 @@ proc buffer_far_clock_pins {} {
   puts "ECO: $count clock pins buffered"
 }
 
+# Slow stages of the worst paths
+# Sizing cannot repair a stage whose gate is at its largest size and drives
+# a long route, and buffers that repair_timing inserts or pins that it swaps
+# lose their extracted parasitics, so the gain it counts is lost again in
+# routing. This step reads the worst paths on the extraction and buffers two
+# kinds of stage: a gate other than a buffer that drives more than
+# slow_load pF, which gets an sg13g2_buf_8 beside it for its whole net, and
+# an input pin whose wire delay exceeds slow_wire ns, which gets an
+# sg13g2_buf_8 halfway along the straight line from its driver.
+set slow_load 0.1
+set slow_wire 0.4
+
+proc buffer_slow_stages {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.1 \
+    -fields {input_pins capacitance slew fanout} -format full -digits 4
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  set loads   [dict create]
+  set last_driver ""
+  foreach line [split $report "\n"] {
+    # Output pin: fanout, cap, slew, delay, time, edge, pin, cell
+    if {[regexp {^\s+(\d+)\s+([0-9.]+)\s+[0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> fanout cap delay pin cell]} {
+      set last_driver $pin
+      if {$cap > $::slow_load && ![string match "sg13g2_buf_*" $cell] && [string match "sg13g2_*" $cell]
+          && $fanout <= 16 && ![string match "*sdf*" $cell] && ![string match "*dl*" $cell]} {
+        dict set drivers $pin $cell
+      }
+      continue
+    }
+    # Input pin: slew, delay (the wire), time, edge, pin, cell
+    if {[regexp {^\s+[0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay pin cell]} {
+      set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+      if {$delay > $::slow_wire && $last_driver ne "" && ![string match "*/CLK" $pin]
+          && ![[$inst getMaster] isBlock]} {
+        dict set loads $pin $last_driver
+      }
+    }
+  }
+  set count 0
+  dict for {pin cell} $drivers {
+    set sta_pin [get_pins $pin]
+    set net [get_nets -of_objects $sta_pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found x y
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 -buffer_name slow_driver \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "ECO: %s (%s) buffered for its whole net" $pin $cell]
+    incr count
+  }
+  dict for {pin driver} $loads {
+    set load_pin [get_pins $pin]
+    set net [get_nets -of_objects $load_pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x1 y1
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x0 y0
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    insert_buffer -net [get_full_name $net] -load_pins [list $load_pin] -buffer_cell sg13g2_buf_8 \
+      -buffer_name slow_wire -location [list $x $y]
+    puts [format "ECO: %s buffered halfway from %s (%.1f, %.1f um)" $pin $driver $x $y]
+    incr count
+  }
+  puts "ECO: $count slow stages buffered"
+}
+
 set handle [open flow/lib/eco.tcl]
 set eco_script [read $handle]
 close $handle
@@ -120,4 +198,11 @@ set level_repairs {source flow/$level/eco.tcl}
 if {[string first $level_repairs $eco_script] < 0} {
   error "flow/lib/eco.tcl no longer reads the level's repairs as '$level_repairs'"
 }
-eval [string map [list $level_repairs "buffer_limit_nets\nbuffer_far_clock_pins\nhold_delay_cells"] $eco_script]
+set last_repairs {
+  buffer_limit_nets
+  buffer_slow_stages
+  slack_figures buffered
+  buffer_far_clock_pins
+  hold_delay_cells
+}
+eval [string map [list $level_repairs $last_repairs] $eco_script]
