@@ -67,6 +67,10 @@ standard-cell area without the macros.
    top, 1.2 build 3        6_final      +0.414    0.0        +0.048     0         0      1,007,888    open
    tile, 1.2 build 4       6_final      +0.119    0.0        +0.031     0         0      1,441,846    open
    top, 1.2 build 4        6_final      +0.407    0.0        +0.049     0         0      999,675      open
+   tile, 1.2 build 5, a    6_final      -0.180    -0.2       +0.032     0         0      open         open
+   tile, 1.2 build 5       6_final      +0.071    0.0        +0.032     0         0      1,455,771    open
+   top, 1.2 build 5, a     6_final      -0.485    -0.8       +0.051     0         0      open         open
+   top, 1.2 build 5        6_final      +0.385    0.0        +0.051     0         0      1,002,349    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -147,3 +151,8 @@ The 1.2 build 4 rows come from the fourth build of release 1.2
 (``runs/release_1_2_run4.rst``), with the job window closed on the tile's
 ``dmp_half`` flag, both levels built by ``make`` from synthesis; the areas
 are those of the hold check's standard cells.
+
+The 1.2 build 5 rows come from the fifth build of release 1.2
+(``runs/release_1_2_run5.rst``), with the tile's answer mend. The rows
+marked "a" are the first pass of each level, before its last ECO round
+was changed; the areas are those of the hold check's standard cells.
