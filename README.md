@@ -11,7 +11,7 @@ design holds ten SRAMs of the kit.
 
 ![Routed top: four tiles (blue), six SRAMs (orange), center column (grey standard cells)](runs/top_plan.png)
 
-The routed top of the fourth release 1.2 build is shown above: the four
+The routed top of the fifth release 1.2 build is shown above: the four
 tiles in the corners, the two measurement queue SRAMs at the north end of
 the center column and the four loop state banks at its south end, in
 facing pairs, with the top's standard cells in grey between them.
@@ -52,40 +52,39 @@ band outside a job is judged locked by its stored count (specification
 5.5), and an E1 integration that an E1 reset lengthened stays half done
 (specification 3.5). Each has a directed run (`make check-faults`).
 
-The fourth build of 1.2 (`runs/release_1_2_run4.rst`) took both levels
-from synthesis to GDS with `make tile` and `make top` on the window mend,
-and every stage of both levels now comes from the committed scripts. It
-is not a release run, and the runs under the release bars were not made.
+The fifth build of 1.2 (`runs/release_1_2_run5.rst`) took both levels
+from synthesis to GDS with `make tile` and `make top` on the answer mend.
+Both levels' last ECO rounds were changed during the build and the levels
+were run again from those rounds with `make`, so every stage comes from
+the committed scripts. It is not a release run, and the runs under the
+release bars were not made.
 
 The tile gave SIGNOFF PASS in a recorded run (29 checks passed, its
-figures written to `runs/signoff.csv`): slow setup +0.161 ns at
-`scan_out` and +0.253 ns on register paths, fast hold +0.058 ns, window
-power 50.13 mW, die 2,830,936 um2, and 26 of 30 and 16 of 20 mutants
-caught with the late E5 run as an extra bench. Its flop skew is
-0.351 ns and its insertion 2.182 ns at the slow corner (`make
-check-clocks`).
+figures written to `runs/signoff.csv`): slow setup +0.069 ns, fast hold
++0.059 ns, window power 51.62 mW, die 2,837,670 um2, and 26 of 30 and 16
+of 20 mutants caught with the late E5 run as an extra bench. Its flop
+skew is 0.439 ns and its insertion 2.325 ns at the slow corner (`make
+check-clocks`). The slow setup misses the plan's aim of +0.1 ns.
 
-The top's recorded sign-off run ended SIGNOFF OPEN: 29 checks passed, DRC
-and LVS (with the signed-off tile inside) among them, and the only open
-item is the listed dump-latency goal. It reads +0.520 ns of slow setup,
-+0.064 ns of fast hold, 266.51 mW of window power for the block and
-0.264% of IR drop, on a die of 15,235,364 um2, with 28 of 30 and 18 of 20
-mutants caught, and its figures are recorded. A first run had failed its
-clock check on four scan-out lockup latches at 155.97 ps of slew at the
-typical corner against 150, behind an `sg13g2_buf_8` beside their tree
-buffer that drove 150.7 fF of route. The last ECO round now puts that
-buffer at the middle of its latches, and the second run reads 132.27 ps
-at worst.
+The top's recorded sign-off run ended SIGNOFF FAIL: 28 checks passed,
+DRC, LVS (with the signed-off tile inside), clocks and IR drop among them,
+and its figures are recorded. It reads +0.465 ns of slow setup, +0.058 ns
+of fast hold, 272.21 mW of window power for the block and 0.282% of IR
+drop, on a die of 15,272,052 um2, with 28 of 30 and 16 of 20 mutants
+caught. The electrical check fails on one SRAM output, bank 3's
+`A_DOUT[63]`, which drives 69.14 fF against the pin's 64 fF, and the
+dump-latency goal stays open. Both are listed in `signoff/pending`. Every
+own check of `make signoff` passed on the final databases, each bad case
+was rejected, except the directed run `e5_phase_sweep`, which fails as a
+listed miss. The block's flat `core_clk` skew is 0.788 ns and its latest
+flop 4.427 ns, flat timing reads +0.146 ns of slow setup and +0.035 ns of
+fast hold, and the hold buffers take 0.26% of the tile, 0.52% of the top
+and 0.30% as placed.
 
-Every own check of `make signoff` passed on the final databases of this
-build, and each bad case was rejected. The block's flat `core_clk` skew
-is 0.619 ns and its latest flop 4.194 ns, with the SRAM clock pins 0.59
-to 0.74 ns ahead of the flops' mean. Flat timing across both levels reads
-+0.119 ns of slow setup and +0.033 ns of fast hold, and the hold buffers
-take 0.38% of the tile, 0.48% of the top and 0.39% as placed. The dump
-latency, counted from the last sample at the west pins as the
+The dump latency, counted from the last sample at the west pins as the
 requirements count it, is 14 cycles for E1 and 13 for E5 against 12, and
-is not met.
+is not met. With all 16 satellites in test mode, E5 integration ends
+between about 46 and 144 cycles after the E1 ends lose dumps (open items).
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
