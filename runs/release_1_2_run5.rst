@@ -155,3 +155,74 @@ on the extraction: a gate other than a buffer that drives over 0.1 pF gets
 an ``sg13g2_buf_8`` beside it, and an input pin behind more than 0.4 ns of
 wire gets one halfway from its driver (commit 56000bb). It buffered the
 two stages above, and the final top reads +0.385 ns.
+
+3 Results
+=========
+
+The tile's recorded sign-off run (``make signoff-tile
+SIGNOFF_FLAGS=--record``, six cores, 4,211 s) passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 744 s
+   PASS  lvs          10 of 10 items passed, 1388 s
+   PASS  mutants      2 of 2 items passed, 3619 s
+   PASS  drc          3 of 3 items passed, 4211 s
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... die_area_um2=2.8377e+06 cell_area_um2=1.4558e+06 power_mw=51.615
+            setup_slack_ns=0.069261 hold_slack_ns=0.059063
+
+The top's recorded run (six cores, 3,343 s) failed its electrical check
+and left the listed latency goal open:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 392 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_loop_state.u_bank3.u_macro/A_DOUT[63] 69.14 fF (at most 64)
+   PASS  clocks       19 of 19 items passed, 640 s
+   PASS  lvs          12 of 12 items passed, 1143 s
+   PASS  ir           2 of 2 items passed, 1474 s
+   PASS  drc          3 of 3 items passed, 2644 s
+   PASS  mutants      2 of 2 items passed, 3343 s
+   OPEN  goals        8 of 9 items passed, 0 s
+   SIGNOFF FAIL top (not signed off): 28 passed; failed: electrical; open: goals; ...
+   figures: ... die_area_um2=1.5272e+07 cell_area_um2=1.0023e+06 power_mw=272.21
+            setup_slack_ns=0.46529 hold_slack_ns=0.058497
+
+The SRAM output drives one wire buffer. The last round's limit buffering
+found no macro pin within 5% of a limit on the second round's extraction,
+so the net grew in that round's routes or reads higher in the sign-off's
+extraction. It is listed in ``signoff/pending`` and was not repaired in
+this build. IR drop is 0.282% (VDD) and 0.268% (VSS).
+
+.. table:: Own checks on the fifth build
+
+   ==========================  ========================================================  ====================
+   Check                       Result                                                    Bad case
+   ==========================  ========================================================  ====================
+   ``check-faults``            7 of 8 runs pass; ``e5_phase_sweep`` fails (listed)       8 of 8 rejected
+   ``check-compare``           96 of 96 runs match (1.0 with the same mends)             2 of 2 rejected
+   ``check-epoch-drift``       passes (100 epochs, 404 records)                          rejected
+   ``check-tile-ports``        4 runs pass                                               10 of 10 rejected
+   ``check-floorplan``         tile and top pass, column density 41.1%, die 15.27 mm2    rejected
+   ``check-clocks``            12 runs pass; block ``core_clk`` skew 0.788 ns, latest    3 of 3 rejected
+                               flop 4.427 ns, SRAM clock pins 0.491 to 0.663 ns ahead
+                               (slow); tile skew 0.439 ns, insertion 2.325 ns
+   ``check-hold``              tile 0.26% (233 cells), top 0.52% (322), 0.30% placed     2 of 2 rejected
+   ``check-flat``              6 runs pass; func setup +0.146 ns (slow), hold +0.035 ns  rejected
+                               (fast); shift hold +0.006 ns (slow), +0.047 ns (fast)
+   ``check-scan``              top and tile chains, six runs each                        rejected
+   ``check-reset-x``           no unknown control output at either level                 rejected
+   ``supply-sources``          both nets' straps end at x 20.16 and 5,529.60 um, 218     3 of 3 rejected
+                               points written
+   ==========================  ========================================================  ====================
+
+4 Open and not run
+==================
+
+- The top's electrical miss above, and the dump-latency goal.
+- ``e5_phase_sweep`` fails: with all 16 satellites in test mode the E5
+  ends 46 to 144 cycles after the E1 ends lose dumps (section 1).
+- The release run and the runs under the release bars were not made, and
+  the hand-off views were not rebuilt. Under the release bars the tile's
+  mutant check would read 25 of 30 against its bar of 26.

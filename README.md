@@ -249,6 +249,14 @@ noticed and left:
   (`doc/verification.rst`, section 2). The directed runs that
   reach the answer rule read the design's hierarchy and cannot serve as
   extra benches, since the mutant check builds a flattened copy.
+- The top's sign-off fails its electrical check on one pin: bank 3's
+  `A_DOUT[63]` drives 69.14 fF against the SRAM pin's 64 fF. The net runs
+  to one wire buffer, and the flow's last ECO round saw no macro pin near
+  a limit on its own extraction. A buffer beside the pin needs another
+  run of the top's last round and sign-off.
+- The tile's slow setup (+0.069 ns) misses the plan's aim of +0.1 ns, and
+  the block's flat `core_clk` skew (0.788 ns) is within its 0.8 ns limit
+  but not 0.05 ns inside it.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
   eight lines that read the ECO rounds' script.
 - Antenna diodes added after the ECO's last report bring two fanout
