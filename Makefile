@@ -119,7 +119,7 @@ build/%/5_cts.odb: build/%/5_cts.stamp
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-build/%/5_route.stamp: build/%/5_cts.odb $(SETUP) flow/lib/route.tcl flow/lib/layers.tcl constraints/%_func.sdc FORCE
+build/%/5_route.stamp: build/%/5_cts.odb $(SETUP) flow/lib/route.tcl flow/lib/diodes.tcl flow/lib/layers.tcl constraints/%_func.sdc FORCE
 	@$(stamp)
 
 build/%/5_route.odb: build/%/5_route.stamp
@@ -369,6 +369,7 @@ include flow/checks_tile_ports.mk
 include flow/handoff.mk
 include flow/checks_compare.mk
 include flow/supply.mk
+include flow/checks_antenna.mk
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks and their bad cases. The tile's sign-off runs beside the top's
@@ -386,9 +387,9 @@ SIGNOFF_FLAGS ?=
 RELEASE       ?=
 SIGNOFF_CORES ?= 6
 OWN_CHECKS = check-scan check-reset-x check-clocks check-hold check-flat check-floorplan check-epoch-drift \
-             check-tile-ports check-compare check-faults \
+             check-tile-ports check-compare check-faults check-antennas \
              check-scan-bad check-reset-x-bad check-clocks-bad check-hold-bad check-flat-bad check-floorplan-bad \
-             check-epoch-drift-bad check-tile-ports-bad check-compare-bad check-faults-bad supply-sources-bad
+             check-epoch-drift-bad check-tile-ports-bad check-compare-bad check-faults-bad check-antennas-bad supply-sources-bad
 
 .PHONY: signoff signoff-tile signoff-top own-checks release
 signoff:

@@ -41,4 +41,19 @@ if {[file exists $spef]} {
 write_timing_model -library_name ${design}_$role -cell_name $design $build_dir/${design}_$role.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+
+  # Gate area on each input pin of the abstract, which has none of its
+  # own, so that the next level's check_antennas judges the nets into it.
+  # 0.06 um2 is below the smallest gate of the kit's cells.
+  set lef_file [open $build_dir/$design.lef]
+  set lef_lines [split [read $lef_file] "\n"]
+  close $lef_file
+  set lef_file [open $build_dir/$design.lef w]
+  foreach line $lef_lines {
+    puts $lef_file $line
+    if {[string trim $line] eq "DIRECTION INPUT ;"} {
+      puts $lef_file "    ANTENNAGATEAREA 0.06 ;"
+    }
+  }
+  close $lef_file
 }
