@@ -3,7 +3,7 @@
 # ===========================================================================
 
 FAULTS_DIR  ?= build/faults
-FAULT_RUNS  ?= e5_late e5_window_1ms e5_half_close e5_phase_sweep tile_answer core_reset_read absent_band_lock e1_reset_half
+FAULT_RUNS  ?= e5_late e5_window_1ms e5_half_close e5_phase_sweep tile_answer core_reset_read absent_band_lock e1_reset_half job_overrun
 FAULT_RTL    = $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)
 
 FAULT_JOBS  ?= 4
