@@ -434,9 +434,12 @@ A job writes the bits that no field uses as 0.
    ====  =====  ======  =====  ========================
 
 The busiest bank is busy 96 of the 192 cycles of a test integration with
-all 16 jobs ready at once, below the 75% bound. A job that finds its
-satellite's previous job still in flight is counted in ``JOB_OVERRUNS`` and
-waits.
+all 16 jobs ready at once, below the 75% bound. A satellite that falls
+due while its previous job is in flight, from the cycle after the job
+forms at age 12 to its end at age 50, is counted once for that job in
+``JOB_OVERRUNS``, which saturates at 0xFFFF, and sets ``STATUS[0]``. The
+new job waits for the grid like any other. A launch that forms no job is
+not in flight for this count.
 
 5.5 Cascaded fixing
 -------------------

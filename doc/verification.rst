@@ -257,7 +257,8 @@ The coverage run (``--only lock,design,bench,coverage``) reaches 98.75% of
 the lines and 98.14% of the branches, against the bar of 90%, with no
 exclusion. The 15 points not reached are listed in the run's
 ``coverage/uncovered.txt``: a wait count or a lock count at 255, an answer
-for a fourth band, a job overrun, saturation of the event and combiner
+for a fourth band, a job overrun (reached by the ``job_overrun`` run of
+section 7), saturation of the event and combiner
 counters, an E5 slot index of 1 modulo 3 at a combiner job, a core reset
 while the APB side waits, a write to the queue registers, an access phase
 without its setup phase, the queue level's underflow guard and the
@@ -521,14 +522,16 @@ each time.
 7 Directed fault runs
 =====================
 
-Eight directed runs (``make check-faults``) check one rule each. All but
+Nine directed runs (``make check-faults``) check one rule each. All but
 ``tile_answer`` drive ``trk_top`` at its ports with a harness of their own
 (``tb/faults``). ``tile_answer`` drives ``trk_tile`` alone. Each
 run is built with Verilator and the kit's SRAM and clock gate models, and
 ends with ``BENCH PASS`` only when every check held. ``make
-check-faults-bad`` applies each run's patch from ``tests/cases/faults``,
-which takes that rule's mend out of a copy of the RTL, and requires the run
-to fail.
+check-faults-bad`` applies each run's patch from ``tests/cases/faults`` to
+a copy of the RTL and requires the run to fail. The patch takes the rule's
+mend out, or for ``job_overrun`` plants a scheduler fault that the locked
+bench passes: a job held active for one cycle only. CI runs
+``job_overrun`` and its bad case.
 
 .. table:: Directed fault runs
 
@@ -582,6 +585,13 @@ to fail.
    ``e1_reset_half``     E5 counts follow the E1 integration in progress when an   Specification 3.5
                          E1 reset interrupts it after 8 to 27 slots, with the
                          slots before the reset counted
+   ``job_overrun``       A job that falls due while its satellite's previous job   Specification 5.4
+                         is in flight is counted: ten satellites in test mode
+                         with the E5 ends 90 cycles after the E1 ends count no
+                         overrun, and after a lone E5 reset the first count
+                         due 8 cycles after its E1 dump counts 3 to 5 in
+                         ``JOB_OVERRUNS`` and sets ``STATUS[0]``, with no dump
+                         overwritten and one record per count
    ====================  ========================================================  ====================
 
 The first record of a late E5 stream and the records of the counts around
@@ -620,4 +630,9 @@ past the 64th slot of an interrupted E1 integration with a fixed order of
 reset points, so a change of the reset length or of the restart delay
 needs a new order; it flags a repeated E5 count only where the rule does
 not give one, since an interrupted integration can give the same E5 count
-twice. The ``core_reset_read`` sweep is fixed, not random.
+twice. The ``core_reset_read`` sweep is fixed, not random. The
+``job_overrun`` run counts 4 overruns and accepts 3 to 5, because the
+grid's phase after an idle spell is free within its 9 cycles, so a fault
+that shifts the in-flight span by a few cycles passes it. It does not show
+which satellites overran, and it does not reach saturation, 1 ms mode or
+a launch that forms no job.
