@@ -611,6 +611,20 @@ blockage keeps the global placer out of them, and only the west clock
 trunks' buffers and repair buffers are legalized there. The top is placed
 in the placer's routability mode.
 
+Before global routing each level places an ``sg13g2_antennanp`` diode
+beside every SRAM and tile input that no tie cell holds, beside every gate
+that a level input drives, and, at the top, beside every gate that a tile
+output drives. The router's antenna check sees neither the metal nor the
+gates inside a macro, and the tile's abstract has no antenna values of its
+own, so a net across a macro edge could break the kit's ratio while the
+check passes. A diode beside the gate is joined on a low metal whatever
+layers the route takes. An SRAM's diodes stand just outside its halo. The
+tile's abstract also gives each input 0.06 um2 of gate area, below the
+kit's smallest gate, so that the top's antenna repair judges the nets into
+the tile. The kit's antenna deck, changed to count a diode or driver only
+from the metal that joins it, checks both levels' GDS (``make
+check-antennas``).
+
 8 Verification figures
 ======================
 
