@@ -5,19 +5,19 @@ tile,bench_e1_cycles_per_sample,3
 tile,bench_e5_cycles_per_sample,2
 tile,bench_fix_cycles,25717
 tile,bench_fixed_satellites,16
-tile,cell_area_um2,1.45577e+06
+tile,cell_area_um2,1.45679e+06
 tile,core_area_um2,2.76306e+06
 tile,die_area_um2,2.83767e+06
-tile,excepted_endpoints,4
+tile,excepted_endpoints,6
 tile,exceptions,6
-tile,hold_slack_ns,0.059063
+tile,hold_slack_ns,0.063494
 tile,max_delays_ns,8.145
 tile,period_ns,8.145
-tile,power_mw,51.6149
-tile,setup_slack_ns,0.069261
+tile,power_mw,51.5906
+tile,setup_slack_ns,0.118515
 tile,synth_cells,80282
-tile,timed_endpoints,48861
-tile,wire_length_um,5.82923e+06
+tile,timed_endpoints,48862
+tile,wire_length_um,5.82783e+06
 top,bench_dump_latency_cycles,14
 top,bench_dump_latency_spread_cycles,0
 top,bench_e1_cycles_per_sample,3
