@@ -24,16 +24,16 @@ top,bench_e1_cycles_per_sample,3
 top,bench_e5_cycles_per_sample,2
 top,bench_fix_cycles,25717
 top,bench_fixed_satellites,16
-top,cell_area_um2,1.00235e+06
+top,cell_area_um2,1.0148e+06
 top,core_area_um2,1.49528e+07
 top,die_area_um2,1.52721e+07
-top,excepted_endpoints,480
+top,excepted_endpoints,528
 top,exceptions,18
-top,hold_slack_ns,0.058497
+top,hold_slack_ns,0.068087
 top,max_delays_ns,8.145
 top,period_ns,8.145
-top,power_mw,272.208
-top,setup_slack_ns,0.465294
+top,power_mw,272.198
+top,setup_slack_ns,0.50562
 top,synth_cells,47132
-top,timed_endpoints,33146
-top,wire_length_um,5.48798e+06
+top,timed_endpoints,33112
+top,wire_length_um,5.51143e+06

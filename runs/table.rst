@@ -71,6 +71,8 @@ standard-cell area without the macros.
    tile, 1.2 build 5       6_final      +0.071    0.0        +0.032     0         0      1,455,771    open
    top, 1.2 build 5, a     6_final      -0.485    -0.8       +0.051     0         0      open         open
    top, 1.2 build 5        6_final      +0.385    0.0        +0.051     0         0      1,002,349    open
+   tile, 1.2 build 6       6_final      +0.059    0.0        +0.031     0         0      1,456,789    open
+   top, 1.2 build 6        6_final      +0.404    0.0        +0.050     0         0      1,014,805    open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -156,3 +158,7 @@ The 1.2 build 5 rows come from the fifth build of release 1.2
 (``runs/release_1_2_run5.rst``), with the tile's answer mend. The rows
 marked "a" are the first pass of each level, before its last ECO round
 was changed; the areas are those of the hold check's standard cells.
+
+The 1.2 build 6 rows come from the sixth build of release 1.2
+(``runs/release_1_2_run6.rst``), with diodes at the macro edges, both
+levels built by ``make`` from synthesis in one pass.

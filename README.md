@@ -52,34 +52,43 @@ band outside a job is judged locked by its stored count (specification
 5.5), and an E1 integration that an E1 reset lengthened stays half done
 (specification 3.5). Each has a directed run (`make check-faults`).
 
-The fifth build of 1.2 (`runs/release_1_2_run5.rst`) took both levels
-from synthesis to GDS with `make tile` and `make top` on the answer mend.
-Both levels' last ECO rounds were changed during the build and the levels
-were run again from those rounds with `make`, so every stage comes from
-the committed scripts. It is not a release run, and the runs under the
-release bars were not made.
+The sixth build of 1.2 (`runs/release_1_2_run6.rst`) took both levels
+from synthesis to GDS with `make tile` and `make top`, with no hand step.
+The RTL is that of the fifth build. Each level now places a protection
+diode before global routing beside every macro input that no tie cell
+holds, every gate that a level input drives and, at the top, every gate
+that a tile output drives (specification 7): 320 diodes in the tile and
+2,472 in the top. It is not a release run, and the runs under the release
+bars were not made.
 
 The tile gave SIGNOFF PASS in a recorded run (29 checks passed, its
-figures written to `runs/signoff.csv`): slow setup +0.069 ns, fast hold
-+0.059 ns, window power 51.62 mW, die 2,837,670 um2, and 26 of 30 and 16
+figures written to `runs/signoff.csv`): slow setup +0.119 ns, fast hold
++0.063 ns, window power 51.59 mW, die 2,837,670 um2, and 26 of 30 and 16
 of 20 mutants caught with the late E5 run as an extra bench. Its flop
-skew is 0.439 ns and its insertion 2.325 ns at the slow corner (`make
-check-clocks`). The slow setup misses the plan's aim of +0.1 ns.
+skew is 0.415 ns and its insertion 2.259 ns at the slow corner (`make
+check-clocks`).
 
-The top's recorded sign-off run ended SIGNOFF FAIL: 28 checks passed,
-DRC, LVS (with the signed-off tile inside), clocks and IR drop among them,
-and its figures are recorded. It reads +0.465 ns of slow setup, +0.058 ns
-of fast hold, 272.21 mW of window power for the block and 0.282% of IR
-drop, on a die of 15,272,052 um2, with 28 of 30 and 16 of 20 mutants
-caught. The electrical check fails on one SRAM output, bank 3's
-`A_DOUT[63]`, which drives 69.14 fF against the pin's 64 fF, and the
-dump-latency goal stays open. Both are listed in `signoff/pending`. Every
-own check of `make signoff` passed on the final databases, each bad case
-was rejected, except the directed run `e5_phase_sweep`, which fails as a
-listed miss. The block's flat `core_clk` skew is 0.788 ns and its latest
-flop 4.427 ns, flat timing reads +0.146 ns of slow setup and +0.035 ns of
-fast hold, and the hold buffers take 0.26% of the tile, 0.52% of the top
-and 0.30% as placed.
+The top gave SIGNOFF OPEN in a recorded run: 29 checks passed, DRC, LVS
+(with the signed-off tile inside), electrical, clocks and IR drop among
+them, and the dump-latency goal, listed in `signoff/pending`, is the only
+open item. It reads +0.506 ns of slow setup, +0.068 ns of fast hold,
+272.20 mW of window power for the block and 0.267% of IR drop, on a die
+of 15,272,052 um2, with 28 of 30 and 16 of 20 mutants caught (27 of 30 by
+the locked bench alone). The block's flat `core_clk` skew is 0.685 ns and
+its latest flop 4.221 ns, flat timing reads +0.242 ns of slow setup and
++0.033 ns of fast hold, and the hold buffers take 0.26% of the tile,
+0.46% of the top and 0.29% as placed.
+
+The sign-off's antenna check runs `check_antennas` on the routed
+database, which sees neither the metal and gates inside the tile and the
+SRAMs nor the layer at which a diode joins a net, so `make
+check-antennas` stands in for it: the kit's antenna deck, changed at run
+time to count a diode or driver only from the metal that joins it, on
+both levels' GDS. The tile's GDS has no gate over the limit. The top's has
+4 gates against 122 nets in the fifth build: two of the hold buffer behind
+`u_tile1`'s input `upd_code_freq[13]` at a ratio of 243 on Metal3, whose
+diode joins the net only above Metal3, and two of one `sg13g2_mux2_1` at
+200.5, against 200. This miss is listed in `signoff/pending`.
 
 The dump latency, counted from the last sample at the west pins as the
 requirements count it, is 14 cycles for E1 and 13 for E5 against 12, and
@@ -182,7 +191,8 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make check-clocks`, `make check-hold`, `make check-flat` | The project's skew and insertion, hold-buffer area and flat timing checks |
 | `make check-exceptions` | The project's own check that the crossings' hold exceptions cut only scan flops' functional inputs |
 | `make check-epoch-drift`, `make check-tile-ports` | The epoch drift run and the bench of the tile's own ports, each with its bad case (`-bad`) |
-| `make check-faults` | Directed runs of five mended faults (late E5 dumps, the 1 ms job window, a read met by a core reset, the lock of a band outside a job, the E1 half flag across an E1 reset); `make check-faults-bad` takes each mend out again and expects its run to fail |
+| `make check-faults` | Nine directed runs, each of one rule (late E5 dumps, the 1 ms job window, the E5 dumps at the window's close, the E5 phase sweep, the tile's answer, a read met by a core reset, the lock of a band outside a job, the E1 half flag across an E1 reset, job overruns); `make check-faults-bad` applies each run's patch and expects the run to fail |
+| `make check-antennas` | The antenna deck on both levels' GDS, a diode counted only from the metal that joins it; `make check-antennas-bad` expects a gate under a Metal4 plate to fail and the same gate with a Metal1 diode to pass |
 | `make handoff`, `make check-handoff` | Hand-off views under `build/handoff/` and their retiming against the signed-off slacks |
 | `make unit-sizes` | Flops and cells by unit, for the specification's size tables |
 | `make images` | Layout pictures under `runs/`, the labelled top (`runs/top_plan.png`) among them |
@@ -210,7 +220,7 @@ when it is missing.
 noticed and left:
 
 - The tile's slow setup is bound by the scan-out lockup latches'
-  `scan_out` paths, at +0.161 ns in this build (release 1.1: +0.251 ns,
+  `scan_out` paths, at +0.161 ns in the fourth 1.2 build (release 1.1: +0.251 ns,
   `runs/tile_gating.rst`). Its flop skew is 0.351 ns against 0.6.
 - Release 1.1's tile strings `scan_en` through up to 75 `sg13g2_buf_1`
   cells (49.1 ns in the tile against the 40 ns scan period), and both
@@ -249,14 +259,12 @@ noticed and left:
   (`doc/verification.rst`, section 2). The directed runs that
   reach the answer rule read the design's hierarchy and cannot serve as
   extra benches, since the mutant check builds a flattened copy.
-- The top's sign-off fails its electrical check on one pin: bank 3's
-  `A_DOUT[63]` drives 69.14 fF against the SRAM pin's 64 fF. The net runs
-  to one wire buffer, and the flow's last ECO round saw no macro pin near
-  a limit on its own extraction. A buffer beside the pin needs another
-  run of the top's last round and sign-off.
-- The tile's slow setup (+0.069 ns) misses the plan's aim of +0.1 ns, and
-  the block's flat `core_clk` skew (0.788 ns) is within its 0.8 ns limit
-  but not 0.05 ns inside it.
+- `make check-antennas` fails on 4 gates of the top's GDS (listed in
+  `signoff/pending`). The diode beside `u_tile1`'s hold buffer on
+  `upd_code_freq[13]` was legalized where its route joins the net above
+  Metal3. A diode that abuts its gate, or a repair that reads the tile's
+  internal metal, needs another build of both levels. The sign-off's own
+  antenna check passes both levels, since it does not see these nets.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
   eight lines that read the ECO rounds' script.
 - Antenna diodes added after the ECO's last report bring two fanout
