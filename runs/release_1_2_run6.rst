@@ -35,8 +35,8 @@ top``, with no hand step.
 2 Figures
 =========
 
-The tile holds 320 edge diodes and the top 2,472. Both placed without a
-failure, and no row overflowed in global routing.
+The tile holds 320 edge diodes and the top 2,472. Both legalized with no
+placement failure.
 
 .. table:: Timing of the flow, slow corner unless stated
 
