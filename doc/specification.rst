@@ -280,18 +280,29 @@ holds:
   ended since the window last closed,
 * its window has closed.
 
-The answer to a request holds the satellite's dumps that are pending at the
-request, except E5 dumps that carry the count of the E1 integration in
-progress (interface section 2.1). Those are exactly the E5 dumps that became
-pending in or after the cycle in which the window closed, so they stay
-pending and join the next job of their satellite. An E5 dump that becomes
-pending after the request and before the window closes is late for that
-job. It is requested at once in an answer without an E1 dump and discarded.
+A due satellite is fetched at once. Each tile answers one request at a
+time, and the four tiles are read in parallel, each round robin over its
+own due satellites. The answer to a fetch holds the satellite's dumps that
+are pending at the request, except E5 dumps that carry the count of the E1
+integration in progress (interface section 2.1). Those are exactly the E5
+dumps that became pending in or after the cycle in which the window closed,
+so they stay pending and join the next job of their satellite. An E5 dump
+that becomes pending after the fetch and before the window closes is late
+for that job. It is fetched at once in an answer without an E1 dump and
+discarded.
 
-Due satellites are requested round robin, one request at a time, on a grid
-of 9 cycles. Every event of a job comes at a fixed age from its request, so
-bank accesses never collide and the state window keeps at least three of
-every nine cycles of each bank.
+The answer is written into the satellite's entry of the answer store. An
+entry holds, for each band, the prompt I and Q, early minus late I and Q,
+the phase snapshot and the secondary chip index, and for the job the E1
+count and data sign and the E5a time and code. The E5 dumps of the answer
+join the job if their count equals the E1 count, and are discarded
+otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit is 0 is read and
+discarded. An answer without an E1 dump forms no job.
+
+Stored jobs launch round robin, one at a time, on a grid of 9 cycles, no
+earlier than 12 cycles after their fetch. Every event of a job comes at a
+fixed age from its launch, so bank accesses never collide and the state
+window keeps at least three of every nine cycles of each bank.
 
 .. table:: Job timeline
 
@@ -304,31 +315,31 @@ every nine cycles of each bank.
    delta ready                           item + 32
    Record written                        33
    Updates E1, E5a, E5b                  42, 45, 48
-   ``SAT_BUSY`` clears                   50 (12 if no job forms)
+   Entry free for the next fetch         13
+   Job ends                              50
    ====================================  ========================
 
-With all 48 dumps pending at once the 16th record leaves 169 cycles and the
-48th update 184 cycles after the dumps became pending, inside the 192-cycle
-test integration.
+A satellite's entry is taken from its fetch until the job has read the
+entry's last fields at age 13, or for 12 cycles after the request when the
+answer forms no job. The satellite is not fetched again while its entry is
+taken, so its next dumps wait in the tile, and its next job does not
+launch while the previous one is in flight. ``SAT_BUSY`` is set while the
+entry is taken or a job of the satellite is in flight.
 
-Each channel-band holds one dump, so a satellite's E1 dump and the E5 dumps
-of its count are pending together for 192 cycles less the distance between
-the E1 and E5 integration ends. Because an E5 dump takes the count of the
-nearest E1 end, that distance is at most 96 cycles. The 16 requests of one
-count span 135 cycles of the grid, so in test mode with all 16 satellites
-every job holds all three bands only while the E5 integration ends lie within
-about 46 cycles of the E1 ends. At larger distances some dumps are replaced
-before their job reads them in every integration, and each is counted in
-``DUMP_OVERRUNS``. In 1 ms mode the shortest overlap is about 61,000 cycles,
-far longer than the grid needs.
-The E5 dumps of the answer join the job if their count equals the E1 count,
-and are discarded otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit
-is 0 is read and discarded. An answer without an E1 dump forms no job.
+With all 48 dumps pending at once the 16 answers are stored within 40
+cycles, and the 16th record leaves 183 cycles and the 48th update 198
+cycles after the dumps became pending. Each channel-band holds one dump, so
+a satellite's E1 dump and the E5 dumps of its count are pending together
+for 192 cycles less the distance between the E1 and E5 integration ends.
+Because an E5 dump takes the count of the nearest E1 end, that distance is
+at most 96 cycles, which leaves at least 96 cycles to fetch the dumps of
+one count. The fetches of all 16 satellites end within 40 cycles, so every
+job holds all three bands at any distance of the E5 ends from the E1 ends,
+in both integration modes.
 
 If ``SAT_ENABLE`` of a satellite is cleared while a job of that satellite is
-in flight, the job writes no further update, state or record from the next
-cycle on. ``SAT_BUSY``
-shows the jobs in flight. Software waits for the satellite's busy bit to
+stored or in flight, the job writes no further update, state or record from
+the next cycle on. Software waits for the satellite's ``SAT_BUSY`` bit to
 clear before it writes the satellite's new state.
 
 5.2 Discriminators
@@ -435,11 +446,11 @@ A job writes the bits that no field uses as 0.
 
 The busiest bank is busy 96 of the 192 cycles of a test integration with
 all 16 jobs ready at once, below the 75% bound. A satellite that falls
-due while its previous job is in flight, from the cycle after the job
-forms at age 12 to its end at age 50, is counted once for that job in
-``JOB_OVERRUNS``, which saturates at 0xFFFF, and sets ``STATUS[0]``. The
-new job waits for the grid like any other. A launch that forms no job is
-not in flight for this count.
+due while its previous job still waits in the answer store, from 12 cycles
+after that job's fetch to its launch, is counted once for that job in
+``JOB_OVERRUNS``, which saturates at 0xFFFF, and sets ``STATUS[0]``. Its
+new dumps wait in the tile until the entry is free. A fetch that forms no
+job leaves no job waiting.
 
 5.5 Cascaded fixing
 -------------------

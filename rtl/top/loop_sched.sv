@@ -56,40 +56,47 @@ module loop_sched (
 
   localparam int LAUNCH_PHASE = 8;
   localparam int IDLE_CYCLES  = 54;
+  localparam int SETTLE_AGE   = 12;
 
   // ------------------------------------------------------------------------
   // Input registers
   // ------------------------------------------------------------------------
-  logic [47:0]  pending_q;
-  logic         beat_valid_q;
-  logic [127:8] beat_data_q;
-  logic [1:0]   beat_band_q;
-  logic         answer_ending;
-  logic         beat_valid_in;
-  logic [127:8] beat_data_in;
-  logic [1:0]   beat_tag_in;
+  logic [47:0]       pending_q;
+  logic [3:0]        beat_valid_q;
+  logic [3:0]        beat_last_q;
+  logic [3:0][127:8] beat_data_q;
+  logic [3:0][1:0]   beat_band_q;
+  logic [3:0]        answer_ending;
 
-  // Only the tile with the outstanding request drives beats
-  logic [1:0] answer_tile_q;
-
-  assign beat_data_in  = tile_dmp_data[answer_tile_q][127:8];
-  assign beat_tag_in   = tile_dmp_tag[answer_tile_q][1:0];
-  assign beat_valid_in = |tile_dmp_valid;
-  assign answer_ending = |(tile_dmp_valid & tile_dmp_last);
+  assign answer_ending = tile_dmp_valid & tile_dmp_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q    <= '0;
-      beat_valid_q <= 1'b0;
+      beat_valid_q <= '0;
+      beat_last_q  <= '0;
     end else begin
       pending_q    <= tile_dmp_pending;
-      beat_valid_q <= beat_valid_in;
+      beat_valid_q <= tile_dmp_valid;
+      beat_last_q  <= answer_ending;
     end
   end
 
-  always_ff @(posedge clk) begin
-    beat_data_q <= beat_data_in;
-    beat_band_q <= beat_tag_in[1:0];
+  // Beat registers, one for each tile
+  for (genvar t = 0; t < 4; t++) begin : g_beat
+    logic clk_beat;
+
+    clk_gate u_gate_beat (
+      .clk       (clk),
+      .enable    (tile_dmp_valid[t]),
+      .scan_en   (scan_en),
+      .clk_gated (clk_beat)
+    );
+
+    always_ff @(posedge clk_beat) begin
+      beat_data_q[t] <= tile_dmp_data[t][127:8];
+      beat_band_q[t] <= tile_dmp_tag[t][1:0];
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -175,117 +182,98 @@ module loop_sched (
   end
 
   // ------------------------------------------------------------------------
-  // Round robin
+  // Fetch
   // ------------------------------------------------------------------------
-  logic [15:0] busy_q;
-  logic [3:0]  last_sat_q;
-  logic        candidate_valid_q;
-  logic [3:0]  candidate_sat_q;
-  logic [15:0] eligible;
-  logic        pick_valid;
-  logic [3:0]  pick_sat;
+  // Each tile answers one request at a time, and the four tiles are read in
+  // parallel. A due satellite is fetched at once, round robin among the
+  // due satellites of its tile, so that the dumps of one count leave the
+  // tiles long before the next dumps can replace them. A satellite whose
+  // entry holds a job is not fetched again until that job has launched and
+  // read its fields.
+  logic [15:0]     entry_busy_q;
+  logic [15:0]     eligible;
+  logic [3:0][1:0] fetch_last_q;
+  logic [3:0]      fetch_pick_valid;
+  logic [3:0][1:0] fetch_pick;
+  logic [3:0]      fetch_candidate_valid_q;
+  logic [3:0][1:0] fetch_candidate_q;
+  logic [3:0]      fetch;
+  logic [3:0]      outstanding_q;
+  logic [3:0]      request_q;
+  logic [3:0][1:0] select_q;
+  logic [15:0]     fetch_start;
+  logic [15:0]     fetch_now;
 
-  assign eligible = due & ~busy_q;
+  assign eligible = due & ~entry_busy_q;
 
   always_comb begin
-    logic [3:0] sat;
-    pick_valid = 1'b0;
-    pick_sat   = '0;
-    for (int k = 16; k >= 1; k--) begin
-      sat = last_sat_q + 4'(k);
-      if (eligible[sat]) begin
-        pick_valid = 1'b1;
-        pick_sat   = sat;
+    logic [1:0] slot;
+    for (int t = 0; t < 4; t++) begin
+      fetch_pick_valid[t] = 1'b0;
+      fetch_pick[t]       = '0;
+      for (int k = 4; k >= 1; k--) begin
+        slot = fetch_last_q[t] + 2'(k);
+        if (eligible[4*t + 32'(slot)]) begin
+          fetch_pick_valid[t] = 1'b1;
+          fetch_pick[t]       = slot;
+        end
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_valid_q <= 1'b0;
-      candidate_sat_q   <= '0;
+      fetch_candidate_valid_q <= '0;
+      fetch_candidate_q       <= '0;
     end else begin
-      candidate_valid_q <= pick_valid;
-      candidate_sat_q   <= pick_sat;
+      fetch_candidate_valid_q <= fetch_pick_valid;
+      fetch_candidate_q       <= fetch_pick;
     end
   end
-
-  // ------------------------------------------------------------------------
-  // Launch
-  // ------------------------------------------------------------------------
-  // Requests launch on a grid of nine cycles, so every bank access of one
-  // job keeps its cycle modulo 9 and jobs in flight never collide. The grid
-  // restarts at a launch after the pipeline has drained.
-  logic [3:0]  phase_q;
-  logic [5:0]  since_launch_q;
-  logic        outstanding_q;
-  logic        request_q;
-  logic [3:0]  request_sat_q;
-  logic [3:0]  ready_q;
-  logic [1:0]  select_q;
-  logic        launch;
-  logic        grid_wrap;
-
-  assign launch = candidate_valid_q
-                & ~busy_q[candidate_sat_q]
-                & (~outstanding_q | answer_ending)
-                & ((phase_q == 4'(LAUNCH_PHASE)) | (since_launch_q >= 6'(IDLE_CYCLES)));
-
-  assign grid_wrap = launch | (phase_q == 4'(LAUNCH_PHASE));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_q        <= '0;
-      since_launch_q <= 6'(IDLE_CYCLES);
-      outstanding_q  <= 1'b0;
-      request_q      <= 1'b0;
-      request_sat_q  <= '0;
-      last_sat_q     <= 4'd15;
-      ready_q        <= '0;
-      select_q       <= '0;
-      answer_tile_q  <= '0;
-    end else begin
-      request_q <= launch;
-      if (launch) begin
-        phase_q        <= '0;
-        since_launch_q <= '0;
-        outstanding_q  <= 1'b1;
-        request_sat_q  <= candidate_sat_q;
-        last_sat_q     <= candidate_sat_q;
-        select_q       <= candidate_sat_q[1:0];
-        answer_tile_q  <= candidate_sat_q[3:2];
-        for (int t = 0; t < 4; t++) begin
-          ready_q[t] <= (candidate_sat_q[3:2] == 2'(t));
-        end
-      end else begin
-        phase_q <= grid_wrap ? '0 : phase_q + 1'b1;
-        ready_q <= '0;
-        if (since_launch_q < 6'(IDLE_CYCLES)) begin
-          since_launch_q <= since_launch_q + 1'b1;
-        end
-        if (answer_ending) begin
-          outstanding_q <= 1'b0;
-        end
-      end
-    end
-  end
-
-  assign tile_dmp_ready = ready_q;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_dmp_sel[t] = select_q;
+      fetch[t] = fetch_candidate_valid_q[t]
+               & ~entry_busy_q[4*t + 32'(fetch_candidate_q[t])]
+               & (~outstanding_q[t] | answer_ending[t]);
+    end
+    for (int s = 0; s < 16; s++) begin
+      fetch_start[s] = fetch[s/4] & (fetch_candidate_q[s/4] == 2'(s % 4));
+      fetch_now[s]   = request_q[s/4] & (select_q[s/4] == 2'(s % 4));
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_last_q  <= '1;
+      outstanding_q <= '0;
+      request_q     <= '0;
+      select_q      <= '0;
+    end else begin
+      request_q <= fetch;
+      for (int t = 0; t < 4; t++) begin
+        if (fetch[t]) begin
+          fetch_last_q[t]  <= fetch_candidate_q[t];
+          select_q[t]      <= fetch_candidate_q[t];
+          outstanding_q[t] <= 1'b1;
+        end else if (answer_ending[t]) begin
+          outstanding_q[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign tile_dmp_ready = request_q;
+  assign tile_dmp_sel   = select_q;
 
   // ------------------------------------------------------------------------
   // Window state
   // ------------------------------------------------------------------------
-  // An E5 band is awaited unless the last two jobs of its satellite were
-  // requested without a dump of it pending. An E5 dump that becomes pending
-  // in the open window after the request is late for its job, and it is
-  // read and discarded at once so that it is not overwritten by the dump
-  // of the next count.
+  // An E5 band is awaited unless the last two fetches of its satellite were
+  // made without a dump of it pending. An E5 dump that becomes pending in
+  // the open window after the fetch is late for its job, and it is read and
+  // discarded at once so that it is not overwritten by the dump of the next
+  // count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q          <= '0;
@@ -309,7 +297,7 @@ module loop_sched (
           ended_q[s] <= 1'b0;
         end
 
-        if (request_q && request_sat_q == 4'(s)) begin
+        if (fetch_now[s]) begin
           requested_q[s] <= 1'b1;
         end else if (e1_rise[s]) begin
           requested_q[s] <= 1'b0;
@@ -318,7 +306,7 @@ module loop_sched (
         for (int b = 0; b < 2; b++) begin
           if (e5_pending[s][b]) begin
             missed_q[s][b] <= '0;
-          end else if (request_q && request_sat_q == 4'(s) && pending_q[3*s] && !missed_q[s][b][1]) begin
+          end else if (fetch_now[s] && pending_q[3*s] && !missed_q[s][b][1]) begin
             missed_q[s][b] <= missed_q[s][b] + 1'b1;
           end
           late_q[s][b] <= e5_pending[s][b]
@@ -330,16 +318,285 @@ module loop_sched (
   end
 
   // ------------------------------------------------------------------------
+  // Answer assembly
+  // ------------------------------------------------------------------------
+  // The answer state of a tile restarts one cycle after its request,
+  // because the last beat of the previous answer is still in the beat
+  // register then.
+  logic [3:0]       armed_q;
+  logic [3:0]       formed_q;
+  logic [3:0]       e1_second_q;
+  logic [3:0]       second_q;
+  logic [3:0][1:0]  answer_slot_q;
+  logic [3:0]       answer_first;
+  logic [3:0]       answer_formed;
+  logic [3:0]       beat_formed;
+  logic [3:0]       e1_void;
+  logic [3:0]       beat_count_match;
+  logic [3:0]       beat_first_half;
+  logic [3:0]       beat_second_half;
+  logic [3:0]       answer_stored;
+  logic [3:0][20:0] beat_early_late_i;
+  logic [3:0][20:0] beat_early_late_q;
+
+  logic [15:0][2:0][19:0] store_prompt_i;
+  logic [15:0][2:0][19:0] store_prompt_q;
+  logic [15:0][2:0][20:0] store_early_late_i;
+  logic [15:0][2:0][20:0] store_early_late_q;
+  logic [15:0][2:0][39:0] store_phase;
+  logic [15:0][2:0][6:0]  store_index;
+  logic [15:0][15:0]      store_count;
+  logic [15:0]            store_data_sign;
+  logic [15:0][15:0]      store_time_e5a;
+  logic [15:0][29:0]      store_code_e5a;
+  logic [15:0][2:0]       present_q;
+  logic [15:0]            stored_q;
+
+  // The tile answers a band whose dump changed under the read with an empty
+  // second beat. Without its E1 dump the answer forms no job.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      answer_first[t]      = beat_valid_q[t] & armed_q[t];
+      answer_formed[t]     = (beat_band_q[t] == 2'd0) & cfg_sat_enable[4*t + 32'(answer_slot_q[t])];
+      beat_formed[t]       = answer_first[t] ? answer_formed[t] : formed_q[t];
+      e1_void[t]           = e1_second_q[t] & beat_valid_q[t] & (beat_band_q[t] == 2'd3);
+      beat_count_match[t]  = (beat_band_q[t] == 2'd0)
+                           | (beat_data_q[t][127:112] == store_count[4*t + 32'(answer_slot_q[t])]);
+      beat_first_half[t]   = beat_valid_q[t] & beat_formed[t] & (beat_band_q[t] != 2'd3) & ~second_q[t];
+      beat_second_half[t]  = beat_valid_q[t] & beat_formed[t] & (beat_band_q[t] != 2'd3) & second_q[t];
+      answer_stored[t]     = beat_valid_q[t] & beat_last_q[t] & beat_formed[t] & ~e1_void[t];
+      beat_early_late_i[t] = 21'($signed(beat_data_q[t][87:68])) - 21'($signed(beat_data_q[t][47:28]));
+      beat_early_late_q[t] = 21'($signed(beat_data_q[t][67:48])) - 21'($signed(beat_data_q[t][27:8]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_q       <= '0;
+      formed_q      <= '0;
+      e1_second_q   <= '0;
+      second_q      <= '0;
+      answer_slot_q <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (request_q[t]) begin
+          armed_q[t]       <= 1'b1;
+          second_q[t]      <= 1'b0;
+          answer_slot_q[t] <= select_q[t];
+        end else if (beat_valid_q[t]) begin
+          armed_q[t]  <= 1'b0;
+          second_q[t] <= ~second_q[t];
+        end
+        e1_second_q[t] <= answer_first[t] & answer_formed[t];
+        if (answer_first[t]) begin
+          formed_q[t] <= answer_formed[t];
+        end else if (e1_void[t]) begin
+          formed_q[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Answer store
+  // ------------------------------------------------------------------------
+  // One entry for each satellite holds the fields of its fetched job until
+  // the job has launched and read them at age 13. An entry is written only
+  // by its own tile's answers.
+  for (genvar s = 0; s < 16; s++) begin : g_entry
+    localparam int TILE = s / 4;
+    localparam int SLOT = s % 4;
+
+    logic entry_answer;
+
+    assign entry_answer = (answer_slot_q[TILE] == 2'(SLOT));
+
+    for (genvar b = 0; b < 3; b++) begin : g_band
+      logic        clk_first;
+      logic        clk_second;
+      logic [19:0] prompt_i_q;
+      logic [19:0] prompt_q_q;
+      logic [20:0] early_late_i_q;
+      logic [20:0] early_late_q_q;
+      logic [39:0] phase_snapshot_q;
+      logic [6:0]  index_q;
+
+      clk_gate u_gate_first (
+        .clk       (clk),
+        .enable    (beat_first_half[TILE] & entry_answer & (beat_band_q[TILE] == 2'(b))),
+        .scan_en   (scan_en),
+        .clk_gated (clk_first)
+      );
+
+      clk_gate u_gate_second (
+        .clk       (clk),
+        .enable    (beat_second_half[TILE] & entry_answer & (beat_band_q[TILE] == 2'(b))),
+        .scan_en   (scan_en),
+        .clk_gated (clk_second)
+      );
+
+      always_ff @(posedge clk_first) begin
+        prompt_i_q     <= beat_data_q[TILE][127:108];
+        prompt_q_q     <= beat_data_q[TILE][107:88];
+        early_late_i_q <= beat_early_late_i[TILE];
+        early_late_q_q <= beat_early_late_q[TILE];
+      end
+
+      always_ff @(posedge clk_second) begin
+        phase_snapshot_q <= beat_data_q[TILE][111:72];
+        index_q          <= beat_data_q[TILE][41:35];
+      end
+
+      assign store_prompt_i[s][b]     = prompt_i_q;
+      assign store_prompt_q[s][b]     = prompt_q_q;
+      assign store_early_late_i[s][b] = early_late_i_q;
+      assign store_early_late_q[s][b] = early_late_q_q;
+      assign store_phase[s][b]        = phase_snapshot_q;
+      assign store_index[s][b]        = index_q;
+
+      if (b == 0) begin : g_count
+        logic [15:0] count_q;
+        logic        data_sign_q;
+
+        always_ff @(posedge clk_second) begin
+          count_q     <= beat_data_q[TILE][127:112];
+          data_sign_q <= beat_data_q[TILE][34];
+        end
+
+        assign store_count[s]     = count_q;
+        assign store_data_sign[s] = data_sign_q;
+      end
+
+      if (b == 1) begin : g_code
+        logic [15:0] time_q;
+        logic [29:0] code_q;
+
+        always_ff @(posedge clk_second) begin
+          time_q <= beat_data_q[TILE][34:19];
+          code_q <= beat_data_q[TILE][71:42];
+        end
+
+        assign store_time_e5a[s] = time_q;
+        assign store_code_e5a[s] = code_q;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Launch
+  // ------------------------------------------------------------------------
+  // Stored jobs launch on a grid of nine cycles, so every bank access of
+  // one job keeps its cycle modulo 9 and jobs in flight never collide. The
+  // grid restarts at a launch after the pipeline has drained. A job
+  // launches no earlier than 12 cycles after its fetch, once the pending
+  // bits that its answer cleared have settled, and not while the previous
+  // job of its satellite is in flight.
+  logic [15:0][3:0] fetch_age_q;
+  logic [15:0]      settled;
+  logic [15:0]      launchable;
+  logic [15:0]      flight_q;
+  logic [3:0]       last_sat_q;
+  logic             candidate_valid_q;
+  logic [3:0]       candidate_sat_q;
+  logic             pick_valid;
+  logic [3:0]       pick_sat;
+  logic [3:0]       phase_q;
+  logic [5:0]       since_launch_q;
+  logic             launch;
+  logic             grid_wrap;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      settled[s] = (fetch_age_q[s] >= 4'(SETTLE_AGE));
+    end
+  end
+
+  assign launchable = stored_q & settled & ~flight_q;
+
+  always_comb begin
+    logic [3:0] sat;
+    pick_valid = 1'b0;
+    pick_sat   = '0;
+    for (int k = 16; k >= 1; k--) begin
+      sat = last_sat_q + 4'(k);
+      if (launchable[sat]) begin
+        pick_valid = 1'b1;
+        pick_sat   = sat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+      candidate_sat_q   <= '0;
+    end else begin
+      candidate_valid_q <= pick_valid;
+      candidate_sat_q   <= pick_sat;
+    end
+  end
+
+  assign launch = candidate_valid_q
+                & launchable[candidate_sat_q]
+                & ((phase_q == 4'(LAUNCH_PHASE)) | (since_launch_q >= 6'(IDLE_CYCLES)));
+
+  assign grid_wrap = launch | (phase_q == 4'(LAUNCH_PHASE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q        <= '0;
+      since_launch_q <= 6'(IDLE_CYCLES);
+      last_sat_q     <= 4'd15;
+    end else begin
+      if (launch) begin
+        phase_q        <= '0;
+        since_launch_q <= '0;
+        last_sat_q     <= candidate_sat_q;
+      end else begin
+        phase_q <= grid_wrap ? '0 : phase_q + 1'b1;
+        if (since_launch_q < 6'(IDLE_CYCLES)) begin
+          since_launch_q <= since_launch_q + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Fetch age, present bands and stored jobs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_age_q <= {16{4'(SETTLE_AGE)}};
+      present_q   <= '0;
+      stored_q    <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (fetch_now[s]) begin
+          fetch_age_q[s] <= 4'd1;
+        end else if (fetch_age_q[s] != 4'd15) begin
+          fetch_age_q[s] <= fetch_age_q[s] + 1'b1;
+        end
+
+        if (answer_first[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          present_q[s] <= '0;
+        end else if (beat_second_half[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          present_q[s][beat_band_q[s/4]] <= beat_count_match[s/4];
+        end
+
+        if (answer_stored[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          stored_q[s] <= 1'b1;
+        end else if (launch && candidate_sat_q == 4'(s)) begin
+          stored_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Job slots
   // ------------------------------------------------------------------------
   // Slot i holds the launch made 9 i to 9 i + 8 cycles ago, and its age is
   // 9 i + phase. The slots shift when the grid wraps.
   logic [5:0]      slot_valid_q;
-  logic [5:0]      slot_formed_q;
   logic [5:0][3:0] slot_sat_q;
-  logic            answer_first;
-  logic            answer_formed;
-  logic            e1_void;
   logic            clk_slots;
 
   // The reset opens the gate. A simulation that starts with the reset
@@ -347,164 +604,59 @@ module loop_sched (
   // edge.
   clk_gate u_gate_slots (
     .clk       (clk),
-    .enable    (grid_wrap | (answer_first & answer_formed) | e1_void | ~rst_n),
+    .enable    (grid_wrap | ~rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_slots)
   );
 
   always_ff @(posedge clk_slots or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q  <= '0;
-      slot_formed_q <= '0;
-      slot_sat_q    <= '0;
+      slot_valid_q <= '0;
+      slot_sat_q   <= '0;
     end else begin
-      if (grid_wrap) begin
-        slot_valid_q  <= {slot_valid_q[4:0], launch};
-        slot_formed_q <= {slot_formed_q[4:0], 1'b0};
-        slot_sat_q    <= {slot_sat_q[4:0], candidate_sat_q};
-      end else if (answer_first && answer_formed) begin
-        slot_formed_q[0] <= 1'b1;
-      end else if (e1_void) begin
-        slot_formed_q[0] <= 1'b0;
-      end
+      slot_valid_q <= {slot_valid_q[4:0], launch};
+      slot_sat_q   <= {slot_sat_q[4:0], candidate_sat_q};
     end
   end
 
   // ------------------------------------------------------------------------
-  // Answer assembly
+  // Secondary chip lookups
   // ------------------------------------------------------------------------
-  // The answer state restarts one cycle after the launch, because the last
-  // beat of the previous answer is still in the input register then.
-  logic        armed_q;
-  logic        formed_q;
-  logic        e1_second_q;
-  logic        second_q;
-  logic [3:0]  answer_sat_q;
-  logic [1:0]  beat_band;
-  logic        beat_formed;
-  logic        beat_count_match;
-  logic        beat_first_half;
-  logic        beat_second_half;
+  // The rows of the bands in the job are read at ages 5, 7 and 9
+  logic       lookup_e1;
+  logic       lookup_e5a;
+  logic       lookup_e5b;
+  logic [3:0] lookup_sat;
+  logic [1:0] lookup_band;
+  logic       secondary_valid_q;
+  logic [3:0] secondary_sat_q;
+  logic [1:0] secondary_band_q;
+  logic [6:0] secondary_index_q;
 
-  logic [2:0]       present_q;
-  logic [2:0][19:0] band_prompt_i;
-  logic [2:0][19:0] band_prompt_q;
-  logic [2:0][20:0] band_early_late_i;
-  logic [2:0][20:0] band_early_late_q;
-  logic [2:0][39:0] band_phase;
-  logic [15:0]      count_q;
-  logic             data_sign_q;
-  logic [15:0]      time_e5a_q;
-  logic [29:0]      code_e5a_q;
-  logic [20:0]      beat_early_late_i;
-  logic [20:0]      beat_early_late_q;
-
-  assign beat_band        = beat_band_q;
-  assign answer_first     = beat_valid_q & armed_q;
-  assign answer_formed    = (beat_band == 2'd0) & cfg_sat_enable[answer_sat_q];
-  assign beat_formed      = answer_first ? answer_formed : formed_q;
-
-  // The tile answers a band whose dump changed under the read with an empty
-  // second beat. Without its E1 dump the answer forms no job.
-  assign e1_void = e1_second_q & beat_valid_q & (beat_band == 2'd3);
-  assign beat_count_match = (beat_band == 2'd0) | (beat_data_q[127:112] == count_q);
-  assign beat_first_half  = beat_valid_q & beat_formed & (beat_band != 2'd3) & ~second_q;
-  assign beat_second_half = beat_valid_q & beat_formed & (beat_band != 2'd3) & second_q;
-
-  assign beat_early_late_i = 21'($signed(beat_data_q[87:68])) - 21'($signed(beat_data_q[47:28]));
-  assign beat_early_late_q = 21'($signed(beat_data_q[67:48])) - 21'($signed(beat_data_q[27:8]));
+  assign lookup_e1   = slot_valid_q[0] & (phase_q == 4'd4);
+  assign lookup_e5a  = slot_valid_q[0] & (phase_q == 4'd6);
+  assign lookup_e5b  = slot_valid_q[0] & (phase_q == 4'd8);
+  assign lookup_sat  = slot_sat_q[0];
+  assign lookup_band = lookup_e1 ? 2'd0 : (lookup_e5a ? 2'd1 : 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed_q      <= 1'b0;
-      formed_q     <= 1'b0;
-      e1_second_q  <= 1'b0;
-      second_q     <= 1'b0;
-      answer_sat_q <= '0;
-      present_q    <= '0;
+      secondary_valid_q <= 1'b0;
     end else begin
-      if (request_q) begin
-        armed_q      <= 1'b1;
-        second_q     <= 1'b0;
-        answer_sat_q <= request_sat_q;
-      end else if (beat_valid_q) begin
-        armed_q  <= 1'b0;
-        second_q <= ~second_q;
-      end
-      e1_second_q <= answer_first & answer_formed;
-      if (answer_first) begin
-        formed_q  <= answer_formed;
-        present_q <= '0;
-      end else if (e1_void) begin
-        formed_q <= 1'b0;
-      end
-      if (beat_second_half) begin
-        present_q[beat_band] <= beat_count_match;
-      end
+      secondary_valid_q <= (lookup_e1 | lookup_e5a | lookup_e5b) & present_q[lookup_sat][lookup_band];
     end
   end
 
-  // Band fields, one gate for each beat of a band
-  for (genvar b = 0; b < 3; b++) begin : g_band
-    logic        clk_first;
-    logic        clk_second;
-    logic [19:0] prompt_i_q;
-    logic [19:0] prompt_q_q;
-    logic [20:0] early_late_i_q;
-    logic [20:0] early_late_q_q;
-    logic [39:0] phase_snapshot_q;
-
-    clk_gate u_gate_first (
-      .clk       (clk),
-      .enable    (beat_first_half & (beat_band == 2'(b))),
-      .scan_en   (scan_en),
-      .clk_gated (clk_first)
-    );
-
-    clk_gate u_gate_second (
-      .clk       (clk),
-      .enable    (beat_second_half & (beat_band == 2'(b))),
-      .scan_en   (scan_en),
-      .clk_gated (clk_second)
-    );
-
-    always_ff @(posedge clk_first) begin
-      prompt_i_q     <= beat_data_q[127:108];
-      prompt_q_q     <= beat_data_q[107:88];
-      early_late_i_q <= beat_early_late_i;
-      early_late_q_q <= beat_early_late_q;
-    end
-
-    always_ff @(posedge clk_second) begin
-      phase_snapshot_q <= beat_data_q[111:72];
-    end
-
-    assign band_prompt_i[b]     = prompt_i_q;
-    assign band_prompt_q[b]     = prompt_q_q;
-    assign band_early_late_i[b] = early_late_i_q;
-    assign band_early_late_q[b] = early_late_q_q;
-    assign band_phase[b]        = phase_snapshot_q;
-
-    if (b == 0) begin : g_count
-      always_ff @(posedge clk_second) begin
-        count_q     <= beat_data_q[127:112];
-        data_sign_q <= beat_data_q[34];
-      end
-    end
-
-    if (b == 1) begin : g_code
-      always_ff @(posedge clk_second) begin
-        time_e5a_q <= beat_data_q[34:19];
-        code_e5a_q <= beat_data_q[71:42];
-      end
-    end
+  always_ff @(posedge clk) begin
+    secondary_sat_q   <= lookup_sat;
+    secondary_band_q  <= lookup_band;
+    secondary_index_q <= store_index[lookup_sat][lookup_band];
   end
 
-  // Secondary chip of each joining band, looked up as its second beat arrives
-  assign secondary_valid = beat_second_half & beat_count_match;
-  assign secondary_sat   = answer_sat_q;
-  assign secondary_band  = beat_band;
-  assign secondary_index = beat_data_q[41:35];
+  assign secondary_valid = secondary_valid_q;
+  assign secondary_sat   = secondary_sat_q;
+  assign secondary_band  = secondary_band_q;
+  assign secondary_index = secondary_index_q;
 
   // ------------------------------------------------------------------------
   // Item and job emission
@@ -520,12 +672,20 @@ module loop_sched (
   logic       emit_e1;
   logic       emit_e5a;
   logic       emit_e5b;
+  logic       emit_item;
   logic       emit_job;
+  logic [3:0] emit_sat;
+  logic [1:0] emit_band;
+  logic       clk_item;
+  logic       clk_job;
 
-  assign emit_e1  = slot_valid_q[0] & slot_formed_q[0] & (phase_q == 4'd7);
-  assign emit_e5a = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd1);
-  assign emit_e5b = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd4);
-  assign emit_job = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd0);
+  assign emit_e1   = slot_valid_q[0] & (phase_q == 4'd7);
+  assign emit_e5a  = slot_valid_q[1] & (phase_q == 4'd1);
+  assign emit_e5b  = slot_valid_q[1] & (phase_q == 4'd4);
+  assign emit_job  = slot_valid_q[1] & (phase_q == 4'd0);
+  assign emit_item = emit_e1 | emit_e5a | emit_e5b;
+  assign emit_sat  = emit_e1 ? slot_sat_q[0] : slot_sat_q[1];
+  assign emit_band = emit_e1 ? 2'd0 : (emit_e5a ? 2'd1 : 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,83 +696,133 @@ module loop_sched (
       job_valid_q    <= 1'b0;
       job_sat_q      <= '0;
     end else begin
-      emit_valid_q   <= emit_e1 | emit_e5a | emit_e5b;
-      emit_present_q <= (emit_e1 & present_q[0]) | (emit_e5a & present_q[1]) | (emit_e5b & present_q[2]);
-      emit_sat_q     <= emit_e1 ? slot_sat_q[0] : slot_sat_q[1];
-      emit_band_q    <= emit_e1 ? 2'd0 : (emit_e5a ? 2'd1 : 2'd2);
+      emit_valid_q   <= emit_item;
+      emit_present_q <= emit_item & present_q[emit_sat][emit_band];
+      emit_sat_q     <= emit_sat;
+      emit_band_q    <= emit_band;
       job_valid_q    <= emit_job;
       job_sat_q      <= slot_sat_q[1];
     end
+  end
+
+  // Item fields
+  logic [19:0] item_prompt_i_q;
+  logic [19:0] item_prompt_q_q;
+  logic [20:0] item_early_late_i_q;
+  logic [20:0] item_early_late_q_q;
+
+  clk_gate u_gate_item (
+    .clk       (clk),
+    .enable    (emit_item),
+    .scan_en   (scan_en),
+    .clk_gated (clk_item)
+  );
+
+  always_ff @(posedge clk_item) begin
+    item_prompt_i_q     <= store_prompt_i[emit_sat][emit_band];
+    item_prompt_q_q     <= store_prompt_q[emit_sat][emit_band];
+    item_early_late_i_q <= store_early_late_i[emit_sat][emit_band];
+    item_early_late_q_q <= store_early_late_q[emit_sat][emit_band];
+  end
+
+  // Job summary fields
+  logic [15:0] job_count_q;
+  logic [2:0]  job_present_q;
+  logic        job_data_sign_q;
+  logic [39:0] job_phase_e1_q;
+  logic [39:0] job_phase_e5a_q;
+  logic [39:0] job_phase_e5b_q;
+  logic [15:0] job_time_e5a_q;
+  logic [29:0] job_code_e5a_q;
+
+  clk_gate u_gate_job (
+    .clk       (clk),
+    .enable    (emit_job),
+    .scan_en   (scan_en),
+    .clk_gated (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    job_count_q     <= store_count[slot_sat_q[1]];
+    job_present_q   <= present_q[slot_sat_q[1]];
+    job_data_sign_q <= store_data_sign[slot_sat_q[1]];
+    job_phase_e1_q  <= store_phase[slot_sat_q[1]][0];
+    job_phase_e5a_q <= store_phase[slot_sat_q[1]][1];
+    job_phase_e5b_q <= store_phase[slot_sat_q[1]][2];
+    job_time_e5a_q  <= store_time_e5a[slot_sat_q[1]];
+    job_code_e5a_q  <= store_code_e5a[slot_sat_q[1]];
   end
 
   assign item_valid        = emit_valid_q;
   assign item_present      = emit_present_q;
   assign item_sat          = emit_sat_q;
   assign item_band         = emit_band_q;
-  assign item_prompt_i     = band_prompt_i[emit_band_q];
-  assign item_prompt_q     = band_prompt_q[emit_band_q];
-  assign item_early_late_i = band_early_late_i[emit_band_q];
-  assign item_early_late_q = band_early_late_q[emit_band_q];
+  assign item_prompt_i     = item_prompt_i_q;
+  assign item_prompt_q     = item_prompt_q_q;
+  assign item_early_late_i = item_early_late_i_q;
+  assign item_early_late_q = item_early_late_q_q;
 
   assign job_valid     = job_valid_q;
   assign job_sat       = job_sat_q;
-  assign job_count     = count_q;
-  assign job_present   = present_q;
-  assign job_data_sign = data_sign_q;
-  assign job_phase_e1  = band_phase[0];
-  assign job_phase_e5a = band_phase[1];
-  assign job_phase_e5b = band_phase[2];
-  assign job_time_e5a  = time_e5a_q;
-  assign job_code_e5a  = code_e5a_q;
+  assign job_count     = job_count_q;
+  assign job_present   = job_present_q;
+  assign job_data_sign = job_data_sign_q;
+  assign job_phase_e1  = job_phase_e1_q;
+  assign job_phase_e5a = job_phase_e5a_q;
+  assign job_phase_e5b = job_phase_e5b_q;
+  assign job_time_e5a  = job_time_e5a_q;
+  assign job_code_e5a  = job_code_e5a_q;
 
   // ------------------------------------------------------------------------
   // Busy, cancel and overrun
   // ------------------------------------------------------------------------
-  // A job ends at age 50, after its last state write. A launch that forms
-  // no job frees its satellite at age 12, once the stale pending bits of
-  // the answer have been replaced.
-  logic [15:0] active_q;
+  // An entry is taken from the fetch until its job reads the last fields at
+  // age 13, or for 12 cycles after the request when the answer forms no
+  // job, once the stale pending bits of the answer have been replaced. A
+  // job is in flight from its launch to age 50, after its last state write.
   logic [15:0] cancel_q;
   logic [15:0] noted_q;
   logic [15:0] overrun_pending_q;
   logic        overrun_q;
-  logic        release_short;
+  logic        release_entry;
   logic        release_long;
   logic [15:0] overrun_new;
   logic [15:0] overrun_first;
 
-  assign release_short = slot_valid_q[1] & (phase_q == 4'd3);
-  assign release_long  = slot_valid_q[5] & slot_formed_q[5] & (phase_q == 4'd5);
-  assign overrun_new   = due_job & active_q & ~noted_q;
+  assign release_entry = slot_valid_q[1] & (phase_q == 4'd4);
+  assign release_long  = slot_valid_q[5] & (phase_q == 4'd5);
+  assign overrun_new   = due_job & stored_q & settled & ~noted_q;
   assign overrun_first = overrun_pending_q & (~overrun_pending_q + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q            <= '0;
-      active_q          <= '0;
+      entry_busy_q      <= '0;
+      flight_q          <= '0;
       cancel_q          <= '0;
       noted_q           <= '0;
       overrun_pending_q <= '0;
       overrun_q         <= 1'b0;
     end else begin
       for (int s = 0; s < 16; s++) begin
+        if (fetch_start[s]) begin
+          entry_busy_q[s] <= 1'b1;
+        end else if ((fetch_age_q[s] == 4'(SETTLE_AGE) && !stored_q[s]) || (release_entry && slot_sat_q[1] == 4'(s))) begin
+          entry_busy_q[s] <= 1'b0;
+        end
+
         if (launch && candidate_sat_q == 4'(s)) begin
-          busy_q[s]   <= 1'b1;
+          flight_q[s] <= 1'b1;
           cancel_q[s] <= 1'b0;
         end else begin
-          if ((release_short && !slot_formed_q[1] && slot_sat_q[1] == 4'(s)) || (release_long && slot_sat_q[5] == 4'(s))) begin
-            busy_q[s] <= 1'b0;
+          if (release_long && slot_sat_q[5] == 4'(s)) begin
+            flight_q[s] <= 1'b0;
           end
-          if (busy_q[s] && !cfg_sat_enable[s]) begin
+          if ((entry_busy_q[s] || flight_q[s]) && !cfg_sat_enable[s]) begin
             cancel_q[s] <= 1'b1;
           end
         end
-        if (release_short && slot_formed_q[1] && slot_sat_q[1] == 4'(s)) begin
-          active_q[s] <= 1'b1;
-        end else if (release_long && slot_sat_q[5] == 4'(s)) begin
-          active_q[s] <= 1'b0;
-        end
-        if (!active_q[s]) begin
+
+        if (!stored_q[s]) begin
           noted_q[s] <= 1'b0;
         end else if (overrun_new[s]) begin
           noted_q[s] <= 1'b1;
@@ -623,7 +833,7 @@ module loop_sched (
     end
   end
 
-  assign loop_sat_busy    = busy_q;
+  assign loop_sat_busy    = entry_busy_q | flight_q;
   assign loop_job_overrun = overrun_q;
   assign sat_cancel       = cancel_q | ~cfg_sat_enable;
 
