@@ -235,7 +235,7 @@ PSLVERR at 1 and data 0. ``QUEUE_LO`` and
    0x00    ``ID``              RO    0x4252_4E54
    0x04    ``CTRL``            RW    [0] TEST_INT: test-length integrations; [1] FIX_EN: combiner on
    0x08    ``SAT_ENABLE``      RW    [15:0] loop enable per satellite
-   0x0C    ``SAT_BUSY``        RO    [15:0] a job of the satellite is stored or in flight
+   0x0C    ``SAT_BUSY``        RO    [15:0] a fetch or a job of the satellite is in progress
    0x10    ``STATUS``          W1C   [0] job overrun, [1] queue drop, [2] dump overrun (sticky)
    0x14    ``QUEUE_DROPS``     RO    [15:0] records dropped on a full queue, saturating
    0x18    ``DUMP_OVERRUNS``   RO    [15:0] dumps overwritten before they were read, saturating

@@ -282,27 +282,33 @@ holds:
 
 A due satellite is fetched at once. Each tile answers one request at a
 time, and the four tiles are read in parallel, each round robin over its
-own due satellites. The answer to a fetch holds the satellite's dumps that
-are pending at the request, except E5 dumps that carry the count of the E1
-integration in progress (interface section 2.1). Those are exactly the E5
-dumps that became pending in or after the cycle in which the window closed,
-so they stay pending and join the next job of their satellite. An E5 dump
-that becomes pending after the fetch and before the window closes is late
-for that job. It is fetched at once in an answer without an E1 dump and
-discarded.
+own due satellites whose entries are free. The answer to a fetch holds the
+satellite's dumps that are pending at the request, except E5 dumps that
+carry the count of the E1 integration in progress (interface section 2.1).
+Those are exactly the E5 dumps that became pending in or after the cycle in
+which the window closed, so they stay pending and join the next job of
+their satellite. An E5 dump that becomes pending after the fetch and before
+the window closes is late for that job. It is fetched in an answer without
+an E1 dump as soon as the satellite's entry is free, and discarded. E5
+dumps of a satellite whose E1 channel-band does not run are not fetched,
+and each one that is replaced is counted in ``DUMP_OVERRUNS``.
 
 The answer is written into the satellite's entry of the answer store. An
 entry holds, for each band, the prompt I and Q, early minus late I and Q,
 the phase snapshot and the secondary chip index, and for the job the E1
 count and data sign and the E5a time and code. The E5 dumps of the answer
 join the job if their count equals the E1 count, and are discarded
-otherwise. A dump of a satellite whose ``SAT_ENABLE`` bit is 0 is read and
-discarded. An answer without an E1 dump forms no job.
+otherwise.
 
-Stored jobs launch round robin, one at a time, on a grid of 9 cycles, no
-earlier than 12 cycles after their fetch. Every event of a job comes at a
-fixed age from its launch, so bank accesses never collide and the state
-window keeps at least three of every nine cycles of each bank.
+Jobs launch round robin, one at a time, on a grid of 9 cycles. A launch
+takes a fetched job or a due satellite that is not yet fetched, whose tile
+then fetches it in the launch cycle, so an idle pipeline starts a job as
+soon as it falls due. A job does not launch while the previous job of its
+satellite is in flight. A job forms if its answer holds the E1 dump and the
+satellite's ``SAT_ENABLE`` bit is 1 at age 4. Otherwise its dumps are
+discarded and it frees its grid slot at age 12. Every event of a job comes
+at a fixed age from its launch, so bank accesses never collide and the
+state window keeps at least three of every nine cycles of each bank.
 
 .. table:: Job timeline
 
@@ -311,35 +317,46 @@ window keeps at least three of every nine cycles of each bank.
    ====================================  ========================
    Secondary rows read                   5, 7, 9
    Items E1, E5a, E5b enter loop_disc    8, 11, 14
+   Entry free for the next fetch         13
    Phase ready                           item + 15
    delta ready                           item + 32
    Record written                        33
    Updates E1, E5a, E5b                  42, 45, 48
-   Entry free for the next fetch         13
-   Job ends                              50
+   Job ends                              50 (12 if no job forms)
    ====================================  ========================
 
 A satellite's entry is taken from its fetch until the job has read the
 entry's last fields at age 13, or for 12 cycles after the request when the
-answer forms no job. The satellite is not fetched again while its entry is
-taken, so its next dumps wait in the tile, and its next job does not
-launch while the previous one is in flight. ``SAT_BUSY`` is set while the
+answer holds no E1 dump. The satellite is not fetched again while its entry
+is taken, so its next dumps wait in the tile. ``SAT_BUSY`` is set while the
 entry is taken or a job of the satellite is in flight.
 
-With all 48 dumps pending at once the 16 answers are stored within 40
-cycles, and the 16th record leaves 183 cycles and the 48th update 198
-cycles after the dumps became pending. Each channel-band holds one dump, so
-a satellite's E1 dump and the E5 dumps of its count are pending together
-for 192 cycles less the distance between the E1 and E5 integration ends.
-Because an E5 dump takes the count of the nearest E1 end, that distance is
-at most 96 cycles, which leaves at least 96 cycles to fetch the dumps of
-one count. The fetches of all 16 satellites end within 40 cycles, so every
-job holds all three bands at any distance of the E5 ends from the E1 ends,
-in both integration modes.
+With all 48 dumps pending at once each tile answers every 9 cycles, so the
+16 answers are stored within 40 cycles, and the jobs launch on the grid as
+before the store. The 16th record leaves 169 cycles and the 48th update 184
+cycles after the dumps became pending.
+
+Each channel-band holds one dump, so a satellite's E1 dump and the E5
+dumps of its count are pending together for 192 cycles less the distance
+between the E1 and E5 integration ends. Because an E5 dump takes the count
+of the nearest E1 end, that distance is at most 96 cycles, which leaves at
+least 96 cycles to fetch the dumps of one count. In steady test-mode
+operation a satellite falls due once every 192 cycles, its entry is free
+again at most 163 cycles after it fell due, and the fetches of all 16
+satellites end within 40 cycles. Every job therefore holds all three bands
+at any distance of the E5 ends from the E1 ends, in both integration modes.
+The smallest margin comes after a count that falls due only when its window
+closes, with no E5 dump, as after a lone E5 reset. The next count then
+falls due about 96 cycles later while up to seven jobs still wait in the
+store, those satellites are fetched as their entries free, and the last
+fetch ends about 12 cycles before the next dump would replace one. Those
+satellites are counted in ``JOB_OVERRUNS`` (section 5.4), and no dump is
+lost.
 
 If ``SAT_ENABLE`` of a satellite is cleared while a job of that satellite is
 stored or in flight, the job writes no further update, state or record from
-the next cycle on. Software waits for the satellite's ``SAT_BUSY`` bit to
+the next cycle on. A stored job of a disabled satellite still launches, and
+forms no job if the bit is still 0 at age 4. Software waits for the satellite's ``SAT_BUSY`` bit to
 clear before it writes the satellite's new state.
 
 5.2 Discriminators

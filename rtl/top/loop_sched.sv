@@ -187,22 +187,34 @@ module loop_sched (
   // Each tile answers one request at a time, and the four tiles are read in
   // parallel. A due satellite is fetched at once, round robin among the
   // due satellites of its tile, so that the dumps of one count leave the
-  // tiles long before the next dumps can replace them. A satellite whose
-  // entry holds a job is not fetched again until that job has launched and
-  // read its fields.
+  // tiles long before the next dumps can replace them. A launch on the grid
+  // may take a due satellite that is not yet fetched, and its tile then
+  // fetches that one in the launch cycle, so that an idle pipeline starts a
+  // job as soon as it falls due. A satellite whose entry holds a job is not
+  // fetched again until that job has launched and read its fields.
   logic [15:0]     entry_busy_q;
+  logic [15:0]     waiting_q;
+  logic [15:0]     flight_q;
   logic [15:0]     eligible;
   logic [3:0][1:0] fetch_last_q;
   logic [3:0]      fetch_pick_valid;
   logic [3:0][1:0] fetch_pick;
   logic [3:0]      fetch_candidate_valid_q;
   logic [3:0][1:0] fetch_candidate_q;
+  logic [3:0]      tile_free;
   logic [3:0]      fetch;
+  logic [3:0][1:0] fetch_slot;
   logic [3:0]      outstanding_q;
   logic [3:0]      request_q;
   logic [3:0][1:0] select_q;
   logic [15:0]     fetch_start;
   logic [15:0]     fetch_now;
+  logic            candidate_valid_q;
+  logic [3:0]      candidate_sat_q;
+  logic            grid_ready;
+  logic            launch_direct;
+  logic            launch_stored;
+  logic            launch;
 
   assign eligible = due & ~entry_busy_q;
 
@@ -231,14 +243,26 @@ module loop_sched (
     end
   end
 
+  assign tile_free     = ~outstanding_q | answer_ending;
+  assign launch_direct = candidate_valid_q & grid_ready & eligible[candidate_sat_q]
+                       & ~flight_q[candidate_sat_q] & tile_free[candidate_sat_q[3:2]];
+  assign launch_stored = candidate_valid_q & grid_ready & waiting_q[candidate_sat_q] & ~flight_q[candidate_sat_q];
+  assign launch        = launch_direct | launch_stored;
+
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      fetch[t] = fetch_candidate_valid_q[t]
-               & ~entry_busy_q[4*t + 32'(fetch_candidate_q[t])]
-               & (~outstanding_q[t] | answer_ending[t]);
+      if (launch_direct && candidate_sat_q[3:2] == 2'(t)) begin
+        fetch[t]      = 1'b1;
+        fetch_slot[t] = candidate_sat_q[1:0];
+      end else begin
+        fetch[t]      = fetch_candidate_valid_q[t]
+                      & ~entry_busy_q[4*t + 32'(fetch_candidate_q[t])]
+                      & tile_free[t];
+        fetch_slot[t] = fetch_candidate_q[t];
+      end
     end
     for (int s = 0; s < 16; s++) begin
-      fetch_start[s] = fetch[s/4] & (fetch_candidate_q[s/4] == 2'(s % 4));
+      fetch_start[s] = fetch[s/4] & (fetch_slot[s/4] == 2'(s % 4));
       fetch_now[s]   = request_q[s/4] & (select_q[s/4] == 2'(s % 4));
     end
   end
@@ -253,8 +277,8 @@ module loop_sched (
       request_q <= fetch;
       for (int t = 0; t < 4; t++) begin
         if (fetch[t]) begin
-          fetch_last_q[t]  <= fetch_candidate_q[t];
-          select_q[t]      <= fetch_candidate_q[t];
+          fetch_last_q[t]  <= fetch_slot[t];
+          select_q[t]      <= fetch_slot[t];
           outstanding_q[t] <= 1'b1;
         end else if (answer_ending[t]) begin
           outstanding_q[t] <= 1'b0;
@@ -335,7 +359,7 @@ module loop_sched (
   logic [3:0]       beat_count_match;
   logic [3:0]       beat_first_half;
   logic [3:0]       beat_second_half;
-  logic [3:0]       answer_stored;
+  logic [3:0]       answer_unformed;
   logic [3:0][20:0] beat_early_late_i;
   logic [3:0][20:0] beat_early_late_q;
 
@@ -350,21 +374,21 @@ module loop_sched (
   logic [15:0][15:0]      store_time_e5a;
   logic [15:0][29:0]      store_code_e5a;
   logic [15:0][2:0]       present_q;
-  logic [15:0]            stored_q;
+  logic [15:0]            job_formed_q;
 
   // The tile answers a band whose dump changed under the read with an empty
   // second beat. Without its E1 dump the answer forms no job.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       answer_first[t]      = beat_valid_q[t] & armed_q[t];
-      answer_formed[t]     = (beat_band_q[t] == 2'd0) & cfg_sat_enable[4*t + 32'(answer_slot_q[t])];
+      answer_formed[t]     = (beat_band_q[t] == 2'd0);
       beat_formed[t]       = answer_first[t] ? answer_formed[t] : formed_q[t];
       e1_void[t]           = e1_second_q[t] & beat_valid_q[t] & (beat_band_q[t] == 2'd3);
       beat_count_match[t]  = (beat_band_q[t] == 2'd0)
                            | (beat_data_q[t][127:112] == store_count[4*t + 32'(answer_slot_q[t])]);
       beat_first_half[t]   = beat_valid_q[t] & beat_formed[t] & (beat_band_q[t] != 2'd3) & ~second_q[t];
       beat_second_half[t]  = beat_valid_q[t] & beat_formed[t] & (beat_band_q[t] != 2'd3) & second_q[t];
-      answer_stored[t]     = beat_valid_q[t] & beat_last_q[t] & beat_formed[t] & ~e1_void[t];
+      answer_unformed[t]   = beat_valid_q[t] & beat_last_q[t] & ~(beat_formed[t] & ~e1_void[t]);
       beat_early_late_i[t] = 21'($signed(beat_data_q[t][87:68])) - 21'($signed(beat_data_q[t][47:28]));
       beat_early_late_q[t] = 21'($signed(beat_data_q[t][67:48])) - 21'($signed(beat_data_q[t][27:8]));
     end
@@ -402,7 +426,8 @@ module loop_sched (
   // ------------------------------------------------------------------------
   // One entry for each satellite holds the fields of its fetched job until
   // the job has launched and read them at age 13. An entry is written only
-  // by its own tile's answers.
+  // by its own tile's answers. A job may launch before its answer has
+  // ended, since every field arrives before the age at which it is read.
   for (genvar s = 0; s < 16; s++) begin : g_entry
     localparam int TILE = s / 4;
     localparam int SLOT = s % 4;
@@ -485,33 +510,27 @@ module loop_sched (
   // ------------------------------------------------------------------------
   // Launch
   // ------------------------------------------------------------------------
-  // Stored jobs launch on a grid of nine cycles, so every bank access of
-  // one job keeps its cycle modulo 9 and jobs in flight never collide. The
-  // grid restarts at a launch after the pipeline has drained. A job
-  // launches no earlier than 12 cycles after its fetch, once the pending
-  // bits that its answer cleared have settled, and not while the previous
-  // job of its satellite is in flight.
+  // Jobs launch on a grid of nine cycles, so every bank access of one job
+  // keeps its cycle modulo 9 and jobs in flight never collide. The grid
+  // restarts at a launch after the pipeline has drained. A job does not
+  // launch while the previous job of its satellite is in flight.
   logic [15:0][3:0] fetch_age_q;
   logic [15:0]      settled;
   logic [15:0]      launchable;
-  logic [15:0]      flight_q;
   logic [3:0]       last_sat_q;
-  logic             candidate_valid_q;
-  logic [3:0]       candidate_sat_q;
   logic             pick_valid;
   logic [3:0]       pick_sat;
   logic [3:0]       phase_q;
   logic [5:0]       since_launch_q;
-  logic             launch;
   logic             grid_wrap;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      settled[s] = (fetch_age_q[s] >= 4'(SETTLE_AGE));
+      settled[s] = (fetch_age_q[s] >= 4'(SETTLE_AGE)) & ~fetch_now[s];
     end
   end
 
-  assign launchable = stored_q & settled & ~flight_q;
+  assign launchable = (eligible | waiting_q) & ~flight_q;
 
   always_comb begin
     logic [3:0] sat;
@@ -536,11 +555,8 @@ module loop_sched (
     end
   end
 
-  assign launch = candidate_valid_q
-                & launchable[candidate_sat_q]
-                & ((phase_q == 4'(LAUNCH_PHASE)) | (since_launch_q >= 6'(IDLE_CYCLES)));
-
-  assign grid_wrap = launch | (phase_q == 4'(LAUNCH_PHASE));
+  assign grid_ready = (phase_q == 4'(LAUNCH_PHASE)) | (since_launch_q >= 6'(IDLE_CYCLES));
+  assign grid_wrap  = launch | (phase_q == 4'(LAUNCH_PHASE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -561,12 +577,13 @@ module loop_sched (
     end
   end
 
-  // Fetch age, present bands and stored jobs
+  // Fetch age, present bands, formed and waiting jobs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_age_q <= {16{4'(SETTLE_AGE)}};
-      present_q   <= '0;
-      stored_q    <= '0;
+      fetch_age_q  <= {16{4'(SETTLE_AGE)}};
+      present_q    <= '0;
+      job_formed_q <= '0;
+      waiting_q    <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
         if (fetch_now[s]) begin
@@ -581,10 +598,20 @@ module loop_sched (
           present_q[s][beat_band_q[s/4]] <= beat_count_match[s/4];
         end
 
-        if (answer_stored[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
-          stored_q[s] <= 1'b1;
-        end else if (launch && candidate_sat_q == 4'(s)) begin
-          stored_q[s] <= 1'b0;
+        if (fetch_start[s]) begin
+          job_formed_q[s] <= 1'b0;
+        end else if (answer_first[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          job_formed_q[s] <= answer_formed[s/4];
+        end else if (e1_void[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          job_formed_q[s] <= 1'b0;
+        end
+
+        if (launch && candidate_sat_q == 4'(s)) begin
+          waiting_q[s] <= 1'b0;
+        end else if (fetch_start[s]) begin
+          waiting_q[s] <= 1'b1;
+        end else if (answer_unformed[s/4] && answer_slot_q[s/4] == 2'(s % 4)) begin
+          waiting_q[s] <= 1'b0;
         end
       end
     end
@@ -594,10 +621,27 @@ module loop_sched (
   // Job slots
   // ------------------------------------------------------------------------
   // Slot i holds the launch made 9 i to 9 i + 8 cycles ago, and its age is
-  // 9 i + phase. The slots shift when the grid wraps.
+  // 9 i + phase. The slots shift when the grid wraps. Whether a job formed
+  // is known by age 6 and goes with the job from slot 1 on.
   logic [5:0]      slot_valid_q;
+  logic [5:0]      slot_formed_q;
   logic [5:0][3:0] slot_sat_q;
   logic            clk_slots;
+  logic            slot0_formed;
+  logic            slot0_enable_q;
+
+  // A job forms if its answer holds the E1 dump and its satellite is
+  // enabled at age 4, where the E1 beat of an answer read at the launch
+  // arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot0_enable_q <= 1'b0;
+    end else if (phase_q == 4'd4) begin
+      slot0_enable_q <= cfg_sat_enable[slot_sat_q[0]];
+    end
+  end
+
+  assign slot0_formed = job_formed_q[slot_sat_q[0]] & slot0_enable_q;
 
   // The reset opens the gate. A simulation that starts with the reset
   // already low sees no falling edge, so these flops reset only on a clock
@@ -611,52 +655,47 @@ module loop_sched (
 
   always_ff @(posedge clk_slots or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q <= '0;
-      slot_sat_q   <= '0;
+      slot_valid_q  <= '0;
+      slot_formed_q <= '0;
+      slot_sat_q    <= '0;
     end else begin
-      slot_valid_q <= {slot_valid_q[4:0], launch};
-      slot_sat_q   <= {slot_sat_q[4:0], candidate_sat_q};
+      slot_valid_q  <= {slot_valid_q[4:0], launch};
+      slot_formed_q <= {slot_formed_q[4:1], slot0_formed, 1'b0};
+      slot_sat_q    <= {slot_sat_q[4:0], candidate_sat_q};
     end
   end
 
   // ------------------------------------------------------------------------
   // Secondary chip lookups
   // ------------------------------------------------------------------------
-  // The rows of the bands in the job are read at ages 5, 7 and 9
+  // The rows of the joining bands are read at ages 5, 7 and 9. A second
+  // beat that arrives in the lookup cycle is taken from the beat register.
   logic       lookup_e1;
   logic       lookup_e5a;
   logic       lookup_e5b;
   logic [3:0] lookup_sat;
+  logic [1:0] lookup_tile;
   logic [1:0] lookup_band;
-  logic       secondary_valid_q;
-  logic [3:0] secondary_sat_q;
-  logic [1:0] secondary_band_q;
-  logic [6:0] secondary_index_q;
+  logic       lookup_formed;
+  logic       lookup_bypass;
+  logic       lookup_present;
 
-  assign lookup_e1   = slot_valid_q[0] & (phase_q == 4'd4);
-  assign lookup_e5a  = slot_valid_q[0] & (phase_q == 4'd6);
-  assign lookup_e5b  = slot_valid_q[0] & (phase_q == 4'd8);
-  assign lookup_sat  = slot_sat_q[0];
-  assign lookup_band = lookup_e1 ? 2'd0 : (lookup_e5a ? 2'd1 : 2'd2);
+  assign lookup_e1      = slot_valid_q[0] & (phase_q == 4'd5);
+  assign lookup_e5a     = slot_valid_q[0] & (phase_q == 4'd7);
+  assign lookup_e5b     = slot_valid_q[1] & (phase_q == 4'd0);
+  assign lookup_sat     = lookup_e5b ? slot_sat_q[1] : slot_sat_q[0];
+  assign lookup_tile    = lookup_sat[3:2];
+  assign lookup_band    = lookup_e1 ? 2'd0 : (lookup_e5a ? 2'd1 : 2'd2);
+  assign lookup_formed  = lookup_e5b ? slot_formed_q[1] : slot0_formed;
+  assign lookup_bypass  = beat_second_half[lookup_tile]
+                        & (answer_slot_q[lookup_tile] == lookup_sat[1:0])
+                        & (beat_band_q[lookup_tile] == lookup_band);
+  assign lookup_present = lookup_bypass ? beat_count_match[lookup_tile] : present_q[lookup_sat][lookup_band];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      secondary_valid_q <= 1'b0;
-    end else begin
-      secondary_valid_q <= (lookup_e1 | lookup_e5a | lookup_e5b) & present_q[lookup_sat][lookup_band];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    secondary_sat_q   <= lookup_sat;
-    secondary_band_q  <= lookup_band;
-    secondary_index_q <= store_index[lookup_sat][lookup_band];
-  end
-
-  assign secondary_valid = secondary_valid_q;
-  assign secondary_sat   = secondary_sat_q;
-  assign secondary_band  = secondary_band_q;
-  assign secondary_index = secondary_index_q;
+  assign secondary_valid = (lookup_e1 | lookup_e5a | lookup_e5b) & lookup_formed & lookup_present;
+  assign secondary_sat   = lookup_sat;
+  assign secondary_band  = lookup_band;
+  assign secondary_index = lookup_bypass ? beat_data_q[lookup_tile][41:35] : store_index[lookup_sat][lookup_band];
 
   // ------------------------------------------------------------------------
   // Item and job emission
@@ -677,12 +716,11 @@ module loop_sched (
   logic [3:0] emit_sat;
   logic [1:0] emit_band;
   logic       clk_item;
-  logic       clk_job;
 
-  assign emit_e1   = slot_valid_q[0] & (phase_q == 4'd7);
-  assign emit_e5a  = slot_valid_q[1] & (phase_q == 4'd1);
-  assign emit_e5b  = slot_valid_q[1] & (phase_q == 4'd4);
-  assign emit_job  = slot_valid_q[1] & (phase_q == 4'd0);
+  assign emit_e1   = slot_valid_q[0] & slot0_formed & (phase_q == 4'd7);
+  assign emit_e5a  = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd1);
+  assign emit_e5b  = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd4);
+  assign emit_job  = slot_valid_q[1] & slot_formed_q[1] & (phase_q == 4'd0);
   assign emit_item = emit_e1 | emit_e5a | emit_e5b;
   assign emit_sat  = emit_e1 ? slot_sat_q[0] : slot_sat_q[1];
   assign emit_band = emit_e1 ? 2'd0 : (emit_e5a ? 2'd1 : 2'd2);
@@ -725,34 +763,8 @@ module loop_sched (
     item_early_late_q_q <= store_early_late_q[emit_sat][emit_band];
   end
 
-  // Job summary fields
-  logic [15:0] job_count_q;
-  logic [2:0]  job_present_q;
-  logic        job_data_sign_q;
-  logic [39:0] job_phase_e1_q;
-  logic [39:0] job_phase_e5a_q;
-  logic [39:0] job_phase_e5b_q;
-  logic [15:0] job_time_e5a_q;
-  logic [29:0] job_code_e5a_q;
-
-  clk_gate u_gate_job (
-    .clk       (clk),
-    .enable    (emit_job),
-    .scan_en   (scan_en),
-    .clk_gated (clk_job)
-  );
-
-  always_ff @(posedge clk_job) begin
-    job_count_q     <= store_count[slot_sat_q[1]];
-    job_present_q   <= present_q[slot_sat_q[1]];
-    job_data_sign_q <= store_data_sign[slot_sat_q[1]];
-    job_phase_e1_q  <= store_phase[slot_sat_q[1]][0];
-    job_phase_e5a_q <= store_phase[slot_sat_q[1]][1];
-    job_phase_e5b_q <= store_phase[slot_sat_q[1]][2];
-    job_time_e5a_q  <= store_time_e5a[slot_sat_q[1]];
-    job_code_e5a_q  <= store_code_e5a[slot_sat_q[1]];
-  end
-
+  // The job summary is read from the entry while job_valid is high, after
+  // the last second beat of a job launched with its fetch
   assign item_valid        = emit_valid_q;
   assign item_present      = emit_present_q;
   assign item_sat          = emit_sat_q;
@@ -764,14 +776,14 @@ module loop_sched (
 
   assign job_valid     = job_valid_q;
   assign job_sat       = job_sat_q;
-  assign job_count     = job_count_q;
-  assign job_present   = job_present_q;
-  assign job_data_sign = job_data_sign_q;
-  assign job_phase_e1  = job_phase_e1_q;
-  assign job_phase_e5a = job_phase_e5a_q;
-  assign job_phase_e5b = job_phase_e5b_q;
-  assign job_time_e5a  = job_time_e5a_q;
-  assign job_code_e5a  = job_code_e5a_q;
+  assign job_count     = store_count[job_sat_q];
+  assign job_present   = present_q[job_sat_q];
+  assign job_data_sign = store_data_sign[job_sat_q];
+  assign job_phase_e1  = store_phase[job_sat_q][0];
+  assign job_phase_e5a = store_phase[job_sat_q][1];
+  assign job_phase_e5b = store_phase[job_sat_q][2];
+  assign job_time_e5a  = store_time_e5a[job_sat_q];
+  assign job_code_e5a  = store_code_e5a[job_sat_q];
 
   // ------------------------------------------------------------------------
   // Busy, cancel and overrun
@@ -779,24 +791,29 @@ module loop_sched (
   // An entry is taken from the fetch until its job reads the last fields at
   // age 13, or for 12 cycles after the request when the answer forms no
   // job, once the stale pending bits of the answer have been replaced. A
-  // job is in flight from its launch to age 50, after its last state write.
+  // job is in flight from its launch to age 50, after its last state write,
+  // or to age 12 if it forms none.
   logic [15:0] cancel_q;
+  logic [15:0] launched_q;
   logic [15:0] noted_q;
   logic [15:0] overrun_pending_q;
   logic        overrun_q;
+  logic        release_short;
   logic        release_entry;
   logic        release_long;
   logic [15:0] overrun_new;
   logic [15:0] overrun_first;
 
+  assign release_short = slot_valid_q[1] & ~slot_formed_q[1] & (phase_q == 4'd3);
   assign release_entry = slot_valid_q[1] & (phase_q == 4'd4);
-  assign release_long  = slot_valid_q[5] & (phase_q == 4'd5);
-  assign overrun_new   = due_job & stored_q & settled & ~noted_q;
+  assign release_long  = slot_valid_q[5] & slot_formed_q[5] & (phase_q == 4'd5);
+  assign overrun_new   = due_job & waiting_q & settled & ~noted_q;
   assign overrun_first = overrun_pending_q & (~overrun_pending_q + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_busy_q      <= '0;
+      launched_q        <= '0;
       flight_q          <= '0;
       cancel_q          <= '0;
       noted_q           <= '0;
@@ -806,15 +823,21 @@ module loop_sched (
       for (int s = 0; s < 16; s++) begin
         if (fetch_start[s]) begin
           entry_busy_q[s] <= 1'b1;
-        end else if ((fetch_age_q[s] == 4'(SETTLE_AGE) && !stored_q[s]) || (release_entry && slot_sat_q[1] == 4'(s))) begin
+        end else if ((fetch_age_q[s] == 4'(SETTLE_AGE) && !job_formed_q[s]) || (release_entry && slot_sat_q[1] == 4'(s) && launched_q[s])) begin
           entry_busy_q[s] <= 1'b0;
+        end
+
+        if (launch && candidate_sat_q == 4'(s)) begin
+          launched_q[s] <= 1'b1;
+        end else if (fetch_start[s]) begin
+          launched_q[s] <= 1'b0;
         end
 
         if (launch && candidate_sat_q == 4'(s)) begin
           flight_q[s] <= 1'b1;
           cancel_q[s] <= 1'b0;
         end else begin
-          if (release_long && slot_sat_q[5] == 4'(s)) begin
+          if ((release_short && slot_sat_q[1] == 4'(s)) || (release_long && slot_sat_q[5] == 4'(s))) begin
             flight_q[s] <= 1'b0;
           end
           if ((entry_busy_q[s] || flight_q[s]) && !cfg_sat_enable[s]) begin
@@ -822,7 +845,7 @@ module loop_sched (
           end
         end
 
-        if (!stored_q[s]) begin
+        if (!waiting_q[s]) begin
           noted_q[s] <= 1'b0;
         end else if (overrun_new[s]) begin
           noted_q[s] <= 1'b1;
