@@ -144,11 +144,11 @@ The cases below were found while the specification was written.
                   registers loaded joined the phases of one    request and its second beat is answered
                   integration with the sums of another.        with an empty second beat and stays
                                                                pending.
-   D8   Serious   With all 16 satellites in test mode and the  None in this release. One dump register     Directed run
-                  E5 ends 46 to 144 cycles after the E1 ends,  per channel-band and one job every 9        ``e5_phase_sweep`` (open)
-                  the E1 and E5 dumps of a count are pending   cycles cannot serve these phases. A second
-                  together for fewer cycles than the 16        dump register per channel-band, or a
-                  requests take, and dumps are replaced.       faster job grid, is a change of the plan.
+   D8   Serious   With all 16 satellites in test mode and the  Each tile is read as soon as a satellite    Directed run
+                  E5 ends 46 to 144 cycles after the E1 ends,  falls due, the four tiles in parallel,      ``e5_phase_sweep``;
+                  the E1 and E5 dumps of a count are pending   into a per-satellite answer store, and      review of the answer store
+                  together for fewer cycles than the 16        jobs launch from the store on the grid      (section 6)
+                  requests take, and dumps are replaced.       (specification 5.1).
    ===  ========  ===========================================  ==========================================  ============================
 
 4 Release 1.1 findings
@@ -241,3 +241,50 @@ The tile's ``scan_en`` net, which repair strung through up to 75
 again by the placed pins after global placement, and the clock check
 bounds its arrival in ``shift`` (specification section 9, scan enable
 record).
+
+6 Answer store review
+=====================
+
+The answer store (specification 5.1 and 5.4) changes the architecture, so
+the changed plan was read against the requirements and the rest of the plan
+alone, working each case cycle by cycle. The plan was then fixed as below.
+
+.. table:: Findings of the answer store review
+
+   ===  ========  ===========================================  ==========================================  ==================================
+   ID   Severity  Failing case                                 Fix                                         Covered by
+   ===  ========  ===========================================  ==========================================  ==================================
+   A1   Serious   Section 10 sizes the top without the store.  None in the plan yet. The top's floorplan   The top's floorplan run, its
+                  About 7,300 added flops move the center      sizes the column from the synthesized       outline checks and ``make
+                  column from the strip width of 1,268 um to   cells, so the column and die follow from    check-clocks`` at the next layout
+                  about 1,590 um set by its cells, the die to  the next layout. The die stays far under    (open, not run).
+                  about 16.1 mm2 and the top's insertion to    its 20.2 mm2 limit. Section 10 and the
+                  an estimated 5.25 ns against 5.1.            insertion are measured again then.
+   A2   Minor     The margin of 5.1 fails after a count that   5.1 states this worst case and its          Directed run ``job_overrun``
+                  falls due only at its window close: the      margin, and that those satellites are
+                  next count falls due about 96 cycles later   counted in ``JOB_OVERRUNS``.
+                  with jobs still stored, and the last fetch
+                  ends about 12 cycles before a dump would be
+                  replaced.
+   A3   Minor     A late E5 dump was said to be fetched at     5.1 states that it is fetched once the      Directed run ``e5_late``
+                  once, although its satellite's entry may     entry is free.
+                  still be taken.
+   A4   Minor     ``SAT_BUSY`` was defined as a job stored or  The interface defines it as a fetch or a    Locked bench run ``conflicts``
+                  in flight, but it is also set for 12 cycles  job in progress. ``SAT_ENABLE`` is read at
+                  after a fetch that forms no job. The cycle   age 4 of the job, and a stored job of a
+                  at which ``SAT_ENABLE`` is read, and the     disabled satellite launches and forms
+                  fate of a stored job of a disabled           none.
+                  satellite, were not stated.
+   A5   Minor     E5 dumps of a satellite whose E1 band is     5.1 states that they are not fetched and    No run (open)
+                  stopped or not armed are never fetched, and  that each replaced one is counted. Not
+                  a lone E1 reset longer than the distance     changed in this release.
+                  less 40 cycles replaces one E5 dump per
+                  band.
+   ===  ========  ===========================================  ==========================================  ==================================
+
+The cases worked without a fault were every E5 distance from 0 to 191
+cycles with 16 satellites (smallest margin 56 cycles, at 95 and 96), entry
+reuse in steady operation (29 cycles), 1 ms mode, a lone E1 reset at its
+minimum length, unarmed E5 bands, the late and discarded dumps, and the
+bank schedule, which the store leaves unchanged.
+
