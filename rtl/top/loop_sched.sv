@@ -763,8 +763,40 @@ module loop_sched (
     item_early_late_q_q <= store_early_late_q[emit_sat][emit_band];
   end
 
-  // The job summary is read from the entry while job_valid is high, after
-  // the last second beat of a job launched with its fetch
+  // Job summary fields. The E5b second beat of a job launched with its
+  // fetch arrives at age 9, with the summary, and is taken from the beat
+  // register.
+  logic [15:0] job_count_q;
+  logic [2:0]  job_present_q;
+  logic        job_data_sign_q;
+  logic [39:0] job_phase_e1_q;
+  logic [39:0] job_phase_e5a_q;
+  logic [39:0] job_phase_e5b_q;
+  logic [15:0] job_time_e5a_q;
+  logic [29:0] job_code_e5a_q;
+  logic [3:0]  summary_sat;
+  logic        clk_job;
+
+  assign summary_sat = slot_sat_q[1];
+
+  clk_gate u_gate_job (
+    .clk       (clk),
+    .enable    (emit_job),
+    .scan_en   (scan_en),
+    .clk_gated (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    job_count_q     <= store_count[summary_sat];
+    job_present_q   <= {lookup_present, present_q[summary_sat][1:0]};
+    job_data_sign_q <= store_data_sign[summary_sat];
+    job_phase_e1_q  <= store_phase[summary_sat][0];
+    job_phase_e5a_q <= store_phase[summary_sat][1];
+    job_phase_e5b_q <= lookup_bypass ? beat_data_q[lookup_tile][111:72] : store_phase[summary_sat][2];
+    job_time_e5a_q  <= store_time_e5a[summary_sat];
+    job_code_e5a_q  <= store_code_e5a[summary_sat];
+  end
+
   assign item_valid        = emit_valid_q;
   assign item_present      = emit_present_q;
   assign item_sat          = emit_sat_q;
@@ -776,14 +808,14 @@ module loop_sched (
 
   assign job_valid     = job_valid_q;
   assign job_sat       = job_sat_q;
-  assign job_count     = store_count[job_sat_q];
-  assign job_present   = present_q[job_sat_q];
-  assign job_data_sign = store_data_sign[job_sat_q];
-  assign job_phase_e1  = store_phase[job_sat_q][0];
-  assign job_phase_e5a = store_phase[job_sat_q][1];
-  assign job_phase_e5b = store_phase[job_sat_q][2];
-  assign job_time_e5a  = store_time_e5a[job_sat_q];
-  assign job_code_e5a  = store_code_e5a[job_sat_q];
+  assign job_count     = job_count_q;
+  assign job_present   = job_present_q;
+  assign job_data_sign = job_data_sign_q;
+  assign job_phase_e1  = job_phase_e1_q;
+  assign job_phase_e5a = job_phase_e5a_q;
+  assign job_phase_e5b = job_phase_e5b_q;
+  assign job_time_e5a  = job_time_e5a_q;
+  assign job_code_e5a  = job_code_e5a_q;
 
   // ------------------------------------------------------------------------
   // Busy, cancel and overrun
