@@ -668,11 +668,10 @@ module loop_sched (
   // ------------------------------------------------------------------------
   // Secondary chip lookups
   // ------------------------------------------------------------------------
-  // The rows of the joining bands are read at ages 5, 7 and 9. A second
-  // beat that arrives in the lookup cycle is taken from the beat register.
-  logic       lookup_e1;
-  logic       lookup_e5a;
-  logic       lookup_e5b;
+  // The rows of the joining bands are read at ages 5, 7 and 9, each
+  // selected a cycle ahead. A second beat that arrives in the lookup cycle
+  // is taken from the beat register.
+  logic       lookup_q;
   logic [3:0] lookup_sat;
   logic [1:0] lookup_tile;
   logic [1:0] lookup_band;
@@ -680,19 +679,26 @@ module loop_sched (
   logic       lookup_bypass;
   logic       lookup_present;
 
-  assign lookup_e1      = slot_valid_q[0] & (phase_q == 4'd5);
-  assign lookup_e5a     = slot_valid_q[0] & (phase_q == 4'd7);
-  assign lookup_e5b     = slot_valid_q[1] & (phase_q == 4'd0);
-  assign lookup_sat     = lookup_e5b ? slot_sat_q[1] : slot_sat_q[0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_q    <= 1'b0;
+      lookup_sat  <= '0;
+      lookup_band <= '0;
+    end else begin
+      lookup_q    <= slot_valid_q[0] & ((phase_q == 4'd4) | (phase_q == 4'd6) | (phase_q == 4'd8));
+      lookup_sat  <= slot_sat_q[0];
+      lookup_band <= (phase_q == 4'd4) ? 2'd0 : ((phase_q == 4'd6) ? 2'd1 : 2'd2);
+    end
+  end
+
   assign lookup_tile    = lookup_sat[3:2];
-  assign lookup_band    = lookup_e1 ? 2'd0 : (lookup_e5a ? 2'd1 : 2'd2);
-  assign lookup_formed  = lookup_e5b ? slot_formed_q[1] : slot0_formed;
+  assign lookup_formed  = (lookup_band == 2'd2) ? slot_formed_q[1] : slot0_formed;
   assign lookup_bypass  = beat_second_half[lookup_tile]
                         & (answer_slot_q[lookup_tile] == lookup_sat[1:0])
                         & (beat_band_q[lookup_tile] == lookup_band);
   assign lookup_present = lookup_bypass ? beat_count_match[lookup_tile] : present_q[lookup_sat][lookup_band];
 
-  assign secondary_valid = (lookup_e1 | lookup_e5a | lookup_e5b) & lookup_formed & lookup_present;
+  assign secondary_valid = lookup_q & lookup_formed & lookup_present;
   assign secondary_sat   = lookup_sat;
   assign secondary_band  = lookup_band;
   assign secondary_index = lookup_bypass ? beat_data_q[lookup_tile][41:35] : store_index[lookup_sat][lookup_band];
@@ -725,6 +731,21 @@ module loop_sched (
   assign emit_sat  = emit_e1 ? slot_sat_q[0] : slot_sat_q[1];
   assign emit_band = emit_e1 ? 2'd0 : (emit_e5a ? 2'd1 : 2'd2);
 
+  // The entry read by an item is selected a cycle ahead, at ages 6, 9
+  // and 12
+  logic [3:0] item_sat_next_q;
+  logic [1:0] item_band_next_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_sat_next_q  <= '0;
+      item_band_next_q <= '0;
+    end else begin
+      item_sat_next_q  <= (phase_q == 4'd6) ? slot_sat_q[0] : slot_sat_q[1];
+      item_band_next_q <= (phase_q == 4'd6) ? 2'd0 : ((phase_q == 4'd0) ? 2'd1 : 2'd2);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_valid_q   <= 1'b0;
@@ -735,7 +756,7 @@ module loop_sched (
       job_sat_q      <= '0;
     end else begin
       emit_valid_q   <= emit_item;
-      emit_present_q <= emit_item & present_q[emit_sat][emit_band];
+      emit_present_q <= emit_item & present_q[item_sat_next_q][item_band_next_q];
       emit_sat_q     <= emit_sat;
       emit_band_q    <= emit_band;
       job_valid_q    <= emit_job;
@@ -757,10 +778,10 @@ module loop_sched (
   );
 
   always_ff @(posedge clk_item) begin
-    item_prompt_i_q     <= store_prompt_i[emit_sat][emit_band];
-    item_prompt_q_q     <= store_prompt_q[emit_sat][emit_band];
-    item_early_late_i_q <= store_early_late_i[emit_sat][emit_band];
-    item_early_late_q_q <= store_early_late_q[emit_sat][emit_band];
+    item_prompt_i_q     <= store_prompt_i[item_sat_next_q][item_band_next_q];
+    item_prompt_q_q     <= store_prompt_q[item_sat_next_q][item_band_next_q];
+    item_early_late_i_q <= store_early_late_i[item_sat_next_q][item_band_next_q];
+    item_early_late_q_q <= store_early_late_q[item_sat_next_q][item_band_next_q];
   end
 
   // Job summary fields. The E5b second beat of a job launched with its
