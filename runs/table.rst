@@ -73,6 +73,7 @@ standard-cell area without the macros.
    top, 1.2 build 5        6_final      +0.385    0.0        +0.051     0         0      1,002,349    open
    tile, 1.2 build 6       6_final      +0.059    0.0        +0.031     0         0      1,456,789    open
    top, 1.2 build 6        6_final      +0.404    0.0        +0.050     0         0      1,014,805    open
+   top, answer store       3_place      +0.001    0.0        +0.049     0.10      open   1,642,117    83.7%
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.

@@ -52,6 +52,21 @@ band outside a job is judged locked by its stored count (specification
 5.5), and an E1 integration that an E1 reset lengthened stays half done
 (specification 3.5). Each has a directed run (`make check-faults`).
 
+The latest mend reads the tiles into an answer store in the top. A due
+satellite is fetched from its tile at once, the four tiles in parallel, and
+its fields wait in the satellite's entry until its job launches on the
+9-cycle grid, so every job holds all three bands at any distance of the E5
+ends from the E1 ends (specification 5.1, design review D8 and A1 to A5).
+The tile is unchanged. The top synthesizes to 67,737 cells with 14,690
+flops, against 47,142 and 7,070 before the store, its center column widens
+from 1,268 to 1,774 um, and the die from 15.27 to 16.66 mm2 (limit 20.2).
+It meets timing at placement (+0.001 ns slow setup, `runs/answer_store.rst`).
+The locked bench passes
+19 of 19 runs on this RTL, and the directed run `e5_phase_sweep` passes at
+E5 distances of 51, 75, 95, 111 and 141 cycles with no dump or job
+overrun. The top has not been laid out with the store yet, so the top's
+figures below are of the RTL before it.
+
 The sixth build of 1.2 (`runs/release_1_2_run6.rst`) took both levels
 from synthesis to GDS with `make tile` and `make top`, with no hand step.
 The RTL is that of the fifth build. Each level now places a protection
@@ -92,8 +107,7 @@ diode joins the net only above Metal3, and two of one `sg13g2_mux2_1` at
 
 The dump latency, counted from the last sample at the west pins as the
 requirements count it, is 14 cycles for E1 and 13 for E5 against 12, and
-is not met. With all 16 satellites in test mode, E5 integration ends
-between about 46 and 144 cycles after the E1 ends lose dumps (open items).
+is not met.
 
 Release 1.0 is commit d6549df (`runs/release_1_0.rst`) and release 1.1 is
 commit 144ba97 (`runs/release_1_1.rst`). To rebuild either, check out its
@@ -238,17 +252,20 @@ noticed and left:
   decks alone held up to 38 GB at once in the first release 1.2 run, and
   with the own checks and two ECO trials beside them the kernel ended two
   of them.
-- In test mode with all 16 satellites, E5 ends from about 46 cycles after
-  the E1 ends to about 144 lose dumps in every integration, and the
-  directed run `e5_phase_sweep` fails (listed in `signoff/pending`): at 51
-  to 141 cycles it counts 9 to 92 overwritten dumps and up to 40 of 128
-  records without both E5 bands. Each channel-band holds one dump, so the
-  E1 and E5 dumps of a count are pending together for 192 cycles less
-  their distance, and the 16 requests of a count span 135 cycles of the
-  9-cycle job grid (specification 5.1, design review D8). Serving every
-  phase needs a second dump register per channel-band or a faster job
-  grid, which is a change of the plan. Every lost dump is counted in
-  `DUMP_OVERRUNS`, and no record joins two integrations.
+- The top is not laid out with the answer store. The sixth build's top,
+  its sign-off figures and its layout picture are of the RTL before it,
+  and a sign-off of the top on the present RTL would fail its checks that
+  compare the layout with the RTL. The store adds about 7,600 flops to
+  the center column, which the floorplan sizes from the synthesized cells
+  (die 16.66 mm2 at placement). The review estimates a top insertion
+  delay near the 5.1 ns limit from the wider column, to be measured at
+  the next layout (design review A1).
+- A trial of diodes held against the gates they protect, with a diode
+  for each gate that an ECO round adds on an edge net, is on the branch
+  `edge-diodes`. It was built through the tile's routing only, where the
+  own antenna check found 6 gates at ratios of 200.0 to 200.9 that
+  OpenROAD's cumulative check reads just under 200, and it has not been
+  merged.
 - The late E5 run counts in both configurations' mutant and coverage
   checks as an extra bench, which a run under the release bars leaves
   out. On the present RTL the top then catches 27 of 30 and 16 of 20 and
