@@ -254,12 +254,12 @@ alone, working each case cycle by cycle. The plan was then fixed as below.
    ===  ========  ===========================================  ==========================================  ==================================
    ID   Severity  Failing case                                 Fix                                         Covered by
    ===  ========  ===========================================  ==========================================  ==================================
-   A1   Serious   Section 10 sizes the top without the store.  None in the plan yet. The top's floorplan   The top's floorplan run, its
-                  About 7,300 added flops move the center      sizes the column from the synthesized       outline checks and ``make
-                  column from the strip width of 1,268 um to   cells, so the column and die follow from    check-clocks`` at the next layout
-                  about 1,590 um set by its cells, the die to  the next layout. The die stays far under    (open, not run).
-                  about 16.1 mm2 and the top's insertion to    its 20.2 mm2 limit. Section 10 and the
-                  an estimated 5.25 ns against 5.1.            insertion are measured again then.
+   A1   Serious   Section 10 sizes the top without the store.  None in the plan yet. The top's floorplan   ``make check-floorplan`` on the
+                  About 7,300 added flops move the center      sizes the column from the synthesized       placed top: the outline rule
+                  column from the strip width of 1,268 um to   cells, so the column and die follow from    fails at 16.66 mm2 against the
+                  about 1,590 um set by its cells, the die to  the next layout. The die stays under its    plan's 15.5 (open). ``make
+                  about 16.1 mm2 and the top's insertion to    20.2 mm2 limit. Section 10 and the          check-clocks`` at the next layout
+                  an estimated 5.25 ns against 5.1.            insertion are measured again then.          (not run).
    A2   Minor     The margin of 5.1 fails after a count that   5.1 states this worst case and its          Directed run ``job_overrun``
                   falls due only at its window close: the      margin, and that those satellites are
                   next count falls due about 96 cycles later   counted in ``JOB_OVERRUNS``.

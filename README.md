@@ -259,7 +259,10 @@ noticed and left:
   the center column, which the floorplan sizes from the synthesized cells
   (die 16.66 mm2 at placement). The review estimates a top insertion
   delay near the 5.1 ns limit from the wider column, to be measured at
-  the next layout (design review A1).
+  the next layout (design review A1). The project's floorplan check
+  fails on the placed top: its outline rule allows the plan's 15.5 mm2,
+  and its column density rule reads the sixth build's final database,
+  which predates the wider column (both listed in `signoff/pending`).
 - A trial of diodes held against the gates they protect, with a diode
   for each gate that an ECO round adds on an edge net, is on the branch
   `edge-diodes`. It was built through the tile's routing only, where the
