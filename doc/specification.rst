@@ -303,7 +303,9 @@ otherwise.
 Jobs launch round robin, one at a time, on a grid of 9 cycles. A launch
 takes a fetched job or a due satellite that is not yet fetched, whose tile
 then fetches it in the launch cycle, so an idle pipeline starts a job as
-soon as it falls due. A job does not launch while the previous job of its
+soon as it falls due. A due satellite that is not yet fetched launches
+only if its tile is not fetching another satellite in that cycle;
+otherwise no job launches in that grid slot. A job does not launch while the previous job of its
 satellite is in flight. A job forms if its answer holds the E1 dump and the
 satellite's ``SAT_ENABLE`` bit is 1 at age 4. Otherwise its dumps are
 discarded and it frees its grid slot at age 12. Every event of a job comes
@@ -347,7 +349,7 @@ satellites end within 40 cycles. Every job therefore holds all three bands
 at any distance of the E5 ends from the E1 ends, in both integration modes.
 The smallest margin comes after a count that falls due only when its window
 closes, with no E5 dump, as after a lone E5 reset. The next count then
-falls due about 96 cycles later while up to seven jobs still wait in the
+falls due about 96 cycles later while up to five jobs still wait in the
 store, those satellites are fetched as their entries free, and the last
 fetch ends about 12 cycles before the next dump would replace one. Those
 satellites are counted in ``JOB_OVERRUNS`` (section 5.4), and no dump is

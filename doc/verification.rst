@@ -529,9 +529,11 @@ run is built with Verilator and the kit's SRAM and clock gate models, and
 ends with ``BENCH PASS`` only when every check held. ``make
 check-faults-bad`` applies each run's patch from ``tests/cases/faults`` to
 a copy of the RTL and requires the run to fail. The patch takes the rule's
-mend out, or for ``job_overrun`` plants a scheduler fault that the locked
-bench passes: a job held active for one cycle only. CI runs
-``job_overrun`` and its bad case.
+mend out, or plants a scheduler fault for the two runs whose rule has no
+earlier mend. For ``job_overrun`` it counts a satellite that falls due
+while its previous job is in flight instead of stored, and for
+``e5_phase_sweep`` it fetches the four tiles one at a time instead of in
+parallel. CI runs ``job_overrun`` and its bad case.
 
 .. table:: Directed fault runs
 
@@ -567,9 +569,13 @@ bench passes: a job held active for one cycle only. CI runs
                          overwritten
    ``e5_phase_sweep``    With all 16 satellites in test mode and the E5 ends 51,   Specification 5.1
                          75, 95, 111 and 141 cycles after the E1 ends, no dump is
-                         overwritten, every count has one record with bands 111,
-                         and each record carries the carrier cycles of the E1
-                         dump of its count. This run fails (see below)
+                         overwritten and no job overrun is counted over eight
+                         counts per offset (``DUMP_OVERRUNS`` and
+                         ``JOB_OVERRUNS`` unchanged, ``STATUS[0]`` clear), every
+                         count has one record with bands 111, and each record
+                         carries the carrier cycles of the E1 dump of its count.
+                         Before the judged counts ``JOB_OVERRUNS`` rises by
+                         exactly 5 at 111 and 141 cycles and by 0 otherwise
    ``tile_answer``       A tile answer holds exactly the pending dumps that the    Interface 2.1
                          rule of interface 2.1 admits, and never joins two
                          integrations: requests at every cycle from 10 before
@@ -585,39 +591,54 @@ bench passes: a job held active for one cycle only. CI runs
    ``e1_reset_half``     E5 counts follow the E1 integration in progress when an   Specification 3.5
                          E1 reset interrupts it after 8 to 27 slots, with the
                          slots before the reset counted
-   ``job_overrun``       A job that falls due while its satellite's previous job   Specification 5.4
-                         is in flight is counted: ten satellites in test mode
-                         with the E5 ends 90 cycles after the E1 ends count no
-                         overrun, and after a lone E5 reset the first count
-                         due 8 cycles after its E1 dump counts 3 to 5 in
-                         ``JOB_OVERRUNS`` and sets ``STATUS[0]``, with no dump
-                         overwritten and one record per count
+   ``job_overrun``       A satellite that falls due while its previous job still   Specification 5.4
+                         waits in the answer store is counted once for that job:
+                         16 satellites in test mode with the E5 ends 41 cycles
+                         before the E1 ends count no overrun in four counts. A
+                         lone E5 reset then holds E5 for one integration, so the
+                         count without E5 falls due at its window close, where
+                         the idle pipeline starts its first job at once, and
+                         the next count falls due about 96 cycles later.
+                         ``JOB_OVERRUNS`` rises by exactly 5 at that count, and
+                         ``STATUS[0]`` is set and clears on a write of 1. The
+                         count after it adds no overrun and leaves ``STATUS``
+                         at 0. No dump is overwritten, the five counts after
+                         that add no overrun, and every count has one record,
+                         with bands 001 for the count without E5 and 111
+                         otherwise
    ====================  ========================================================  ====================
 
 The first record of a late E5 stream and the records of the counts around
 the E5 reset are not judged, because an E5 band is awaited only once one of
 its integrations has ended.
 
-The ``e5_phase_sweep`` run fails and stays in the set as a listed miss.
-Each channel-band holds one dump and the 16 requests of a count span 135
-cycles of the 9-cycle grid, so with all 16 satellites in test mode the E1
-and E5 dumps of a count are pending together long enough only while the E5
-ends lie within about 46 cycles of the E1 ends (specification 5.1). Its
-figures on the present RTL are listed below. No record joins fields of two
-integrations, and every lost dump is counted in ``DUMP_OVERRUNS``.
+The ``e5_phase_sweep`` run passes, and every figure of the table below is
+0 on the present RTL. Its bad case fetches the four tiles one at a time, so
+the 16 fetches of a count span 135 cycles and some dumps are replaced before
+their job reads them. The run then fails with the figures below. That copy
+also counts job overruns in the judged counts, so its check of
+``JOB_OVERRUNS`` and ``STATUS[0]`` fails too.
 
-.. table:: Run ``e5_phase_sweep``, eight judged counts of 16 satellites per offset
+.. table:: Run ``e5_phase_sweep`` on its bad case, eight judged counts of 16 satellites per offset
 
-   ========  ========  ==============  ====================  ====================
-   Offset    Overruns  Counts without  Records without both  Records with wrong
-   (cycles)            a record        E5 bands              carrier cycles
-   ========  ========  ==============  ====================  ====================
-   51        9         8               0                     0
-   75        51        12              12                    0
-   95        79        28              20                    0
-   111       92        0               40                    0
-   141       23        0               8                     0
-   ========  ========  ==============  ====================  ====================
+   ========  ========  ============  ==============  ====================  ====================
+   Offset    Overruns  Job overruns  Counts without  Records without both  Records with wrong
+   (cycles)                          a record        E5 bands              carrier cycles
+   ========  ========  ============  ==============  ====================  ====================
+   51        14        34            4               12                    0
+   75        64        26            24              16                    0
+   95        94        10            32              24                    0
+   111       120       28            0               48                    0
+   141       60        45            0               24                    0
+   ========  ========  ============  ==============  ====================  ====================
+
+Each E5 restart of ``e5_phase_sweep`` is followed by two settling counts.
+At 111 and 141 cycles the count of the first E1 end after the restart has
+no E5 dump and falls due at its window close. The second settling count
+then finds 5 of those jobs still stored, as in ``job_overrun``, and the run
+requires exactly those 5 before the judged counts. The jobs of the second
+settling count leave the store before the first judged count falls due, so
+that count is judged with no overrun.
 
 In ``e5_half_close`` each of the two satellites finds its E5 dumps pending
 when its E1 dump arrives, at every offset but the one at the close, so a
@@ -631,8 +652,16 @@ reset points, so a change of the reset length or of the restart delay
 needs a new order; it flags a repeated E5 count only where the rule does
 not give one, since an interrupted integration can give the same E5 count
 twice. The ``core_reset_read`` sweep is fixed, not random. The
-``job_overrun`` run counts 4 overruns and accepts 3 to 5, because the
-grid's phase after an idle spell is free within its 9 cycles, so a fault
-that shifts the in-flight span by a few cycles passes it. It does not show
-which satellites overran, and it does not reach saturation, 1 ms mode or
-a launch that forms no job.
+``job_overrun`` run requires exactly 5 and then 0 overruns, since the idle
+pipeline leaves the grid no free phase. The count that overruns falls due
+between two launches 9 cycles apart, and the count after it falls due a
+few cycles after the last launch, so a fault that shifts the launches
+against the dues by only a few cycles can pass it. Each satellite that it
+counts falls due long after the first 12 cycles that follow its previous
+fetch, so a count that starts at the fetch passes. With the E5 ends 41
+cycles before the E1 ends, the fetches of the stored satellites end long
+before a dump could be replaced, so the worst-case margin of specification
+5.1 is not approached. It does not show which satellites overran, does
+not read ``SAT_BUSY``, and does not reach saturation, 1 ms mode or a fetch
+that forms no job. ``e5_phase_sweep`` judges the job overruns of its
+settling counts only as a total per offset.

@@ -9,6 +9,9 @@ module e5_phase_sweep_tb;
   localparam logic [15:0] ADDR_STATUS        = 16'h0010;
   localparam logic [15:0] ADDR_QUEUE_DROPS   = 16'h0014;
   localparam logic [15:0] ADDR_DUMP_OVERRUNS = 16'h0018;
+  localparam logic [15:0] ADDR_JOB_OVERRUNS  = 16'h001C;
+
+  localparam logic [31:0] STATUS_JOB_OVERRUN = 32'h0000_0001;
 
   localparam int          SATELLITES   = 16;
   localparam logic [15:0] FIRST_COUNT  = 16'd5000;
@@ -22,6 +25,12 @@ module e5_phase_sweep_tb;
   // and the E5 ends on even ones, so every offset is odd.
   localparam int OFFSETS            = 5;
   localparam int E5_OFFSET [OFFSETS] = '{51, 75, 95, 111, 141};
+
+  // Past the half point the first settling count has no E5 dump and falls
+  // due at its window close. The second then finds 5 of its jobs still
+  // stored, as in the job_overrun run, and its own jobs leave the store
+  // before the first judged count falls due.
+  localparam int BACKLOG_OVERRUNS = 5;
 
   // =========================================================================
   // E1 dumps in the tiles
@@ -168,15 +177,26 @@ module e5_phase_sweep_tb;
       fail($sformatf("offset %0d: %0d E5a ends at the offset, expected %0d", offset, reached, JUDGED));
   endtask
 
-  task automatic judge_offset(input int offset, input logic [15:0] first, input logic [31:0] overruns);
+  task automatic judge_offset(input int offset, input logic [15:0] first, input logic [31:0] overruns,
+                              input logic [31:0] settle_overruns, input logic [31:0] job_overruns,
+                              input logic [31:0] status);
     int missing;
     int partial;
     int disagree;
+    int backlog;
     missing  = 0;
     partial  = 0;
     disagree = 0;
+    backlog  = offset > INTEGRATION / 2 ? BACKLOG_OVERRUNS : 0;
+    if (settle_overruns != backlog)
+      fail($sformatf("offset %0d: JOB_OVERRUNS rose by %0d before the judged counts, expected %0d",
+                     offset, settle_overruns, backlog));
     if (overruns != 0)
       fail($sformatf("offset %0d: DUMP_OVERRUNS rose by %0d over the judged counts", offset, overruns));
+    if (job_overruns != 0)
+      fail($sformatf("offset %0d: JOB_OVERRUNS rose by %0d over the judged counts", offset, job_overruns));
+    if (status & STATUS_JOB_OVERRUN)
+      fail($sformatf("offset %0d: STATUS 0x%08h after the judged counts, job overrun bit set", offset, status));
 
     for (int satellite = 0; satellite < SATELLITES; satellite++)
       for (logic [15:0] count = first; count < first + 16'(JUDGED); count++) begin
@@ -212,8 +232,9 @@ module e5_phase_sweep_tb;
         end
       end
 
-    $display("offset %0d: counts %0d to %0d, overruns %0d, missing counts %0d, records without all bands %0d, carrier cycles disagree %0d",
-             offset, first, first + 16'(JUDGED - 1), overruns, missing, partial, disagree);
+    $display("offset %0d: counts %0d to %0d, overruns %0d, settling job overruns %0d, job overruns %0d, missing counts %0d, records without all bands %0d, carrier cycles disagree %0d",
+             offset, first, first + 16'(JUDGED - 1), overruns, settle_overruns, job_overruns, missing, partial,
+             disagree);
   endtask
 
   initial begin
@@ -222,6 +243,9 @@ module e5_phase_sweep_tb;
     longint      first_end [OFFSETS];
     logic [31:0] overruns_before [OFFSETS];
     logic [31:0] overruns_after [OFFSETS];
+    logic [31:0] jobs_before [OFFSETS];
+    logic [31:0] jobs_after [OFFSETS];
+    logic [31:0] status_after [OFFSETS];
     logic [31:0] drops;
     logic [31:0] status;
     bench_start("e5_phase_sweep", 50_000);
@@ -266,8 +290,12 @@ module e5_phase_sweep_tb;
       last_end         = first_end[phase] + (SETTLE + JUDGED - 1) * INTEGRATION;
       drain_until(first_end[phase] + (SETTLE - 1) * INTEGRATION + 20);
       apb_read(ADDR_DUMP_OVERRUNS, overruns_before[phase]);
+      apb_read(ADDR_JOB_OVERRUNS, jobs_before[phase]);
+      apb_write(ADDR_STATUS, STATUS_JOB_OVERRUN);
       drain_until(last_end + INTEGRATION + offset + 30);
       apb_read(ADDR_DUMP_OVERRUNS, overruns_after[phase]);
+      apb_read(ADDR_JOB_OVERRUNS, jobs_after[phase]);
+      apb_read(ADDR_STATUS, status_after[phase]);
     end
 
     // -----------------------------------------------------------------------
@@ -288,7 +316,9 @@ module e5_phase_sweep_tb;
       longint first_judged;
       first_judged = first_end[phase] + SETTLE * INTEGRATION;
       expect_offset(E5_OFFSET[phase], first_judged);
-      judge_offset(E5_OFFSET[phase], count_at(first_judged), overruns_after[phase] - overruns_before[phase]);
+      judge_offset(E5_OFFSET[phase], count_at(first_judged), overruns_after[phase] - overruns_before[phase],
+                   jobs_before[phase] - (phase == 0 ? 32'd0 : jobs_after[phase - 1]),
+                   jobs_after[phase] - jobs_before[phase], status_after[phase]);
     end
 
     $display("FIGURE e5_phase_sweep_judged_records %0d", judged_records);

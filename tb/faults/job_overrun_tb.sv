@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 // ===========================================================================
-// job_overrun_tb.sv: jobs that fall due while their satellite is busy
+// job_overrun_tb.sv: satellites due while their previous job is stored
 // ===========================================================================
 module job_overrun_tb;
 
@@ -10,26 +10,27 @@ module job_overrun_tb;
   localparam logic [15:0] ADDR_DUMP_OVERRUNS = 16'h0018;
   localparam logic [15:0] ADDR_JOB_OVERRUNS  = 16'h001C;
 
-  localparam logic [31:0] STATUS_JOB_OVERRUN  = 32'h0000_0001;
-  localparam logic [31:0] STATUS_DUMP_OVERRUN = 32'h0000_0004;
+  localparam logic [31:0] STATUS_JOB_OVERRUN = 32'h0000_0001;
 
-  localparam int          SATELLITES  = 10;
+  localparam int          SATELLITES  = 16;
   localparam logic [15:0] FIRST_COUNT = 16'd100;
-  localparam int          E5_DELAY    = 89;
+  localparam int          E5_LEAD     = 41;
 
   // Integrations by index from the first count
-  localparam int LAST_WITH_E5 = 3;
-  localparam int FIRST_EARLY  = LAST_WITH_E5 + 3;
-  localparam int LAST_JUDGED  = FIRST_EARLY + 3;
+  localparam int SKIPPED     = 4;
+  localparam int LAST_JUDGED = 10;
 
-  // The satellites of the last awaited count fall due at the window close,
-  // 96 cycles after their E1 dump, and take the grid one after another.
-  // Their next E1 dump is due 8 cycles after it shows, 200 cycles after the
-  // previous one. With a grid phase of 0 to 8 cycles and 2 cycles of edge
-  // alignment, the jobs of the 8th to 10th requests are then in flight for
-  // certain, and those of the 6th and 7th may be.
-  localparam int MIN_OVERRUNS = 3;
-  localparam int MAX_OVERRUNS = 5;
+  // The skipped count has no E5 dump, so its 16 satellites fall due
+  // together when the window closes. The pipeline is idle then and starts
+  // the first job at once, so the grid has no free phase, and job k
+  // launches 9 k cycles after the first. The next E1 dumps show 96 cycles
+  // after the half flag, to within its E1 slot, so the next count falls due
+  // between the launches of jobs 10 and 11, at 90 and 99 cycles, and finds
+  // jobs 11 to 15 still stored. Its own jobs follow on the grid without a
+  // gap, so the last one launches at 279 cycles, 6 to 9 cycles before the
+  // count after it falls due, and that count adds none.
+  localparam int FIRST_OVERRUNS  = 5;
+  localparam int SECOND_OVERRUNS = 0;
 
   longint base;
 
@@ -38,7 +39,7 @@ module job_overrun_tb;
   endfunction
 
   function automatic longint e5_end(input int integration);
-    return base + E5_DELAY + E5_END_OFFSET + longint'(integration) * INTEGRATION;
+    return e1_end(integration) - E5_LEAD;
   endfunction
 
   // Zero state and code words, as setup_satellite_zero leaves satellite 0
@@ -83,13 +84,14 @@ module job_overrun_tb;
     logic [31:0] dump_overruns;
     logic [31:0] status;
     logic [31:0] clean_overruns;
-    logic [31:0] early_overruns;
+    logic [31:0] first_overruns;
+    logic [31:0] second_overruns;
     logic [31:0] steady_overruns;
     int          judged;
-    bench_start("job_overrun", 30_000);
+    bench_start("job_overrun", 40_000);
 
     // -----------------------------------------------------------------------
-    // Ten satellites on three bands
+    // Sixteen satellites on three bands
     // -----------------------------------------------------------------------
     setup_satellite_zero(CTRL_TEST_INT);
     for (int satellite = 1; satellite < SATELLITES; satellite++)
@@ -103,90 +105,105 @@ module job_overrun_tb;
       for (int band = E1; band <= E5B; band++)
         cb_write(tile, index + band, CB_CTRL, 1);
     end
-    apb_write(ADDR_SAT_ENABLE, 32'((33'd1 << SATELLITES) - 1));
+    apb_write(ADDR_SAT_ENABLE, 32'hFFFF);
     apb_flush();
 
-    // Every E5 end comes 90 cycles after the E1 end of its count. Each job
-    // waits for its E5 dumps, and the ten requests on the 9-cycle grid still
-    // end before the next E1 end.
-    base = ((core_cycle + 40) / 6) * 6 + 3;
+    // The E5 ends come 41 cycles before the E1 ends, so all 16 satellites
+    // fall due together when their E1 dumps show
+    base = ((core_cycle + 80) / 6) * 6;
+    start_e5(base + E1_END_OFFSET - E5_LEAD - E5_END_OFFSET);
     start_e1(base);
-    start_e5(base + E5_DELAY);
 
     // -----------------------------------------------------------------------
-    // No job due early
+    // One count without E5
     // -----------------------------------------------------------------------
-    wait_cycle(e5_end(LAST_WITH_E5) + 20);
-
-    // The front end stops its E5 streams with an E5 reset between two E5
-    // ends. No E5 slot reaches the tiles after it, so the E5 bands stand
-    // still, and the last E5 dumps stay pending for the jobs of their count.
+    // A lone E5 reset after an E5 end holds the E5 bands for one whole
+    // integration. The restart keeps the E5 phase, so the skipped count has
+    // no E5 dump and the counts after it have theirs again.
+    wait_cycle(e5_end(SKIPPED - 1) + 20);
     #1;
     e5_on    = 1'b0;
     e5_rst_n = 1'b0;
     #(RESET_NS);
     e5_rst_n = 1'b1;
+    start_e5(e5_end(SKIPPED - 1) + INTEGRATION + 2);
 
+    // -----------------------------------------------------------------------
+    // Clean counts
+    // -----------------------------------------------------------------------
+    wait_cycle(e1_end(SKIPPED) + 40);
     read_figures(job_overruns, dump_overruns, status);
     clean_overruns = job_overruns;
     if (job_overruns != 0)
       fail($sformatf("JOB_OVERRUNS %0d after counts %0d to %0d, expected 0",
-                     job_overruns, FIRST_COUNT, FIRST_COUNT + 16'(LAST_WITH_E5)));
+                     job_overruns, FIRST_COUNT, FIRST_COUNT + 16'(SKIPPED)));
     if (dump_overruns != 0)
-      fail($sformatf("DUMP_OVERRUNS %0d with all bands on, expected 0", dump_overruns));
+      fail($sformatf("DUMP_OVERRUNS %0d after the clean counts, expected 0", dump_overruns));
     if (status != 0)
-      fail($sformatf("STATUS 0x%08h with all bands on, expected 0", status));
+      fail($sformatf("STATUS 0x%08h after the clean counts, expected 0", status));
 
     // -----------------------------------------------------------------------
-    // Job due while the previous one runs
+    // Counts due while jobs are stored
     // -----------------------------------------------------------------------
-    // Two more counts still wait for the stopped E5 bands until their
-    // windows close. The count after them is due 8 cycles after its E1
-    // dump, while the last jobs of the count before are in flight.
-    wait_cycle(e1_end(FIRST_EARLY) + 120);
+    wait_cycle(e1_end(SKIPPED + 1) + 60);
     read_figures(job_overruns, dump_overruns, status);
-    early_overruns = job_overruns - clean_overruns;
-    if (early_overruns < MIN_OVERRUNS || early_overruns > MAX_OVERRUNS)
-      fail($sformatf("JOB_OVERRUNS rose by %0d at count %0d, due early, expected %0d to %0d",
-                     early_overruns, FIRST_COUNT + 16'(FIRST_EARLY), MIN_OVERRUNS, MAX_OVERRUNS));
+    first_overruns = job_overruns - clean_overruns;
+    if (first_overruns != FIRST_OVERRUNS)
+      fail($sformatf("JOB_OVERRUNS rose by %0d at count %0d, expected %0d", first_overruns,
+                     FIRST_COUNT + 16'(SKIPPED + 1), FIRST_OVERRUNS));
     if (!(status & STATUS_JOB_OVERRUN))
-      fail($sformatf("STATUS 0x%08h after the early count, job overrun bit clear", status));
-    if (status & STATUS_DUMP_OVERRUN)
-      fail($sformatf("STATUS 0x%08h after the early count, dump overrun bit set", status));
-    if (dump_overruns != 0)
-      fail($sformatf("DUMP_OVERRUNS %0d after the early count, expected 0", dump_overruns));
+      fail($sformatf("STATUS 0x%08h at count %0d, job overrun bit clear", status,
+                     FIRST_COUNT + 16'(SKIPPED + 1)));
 
     apb_write(ADDR_STATUS, STATUS_JOB_OVERRUN);
     apb_read(ADDR_STATUS, status);
     if (status & STATUS_JOB_OVERRUN)
       fail($sformatf("STATUS 0x%08h after writing 1 to the job overrun bit", status));
 
-    // -----------------------------------------------------------------------
-    // Steady counts without E5
-    // -----------------------------------------------------------------------
-    wait_cycle(e1_end(LAST_JUDGED) + 160);
+    wait_cycle(e1_end(SKIPPED + 2) + 60);
     read_figures(job_overruns, dump_overruns, status);
-    steady_overruns = job_overruns - clean_overruns - early_overruns;
+    second_overruns = job_overruns - clean_overruns - first_overruns;
+    if (second_overruns != SECOND_OVERRUNS)
+      fail($sformatf("JOB_OVERRUNS rose by %0d at count %0d, expected %0d", second_overruns,
+                     FIRST_COUNT + 16'(SKIPPED + 2), SECOND_OVERRUNS));
+    if (status != 0)
+      fail($sformatf("STATUS 0x%08h at count %0d, expected 0", status, FIRST_COUNT + 16'(SKIPPED + 2)));
+    if (dump_overruns != 0)
+      fail($sformatf("DUMP_OVERRUNS %0d at count %0d, expected 0", dump_overruns,
+                     FIRST_COUNT + 16'(SKIPPED + 2)));
+
+    // -----------------------------------------------------------------------
+    // Steady counts
+    // -----------------------------------------------------------------------
+    // The last jobs of the judged counts are checked by the dues of the
+    // count after them
+    wait_cycle(e1_end(LAST_JUDGED + 1) + 60);
+    read_figures(job_overruns, dump_overruns, status);
+    steady_overruns = job_overruns - clean_overruns - first_overruns - second_overruns;
     if (steady_overruns != 0)
       fail($sformatf("JOB_OVERRUNS rose by %0d in counts %0d to %0d, expected 0", steady_overruns,
-                     FIRST_COUNT + 16'(FIRST_EARLY + 1), FIRST_COUNT + 16'(LAST_JUDGED)));
+                     FIRST_COUNT + 16'(SKIPPED + 3), FIRST_COUNT + 16'(LAST_JUDGED + 1)));
+    if (dump_overruns != 0)
+      fail($sformatf("DUMP_OVERRUNS %0d after the steady counts, expected 0", dump_overruns));
     if (status != 0)
       fail($sformatf("STATUS 0x%08h after the steady counts, expected 0", status));
 
     // -----------------------------------------------------------------------
     // One record per job
     // -----------------------------------------------------------------------
-    // A job that found its predecessor in flight waits and still runs. The
-    // first count has no E5 band awaited and is not judged.
+    // A job stored late still runs, and a satellite found due is fetched
+    // once its entry is free
     apb_write(ADDR_SAT_ENABLE, 32'h0);
     apb_flush();
     drain_queue();
     judged = 0;
-    expect_bands(1, LAST_WITH_E5, 3'b111, judged);
-    expect_bands(LAST_WITH_E5 + 1, LAST_JUDGED, 3'b001, judged);
+    expect_bands(0, SKIPPED - 1, 3'b111, judged);
+    expect_bands(SKIPPED, SKIPPED, 3'b001, judged);
+    expect_bands(SKIPPED + 1, LAST_JUDGED, 3'b111, judged);
 
     $display("FIGURE job_overrun_clean_overruns %0d", clean_overruns);
-    $display("FIGURE job_overrun_early_overruns %0d", early_overruns);
+    $display("FIGURE job_overrun_first_overruns %0d", first_overruns);
+    $display("FIGURE job_overrun_second_overruns %0d", second_overruns);
     $display("FIGURE job_overrun_steady_overruns %0d", steady_overruns);
     $display("FIGURE job_overrun_judged_records %0d", judged);
     finish_run();
