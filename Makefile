@@ -187,17 +187,27 @@ build/top/5_eco3.stamp: build/top/5_eco2.odb build/top/5_eco2_slow.spef build/to
 build/top/5_eco3.odb: build/top/5_eco3.stamp
 	$(call run,LEVEL=top ECO_FROM=5_eco2 ECO_TO=5_eco3 $(OPENROAD) flow/top/eco_last.tcl,build/top/5_eco3.log)
 
+# The top's antenna round gives diodes to the gates that the project's
+# antenna deck flags on a GDS of the last round (flow/checks_antenna.mk)
+build/top/5_ant.stamp: build/top/5_eco3.odb build/top/5_eco3_antenna.txt build/tile/port_gates.txt $(SETUP) \
+                       flow/top/antenna_eco.tcl constraints/top_func.sdc $(TILE_VIEWS) FORCE
+	@$(stamp)
+
+build/top/5_ant.odb: build/top/5_ant.stamp
+	$(call run,LEVEL=top ECO_FROM=5_eco3 ECO_TO=5_ant ANTENNA_POINTS=build/top/5_eco3_antenna.txt \
+	  PORT_GATES=build/tile/port_gates.txt $(OPENROAD) flow/top/antenna_eco.tcl,build/top/5_ant.log)
+
 # ---------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ---------------------------------------------------------------------------
 # Each level finishes from its last ECO round
 FINISH_FROM_tile := 5_eco3
-FINISH_FROM_top  := 5_eco3
+FINISH_FROM_top  := 5_ant
 build/%/6_final.stamp: build/%/5_eco2.odb $(SETUP) flow/lib/finish.tcl FORCE
 	@$(stamp)
 
 build/tile/6_final.stamp: build/tile/5_eco3.odb
-build/top/6_final.stamp: build/top/5_eco3.odb
+build/top/6_final.stamp: build/top/5_ant.odb
 
 build/%/6_final.odb: build/%/6_final.stamp
 	$(call run,LEVEL=$* FINISH_FROM=$(FINISH_FROM_$*) $(OPENROAD) flow/lib/finish.tcl,build/$*/6_final.log)

@@ -655,6 +655,14 @@ the tile. The kit's antenna deck, changed to count a diode or driver only
 from the metal that joins it, checks both levels' GDS (``make
 check-antennas``).
 
+The top's last ECO round is then streamed to GDS and read by that deck,
+which sees the gates and metal inside the tiles. A round of its own
+(``5_ant``) gives each flagged gate's net a diode. A gate of the top gets
+one beside its cell on each of the cell's inputs, and a gate inside a tile
+is traced through the tile's list of the cells on its ports to the tile
+pin, which gets a diode just outside the tile's halo. Only the new diodes
+move, their nets are routed again, and the top is finished from that round.
+
 8 Verification figures
 ======================
 

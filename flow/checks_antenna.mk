@@ -42,3 +42,44 @@ check-antennas-bad: $(ANTENNA_DIR)/strict.drc tests/cases/antenna/plate_gate.py
 	@$(call antenna_run,$(ANTENNA_DIR)/cases/plate_diode.gds,plate_diode,$(ANTENNA_DIR)/cases/plate_diode)
 	@python3 scripts/antenna_items.py $(ANTENNA_DIR)/cases/plate_bare.lyrdb $(ANTENNA_DIR)/cases/plate_bare.log --expect-fail
 	@python3 scripts/antenna_items.py $(ANTENNA_DIR)/cases/plate_diode.lyrdb $(ANTENNA_DIR)/cases/plate_diode.log
+
+# ---------------------------------------------------------------------------
+# The top's antenna ECO
+# ---------------------------------------------------------------------------
+# The top's last ECO round is streamed to GDS and read by this deck, and
+# the round 5_ant (flow/top/antenna_eco.tcl) gives the net of each gate
+# over the limit a diode beside the gate, or beside the tile's pin for a
+# gate inside a tile. The tile's list of the cells on its ports maps such a
+# gate to its pin.
+build/tile/port_gates.stamp: build/tile/6_final.odb flow/lib/port_gates.tcl FORCE
+	@$(stamp)
+
+build/tile/port_gates.txt: build/tile/port_gates.stamp
+	$(call run,LEVEL=tile $(OPENROAD) flow/lib/port_gates.tcl,build/tile/port_gates.log)
+
+build/top/5_eco3_def.stamp: build/top/5_eco3.odb flow/lib/write_def.tcl FORCE
+	@$(stamp)
+
+build/top/5_eco3.def: build/top/5_eco3_def.stamp
+	$(call run,LEVEL=top STAGE=5_eco3 $(OPENROAD) flow/lib/write_def.tcl,build/top/5_eco3_def.log)
+
+build/top/5_eco3_gds.stamp: build/top/5_eco3.def flow/lib/gds.py build/tile/6_final.gds build/tile/trk_tile.lef FORCE
+	@$(stamp)
+
+build/top/5_eco3.gds: build/top/5_eco3_gds.stamp
+	$(call run,klayout -b -r flow/lib/gds.py \
+	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd def_file=build/top/5_eco3.def -rd design=trk_top -rd gds_file=$@ \
+	  -rd "lefs=$(KIT_LEFS) $(MACRO_LEFS_top)" \
+	  -rd cell_gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd "macro_gds=$(wildcard $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_*_c2_bm_bist.gds) $(MACRO_GDS_top)",build/top/5_eco3_gds.log)
+
+build/top/5_eco3_antenna.stamp: build/top/5_eco3.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_items.py FORCE
+	@$(stamp)
+
+# The deck's gates as points; a deck that did not finish stops the flow
+build/top/5_eco3_antenna.txt: build/top/5_eco3_antenna.stamp
+	@rm -f build/top/5_eco3_antenna.lyrdb
+	$(call antenna_run,build/top/5_eco3.gds,trk_top,build/top/5_eco3_antenna) || echo "klayout stopped, see build/top/5_eco3_antenna.log"
+	python3 scripts/antenna_items.py build/top/5_eco3_antenna.lyrdb build/top/5_eco3_antenna.log --points $@

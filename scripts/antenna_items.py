@@ -2,7 +2,11 @@
 # ===========================================================================
 # antenna_items.py: gates over the antenna limit in a report
 # ===========================================================================
-# antenna_items.py REPORT.lyrdb LOG [--expect-fail]
+# antenna_items.py REPORT.lyrdb LOG [--expect-fail | --points FILE]
+#
+# With --points, the centre of each gate over the limit is written to FILE,
+# one line "rule ratio x y" in microns, for the top's antenna ECO, and the
+# run passes whenever the deck finished and its report was read.
 
 import re
 import sys
@@ -18,6 +22,12 @@ def fail(message):
 
 report_path, log_path = sys.argv[1], sys.argv[2]
 expect_fail = "--expect-fail" in sys.argv[3:]
+points_path = None
+if "--points" in sys.argv[3:]:
+    index = sys.argv.index("--points")
+    if index + 1 >= len(sys.argv):
+        fail("--points needs a file")
+    points_path = sys.argv[index + 1]
 
 # The deck reports a crash and still exits 0, so its log must end its last
 # rule and hold no error
@@ -61,6 +71,25 @@ for (cell, shape), (ratio, rule) in sorted(gates.items(), key=lambda entry: -ent
 print(f"FIGURE antenna_gates {len(gates)}")
 if gates:
     print(f"FIGURE antenna_worst_ratio {max(ratio for ratio, _ in gates.values()):.1f}")
+
+def centre(shape):
+    """Centre of a polygon or box as the report writes it: (x,y;x,y;...)."""
+    pairs = [pair.split(",") for pair in shape.strip("()").split(";")]
+    try:
+        xs = [float(x) for x, _ in pairs]
+        ys = [float(y) for _, y in pairs]
+    except ValueError:
+        fail(f"unread shape: {shape}")
+    return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+
+
+if points_path is not None:
+    with open(points_path, "w", encoding="utf-8") as handle:
+        for (cell, shape), (ratio, rule) in sorted(gates.items(), key=lambda entry: -entry[1][0]):
+            x, y = centre(shape)
+            handle.write(f"{rule} {ratio:.1f} {x:.3f} {y:.3f}\n")
+    print(f"ANTENNA POINTS {len(gates)} gates written to {points_path}")
+    sys.exit(0)
 
 if expect_fail:
     if not gates:
