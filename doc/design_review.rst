@@ -259,7 +259,9 @@ alone, working each case cycle by cycle. The plan was then fixed as below.
                   column from the strip width of 1,268 um to   cells, so the column and die follow from    fails at 16.66 mm2 against the
                   about 1,590 um set by its cells, the die to  the next layout. The die stays under its    plan's 15.5 (open). ``make
                   about 16.1 mm2 and the top's insertion to    20.2 mm2 limit. Section 10 and the          check-clocks`` at the next layout
-                  an estimated 5.25 ns against 5.1.            insertion are measured again then.          (not run).
+                  an estimated 5.25 ns against 5.1.            insertion are measured again then.          (not run). The tree stage of the
+                                                                                                           top with the store reads 4.812 ns
+                                                                                                           on placement estimates.
    A2   Minor     The margin of 5.1 fails after a count that   5.1 states this worst case and its          Directed run ``job_overrun``
                   falls due only at its window close: the      margin, and that those satellites are
                   next count falls due about 96 cycles later   counted in ``JOB_OVERRUNS``.

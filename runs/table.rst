@@ -74,6 +74,7 @@ standard-cell area without the macros.
    tile, 1.2 build 6       6_final      +0.059    0.0        +0.031     0         0      1,456,789    open
    top, 1.2 build 6        6_final      +0.404    0.0        +0.050     0         0      1,014,805    open
    top, answer store       3_place      +0.001    0.0        +0.049     0.10      open   1,642,117    83.7%
+   top, store, tree        5_cts        +0.050    0.0        +0.048     10,700    open   open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -163,3 +164,8 @@ was changed; the areas are those of the hold check's standard cells.
 The 1.2 build 6 rows come from the sixth build of release 1.2
 (``runs/release_1_2_run6.rst``), with diodes at the macro edges, both
 levels built by ``make`` from synthesis in one pass.
+
+The row ``top, store, tree`` is the tree stage of the top with the answer
+store (``runs/answer_store_route.rst``). Its overflow is that of a global
+route of the tree database stopped after three extra iterations, since
+the route stage's own global route had not ended.

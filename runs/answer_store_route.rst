@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. answer_store_route.rst: the top with the answer store, tree and routing
+.. ===========================================================================
+
+==================================================
+Top with the answer store: tree and global routing
+==================================================
+
+1 Run
+=====
+
+``make top`` was started on commit fe6e763 from the top's placement with
+the answer store (``runs/answer_store.rst``), with the tile's sixth-build
+layout and views unchanged. The scan stage and the tree stage ran to the
+end, and the route stage stopped in global routing.
+
+.. table:: The top with the answer store after the tree, slow corner unless stated
+
+   ===============================  =====================================
+   Figure                           Value
+   ===============================  =====================================
+   Setup, repaired                  +0.050 ns
+   Hold, repaired, fast corner      +0.048 ns
+   ``core_clk`` latest sink         4.812 ns (limit 5.1 ns from the ports)
+   ``core_clk`` spread              0.882 ns over 14,737 pins
+   Tile clock pins                  2.760 to 2.768 ns
+   Tree stage time                  about 55 minutes
+   ===============================  =====================================
+
+The latest sink sits 0.29 ns inside the insertion limit, against the
+review's estimate of 5.25 ns (design review A1). This is the tree stage's
+figure on placement estimates, not a routed one.
+
+2 Global routing overflow
+=========================
+
+The route stage's first global route, with the layer adjustments of
+``flow/lib/layers.tcl`` (0.65 on Metal2, 0.50 on Metal3, 0.15 above),
+was still in its extra iterations after more than 90 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 37/50
+
+A separate global route of the same tree database, stopped after three
+extra iterations, left 10,700 gcell edges of overflow (Metal2 2,155,
+Metal3 918, Metal4 5,341, Metal5 2,286, usage 41.6%). The same route of
+the placed database, before the tree, had none (usage 34.0%). The
+overflow lies in the column north of its middle, from x = 2,500 to 3,500
+um and y = 1,500 to 2,000 um, and the nets in it are mostly the answer
+store's (``u_loop_sched.g_entry[*]``) and its clock gating.
+
+In that region of 1,000 by 500 um the tree stage added 5,118 cells to the
+14,672 placed there, and raised their area from 304,872 to 379,182 um2.
+Most are the store's clock gating: 1,772 leaf pads, 1,312 gate leaves, 706
+cloned gates, 381 enable cells, 169 leaf buffers and 143 dummy loads, with
+415 scan lockup latches.
+
+3 Trials
+========
+
+Two changes were judged on these databases, each by a global route alone.
+
+.. table:: Global routing trials on the top with the answer store
+
+   ======================================  =========  ==================  ===================
+   Trial                                   Database   Extra iterations    Overflow
+   ======================================  =========  ==================  ===================
+   Stage adjustments (0.65, 0.50, 0.15)    tree       3                   10,700
+   Stage adjustments                       placed     none needed         0
+   Placement density 0.50, not 0.60        placed     3, then GRT-0229    not reached
+   Adjustments 0.50, 0.40, 0.10            tree       10                  37
+   ======================================  =========  ==================  ===================
+
+The lower placement density spread the column's cells into the bands
+between the SRAM pairs, and its global route of the placed database
+overflowed and stopped (GRT-0229, a vertical edge usage of 65,535). Its
+tree stage also stopped in ``flow/top/clock.tcl`` on a NULL object. The
+change was dropped.
+
+Lower layer adjustments give the router the tracks that the store's
+clock gating takes, and left 37 edges of overflow after ten extra
+iterations, against 10,700 after three.
+
+4 Not done
+==========
+
+No detailed route, ECO round, antenna round or sign-off of the top with
+the answer store was run. The layer adjustments were not changed in the
+flow, since a change reflows the top from its floorplan, whose strips are
+sized with them, and the tree stage alone takes about 55 minutes.

@@ -60,7 +60,11 @@ ends from the E1 ends (specification 5.1, design review D8 and A1 to A5).
 The tile is unchanged. The top synthesizes to 67,737 cells with 14,690
 flops, against 47,142 and 7,070 before the store, its center column widens
 from 1,268 to 1,774 um, and the die from 15.27 to 16.66 mm2 (limit 20.2).
-It meets timing at placement (+0.001 ns slow setup, `runs/answer_store.rst`).
+It meets timing at placement (+0.001 ns slow setup, `runs/answer_store.rst`)
+and after the tree (+0.050 ns slow setup, +0.048 ns fast hold, latest
+`core_clk` sink 4.812 ns against 5.1). Its first global route overflowed
+around the store, whose clock gating the tree stage adds, and a trial with
+lower layer adjustments nearly cleared it (`runs/answer_store_route.rst`).
 The locked bench passes
 19 of 19 runs on this RTL, and the directed run `e5_phase_sweep` passes at
 E5 distances of 51, 75, 95, 111 and 141 cycles with no dump or job
@@ -103,7 +107,12 @@ both levels' GDS. The tile's GDS has no gate over the limit. The top's has
 4 gates against 122 nets in the fifth build: two of the hold buffer behind
 `u_tile1`'s input `upd_code_freq[13]` at a ratio of 243 on Metal3, whose
 diode joins the net only above Metal3, and two of one `sg13g2_mux2_1` at
-200.5, against 200. This miss is listed in `signoff/pending`.
+200.5, against 200. This miss is listed in `signoff/pending`. The top now
+finishes from an antenna round, `5_ant`, that streams its last ECO round
+to GDS, reads it with that deck and gives each flagged gate's net a diode
+(specification 7). On a copy of the sixth build's top it took the four
+gates to none (`runs/antenna_round.rst`), but no make build of the top has
+run through it yet.
 
 The dump latency, counted from the last sample at the west pins as the
 requirements count it, is 14 cycles for E1 and 13 for E5 against 12, and
@@ -257,9 +266,14 @@ noticed and left:
   and a sign-off of the top on the present RTL would fail its checks that
   compare the layout with the RTL. The store adds about 7,600 flops to
   the center column, which the floorplan sizes from the synthesized cells
-  (die 16.66 mm2 at placement). The review estimates a top insertion
-  delay near the 5.1 ns limit from the wider column, to be measured at
-  the next layout (design review A1). The project's floorplan check
+  (die 16.66 mm2 at placement), so the top misses its own goal of
+  15.5 mm2 (listed in `signoff/pending`). After the tree the latest
+  `core_clk` sink is at 4.812 ns against 5.1 (design review A1). The
+  route stage's global route overflows around the store with the layer
+  adjustments of `flow/lib/layers.tcl`, and adjustments of 0.50, 0.40 and
+  0.10 left 37 edges after ten extra iterations. The next build of the
+  top needs that change and a new floorplan (`runs/answer_store_route.rst`).
+  The project's floorplan check
   fails on the placed top: its outline rule allows the plan's 15.5 mm2,
   and its column density rule reads the sixth build's final database,
   which predates the wider column (both listed in `signoff/pending`).
