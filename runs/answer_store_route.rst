@@ -71,6 +71,7 @@ Two changes were judged on these databases, each by a global route alone.
    Stage adjustments                       placed     none needed         0
    Placement density 0.50, not 0.60        placed     3, then GRT-0229    not reached
    Adjustments 0.50, 0.40, 0.10            tree       10                  37
+   Adjustments 0.50, 0.40, 0.10            tree       21 (ended)          0
    ======================================  =========  ==================  ===================
 
 The lower placement density spread the column's cells into the bands
@@ -83,10 +84,23 @@ Lower layer adjustments give the router the tracks that the store's
 clock gating takes, and left 37 edges of overflow after ten extra
 iterations, against 10,700 after three.
 
+A third route of the tree database with those adjustments and the
+router's default limit of extra iterations ended with no overflow after
+21 of them, in 11 minutes, at -1.640 ns of slow setup before the route
+stage's repair (the sixth build read -1.301 ns there).
+
+.. code-block:: text
+
+   Metal3          908946        425845           46.85%             0 /  0 /  0
+   Total          3861405       1397377           36.19%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:11:01
+
+The route stage's own run was stopped at its 40th extra iteration, and the
+top's adjustments in ``flow/lib/layers.tcl`` are now 0.50 on Metal2, 0.40
+on Metal3 and 0.10 above. The tile keeps its own.
+
 4 Not done
 ==========
 
 No detailed route, ECO round, antenna round or sign-off of the top with
-the answer store was run. The layer adjustments were not changed in the
-flow, since a change reflows the top from its floorplan, whose strips are
-sized with them, and the tree stage alone takes about 55 minutes.
+the answer store was run in this record.

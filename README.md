@@ -63,8 +63,8 @@ from 1,268 to 1,774 um, and the die from 15.27 to 16.66 mm2 (limit 20.2).
 It meets timing at placement (+0.001 ns slow setup, `runs/answer_store.rst`)
 and after the tree (+0.050 ns slow setup, +0.048 ns fast hold, latest
 `core_clk` sink 4.812 ns against 5.1). Its first global route overflowed
-around the store, whose clock gating the tree stage adds, and a trial with
-lower layer adjustments nearly cleared it (`runs/answer_store_route.rst`).
+around the store, whose clock gating the tree stage adds, and lower layer
+adjustments for the top cleared it (`runs/answer_store_route.rst`).
 The locked bench passes
 19 of 19 runs on this RTL, and the directed run `e5_phase_sweep` passes at
 E5 distances of 51, 75, 95, 111 and 141 cycles with no dump or job
@@ -271,8 +271,8 @@ noticed and left:
   `core_clk` sink is at 4.812 ns against 5.1 (design review A1). The
   route stage's global route overflows around the store with the layer
   adjustments of `flow/lib/layers.tcl`, and adjustments of 0.50, 0.40 and
-  0.10 left 37 edges after ten extra iterations. The next build of the
-  top needs that change and a new floorplan (`runs/answer_store_route.rst`).
+  0.10 cleared it after 21 extra iterations. The top's adjustments are
+  now those (`runs/answer_store_route.rst`).
   The project's floorplan check
   fails on the placed top: its outline rule allows the plan's 15.5 mm2,
   and its column density rule reads the sixth build's final database,
