@@ -74,11 +74,10 @@ Two changes were judged on these databases, each by a global route alone.
    Adjustments 0.50, 0.40, 0.10            tree       21 (ended)          0
    ======================================  =========  ==================  ===================
 
-The lower placement density spread the column's cells into the bands
-between the SRAM pairs, and its global route of the placed database
-overflowed and stopped (GRT-0229, a vertical edge usage of 65,535). Its
-tree stage also stopped in ``flow/top/clock.tcl`` on a NULL object. The
-change was dropped.
+With the lower placement density, the global route of the placed
+database overflowed and stopped (GRT-0229, a vertical edge usage of 65,535). Its
+tree stage also stopped in ``flow/top/clock.tcl`` on a NULL object. Where
+its cells went was not examined, and the change was dropped.
 
 Lower layer adjustments give the router the tracks that the store's
 clock gating takes, and left 37 edges of overflow after ten extra
