@@ -207,7 +207,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `make place` | Synthesis, floorplan, power grid, scan flops and placement of both levels under `build/` |
 | `make check-floorplan` | The project's own check of the placed tile and top against the floorplan and scan targets |
-| `make tile`, `make top` | Scan chains, clock tree, routing, ECO, fill, extraction, GDS, timing reports and the tile's views |
+| `make tile`, `make top` | Scan chains, clock tree, routing, ECO, fill, extraction, GDS, timing reports and the tile's views; the top also runs the antenna deck on its last ECO round and the antenna round `5_ant` (about an hour more) |
 | `make signoff` | Both levels to GDS, `signoff run` on each (the tile's beside the top's build, the top's alone; `SIGNOFF_FLAGS=--record`), then the project's own checks with their bad cases; it stops when a level's build fails (`runs/signoff_stop.rst`) |
 | `make release` | `make signoff` with each level recorded and then judged under the release bars, then `make handoff check-handoff check-handoff-bad` |
 | `make check-scan`, `make check-reset-x` | The project's scan shift and reset simulations of the final netlists |
@@ -296,8 +296,8 @@ noticed and left:
 - `make check-antennas` fails on 4 gates of the top's GDS (listed in
   `signoff/pending`). The diode beside `u_tile1`'s hold buffer on
   `upd_code_freq[13]` was legalized where its route joins the net above
-  Metal3. A diode that abuts its gate, or a repair that reads the tile's
-  internal metal, needs another build of both levels. The sign-off's own
+  Metal3. The top's antenna round `5_ant` mended these four on a copy of
+  that build, and the top's next build runs through it. The sign-off's own
   antenna check passes both levels, since it does not see these nets.
 - `flow/lib/eco_limits.tcl` and `flow/top/eco_last.tcl` repeat the same
   eight lines that read the ECO rounds' script.
