@@ -98,8 +98,32 @@ The route stage's own run was stopped at its 40th extra iteration, and the
 top's adjustments in ``flow/lib/layers.tcl`` are now 0.50 on Metal2, 0.40
 on Metal3 and 0.10 above. The tile keeps its own.
 
-4 Not done
+4 Route stage with the top's adjustments
+========================================
+
+``make top`` was started again on commit dda203c. The tile's route stage
+ran again, since ``flow/lib/layers.tcl`` changed, and wrote a database
+identical to the sixth build's (same MD5), so the rest of the tile and
+the top's floorplan, placement and tree were kept. The top's global route
+ended with no overflow in 8 minutes 24 seconds.
+
+.. code-block:: text
+
+   Total          3861405       1400221           36.26%             0 /  0 /  0
+   SLACK global slow: setup WNS -1.460 ns TNS -82.0 ns, hold WNS -0.094 ns TNS -0.1 ns
+   SLACK repaired slow: setup WNS -3.508 ns TNS -169.7 ns, hold WNS 0.139 ns TNS 0.0 ns
+   SLACK repaired fast: setup WNS 0.956 ns TNS 0.0 ns, hold WNS 0.006 ns TNS 0.0 ns
+   [INFO DRT-0199]   Number of violations = 57095.
+   [INFO DRT-0199]   Number of violations = 16818.
+
+The repair on global routes took the slow setup from -1.460 to -3.508 ns.
+The same database timed on placement estimates met setup on every path
+(worst +4.357 ns), so the loss lies in the global routes of a few nets,
+which the ECO rounds time on extracted parasitics. Which nets those are
+was not examined.
+
+5 Not done
 ==========
 
-No detailed route, ECO round, antenna round or sign-off of the top with
-the answer store was run in this record.
+The detailed route had not ended when this record was written, and no ECO
+round, antenna round or sign-off of the top with the answer store was run.
