@@ -117,10 +117,8 @@ ended with no overflow in 8 minutes 24 seconds.
    [INFO DRT-0199]   Number of violations = 16818.
 
 The repair on global routes took the slow setup from -1.460 to -3.508 ns.
-The same database timed on placement estimates met setup on every path
-(worst +4.357 ns), so the loss lies in the global routes of a few nets,
-which the ECO rounds time on extracted parasitics. Which nets those are
-was not examined.
+The paths behind that loss were not examined. The ECO rounds time the
+routed top on its extracted parasitics.
 
 5 Not done
 ==========
