@@ -75,6 +75,7 @@ standard-cell area without the macros.
    top, 1.2 build 6        6_final      +0.404    0.0        +0.050     0         0      1,014,805    open
    top, answer store       3_place      +0.001    0.0        +0.049     0.10      open   1,642,117    83.7%
    top, store, tree        5_cts        +0.050    0.0        +0.048     10,700    open   open         open
+   top, store, adjusted    5_grt        -3.508    -169.7     +0.006     0         open   open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
@@ -168,4 +169,6 @@ levels built by ``make`` from synthesis in one pass.
 The row ``top, store, tree`` is the tree stage of the top with the answer
 store (``runs/answer_store_route.rst``). Its overflow is that of a global
 route of the tree database stopped after three extra iterations, since
-the route stage's own global route had not ended.
+the route stage's own global route had not ended. The row ``top, store,
+adjusted`` is the route stage's repair on global routes with the top's own
+layer adjustments.
