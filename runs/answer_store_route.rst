@@ -120,8 +120,19 @@ The repair on global routes took the slow setup from -1.460 to -3.508 ns.
 The paths behind that loss were not examined. The ECO rounds time the
 routed top on its extracted parasitics.
 
+The detailed route ended with no violation, and three rounds of antenna
+repair took ``check_antennas`` from 56 nets to 0:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   SLACK routed slow: setup WNS -1.853 ns TNS -123.2 ns, hold WNS -0.251 ns TNS -2.4 ns
+   SLACK routed fast: setup WNS 1.088 ns TNS 0.0 ns, hold WNS -0.185 ns TNS -2.5 ns
+
 5 Not done
 ==========
 
-The detailed route had not ended when this record was written, and no ECO
-round, antenna round or sign-off of the top with the answer store was run.
+The first ECO round had started when this record was written. No ECO
+round, antenna round or sign-off of the top with the answer store has
+ended.

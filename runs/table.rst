@@ -76,6 +76,7 @@ standard-cell area without the macros.
    top, answer store       3_place      +0.001    0.0        +0.049     0.10      open   1,642,117    83.7%
    top, store, tree        5_cts        +0.050    0.0        +0.048     10,700    open   open         open
    top, store, adjusted    5_grt        -3.508    -169.7     +0.006     0         open   open         open
+   top, store, routed      5_route      -1.853    -123.2     -0.185     0         0      open         open
    ======================  ===========  ========  =========  =========  ========  =====  ===========  ===========
 
 The runs from "by module" on are recorded in the synthesis mapping record.
