@@ -133,6 +133,9 @@ repair took ``check_antennas`` from 56 nets to 0:
 5 Not done
 ==========
 
-The first ECO round had started when this record was written. No ECO
+The first ECO round had started when this record was written, and read
+the routed top on its extracted parasitics at -4.736 ns of slow setup (TNS
+-1,069.0 ns), against -1.724 ns in the sixth build, with +0.111 ns of slow
+hold and -0.007 ns of fast hold. The paths behind it were not examined. No ECO
 round, antenna round or sign-off of the top with the answer store has
 ended.
